@@ -1,0 +1,184 @@
+=========================
+Hogfish-SHP Design Review
+=========================
+
+The architecture plan was checked against the requirements before design work
+started, for ordinary operation, for limits, errors and mode changes, and for
+budgets. Each case was worked from the plan by recomputation, without running
+a flow. The design was changed for all ten findings, and each is covered by a
+named testbench run or flow check. Runs are selected with ``+test=NAME`` and
+end with ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A decision and a link of another queue both read the descriptor of
+       group g, with head A. The decision writes head B, then the link writes
+       back its stale copy with head A. A is served twice, B is skipped, and a
+       later link can drop A from the ring while it still has packets.
+     - high
+     - Group lock from descriptor read to the write of descriptor, tail and
+       due time. Locked groups are masked in the tournament and ring
+       operations on them wait.
+     - ``ring_hazards`` (link, unlink and move aimed at the group being
+       decided at each phase offset, ring checked after each).
+   * - R2
+     - The credit read-modify-write takes longer than the bypass covers. A
+       dequeue for queue 17 reads the credit while a decision for 17 is still
+       in flight, and one of the two updates is lost. The timestamp has the
+       same hazard, and an interval is refilled twice.
+     - high
+     - Refill delta computed before the credit read, credit read late and
+       written early, decision and debit of a slot merged, one-cycle bypass,
+       timestamp forwarded with the credit.
+     - ``ring_hazards`` (decision and debit of one queue in the same and in
+       adjacent slots). Shadow credit check in all runs.
+   * - R3
+     - Minimum-size packets to queues that each hold one packet need 29.8 M
+       ring operations a second. With two descriptor accesses per operation
+       the engine managed 20 M. The notification FIFO filled in 26 us and
+       the link ran at 67% of line rate.
+     - high
+     - Tails in flops, an empty ring as a clear active bit, the linked bit in
+       the next-link word. One ring operation per slot, 40 M a second.
+     - ``one_group`` (each packet empties its queue), which prints the ring
+       operation rate as ``one_group_ops_per_kcycle``.
+   * - R4
+     - A group idle from due time 12,000 until time 52,000 has lateness
+       40,000, which reads as -25,536, and its first packet waits 213 us on an
+       idle uplink. A scheduler stall of more than 273 us wraps all due times
+       the same way.
+     - high
+     - Activation sets the due time to now. Periods up to 16,383 cycles. A
+       group more than 16,384 cycles late is set back to now - 16,384.
+     - ``wrap`` (reactivation after more than 32,768 idle cycles) and
+       ``backpressure`` (``eligible_ready`` low for more than 40,000 cycles).
+   * - R5
+     - The mover could not tell whether a queue was linked. Moving an empty
+       queue with stale links rewrote a link of a ring it had left. A move
+       right after an enqueue to an empty queue unlinked a queue that was not
+       yet linked, and the pending link then linked it twice.
+     - medium
+     - Linked bit in the next-link word, written only by the ring-operation
+       unit. Links, unlinks and moves pass through one ordered queue. A move
+       of an unlinked queue only rewrites the profile's group.
+     - ``rate_change`` (move of an empty queue with stale links, move in the
+       slot after an enqueue to an empty queue, move of a head queue).
+   * - R6
+     - After reset all active bits are 0, and the wheel branch has no clock.
+       The first activation writes flops that get no edge and the queue is
+       never served. The initialisation sweep fails in the same way.
+     - high
+     - Each enable includes a request registered on the always branch one
+       cycle ahead of the write it serves.
+     - ``latency`` (first enqueue after reset and after idle), in RTL and on
+       the final netlist with real clock gates.
+   * - R7
+     - A synchronized ``test_mode`` flop sat in a scan chain. Shifting a 0
+       through it dropped the reset bypass and reset the chains mid-shift.
+       On leaving scan mode the core ran on from the last pattern.
+     - high
+     - ``test_mode`` straight from the instruction decode and static.
+       Leaving scan mode or running MBIST holds the core in reset and the
+       sweep runs after the next core reset.
+     - Scan shift simulation with all-zero patterns, and ``tap_mbist`` (no
+       transfer before the sweep ends after scan mode and after MBIST).
+   * - R8
+     - The sweep clears backlog 17, then a dequeue of a packet held across
+       the reset wraps the backlog to 4,294,965,796 and links the queue, which
+       is then granted every round with no packets.
+     - medium
+     - A dequeue never links. The backlog clamps at 0 and sets the sticky
+       underflow bit.
+     - ``resets`` (core reset alone in mid-traffic, then dequeues of held
+       packets, checked against the model and ``STATUS``).
+   * - R9
+     - The south macro row (C1, C2, EF) is 1,790.9 um wide. With 40 um halos
+       on all sides it needed up to 2,031 um, which forced an aspect of
+       1.36.
+     - high
+     - Halos of 40 um on the pin edge and 10 um elsewhere, spine rows 20 um
+       apart. The widest row needs 1,851 um in a core 1,860 um wide.
+     - Floorplan check in CI (aspect, halos, orientation, pin edges,
+       utilization).
+   * - R10
+     - TDO launched on the falling edge of TCK must leave the block within
+       25 ns when 25 ns are budgeted outside. It misses by the TCK insertion
+       delay plus clock-to-output, about 1 ns.
+     - medium
+     - ``tdo`` and ``tdo_enable`` change on the rising edge, and the chip
+       retimes TDO to the falling edge.
+     - Timing of ``tdo`` and ``tdo_enable`` in all modes at both corners.
+       ``tap_mbist`` samples TDO as the chip's retiming flop does.
+
+Second review
+=============
+
+A second review of the plan raised six more cases. Five are fixed by the
+design rules in *Hogfish-SHP Specification*. Case 2 is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 28 22
+
+   * - Case
+     - Failing case
+     - Status
+     - Design rule
+     - Test or run
+   * - 1
+     - Credit is debited only at the dequeue, and a queue at the head of a
+       short ring can get a second ID before its first packet has left.
+     - fixed
+     - Grant outstanding bit in the credit word, set by an issued ID and
+       cleared by the dequeue.
+     - ``backpressure``
+   * - 2
+     - With all queues in one group, each decision and ring operation
+       takes the same group lock, and they run one after the other instead
+       of one of each per slot.
+     - open
+     - Not required to be fixed now. The rate is recorded.
+     - ``one_group``, figure ``one_group_ops_per_kcycle``
+   * - 3
+     - During a long stall no group is served. The due-time limit applied at
+       service does not act, and due times wrap.
+     - fixed
+     - Rotation check of one group per slot, stalls included.
+     - ``backpressure``
+   * - 4
+     - A timestamp forwarded only from the update just ahead misses an older
+       update still in flight, and an interval is refilled twice.
+     - fixed
+     - The newest timestamp is forwarded from all older updates to the same
+       queue, including one whose write meets the read.
+     - ``ring_hazards``
+   * - 5
+     - A ring operation that opens a group while a winner for that group is
+       already in the tournament reproduces R1.
+     - fixed
+     - The ring operation masks the group at tournament entry first and
+       waits for older winners.
+     - ``ring_hazards``
+   * - 6
+     - An asynchronous core reset during a P or D write can move a macro pin
+       inside its setup or hold window and corrupt a profile or period that
+       the reset must keep.
+     - fixed
+     - The registers and enables driving P and D have a synchronous reset,
+       and the current access finishes first.
+     - ``resets``
+
+Case 2 is the only open case. A group can be served only once per lock window,
+so the ``one_group`` run shows the worst case for ring operation capacity. Its
+figure ``one_group_ops_per_kcycle`` is the record for this case and for R3,
+against the 333 per 1,000 cycles that one ring operation per slot would give.
+The shadow credit check of R2 is part of all testbench runs, and the
+``latency`` run is repeated on the final netlist by the gate-level simulation.

@@ -1,0 +1,540 @@
+=========================
+Hogfish-SHP Specification
+=========================
+
+Hogfish-SHP is the shaping eligibility engine of a carrier Ethernet traffic
+manager. It decides which of 512 subscriber queues may send next on a 10 Gb/s
+access uplink. The buffer manager reports each packet that enters or leaves a
+queue, and the engine hands the IDs of queues that have earned the right to
+send to the scheduler. The block is one flat hard macro (``hogfish``) in IHP
+SG13G2, clocked at 120 MHz, with ten SRAM macros and about 32,000 cell
+instances. Synthesis must stay under 64,000 cells.
+
+Each queue has a token bucket, set by a rate and a burst, and belongs to one
+of ``GROUPS`` rate groups. ``GROUPS`` is a parameter from 32 to 64 and is 64 by
+default. A group keeps its backlogged queues in a circular ring and has a
+period. Each time a group falls due, the engine serves the queue at the head
+of the ring. It refills the credit of that queue, issues the queue ID if the
+credit is not negative, moves the head on and sets the next due time one
+period later. A queue is therefore visited once in every round of its ring and
+granted whenever its bucket allows.
+
+You should put queues of similar rate in one group and choose the period so
+that each queue is visited more often than it sends packets of the smallest
+size you expect. In a ring of n queues with period P, a queue is visited once
+in n x P cycles. A visit that finds the credit negative, or a grant still
+outstanding, issues nothing.
+
+Operation
+=========
+
+Units
+-----
+
+==============  ==============================================================
+Unit            Function
+==============  ==============================================================
+Wheel           Holds the 16-bit due time and the active bit of each group in
+                flops, and runs a three-stage tournament (two compare levels a
+                stage) that finds the most overdue group. Also holds the tail
+                pointer of each ring (``GROUPS`` x 9 flops) and the 32-bit
+                time base ``time_now``.
+Group server    Reads the descriptor of the winner, issues the decision for
+                the ring head, advances the head and writes back descriptor,
+                tail and due time.
+Credit updater  One read-modify-write pipeline for credit and timestamp,
+                shared by decisions and dequeue notifications.
+Link manager    Keeps the byte backlog of each queue and requests links and
+                unlinks.
+Mover           Takes group changes from the moves FIFO and relinks queues.
+Control, test   Register ring node and its crossing to ``clk``, TAP, MBIST
+                controller with one collar at each macro, clock gates and
+                reset synchronizers.
+==============  ==============================================================
+
+Slot
+----
+
+The engine runs on a three-cycle slot. Each slot carries one decision, one
+notification (backlog update and credit debit) and one ring operation. A ring
+operation is a link, an unlink, half of a move, a configuration access or an
+initialisation step. The profile (P) and descriptor (D) macros are single
+port and are accessed once in each cycle of the slot, which sets its length
+of three cycles. During the initialisation sweep nothing else runs, and each
+step clears three queue indices, one per cycle. The reservation table for all
+macro ports, the credit pipeline and the latency of each step are given in
+*Hogfish-SHP Engine Pipeline*.
+
+===============  ========  ===================================================
+Work             Capacity  Need at 10 Gb/s line rate
+===============  ========  ===================================================
+Decisions        40 M/s    14.88 M/s at minimum packet size (margin 2.7)
+Notifications    40 M/s    29.8 M/s, an enqueue and a dequeue per packet
+Ring operations  40 M/s    29.8 M/s when each packet finds its queue empty
+                           and leaves it empty
+===============  ========  ===================================================
+
+Decisions are never delayed by notifications or ring operations, and in the
+sustained workload the engine takes at least 333 decisions per 1,000 cycles.
+The wheel stops serving groups while the eligible FIFO has fewer than eight
+free entries, which covers all decisions in flight, and no ID is dropped.
+
+All active groups are served on time as long as the sum of 3/P over them is
+at most 1 (P in cycles). Beyond that all groups are served late, the most
+overdue first.
+
+An uncontended decision takes 12 to 14 cycles from the cycle in which its
+group falls due to the cycle in which the queue ID is in the output register.
+The limit is 14 cycles. A decision is uncontended when no other group is due,
+its group is not locked and the eligible FIFO is empty. A group falls due in
+the first cycle in which its lateness is 0 or more, or when it is activated.
+
+Rings and group lock
+--------------------
+
+Each ring is a circular, doubly linked list. L1 holds the next link and a
+linked bit of each queue, L2 the previous link, and D the head of the ring and
+the period of the group. The tail is held in flops beside the wheel, and an
+empty ring is a group whose active bit is clear. When a group is served, the
+successor of the head becomes the head and the old head becomes the tail, and
+no link word is written.
+
+=========  ===================================================================
+Operation  Effect
+=========  ===================================================================
+Link       Places the queue at the tail of the ring of the group named in its
+           profile when the link executes. Into an empty ring it writes the
+           head and activates the group with due time ``time_now``. Into a
+           ring that is not empty it writes only link words and the tail.
+Unlink     Removes the queue from its ring. The descriptor is written only
+           when the queue was the head. A ring that becomes empty deactivates
+           its group.
+Move       Unlinks a linked queue from its old ring, links it into the new
+           group and rewrites the group field of the profile. For an unlinked
+           queue only the group field is rewritten.
+=========  ===================================================================
+
+Links, unlinks, moves, configuration accesses and initialisation steps pass
+through one ordered queue and execute one per slot. A move therefore does not
+overtake a link or unlink of the same queue. The linked bit is checked when
+the operation executes, and a link of a queue that is already linked, or an
+unlink of one that is not, does nothing.
+
+A group is locked from the read of its descriptor until the write of its
+descriptor, tail and due time, whether a decision or a ring operation opened
+it. Locked groups are masked at the entry of the tournament. A winner whose
+group was locked after it entered, or was just served, is dropped and the
+slot has no decision. Before a ring operation opens group g, it masks g at the
+tournament entry and waits until g is unlocked and no winner naming g is in
+flight.
+
+Credit
+------
+
+===============  ===========  =================  =============================
+Quantity         Bits         Unit               Range
+===============  ===========  =================  =============================
+Rate increment   24 unsigned  2^-20 byte/cycle   0 to 16 bytes/cycle (15.36
+                                                 Gb/s), steps of 114.4 bytes/s
+Burst            16 unsigned  byte               0 to 65,535
+Credit           31 signed    2^-14 byte         -65,536 to just under +65,536
+                                                 bytes
+Timestamp        32 unsigned  core cycle         any value of ``time_now``
+Packet length    14 unsigned  byte               0 to 16,383
+===============  ===========  =================  =============================
+
+For a rate of R bit/s the rate increment is R x 2^20 / (8 x 120 x 10^6),
+rounded to the nearest integer. For example, 100 Mb/s gives 109,227 and 1 Gb/s
+gives 1,092,267.
+
+A refill of a queue at time t works on integers in these units:
+
+.. code-block:: text
+
+   elapsed   = min((t - timestamp) mod 2^32, 2^24 - 1)
+   refill    = (elapsed * rate_increment) >> 6
+   credit    = min(burst << 14, credit + refill)
+   timestamp = t
+
+The product is 48 bits wide and the shift truncates it, which loses less than
+2^-14 byte per refill. The sum is formed wide enough not to wrap. The clamp
+also applies when the credit is above a burst that has just been lowered.
+Because ``elapsed`` saturates at 2^24 - 1 cycles (139.8 ms), a queue that is
+idle for longer collects less than its burst only if its rate is below
+burst / 139.8 ms, which is 3.75 Mb/s at the largest burst.
+
+==============  ==============================================================
+Event           Credit update
+==============  ==============================================================
+Decision        Refill. If the credit is 0 or more and grant outstanding is
+                clear, the ID is issued and grant outstanding is set. Credit
+                and timestamp are written back either way. The backlog is not
+                touched.
+Dequeue         Refill, then credit = max(credit - (length << 14), -2^30).
+                Grant outstanding is cleared.
+Enqueue         None.
+==============  ==============================================================
+
+When the decision and the notification of one slot name the same queue, they
+are merged in the add stage and the notification is applied first. The result
+is the one you would get with the notification one slot earlier, and the
+decision refills over zero elapsed cycles.
+
+Because a queue is granted with any credit of 0 or more, a packet can take the
+credit negative, and the debt is repaid by refill before the next grant. The
+long-term rate is the rate increment, and a queue that has been idle can send
+its burst plus one packet back to back.
+
+A credit read must see all earlier updates. The decision and debit of one
+slot share the two ports of C1, the update just ahead is bypassed into the add
+stage, and the timestamp is forwarded from all older updates to the same
+queue that is still in flight.
+
+Backlog and linking
+-------------------
+
+The backlog of each queue is a 32-bit byte count in C3.
+
+* An enqueue adds its length, saturating at 2^32 - 1 without any status bit.
+  If it takes the backlog from 0 to a nonzero value, a link is requested. An
+  enqueue of length 0 changes nothing.
+* A dequeue subtracts its length, clamped at 0. If the length exceeds the
+  backlog, the sticky bit ``STATUS.underflow`` is set. If the backlog is 0
+  afterwards, an unlink is requested.
+* A dequeue never links a queue.
+
+The buffer manager answers each issued ID with one dequeue (see
+*Hogfish-SHP Interface*, Notifications). Packets that the buffer manager holds
+across a core reset alone are unknown to the engine. Their dequeues clamp at
+zero backlog and set ``STATUS.underflow``, and such a queue is scheduled again
+only from its next enqueue.
+
+Due times
+---------
+
+The lateness of a group is ``time_now[15:0] - due``, read as a signed 16-bit
+number. A group is eligible when it is active, not locked and its lateness is
+0 or more. The tournament picks the eligible group with the largest lateness,
+and the lowest group number among equals.
+
+=====================================  =======================================
+Event                                  New due time
+=====================================  =======================================
+Activation                             ``time_now``
+Service, lateness up to 16,384         ``due + period``
+Service, lateness above 16,384         ``time_now - 16,384``
+Rotation check, lateness above 16,384  ``time_now - 16,384``
+Deactivation                           unchanged, active bit cleared
+=====================================  =======================================
+
+In each slot, stalls included, the rotation check takes the next group number
+in turn and applies its rule if that group is active and not locked. A locked
+group is being served, and the service applies the same limit.
+
+The signed compare can order due times within 32,767 cycles (273 us), and the
+rules keep the lateness of an active group inside that window:
+
+* Periods are 8 to 16,383 cycles, and a service leaves the lateness at
+  -16,383 or more.
+* The rotation check reaches each group every 3 x ``GROUPS`` cycles. A group
+  that is not served is pulled back before its lateness passes 16,384 + 192 =
+  16,576 at 64 groups.
+* The due time of an inactive group is not used, and activation sets it
+  afresh.
+
+A group is served at most once per pass through the tournament and its own
+lock window. A shorter period cannot be met, and such a group is served as
+often as it can be.
+
+Rate changes
+------------
+
+A ``SHAPE`` write (see *Hogfish-SHP Interface*, Register map) commits the
+staged rate and the burst at once, and they apply from the next refill of the
+queue. If its group field differs from the group in the profile, the change
+goes into the moves FIFO (MV, 256 entries) as a move, whether the queue is
+linked or not. A move uses the ring operations of two slots and costs at most
+six cycles, and decisions go on in both slots. Notifications processed before
+the move executes act on the old group. The write waits while the moves FIFO
+is full.
+
+Memories
+========
+
+Each macro sits behind a wrapper (``hogfish_sram_1p`` or ``hogfish_sram_2p``)
+that contains its BIST collar. A read issued in cycle c gives data from cycle
+c + 2, held until the next read. The read data bus of the macro goes straight
+into a register placed at its pins, because the slow-corner clock-to-output
+time of the 512-word macros (6.4 to 6.6 ns) leaves no room for logic in the
+8.33 ns period. ``A_DLY`` and ``B_DLY`` are tied to 1.
+
+=====  ===================================  ===============  ================================
+Macro  Cell                                 Size (um)        Word
+=====  ===================================  ===============  ================================
+NF     ``RM_IHPSG13_2P_256x32_c2_bm_bist``  702.83 x 136.97  [31] dequeue, [30:22] queue,
+                                                             [13:0] length
+EF     ``RM_IHPSG13_2P_256x16_c2_bm_bist``  419.95 x 136.97  [8:0] queue
+P      ``RM_IHPSG13_1P_512x64_c2_bm_bist``  784.48 x 191.34  [5:0] group, [29:6] rate
+                                                             increment, [45:30] burst
+C1     ``RM_IHPSG13_2P_512x32_c2_bm_bist``  685.49 x 219.77  [30:0] credit, [31] grant
+                                                             outstanding
+C2     ``RM_IHPSG13_2P_512x32_c2_bm_bist``  685.49 x 219.77  [31:0] timestamp of the last
+                                                             refill
+C3     ``RM_IHPSG13_2P_512x32_c2_bm_bist``  685.49 x 219.77  [31:0] byte backlog
+L1     ``RM_IHPSG13_2P_512x16_c2_bm_bist``  402.61 x 219.77  [8:0] next link, [9] linked
+L2     ``RM_IHPSG13_2P_512x16_c2_bm_bist``  402.61 x 219.77  [8:0] previous link
+D      ``RM_IHPSG13_1P_64x64_c2_bm_bist``   784.48 x 64.36   [8:0] head, [22:9] period
+MV     ``RM_IHPSG13_2P_256x16_c2_bm_bist``  419.95 x 136.97  [8:0] queue, [14:9] new group
+=====  ===================================  ===============  ================================
+
+The wrapper instances are named ``u_mem_`` followed by the macro name in
+lower case (``u_mem_nf``), and the macro inside each is ``u_macro``. The sizes
+are taken from the LEF files of the kit.
+
+Resets and initialisation
+=========================
+
+Each reset is active low, asserted asynchronously and released through a
+two-stage synchronizer in its own domain. Each can be applied alone.
+
+==============  ===========================================  =================
+Reset           Clears                                       Keeps
+==============  ===========================================  =================
+``rst_n``       Time base, engine state through the          Profiles (P),
+                initialisation sweep, ``STATUS``, staged     group periods
+                rate, core side of the ring crossing, MBIST  (D), ring node,
+                status. Releases the core hold.              TAP.
+``ring_rst_n``  Ring node, its word count and read-data      Everything on
+                register, ring side of the crossing. The     ``clk`` and
+                frame in flight is abandoned. Releases the   ``tck``.
+                ring hold.
+``trst_n``      TAP state (Test-Logic-Reset), instruction    Everything on
+                (IDCODE), ``test_mode``. A running MBIST is  ``clk`` and
+                aborted.                                     ``ring_clk``,
+                                                             both holds.
+==============  ===========================================  =================
+
+After a core reset the engine runs a 512-cycle initialisation sweep over
+queue index 0 to 511 and group 0 to ``GROUPS`` - 1. It sets backlog, credit,
+grant outstanding and timestamp to 0, clears both link words of each queue
+(not linked), clears the head field of each descriptor and keeps its period,
+and clears all active bits, due times and tails. The NF, EF and MV FIFOs are
+emptied. ``notify_ready`` and ``eligible_valid`` stay low from reset until the
+sweep ends, when ``STATUS`` bit 0 (initialisation done) is set. The bound on
+the rise of ``notify_ready`` is given in *Hogfish-SHP Interface*, Resets.
+
+The registers and enables that drive the P and D macros have a synchronous
+reset. An asynchronous core reset therefore lets the current access finish,
+and no pin of P or D changes inside its setup or hold window. This keeps
+profiles and periods intact across a core reset.
+
+After power-up, and after MBIST, the contents of P and D are undefined. You
+must write ``RATE``, ``SHAPE`` and ``PERIOD`` of each queue and group in use
+before the first notification.
+
+A reset on either side of the ring crossing leaves the other side idle and
+consistent (see *Hogfish-SHP Interface*, Concurrent requests).
+
+Test
+====
+
+Private instructions of the TAP select scan mode, start MBIST and read its
+status (see *Hogfish-SHP Interface*, Test access port).
+
+=========  ==================================  ===============================
+Mode       Clocks                              Use
+=========  ==================================  ===============================
+func       ``clk`` 120 MHz, ``ring_clk``       Normal operation.
+           25 MHz, ``tck`` 20 MHz
+shift      all at 20 MHz from the tester       Scan shift, ``scan_en`` high,
+                                               ``test_mode`` set.
+capture    as in func                          At-speed capture, ``scan_en``
+                                               low, ``test_mode`` set.
+mbist      as in func                          March C- on all macros,
+                                               ``test_mode`` clear.
+=========  ==================================  ===============================
+
+``test_mode`` comes straight from the instruction decode of the TAP, not
+through a synchronizer, because it must not sit in a scan chain. It is static
+in all timing modes, and each mode sets it by case analysis. While it is set,
+the reset synchronizers are bypassed, so that ``rst_n`` and ``ring_rst_n`` act
+directly, the SRAM enables are held low and the read registers of the
+wrappers are frozen.
+
+Scan
+----
+
+Scan replaces all flops of the ``clk`` and ``ring_clk`` domains, in eight
+chains balanced within two flops and ordered by placement within each root
+branch. The TAP flops are left out because they hold ``test_mode`` during
+shift. A lockup latch (``sg13g2_dllrq_1``) is placed at each change of clock
+or root branch along a chain. The root clock gates are transparent while
+``scan_en`` is high.
+
+To enter scan mode, hold ``rst_n`` and ``ring_rst_n`` low and load
+``SCAN_MODE`` into the TAP. ``test_mode`` rises at Update-IR. Keep both resets
+high during shift and capture unless a pattern tests them.
+
+Scan mode ends when another instruction becomes current, at Update-IR or in
+Test-Logic-Reset. This sets a hold in the TAP domain that keeps the core and
+the ring node in reset until ``rst_n`` and ``ring_rst_n`` are each asserted
+again. Only those resets clear the hold, and ``trst_n`` does not. When the
+core reset ends, the initialisation sweep runs, and no port accepts a transfer
+before it ends.
+
+MBIST
+-----
+
+MBIST runs a March C- test on all ten macros in parallel through their BIST
+ports, port A and then port B of each two-port macro, at 120 MHz on the bist
+branch. Addresses run from 0 to 511, and a collar ignores addresses at or
+above its depth. The data backgrounds are all 0 and all 1. The controller
+issues one operation a cycle, and a run takes 2 x 10 x 512 = 10,240 cycles plus
+a few for the read pipeline.
+
+The run starts at the Update-IR that loads ``MBIST_RUN`` and goes on to the
+end whatever instruction is loaded later. A start during a run is ignored. The
+start sets the core hold, and the engine is in reset for the whole run. A TAP
+reset (``trst_n`` or Test-Logic-Reset) aborts the run and leaves the done bit
+clear. An assertion of ``rst_n`` also aborts it, and clears the status.
+
+The status (done, fail and one fail bit per macro) is held until the next start
+or core reset. Read it with ``MBIST_STATUS`` before you reset the core. MBIST
+overwrites all tables. The engine stays held until a core reset, and a new
+configuration must follow.
+
+Clocking
+========
+
+``clk`` enters on the west edge and is buffered to the centre of the die,
+where four root branches start.
+
+======  ============================  ========================================
+Branch  Enable request                Contents
+======  ============================  ========================================
+always  none (the raw ``clk``)        Time base, reset synchronizer, NF write
+                                      port and pin registers, ring and TAP
+                                      crossings, enable requests, wake logic.
+wheel   any group active, or the      Due-time, active and tail flops,
+        engine request                tournament.
+engine  engine busy, intake pending,  Server, credit updater, link manager,
+        configuration pending,        mover, output stage, all other SRAM
+        initialisation pending or     clock pin.
+        MBIST running
+bist    MBIST running                 MBIST controller and collars.
+======  ============================  ========================================
+
+Each root gate is an ``sg13g2_slgcp_1`` inside ``hogfish_clock_gate``, with its
+test enable on ``scan_en``. A gated branch must not hold the flop that
+raises its own enable. Each enable request is therefore registered on the
+always branch one cycle ahead of the write it serves, whether that is an
+activation, an initialisation step or a notification arriving while idle.
+
+The SRAM clock pins hang on an earlier point of their branch than the
+registers, 0.5 to 1.0 ns ahead at the slow corner. The read path is the
+critical one. After 6.6 ns of clock-to-output and 0.25 ns of uncertainty,
+1.48 ns of the 8.33 ns period is left for the wire to the read register and
+its setup, and the early clock adds 0.5 to 1.0 ns to that. On the input side
+the early clock covers the same amount of the input hold of the macro, which
+is up to 1.03 ns. The exact offset is set from the timing reports at both
+corners.
+
+With no backlog only the always branch, the ring domain and the TAP toggle.
+Idle power must stay under 15% of the power of the sustained workload.
+
+``clk``, ``ring_clk`` and ``tck`` are mutually asynchronous. The ring crossing
+is a four-phase request and acknowledge handshake with two-stage
+synchronizers each way, and address, data and operation are held stable while
+the request is open. The MBIST start and status cross between ``tck`` and
+``clk`` through synchronizers. All paths between the domains are held to one
+core period (8.33 ns) by a maximum-delay constraint.
+
+Floorplan
+=========
+
+The core is near-square, with aspect at most 1.3, and its area is the cell
+area plus the macro area, divided by a utilization of 0.52.
+
+The ten macros take 1.041 mm\ :sup:`2`. Macros are not rotated. Their pins lie
+on Metal2 along the south edge in orientation R0, and a macro whose pins must
+face north is mirrored (MX). Each macro faces its pins to the band of logic
+that owns it. Macros block Metal1 to Metal4, and signals cross them only on
+Metal5, east to west. Halos are 40 um on the pin edge and 10 um on the other
+three edges, including edges that face the core boundary.
+
+============  =========  ===================  ==========  ==========  ========
+Row           Pins face  Macros, west to      Macros      With        Height
+                         east                 (um)        halos (um)  (um)
+============  =========  ===================  ==========  ==========  ========
+North edge    south      NF, pin gap, L2, MV  1,525.39    1,585.39    219.77
+Spine, upper  north      C3, gap, L1          1,088.10    1,128.10    219.77
+Spine, lower  south      P, gap, D            1,568.96    1,608.96    191.34
+South edge    north      C1, C2, EF           1,790.93    1,850.93    219.77
+============  =========  ===================  ==========  ==========  ========
+
+The south row is the widest at 1,851 um, so the core is 1,860 um wide. For the
+planned cell area of about 0.50 mm\ :sup:`2` the core area is (0.50 + 1.041) /
+0.52 = 2.963 mm\ :sup:`2`, and its height 1,593 um, rounded up to 1,600 um.
+The figures below are estimates. After the first synthesis the height becomes
+(cell area + 1.041 mm\ :sup:`2`) / (0.52 x 1,860 um).
+
+=======================================  =====================================
+Figure (estimate)                        Value
+=======================================  =====================================
+Core                                     1,860 x 1,600 um, 2.976 mm\ :sup:`2`
+Aspect                                   1.16
+Utilization                              0.518
+Macro height, four rows                  850.65 um
+Halos, four rows (10 + 40 each)          200 um
+Left for the two logic bands             549 um, about 275 um each
+Spine gap, at most                       251 um, set by the lower spine row
+North gap for ring and TAP pins          275 um
+Area outside macros and halos            1.59 mm\ :sup:`2`, a third of it cells
+=======================================  =====================================
+
+The two spine rows stand 20 um apart (two 10 um halos). The spine gaps are
+aligned and about 200 um wide, and they carry all paths between the bands and
+the clock trunk. The upper band holds the notification intake (west), the link
+manager, the mover, the ring node and the TAP (north centre). The lower band
+holds the wheel under D, the group server, the credit updater against C1 and
+C2, and the output stage in the east beside EF.
+
+Pins are placed as follows: the notification pins, ``clk``, ``rst_n``,
+``scan_en`` and ``scan_in`` on the west edge, the eligible pins and
+``scan_out`` on the east edge, and the ring and TAP pins in the north gap. The
+floorplan check in CI holds macro orientation, pin edges, halos, aspect and
+utilization to this section.
+
+Power
+=====
+
+The grid uses TopMetal2 (horizontal) and TopMetal1 (vertical) over the whole
+block, Metal5 straps across the Metal4 supply pins of the macros and over the
+rows, and Metal1 followpins. Each rail is fed from six TopMetal2 taps, three on
+the north edge and three on the south edge.
+
+The static drop budget is 2% of the supply at 1.25 times the power of the
+sustained workload. Static drop is linear in current, so the limit at the
+power of the workload itself is 2% / 1.25 = 1.6%, which is 19.2 mV at 1.2 V.
+That is the figure that signoff holds. Current density must stay under 70% of
+the limit in the technology LEF at 1.25 times the workload power, which is 56%
+at the workload power. A project script reads it from the grid analysis.
+
+I/O timing
+==========
+
+The budget outside the block is given for each port in *Hogfish-SHP
+Interface*, Ports, which also describes the pin registers. The block has what
+is left of the period after that budget and 0.25 ns of setup uncertainty.
+
+================  ===========  ============  =====================
+Interface         Period (ns)  Outside (ns)  Inside the block (ns)
+================  ===========  ============  =====================
+Notifications     8.33         3.3           4.78
+Eligible queues   8.33         3.75          4.33
+Register ring     40           20            19.75
+TAP, scan shift   50           25            24.75
+================  ===========  ============  =====================
+
+For timing, clock ports are driven by ``sg13g2_buf_8`` and all other ports by
+``sg13g2_buf_4`` with a load of 20 fF.
