@@ -1,0 +1,389 @@
+// Due-time wheel
+
+module hogfish_wheel
+  import hogfish_pkg::*;
+#(
+  parameter int GROUPS = 64
+) (
+  input  logic clk_wheel,
+  input  logic rst_n,
+  input  logic [DUE_BITS-1:0] time_now,
+  input  logic [2:0] phase,
+  input  logic serve_allow,
+  input  logic [GROUPS-1:0] ring_mask,
+  output logic accept,
+  output logic [GROUP_BITS-1:0] accept_group,
+  output logic serve_valid,
+  output logic [GROUP_BITS-1:0] serve_group,
+  input  logic [QUEUE_BITS-1:0] served_head,
+  input  logic [PERIOD_BITS-1:0] served_period,
+  input  logic ring_update,
+  input  logic [GROUP_BITS-1:0] ring_group,
+  input  logic ring_activate,
+  input  logic [GROUP_BITS-1:0] ring_activate_group,
+  input  logic ring_deactivate,
+  input  logic ring_tail_write,
+  input  logic [QUEUE_BITS-1:0] ring_tail,
+  input  logic [GROUP_BITS-1:0] ring_read_group,
+  output logic [QUEUE_BITS-1:0] ring_read_tail,
+  output logic ring_read_active,
+  output logic any_active
+);
+
+  localparam int SLOTS = 1 << GROUP_BITS;
+  localparam logic [DUE_BITS-1:0] LATE_STEP = DUE_BITS'(LATE_LIMIT);
+
+  logic [DUE_BITS-1:0] due [GROUPS];
+  logic [QUEUE_BITS-1:0] tail [GROUPS];
+  logic [GROUPS-1:0] active;
+
+  logic [DUE_BITS-1:0] due_view [SLOTS];
+  logic [QUEUE_BITS-1:0] tail_view [SLOTS];
+  logic [SLOTS-1:0] active_view;
+  logic [SLOTS-1:0] mask_view;
+  logic [SLOTS-1:0] served_view;
+
+  logic [GROUPS-1:0] served_mask;
+  logic [GROUPS-1:0] served_mask_next;
+
+  logic [SLOTS-1:0] entry_valid;
+  logic [DUE_BITS-1:0] entry_due [SLOTS];
+
+  logic [SLOTS/2-1:0] level1_valid;
+  logic [DUE_BITS-1:0] level1_due [SLOTS/2];
+  logic [GROUP_BITS-1:0] level1_index [SLOTS/2];
+  logic [SLOTS/4-1:0] level2_valid;
+  logic [DUE_BITS-1:0] level2_due [SLOTS/4];
+  logic [GROUP_BITS-1:0] level2_index [SLOTS/4];
+
+  logic [SLOTS/4-1:0] stage1_valid;
+  logic [DUE_BITS-1:0] stage1_due [SLOTS/4];
+  logic [GROUP_BITS-1:0] stage1_index [SLOTS/4];
+
+  logic [SLOTS/8-1:0] level3_valid;
+  logic [DUE_BITS-1:0] level3_due [SLOTS/8];
+  logic [GROUP_BITS-1:0] level3_index [SLOTS/8];
+  logic [SLOTS/16-1:0] level4_valid;
+  logic [DUE_BITS-1:0] level4_due [SLOTS/16];
+  logic [GROUP_BITS-1:0] level4_index [SLOTS/16];
+
+  logic [SLOTS/16-1:0] stage2_valid;
+  logic [DUE_BITS-1:0] stage2_due [SLOTS/16];
+  logic [GROUP_BITS-1:0] stage2_index [SLOTS/16];
+
+  logic [1:0] level5_valid;
+  logic [DUE_BITS-1:0] level5_due [2];
+  logic [GROUP_BITS-1:0] level5_index [2];
+  logic winner_valid;
+  logic [DUE_BITS-1:0] winner_due;
+  logic [GROUP_BITS-1:0] winner_index;
+
+  logic served1_valid;
+  logic [GROUP_BITS-1:0] served1_group;
+  logic served2_valid;
+  logic [GROUP_BITS-1:0] served2_group;
+  logic [DUE_BITS-1:0] served_due;
+  logic [DUE_BITS-1:0] served_lateness;
+  logic served_late;
+  logic [DUE_BITS-1:0] served_due_next;
+
+  logic [GROUP_BITS-1:0] rotation_group;
+  logic [DUE_BITS-1:0] rotation_due;
+  logic rotation_armed;
+  logic [DUE_BITS-1:0] rotation_lateness;
+  logic rotation_write;
+
+  logic [GROUPS-1:0] write_served;
+  logic [GROUPS-1:0] write_due;
+  logic [GROUPS-1:0] write_ring;
+  logic [GROUPS-1:0] write_tail;
+  logic [GROUPS-1:0] write_activate;
+  logic [DUE_BITS-1:0] due_write_value;
+  logic [QUEUE_BITS-1:0] tail_write_value;
+
+  // Order two times modulo 2^16
+  // This is the sign of first - second, written as a compare so that no full subtractor
+  // is built for each of the 64 entries.
+  function automatic logic precedes(input logic [DUE_BITS-1:0] first, input logic [DUE_BITS-1:0] second);
+    return first[DUE_BITS-1] ^ second[DUE_BITS-1] ^ (first[DUE_BITS-2:0] < second[DUE_BITS-2:0]);
+  endfunction
+
+  // Pick the more overdue entry
+  // Both entries are due, so their lateness lies in 0 to 32,767 and the difference of the
+  // due times orders them without wrapping.
+  function automatic logic pick_right(
+    input logic left_valid,
+    input logic [DUE_BITS-1:0] left_due,
+    input logic right_valid,
+    input logic [DUE_BITS-1:0] right_due
+  );
+    return right_valid & (~left_valid | (~precedes(left_due, right_due) & (left_due != right_due)));
+  endfunction
+
+  function automatic logic beyond_limit(input logic [DUE_BITS-1:0] lateness);
+    return (lateness[DUE_BITS-1:DUE_BITS-2] == 2'b01) & (lateness[DUE_BITS-3:0] != '0);
+  endfunction
+
+  // Pad the group arrays to a full tournament
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_view
+    if (slot < GROUPS) begin : g_used
+      assign due_view[slot] = due[slot];
+      assign tail_view[slot] = tail[slot];
+      assign active_view[slot] = active[slot];
+      assign mask_view[slot] = ring_mask[slot] | served_mask[slot];
+      assign served_view[slot] = served_mask[slot];
+    end else begin : g_unused
+      assign due_view[slot] = '0;
+      assign tail_view[slot] = '0;
+      assign active_view[slot] = 1'b0;
+      assign mask_view[slot] = 1'b1;
+      assign served_view[slot] = 1'b1;
+    end
+  end
+
+  // Enter every active, unmasked group that is due
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      entry_valid[slot] = active_view[slot] & ~mask_view[slot] & ~precedes(time_now, due_view[slot]);
+      entry_due[slot] = due_view[slot];
+    end
+  end
+
+  // Compare levels 1 and 2
+  always_comb begin
+    for (int pair = 0; pair < SLOTS / 2; pair++) begin
+      if (pick_right(entry_valid[2*pair], entry_due[2*pair], entry_valid[2*pair+1], entry_due[2*pair+1])) begin
+        level1_valid[pair] = 1'b1;
+        level1_due[pair] = entry_due[2*pair+1];
+        level1_index[pair] = GROUP_BITS'(2 * pair + 1);
+      end else begin
+        level1_valid[pair] = entry_valid[2*pair];
+        level1_due[pair] = entry_due[2*pair];
+        level1_index[pair] = GROUP_BITS'(2 * pair);
+      end
+    end
+    for (int pair = 0; pair < SLOTS / 4; pair++) begin
+      if (pick_right(level1_valid[2*pair], level1_due[2*pair], level1_valid[2*pair+1], level1_due[2*pair+1])) begin
+        level2_valid[pair] = 1'b1;
+        level2_due[pair] = level1_due[2*pair+1];
+        level2_index[pair] = level1_index[2*pair+1];
+      end else begin
+        level2_valid[pair] = level1_valid[2*pair];
+        level2_due[pair] = level1_due[2*pair];
+        level2_index[pair] = level1_index[2*pair];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_wheel or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_valid <= '0;
+    end else begin
+      stage1_valid <= level2_valid;
+    end
+  end
+
+  always_ff @(posedge clk_wheel) begin
+    stage1_due <= level2_due;
+    stage1_index <= level2_index;
+  end
+
+  // Compare levels 3 and 4
+  always_comb begin
+    for (int pair = 0; pair < SLOTS / 8; pair++) begin
+      if (pick_right(stage1_valid[2*pair], stage1_due[2*pair], stage1_valid[2*pair+1], stage1_due[2*pair+1])) begin
+        level3_valid[pair] = 1'b1;
+        level3_due[pair] = stage1_due[2*pair+1];
+        level3_index[pair] = stage1_index[2*pair+1];
+      end else begin
+        level3_valid[pair] = stage1_valid[2*pair];
+        level3_due[pair] = stage1_due[2*pair];
+        level3_index[pair] = stage1_index[2*pair];
+      end
+    end
+    for (int pair = 0; pair < SLOTS / 16; pair++) begin
+      if (pick_right(level3_valid[2*pair], level3_due[2*pair], level3_valid[2*pair+1], level3_due[2*pair+1])) begin
+        level4_valid[pair] = 1'b1;
+        level4_due[pair] = level3_due[2*pair+1];
+        level4_index[pair] = level3_index[2*pair+1];
+      end else begin
+        level4_valid[pair] = level3_valid[2*pair];
+        level4_due[pair] = level3_due[2*pair];
+        level4_index[pair] = level3_index[2*pair];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_wheel or negedge rst_n) begin
+    if (!rst_n) begin
+      stage2_valid <= '0;
+    end else begin
+      stage2_valid <= level4_valid;
+    end
+  end
+
+  always_ff @(posedge clk_wheel) begin
+    stage2_due <= level4_due;
+    stage2_index <= level4_index;
+  end
+
+  // Compare levels 5 and 6
+  always_comb begin
+    for (int pair = 0; pair < 2; pair++) begin
+      if (pick_right(stage2_valid[2*pair], stage2_due[2*pair], stage2_valid[2*pair+1], stage2_due[2*pair+1])) begin
+        level5_valid[pair] = 1'b1;
+        level5_due[pair] = stage2_due[2*pair+1];
+        level5_index[pair] = stage2_index[2*pair+1];
+      end else begin
+        level5_valid[pair] = stage2_valid[2*pair];
+        level5_due[pair] = stage2_due[2*pair];
+        level5_index[pair] = stage2_index[2*pair];
+      end
+    end
+    if (pick_right(level5_valid[0], level5_due[0], level5_valid[1], level5_due[1])) begin
+      winner_valid = 1'b1;
+      winner_due = level5_due[1];
+      winner_index = level5_index[1];
+    end else begin
+      winner_valid = level5_valid[0];
+      winner_due = level5_due[0];
+      winner_index = level5_index[0];
+    end
+  end
+
+  // Accept the winner
+  // A winner whose group was served in the last three cycles is dropped. The entry mask
+  // normally keeps it out, so this only guards the slot boundary.
+  assign accept = phase[2] & serve_allow & winner_valid & ~served_view[winner_index];
+  assign accept_group = winner_index;
+
+  // Track the served groups
+  always_ff @(posedge clk_wheel or negedge rst_n) begin
+    if (!rst_n) begin
+      serve_valid <= 1'b0;
+      served1_valid <= 1'b0;
+      served2_valid <= 1'b0;
+    end else begin
+      serve_valid <= accept;
+      served1_valid <= serve_valid;
+      served2_valid <= served1_valid;
+    end
+  end
+
+  always_ff @(posedge clk_wheel) begin
+    serve_group <= winner_index;
+    served1_group <= serve_group;
+    served2_group <= served1_group;
+  end
+
+  // Mask served groups for three cycles
+  // A tournament that enters three cycles after the descriptor read can only reach the
+  // next descriptor read, which follows the descriptor write of this decision.
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      served_mask_next[group] = (accept & (accept_group == GROUP_BITS'(group))) |
+                                (serve_valid & (serve_group == GROUP_BITS'(group))) |
+                                (served1_valid & (served1_group == GROUP_BITS'(group)));
+    end
+  end
+
+  always_ff @(posedge clk_wheel or negedge rst_n) begin
+    if (!rst_n) begin
+      served_mask <= '0;
+    end else begin
+      served_mask <= served_mask_next;
+    end
+  end
+
+  // Advance the served due time
+  // The due time travels with the winner, so no group mux is needed. Nothing else writes the
+  // due time of an unmasked, active group between tournament entry and service.
+  always_ff @(posedge clk_wheel) begin
+    if (accept) begin
+      served_due <= winner_due;
+    end
+    if (served1_valid) begin
+      served_late <= beyond_limit(served_lateness);
+    end
+  end
+
+  assign served_lateness = time_now - served_due;
+  assign served_due_next = served_late ? time_now - LATE_STEP : served_due + DUE_BITS'(served_period);
+
+  // Rotate the lateness check
+  always_ff @(posedge clk_wheel or negedge rst_n) begin
+    if (!rst_n) begin
+      rotation_group <= '0;
+      rotation_armed <= 1'b0;
+    end else if (phase[0]) begin
+      rotation_armed <= active_view[rotation_group] & ~mask_view[rotation_group];
+    end else if (phase[1]) begin
+      rotation_armed <= 1'b0;
+      if (rotation_group == GROUP_BITS'(GROUPS - 1)) begin
+        rotation_group <= '0;
+      end else begin
+        rotation_group <= rotation_group + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_wheel) begin
+    if (phase[0]) begin
+      rotation_due <= due_view[rotation_group];
+    end
+  end
+
+  assign rotation_lateness = time_now - rotation_due;
+  assign rotation_write = phase[1] & rotation_armed & ~mask_view[rotation_group] & beyond_limit(rotation_lateness);
+
+  // Decode the writers
+  // Service writes in the third cycle of the slot, the rotation in the second and the tail
+  // updates of ring operations in the first, so they share one bus each. An activation
+  // comes in the third cycle beside a service and has its own path.
+  assign due_write_value = served2_valid ? served_due_next : time_now - LATE_STEP;
+  assign tail_write_value = served2_valid ? served_head : ring_tail;
+
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      write_served[group] = served2_valid & (served2_group == GROUP_BITS'(group));
+      write_due[group] = write_served[group] | (rotation_write & (rotation_group == GROUP_BITS'(group)));
+      write_activate[group] = ring_activate & (ring_activate_group == GROUP_BITS'(group));
+      write_ring[group] = ring_update & (ring_group == GROUP_BITS'(group));
+      write_tail[group] = write_served[group] | (write_ring[group] & ring_tail_write);
+    end
+  end
+
+  // Write the group state
+  // Writers own disjoint groups in any one cycle: the locks and masks keep a served group,
+  // a group under a ring operation and the rotated group apart.
+  always_ff @(posedge clk_wheel or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= '0;
+      for (int group = 0; group < GROUPS; group++) begin
+        due[group] <= '0;
+        tail[group] <= '0;
+      end
+    end else begin
+      for (int group = 0; group < GROUPS; group++) begin
+        if (write_activate[group]) begin
+          active[group] <= 1'b1;
+          due[group] <= time_now;
+        end else if (write_due[group]) begin
+          due[group] <= due_write_value;
+        end
+        if (write_tail[group]) begin
+          tail[group] <= tail_write_value;
+        end
+        if (write_ring[group] & ring_deactivate) begin
+          active[group] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Answer the ring operations
+  assign ring_read_tail = tail_view[ring_read_group];
+  assign ring_read_active = active_view[ring_read_group];
+  assign any_active = |active;
+
+endmodule
