@@ -1,0 +1,47 @@
+# Hogfish placement
+
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set density $::env(PLACE_DENSITY)
+
+# Spread the cells once for wire length, to order the scan chains
+global_placement -skip_io -density $density
+source flow/scan_stitch.tcl
+
+# Place again for timing with the chains and lockup latches in
+global_placement -timing_driven -density $density
+
+# Buffer ports and repair slew, load and fanout
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+detailed_placement
+
+# Repair again on legal places, since legalizing moves some cells far from where
+# the first repair saw them
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# Report timing at both corners with ideal clocks
+estimate_parasitics -placement
+check_setup -verbose > $results/check_setup.rpt
+report_checks -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 -sort_by_slack -fields {slew capacitance fanout} -digits 3 > $results/setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 30 -endpoint_path_count 1 -sort_by_slack -digits 3 > $results/hold_fast.rpt
+report_design_area
+
+# Add the tool's own breakdown of late paths where it has one
+if {[info exists ::env(PLACE_REPORTS)]} {
+    source $::env(PLACE_REPORTS)
+}
+puts [format "Place: setup WNS %.3f ns, TNS %.2f ns at slow" [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
+puts [format "Place: hold WNS %.3f ns at fast" [worst_slack -min -corner fast]]
+
+write_db $results/placed.odb
+write_def $results/placed.def
+write_verilog $results/placed.v
