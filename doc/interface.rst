@@ -61,12 +61,12 @@ rule on ``notify_valid`` between transfers.
 
 The buffer manager sends an enqueue for each packet it stores and a dequeue
 for each packet it sends, with the length of that packet. It must answer each
-ID it receives with one dequeue and no more. A queue can be granted once
-more after the dequeue of its last packet, while its unlink is still queued.
-The buffer manager answers such an ID with a dequeue of length 0, which only
-refills the credit and clears grant outstanding. A dequeue that answers no ID
-(a flushed packet, for example) is accepted and debits the credit in the same
-way. An enqueue of length 0 is ignored.
+ID it receives with one dequeue and no more. The engine never issues an ID for
+a queue whose backlog is 0, so every ID can be answered with a packet. The
+dequeue that empties a queue leaves its grant outstanding bit set, and the
+enqueue that makes the backlog nonzero again clears it. A dequeue that answers
+no ID (a flushed packet, for example) is accepted and debits the credit in the
+same way. An enqueue of length 0 is ignored.
 
 ``notify_ready`` is driven from a register. The notification FIFO holds 256
 entries and the engine takes one per slot (40 M/s). ``notify_ready`` falls
@@ -249,14 +249,15 @@ Concurrent requests
        new queue joins the ring before or after the head moves on.
      - Both ring orders. Each linked queue is served once per round.
    * - Decision and unlink on one group
-     - One after the other, in either order. If the decision goes first it
-       can grant the queue being unlinked once more.
-     - An extra ID for a queue whose backlog has just reached 0, answered
-       with a dequeue of length 0.
-   * - Decision and debit on one queue in one slot
-     - Merged. The debit is applied first, then the decision, which refills
-       over zero cycles.
-     - Credit and grant outstanding as if the debit came one slot earlier.
+     - One after the other, in either order. A decision that reaches the
+       queue before its unlink finds grant outstanding set by the dequeue
+       that emptied it and issues nothing.
+     - No ID for a queue whose backlog is 0.
+   * - Decision and notification on one queue in one slot
+     - Merged. The notification is applied first, then the decision, which
+       refills over zero cycles.
+     - Credit and grant outstanding as if the notification came one slot
+       earlier.
    * - Decision and debit on one queue in adjacent slots
      - Applied in slot order, each refilling from the timestamp that the
        other wrote.
@@ -291,7 +292,7 @@ Concurrent requests
      - ``notify_ready``, busy frames, TAP state.
    * - Dequeue larger than the backlog
      - Backlog clamped at 0, ``STATUS.underflow`` set, full length debited,
-       grant outstanding cleared, queue unlinked if linked.
+       grant outstanding set, queue unlinked if linked.
      - ``STATUS`` bit 1, ``BACKLOG`` 0, ``CREDIT``.
    * - Dequeue with no grant outstanding
      - Executed as any other dequeue, with no error.

@@ -26,7 +26,7 @@ Module                     Work
 ``hogfish_server``         Decision stages from descriptor read to descriptor
                            write
 ``hogfish_credit``         Credit and timestamp updates for decisions (lane A)
-                           and dequeues (lane B), multiplier, bypass, push
+                           and notifications (lane B), multiplier, bypass, push
 ``hogfish_link``           Notification intake side, backlog, link and unlink
                            requests, underflow
 ``hogfish_ring_ops``       Ordered queue of ring operations, profile fetch,
@@ -37,16 +37,19 @@ Module                     Work
                            a request on the always branch
 ``hogfish_sequencer``      Slot counter, initialisation sweep, initialisation
                            request
-``hogfish_time_base``      ``time_now``
+``hogfish_time_base``      ``time_now`` and the copy that the tournament reads
 ``hogfish_mem_port``       Pin registers of one macro port (one per port)
 =========================  =====================================================
 
 Every address, enable, data and mask pin of a macro comes from a register in
 ``hogfish_mem_port``. The requests of the units are merged before that
 register, which is possible because each request owns fixed cycles of the
-slot. The one exception is the late read of a decision, in which the head
-returned by the descriptor read drives the address of P, C2 port A and L1
-port A directly from the read register of D, through one 2:1 multiplexer.
+slot. There are two exceptions, both late reads through one 2:1 multiplexer
+in front of the address pins. The descriptor read of a decision takes its
+address from the wheel's copy of the tournament winner, so the accept only
+sets the read select of D. The head returned by that read then drives the
+address of P, C2 port A and L1 port A directly from the read register of D.
+Data and mask registers load only on writes.
 
 Slot reservation table
 ======================
@@ -68,9 +71,11 @@ P       fetch (read, or write  read, notification n   read, decision n
         of a move), or
         configuration
 C1 A    read, configuration    read, decision n - 1   write, decision n - 2
-C1 B    \-                     read, debit n - 1      write, debit n - 2
+C1 B    \-                     read, notification     write, notification
+                               n - 1                  n - 2
 C2 A    write, decision n - 2  \-                     read, decision n
-C2 B    write, debit n - 2     read, debit n          \-
+C2 B    write, notification    read, notification n   \-
+        n - 2
 C3 A    read, configuration    read, notification n   \-
 C3 B    \-                     \-                     write, notification
                                                       n - 1
@@ -95,10 +100,12 @@ MV A    Write of a new move, in any cycle
 MV B    Read of the oldest move, in any cycle
 ======  ======================================================================
 
-The debit of an update is the credit work of its notification, and exists
-only for a dequeue. A decision and a debit that name the same queue in one
-update are merged (see `Credit pipeline`_), and then only port B reads and
-writes C1, and only port B writes C2.
+Lane B of an update is the credit work of its notification. It writes C1
+for a dequeue, for an enqueue that makes the backlog nonzero and for a merged
+decision, and it writes C2 only for a dequeue or a merged decision. A
+decision and a notification that name the same queue in one update are merged
+(see `Credit pipeline`_), and then only port B reads and writes C1, and only
+port B writes C2.
 
 During the initialisation sweep the table does not apply (see
 `Initialisation sweep`_).
@@ -111,16 +118,27 @@ a slot. The winner must be valid, the eligible FIFO must report room for
 eight more IDs, and the sweep must be over. The winner's group and due time
 are registered, and its descriptor is read in the next cycle.
 
+The tournament keys are due times. Each group enters when it is active,
+unmasked and due against ``entry_time``, a copy of the low 16 bits of
+``time_now`` that only the tournament reads. Two entries are ordered by the
+sign of the 16-bit difference of their due times, which is exact because every
+entry has a lateness of 0 to 32,767 cycles, and an equal due time goes to the
+lower group number. The compares are built as halving trees. The first stage
+compares pairs at two levels (64 to 16). The second and third stages each
+choose one of four by comparing all six pairs at once (16 to 4, then 4 to 1),
+so each costs one compare and one select.
+
 ================  ============================================================
 Cycle             Step
 ================  ============================================================
-S - 3 to S - 1    Tournament. Entry and two compare levels, two levels, and
-                  the last two levels with the accept.
+S - 3 to S - 1    Tournament. Entry and two compare levels, one choice of
+                  four, and the last choice of four with the accept.
 S                 Descriptor (D) read.
 S + 1             The due time is tested against 16,384 cycles of lateness.
 S + 2             Head and period in the D read register. P, C2 A and L1 A read
                   the head (late address). New due time and the new tail (the
-                  old head) are written into the wheel.
+                  old head) are written into the wheel. Each bank of 16 groups
+                  adds the period to its own copy of the served due time.
 S + 4             Profile, timestamp and next link in their read registers.
                   Elapsed time. The next link goes to the D write register.
 S + 5             First multiply stage. D write of the new head.
@@ -164,7 +182,9 @@ decision the group can get next.
   to S + 2). Its new due time is written at the end of S + 2, so the entry at
   S + 3 sees it and its next descriptor read can be at S + 6, after the
   descriptor write at S + 5. A group is therefore served at most once every
-  six cycles.
+  six cycles. The mask at S is decoded from the serve register of the wheel
+  and the mask at S + 1 and S + 2 is registered, so the accept drives no
+  mask flop.
 * The ring mask holds a group from the cycle after its ring operation has
   fetched the profile until the wheel shows the effect of the operation (see
   `Ring operations`_).
@@ -176,9 +196,11 @@ group is skipped because the service or ring operation that holds it writes
 its due time itself. The lateness of an active group therefore stays at or
 below 16,384 + 3 x ``GROUPS`` + 1 cycles.
 
-The wheel checks the accepted winner against the served mask once more and
-drops it if it was served in the three cycles before, in which case the slot
-has no decision. With the masks above this does not happen, and a ring
+The wheel checks the winner against the served mask once more and drops it
+if it was served in the three cycles before, in which case the slot has no
+decision. The four candidates of the last stage are compared with the three
+served groups beside the last two compare levels, and the result travels
+with the winner. With the masks above this does not happen, and a ring
 operation never opens a group for which a winner is in flight, so no decision
 is ever dropped because of a ring operation.
 
@@ -186,11 +208,11 @@ Credit pipeline
 ===============
 
 Each slot carries one update, made of the decision of the slot (lane A) and
-the debit of its notification (lane B). Both lanes use the same update time
-t, the value of ``time_now`` in cycle S + 3.
+the credit work of its notification (lane B). Both lanes use the same update
+time t, the value of ``time_now`` in cycle S + 3.
 
 =====  ===================================  ===================================
-Cycle  Lane A (decision)                    Lane B (debit)
+Cycle  Lane A (decision)                    Lane B (notification)
 =====  ===================================  ===================================
 S - 1                                       Notification taken from the intake
 S + 1                                       P, C3 A and C2 B read. Forward
@@ -200,9 +222,10 @@ S + 2  P and C2 A read. Merge check and     Backlog data arrives at S + 3
 S + 3                                       Elapsed time (t = ``time_now``)
 S + 4  Elapsed time. C1 A read              First multiply stage. C1 B read
 S + 5  First multiply stage                 Second multiply stage
-S + 6  Second multiply stage. C2 A write    C2 B write of t. Bypass check
-       of t. Bypass check
-S + 7  Add, clamp, eligibility              Add, clamp, debit
+S + 6  Second multiply stage. C2 A write    C2 B write of t. Bypass check.
+       of t. Bypass check                   Backlog outcome sampled
+S + 7  Add, clamp, eligibility              Add, clamp, debit, grant
+                                            outstanding
 S + 8  C1 A write. Push                     C1 B write
 =====  ===================================  ===================================
 
@@ -215,14 +238,26 @@ decides the clamp, and credit + refill - length, and one multiplexer picks
 burst - length or the second sum. The result is floored at -2^30. A decision
 issues its ID when the result is 0 or more and grant outstanding was clear.
 
+Grant outstanding
+-----------------
+
+The link manager holds the outcome of each notification's backlog update for
+one slot, and lane B samples it in cycle S + 6. A dequeue that leaves the
+backlog at 0, a clamped one included, sets grant outstanding, and any other
+dequeue clears it. An enqueue that takes the backlog from 0 to a nonzero value
+clears it and leaves the credit as read. Any other enqueue writes nothing
+unless it is merged with a decision. A queue keeps its ring place until its
+unlink executes, and this rule keeps the decisions that reach it meanwhile from
+issuing an ID for it.
+
 Timestamp forwarding
 --------------------
 
 An update writes C2 in cycle 0 of the slot after next, while the next update
 reads C2 in cycles 1 and 2 of its own slot, before that write. When a lane of
-update n names a queue that either lane of update n - 1 named, its elapsed
-time is taken from the update time of n - 1 instead of the timestamp read
-from C2. Update n - 2 has written C2 by the time update n reads it, so one
+update n names a queue whose timestamp update n - 1 wrote (its decision, or a
+dequeue in lane B), its elapsed time is taken from the update time of n - 1
+instead of the timestamp read from C2. Update n - 2 has written C2 by the time update n reads it, so one
 update of forwarding covers every read.
 
 Credit bypass
@@ -237,15 +272,16 @@ sees only a registered select. The results of update n - 1 stay in registers
 for one slot for this purpose. Update n - 2 has written C1 before update n
 reads it.
 
-Merge of decision and debit
----------------------------
+Merge of decision and notification
+----------------------------------
 
-When the decision and the debit of one slot name the same queue, lane A does
-not read C1, does not write C1 or C2, and lane B carries both. Lane B refills
-once, subtracts the length, clears grant outstanding and then applies the
-decision to the result, so the ID is issued and grant outstanding set when
-the result is 0 or more. This is the result you get with the notification one
-slot earlier and a decision that refills over zero cycles.
+When the decision and the notification of one slot name the same queue, lane A
+does not read C1, does not write C1 or C2, and lane B carries both. Lane B
+refills once, subtracts the length of a dequeue (an enqueue carries length 0),
+applies the grant outstanding rule of the notification and then the decision,
+so the ID is issued and grant outstanding set when the result is 0 or more and
+the bit was clear. This is the result you get with the notification one slot
+earlier and a decision that refills over zero cycles.
 
 Backlog bypass
 --------------
@@ -394,8 +430,8 @@ group                        only after the decision that read the descriptor
                              three cycles before has written its descriptor,
                              and the masked group gets no new decision until
                              the link has updated the wheel and written D.
-Decision and debit on one    In one slot they are merged in lane B, the
-queue                        notification first. In adjacent slots the
+Decision and notification    In one slot they are merged in lane B, the
+on one queue                 notification first. In adjacent slots the
                              timestamp is forwarded at the elapsed-time stage
                              and the credit bypassed at the add stage.
 Move and enqueue of one      Both pass the ordered queue. The link that the
@@ -415,8 +451,7 @@ after reset                  starts. ``notify_ready`` and ``eligible_valid``
 ===========================  =================================================
 
 A queue whose last packet is dequeued stays in its ring until the unlink
-executes, and a decision that reaches it first can grant it again once the
-dequeue has cleared grant outstanding. The buffer manager answers such an ID
-with a dequeue of length 0 (see *Hogfish-SHP Interface*, Notifications). How
-many such grants occur depends on how long the unlink waits in the ordered
-queue.
+executes. That dequeue leaves grant outstanding set (see `Grant
+outstanding`_), so a decision that reaches the queue first writes back the
+refilled credit and issues nothing, however long the unlink waits in the
+ordered queue.

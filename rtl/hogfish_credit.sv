@@ -7,15 +7,18 @@ module hogfish_credit
   input  logic rst_n,
   input  logic add_cycle,
   input  logic [TIME_BITS-1:0] time_now,
-  input  logic debit_valid,
-  input  logic [QUEUE_BITS-1:0] debit_queue,
-  input  logic [LENGTH_BITS-1:0] debit_length,
+  input  logic notice_valid,
+  input  logic notice_dequeue,
+  input  logic [QUEUE_BITS-1:0] notice_queue,
+  input  logic [LENGTH_BITS-1:0] notice_length,
+  input  logic queue_emptied,
+  input  logic queue_filled,
   input  logic decision_valid,
   input  logic [QUEUE_BITS-1:0] decision_queue,
   input  logic [RATE_BITS-1:0] profile_rate,
   input  logic [BURST_BITS-1:0] profile_burst,
   input  logic [31:0] credit_a,
-  input  logic [CREDIT_BITS-1:0] credit_b,
+  input  logic [31:0] credit_b,
   input  logic [31:0] stamp_a,
   input  logic [31:0] stamp_b,
   output logic profile_read_next,
@@ -47,18 +50,21 @@ module hogfish_credit
   localparam int SHIFT = RATE_FRACTION - CREDIT_FRACTION;
   localparam logic [CREDIT_BITS-1:0] CREDIT_FLOOR = {1'b1, {(CREDIT_BITS-1){1'b0}}};
 
-  // Debit lane (B)
-  logic [7:1] debit_stage_valid;
-  logic [QUEUE_BITS-1:0] debit_stage_queue [1:7];
-  logic [LENGTH_BITS-1:0] debit_stage_length [1:7];
-  logic [3:2] debit_forward;
-  logic [BURST_BITS-1:0] debit_burst [4:7];
-  logic [RATE_BITS-1:0] debit_rate;
-  logic [ELAPSED_BITS-1:0] debit_elapsed;
-  logic [CREDIT_BITS-1:0] debit_refill [6:7];
-  logic [SUM_BITS-1:0] debit_capped;
-  logic debit_from_a;
-  logic debit_from_b;
+  // Notification lane (B)
+  logic [7:1] notice_stage_valid;
+  logic [7:1] notice_stage_dequeue;
+  logic [QUEUE_BITS-1:0] notice_stage_queue [1:7];
+  logic [LENGTH_BITS-1:0] notice_stage_length [1:7];
+  logic [3:2] notice_forward;
+  logic [BURST_BITS-1:0] notice_burst [4:7];
+  logic [RATE_BITS-1:0] notice_rate;
+  logic [ELAPSED_BITS-1:0] notice_elapsed;
+  logic [CREDIT_BITS-1:0] notice_refill [6:7];
+  logic [SUM_BITS-1:0] notice_capped;
+  logic notice_from_a;
+  logic notice_from_b;
+  logic notice_emptied;
+  logic notice_filled;
 
   // Decision lane (A)
   logic [7:3] decision_stage_valid;
@@ -91,9 +97,11 @@ module hogfish_credit
   logic [31:0] result_b_word;
 
   logic [31:0] operand_a;
-  logic [CREDIT_BITS-1:0] operand_b;
+  logic [31:0] operand_b;
   logic [CREDIT_BITS-1:0] settled_a;
   logic [CREDIT_BITS-1:0] settled_b;
+  logic outstanding_b;
+  logic keep_b;
   logic eligible_a;
   logic eligible_b;
   logic [31:0] word_a;
@@ -102,9 +110,9 @@ module hogfish_credit
   logic write_b;
   logic issue;
 
-  logic [TIME_BITS-1:0] debit_stamp;
+  logic [TIME_BITS-1:0] notice_stamp;
   logic [TIME_BITS-1:0] decision_stamp;
-  logic [TIME_BITS-1:0] debit_gap;
+  logic [TIME_BITS-1:0] notice_gap;
   logic [TIME_BITS-1:0] decision_gap;
   logic decision_forward_late;
 
@@ -177,49 +185,58 @@ module hogfish_credit
   // Shift the valid bits
   always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
-      debit_stage_valid <= '0;
+      notice_stage_valid <= '0;
       decision_stage_valid <= '0;
     end else begin
-      debit_stage_valid <= {debit_stage_valid[6:1], debit_valid};
+      notice_stage_valid <= {notice_stage_valid[6:1], notice_valid};
       decision_stage_valid <= {decision_stage_valid[6:3], decision_valid};
     end
   end
 
-  // Shift the debit lane
+  // Shift the notification lane
+  // An enqueue carries no length, so that a decision merged with it refills like any other.
   always_ff @(posedge clk_engine) begin
-    debit_stage_queue[1] <= debit_queue;
-    debit_stage_length[1] <= debit_length;
+    notice_stage_dequeue[1] <= notice_dequeue;
+    notice_stage_queue[1] <= notice_queue;
+    notice_stage_length[1] <= notice_dequeue ? notice_length : '0;
     for (int stage = 2; stage <= 7; stage++) begin
-      debit_stage_queue[stage] <= debit_stage_queue[stage-1];
-      debit_stage_length[stage] <= debit_stage_length[stage-1];
+      notice_stage_dequeue[stage] <= notice_stage_dequeue[stage-1];
+      notice_stage_queue[stage] <= notice_stage_queue[stage-1];
+      notice_stage_length[stage] <= notice_stage_length[stage-1];
     end
 
     // Forward the timestamp
-    // The write of the update just ahead lands after this read.
-    debit_forward[2] <= (decision_stage_valid[4] & (decision_stage_queue[4] == debit_stage_queue[1])) |
-                        (debit_stage_valid[4] & (debit_stage_queue[4] == debit_stage_queue[1]));
-    debit_forward[3] <= debit_forward[2];
+    // The write of the update just ahead lands after this read. Only a dequeue writes the
+    // timestamp from this lane, or a merged decision, which the first term covers.
+    notice_forward[2] <= (decision_stage_valid[4] & (decision_stage_queue[4] == notice_stage_queue[1])) |
+                         (notice_stage_valid[4] & notice_stage_dequeue[4] &
+                          (notice_stage_queue[4] == notice_stage_queue[1]));
+    notice_forward[3] <= notice_forward[2];
 
     // Take profile and elapsed time
-    debit_burst[4] <= profile_burst;
-    debit_rate <= profile_rate;
-    debit_elapsed <= saturate_elapsed(debit_gap);
-    debit_burst[5] <= debit_burst[4];
-    debit_burst[6] <= debit_burst[5];
-    debit_burst[7] <= debit_burst[6];
+    notice_burst[4] <= profile_burst;
+    notice_rate <= profile_rate;
+    notice_elapsed <= saturate_elapsed(notice_gap);
+    notice_burst[5] <= notice_burst[4];
+    notice_burst[6] <= notice_burst[5];
+    notice_burst[7] <= notice_burst[6];
 
-    debit_refill[6] <= refill;
-    debit_refill[7] <= debit_refill[6];
-    debit_capped <= (SUM_BITS'(debit_burst[6]) << CREDIT_FRACTION) -
-                    (SUM_BITS'(debit_stage_length[6]) << CREDIT_FRACTION);
+    notice_refill[6] <= refill;
+    notice_refill[7] <= notice_refill[6];
+    notice_capped <= (SUM_BITS'(notice_burst[6]) << CREDIT_FRACTION) -
+                     (SUM_BITS'(notice_stage_length[6]) << CREDIT_FRACTION);
 
     // Pick the bypass source
-    debit_from_a <= result_a_write & (result_a_queue == debit_stage_queue[6]);
-    debit_from_b <= result_b_write & (result_b_queue == debit_stage_queue[6]);
+    notice_from_a <= result_a_write & (result_a_queue == notice_stage_queue[6]);
+    notice_from_b <= result_b_write & (result_b_queue == notice_stage_queue[6]);
+
+    // Take the backlog outcome
+    notice_emptied <= queue_emptied;
+    notice_filled <= queue_filled;
   end
 
-  assign debit_stamp = debit_forward[3] ? update_time[6] : stamp_b;
-  assign debit_gap = time_now - debit_stamp;
+  assign notice_stamp = notice_forward[3] ? update_time[6] : stamp_b;
+  assign notice_gap = time_now - notice_stamp;
 
   // Shift the decision lane
   always_ff @(posedge clk_engine) begin
@@ -227,11 +244,11 @@ module hogfish_credit
     for (int stage = 4; stage <= 7; stage++) begin
       decision_stage_queue[stage] <= decision_stage_queue[stage-1];
     end
-    decision_merged[3] <= decision_valid & debit_stage_valid[2] & (debit_stage_queue[2] == decision_queue);
+    decision_merged[3] <= decision_valid & notice_stage_valid[2] & (notice_stage_queue[2] == decision_queue);
     decision_merged[7:4] <= decision_merged[6:3];
 
     decision_forward <= (decision_stage_valid[5] & (decision_stage_queue[5] == decision_queue)) |
-                        (debit_stage_valid[5] & (debit_stage_queue[5] == decision_queue));
+                        (notice_stage_valid[5] & notice_stage_dequeue[5] & (notice_stage_queue[5] == decision_queue));
 
     decision_burst[5] <= profile_burst;
     decision_rate <= profile_rate;
@@ -262,9 +279,9 @@ module hogfish_credit
   end
 
   // Form the partial products
-  // The debit lane uses the multiplier one cycle before the decision lane of the same slot.
-  assign multiply_elapsed = debit_stage_valid[4] ? debit_elapsed : decision_elapsed;
-  assign multiply_rate = debit_stage_valid[4] ? debit_rate : decision_rate;
+  // The notification lane uses the multiplier one cycle before the decision lane of the same slot.
+  assign multiply_elapsed = notice_stage_valid[4] ? notice_elapsed : decision_elapsed;
+  assign multiply_rate = notice_stage_valid[4] ? notice_rate : decision_rate;
 
   always_ff @(posedge clk_engine) begin
     partial_low <= (PARTIAL_BITS-SHIFT)'((PARTIAL_BITS'(multiply_elapsed) *
@@ -284,27 +301,36 @@ module hogfish_credit
       operand_a = result_b_word;
     end
     operand_b = credit_b;
-    if (debit_from_a) begin
-      operand_b = result_a_word[CREDIT_BITS-1:0];
-    end else if (debit_from_b) begin
-      operand_b = result_b_word[CREDIT_BITS-1:0];
+    if (notice_from_a) begin
+      operand_b = result_a_word;
+    end else if (notice_from_b) begin
+      operand_b = result_b_word;
     end
   end
 
   // Settle both lanes
   assign settled_a = settle(operand_a[CREDIT_BITS-1:0], decision_refill, decision_burst[7], '0,
                             SUM_BITS'(decision_burst[7]) << CREDIT_FRACTION);
-  assign settled_b = settle(operand_b, debit_refill[7], debit_burst[7], debit_stage_length[7],
-                            debit_capped);
+  assign settled_b = settle(operand_b[CREDIT_BITS-1:0], notice_refill[7], notice_burst[7],
+                            notice_stage_length[7], notice_capped);
+
+  // Set grant outstanding on an empty queue
+  // A dequeue that leaves no backlog sets the bit, so the queue gets no ID while its unlink
+  // waits. The enqueue that brings the backlog back clears it, and any other enqueue keeps it.
+  assign outstanding_b = notice_stage_dequeue[7] ? notice_emptied : (~notice_filled & operand_b[C1_OUTSTANDING]);
+
+  // Keep the credit of a lone enqueue
+  assign keep_b = ~notice_stage_dequeue[7] & ~decision_merged[7];
 
   // Decide the grant
-  // On a merged slot the debit lane carries both, debit first, which clears the outstanding bit.
+  // On a merged slot the notification lane carries both, notification first.
   assign eligible_a = ~settled_a[CREDIT_BITS-1] & ~operand_a[C1_OUTSTANDING];
-  assign eligible_b = ~settled_b[CREDIT_BITS-1];
+  assign eligible_b = ~settled_b[CREDIT_BITS-1] & ~outstanding_b;
   assign word_a = {operand_a[C1_OUTSTANDING] | eligible_a, settled_a};
-  assign word_b = {decision_merged[7] & eligible_b, settled_b};
+  assign word_b = {outstanding_b | (decision_merged[7] & eligible_b),
+                   keep_b ? operand_b[CREDIT_BITS-1:0] : settled_b};
   assign write_a = decision_stage_valid[7] & ~decision_merged[7];
-  assign write_b = debit_stage_valid[7];
+  assign write_b = notice_stage_valid[7] & (notice_stage_dequeue[7] | decision_merged[7] | notice_filled);
   assign issue = decision_stage_valid[7] & (decision_merged[7] ? eligible_b : eligible_a);
 
   // Hold the results
@@ -322,7 +348,7 @@ module hogfish_credit
     if (add_cycle) begin
       result_a_queue <= decision_stage_queue[7];
       result_a_word <= word_a;
-      result_b_queue <= debit_stage_queue[7];
+      result_b_queue <= notice_stage_queue[7];
       result_b_word <= word_b;
     end
   end
@@ -340,29 +366,29 @@ module hogfish_credit
     push_queue <= decision_stage_queue[7];
   end
 
-  // Read the debit profile
-  assign profile_read_next = debit_valid;
-  assign profile_address_next = debit_queue;
+  // Read the notification profile
+  assign profile_read_next = notice_valid;
+  assign profile_address_next = notice_queue;
 
   // Read and write credit
   assign credit_a_read_next = decision_stage_valid[3] & ~decision_merged[3];
   assign credit_a_write_next = write_a;
   assign credit_a_address_next = write_a ? decision_stage_queue[7] : decision_stage_queue[3];
   assign credit_a_data_next = word_a;
-  assign credit_b_read_next = debit_stage_valid[3];
+  assign credit_b_read_next = notice_stage_valid[3];
   assign credit_b_write_next = write_b;
-  assign credit_b_address_next = write_b ? debit_stage_queue[7] : debit_stage_queue[3];
+  assign credit_b_address_next = write_b ? notice_stage_queue[7] : notice_stage_queue[3];
   assign credit_b_data_next = word_b;
 
   // Read and write timestamps
   assign stamp_a_write_next = decision_stage_valid[5] & ~decision_merged[5];
   assign stamp_a_address_next = decision_stage_queue[5];
   assign stamp_a_data_next = update_time[5];
-  assign stamp_b_read_next = debit_valid;
-  assign stamp_b_write_next = debit_stage_valid[5];
-  assign stamp_b_address_next = debit_stage_valid[5] ? debit_stage_queue[5] : debit_queue;
+  assign stamp_b_read_next = notice_valid;
+  assign stamp_b_write_next = notice_stage_valid[5] & (notice_stage_dequeue[5] | decision_merged[5]);
+  assign stamp_b_address_next = stamp_b_write_next ? notice_stage_queue[5] : notice_queue;
   assign stamp_b_data_next = update_time[5];
 
-  assign busy = debit_valid | decision_valid | (|debit_stage_valid) | (|decision_stage_valid) | push;
+  assign busy = notice_valid | decision_valid | (|notice_stage_valid) | (|decision_stage_valid) | push;
 
 endmodule

@@ -26,6 +26,7 @@ module hogfish_engine
   output logic [31:0] cfg_rdata,
   output logic wheel_enable,
   output logic engine_enable,
+  output logic init_done,
   input  logic bist_enable,
   input  logic bist_port_b,
   input  logic bist_read,
@@ -37,8 +38,8 @@ module hogfish_engine
 
   // Time and slot
   logic [TIME_BITS-1:0] time_now;
+  logic [DUE_BITS-1:0] entry_time;
   logic [2:0] phase;
-  logic init_done;
   logic init_pending;
   logic sweep_write_next;
   logic sweep_descriptor_next;
@@ -60,7 +61,7 @@ module hogfish_engine
 
   // Wheel
   logic accept;
-  logic [GROUP_BITS-1:0] accept_group;
+  logic [GROUP_BITS-1:0] descriptor_group;
   logic serve_valid;
   logic [GROUP_BITS-1:0] serve_group;
   logic any_active;
@@ -88,9 +89,12 @@ module hogfish_engine
 
   // Link manager
   logic ring_room;
-  logic debit_valid;
-  logic [QUEUE_BITS-1:0] debit_queue;
-  logic [LENGTH_BITS-1:0] debit_length;
+  logic notice_valid;
+  logic notice_dequeue;
+  logic [QUEUE_BITS-1:0] notice_queue;
+  logic [LENGTH_BITS-1:0] notice_length;
+  logic queue_emptied;
+  logic queue_filled;
   logic link_push;
   logic link_push_unlink;
   logic [QUEUE_BITS-1:0] link_push_queue;
@@ -261,7 +265,7 @@ module hogfish_engine
   logic [15:0] l2_b_q;
   logic [15:0] moves_write_q;
   logic macro_busy;
-  logic [144:0] read_unused;
+  logic [143:0] read_unused;
 
   // Mask the sweep to the head
   logic [63:0] sweep_descriptor_mask;
@@ -273,8 +277,9 @@ module hogfish_engine
 
   hogfish_time_base u_time_base (
     .clk      (clk),
-    .rst_n    (rst_n),
-    .time_now (time_now)
+    .rst_n      (rst_n),
+    .time_now   (time_now),
+    .entry_time (entry_time)
   );
 
   hogfish_sequencer #(
@@ -343,11 +348,12 @@ module hogfish_engine
     .clk_wheel           (clk_wheel),
     .rst_n               (rst_n),
     .time_now            (time_now[DUE_BITS-1:0]),
+    .entry_time          (entry_time),
     .phase               (phase),
     .serve_allow         (room & init_done),
     .ring_mask           (ring_mask),
     .accept              (accept),
-    .accept_group        (accept_group),
+    .descriptor_group    (descriptor_group),
     .serve_valid         (serve_valid),
     .serve_group         (serve_group),
     .served_head         (d_q[D_HEAD_LSB +: QUEUE_BITS]),
@@ -386,15 +392,18 @@ module hogfish_engine
     .rst_n                 (rst_n),
     .add_cycle             (phase[1]),
     .time_now              (time_now),
-    .debit_valid           (debit_valid),
-    .debit_queue           (debit_queue),
-    .debit_length          (debit_length),
+    .notice_valid          (notice_valid),
+    .notice_dequeue        (notice_dequeue),
+    .notice_queue          (notice_queue),
+    .notice_length         (notice_length),
+    .queue_emptied         (queue_emptied),
+    .queue_filled          (queue_filled),
     .decision_valid        (decision_valid),
     .decision_queue        (d_q[D_HEAD_LSB +: QUEUE_BITS]),
     .profile_rate          (p_q[P_RATE_LSB +: RATE_BITS]),
     .profile_burst         (p_q[P_BURST_LSB +: BURST_BITS]),
     .credit_a              (c1_a_q),
-    .credit_b              (c1_b_q[CREDIT_BITS-1:0]),
+    .credit_b              (c1_b_q),
     .stamp_a               (c2_a_q),
     .stamp_b               (c2_b_q),
     .profile_read_next     (credit_profile_read_next),
@@ -436,9 +445,12 @@ module hogfish_engine
     .backlog_write_next         (link_backlog_write_next),
     .backlog_write_address_next (link_backlog_write_address_next),
     .backlog_write_data_next    (link_backlog_write_data_next),
-    .debit_valid                (debit_valid),
-    .debit_queue                (debit_queue),
-    .debit_length               (debit_length),
+    .notice_valid               (notice_valid),
+    .notice_dequeue             (notice_dequeue),
+    .notice_queue               (notice_queue),
+    .notice_length              (notice_length),
+    .queue_emptied              (queue_emptied),
+    .queue_filled               (queue_filled),
     .ring_push                  (link_push),
     .ring_push_unlink           (link_push_unlink),
     .ring_push_queue            (link_push_queue),
@@ -594,24 +606,25 @@ module hogfish_engine
   );
 
   // Merge the descriptor port
+  // The decision read takes the late path, with its address from the wheel's own copy of the
+  // winner, so the accept loads one select flop here instead of the whole pin register.
   hogfish_mem_port #(
     .ADDRESS_BITS (GROUP_BITS),
     .DATA_BITS    (64),
-    .SOURCES      (5)
+    .SOURCES      (4)
   ) u_port_d (
     .clk          (clk_engine),
     .rst_n        (rst_n),
-    .read_next    ({1'b0, config_descriptor_read_next, 1'b0, 1'b0, accept}),
+    .read_next    ({1'b0, config_descriptor_read_next, 1'b0, 1'b0}),
     .write_next   ({sweep_descriptor_next, config_descriptor_write_next, ring_descriptor_write_next,
-                    server_descriptor_write_next, 1'b0}),
+                    server_descriptor_write_next}),
     .address_next ({sweep_address_next[GROUP_BITS-1:0], config_descriptor_address_next,
-                    ring_descriptor_address_next, server_descriptor_address_next, accept_group}),
-    .data_next    ({64'd0, config_descriptor_data_next, ring_descriptor_data_next, server_descriptor_data_next,
-                    64'd0}),
+                    ring_descriptor_address_next, server_descriptor_address_next}),
+    .data_next    ({64'd0, config_descriptor_data_next, ring_descriptor_data_next, server_descriptor_data_next}),
     .mask_next    ({sweep_descriptor_mask, config_descriptor_mask_next, ring_descriptor_mask_next,
-                    server_descriptor_mask_next, 64'd0}),
-    .late_next    (1'b0),
-    .late_address ('0),
+                    server_descriptor_mask_next}),
+    .late_next    (accept),
+    .late_address (descriptor_group),
     .read         (d_read),
     .write        (d_write),
     .address      (d_address),
@@ -1065,7 +1078,7 @@ module hogfish_engine
 
   // Collect the spare bits of the macro words
   assign read_unused = {moves_write_q, c3_b_q, l2_b_q, moves_read_data[15], p_q[63:P_BURST_LSB+BURST_BITS],
-                        d_q[63:D_PERIOD_LSB+PERIOD_BITS], c1_b_q[C1_OUTSTANDING], l1_a_q[15:L1_LINKED+1],
+                        d_q[63:D_PERIOD_LSB+PERIOD_BITS], l1_a_q[15:L1_LINKED+1],
                         l1_b_q[15:QUEUE_BITS], l2_a_q[15:QUEUE_BITS]};
 
 endmodule

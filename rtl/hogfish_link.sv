@@ -19,9 +19,12 @@ module hogfish_link
   output logic backlog_write_next,
   output logic [QUEUE_BITS-1:0] backlog_write_address_next,
   output logic [BACKLOG_BITS-1:0] backlog_write_data_next,
-  output logic debit_valid,
-  output logic [QUEUE_BITS-1:0] debit_queue,
-  output logic [LENGTH_BITS-1:0] debit_length,
+  output logic notice_valid,
+  output logic notice_dequeue,
+  output logic [QUEUE_BITS-1:0] notice_queue,
+  output logic [LENGTH_BITS-1:0] notice_length,
+  output logic queue_emptied,
+  output logic queue_filled,
   output logic ring_push,
   output logic ring_push_unlink,
   output logic [QUEUE_BITS-1:0] ring_push_queue,
@@ -82,10 +85,11 @@ module hogfish_link
   assign backlog_read_next = stage_valid[0];
   assign backlog_read_address_next = stage_queue[0];
 
-  // Hand over dequeues
-  assign debit_valid = stage_valid[0] & stage_dequeue[0];
-  assign debit_queue = stage_queue[0];
-  assign debit_length = stage_length[0];
+  // Hand over to the credit updater
+  assign notice_valid = stage_valid[0];
+  assign notice_dequeue = stage_dequeue[0];
+  assign notice_queue = stage_queue[0];
+  assign notice_length = stage_length[0];
 
   // Update the backlog
   assign old_backlog = stage_bypass[3] ? result_backlog : backlog;
@@ -132,6 +136,11 @@ module hogfish_link
   assign ring_push_unlink = result_unlink;
   assign ring_push_queue = result_queue;
   assign underflow = phase[1] & result_valid & result_underflow;
+
+  // Report the backlog edges
+  // The credit updater samples them in the last of the three cycles they are held.
+  assign queue_emptied = result_unlink;
+  assign queue_filled = result_link;
 
   assign busy = (|stage_valid) | result_valid;
 

@@ -25,6 +25,7 @@ module hogfish_mem_port #(
   logic write_register;
   logic late_select;
   logic any_next;
+  logic write_any_next;
   logic [ADDRESS_BITS-1:0] merged_address;
   logic [DATA_BITS-1:0] merged_data;
   logic [DATA_BITS-1:0] merged_mask;
@@ -34,6 +35,7 @@ module hogfish_mem_port #(
   // Sources own disjoint cycles of the slot, so an AND-OR merge is enough.
   always_comb begin
     any_next = 1'b0;
+    write_any_next = |write_next;
     merged_address = '0;
     merged_data = '0;
     merged_mask = '0;
@@ -63,16 +65,22 @@ module hogfish_mem_port #(
   end
 
   // Register address and data
+  // Data and mask load on writes alone, so a read request never drives their enable.
   always_ff @(posedge clk) begin
     if (any_next) begin
       address_register <= merged_address;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_any_next) begin
       data <= merged_data;
       mask <= merged_mask;
     end
   end
 
   // Drive the pins
-  // A late read takes its address straight from another read register, one mux level.
+  // A late read takes its address straight from another register, one mux level.
   assign read = read_register | late_select;
   assign write = write_register;
   assign address = late_select ? late_address : address_register;

@@ -8,11 +8,12 @@ module hogfish_wheel
   input  logic clk_wheel,
   input  logic rst_n,
   input  logic [DUE_BITS-1:0] time_now,
+  input  logic [DUE_BITS-1:0] entry_time,
   input  logic [2:0] phase,
   input  logic serve_allow,
   input  logic [GROUPS-1:0] ring_mask,
   output logic accept,
-  output logic [GROUP_BITS-1:0] accept_group,
+  output logic [GROUP_BITS-1:0] descriptor_group,
   output logic serve_valid,
   output logic [GROUP_BITS-1:0] serve_group,
   input  logic [QUEUE_BITS-1:0] served_head,
@@ -31,6 +32,8 @@ module hogfish_wheel
 );
 
   localparam int SLOTS = 1 << GROUP_BITS;
+  localparam int BANK_GROUPS = 16;
+  localparam int BANKS = (GROUPS + BANK_GROUPS - 1) / BANK_GROUPS;
   localparam logic [DUE_BITS-1:0] LATE_STEP = DUE_BITS'(LATE_LIMIT);
 
   logic [DUE_BITS-1:0] due [GROUPS];
@@ -41,8 +44,8 @@ module hogfish_wheel
   logic [QUEUE_BITS-1:0] tail_view [SLOTS];
   logic [SLOTS-1:0] active_view;
   logic [SLOTS-1:0] mask_view;
-  logic [SLOTS-1:0] served_view;
 
+  logic [GROUPS-1:0] served_now;
   logic [GROUPS-1:0] served_mask;
   logic [GROUPS-1:0] served_mask_next;
 
@@ -55,37 +58,31 @@ module hogfish_wheel
   logic [SLOTS/4-1:0] level2_valid;
   logic [DUE_BITS-1:0] level2_due [SLOTS/4];
   logic [GROUP_BITS-1:0] level2_index [SLOTS/4];
-
   logic [SLOTS/4-1:0] stage1_valid;
   logic [DUE_BITS-1:0] stage1_due [SLOTS/4];
   logic [GROUP_BITS-1:0] stage1_index [SLOTS/4];
 
-  logic [SLOTS/8-1:0] level3_valid;
-  logic [DUE_BITS-1:0] level3_due [SLOTS/8];
-  logic [GROUP_BITS-1:0] level3_index [SLOTS/8];
-  logic [SLOTS/16-1:0] level4_valid;
-  logic [DUE_BITS-1:0] level4_due [SLOTS/16];
-  logic [GROUP_BITS-1:0] level4_index [SLOTS/16];
-
+  logic [1:0] stage1_pick [SLOTS/16];
   logic [SLOTS/16-1:0] stage2_valid;
   logic [DUE_BITS-1:0] stage2_due [SLOTS/16];
   logic [GROUP_BITS-1:0] stage2_index [SLOTS/16];
+  logic [SLOTS/16-1:0] stage2_served;
 
-  logic [1:0] level5_valid;
-  logic [DUE_BITS-1:0] level5_due [2];
-  logic [GROUP_BITS-1:0] level5_index [2];
+  logic [1:0] stage2_pick;
   logic winner_valid;
   logic [DUE_BITS-1:0] winner_due;
   logic [GROUP_BITS-1:0] winner_index;
+  logic winner_served;
 
   logic served1_valid;
   logic [GROUP_BITS-1:0] served1_group;
   logic served2_valid;
   logic [GROUP_BITS-1:0] served2_group;
-  logic [DUE_BITS-1:0] served_due;
+  logic [DUE_BITS-1:0] served_due [BANKS];
   logic [DUE_BITS-1:0] served_lateness;
   logic served_late;
-  logic [DUE_BITS-1:0] served_due_next;
+  logic served_advance;
+  logic [DUE_BITS-1:0] late_due;
 
   logic [GROUP_BITS-1:0] rotation_group;
   logic [DUE_BITS-1:0] rotation_due;
@@ -98,26 +95,73 @@ module hogfish_wheel
   logic [GROUPS-1:0] write_ring;
   logic [GROUPS-1:0] write_tail;
   logic [GROUPS-1:0] write_activate;
-  logic [DUE_BITS-1:0] due_write_value;
+  logic [DUE_BITS-1:0] due_write_value [BANKS];
   logic [QUEUE_BITS-1:0] tail_write_value;
+
+  // Compare the low bits as a tree
+  // Synthesis builds a plain less-than as a 15-stage ripple chain, too slow for the
+  // tournament. The halving tree below has five levels.
+  function automatic logic lower(input logic [DUE_BITS-2:0] first, input logic [DUE_BITS-2:0] second);
+    logic [DUE_BITS-1:0] less;
+    logic [DUE_BITS-1:0] equal;
+    less = {1'b0, ~first & second};
+    equal = {1'b1, ~(first ^ second)};
+    for (int width = 1; width < DUE_BITS; width = width * 2) begin
+      for (int bit_index = 0; bit_index + width < DUE_BITS; bit_index = bit_index + 2 * width) begin
+        less[bit_index] = less[bit_index + width] | (equal[bit_index + width] & less[bit_index]);
+        equal[bit_index] = equal[bit_index + width] & equal[bit_index];
+      end
+    end
+    return less[0];
+  endfunction
 
   // Order two times modulo 2^16
   // This is the sign of first - second, written as a compare so that no full subtractor
   // is built for each of the 64 entries.
   function automatic logic precedes(input logic [DUE_BITS-1:0] first, input logic [DUE_BITS-1:0] second);
-    return first[DUE_BITS-1] ^ second[DUE_BITS-1] ^ (first[DUE_BITS-2:0] < second[DUE_BITS-2:0]);
+    return first[DUE_BITS-1] ^ second[DUE_BITS-1] ^ lower(first[DUE_BITS-2:0], second[DUE_BITS-2:0]);
   endfunction
 
   // Pick the more overdue entry
   // Both entries are due, so their lateness lies in 0 to 32,767 and the difference of the
-  // due times orders them without wrapping.
+  // due times orders them without wrapping. The right entry wins only when it is strictly
+  // earlier, so ties go to the lower group number.
   function automatic logic pick_right(
     input logic left_valid,
     input logic [DUE_BITS-1:0] left_due,
     input logic right_valid,
     input logic [DUE_BITS-1:0] right_due
   );
-    return right_valid & (~left_valid | (~precedes(left_due, right_due) & (left_due != right_due)));
+    return right_valid & (~left_valid | precedes(right_due, left_due));
+  endfunction
+
+  // Pick the most overdue of four
+  // All six pairs are compared at once, so each stage costs one compare and one select
+  // instead of two of each. Within the window the order is total, so exactly one entry
+  // beats the other three.
+  function automatic logic [1:0] pick_four(input logic [3:0] valid, input logic [3:0][DUE_BITS-1:0] key);
+    logic [2:0][3:0] beats;
+    for (int left = 0; left < 3; left++) begin
+      for (int right = 0; right < 4; right++) begin
+        if (left < right) begin
+          beats[left][right] = ~pick_right(valid[left], key[left], valid[right], key[right]);
+        end else if (left > right) begin
+          beats[left][right] = pick_right(valid[right], key[right], valid[left], key[left]);
+        end else begin
+          beats[left][right] = 1'b1;
+        end
+      end
+    end
+    if (&beats[0]) begin
+      return 2'd0;
+    end
+    if (&beats[1]) begin
+      return 2'd1;
+    end
+    if (&beats[2]) begin
+      return 2'd2;
+    end
+    return 2'd3;
   endfunction
 
   function automatic logic beyond_limit(input logic [DUE_BITS-1:0] lateness);
@@ -130,26 +174,26 @@ module hogfish_wheel
       assign due_view[slot] = due[slot];
       assign tail_view[slot] = tail[slot];
       assign active_view[slot] = active[slot];
-      assign mask_view[slot] = ring_mask[slot] | served_mask[slot];
-      assign served_view[slot] = served_mask[slot];
+      assign mask_view[slot] = ring_mask[slot] | served_mask[slot] | served_now[slot];
     end else begin : g_unused
       assign due_view[slot] = '0;
       assign tail_view[slot] = '0;
       assign active_view[slot] = 1'b0;
       assign mask_view[slot] = 1'b1;
-      assign served_view[slot] = 1'b1;
     end
   end
 
   // Enter every active, unmasked group that is due
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      entry_valid[slot] = active_view[slot] & ~mask_view[slot] & ~precedes(time_now, due_view[slot]);
+      entry_valid[slot] = active_view[slot] & ~mask_view[slot] & ~precedes(entry_time, due_view[slot]);
       entry_due[slot] = due_view[slot];
     end
   end
 
   // Compare levels 1 and 2
+  // The first stage keeps two levels of pairs, because comparing all six pairs of each
+  // group of four would double its comparators.
   always_comb begin
     for (int pair = 0; pair < SLOTS / 2; pair++) begin
       if (pick_right(entry_valid[2*pair], entry_due[2*pair], entry_valid[2*pair+1], entry_due[2*pair+1])) begin
@@ -188,29 +232,11 @@ module hogfish_wheel
     stage1_index <= level2_index;
   end
 
-  // Compare levels 3 and 4
+  // Choose one stage-1 winner of four
   always_comb begin
-    for (int pair = 0; pair < SLOTS / 8; pair++) begin
-      if (pick_right(stage1_valid[2*pair], stage1_due[2*pair], stage1_valid[2*pair+1], stage1_due[2*pair+1])) begin
-        level3_valid[pair] = 1'b1;
-        level3_due[pair] = stage1_due[2*pair+1];
-        level3_index[pair] = stage1_index[2*pair+1];
-      end else begin
-        level3_valid[pair] = stage1_valid[2*pair];
-        level3_due[pair] = stage1_due[2*pair];
-        level3_index[pair] = stage1_index[2*pair];
-      end
-    end
-    for (int pair = 0; pair < SLOTS / 16; pair++) begin
-      if (pick_right(level3_valid[2*pair], level3_due[2*pair], level3_valid[2*pair+1], level3_due[2*pair+1])) begin
-        level4_valid[pair] = 1'b1;
-        level4_due[pair] = level3_due[2*pair+1];
-        level4_index[pair] = level3_index[2*pair+1];
-      end else begin
-        level4_valid[pair] = level3_valid[2*pair];
-        level4_due[pair] = level3_due[2*pair];
-        level4_index[pair] = level3_index[2*pair];
-      end
+    for (int quad = 0; quad < SLOTS / 16; quad++) begin
+      stage1_pick[quad] = pick_four(stage1_valid[4*quad +: 4], {stage1_due[4*quad+3], stage1_due[4*quad+2],
+                                                                stage1_due[4*quad+1], stage1_due[4*quad]});
     end
   end
 
@@ -218,44 +244,43 @@ module hogfish_wheel
     if (!rst_n) begin
       stage2_valid <= '0;
     end else begin
-      stage2_valid <= level4_valid;
+      for (int quad = 0; quad < SLOTS / 16; quad++) begin
+        stage2_valid[quad] <= stage1_valid[4*quad + int'(stage1_pick[quad])];
+      end
     end
   end
 
   always_ff @(posedge clk_wheel) begin
-    stage2_due <= level4_due;
-    stage2_index <= level4_index;
+    for (int quad = 0; quad < SLOTS / 16; quad++) begin
+      stage2_due[quad] <= stage1_due[4*quad + int'(stage1_pick[quad])];
+      stage2_index[quad] <= stage1_index[4*quad + int'(stage1_pick[quad])];
+    end
   end
 
-  // Compare levels 5 and 6
+  // Check the last candidates against recent service
+  // These compares run beside the last choice, so the accept waits for no group decode.
   always_comb begin
-    for (int pair = 0; pair < 2; pair++) begin
-      if (pick_right(stage2_valid[2*pair], stage2_due[2*pair], stage2_valid[2*pair+1], stage2_due[2*pair+1])) begin
-        level5_valid[pair] = 1'b1;
-        level5_due[pair] = stage2_due[2*pair+1];
-        level5_index[pair] = stage2_index[2*pair+1];
-      end else begin
-        level5_valid[pair] = stage2_valid[2*pair];
-        level5_due[pair] = stage2_due[2*pair];
-        level5_index[pair] = stage2_index[2*pair];
-      end
+    for (int candidate = 0; candidate < SLOTS / 16; candidate++) begin
+      stage2_served[candidate] = (serve_valid & (serve_group == stage2_index[candidate])) |
+                                 (served1_valid & (served1_group == stage2_index[candidate])) |
+                                 (served2_valid & (served2_group == stage2_index[candidate]));
     end
-    if (pick_right(level5_valid[0], level5_due[0], level5_valid[1], level5_due[1])) begin
-      winner_valid = 1'b1;
-      winner_due = level5_due[1];
-      winner_index = level5_index[1];
-    end else begin
-      winner_valid = level5_valid[0];
-      winner_due = level5_due[0];
-      winner_index = level5_index[0];
-    end
+  end
+
+  // Choose the winner
+  always_comb begin
+    stage2_pick = pick_four(stage2_valid, {stage2_due[3], stage2_due[2], stage2_due[1], stage2_due[0]});
+    winner_valid = stage2_valid[stage2_pick];
+    winner_due = stage2_due[stage2_pick];
+    winner_index = stage2_index[stage2_pick];
+    winner_served = stage2_served[stage2_pick];
   end
 
   // Accept the winner
   // A winner whose group was served in the last three cycles is dropped. The entry mask
-  // normally keeps it out, so this only guards the slot boundary.
-  assign accept = phase[2] & serve_allow & winner_valid & ~served_view[winner_index];
-  assign accept_group = winner_index;
+  // normally keeps it out, so this only guards the slot boundary. The accept drives two
+  // flops, the serve register and the read select of the descriptor port.
+  assign accept = phase[2] & serve_allow & winner_valid & ~winner_served;
 
   // Track the served groups
   always_ff @(posedge clk_wheel or negedge rst_n) begin
@@ -276,14 +301,21 @@ module hogfish_wheel
     served2_group <= served1_group;
   end
 
+  // Copy the winner for the descriptor port
+  // This copy drives only the address pins of D, so it can sit at the macro, away from the
+  // serve register that feeds the masks and the server.
+  always_ff @(posedge clk_wheel) begin
+    descriptor_group <= winner_index;
+  end
+
   // Mask served groups for three cycles
   // A tournament that enters three cycles after the descriptor read can only reach the
-  // next descriptor read, which follows the descriptor write of this decision.
+  // next descriptor read, which follows the descriptor write of this decision. The first
+  // of the three cycles is decoded from the serve register, the other two are registered.
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
-      served_mask_next[group] = (accept & (accept_group == GROUP_BITS'(group))) |
-                                (serve_valid & (serve_group == GROUP_BITS'(group))) |
-                                (served1_valid & (served1_group == GROUP_BITS'(group)));
+      served_now[group] = serve_valid & (serve_group == GROUP_BITS'(group));
+      served_mask_next[group] = served_now[group] | (served1_valid & (served1_group == GROUP_BITS'(group)));
     end
   end
 
@@ -297,18 +329,22 @@ module hogfish_wheel
 
   // Advance the served due time
   // The due time travels with the winner, so no group mux is needed. Nothing else writes the
-  // due time of an unmasked, active group between tournament entry and service.
+  // due time of an unmasked, active group between tournament entry and service. It is taken
+  // in every decision cycle, accepted or not, and held until the due write.
   always_ff @(posedge clk_wheel) begin
-    if (accept) begin
-      served_due <= winner_due;
+    if (phase[2]) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        served_due[bank] <= winner_due;
+      end
     end
     if (served1_valid) begin
       served_late <= beyond_limit(served_lateness);
     end
   end
 
-  assign served_lateness = time_now - served_due;
-  assign served_due_next = served_late ? time_now - LATE_STEP : served_due + DUE_BITS'(served_period);
+  assign served_lateness = time_now - served_due[0];
+  assign served_advance = served2_valid & ~served_late;
+  assign late_due = time_now - LATE_STEP;
 
   // Rotate the lateness check
   always_ff @(posedge clk_wheel or negedge rst_n) begin
@@ -336,11 +372,20 @@ module hogfish_wheel
   assign rotation_lateness = time_now - rotation_due;
   assign rotation_write = phase[1] & rotation_armed & ~mask_view[rotation_group] & beyond_limit(rotation_lateness);
 
+  // Add the period in banks
+  // The period arrives from the descriptor read register in the cycle of the write. Each bank
+  // of 16 groups adds it to its own copy of the served due time, so no single adder drives
+  // all the due flops.
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      due_write_value[bank] = served_advance ? served_due[bank] + DUE_BITS'(served_period) : late_due;
+    end
+  end
+
   // Decode the writers
   // Service writes in the third cycle of the slot, the rotation in the second and the tail
   // updates of ring operations in the first, so they share one bus each. An activation
   // comes in the third cycle beside a service and has its own path.
-  assign due_write_value = served2_valid ? served_due_next : time_now - LATE_STEP;
   assign tail_write_value = served2_valid ? served_head : ring_tail;
 
   always_comb begin
@@ -369,7 +414,7 @@ module hogfish_wheel
           active[group] <= 1'b1;
           due[group] <= time_now;
         end else if (write_due[group]) begin
-          due[group] <= due_write_value;
+          due[group] <= due_write_value[group / BANK_GROUPS];
         end
         if (write_tail[group]) begin
           tail[group] <= tail_write_value;
