@@ -171,9 +171,16 @@ Decision        Refill. If the credit is 0 or more and grant outstanding is
                 and timestamp are written back either way. The backlog is not
                 touched.
 Dequeue         Refill, then credit = max(credit - (length << 14), -2^30).
-                Grant outstanding is cleared.
-Enqueue         None.
+                Grant outstanding is set if the backlog is 0 after the
+                dequeue, a clamped one included, and cleared otherwise.
+Enqueue         Grant outstanding is cleared if the enqueue takes the backlog
+                from 0 to a nonzero value, and kept otherwise. Credit and
+                timestamp are not touched.
 ==============  ==============================================================
+
+Grant outstanding therefore stays set on a queue whose backlog is 0. Such a
+queue stays in its ring until its unlink executes, and a decision that reaches
+it in that time issues nothing, so no ID ever names a queue with no backlog.
 
 When the decision and the notification of one slot name the same queue, they
 are merged in the add stage and the notification is applied first. The result
@@ -185,10 +192,10 @@ credit negative, and the debt is repaid by refill before the next grant. The
 long-term rate is the rate increment, and a queue that has been idle can send
 its burst plus one packet back to back.
 
-A credit read must see all earlier updates. The decision and debit of one
-slot share the two ports of C1, the update just ahead is bypassed into the add
-stage, and the timestamp is forwarded from all older updates to the same
-queue that is still in flight.
+A credit read must see all earlier updates. The decision and notification of
+one slot share the two ports of C1, the update just ahead is bypassed into the
+add stage, and the timestamp is forwarded from all older updates to the same
+queue that are still in flight.
 
 Backlog and linking
 -------------------
@@ -388,9 +395,10 @@ MBIST
 MBIST runs a March C- test on all ten macros in parallel through their BIST
 ports, port A and then port B of each two-port macro, at 120 MHz on the bist
 branch. Addresses run from 0 to 511, and a collar ignores addresses at or
-above its depth. The data backgrounds are all 0 and all 1. The controller
-issues one operation a cycle, and a run takes 2 x 10 x 512 = 10,240 cycles plus
-a few for the read pipeline.
+above its depth. The March runs once with each data background (all 0, then
+all 1). The controller issues one operation a cycle, and a run takes
+2 ports x 2 backgrounds x 10 x 512 = 20,480 cycles plus a few for the read
+pipeline, about 171 us.
 
 The run starts at the Update-IR that loads ``MBIST_RUN`` and goes on to the
 end whatever instruction is loaded later. A start during a run is ignored. The
@@ -398,8 +406,10 @@ start sets the core hold, and the engine is in reset for the whole run. A TAP
 reset (``trst_n`` or Test-Logic-Reset) aborts the run and leaves the done bit
 clear. An assertion of ``rst_n`` also aborts it, and clears the status.
 
-The status (done, fail and one fail bit per macro) is held until the next start
-or core reset. Read it with ``MBIST_STATUS`` before you reset the core. MBIST
+The MBIST controller and its TAP crossings run on a reset of their own,
+released from ``rst_n`` like the core's but without the hold, so the status
+(done, fail and one fail bit per macro) stays readable while the core is held.
+It is held until the next start or core reset. Read it with ``MBIST_STATUS`` before you reset the core. MBIST
 overwrites all tables. The engine stays held until a core reset, and a new
 configuration must follow.
 

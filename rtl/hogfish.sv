@@ -1,7 +1,7 @@
 // Hogfish-SHP shaping eligibility engine
 
 module hogfish #(
-  parameter int GROUPS = 64
+  parameter int GROUPS = hogfish_pkg::GROUPS_DEFAULT
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -41,6 +41,8 @@ module hogfish #(
   logic core_rst_n;
   logic ring_reset_n;
   logic tap_rst_n;
+  logic bist_rst_n;
+  logic init_done;
 
   logic clk_wheel;
   logic clk_engine;
@@ -105,6 +107,15 @@ module hogfish #(
     .reset_n_out (ring_reset_n)
   );
 
+  // Give MBIST and its TAP crossings a reset that the test hold does not reach
+  hogfish_reset_sync u_bist_reset (
+    .clk         (clk),
+    .reset_n_in  (rst_n),
+    .test_mode   (test_mode),
+    .hold        (1'b0),
+    .reset_n_out (bist_rst_n)
+  );
+
   hogfish_reset_sync u_tap_reset (
     .clk         (tck),
     .reset_n_in  (trst_n),
@@ -151,6 +162,7 @@ module hogfish #(
     .cfg_rdata      (cfg_rdata),
     .wheel_enable   (wheel_enable),
     .engine_enable  (engine_enable),
+    .init_done      (init_done),
     .bist_enable    (bist_enable),
     .bist_port_b    (bist_port_b),
     .bist_read      (bist_read),
@@ -192,6 +204,7 @@ module hogfish #(
     .response_rdata  (response_rdata),
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .engine_ready    (init_done),
     .cfg_valid       (cfg_valid),
     .cfg_write       (cfg_write),
     .cfg_address     (cfg_address),
@@ -224,7 +237,7 @@ module hogfish #(
   // TAP crossings into the core clock
   hogfish_test_control u_test_control (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (bist_rst_n),
     .tck                   (tck),
     .trst_n                (tap_rst_n),
     .mbist_start_tck       (mbist_start_tck),
@@ -243,7 +256,7 @@ module hogfish #(
   hogfish_mbist u_mbist (
     .clk          (clk),
     .clk_bist     (clk_bist),
-    .rst_n        (core_rst_n),
+    .rst_n        (bist_rst_n),
     .start        (mbist_start),
     .abort        (mbist_abort),
     .bist_enable  (bist_enable),

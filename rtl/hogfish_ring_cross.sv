@@ -14,6 +14,7 @@ module hogfish_ring_cross (
 
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        engine_ready,
   output logic        cfg_valid,
   output logic        cfg_write,
   output logic [15:0] cfg_address,
@@ -143,7 +144,7 @@ module hogfish_ring_cross (
       cfg_valid <= 1'b0;
     end else begin
       state <= state_next;
-      ready <= 1'b1;
+      ready <= engine_ready;
       busy <= (state_next != IDLE);
       acknowledge <= (state_next == ANSWER);
       cfg_pending <= (state_next == WAKE) || (state_next == ISSUE) || (state_next == WAIT);

@@ -50,12 +50,9 @@ module hogfish_tap
   logic [3:0]  ir_next;
   logic [31:0] dr_shift;
   logic [31:0] dr_next;
-  logic        mbist_mode;
   logic        scan_core;
   logic        scan_ring;
   logic        mbist_session;
-  logic        mbist_held;
-  logic        mbist_leave;
   logic        core_clear_n;
   logic        ring_clear_n;
 
@@ -151,17 +148,14 @@ module hogfish_tap
     if (!trst_n) begin
       instruction <= IR_IDCODE;
       test_mode <= 1'b0;
-      mbist_mode <= 1'b0;
       mbist_start <= 1'b0;
     end else if (state_next == TEST_LOGIC_RESET) begin
       instruction <= IR_IDCODE;
       test_mode <= 1'b0;
-      mbist_mode <= 1'b0;
       mbist_start <= 1'b0;
     end else if (state == UPDATE_IR) begin
       instruction <= ir_shift;
       test_mode <= (ir_shift == IR_SCAN_MODE);
-      mbist_mode <= (ir_shift == IR_MBIST_RUN) || (ir_shift == IR_MBIST_STATUS);
       mbist_start <= (ir_shift == IR_MBIST_RUN);
     end else if (state == CAPTURE_IR) begin
       mbist_start <= 1'b0;
@@ -179,11 +173,9 @@ module hogfish_tap
     if (!core_clear_n) begin
       scan_core <= 1'b0;
       mbist_session <= 1'b0;
-      mbist_held <= 1'b0;
     end else begin
       scan_core <= scan_core || test_mode;
       mbist_session <= mbist_session || mbist_start;
-      mbist_held <= mbist_held || mbist_leave;
     end
   end
 
@@ -195,10 +187,9 @@ module hogfish_tap
     end
   end
 
-  // Hold from the start of a scan session, and from leaving the MBIST instructions. The MBIST controller and its
-  // status run on the core reset, so that hold must wait until the status has been read.
-  assign mbist_leave = mbist_session && !mbist_mode;
-  assign core_hold = scan_core || mbist_held || mbist_leave;
+  // Hold from the start of a scan session and from the MBIST start. The MBIST controller and its status run on a
+  // reset of their own that the hold does not reach, so the status stays readable while the core is held.
+  assign core_hold = scan_core || mbist_start || mbist_session;
   assign ring_hold = scan_ring;
 
 endmodule
