@@ -3,6 +3,7 @@
 package hogfish_pkg;
 
   // Sizes
+  localparam int GROUPS_DEFAULT = 44;
   localparam int QUEUES = 512;
   localparam int QUEUE_BITS = 9;
   localparam int GROUP_BITS = 6;
