@@ -33,6 +33,27 @@ counts include the ten macros, 3 clock gates and the tie cells. At 64 groups
 synthesis estimated that the layout meets the clock on the first RTL with
 0.02 ns to spare (its log lines are kept with the tools).
 
+Choice of 44 groups
+-------------------
+
+The RTL that shortened the winner and descriptor paths (duplicated time and
+winner registers, banked due-time adders) costs more per group, so the count
+was taken again on it:
+
+======= =========== ===================== ==========
+GROUPS  Instances   Without buffers, ties Flip-flops
+======= =========== ===================== ==========
+44      31,893      30,281                5,643
+46      32,545      30,886                5,699
+48      33,227      31,567                5,755
+52      33,543      31,678                5,883
+64      36,720
+======= =========== ===================== ==========
+
+``GROUPS`` is therefore 44, the value nearest 32,000 instances, and it is the
+top's default (``hogfish_pkg::GROUPS_DEFAULT``). The decision rate does not
+depend on it.
+
 Outline
 -------
 

@@ -58,3 +58,61 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func", "capture", "mbist"]
 input_ns = [0.0, 3.3]
 output_ns = [0.0, 3.3]
+
+# Lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold the last bit of a chain segment for half a cycle where the chain changes clock or root branch"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_cross.request", "u_ring_cross.acknowledge", "u_ring_cross.busy", "u_ring_cross.ready", "u_tap.mbist_start", "u_tap.tap_reset", "u_mbist.done", "u_mbist.fail", "u_mbist.fail_macro"]
+reason = "levels of the ring handshake and the MBIST start, abort and status, each taken through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cross.held_address", "u_ring_cross.held_wdata", "u_ring_cross.held_write", "u_ring_cross.rdata"]
+reason = "request and answer words are held stable while the four-phase handshake is open, and are loaded only under the synchronized request or acknowledge"
+
+# Resets in service and MBIST
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["rst_n", "ring_rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.released", "u_bist_reset.meta", "u_bist_reset.released", "u_ring_reset.meta", "u_ring_reset.released"]
+reason = "asserted at any time, released through the two-stage reset synchronizer of each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_tap_reset.meta", "u_tap_reset.released"]
+reason = "asserted at any time, released through the TAP's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["u_tap.mbist_session", "u_tap.mbist_start", "u_tap.scan_core", "u_tap.scan_ring"]
+reason = "the test holds assert the core and ring reset synchronizers asynchronously and are released through them"
+
+[[crossing]]
+scheme = "other"
+modes = ["func", "mbist"]
+from = ["rst_n", "ring_rst_n"]
+to = ["u_tap.mbist_session", "u_tap.scan_core", "u_tap.scan_ring"]
+reason = "the reset pins clear the TAP's hold flops asynchronously; each flop holds its own value with test mode and the MBIST start at 0, so its input equals the cleared value when the pin is released and no metastable state can follow"
+
+# Resets in the scan modes
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["rst_n", "ring_rst_n"]
+reason = "scan mode bypasses the reset synchronizers, so the tester drives each domain reset straight from its pin"
+
+# Scan output
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.ring_out_valid"]
+to = ["scan_out"]
+reason = "the last element of chain 7 drives scan_out, which carries data only in shift mode with both scan clocks from one tester source"
