@@ -1,0 +1,290 @@
+#!/usr/bin/env python3
+# Idle power ratio
+
+import argparse
+import json
+import os
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+import time
+
+RUNS = ("idle", "workload")
+WINDOW_SLACK_NS = 10.0
+MIN_PIN_SHARE = 0.95
+
+
+def fail(message):
+    print(f"Power ratio: FAIL ({message})")
+    sys.exit(1)
+
+
+def note(message):
+    print(f"Power ratio: {message}", flush=True)
+
+
+def bench_files(design, netlist, copies):
+    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+    macros = os.environ["MACROS"].split()
+    models = [
+        f"{kit}/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
+        f"{kit}/sg13g2_stdcell/verilog/sg13g2_udp.v",
+        f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+        f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+    ] + [f"{kit}/sg13g2_sram/verilog/{macro}.v" for macro in macros]
+
+    # The bench imports the RTL packages, which the netlist no longer holds
+    packages = []
+    for name in design["files"]:
+        with open(name) as source:
+            if re.search(r"^\s*package\s+\w+\s*;", source.read(), re.M):
+                packages.append(name)
+
+    # Copy the bench and the packages, so that both runs of a test compile the same sources
+    bench = design["bench"]
+    folders = [os.path.join(copies, folder) for folder in bench["inc"]]
+    for folder in bench["inc"]:
+        shutil.copytree(folder, os.path.join(copies, folder), dirs_exist_ok=True)
+    sources = []
+    for name in packages + bench["files"]:
+        os.makedirs(os.path.dirname(os.path.join(copies, name)), exist_ok=True)
+        shutil.copyfile(name, os.path.join(copies, name))
+        sources.append(os.path.join(copies, name))
+    return ["+define+FUNCTIONAL"] + models + [netlist] + [f"+incdir+{folder}" for folder in folders] + sources
+
+
+def start_runs(commands):
+    processes = []
+    for command, environment in commands:
+        processes.append(subprocess.Popen(command, env=environment))
+    return [process.wait() for process in processes]
+
+
+def read_log(name):
+    with open(name, errors="replace") as log:
+        return log.read().splitlines()
+
+
+def figure(lines, name):
+    for line in lines:
+        match = re.match(rf"FIGURE {name} (\d+)\s*$", line)
+        if match:
+            return int(match.group(1))
+    return None
+
+
+def saif_window(name):
+    with open(name) as saif:
+        head = saif.read(4096)
+    scale = re.search(r"\(TIMESCALE\s+(\d+)\s*(\w+)\)", head)
+    duration = re.search(r"\(DURATION\s+(\d+)\)", head)
+    if not scale or not duration:
+        return None
+    unit = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}[scale.group(2)]
+    return int(duration.group(1)) * int(scale.group(1)) * unit
+
+
+def simulate(args):
+    with open("design.json") as source:
+        design = json.load(source)
+    if not os.path.isfile(args.netlist):
+        fail(f"no netlist {args.netlist}")
+    os.makedirs(args.out, exist_ok=True)
+    runner = shlex.split(os.environ.get("ACTIVITY_RUN", "bash tools/activity.sh"))
+    top = design["bench"]["top"]
+    scope = f"{top}.dut"
+
+    # Write the file list of the bench on the netlist
+    file_list = os.path.join(args.out, "bench.f")
+    copies = os.path.join(args.out, "sources")
+    shutil.rmtree(copies, ignore_errors=True)
+    with open(file_list, "w") as out:
+        out.write("\n".join(bench_files(design, args.netlist, copies)) + "\n")
+    note(f"bench {top} on {args.netlist}")
+
+    # Run each test whole for its verdict and window, two at a time
+    environment = dict(os.environ, SIM_THREADS=str(args.threads // len(RUNS)))
+    for name in ("ACTIVITY_FILE", "ACTIVITY_SCOPE", "ACTIVITY_FROM_NS", "ACTIVITY_TO_NS"):
+        environment.pop(name, None)
+    commands = []
+    for run in RUNS:
+        log = os.path.join(args.out, f"{run}.log")
+        commands.append((runner + [log, top, file_list, f"+test={run}"], environment))
+    start = time.time()
+    start_runs(commands)
+
+    record = {"netlist": args.netlist, "scope": scope, "runs": {}}
+    for run in RUNS:
+        log = os.path.join(args.out, f"{run}.log")
+        lines = read_log(log)
+        verdict = "PASS" if "BENCH PASS" in lines and not any(l.startswith("BENCH FAIL") for l in lines) else "FAIL"
+        begin = figure(lines, f"{run}_start_ns")
+        end = figure(lines, f"{run}_end_ns")
+        note(f"{run}: bench {verdict} on the netlist, window {begin} to {end} ns, log {log}")
+        record["runs"][run] = {"bench": verdict, "from_ns": begin, "to_ns": end, "log": log}
+        if begin is None or end is None or end <= begin:
+            fail(f"the {run} run printed no window (FIGURE {run}_start_ns and {run}_end_ns)")
+
+    # Run each test again up to its window end, counting toggles from its start
+    commands = []
+    for run in RUNS:
+        window = record["runs"][run]
+        saif = os.path.join(args.out, f"{run}.saif")
+        if os.path.exists(saif):
+            os.remove(saif)
+        log = os.path.join(args.out, f"{run}_window.log")
+        dump = dict(environment, ACTIVITY_FILE=saif, ACTIVITY_SCOPE=scope,
+                    ACTIVITY_FROM_NS=str(window["from_ns"]), ACTIVITY_TO_NS=str(window["to_ns"]))
+        commands.append((runner + [log, top, file_list, f"+test={run}"], dump))
+        window["saif"] = saif
+        window["window_log"] = log
+    start_runs(commands)
+
+    # Check that the second run reached the same window
+    for run in RUNS:
+        window = record["runs"][run]
+        lines = read_log(window["window_log"])
+        if any(line.startswith(("ERROR", "BENCH FAIL")) for line in lines):
+            fail(f"the {run} window run reported an error ({window['window_log']})")
+        if figure(lines, f"{run}_start_ns") != window["from_ns"]:
+            fail(f"the {run} window run did not reach its window at {window['from_ns']} ns ({window['window_log']})")
+        if not os.path.isfile(window["saif"]):
+            fail(f"the {run} window run wrote no activity file")
+        length = saif_window(window["saif"])
+        expected = window["to_ns"] - window["from_ns"]
+        if length is None or abs(length - expected) > WINDOW_SLACK_NS:
+            fail(f"{window['saif']} covers {length} ns, not the {expected} ns window")
+        note(f"{run}: activity of {length / 1000.0:.1f} us in {window['saif']}")
+
+    with open(os.path.join(args.out, "activity.json"), "w") as out:
+        json.dump(record, out, indent=2)
+    note(f"simulations took {time.time() - start:.0f} s")
+
+
+def power(args, run, saif, scope):
+    results = args.out
+    log = os.path.join(results, f"{run}_power.log")
+    if args.spef:
+        parasitics = "spef"
+    elif args.routed:
+        parasitics = "extract"
+    else:
+        parasitics = "placement"
+    environment = dict(os.environ, POWER_RESULTS=results, POWER_RUN=run, POWER_DB=args.database,
+                       POWER_SPEF=args.spef or "", POWER_PARASITICS=parasitics,
+                       ACTIVITY_FILE=saif, ACTIVITY_SCOPE=scope)
+    if "PNR_RUN" not in os.environ:
+        fail("PNR_RUN names no layout tool")
+    command = shlex.split(os.environ["PNR_RUN"]) + ["scripts/power_ratio.tcl"]
+    with open(log, "w") as out:
+        status = subprocess.run(command, env=environment, stdout=out, stderr=subprocess.STDOUT).returncode
+    lines = read_log(log)
+    for line in lines:
+        if re.match(r"(Activity|Branch|Power): ", line):
+            print(f"  {run}: {line}")
+    if status != 0:
+        fail(f"power analysis of {run} ended with {status}, log {log}")
+    return lines, os.path.join(results, f"{run}_power.json")
+
+
+def check_activity(run, lines):
+    text = "\n".join(lines)
+    pins = re.search(r"^Activity: (\d+) of (\d+) pins annotated", text, re.M)
+    clocks = re.search(r"^Activity: (\d+) of (\d+) clock pins annotated", text, re.M)
+    if not pins or not clocks:
+        fail(f"no activity counts in the {run} power log")
+    annotated, total = int(pins.group(1)), int(pins.group(2))
+    if total == 0 or annotated < MIN_PIN_SHARE * total:
+        fail(f"the {run} activity covers {annotated} of {total} pins, under {MIN_PIN_SHARE:.0%}")
+    clock_annotated, clock_total = int(clocks.group(1)), int(clocks.group(2))
+    if clock_total == 0 or clock_annotated < clock_total:
+        fail(f"the {run} activity covers {clock_annotated} of {clock_total} clock pins")
+
+
+def standard_cells(report):
+    with open(report) as source:
+        groups = json.load(source)
+    for name in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
+        if name not in groups:
+            fail(f"no {name} group in {report}")
+    total = groups["Total"]["total"]
+    cells = groups["Sequential"]["total"] + groups["Combinational"]["total"] + groups["Clock"]["total"]
+    if abs(cells + groups["Macro"]["total"] + groups["Pad"]["total"] - total) > 0.001 * total:
+        fail(f"the groups in {report} do not add up to the total")
+    return cells, groups
+
+
+def report(args):
+    record_name = args.record or os.path.join(args.out, "activity.json")
+    if not os.path.isfile(record_name):
+        fail(f"no {record_name}: run the simulations first")
+    with open(record_name) as source:
+        record = json.load(source)
+    if record["netlist"] != args.netlist:
+        fail(f"the activity is from {record['netlist']}, not {args.netlist}")
+    if not os.path.isfile(args.database):
+        fail(f"no database {args.database}")
+    os.makedirs(args.out, exist_ok=True)
+    overrides = dict(item.split("=", 1) for item in args.activity)
+
+    # Take power from each run's activity, standard cells apart from macros
+    figures = {}
+    for run in RUNS:
+        window = record["runs"][run]
+        if window["bench"] != "PASS":
+            fail(f"the {run} run does not pass on the netlist ({window['log']})")
+        saif = overrides.get(run, window["saif"])
+        if not os.path.isfile(saif):
+            fail(f"no activity file {saif}")
+        note(f"{run}: power from {saif}")
+        lines, json_report = power(args, run, saif, record["scope"])
+        check_activity(run, lines)
+        figures[run] = standard_cells(json_report)
+
+    # Compare idle with full load
+    kind = "routed" if args.spef or args.routed else "estimate from placement parasitics"
+    print(f"Power ratio: typical corner, database {args.database} ({kind})")
+    print(f"{'Run':<10} {'Sequential':>11} {'Combinational':>14} {'Clock':>9} {'Cells':>9} {'Macros':>9} {'Total':>9}  (mW)")
+    for run in RUNS:
+        cells, groups = figures[run]
+        print(f"{run:<10} {groups['Sequential']['total'] * 1e3:11.3f} {groups['Combinational']['total'] * 1e3:14.3f}"
+              f" {groups['Clock']['total'] * 1e3:9.3f} {cells * 1e3:9.3f} {groups['Macro']['total'] * 1e3:9.3f}"
+              f" {groups['Total']['total'] * 1e3:9.3f}")
+    idle = figures["idle"][0]
+    workload = figures["workload"][0]
+    if workload <= 0:
+        fail("no standard-cell power under full load")
+    ratio = 100.0 * idle / workload
+    verdict = "PASS" if ratio <= args.limit else "FAIL"
+    print(f"Power ratio: {verdict} (idle {idle * 1e3:.3f} mW is {ratio:.1f}% of full load {workload * 1e3:.3f} mW,"
+          f" limit {args.limit:.0f}%{', estimate' if kind != 'routed' else ''})")
+    if verdict != "PASS":
+        sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Idle standard-cell power as a share of full load")
+    parser.add_argument("step", choices=("simulate", "report"))
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--database")
+    parser.add_argument("--spef", default="")
+    parser.add_argument("--routed", action="store_true", help="extract the database's wires when no SPEF is given")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--record", help="the simulations' record, if not in --out")
+    parser.add_argument("--limit", type=float, default=15.0, help="percent")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--activity", action="append", default=[], metavar="RUN=FILE",
+                        help="take this activity file for a run in place of its simulation")
+    args = parser.parse_args()
+    if args.step == "simulate":
+        simulate(args)
+    else:
+        if not args.database:
+            parser.error("report needs --database")
+        report(args)
+
+
+if __name__ == "__main__":
+    main()
