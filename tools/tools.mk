@@ -9,7 +9,9 @@ SYNTH_RUN = gatesyn tools/synth.tcl
 # reports and tree options
 PNR_RUN = laypnr -exit
 export PLACE_REPORTS := tools/place_reports.tcl
-export CTS_ARGS := -max_skew 0.15
+export PLACE_ARGS = -random_seed $(PLACE_SEED)
+export CTS_ARGS := -max_skew 0.15 -latency_as_skew
+export ROUTE_REPAIR := tools/route_repair.tcl
 
 # Equivalence writes its reference with synthesis and runs the checker
 EQUIV_RUN = sh tools/equiv.sh
@@ -20,3 +22,11 @@ tool-versions:
 	@laypnr -version | head -1
 	@poppy --version | head -1
 	@eqcheck --version | head -1
+
+# Simulation of the netlist benches: one bench a run, four threads at most
+SIM_RUN = bash tools/sim.sh
+export SIM_RUN
+export SIM_THREADS ?= 4
+
+# Netlist simulation with switching activity for the power checks
+ACTIVITY_RUN ?= bash tools/activity.sh
