@@ -11,6 +11,12 @@ MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist \
           RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
           RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/lef/$(macro).lef) $(KIT_DIR)/sg13g2_sram/lef/$(macro).lef))
+GDS_FILES := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/gds/$(macro).gds)
+
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SDC_FILE := constraints/hogfish_func.sdc
 SDC_FILES := $(SDC_FILE) constraints/hogfish_common.sdc
@@ -26,32 +32,49 @@ SCAN_CLOCKS := clk ring_clk
 
 # Placement settings
 PLACE_DENSITY := 0.60
+PLACE_SEED := 1
 SCAN_CHAINS := 8
+
+# Clock tree settings
+SRAM_CLOCK_OFFSET := -0.9
+
+# Routing settings
+ROUTE_RESERVE_LOW := 0.2
+ROUTE_RESERVE_HIGH := 0.1
 
 export DESIGN_NAME PDK_ROOT FLOW_HOME MACROS SDC_FILE THREADS
 export CORE_UTILIZATION CORE_MIN_WIDTH CORE_MAX_ASPECT CORE_MARGIN LOWER_BAND_SHARE SCAN_CLOCKS
-export PLACE_DENSITY SCAN_CHAINS
+export PLACE_DENSITY SCAN_CHAINS SRAM_CLOCK_OFFSET ROUTE_RESERVE_LOW ROUTE_RESERVE_HIGH
 export NUM_CORES := $(THREADS)
 
 # Each stage is keyed by a hash of its inputs' content and of the stage before,
 # so a stage is redone only when what it reads has changed
 hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
 SYNTH_KEY := $(shell echo '$(call hash,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk) $(MACROS) $(SYNTH_PARAMETERS)' | sha256sum | cut -c1-16)
-FLOORPLAN_KEY := $(shell echo '$(SYNTH_KEY) $(call hash,flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/power.tcl) $(CORE_UTILIZATION) $(CORE_MIN_WIDTH) $(CORE_MAX_ASPECT) $(CORE_MARGIN) $(LOWER_BAND_SHARE) $(SCAN_CLOCKS)' | sha256sum | cut -c1-16)
-PLACE_KEY := $(shell echo '$(FLOORPLAN_KEY) $(call hash,flow/place.tcl flow/scan_stitch.tcl $(PLACE_REPORTS)) $(PLACE_DENSITY) $(SCAN_CHAINS)' | sha256sum | cut -c1-16)
-CTS_KEY := $(shell echo '$(PLACE_KEY) $(call hash,flow/clock.tcl) $(CTS_ARGS)' | sha256sum | cut -c1-16)
+FLOORPLAN_KEY := $(shell echo '$(SYNTH_KEY) $(call hash,flow/setup.tcl flow/checks.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/power.tcl) $(CORE_UTILIZATION) $(CORE_MIN_WIDTH) $(CORE_MAX_ASPECT) $(CORE_MARGIN) $(LOWER_BAND_SHARE) $(SCAN_CLOCKS)' | sha256sum | cut -c1-16)
+PLACE_KEY := $(shell echo '$(FLOORPLAN_KEY) $(call hash,flow/place.tcl flow/scan_stitch.tcl flow/ties.tcl flow/checks.tcl $(PLACE_REPORTS)) $(PLACE_DENSITY) $(PLACE_ARGS) $(SCAN_CHAINS)' | sha256sum | cut -c1-16)
+CTS_KEY := $(shell echo '$(PLACE_KEY) $(call hash,flow/clock.tcl) $(CTS_ARGS) $(SRAM_CLOCK_OFFSET)' | sha256sum | cut -c1-16)
+GLOBAL_ROUTE_KEY := $(shell echo '$(CTS_KEY) $(call hash,flow/global_route.tcl) $(ROUTE_RESERVE_LOW) $(ROUTE_RESERVE_HIGH)' | sha256sum | cut -c1-16)
+ROUTE_KEY := $(shell echo '$(GLOBAL_ROUTE_KEY) $(call hash,flow/detail_route.tcl $(ROUTE_REPAIR))' | sha256sum | cut -c1-16)
+FINAL_KEY := $(shell echo '$(ROUTE_KEY) $(call hash,flow/final.tcl scripts/stream_gds.py)' | sha256sum | cut -c1-16)
 
 SYNTH_DONE := $(BUILD)/synth/done.$(SYNTH_KEY)
 FLOORPLAN_DONE := $(BUILD)/floorplan/done.$(FLOORPLAN_KEY)
 PLACE_DONE := $(BUILD)/place/done.$(PLACE_KEY)
 CTS_DONE := $(BUILD)/cts/done.$(CTS_KEY)
+GLOBAL_ROUTE_DONE := $(BUILD)/global_route/done.$(GLOBAL_ROUTE_KEY)
+ROUTE_DONE := $(BUILD)/route/done.$(ROUTE_KEY)
+FINAL_DONE := $(BUILD)/final/done.$(FINAL_KEY)
 
-.PHONY: synth floorplan place cts eco check-floorplan test-check-floorplan equiv early pictures ci clean-phys
+.PHONY: synth floorplan place cts global-route route final views eco check-floorplan test-check-floorplan test-flow-gates equiv early pictures ci clean-phys
 
 synth: $(SYNTH_DONE)
 floorplan: $(FLOORPLAN_DONE)
 place: $(PLACE_DONE)
 cts: $(CTS_DONE)
+global-route: $(GLOBAL_ROUTE_DONE)
+route: $(ROUTE_DONE)
+final: $(FINAL_DONE)
 
 $(SYNTH_DONE):
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or empty"; exit 1; }
@@ -66,22 +89,62 @@ $(FLOORPLAN_DONE): | $(SYNTH_DONE)
 	rm -rf $(BUILD)/floorplan && mkdir -p $(BUILD)/floorplan
 	RESULTS_DIR=$(BUILD)/floorplan NETLIST=$(BUILD)/synth/synth.v \
 	  $(PNR_RUN) flow/floorplan.tcl > $(BUILD)/floorplan/floorplan.log 2>&1 || { tail -30 $(BUILD)/floorplan/floorplan.log; exit 1; }
-	grep -E '^(Floorplan|Scan|Power):' $(BUILD)/floorplan/floorplan.log
+	grep -E '^(Floorplan|Scan|Power|Gate):' $(BUILD)/floorplan/floorplan.log
 	touch $@
 
 $(PLACE_DONE): | $(FLOORPLAN_DONE)
 	rm -rf $(BUILD)/place && mkdir -p $(BUILD)/place
 	RESULTS_DIR=$(BUILD)/place DB_IN=$(BUILD)/floorplan/floorplan.odb \
 	  $(PNR_RUN) flow/place.tcl > $(BUILD)/place/place.log 2>&1 || { tail -30 $(BUILD)/place/place.log; exit 1; }
-	grep -E '^(Scan|Place):' $(BUILD)/place/place.log
+	grep -E '^(Scan|Gate|Place):' $(BUILD)/place/place.log
 	touch $@
 
 $(CTS_DONE): | $(PLACE_DONE)
 	rm -rf $(BUILD)/cts && mkdir -p $(BUILD)/cts
 	RESULTS_DIR=$(BUILD)/cts DB_IN=$(BUILD)/place/placed.odb \
 	  $(PNR_RUN) flow/clock.tcl > $(BUILD)/cts/cts.log 2>&1 || { tail -30 $(BUILD)/cts/cts.log; exit 1; }
-	grep -E '^Clock:' $(BUILD)/cts/cts.log
+	grep -E '^(Gate|Clock):' $(BUILD)/cts/cts.log
+	for corner in slow fast; do \
+	  CORNER=$$corner DB_IN=$(BUILD)/cts/cts.odb $(PNR_RUN) scripts/clock_branches.tcl > $(BUILD)/cts/clock_branches_$$corner.txt 2>&1 || exit 1; \
+	  grep -A12 '^Clock branches' $(BUILD)/cts/clock_branches_$$corner.txt | grep -v '^\[\|^read'; \
+	done
 	touch $@
+
+$(GLOBAL_ROUTE_DONE): | $(CTS_DONE)
+	rm -rf $(BUILD)/global_route && mkdir -p $(BUILD)/global_route
+	RESULTS_DIR=$(BUILD)/global_route DB_IN=$(BUILD)/cts/cts.odb \
+	  $(PNR_RUN) flow/global_route.tcl > $(BUILD)/global_route/global_route.log 2>&1 || { tail -30 $(BUILD)/global_route/global_route.log; exit 1; }
+	grep -E '^Route:' $(BUILD)/global_route/global_route.log
+	python3 scripts/congestion_map.py $(BUILD)/global_route/congestion_repaired.rpt $(BUILD)/global_route/global_route.def $(BUILD)/global_route/congestion.png
+	touch $@
+
+$(ROUTE_DONE): | $(GLOBAL_ROUTE_DONE)
+	rm -rf $(BUILD)/route && mkdir -p $(BUILD)/route
+	RESULTS_DIR=$(BUILD)/route DB_IN=$(BUILD)/global_route/global_route.odb \
+	  $(PNR_RUN) flow/detail_route.tcl > $(BUILD)/route/route.log 2>&1 || { tail -30 $(BUILD)/route/route.log; exit 1; }
+	grep -E '^(Gate|Route):' $(BUILD)/route/route.log
+	touch $@
+
+$(FINAL_DONE): | $(ROUTE_DONE)
+	rm -rf $(BUILD)/final && mkdir -p $(BUILD)/final
+	RESULTS_DIR=$(BUILD)/final DB_IN=$(BUILD)/route/route.odb \
+	  $(PNR_RUN) flow/final.tcl > $(BUILD)/final/final.log 2>&1 || { tail -30 $(BUILD)/final/final.log; exit 1; }
+	python3 scripts/stream_gds.py $(BUILD)/final/final.def $(BUILD)/final/final.gds \
+	  --tech $(PLATFORM_DIR)/sg13g2.lyt --lef $(LEF_FILES) --cells $(GDS_FILES)
+	touch $@
+
+# Hand-off views: abstract, a timing model and parasitics for each corner, each
+# mode's constraints, the netlist and the layout
+views: $(FINAL_DONE)
+	rm -rf $(BUILD)/views && mkdir -p $(BUILD)/views
+	for view in lef slow fast func shift capture mbist; do \
+	  VIEW=$$view RESULTS_DIR=$(BUILD)/views DB_IN=$(BUILD)/final/final.odb \
+	    $(PNR_RUN) flow/views.tcl > $(BUILD)/views/$$view.log 2>&1 || { tail -20 $(BUILD)/views/$$view.log; exit 1; }; \
+	  grep -h '^Views:' $(BUILD)/views/$$view.log || true; \
+	done
+	cp $(BUILD)/final/final.v $(BUILD)/views/$(DESIGN_NAME).v
+	cp $(BUILD)/final/final.gds $(BUILD)/views/$(DESIGN_NAME).gds
+	ls $(BUILD)/views | grep -v '\.log$$'
 
 # Apply a list of edits to the placed design, with every other cell locked
 eco: $(PLACE_DONE)
@@ -116,13 +179,118 @@ test-check-floorplan:
 	  echo "check_floorplan passed a bad floorplan"; exit 1; \
 	else echo "check_floorplan rejected tests/cases/floorplan_bad.def as expected"; fi
 
+# The flow's gates must stop each bad case under tests/cases
+test-flow-gates: $(FLOORPLAN_DONE)
+	PNR_RUN="$(PNR_RUN)" sh tests/flow_gates.sh $(BUILD)/floorplan/floorplan.odb $(BUILD)/flow_gates
+
 # Checks of every landing: sources and bench, then the flow through placement
 ci:
 	signoff run signoff/hogfish.toml --only lock,design,bench
 	$(MAKE) place
-	$(MAKE) check-floorplan test-check-floorplan
+	$(MAKE) check-floorplan test-check-floorplan test-flow-gates
 	$(MAKE) equiv
 	$(MAKE) early
 
 clean-phys:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/eco
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/eco $(BUILD)/global_route $(BUILD)/route $(BUILD)/final $(BUILD)/views
+
+# Design for test: scan chains, shift, MBIST and reset checks of the netlist
+
+DFT ?= build/dft
+DFT_NETLIST ?= $(BUILD)/place/placed.v
+DFT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+DFT_MODELS = +define+FUNCTIONAL \
+  $(DFT_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(DFT_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(DFT_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(DFT_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(foreach macro,$(MACROS),$(DFT_KIT)/sg13g2_sram/verilog/$(macro).v)
+
+.PHONY: dft-netlist scan-chains scan-sim mbist-sim xcheck test-dft
+
+# Copy the netlist once, so the chain file and every simulation read the same one
+dft-netlist:
+	@test -f $(DFT_NETLIST) || { echo "DFT: FAIL (no netlist $(DFT_NETLIST))"; exit 1; }
+	mkdir -p $(DFT)/cases
+	cp $(DFT_NETLIST) $(DFT)/netlist.v
+	printf '%s\n' $(DFT_MODELS) $(DFT)/netlist.v tb/netlist/hogfish_tap_tester.sv > $(DFT)/netlist.f
+
+# Extract the chains into the hand-off file and check their rules
+scan-chains: dft-netlist
+	python3 scripts/scan_chains.py $(DFT)/netlist.v -o $(DFT)/scan_chains.json
+
+# Shift four patterns through every chain in scan mode
+scan-sim: scan-chains
+	python3 scripts/scan_patterns.py $(DFT)/scan_chains.json -o $(DFT)/scan_vectors.hex
+	{ cat $(DFT)/netlist.f; echo tb/netlist/hogfish_scan_tb.sv; } > $(DFT)/scan.f
+	$(SIM_RUN) $(DFT)/scan_sim.log hogfish_scan_tb $(DFT)/scan.f netlist \
+	  +vectors=$(DFT)/scan_vectors.hex $$(cat $(DFT)/scan_vectors.hex.args)
+	@grep -q "^Scan shift: PASS" $(DFT)/scan_sim.log || { echo "Scan shift: FAIL (no result in the log)"; exit 1; }
+
+# Run MBIST through the TAP with the kit's functional SRAM models
+mbist-sim: dft-netlist
+	{ cat $(DFT)/netlist.f; echo tb/netlist/hogfish_mbist_tb.sv; } > $(DFT)/mbist.f
+	$(SIM_RUN) $(DFT)/mbist_sim.log hogfish_mbist_tb $(DFT)/mbist.f netlist
+	@grep -q "^MBIST: PASS" $(DFT)/mbist_sim.log || { echo "MBIST: FAIL (no result in the log)"; exit 1; }
+
+# Reset from X everywhere, on the RTL and on the netlist
+xcheck: dft-netlist
+	@test -n "$(RTL_FILES)" || { echo "Reset X check: FAIL (no RTL files: design.json is missing or empty)"; exit 1; }
+	printf '%s\n' $(DFT_MODELS) $(RTL_FILES) tb/netlist/hogfish_reset_tb.sv > $(DFT)/reset_rtl.f
+	{ cat $(DFT)/netlist.f; echo tb/netlist/hogfish_reset_tb.sv; } > $(DFT)/reset_netlist.f
+	$(SIM_RUN) $(DFT)/reset_rtl.log hogfish_reset_tb $(DFT)/reset_rtl.f
+	@grep -q "^Reset X check: PASS" $(DFT)/reset_rtl.log || { echo "Reset X check: FAIL (RTL)"; exit 1; }
+	$(SIM_RUN) $(DFT)/reset_netlist.log hogfish_reset_tb $(DFT)/reset_netlist.f netlist
+	@grep -q "^Reset X check: PASS" $(DFT)/reset_netlist.log || { echo "Reset X check: FAIL (netlist)"; exit 1; }
+
+# Each check must reject its bad inputs from tests/cases
+test-dft: scan-sim mbist-sim xcheck
+	bash scripts/dft_cases.sh $(DFT)
+
+# Power: idle ratio and supply current density from the bench's activity on the netlist
+
+POWER ?= build/power
+POWER_STAGE ?= $(if $(wildcard $(BUILD)/final/final.odb),final,place)
+POWER_RESULTS = $(POWER)/$(POWER_STAGE)
+POWER_NETLIST ?= $(if $(filter final,$(POWER_STAGE)),$(BUILD)/final/final.v,$(BUILD)/place/placed.v)
+POWER_DB ?= $(if $(filter final,$(POWER_STAGE)),$(BUILD)/final/final.odb,$(BUILD)/place/placed.odb)
+POWER_SPEF ?= $(if $(filter final,$(POWER_STAGE)),$(firstword $(wildcard $(BUILD)/final/*.spef)))
+POWER_WIRES = $(if $(POWER_SPEF),--spef $(POWER_SPEF),$(if $(filter final,$(POWER_STAGE)),--routed))
+POWER_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+POWER_ENV = PNR_RUN="$(PNR_RUN)" ACTIVITY_RUN="$(ACTIVITY_RUN)"
+
+.PHONY: power-activity power-ratio current-density test-power-checks
+
+# Run the idle and workload tests on the netlist, then again for each one's window of activity
+$(POWER_RESULTS)/activity.json: $(POWER_NETLIST) $(POWER_BENCH) design.json scripts/power_ratio.py tools/activity.sh
+	$(POWER_ENV) python3 scripts/power_ratio.py simulate --netlist $(POWER_NETLIST) --out $(POWER_RESULTS)
+
+power-activity: $(POWER_RESULTS)/activity.json
+
+# Idle standard-cell power within 15% of full load
+power-ratio: $(POWER_RESULTS)/activity.json
+	$(POWER_ENV) python3 scripts/power_ratio.py report --netlist $(POWER_NETLIST) --database $(POWER_DB) \
+	  $(POWER_WIRES) --out $(POWER_RESULTS)
+
+# Supply current within 70% of the technology's limit at 1.25 times the workload's power
+current-density: $(POWER_RESULTS)/activity.json
+	$(POWER_ENV) python3 scripts/current_density.py --database $(POWER_DB) --activity $(POWER_RESULTS)/workload.saif \
+	  $(POWER_WIRES) --out $(POWER_RESULTS)/grid
+
+# The ratio must refuse an idle dump of the ports alone, and the grid must fail limits a tenth of the technology's
+test-power-checks: $(POWER_RESULTS)/activity.json
+	@mkdir -p $(POWER_RESULTS)/cases
+	@if $(POWER_ENV) python3 scripts/power_ratio.py report --netlist $(POWER_NETLIST) --database $(POWER_DB) \
+	  $(POWER_WIRES) --record $(POWER_RESULTS)/activity.json --out $(POWER_RESULTS)/cases/ports_only \
+	  --activity idle=tests/cases/power_ports_only.saif > $(POWER_RESULTS)/cases/ports_only.log 2>&1; then \
+	  echo "power_ratio passed tests/cases/power_ports_only.saif"; exit 1; fi
+	@grep "^Power ratio: FAIL (the idle activity covers" $(POWER_RESULTS)/cases/ports_only.log || \
+	  { echo "power_ratio failed tests/cases/power_ports_only.saif for another reason"; exit 1; }
+	@echo "power_ratio rejected tests/cases/power_ports_only.saif as expected"
+	@if $(POWER_ENV) python3 scripts/current_density.py --database $(POWER_DB) --activity $(POWER_RESULTS)/workload.saif \
+	  $(POWER_WIRES) --limits tests/cases/current_density_strict.lef --out $(POWER_RESULTS)/cases/strict \
+	  > $(POWER_RESULTS)/cases/strict.log 2>&1; then \
+	  echo "current_density passed tests/cases/current_density_strict.lef"; exit 1; fi
+	@grep "^Current density: FAIL (worst" $(POWER_RESULTS)/cases/strict.log || \
+	  { echo "current_density failed tests/cases/current_density_strict.lef for another reason"; exit 1; }
+	@echo "current_density rejected tests/cases/current_density_strict.lef as expected"

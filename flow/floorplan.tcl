@@ -47,8 +47,34 @@ set_routing_layers -signal Metal1-Metal5
 
 source flow/macros.tcl
 source flow/pins.tcl
+
+# Fix the root clock gates side by side at the centre of the die, where the clock
+# from the west edge ends and the branches start
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= $centre_y && $centre_y < [$box yMax] && [$box xMin] <= $centre_x && $centre_x < [$box xMax]} {
+        set centre_row $row
+    }
+}
+set site [expr {round($site_width * $dbu)}]
+set row_box [$centre_row getBBox]
+set x [expr {$centre_x - 20 * $dbu}]
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+    set x [expr {[$row_box xMin] + ($x - [$row_box xMin]) / $site * $site}]
+    $inst setOrient [$centre_row getOrient]
+    $inst setLocation $x [$row_box yMin]
+    $inst setPlacementStatus FIRM
+    puts [format "Floorplan: %s at %.2f, %.2f um" [$inst getName] [expr {$x / double($dbu)}] [expr {[$row_box yMin] / double($dbu)}]]
+    set x [expr {$x + [[$inst getMaster] getWidth] + 4 * $site}]
+}
+
 source flow/scan_swap.tcl
 source flow/power.tcl
+source flow/checks.tcl
 
 write_db $results/floorplan.odb
 write_def $results/floorplan.def

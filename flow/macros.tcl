@@ -59,7 +59,11 @@ set place(p) [list [expr {$x0 + $halo}] R0]
 set place(d) [list [expr {$x1 - $halo - $macro_width(d)}] R0]
 set place(c3) [list [expr {[lindex $place(p) 0] + $macro_width(p) - $macro_width(c3)}] MX]
 set place(l1) [list [lindex $place(d) 0] MX]
-foreach key {p d} { set bottom($key) $spine_lower }
+
+# Align the lower spine row on its top edge. Bottom-aligned, the short D macro
+# left a pocket of cells between itself and L1 whose only way out was a narrow
+# mouth at the spine gap, and global routing overflowed there
+foreach key {p d} { set bottom($key) [expr {$spine_lower + $lower_height - $macro_height($key)}] }
 foreach key {c3 l1} { set bottom($key) $spine_upper }
 puts [format "Floorplan: spine gap %.1f um wide" \
     [expr {[lindex $place(d) 0] - [lindex $place(p) 0] - $macro_width(p)}]]
@@ -68,7 +72,7 @@ puts [format "Floorplan: spine gap %.1f um wide" \
 foreach key [array names place] {
     lassign $place($key) x orient
     set x [expr {round($x / 0.005) * 0.005}]
-    set y [expr {floor($bottom($key) / 0.005) * 0.005}]
+    set y [expr {floor($bottom($key) / 0.005 + 1e-6) * 0.005}]
     place_macro -macro_name $macro_inst($key) -location [list $x $y] -orientation $orient -exact
     [$block findInst $macro_inst($key)] setPlacementStatus FIRM
 }

@@ -36,7 +36,14 @@ if {[info exists ::env(DB_IN)]} {
     link_design $design
 }
 
-read_sdc $::env(SDC_FILE)
+# Read constraints and stop on any warning, such as a name that matches nothing
+proc read_constraints {file} {
+    tee -variable messages [list read_sdc $file]
+    if {[regexp -line {^\[WARNING STA-\d+\].*$} $messages warning]} {
+        error "constraints in $file do not read cleanly: $warning"
+    }
+}
+read_constraints $::env(SDC_FILE)
 source $platform/setRC.tcl
 
 # Keep latches, three-state and clock gate cells out of repair

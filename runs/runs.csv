@@ -21,3 +21,24 @@ place-5s2,due compare with winner due,placement seed 2,64,,-0.895,-2.63,-0.266,,
 place-5s3,due compare with winner due,placement seed 3,64,,-1.270,-53.09,-0.255,,,,,placement_repair.rst
 place-5s4,due compare with winner due,placement seed 4,64,,-0.661,-22.10,-0.284,,,,,placement_repair.rst
 cts-5,due compare with winner due,clock tree,64,,0.302,0.00,0.051,,,,,placement_repair.rst
+place-6,winner off the descriptor data (15:24),placement before setup repair,64,36956,-2.449,-14.28,,,,,,placement_setup_repair.rst
+place-7,winner off the descriptor data (15:24),placement with setup repair,64,36956,0.527,0.00,-0.268,,,,,placement_setup_repair.rst
+place-7s2,winner off the descriptor data (15:24),placement with setup repair seed 2,64,,0.498,0.00,,,,,,placement_setup_repair.rst
+place-7s3,winner off the descriptor data (15:24),placement with setup repair seed 3,64,,0.422,0.00,,,,,,placement_setup_repair.rst
+place-7s4,winner off the descriptor data (15:24),placement with setup repair seed 4,64,,0.494,0.00,,,,,,placement_setup_repair.rst
+place-7s5,winner off the descriptor data (15:24),placement with setup repair seed 5,64,,0.500,0.00,,,,,,placement_setup_repair.rst
+cts-7,winner off the descriptor data (15:28),clock tree from the centre with SRAM offset 0.9 ns,64,39992,1.294,0.00,0.101,,,,,clock_tree.rst
+grt-7,winner off the descriptor data (15:28),global route with D bottom-aligned,64,,-0.501,-0.50,0.100,11207,,,,routing.rst
+grt-7a,winner off the descriptor data (15:28),global route with D top-aligned,64,,0.299,0.00,0.102,17544,,,,routing.rst
+grt-7b,winner off the descriptor data (15:28),global route with a soft blockage over the spine gap,64,,-2.622,-78.97,0.100,11630,,,,routing.rst
+grt-7c,winner off the descriptor data (15:28),global route with reserve 0.2 and 0.1,64,,-0.741,-120.06,0.102,3243,,,,routing.rst
+place-8,grant rule and short winner paths (15:41),placement with setup repair,44,31893,0.536,0.00,-0.249,,,,,placement_setup_repair.rst
+place-8s2,grant rule and short winner paths (15:41),placement with setup repair seed 2,44,,0.463,0.00,,,,,,placement_setup_repair.rst
+place-8s3,grant rule and short winner paths (15:41),placement with setup repair seed 3,44,,0.540,0.00,,,,,,placement_setup_repair.rst
+place-8s4,grant rule and short winner paths (15:41),placement with setup repair seed 4,44,,0.549,0.00,,,,,,placement_setup_repair.rst
+cts-8,grant rule and short winner paths (15:41),clock tree,44,,1.274,0.00,0.100,,,,,clock_tree.rst
+grt-8,grant rule and short winner paths (15:41),global route with incremental repair,44,,0.834,0.00,0.100,7,,,,routing.rst
+route-8,grant rule and short winner paths (15:41),detailed route with repair on routed wires,44,,0.628,0.00,0.100,7,0,,0.57,routing.rst
+route-9,grant rule and short winner paths (15:41),ring clock delayed to the core tree and scan_en buffered,44,,1.231,0.00,0.101,7,0,,0.56,routing.rst
+route-10,grant rule and short winner paths (15:41),constant nets on tie cells and 25% margins at global routes,44,,1.289,0.00,0.100,16,0,683060,0.58,routing.rst
+signoff-10,grant rule and short winner paths (15:41),sign-off timing group on route-10,44,,0.772,,0.079,,,,,routing.rst

@@ -1,0 +1,51 @@
+# Hogfish hand-off views
+
+set view $::env(VIEW)
+set results $::env(RESULTS_DIR)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set design $::env(DESIGN_NAME)
+
+# Load one corner alone, so that no view mixes the slow and the fast library;
+# the constraints of each mode are written from the slow one
+set corner [expr {$view eq "fast" ? "fast" : "slow"}]
+if {$view ne "lef"} {
+    set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+    set macro_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name.lib
+    foreach macro $::env(MACROS) {
+        read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
+    }
+}
+read_db $::env(DB_IN)
+
+set ::clock_tree_built 1
+if {$view eq "lef"} {
+
+    # Write the abstract with every used layer closed over the die
+    write_abstract_lef -bloat_occupied_layers $results/$design.lef
+    puts "Views: abstract $design.lef"
+
+} elseif {$view in {slow fast}} {
+
+    # Time the routed block at this corner and write its model and parasitics.
+    # The platform's rules hold one nominal model, so the corner takes its
+    # capacitance 12% up (slow) or down (fast), as sign-off does
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $results/${design}_nominal.spef
+    set factor [dict get {slow 1.12 fast 0.88} $view]
+    exec python3 scripts/scale_spef.py $results/${design}_nominal.spef $results/${design}_$view.spef $factor
+    file delete $results/${design}_nominal.spef
+    read_spef $results/${design}_$view.spef
+    write_timing_model -library_name ${design}_$view $results/${design}_$view.lib
+    puts [format "Views: %s corner, setup WNS %.3f ns, hold WNS %.3f ns" $view [worst_slack -max] [worst_slack -min]]
+
+} else {
+
+    # Write a mode's constraints with the tree's reference pins filled in
+    read_sdc constraints/${design}_$view.sdc
+    write_sdc $results/${design}_$view.sdc
+    puts "Views: constraints of the $view mode"
+}

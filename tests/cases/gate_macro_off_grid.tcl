@@ -1,0 +1,8 @@
+# Descriptor macro moved off the manufacturing grid
+
+set block [ord::get_db_block]
+set moved [$block findInst u_engine.u_mem_d.g_64x64.u_macro]
+$moved setPlacementStatus PLACED
+lassign [$moved getLocation] x y
+$moved setLocation [expr {$x + 2}] $y
+$moved setPlacementStatus FIRM
