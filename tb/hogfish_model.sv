@@ -87,14 +87,11 @@ package hogfish_model;
   localparam longint unsigned ONE_BYTE_PER_CYCLE = 64'd1 << RATE_FRACTION;
   localparam longint unsigned BACKLOG_MAX = (64'd1 << BACKLOG_BITS) - 1;
 
-  // An ID for a queue whose backlog is 0 is legal while the unlink that the
-  // emptying dequeue requested may still be queued. That unlink waits at most
-  // for a full notification FIFO (256 slots of 3 cycles) and then behind at
-  // most 256 ring operations that those notifications requested, plus group
-  // lock waits, so it has executed 2,048 cycles after the emptying dequeue
-  // was transferred. The first such ID is always accepted; a further one is
-  // a fault once the answer to an earlier one came after that bound.
-  localparam longint UNLINK_BOUND = 2048;
+  // A move waits in the moves FIFO and then in the ordered queue behind at
+  // most a full notification FIFO of links and unlinks (256 slots of 3
+  // cycles, twice over with group lock waits), so a SHAPE read may show the
+  // old group for this long after the write.
+  localparam longint MOVE_BOUND = 2048;
 
   localparam int HISTORY = 48;
 
@@ -116,15 +113,13 @@ package hogfish_model;
     bit underflow;
     bit config_error;
 
-    // Queue state by transferred notifications
+    // Queue state by transferred notifications and IDs. The grant
+    // outstanding bit follows the credit rules; an answer is pending from an
+    // ID until the dequeue for it is transferred.
     longint unsigned backlog [QUEUES];
-    bit outstanding [QUEUES];
-    bit emptied [QUEUES];
-    longint emptied_at [QUEUES];
+    bit grant_outstanding [QUEUES];
+    bit answer_pending [QUEUES];
     longint last_empty_at [QUEUES];
-    int extra_count [QUEUES];
-    bit extra_pending [QUEUES];
-    longint extra_answered_at [QUEUES];
     longint unsigned debt [QUEUES];
 
     // Liveness
@@ -145,7 +140,6 @@ package hogfish_model;
     longint enqueues;
     longint dequeues;
     longint grants;
-    longint extra_grants;
     longint links;
     longint unlinks;
     longint unsigned granted_bytes [QUEUES];
@@ -177,7 +171,6 @@ package hogfish_model;
       enqueues = 0;
       dequeues = 0;
       grants = 0;
-      extra_grants = 0;
       links = 0;
       unlinks = 0;
       for (int q = 0; q < QUEUES; q++) begin
@@ -191,13 +184,9 @@ package hogfish_model;
     function void reset_core(longint now);
       for (int q = 0; q < QUEUES; q++) begin
         backlog[q] = 0;
-        outstanding[q] = 0;
-        emptied[q] = 0;
-        emptied_at[q] = 0;
+        grant_outstanding[q] = 0;
+        answer_pending[q] = 0;
         last_empty_at[q] = now;
-        extra_count[q] = 0;
-        extra_pending[q] = 0;
-        extra_answered_at[q] = 0;
         debt[q] = 0;
         waiting_since[q] = now;
         window_start[q] = now;
@@ -221,55 +210,45 @@ package hogfish_model;
 
     // Apply a transferred notification
     function void notify(bit is_dequeue, int queue_id, longint unsigned length, longint now);
+      longint unsigned previous;
+      previous = backlog[queue_id];
       if (!is_dequeue) begin
         enqueues++;
         if (length == 0) begin
           return;
         end
-        if (backlog[queue_id] == 0) begin
+        if (previous == 0) begin
           links++;
-          emptied[queue_id] = 0;
+          grant_outstanding[queue_id] = 0;
           if (waiting_since[queue_id] < now) begin
             waiting_since[queue_id] = now;
           end
         end
-        backlog[queue_id] = backlog[queue_id] + length;
+        backlog[queue_id] = previous + length;
         if (backlog[queue_id] > BACKLOG_MAX) begin
           backlog[queue_id] = BACKLOG_MAX;
         end
         return;
       end
+
+      // Clamp at zero backlog and set grant outstanding on an emptied queue
       dequeues++;
-      if (extra_pending[queue_id]) begin
-        extra_pending[queue_id] = 0;
-        extra_answered_at[queue_id] = now;
-      end
-      outstanding[queue_id] = 0;
+      answer_pending[queue_id] = 0;
       debt[queue_id] += length;
-      if (length > backlog[queue_id]) begin
+      if (length > previous) begin
         underflow = 1;
-        if (backlog[queue_id] != 0) begin
-          unlinks++;
-          mark_emptied(queue_id, now);
-        end
         backlog[queue_id] = 0;
-        last_empty_at[queue_id] = now;
-      end else if (length != 0 && length == backlog[queue_id]) begin
-        backlog[queue_id] = 0;
-        unlinks++;
-        mark_emptied(queue_id, now);
-        last_empty_at[queue_id] = now;
       end else begin
-        backlog[queue_id] -= length;
+        backlog[queue_id] = previous - length;
+      end
+      grant_outstanding[queue_id] = backlog[queue_id] == 0;
+      if (backlog[queue_id] == 0) begin
+        if (previous != 0) begin
+          unlinks++;
+        end
+        last_empty_at[queue_id] = now;
       end
       waiting_since[queue_id] = now + credit_delay(queue_id);
-    endfunction
-
-    function void mark_emptied(int queue_id, longint now);
-      emptied[queue_id] = 1;
-      emptied_at[queue_id] = now;
-      extra_count[queue_id] = 0;
-      extra_pending[queue_id] = 0;
     endfunction
 
     // Cycles until a debt of this many bytes is repaid by refill
@@ -286,25 +265,19 @@ package hogfish_model;
       problem = "";
       grants++;
       queue_grants[queue_id]++;
-      if (outstanding[queue_id]) begin
+      if (answer_pending[queue_id]) begin
         problem = $sformatf("queue %0d granted again before the dequeue for its previous ID", queue_id);
       end else if (backlog[queue_id] == 0) begin
-        if (!emptied[queue_id]) begin
-          problem = $sformatf("queue %0d granted with no backlog and not linked", queue_id);
-        end else if (extra_count[queue_id] != 0 &&
-                     extra_answered_at[queue_id] - emptied_at[queue_id] > UNLINK_BOUND) begin
-          problem = $sformatf("queue %0d granted with no backlog %0d cycles after it emptied", queue_id,
-                              now - emptied_at[queue_id]);
-        end else begin
-          extra_grants++;
-          extra_count[queue_id]++;
-          extra_pending[queue_id] = 1;
-        end
+        problem = $sformatf("queue %0d granted with no backlog, %0d cycles after it emptied", queue_id,
+                            now - last_empty_at[queue_id]);
+      end else if (grant_outstanding[queue_id]) begin
+        problem = $sformatf("queue %0d granted with grant outstanding set", queue_id);
       end
       if (problem == "") begin
         problem = check_shaping(queue_id, now, length);
       end
-      outstanding[queue_id] = 1;
+      answer_pending[queue_id] = 1;
+      grant_outstanding[queue_id] = 1;
       debt[queue_id] = 0;
       granted_bytes[queue_id] += length;
       grant_time[queue_id].push_back(now);
@@ -376,7 +349,7 @@ package hogfish_model;
         return "";
       end
       for (int q = 0; q < QUEUES; q++) begin
-        if (backlog[q] != 0 && !outstanding[q] && profile_known[q]) begin
+        if (backlog[q] != 0 && !answer_pending[q] && profile_known[q]) begin
           since = waiting_since[q];
           if (since < live_epoch) begin
             since = live_epoch;
@@ -420,7 +393,7 @@ package hogfish_model;
           burst[index] = longint'(data[BURST_BITS-1:0]);
           group[index] = int'(data[21:16]);
           profile_known[index] = 1;
-          group_settled_at[index] = now + UNLINK_BOUND;
+          group_settled_at[index] = now + MOVE_BOUND;
           window_start[index] = now;
         end
       end else if (address >= REG_PERIOD_BASE && address < REG_PERIOD_BASE + 16'(groups)) begin
@@ -442,9 +415,8 @@ package hogfish_model;
     endfunction
 
     // Compare a register read with the model. Settled means every
-    // transferred notification has been processed; flowing means the
-    // scheduler takes IDs, so none waits with its grant outstanding.
-    function string check_read(logic [15:0] address, logic [31:0] data, longint now, bit settled, bit flowing);
+    // transferred notification has been processed.
+    function string check_read(logic [15:0] address, logic [31:0] data, longint now, bit settled);
       int index;
       logic [31:0] expected;
       longint signed credit;
@@ -495,12 +467,14 @@ package hogfish_model;
       end
       if (address >= REG_CREDIT_BASE && address < REG_CREDIT_BASE + 16'(QUEUES)) begin
         index = int'(address) - int'(REG_CREDIT_BASE);
-        if (!settled || !flowing || backlog[index] != 0 || now - emptied_at[index] < 2 * UNLINK_BOUND) begin
+        // With no backlog no ID can be in flight, and a decision that still
+        // reaches the queue refills its credit but keeps grant outstanding.
+        if (!settled || backlog[index] != 0) begin
           return "";
         end
-        if (data[C1_OUTSTANDING] !== outstanding[index]) begin
+        if (data[C1_OUTSTANDING] !== grant_outstanding[index]) begin
           return $sformatf("CREDIT(%0d) grant outstanding %b, expected %b", index, data[C1_OUTSTANDING],
-                           outstanding[index]);
+                           grant_outstanding[index]);
         end
         if (!profile_known[index]) begin
           return "";

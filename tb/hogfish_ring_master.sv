@@ -175,20 +175,148 @@ module hogfish_ring_master
     returned.push_back(seen);
   endtask
 
-  // Send one frame and collect it back
+  // Requests from the bench, served in order by one process
+  typedef enum int {
+    JOB_WORDS,
+    JOB_WRITE,
+    JOB_READ,
+    JOB_READ_FETCH,
+    JOB_RESET
+  } job_kind_t;
+
+  typedef struct {
+    job_kind_t kind;
+    logic [15:0] header;
+    logic [15:0] address;
+    logic [31:0] data;
+    int gap;
+  } job_t;
+
+  typedef struct {
+    logic [3:0][15:0] words;
+    logic [31:0] data;
+    bit read_busy;
+    bit fetch_busy;
+  } outcome_t;
+
+  job_t jobs [$];
+  outcome_t outcomes [int];
+  int jobs_posted = 0;
+  int jobs_done = 0;
+  event job_posted;
+  event job_finished;
+
+  // Serve every frame from one process, because the simulator inlines a
+  // task at each call site and the frame tasks made the compiled bench huge
+  task automatic perform(input job_t job, output outcome_t outcome);
+    int ticket;
+    ticket = jobs_posted;
+    jobs_posted++;
+    jobs.push_back(job);
+    -> job_posted;
+    while (jobs_done <= ticket) begin
+      @(job_finished);
+    end
+    outcome = outcomes[ticket];
+    outcomes.delete(ticket);
+  endtask
+
+  initial begin
+    job_t job;
+    outcome_t outcome;
+    forever begin
+      while (jobs_posted == jobs_done) begin
+        @(job_posted);
+      end
+      job = jobs.pop_front();
+      serve(job, outcome);
+      outcomes[jobs_done] = outcome;
+      jobs_done++;
+      -> job_finished;
+    end
+  end
+
+  task automatic serve(input job_t job, output outcome_t outcome);
+    logic [15:0] words [4];
+    outcome.words = 'x;
+    outcome.data = 'x;
+    outcome.read_busy = 0;
+    outcome.fetch_busy = 0;
+    case (job.kind)
+      JOB_WORDS: begin
+        exchange(job.header, job.address, job.data, job.gap, words);
+        outcome.words = {words[3], words[2], words[1], words[0]};
+      end
+      JOB_WRITE: write_frames(job.address, job.data);
+      JOB_READ: read_frames(job.address, outcome.data);
+      JOB_READ_FETCH: read_fetch_frames(job.address, outcome.read_busy, outcome.fetch_busy);
+      default: reset_node(job.gap);
+    endcase
+  endtask
+
+  // Send one frame, optionally with gaps, and collect it back
   task automatic send_frame(input logic [1:0] op, input int hop, input logic [15:0] address,
                             input logic [31:0] data, input int gap, output logic [15:0] header_back,
                             output logic [31:0] data_back);
-    logic [15:0] words [4];
-    logic [15:0] header;
-    header = ring_header(op, hop);
-    send_words(header, address, data, gap, words);
-    header_back = words[0];
-    data_back = {words[2], words[3]};
+    outcome_t outcome;
+    perform('{JOB_WORDS, ring_header(op, hop), address, data, gap}, outcome);
+    header_back = outcome.words[0];
+    data_back = {outcome.words[2], outcome.words[3]};
   endtask
 
   task automatic send_words(input logic [15:0] header, input logic [15:0] address, input logic [31:0] data,
                             input int gap, output logic [15:0] words [4]);
+    outcome_t outcome;
+    perform('{JOB_WORDS, header, address, data, gap}, outcome);
+    for (int i = 0; i < 4; i++) begin
+      words[i] = outcome.words[i];
+    end
+  endtask
+
+  // Write a register, repeating while busy
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
+    outcome_t outcome;
+    perform('{JOB_WRITE, 16'h0, address, data, 0}, outcome);
+  endtask
+
+  // Read a register with a read frame and fetch frames
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data);
+    outcome_t outcome;
+    perform('{JOB_READ, 16'h0, address, 32'h0, 0}, outcome);
+    data = outcome.data;
+  endtask
+
+  // Send a read and a fetch with no cycle between them
+  task automatic read_then_fetch(input logic [15:0] address, output bit read_busy, output bit fetch_busy);
+    outcome_t outcome;
+    perform('{JOB_READ_FETCH, 16'h0, address, 32'h0, 0}, outcome);
+    read_busy = outcome.read_busy;
+    fetch_busy = outcome.fetch_busy;
+  endtask
+
+  // Reset the ring side, optionally in the middle of a frame
+  task automatic ring_reset(input int words_before);
+    outcome_t outcome;
+    perform('{JOB_RESET, 16'h0, 16'h0, 32'h0, words_before}, outcome);
+  endtask
+
+  // Hold the ring reset pin, as for entering scan mode
+  task automatic ring_reset_hold(input bit level);
+    if (level) begin
+      running = 0;
+      ring_rst_n = 0;
+      reset_seen = 1;
+      reset_cycles = 0;
+      transmit.delete();
+      returned.delete();
+    end else begin
+      ring_rst_n = 1;
+    end
+  endtask
+
+  // Words of one frame out and back
+  task automatic exchange(input logic [15:0] header, input logic [15:0] address, input logic [31:0] data,
+                          input int gap, output logic [15:0] words [4]);
     ring_word_t word;
     int spaces;
     int waited;
@@ -226,12 +354,21 @@ module hogfish_ring_master
     end
   endtask
 
+  // One frame from the serving process
+  task automatic frame(input logic [1:0] op, input int hop, input logic [15:0] address, input logic [31:0] data,
+                       input int gap, output logic [15:0] header_back, output logic [31:0] data_back);
+    logic [15:0] words [4];
+    exchange(ring_header(op, hop), address, data, gap, words);
+    header_back = words[0];
+    data_back = {words[2], words[3]};
+  endtask
+
   // Write a register, repeating while busy
-  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
+  task automatic write_frames(input logic [15:0] address, input logic [31:0] data);
     logic [15:0] header;
     logic [31:0] back;
     for (int attempt = 0; attempt < 4000; attempt++) begin
-      send_frame(RING_OP_WRITE, 0, address, data, 0, header, back);
+      frame(RING_OP_WRITE, 0, address, data, 0, header, back);
       if (back !== data) begin
         fail($sformatf("write data %h came back as %h", data, back));
       end
@@ -243,13 +380,13 @@ module hogfish_ring_master
   endtask
 
   // Read a register with a read frame and fetch frames
-  task automatic read_register(input logic [15:0] address, output logic [31:0] data);
+  task automatic read_frames(input logic [15:0] address, output logic [31:0] data);
     logic [15:0] header;
     logic [31:0] back;
     int attempt;
     data = 'x;
     for (attempt = 0; attempt < 4000; attempt++) begin
-      send_frame(RING_OP_READ, 0, address, 32'h0, 0, header, back);
+      frame(RING_OP_READ, 0, address, 32'h0, 0, header, back);
       if (!header[RING_BUSY]) begin
         break;
       end
@@ -259,7 +396,7 @@ module hogfish_ring_master
       return;
     end
     for (attempt = 0; attempt < 4000; attempt++) begin
-      send_frame(RING_OP_FETCH, 0, 16'h0, 32'h0, 0, header, back);
+      frame(RING_OP_FETCH, 0, 16'h0, 32'h0, 0, header, back);
       if (!header[RING_BUSY]) begin
         data = back;
         return;
@@ -268,28 +405,15 @@ module hogfish_ring_master
     fail($sformatf("fetch for %h never answered", address));
   endtask
 
-  // Hold the ring reset pin, as for entering scan mode
-  task automatic ring_reset_hold(input bit level);
-    if (level) begin
-      running = 0;
-      ring_rst_n = 0;
-      reset_seen = 1;
-      reset_cycles = 0;
-      transmit.delete();
-      returned.delete();
-    end else begin
-      ring_rst_n = 1;
-    end
-  endtask
-
-  // Send a read and a fetch with no cycle between them
-  task automatic read_then_fetch(input logic [15:0] address, output bit read_busy, output bit fetch_busy);
+  // Read and fetch frames back to back
+  task automatic read_fetch_frames(input logic [15:0] address, output bit read_busy,
+                                   output bit fetch_busy);
     logic [15:0] header;
     int waited;
     ring_word_t word;
     returned.delete();
-    for (int frame = 0; frame < 2; frame++) begin
-      header = ring_header(frame == 0 ? RING_OP_READ : RING_OP_FETCH, 0);
+    for (int index = 0; index < 2; index++) begin
+      header = ring_header(index == 0 ? RING_OP_READ : RING_OP_FETCH, 0);
       for (int i = 0; i < 4; i++) begin
         word.valid = 1;
         word.position = 0;
@@ -312,8 +436,8 @@ module hogfish_ring_master
     fetch_busy = returned[4][RING_BUSY];
   endtask
 
-  // Reset the ring side, optionally in the middle of a frame
-  task automatic ring_reset(input int words_before);
+  // Reset the node, after some words of a frame
+  task automatic reset_node(input int words_before);
     ring_word_t word;
     if (words_before > 0) begin
       returned.delete();

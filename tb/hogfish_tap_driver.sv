@@ -18,6 +18,8 @@ module hogfish_tap_driver
   int release_edges;
   bit reset_seen;
   int reset_cycles;
+  realtime capture_time;
+  realtime update_ir_time;
 
   task automatic fail(input string message);
     errors++;
@@ -36,7 +38,13 @@ module hogfish_tap_driver
       end else if (release_edges < 2) begin
         release_edges++;
       end else begin
+        if (state == TAP_CAPTURE_DR) begin
+          capture_time = $realtime;
+        end
         state = tap_next(state, tms);
+        if (state == TAP_UPDATE_IR) begin
+          update_ir_time = $realtime;
+        end
       end
     end
   end
@@ -114,6 +122,44 @@ module hogfish_tap_driver
     step(0, 0, sampled);
   endtask
 
+  // Shift the instruction or a data register with a pause after some bits
+  task automatic shift_paused(input bit instruction, input logic [63:0] data, input int length, input int pause_at,
+                              output logic [63:0] captured);
+    bit sampled;
+    captured = '0;
+    step(1, 0, sampled);
+    if (instruction) begin
+      step(1, 0, sampled);
+    end
+    step(0, 0, sampled);
+    step(0, 0, sampled);
+    for (int i = 0; i < length; i++) begin
+      step(i == length - 1 || i == pause_at - 1, data[i], sampled);
+      captured[i] = sampled;
+      if (i == pause_at - 1 && i != length - 1) begin
+        step(0, 0, sampled);
+        step(0, 0, sampled);
+        step(1, 0, sampled);
+        step(0, 0, sampled);
+      end
+    end
+    step(1, 0, sampled);
+    step(0, 0, sampled);
+  endtask
+
+  // Go from Capture to Update with no shift, which loads the captured bits
+  task automatic capture_update(input bit instruction);
+    bit sampled;
+    step(1, 0, sampled);
+    if (instruction) begin
+      step(1, 0, sampled);
+    end
+    step(0, 0, sampled);
+    step(1, 0, sampled);
+    step(1, 0, sampled);
+    step(0, 0, sampled);
+  endtask
+
   // Shift a data register from Run-Test/Idle, least significant bit first
   task automatic shift_dr(input logic [63:0] data, input int length, output logic [63:0] captured);
     bit sampled;
@@ -135,6 +181,8 @@ module hogfish_tap_driver
     release_edges = 0;
     reset_seen = 0;
     reset_cycles = 0;
+    capture_time = 0;
+    update_ir_time = 0;
     trst_n = 0;
     tms = 1;
     tdi = 0;

@@ -178,9 +178,12 @@ module hogfish_tb;
     int length;
   } answer_t;
 
+  // An ID is the first of an activation when its queue had no backlog
+  // since its previous ID
   typedef struct {
     longint time_seen;
     int queue_id;
+    bit activation;
   } id_record_t;
 
   notification_t notes [$];
@@ -204,6 +207,8 @@ module hogfish_tb;
   bit previous_ready;
   logic [8:0] previous_queue;
   bit log_ids;
+  bit flushed_under_id [QUEUES];
+  longint enqueued_at [QUEUES];
   id_record_t id_log [$];
 
   // Gap measurement around moves
@@ -259,10 +264,20 @@ module hogfish_tb;
     int length;
     string problem;
     answer_t answer;
+    bit activation;
+    activation = model.grant_time[queue_id].size() == 0 ||
+                 model.last_empty_at[queue_id] >= model.grant_time[queue_id][$];
     length = take_packet(queue_id);
-    problem = model.grant(queue_id, seen_at, longint'(length));
-    if (problem != "") begin
-      fail(problem);
+
+    // Accept once an ID that was issued before its queue was flushed
+    if (flushed_under_id[queue_id]) begin
+      flushed_under_id[queue_id] = 0;
+      model.answer_pending[queue_id] = 1;
+    end else begin
+      problem = model.grant(queue_id, seen_at, longint'(length));
+      if (problem != "") begin
+        fail(problem);
+      end
     end
     answer.due = seen_at + longint'(answer_delay());
     answer.queue_id = queue_id;
@@ -283,7 +298,7 @@ module hogfish_tb;
     ids++;
     last_id_cycle = seen_at;
     if (log_ids) begin
-      id_log.push_back('{seen_at, queue_id});
+      id_log.push_back('{seen_at, queue_id, activation});
     end
   endtask
 
@@ -411,6 +426,7 @@ module hogfish_tb;
           accepted++;
           if (!head.is_dequeue) begin
             accepted_enqueues++;
+            enqueued_at[head.queue_id] = cycle + 1;
           end
         end
       end else begin
@@ -536,13 +552,14 @@ module hogfish_tb;
     end
   endtask
 
-  // Dequeue held packets of queues the engine cannot be serving; a dequeue
-  // that does not answer an ID clears grant outstanding, so one sent to a
-  // queue with an ID in flight would allow a second ID. Others are dropped.
+  // Dequeue held packets of queues the engine cannot be serving, and drop
+  // the others. A dequeue that leaves backlog clears grant outstanding, so
+  // one sent to a busy queue could let a second ID out before the first is
+  // answered.
   task automatic release_held(output int sent, output int dropped);
     bit busy [QUEUES];
     foreach (busy[q]) begin
-      busy[q] = packets[q].size() != 0 || model.backlog[q] != 0 || model.outstanding[q] || model.emptied[q];
+      busy[q] = packets[q].size() != 0 || model.backlog[q] != 0 || model.answer_pending[q];
     end
     foreach (notes[i]) begin
       busy[notes[i].queue_id] = 1;
@@ -570,9 +587,10 @@ module hogfish_tb;
     ring.read_register(backlog_address(q), backlog);
     ring.read_register(credit_address(q), credit);
     ring.read_register(shape_address(q), shape);
-    note($sformatf("queue %0d: model %0d bytes, outstanding %b, rate %0d, burst %0d, group %0d period %0d, last ID %0d",
-                   q, model.backlog[q], model.outstanding[q], model.rate[q], model.burst[q], group,
-                   model.period[group], model.grant_time[q].size() != 0 ? model.grant_time[q][$] : -1));
+    note($sformatf("queue %0d: model %0d bytes, grant outstanding %b, rate %0d, burst %0d, group %0d period %0d", q,
+                   model.backlog[q], model.grant_outstanding[q], model.rate[q], model.burst[q], group,
+                   model.period[group]));
+    note($sformatf("queue %0d: last ID at %0d", q, model.grant_time[q].size() != 0 ? model.grant_time[q][$] : -1));
     note($sformatf("queue %0d: BACKLOG %0d, CREDIT %h, SHAPE %h", q, backlog, credit, shape));
   endtask
 
@@ -633,7 +651,7 @@ module hogfish_tb;
   task automatic read_register(input logic [15:0] address, output logic [31:0] data);
     string problem;
     ring.read_register(address, data);
-    problem = model.check_read(address, data, cycle, settled(), ready_mode == 0);
+    problem = model.check_read(address, data, cycle, settled());
     if (problem != "") begin
       fail(problem);
     end
@@ -707,6 +725,30 @@ module hogfish_tb;
 
   task automatic check_status();
     read_check(REG_STATUS);
+  endtask
+
+  // Compare CREDIT(q) with an exact credit in bytes and grant outstanding
+  task automatic expect_credit(input int queue_id, input bit granted, input longint bytes);
+    logic [31:0] data;
+    logic [31:0] expected;
+    expected = {granted, 31'(bytes <<< CREDIT_FRACTION)};
+    read_register(credit_address(queue_id), data);
+    if (data !== expected) begin
+      fail($sformatf("CREDIT(%0d) %h, expected %h (grant outstanding %b, %0d bytes)", queue_id, data, expected,
+                     granted, bytes));
+    end
+  endtask
+
+  // Wait until an ID for the queue is at the pins
+  task automatic wait_id(input int queue_id, input longint limit);
+    longint start;
+    start = cycle;
+    while (!(eligible_valid === 1'b1 && eligible_queue === 9'(queue_id)) && cycle - start < limit) begin
+      @(negedge clk);
+    end
+    if (eligible_valid !== 1'b1 || eligible_queue !== 9'(queue_id)) begin
+      fail($sformatf("no ID for queue %0d within %0d cycles", queue_id, limit));
+    end
   endtask
 
   // Sustain full load on all 512 queues
@@ -851,8 +893,7 @@ module hogfish_tb;
       queue_id = random_queues[$urandom_range(63)];
       case ($urandom_range(49))
         0: begin
-          if (model.backlog[queue_id] == 0 && packets[queue_id].size() == 0 && !model.outstanding[queue_id] &&
-              cycle - model.emptied_at[queue_id] > UNLINK_BOUND) begin
+          if (model.backlog[queue_id] == 0 && packets[queue_id].size() == 0 && !model.answer_pending[queue_id]) begin
             flush(queue_id, int'($urandom_range(1500, 1)));
           end
         end
@@ -879,7 +920,6 @@ module hogfish_tb;
     notify_percent = 100;
     note($sformatf("draining, %0d cycles allowed", drain_bound()));
     wait_drained(drain_bound());
-    wait_cycles(2 * UNLINK_BOUND);
     for (int i = 0; i < 64; i++) begin
       read_check(backlog_address(random_queues[i]));
       read_check(credit_address(random_queues[i]));
@@ -894,15 +934,17 @@ module hogfish_tb;
     change_profile(queue_id, model.rate[queue_id], int'(model.burst[queue_id]), group);
   endtask
 
-  // Offset an enqueue from the cycle the SHAPE write's last word is sent
-  task automatic move_against_enqueue(input int queue_id, input int group, input int offset);
+  // Offset enqueues from the start of the SHAPE write
+  task automatic move_against_enqueue(input int queue_id, input int group, input int offset, input int count);
     model.restart_windows(queue_id, FAR_FUTURE);
     ring.write_register(rate_address(queue_id), 32'(model.rate[queue_id]));
     fork
       ring.write_register(shape_address(queue_id), {10'b0, 6'(group), 16'(model.burst[queue_id])});
       begin
         wait_cycles(longint'(offset));
-        enqueue(queue_id, 64);
+        for (int k = 0; k < count; k++) begin
+          enqueue(queue_id, 64);
+        end
       end
     join
     confirm_writes();
@@ -914,6 +956,8 @@ module hogfish_tb;
     int heavy;
     int directed;
     int queue_id;
+    longint start;
+    longint pace;
     int group;
     longint cost;
     longint worst;
@@ -957,11 +1001,26 @@ module hogfish_tb;
     check_queues(200, 3, 1);
 
     // Move right after an enqueue to an empty queue, at many offsets
-    note("R5: move in the slots around an enqueue to an empty queue");
-    for (int offset = 0; offset < 24; offset++) begin
-      move_against_enqueue(203, offset % 2 == 0 ? directed + 2 : directed + 1, offset);
-      wait_drained(4000);
+    // Offsets from 0 to 95 cycles place the link both before and after the
+    // move in the ordered queue. Four packets show the pace of the group the
+    // queue ends in, 160 or 40 cycles, in the gap between its last two IDs.
+    note("R5: moves in the slots around an enqueue to an empty queue");
+    set_period(directed + 2, 160);
+    for (int offset = 0; offset < 96; offset++) begin
+      group = offset % 2 == 0 ? directed + 2 : directed + 1;
+      move_against_enqueue(203, group, offset, 4);
+      start = cycle;
+      while ((model.backlog[203] != 0 || notes.size() != 0 || answers.size() != 0) && cycle - start < 3000) begin
+        @(negedge clk);
+      end
+      pace = model.grant_time[203][$] - model.grant_time[203][$ - 1];
+      if (model.backlog[203] != 0 || pace < longint'(model.period[group]) - 2 ||
+          pace > longint'(model.period[group]) + 2) begin
+        fail($sformatf("queue 203 moved to group %0d (period %0d) at offset %0d: last IDs %0d cycles apart", group,
+                       model.period[group], offset, pace));
+      end
     end
+    wait_settled(3000);
     check_queues(203, 1, 1);
 
     // Moves of a head queue: alone in its ring, and sharing one
@@ -1044,51 +1103,148 @@ module hogfish_tb;
 
   longint latency_period [4] = '{67, 71, 79, 89};
 
-  // An ID is uncontended when no other ID left within 9 cycles before it.
-  // Services of one group follow the grid due + k x period whether or not
-  // they issue an ID, so each uncontended ID must sit within 2 cycles (the
-  // slot wait) of the grid through the group's first uncontended ID. The
-  // spread of those offsets is the wait beyond the fastest decision.
-  task automatic grid_spread(input int queue_id, input longint period, output longint spread, output longint count);
+  // Periods from 40 cycles up that are not multiples of 3
+  function automatic int spread_period(int group);
+    return 40 + group + int'((40 + group) % 3 == 0);
+  endfunction
+
+  // Latency of a decision due in cycle 0, 1 or 2 of a slot
+  function automatic longint decision_latency(longint slot_cycle);
+    case (slot_cycle)
+      0: return 12;
+      1: return 14;
+      default: return 13;
+    endcase
+  endfunction
+
+  // Check the logged IDs of a queue alone in its group against the due
+  // times of the group. An activation falls due in cycle 2 of a slot, so
+  // service k after it falls due in cycle (2 + k x P) mod 3 and its ID
+  // leaves at out_0 + k x P + L_k - L_0. An ID counts as uncontended when no
+  // other ID left within 9 cycles before it. If the activation's own ID was
+  // contended the anchor is lost, and the uncontended IDs after it are only
+  // held within the 3-cycle band of the slot wait. The worst offset is taken
+  // over anchored IDs alone.
+  task automatic grid_check(input int queue_id, input longint period, output longint worst, output longint count,
+                            output int anchors, output int lost);
     longint first;
+    longint gap;
+    longint service;
+    longint offset;
+    longint expected;
     longint low;
     longint high;
-    longint gap;
-    longint offset;
+    bit anchored;
+    bit banded;
+    bit contended;
     first = -1;
+    anchored = 0;
+    banded = 0;
+    worst = -2;
     low = 0;
     high = 0;
     count = 0;
+    anchors = 0;
+    lost = 0;
     for (int i = 0; i < id_log.size(); i++) begin
-      if (id_log[i].queue_id != queue_id || (i > 0 && id_log[i].time_seen - id_log[i - 1].time_seen <= 9)) begin
+      if (id_log[i].queue_id != queue_id) begin
         continue;
       end
-      if (first < 0) begin
+      contended = i > 0 && id_log[i].time_seen - id_log[i - 1].time_seen <= 9;
+
+      // Take a new anchor at each activation
+      if (first < 0 || id_log[i].activation) begin
         first = id_log[i].time_seen;
+        anchored = !contended;
+        banded = 0;
+        if (anchored) begin
+          anchors++;
+        end else begin
+          lost++;
+        end
         continue;
       end
+      if (contended) begin
+        continue;
+      end
+
+      // Place the ID on the grid of its anchor
       gap = id_log[i].time_seen - first;
-      offset = gap - ((gap + period / 2) / period) * period;
+      service = (gap + period / 2) / period;
+      offset = gap - service * period;
       count++;
-      if (offset < low || offset > high) begin
-        if (offset < low) begin
+      if (anchored) begin
+        expected = decision_latency((2 + service * period) % 3) - decision_latency(2);
+        if (offset > worst) begin
+          worst = offset;
+        end
+        if (offset != expected) begin
+          fail($sformatf("queue %0d: service %0d after activation left at %0d, %0d cycles off its due grid, %s %0d",
+                         queue_id, service, id_log[i].time_seen, offset, "expected", expected));
+        end
+      end else begin
+        if (!banded || offset < low) begin
           low = offset;
-        end else begin
+        end
+        if (!banded || offset > high) begin
           high = offset;
         end
+        banded = 1;
         if (high - low > 2) begin
-          note($sformatf("queue %0d: ID at %0d is %0d cycles off the grid of the ID at %0d, previous ID at %0d",
-                         queue_id, id_log[i].time_seen, offset, first, i > 0 ? id_log[i - 1].time_seen : 0));
+          fail($sformatf("queue %0d: ID at %0d is %0d cycles off the grid, spread %0d", queue_id,
+                         id_log[i].time_seen, offset, high - low));
         end
       end
     end
     if (first < 0) begin
-      fail($sformatf("no uncontended ID for queue %0d", queue_id));
+      fail($sformatf("no ID logged for queue %0d", queue_id));
     end
-    spread = high - low;
   endtask
 
-  task automatic first_id(input int queue_id, input string what);
+  // Activate a group with a single queue while nothing else is active
+  task automatic activate_alone(input int queue_id, input longint period, input int packets_sent,
+                                inout longint worst, inout longint checked);
+    longint enqueued;
+    longint waited;
+    longint offset;
+    longint count;
+    int anchors;
+    int lost;
+    id_log.delete();
+    log_ids = 1;
+    enqueue(queue_id, 64);
+    while (notes.size() != 0) begin
+      @(negedge clk);
+    end
+    enqueued = enqueued_at[queue_id];
+    for (int k = 1; k < packets_sent; k++) begin
+      enqueue(queue_id, 64 + 32 * k);
+    end
+    while ((model.backlog[queue_id] != 0 || notes.size() != 0 || answers.size() != 0) &&
+           cycle - enqueued < 200 * longint'(packets_sent) + period * longint'(packets_sent)) begin
+      @(negedge clk);
+    end
+    if (model.backlog[queue_id] != 0) begin
+      fail($sformatf("queue %0d alone in its group still holds %0d bytes", queue_id, model.backlog[queue_id]));
+    end
+    wait_cycles(100);
+    log_ids = 0;
+    grid_check(queue_id, period, offset, count, anchors, lost);
+    if (anchors != 1 || lost != 0) begin
+      fail($sformatf("queue %0d alone: %0d clean and %0d contended activations, expected one clean", queue_id,
+                     anchors, lost));
+    end
+    if (offset > worst) begin
+      worst = offset;
+    end
+    checked += count;
+    waited = id_log[0].time_seen - 1 - enqueued;
+    note($sformatf("queue %0d: first ID %0d cycles after its enqueue, %0d later IDs on the due grid", queue_id, waited,
+                   count));
+  endtask
+
+  // Time the first ID of an idle queue from the transfer of its enqueue
+  task automatic first_id(input int queue_id, input string what, output longint waited);
     longint start;
     longint grants_before;
     grants_before = model.queue_grants[queue_id];
@@ -1097,18 +1253,25 @@ module hogfish_tb;
     while (model.queue_grants[queue_id] == grants_before && cycle - start < FIRST_ID_BOUND) begin
       @(negedge clk);
     end
+    waited = -1;
     if (model.queue_grants[queue_id] == grants_before) begin
       fail($sformatf("no ID within %0d cycles of the first enqueue %s", FIRST_ID_BOUND, what));
     end else begin
-      note($sformatf("first enqueue %s: ID after %0d cycles", what, cycle - start));
+      waited = model.grant_time[queue_id][$] - 1 - enqueued_at[queue_id];
+      note($sformatf("first enqueue %s: ID %0d cycles after the enqueue", what, waited));
     end
   endtask
 
   task automatic run_latency();
     longint offset;
-    longint spread;
+    longint worst;
     longint checked;
     longint count;
+    int anchors;
+    int lost;
+    int sent [4];
+    longint waited;
+    longint gap_waited [3];
     watchdog_cycles = 200000;
     power_up();
     for (int g = 0; g < 4; g++) begin
@@ -1124,48 +1287,102 @@ module hogfish_tb;
 
     // First activation with the wheel branch still gated off
     note("R6: first enqueue after reset");
-    first_id(8, "after reset");
+    first_id(8, "after reset", waited);
     wait_drained(2000);
     wait_cycles(5000);
-    first_id(8, "after idle");
+    first_id(8, "after idle", waited);
     wait_drained(2000);
 
-    // Four single-queue groups on periods that are not multiples of 3, so
-    // each group's services fall in every phase of the slot
-    note("periodic service of four groups");
-    log_ids = 1;
-    for (int g = 0; g < 4; g++) begin
-      for (int k = 0; k < 160; k++) begin
-        enqueue(g, 64 + 16 * ((k + g) % 24));
-      end
-      wait_cycles(17);
+    // The engine branch and its slot counter stop while the engine is idle,
+    // so after the same core reset and sweep the first ID must take the
+    // same time from its enqueue whatever the length of the idle gap
+    note("R6: first enqueue after idle gaps in each phase of the slot");
+    for (int gap = 0; gap < 3; gap++) begin
+      core_reset(10);
+      wait_running(700);
+      wait_cycles(1000 + longint'(gap));
+      first_id(8, $sformatf("%0d cycles after the sweep", 1000 + gap), gap_waited[gap]);
+      wait_drained(2000);
     end
-    wait_cycles(12000);
-    log_ids = 0;
+    if (gap_waited[1] != gap_waited[0] || gap_waited[2] != gap_waited[0]) begin
+      fail($sformatf("first ID after idle gaps of 1,000 to 1,002 cycles took %0d, %0d and %0d cycles", gap_waited[0],
+                     gap_waited[1], gap_waited[2]));
+    end
 
-    spread = 0;
+    // Figure derivation. The pins never show when a group falls due, so the
+    // figure is anchored at activations. A link into an empty ring sets due
+    // = time_now in the cycle of its activation write, cycle 2 of a slot,
+    // and service k of a group of period P falls due k x P cycles later.
+    // With out_k the cycle of the k-th ID at the pins:
+    //   measured   d_k = out_k - out_0 - k x P, which is L_k - L_0
+    //   specified  L_0 = 13 for a group due in cycle 2 of a slot
+    //   figure     13 + the largest d_k over uncontended decisions
+    // Each d_k is also checked against the specified 12, 14 or 13 cycles.
+    // The enqueue that activates the group is timed as well, but with no
+    // cycle count specified for the notification intake it is only printed.
+    note("activations of one group at a time");
+    worst = -2;
     checked = 0;
     for (int g = 0; g < 4; g++) begin
-      grid_spread(g, latency_period[g], offset, count);
-      checked += count;
-      if (offset > spread) begin
-        spread = offset;
+      activate_alone(g, latency_period[g], 12, worst, checked);
+      wait_cycles(200);
+    end
+
+    // Four single-queue groups on periods that are not multiples of 3, so
+    // each group's services fall in every phase of the slot. Queues are kept
+    // at three packets and every service issues an ID, so no decision that
+    // could contend goes unseen at the pins.
+    note("periodic service of four groups");
+    id_log.delete();
+    log_ids = 1;
+    for (int g = 0; g < 4; g++) begin
+      for (int k = 0; k < 3; k++) begin
+        enqueue(g, 64 + 16 * ((k + g) % 24));
+      end
+      sent[g] = 3;
+      wait_cycles(17);
+    end
+    for (int c = 0; c < 12000; c++) begin
+      @(negedge clk);
+      for (int g = 0; g < 4; g++) begin
+        while (packets[g].size() < 3 && sent[g] < 160) begin
+          enqueue(g, 64 + 16 * ((sent[g] + g) % 24));
+          sent[g]++;
+        end
       end
     end
-    note($sformatf("%0d uncontended IDs checked, largest slot wait %0d cycles", checked, spread));
+    wait_drained(5000);
+    log_ids = 0;
+    for (int g = 0; g < 4; g++) begin
+      grid_check(g, latency_period[g], offset, count, anchors, lost);
+      checked += count;
+      if (offset > worst) begin
+        worst = offset;
+      end
+      note($sformatf("queue %0d: %0d uncontended IDs after %0d clean and %0d contended activations", g, count,
+                     anchors, lost));
+    end
+    check_queues(0, 4, 1);
+
+    // Every group alone, so that each group's slice of the wheel is timed
+    note($sformatf("activations of each of the %0d groups alone", GROUPS));
+    for (int g = 0; g < GROUPS; g++) begin
+      set_period(g, spread_period(g));
+    end
+    configure_queues(100, GROUPS, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 0, GROUPS);
+    confirm_writes();
+    for (int g = 0; g < GROUPS; g++) begin
+      activate_alone(100 + g, longint'(spread_period(g)), 6, worst, checked);
+    end
+    note($sformatf("%0d uncontended decisions checked, latest %0d cycles behind the activation's", checked, worst));
     if (checked < 200) begin
       fail($sformatf("only %0d uncontended IDs", checked));
     end
-    // The pins show where each ID sits on its period grid, not when the
-    // group fell due. The figure adds the measured slot wait to the fixed
-    // 12-cycle path of an uncontended decision, which the pins cannot
-    // separate from the notification and link path of a first enqueue.
-    $display("FIGURE due_latency_cycles %0d", 12 + spread);
-    if (spread > 2) begin
-      fail($sformatf("uncontended decisions spread over %0d cycles", spread));
+    $display("FIGURE due_latency_cycles %0d", decision_latency(2) + worst);
+    if (decision_latency(2) + worst > 14) begin
+      fail($sformatf("due-to-output latency %0d cycles, limit 14", decision_latency(2) + worst));
     end
-    wait_drained(20000);
-    check_queues(0, 4, 1);
+    check_queues(100, GROUPS, 1);
   endtask
 
   // Stall the scheduler past 40,000 cycles
@@ -1244,6 +1461,27 @@ module hogfish_tb;
     wait_drained(20000);
     model.stop_liveness();
     check_queues(0, 280, 7);
+    check_status();
+
+    // Hold an ID at the pins, then flush its queue so that no group stays
+    // active and the engine goes idle. The ID must still leave exactly once.
+    note("ID held at the pins while the engine goes idle");
+    ready_mode = 2;
+    enqueue(0, 64);
+    wait_id(0, 2000);
+    flushed_under_id[0] = 1;
+    flush(0, 64);
+    packets[0].delete();
+    wait_settled(3000);
+    wait_cycles(2000);
+    burst_ids = ids;
+    ready_mode = 0;
+    wait_cycles(200);
+    if (ids - burst_ids != 1 || eligible_valid !== 1'b0) begin
+      fail($sformatf("%0d transfers of the held ID, eligible_valid %b after them", ids - burst_ids, eligible_valid));
+    end
+    wait_settled(3000);
+    check_queues(0, 1, 1);
     check_status();
   endtask
 
@@ -1423,7 +1661,7 @@ module hogfish_tb;
     end
     read_check(period_address(GROUPS - 1));
 
-    note("config_error and underflow");
+    note("sticky status bits");
     write_register(period_address(2), 32'd7);
     read_check(period_address(2));
     read_check(REG_STATUS);
@@ -1465,24 +1703,57 @@ module hogfish_tb;
     wait_drained(5000);
     check_queues(20, 4, 1);
 
-    // A queue with rate 0 gets no refill, so its credit is exact: each
-    // dequeue subtracts its length and the sum saturates at -2^30
-    note("credit debits and saturation");
-    configure_queues(60, 1, 1, 0, 0, 0, 1);
+    // Queues with rate 0 get no refill, so their credit is exact. Each
+    // dequeue subtracts its length and the sum saturates at -2^30, while bit
+    // 31 follows the grant outstanding rules and not the sign.
+    note("credit debits, saturation and grant outstanding");
+    configure_queues(60, 3, 1, 0, 0, 0, 1);
     flush(60, 1000);
     wait_settled(3000);
-    read_register(credit_address(60), data);
-    if (data !== (32'(-(1000 << CREDIT_FRACTION)) & 32'h7FFF_FFFF)) begin
-      fail($sformatf("CREDIT(60) %h after a 1,000-byte debit", data));
-    end
+    expect_credit(60, 1'b1, -1000);
     for (int i = 0; i < 5; i++) begin
       flush(60, 16383);
     end
     wait_settled(3000);
     read_register(credit_address(60), data);
-    if (data !== 32'h4000_0000) begin
-      fail($sformatf("CREDIT(60) %h after debits past -2^30", data));
+    if (data !== 32'hC000_0000) begin
+      fail($sformatf("CREDIT(60) %h after debits past -2^30, expected c0000000", data));
     end
+
+    // Set by the ID, cleared by a dequeue that leaves backlog, set by one
+    // that empties the queue, cleared by the enqueue that refills it
+    enqueue(61, 1000);
+    enqueue(61, 1000);
+    wait_settled(3000);
+    if (model.queue_grants[61] != 1) begin
+      fail($sformatf("%0d IDs for queue 61 with rate 0, expected 1", model.queue_grants[61]));
+    end
+    expect_credit(61, 1'b0, -1000);
+    flush(61, 1000);
+    wait_settled(3000);
+    expect_credit(61, 1'b1, -2000);
+    enqueue(61, 500);
+    wait_settled(3000);
+    expect_credit(61, 1'b0, -2000);
+    flush(61, 500);
+    wait_settled(3000);
+    expect_credit(61, 1'b1, -2500);
+    packets[61].delete();
+
+    // Keep the bit through an enqueue while the ID waits at the pins
+    ready_mode = 2;
+    enqueue(62, 700);
+    wait_id(62, 2000);
+    enqueue(62, 300);
+    wait_settled(3000);
+    expect_credit(62, 1'b1, 0);
+    ready_mode = 0;
+    wait_settled(3000);
+    expect_credit(62, 1'b0, -700);
+    flush(62, 300);
+    wait_settled(3000);
+    expect_credit(62, 1'b1, -1000);
+    packets[62].delete();
     write_register(REG_STATUS, 32'h2);
 
     note("hop counts, served frames and no-operation frames");
@@ -1529,6 +1800,17 @@ module hogfish_tb;
       fail($sformatf("repeated fetch gave %h busy %b, first gave %h", again, header[RING_BUSY], data));
     end
 
+    // Writes of each kind leave the read-data register alone
+    note("fetches after writes");
+    write_register(rate_address(5), 32'(model.rate[5]));
+    fetch_again(data, "RATE");
+    write_register(shape_address(5), {10'b0, 6'(model.group[5]), 16'(model.burst[5])});
+    fetch_again(data, "SHAPE");
+    write_register(period_address(2), 32'(model.period[2]));
+    fetch_again(data, "PERIOD");
+    write_register(REG_STATUS, 32'h0);
+    fetch_again(data, "STATUS");
+
     note("frames while the core is in reset and initialising");
     fork
       core_reset(30);
@@ -1551,6 +1833,23 @@ module hogfish_tb;
     read_check(rate_address(11));
     read_check(shape_address(11));
     note($sformatf("%0d frames served, %0d busy", ring.frames, ring.busy_frames));
+  endtask
+
+  // Fetch again and compare with the last read. The fetch is busy while
+  // the write is still open in the crossing.
+  task automatic fetch_again(input logic [31:0] expected, input string after);
+    logic [15:0] header;
+    logic [31:0] data;
+    int attempt;
+    header = 16'h0;
+    header[RING_BUSY] = 1'b1;
+    for (attempt = 0; attempt < 100 && header[RING_BUSY]; attempt++) begin
+      ring.send_frame(RING_OP_FETCH, 0, 16'h0, 32'h0, 0, header, data);
+    end
+    if (header[RING_BUSY] || data !== expected) begin
+      fail($sformatf("fetch after a %s write gave %h busy %b, the read gave %h", after, data, header[RING_BUSY],
+                     expected));
+    end
   endtask
 
   // Drive the TAP, scan mode and MBIST
@@ -1578,27 +1877,51 @@ module hogfish_tb;
     end
   endtask
 
-  task automatic run_mbist(input bit abort_with_trst);
+  // A run is 2 ports x 2 backgrounds x 10 operations x 512 addresses at one
+  // operation a cycle. The allowance covers the read pipeline and the start
+  // crossing, and the status reaches the TAP up to 4 tck cycles late.
+  localparam longint MBIST_OPERATIONS = 2 * 2 * 10 * 512;
+  localparam longint MBIST_ALLOWANCE = 64;
+  localparam real MBIST_STATUS_LAG_NS = 200.0;
+
+  // Abort by trst_n (1), by Test-Logic-Reset through TMS (2) or by rst_n
+  // after loading BYPASS (3), or run to the end (0)
+  task automatic run_mbist(input int abort_by);
     logic [15:0] header;
     logic [31:0] data;
     logic [3:0] captured_ir;
+    logic [63:0] captured;
     logic [11:0] status;
     realtime started;
+    realtime shortest;
     realtime limit;
+    realtime last_clear;
+    realtime done_at;
+    bit done;
     tap.shift_ir(IR_MBIST_RUN, captured_ir);
-    started = $realtime;
+    started = tap.update_ir_time;
     model.forget_tables();
     if (captured_ir !== 4'b0001) begin
       fail($sformatf("instruction capture %b", captured_ir));
     end
     enter_hold();
-    limit = started + real'(10240 + 600) * period_ns * 1ns + 500ns;
-    if (abort_with_trst) begin
+    shortest = started + real'(MBIST_OPERATIONS) * period_ns * 1ns;
+    limit = started + real'(MBIST_OPERATIONS + MBIST_ALLOWANCE) * period_ns * 1ns + MBIST_STATUS_LAG_NS * 1ns;
+    if (abort_by != 0) begin
       wait_cycles(3000);
-      tap.pin_reset();
+      case (abort_by)
+        1: tap.pin_reset();
+        2: tap.tms_reset();
+        default: begin
+          tap.shift_ir(IR_BYPASS, captured_ir);
+          core_reset(10);
+          wait_running(700);
+        end
+      endcase
+      wait_cycles(21000);
       mbist_status(status);
-      if (status[0] !== 1'b0) begin
-        fail($sformatf("MBIST status %h after trst_n aborted the run", status));
+      if (status !== 12'h000) begin
+        fail($sformatf("MBIST status %h after an abort", status));
       end
       return;
     end
@@ -1615,19 +1938,40 @@ module hogfish_tb;
     if (status[0] !== 1'b0) begin
       fail($sformatf("MBIST done %0.0f ns after the start", ($realtime - started) / 1ns));
     end
-    // Poll past the limit, so a slow run is reported with its length
-    while (status[0] !== 1'b1 && $realtime < started + 4 * (limit - started)) begin
-      mbist_status(status);
+
+    // Poll the done bit alone, 5 tck cycles a poll. The last capture that
+    // still reads 0 bounds the end of the run from below, the first that
+    // reads 1 from above.
+    last_clear = tap.capture_time;
+    done_at = 0;
+    done = 0;
+    while (!done && $realtime < started + 2 * (limit - started)) begin
+      tap.shift_dr(64'h0, 1, captured);
+      if (captured[0] === 1'b1) begin
+        done = 1;
+        done_at = tap.capture_time;
+      end else begin
+        last_clear = tap.capture_time;
+      end
     end
-    note($sformatf("MBIST status %h after %0.0f ns", status, ($realtime - started) / 1ns));
+    if (!done) begin
+      fail($sformatf("MBIST not done %0.0f ns after the start", ($realtime - started) / 1ns));
+    end else begin
+      note($sformatf("MBIST done between %0.0f and %0.0f ns after the start, %0.0f to %0.0f cycles",
+                     (last_clear - started) / 1ns, (done_at - started) / 1ns,
+                     (last_clear - started) / (period_ns * 1ns), (done_at - started) / (period_ns * 1ns)));
+      if (last_clear > limit) begin
+        fail($sformatf("MBIST still running %0.0f ns after the start, limit %0.0f ns", (last_clear - started) / 1ns,
+                       (limit - started) / 1ns));
+      end
+      if (done_at < shortest) begin
+        fail($sformatf("MBIST done %0.0f ns after the start, faster than %0d operations", (done_at - started) / 1ns,
+                       MBIST_OPERATIONS));
+      end
+    end
+    mbist_status(status);
     if (status !== 12'h001) begin
       fail($sformatf("MBIST status %h, expected done and no failure", status));
-    end else if ($realtime > limit) begin
-      fail($sformatf("MBIST done after %0.0f ns, limit %0.0f ns", ($realtime - started) / 1ns,
-                     (limit - started) / 1ns));
-    end
-    if ($realtime - started < real'(10240) * period_ns * 1ns) begin
-      fail("MBIST finished faster than 10,240 operations");
     end
   endtask
 
@@ -1665,6 +2009,29 @@ module hogfish_tb;
     tap.shift_dr(64'h0, 32, captured);
     if (captured[31:0] !== IDCODE) begin
       fail($sformatf("IDCODE %h after Test-Logic-Reset by TMS", captured[31:0]));
+    end
+
+    // Pauses in both shift paths, and updates with nothing shifted
+    note("pauses and empty shifts");
+    check_bypass(IR_BYPASS);
+    tap.shift_paused(1, 64'(IR_IDCODE), 4, 2, captured);
+    if (captured[3:0] !== 4'b0001) begin
+      fail($sformatf("instruction capture %b across a pause", captured[3:0]));
+    end
+    tap.shift_paused(0, 64'hFFFF_FFFF_0000_0000, 64, 13, captured);
+    if (captured[31:0] !== IDCODE || captured[63:32] !== 32'h0) begin
+      fail($sformatf("IDCODE register shifted out %h across a pause", captured));
+    end
+    check_bypass(IR_BYPASS);
+    tap.capture_update(1);
+    tap.shift_dr(64'h0, 32, captured);
+    if (captured[31:0] !== IDCODE) begin
+      fail($sformatf("IDCODE %h after loading the captured instruction", captured[31:0]));
+    end
+    tap.capture_update(0);
+    tap.shift_dr(64'h0, 32, captured);
+    if (captured[31:0] !== IDCODE) begin
+      fail($sformatf("IDCODE %h after an update with nothing shifted", captured[31:0]));
     end
     mbist_status(status);
     if (status !== 12'h000) begin
@@ -1706,8 +2073,10 @@ module hogfish_tb;
     wait_cycles(24);
     ring.scan_active = 0;
     node_held = 1;
-    wait_cycles(2000);
-    note("core and ring node held after scan mode");
+    wait_cycles(1000);
+    tap.pin_reset();
+    wait_cycles(1000);
+    note("core and ring node held after scan mode and a TAP reset");
     core_reset(10);
     ring.ring_reset(0);
     node_held = 0;
@@ -1723,6 +2092,13 @@ module hogfish_tb;
     wait_cycles(200);
     core_reset(10);
     wait_running(700);
+    note("MBIST aborted by Test-Logic-Reset");
+    run_mbist(2);
+    wait_cycles(200);
+    core_reset(10);
+    wait_running(700);
+    note("MBIST aborted by rst_n");
+    run_mbist(3);
     note("MBIST run to the end");
     run_mbist(0);
     wait_cycles(100);
@@ -1732,6 +2108,20 @@ module hogfish_tb;
     if (status !== 12'h000) begin
       fail($sformatf("MBIST status %h after a core reset", status));
     end
+
+    // A run starts only at the Update-IR, so MBIST_RUN left current past the
+    // end of a run must not start another, which would clear the done bit
+    note("MBIST with its instruction left current");
+    tap.shift_ir(IR_MBIST_RUN, captured_ir);
+    model.forget_tables();
+    enter_hold();
+    wait_cycles(MBIST_OPERATIONS + MBIST_ALLOWANCE + 2000);
+    mbist_status(status);
+    if (status !== 12'h001) begin
+      fail($sformatf("MBIST status %h after the run with MBIST_RUN left current", status));
+    end
+    core_reset(10);
+    wait_running(700);
 
     // Tables are undefined after MBIST: configure again and run traffic
     for (int g = 0; g < 2; g++) begin
@@ -1833,7 +2223,7 @@ module hogfish_tb;
       enqueue(18, 64);
       answer_max = offset % 9;
       start = cycle;
-      while ((packets[18].size() != 0 || model.outstanding[18]) && cycle - start < 2000) begin
+      while ((packets[18].size() != 0 || model.answer_pending[18]) && cycle - start < 2000) begin
         @(negedge clk);
       end
       if (cycle - start >= 2000) begin
@@ -1862,7 +2252,6 @@ module hogfish_tb;
     check_queues(16, 5, 1);
     ready_mode = 0;
     wait_drained(30000);
-    wait_cycles(2 * UNLINK_BOUND);
     check_queues(0, 4, 1);
     check_queues(16, 5, 1);
     check_status();
@@ -1870,8 +2259,11 @@ module hogfish_tb;
 
   // Reactivate groups after long idle
   task automatic run_wrap();
-    longint spread;
+    longint waited;
+    longint offset;
     longint count;
+    int anchors;
+    int lost;
     watchdog_cycles = 300000;
     power_up();
     set_period(5, 1000);
@@ -1889,22 +2281,22 @@ module hogfish_tb;
       enqueue(6, 100);
     end
     note("R4: reactivation after 33,000 idle cycles");
-    first_id(5, "into an idle group");
+    first_id(5, "into an idle group", waited);
     wait_cycles(33000);
-    first_id(5, "after 33,000 idle cycles");
+    first_id(5, "after 33,000 idle cycles", waited);
     note("R4: reactivation after 40,000 idle cycles");
     wait_cycles(40000);
-    first_id(5, "after 40,000 idle cycles");
+    first_id(5, "after 40,000 idle cycles", waited);
     log_ids = 0;
 
     // Services of the 16,383-cycle group stay on their grid
-    grid_spread(6, 16383, spread, count);
-    note($sformatf("%0d uncontended IDs of the 16,383-cycle group, spread %0d cycles", count, spread));
-    if (count < 3 || spread > 2) begin
-      fail($sformatf("period 16,383 group: %0d uncontended IDs spread over %0d cycles", count, spread));
+    grid_check(6, 16383, offset, count, anchors, lost);
+    note($sformatf("%0d uncontended IDs of the 16,383-cycle group after %0d clean and %0d contended activations",
+                   count, anchors, lost));
+    if (count < 3) begin
+      fail($sformatf("period 16,383 group: only %0d uncontended IDs", count));
     end
     wait_drained(20000);
-    wait_cycles(2 * UNLINK_BOUND);
     check_queues(5, 2, 1);
   endtask
 
@@ -1919,7 +2311,7 @@ module hogfish_tb;
       wait_cycles(8);
       for (int i = 0; i < count; i++) begin
         queue_id = first + (next + i) % count;
-        if (packets[queue_id].size() == 0 && model.backlog[queue_id] == 0 && !model.outstanding[queue_id]) begin
+        if (packets[queue_id].size() == 0 && model.backlog[queue_id] == 0 && !model.answer_pending[queue_id]) begin
           enqueue(queue_id, 64);
           next = (next + i + 1) % count;
           break;
@@ -1977,7 +2369,6 @@ module hogfish_tb;
     rate = real'(model.links + model.unlinks - operations) * 1000.0 / real'(cycle - start);
     $display("FIGURE one_group_ops_per_kcycle %.1f", rate);
     wait_drained(20000);
-    wait_cycles(2 * UNLINK_BOUND);
     check_queues(0, 128, 5);
     check_status();
   endtask
@@ -2029,6 +2420,10 @@ module hogfish_tb;
     previous_ready = 0;
     previous_queue = 0;
     log_ids = 0;
+    foreach (flushed_under_id[q]) begin
+      flushed_under_id[q] = 0;
+      enqueued_at[q] = 0;
+    end
     gap_window = 0;
     gap_window_until = 0;
     gap_window_max = 0;
@@ -2046,24 +2441,26 @@ module hogfish_tb;
     void'($urandom(seed));
     model = new(GROUPS);
     $display("hogfish_tb: test %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
+    // Run each test in a process of its own, which the simulator compiles as
+    // a separate function and much faster than one for all tests
     case (test_name)
-      "workload": run_workload();
-      "idle": run_idle();
-      "random": run_random();
-      "rate_change": run_rate_change();
-      "latency": run_latency();
-      "backpressure": run_backpressure();
-      "resets": run_resets();
-      "ring_config": run_ring_config();
-      "tap_mbist": run_tap_mbist();
-      "ring_hazards": run_ring_hazards();
-      "wrap": run_wrap();
-      "one_group": run_one_group();
+      "workload": fork run_workload(); join
+      "idle": fork run_idle(); join
+      "random": fork run_random(); join
+      "rate_change": fork run_rate_change(); join
+      "latency": fork run_latency(); join
+      "backpressure": fork run_backpressure(); join
+      "resets": fork run_resets(); join
+      "ring_config": fork run_ring_config(); join
+      "tap_mbist": fork run_tap_mbist(); join
+      "ring_hazards": fork run_ring_hazards(); join
+      "wrap": fork run_wrap(); join
+      "one_group": fork run_one_group(); join
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     errors += ring.errors + tap.errors;
-    note($sformatf("%0d enqueues, %0d notifications, %0d IDs (%0d for empty queues), %0d ring frames",
-                   accepted_enqueues, accepted, ids, model.extra_grants, ring.frames));
+    note($sformatf("%0d enqueues, %0d notifications, %0d IDs, %0d ring frames", accepted_enqueues, accepted, ids,
+                   ring.frames));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
