@@ -55,6 +55,7 @@ module hogfish_tap
   logic        mbist_session;
   logic        core_clear_n;
   logic        ring_clear_n;
+  logic        start_clear_n;
 
   // Step the state machine
   always_comb begin
@@ -143,19 +144,31 @@ module hogfish_tap
   end
 
   // Load the instruction and its decoded modes on the edge that leaves Update-IR, keeping every TAP flop on the
-  // rising edge. The start level drops at the next Capture-IR, so loading MBIST_RUN again gives a fresh start.
+  // rising edge
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IR_IDCODE;
       test_mode <= 1'b0;
-      mbist_start <= 1'b0;
     end else if (state_next == TEST_LOGIC_RESET) begin
       instruction <= IR_IDCODE;
       test_mode <= 1'b0;
-      mbist_start <= 1'b0;
     end else if (state == UPDATE_IR) begin
       instruction <= ir_shift;
       test_mode <= (ir_shift == IR_SCAN_MODE);
+    end
+  end
+
+  // Raise the MBIST start level at Update-IR and drop it at the next Capture-IR, so loading MBIST_RUN again gives
+  // a fresh start. A core reset drops it too, so that a run aborted by rst_n does not start again when the reset
+  // ends while MBIST_RUN is still the current instruction.
+  assign start_clear_n = trst_n && core_clear_n;
+
+  always_ff @(posedge tck or negedge start_clear_n) begin
+    if (!start_clear_n) begin
+      mbist_start <= 1'b0;
+    end else if (state_next == TEST_LOGIC_RESET) begin
+      mbist_start <= 1'b0;
+    end else if (state == UPDATE_IR) begin
       mbist_start <= (ir_shift == IR_MBIST_RUN);
     end else if (state == CAPTURE_IR) begin
       mbist_start <= 1'b0;
