@@ -66,6 +66,8 @@ GLOBAL_ROUTE_DONE := $(BUILD)/global_route/done.$(GLOBAL_ROUTE_KEY)
 ROUTE_DONE := $(BUILD)/route/done.$(ROUTE_KEY)
 FINAL_DONE := $(BUILD)/final/done.$(FINAL_KEY)
 
+
+.PHONY: layout-picture ci ci-function ci-place ci-floorplan ci-equiv ci-early signoff
 .PHONY: synth floorplan place cts global-route route final views eco check-floorplan test-check-floorplan test-flow-gates equiv early pictures ci clean-phys
 
 synth: $(SYNTH_DONE)
@@ -165,6 +167,13 @@ pictures: $(PLACE_DONE)
 	  echo "Picture: $(BUILD)/$$stage/$$stage.png"; \
 	done
 
+# The README's picture of the routed block, drawn from the final DEF and reduced
+layout-picture: $(FINAL_DONE)
+	DEF_FILE=$(BUILD)/final/final.def IMAGE_FILE=$(BUILD)/final/final.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+	convert $(BUILD)/final/final.png -resize 640x -strip -colors 64 doc/images/hogfish_layout.png
+	@echo "Picture: doc/images/hogfish_layout.png"
+
 # Prove the placed netlist, scan and buffers included, equal to the RTL
 equiv: $(PLACE_DONE)
 	$(EQUIV_RUN) $(BUILD)/place/placed.v $(BUILD)/synth/stages $(BUILD)/equiv $(RTL_FILES)
@@ -184,12 +193,36 @@ test-flow-gates: $(FLOORPLAN_DONE)
 	PNR_RUN="$(PNR_RUN)" sh tests/flow_gates.sh $(BUILD)/floorplan/floorplan.odb $(BUILD)/flow_gates
 
 # Checks of every landing: sources and bench, then the flow through placement
+# Continuous integration: each step runs even when an earlier one fails, and the
+# last line counts them
+CI_STEPS := ci-function ci-place ci-floorplan ci-equiv ci-early
+
 ci:
-	signoff run signoff/hogfish.toml --only lock,design,bench
-	$(MAKE) place
-	$(MAKE) check-floorplan test-check-floorplan test-flow-gates
-	$(MAKE) equiv
-	$(MAKE) early
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "CI: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "CI: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run signoff/hogfish.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+ci-place: place test-flow-gates
+
+ci-floorplan: check-floorplan test-check-floorplan
+
+ci-equiv: equiv
+
+ci-early: early
+
+# The whole sign-off from a clean checkout, with the project's own checks
+signoff: final views
+	signoff run signoff/hogfish.toml
+	$(MAKE) test-dft DFT=build/dft/final DFT_NETLIST=$(BUILD)/final/final.v
+	$(MAKE) power-ratio current-density
+	$(MAKE) check-floorplan
 
 clean-phys:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/eco $(BUILD)/global_route $(BUILD)/route $(BUILD)/final $(BUILD)/views

@@ -137,8 +137,10 @@ design rules in *Hogfish-SHP Specification*. Case 2 is open.
      - Credit is debited only at the dequeue, and a queue at the head of a
        short ring can get a second ID before its first packet has left.
      - fixed
-     - Grant outstanding bit in the credit word, set by an issued ID and
-       cleared by the dequeue.
+     - Grant outstanding bit in the credit word, set by an issued ID and by
+       a dequeue that empties the queue, cleared by any other dequeue and by
+       the enqueue that refills an empty queue. No ID names an empty queue.
+       One dequeue is expected for every ID.
      - ``backpressure``
    * - 2
      - With all queues in one group, each decision and ring operation
@@ -157,8 +159,10 @@ design rules in *Hogfish-SHP Specification*. Case 2 is open.
      - A timestamp forwarded only from the update just ahead misses an older
        update still in flight, and an interval is refilled twice.
      - fixed
-     - The newest timestamp is forwarded from all older updates to the same
-       queue, including one whose write meets the read.
+     - The timestamp is written two slots after the update that read it, so
+       only the update just ahead can still be in flight. Its update time is
+       forwarded at the elapsed-time stage, and its credit at the add
+       (*Hogfish-SHP Engine Pipeline*, Timestamp forwarding).
      - ``ring_hazards``
    * - 5
      - A ring operation that opens a group while a winner for that group is
@@ -174,11 +178,15 @@ design rules in *Hogfish-SHP Specification*. Case 2 is open.
      - fixed
      - The registers and enables driving P and D have a synchronous reset,
        and the current access finishes first.
-     - ``resets``
+     - ``resets`` (profiles and periods read back after a core reset in
+       mid-traffic). The timing hazard itself is not visible in simulation,
+       and the rule is held by the structure: no asynchronous reset reaches
+       a register that drives a pin of P or D.
 
 Case 2 is the only open case. A group can be served only once per lock window,
 so the ``one_group`` run shows the worst case for ring operation capacity. Its
 figure ``one_group_ops_per_kcycle`` is the record for this case and for R3,
 against the 333 per 1,000 cycles that one ring operation per slot would give.
-The shadow credit check of R2 is part of all testbench runs, and the
-``latency`` run is repeated on the final netlist by the gate-level simulation.
+Every CREDIT read of the testbench is checked against the range that the
+reference model allows, and the ``latency`` run is repeated on the final
+netlist by the gate-level simulation.

@@ -100,8 +100,8 @@ reason = "the test holds assert the core and ring reset synchronizers asynchrono
 scheme = "other"
 modes = ["func", "mbist"]
 from = ["rst_n", "ring_rst_n"]
-to = ["u_tap.mbist_session", "u_tap.scan_core", "u_tap.scan_ring"]
-reason = "the reset pins clear the TAP's hold flops asynchronously; each flop holds its own value with test mode and the MBIST start at 0, so its input equals the cleared value when the pin is released and no metastable state can follow"
+to = ["u_tap.mbist_session", "u_tap.scan_core", "u_tap.scan_ring", "u_tap.mbist_start"]
+reason = "the reset pins clear the TAP's hold flops and MBIST start level asynchronously; outside Update-IR of a test instruction each of them holds its own value or loads 0, so its input equals the cleared value when the pin is released and no metastable state can follow"
 
 # Resets in the scan modes
 [[crossing]]
@@ -116,3 +116,14 @@ scheme = "other"
 from = ["u_ring_node.ring_out_valid"]
 to = ["scan_out"]
 reason = "the last element of chain 7 drives scan_out, which carries data only in shift mode with both scan clocks from one tester source"
+
+# Power: the sustained workload, fed at the six TopMetal2 taps of each rail,
+# three on the north edge and three on the south edge
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+sources.VDD = [["TopMetal2", 313.4, 1551.34], ["TopMetal2", 940.1, 1551.34], ["TopMetal2", 1566.7, 1551.34],
+               ["TopMetal2", 313.4, 39.34], ["TopMetal2", 940.1, 39.34], ["TopMetal2", 1566.7, 39.34]]
+sources.VSS = [["TopMetal2", 313.4, 1618.94], ["TopMetal2", 940.1, 1618.94], ["TopMetal2", 1566.7, 1618.94],
+               ["TopMetal2", 313.4, 31.34], ["TopMetal2", 940.1, 31.34], ["TopMetal2", 1566.7, 31.34]]
