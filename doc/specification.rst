@@ -482,24 +482,24 @@ Spine, lower  south      P, gap, D            1,568.96    1,608.96    191.34
 South edge    north      C1, C2, EF           1,790.93    1,850.93    219.77
 ============  =========  ===================  ==========  ==========  ========
 
-The south row is the widest at 1,851 um, so the core is 1,860 um wide. For the
-planned cell area of about 0.50 mm\ :sup:`2` the core area is (0.50 + 1.041) /
-0.52 = 2.963 mm\ :sup:`2`, and its height 1,593 um, rounded up to 1,600 um.
-The figures below are estimates. After the first synthesis the height becomes
-(cell area + 1.041 mm\ :sup:`2`) / (0.52 x 1,860 um).
+The south row is the widest at 1,851 um, so the core is 1,860 um wide. The
+first synthesis at 44 groups gives 515,117 um\ :sup:`2` of cells, so the core
+area at 52% is (0.515 + 1.041) / 0.52 = 2.992 mm\ :sup:`2` and its height
+2.992 mm\ :sup:`2` / 1,860 um = 1,610 um. The floorplan rounds the height up to
+whole rows of 3.78 um and the width to whole sites of 0.48 um.
 
 =======================================  =====================================
-Figure (estimate)                        Value
+Figure                                   Value
 =======================================  =====================================
-Core                                     1,860 x 1,600 um, 2.976 mm\ :sup:`2`
+Core                                     1,860.0 x 1,610.3 um, 2.995 mm\ :sup:`2`
+Die (core and its margins)               1,880.16 x 1,632.96 um, 3.070 mm\ :sup:`2`
 Aspect                                   1.16
-Utilization                              0.518
+Utilization at the floorplan             0.52
 Macro height, four rows                  850.65 um
 Halos, four rows (10 + 40 each)          200 um
-Left for the two logic bands             549 um, about 275 um each
+Left for the two logic bands             560 um, about 280 um each
 Spine gap, at most                       251 um, set by the lower spine row
 North gap for ring and TAP pins          275 um
-Area outside macros and halos            1.59 mm\ :sup:`2`, a third of it cells
 =======================================  =====================================
 
 The two spine rows stand 20 um apart (two 10 um halos). The spine gaps are
