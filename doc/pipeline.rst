@@ -419,36 +419,131 @@ reset, so no macro pin changes inside its setup or hold window when the core
 reset arrives, and the clock request stays high through the reset so that
 they see an edge.
 
+Enqueue into an idle engine
+===========================
+
+With no backlog the engine and wheel branches are gated. An enqueue that
+makes the backlog of a queue nonzero wakes them, links the queue into the
+empty ring of its group and activates the group with due time ``time_now``.
+The figures below hold when nothing else is in flight, which means that the
+notification FIFO is empty, the ring-operation queue holds no operation, move
+or configuration request, no other group is due and the eligible FIFO is
+empty.
+
+A is the cycle after the accepting edge, the rising edge of ``clk`` at which
+``notify_valid`` and ``notify_ready`` are both 1. T is the cycle in which the
+link manager takes the notification from the intake, and the link opens at
+K = T + 13 (see `Ring operations`_).
+
+=================  ===========================================================
+Cycle              Step
+=================  ===========================================================
+A                  The pin register holds the notification and writes it into
+                   NF through port A. The intake pending flag raises
+                   ``engine_enable``.
+A + 1              The NF write pointer has moved. The registered enable of
+                   the root gates is set, so the engine and wheel branches
+                   get their first edge at the end of this cycle.
+A + 2              First engine cycle. The intake reads the head of NF
+                   through port B.
+A + 4              The notification is in the NF read register.
+T = A + 4 + w      The notification is taken in the first cycle 2 of a slot
+                   at or after A + 4 (w is 0, 1 or 2).
+T + 2              C3 A reads the backlog.
+T + 4              The backlog is in its read register. The new backlog and
+                   the link request are formed.
+T + 5              The link request enters the ring-operation queue.
+T + 6              C3 B writes the new backlog, and the ring-operation queue
+                   issues the fetch.
+T + 7              P reads the profile (fetch).
+T + 9              The group arrives from P and the operation is held. Its
+                   group is masked from the next cycle on.
+T + 12 (K - 1)     The link opens and samples the tail and active bit.
+T + 13 (K)         L1 and L2 read the link words.
+T + 15 (K + 2)     Activation write. The active bit is set and the due time
+                   takes ``time_now`` of this cycle, at the end of the cycle.
+T + 28             ``eligible_valid`` is 1, 13 cycles after an activation in
+                   cycle 2 of a slot (see `Decision path`_).
+=================  ===========================================================
+
+=========================  =====  =====================  =====================
+Slot cycle of A + 4        w      Activation write       ``eligible_valid``
+                                                         first 1
+=========================  =====  =====================  =====================
+2                          0      A + 19                 A + 32
+1                          1      A + 20                 A + 33
+0                          2      A + 21                 A + 34
+=========================  =====  =====================  =====================
+
+The slot counter runs on the engine branch and holds its value while the
+clock is off. The wake-up costs no cycle, because the intake cannot read NF
+before A + 2 even on a running engine. The engine edges that start A + 2,
+A + 3 and A + 4 bring the counter back to the slot cycle it held, which is
+the slot cycle of the cycle after the last engine edge. The figures therefore
+do not depend on how long the engine was idle or on ``time_now``, only on the
+slot cycle in which the engine stopped. On a running engine, for example with
+another group active, the steps are the same and cycle A + 4 follows the
+running count.
+
+Only the ``eligible_valid`` column can be asserted at the pins. The
+activation write is internal, and the testbench sees it only through
+``eligible_valid``. How well the testbench knows the slot cycle of A + 4
+depends on what the engine did last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Before the accepting edge
+     - Slot cycle of A + 4
+   * - Running, with a group active since the last ID that found the
+       eligible FIFO empty
+     - Known from that ID, which was in the output register in cycle 0 of a
+       slot.
+   * - Stopped after the unlink that emptied the last ring, with its ID
+       already taken
+     - 0 (w = 2).
+   * - Stopped after the transfer of the last ID
+     - (X + 1 - R) mod 3, where ``eligible_valid`` was 1 from cycle R and
+       the transfer edge starts cycle X. This also holds when the accepting
+       edge is the transfer edge.
+   * - Stopped after the initialisation sweep with nothing else to do
+     - 1 (w = 1).
+   * - Stopped after any other work (a configuration access, for example)
+     - Not known at the pins, so the testbench accepts any row of the table
+       above.
+
 Collisions
 ==========
 
-===========================  =================================================
-Case                         Behaviour
-===========================  =================================================
-Decision and link on one     The link is held with the group masked. It opens
-group                        only after the decision that read the descriptor
-                             three cycles before has written its descriptor,
-                             and the masked group gets no new decision until
-                             the link has updated the wheel and written D.
-Decision and notification    In one slot they are merged in lane B, the
-on one queue                 notification first. In adjacent slots the
-                             timestamp is forwarded at the elapsed-time stage
-                             and the credit bypassed at the add stage.
-Move and enqueue of one      Both pass the ordered queue. The link that the
-queue                        enqueue requests uses the group in the profile
-                             when it executes, and an operation after the
-                             move waits until the move has written the new
-                             group.
-Configuration write to a     Rate and burst are written in cycle 0 of a slot
-profile in use               and apply to every refill whose profile read
-                             comes later. ``PERIOD`` writes the period field
-                             of D in cycle 1, and a decision that read D
-                             before uses the old period once.
-Access in the first cycle    The pin registers are in reset and the sweep
-after reset                  starts. ``notify_ready`` and ``eligible_valid``
-                             are low, and a configuration request is held
-                             until the sweep ends.
-===========================  =================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Behaviour
+   * - Decision and link on one group
+     - The link is held with the group masked. It opens only after the
+       decision that read the descriptor three cycles before has written its
+       descriptor, and the masked group gets no new decision until the link
+       has updated the wheel and written D.
+   * - Decision and notification on one queue
+     - In one slot they are merged in lane B, the notification first. In
+       adjacent slots the timestamp is forwarded at the elapsed-time stage
+       and the credit bypassed at the add stage.
+   * - Move and enqueue of one queue
+     - Both pass the ordered queue. The link that the enqueue requests uses
+       the group in the profile when it executes, and an operation after the
+       move waits until the move has written the new group.
+   * - Configuration write to a profile in use
+     - Rate and burst are written in cycle 0 of a slot and apply to every
+       refill whose profile read comes later. ``PERIOD`` writes the period
+       field of D in cycle 1, and a decision that read D before uses the old
+       period once.
+   * - Access in the first cycle after reset
+     - The pin registers are in reset and the sweep starts. ``notify_ready``
+       and ``eligible_valid`` are low, and a configuration request is held
+       until the sweep ends.
 
 A queue whose last packet is dequeued stays in its ring until the unlink
 executes. That dequeue leaves grant outstanding set (see `Grant

@@ -11,8 +11,9 @@ SG13G2, clocked at 120 MHz, with ten SRAM macros and about 32,000 cell
 instances. Synthesis must stay under 64,000 cells.
 
 Each queue has a token bucket, set by a rate and a burst, and belongs to one
-of ``GROUPS`` rate groups. ``GROUPS`` is a parameter from 32 to 64 and is 64 by
-default. A group keeps its backlogged queues in a circular ring and has a
+of ``GROUPS`` rate groups. ``GROUPS`` is a parameter from 32 to 64. The block
+is built with 44 (``hogfish_pkg::GROUPS_DEFAULT``), the size that comes
+nearest 32,000 instances, and the decision rate does not depend on it. A group keeps its backlogged queues in a circular ring and has a
 period. Each time a group falls due, the engine serves the queue at the head
 of the ring. It refills the credit of that queue, issues the queue ID if the
 credit is not negative, moves the head on and sets the next due time one
