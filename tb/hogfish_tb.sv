@@ -1272,14 +1272,20 @@ module hogfish_tb;
     int sent [4];
     longint waited;
     longint gap_waited [3];
+    longint output_cycle;
+    longint output_time;
+    longint update_time;
+    logic [31:0] credit;
     watchdog_cycles = 200000;
     power_up();
     for (int g = 0; g < 4; g++) begin
       set_period(g, int'(latency_period[g]));
     end
     set_period(8, 50);
+    set_period(9, 16383);
     configure_queues(0, 4, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 0, 4);
     configure_queues(8, 1, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 8, 1);
+    configure_queues(9, 1, 1, longint'(ONE_BYTE_PER_CYCLE), 65535, 9, 1);
     confirm_writes();
     ready_mode = 0;
     answer_min = 0;
@@ -1309,13 +1315,45 @@ module hogfish_tb;
                      gap_waited[1], gap_waited[2]));
     end
 
+    // Time a decision against the time base. A core reset clears time_now
+    // and every timestamp, so at one byte a cycle the first decision of a
+    // queue leaves a credit of exactly t bytes, t being time_now in cycle
+    // S + 3 of that decision. time_now counts from the third edge after rst_n
+    // rises, and the ID must be in the output register at S + 9, when
+    // time_now reads t + 6. The dequeue is held back until CREDIT is read,
+    // and the period of 16,383 cycles keeps a second decision away.
+    note("decision to output register against the time base");
+    core_reset(10);
+    wait_running(700);
+    answer_min = 3000;
+    answer_max = 3000;
+    first_id(9, "at one byte a cycle after a core reset", waited);
+    if (waited >= 0) begin
+      output_cycle = model.grant_time[9][$] - 1;
+      ring.read_register(credit_address(9), credit);
+      update_time = longint'(credit[CREDIT_BITS-1:CREDIT_FRACTION]);
+      output_time = output_cycle - release_cycle - 1;
+      note($sformatf("ID in the output register at time_now %0d, its decision updated the credit at %0d",
+                     output_time, update_time));
+      if (credit[C1_OUTSTANDING] !== 1'b1 || credit[CREDIT_FRACTION-1:0] !== '0 ||
+          output_time - update_time != 6) begin
+        fail($sformatf("CREDIT(9) %h with the ID out at time_now %0d, expected grant outstanding and %0d bytes",
+                       credit, output_time, output_time - 6));
+      end
+    end
+    wait_drained(5000);
+    answer_min = 0;
+    answer_max = 0;
+
     // Figure derivation. The pins never show when a group falls due, so the
     // figure is anchored at activations. A link into an empty ring sets due
     // = time_now in the cycle of its activation write, cycle 2 of a slot,
     // and service k of a group of period P falls due k x P cycles later.
     // With out_k the cycle of the k-th ID at the pins:
     //   measured   d_k = out_k - out_0 - k x P, which is L_k - L_0
-    //   specified  L_0 = 13 for a group due in cycle 2 of a slot
+    //   specified  L_0 = 13 for a group due in cycle 2 of a slot, of which
+    //              the 6 cycles from S + 3 to the output register are
+    //              measured against the time base above
     //   figure     13 + the largest d_k over uncontended decisions
     // Each d_k is also checked against the specified 12, 14 or 13 cycles.
     // The enqueue that activates the group is timed as well, but with no
@@ -1884,8 +1922,50 @@ module hogfish_tb;
   localparam longint MBIST_ALLOWANCE = 64;
   localparam real MBIST_STATUS_LAG_NS = 200.0;
 
+  // Assert rst_n with MBIST_RUN still current. The release must neither
+  // start a new run, which would hold the core again and set done about
+  // 20,500 cycles later, nor keep the hold of the aborted one.
+  task automatic abort_by_core_reset();
+    longint quiet_until;
+    longint ids_before;
+    core_reset(10);
+    wait_running(700);
+    if (!core_running) begin
+      return;
+    end
+
+    // Configure again, since the March has overwritten the tables
+    note("core out of reset with MBIST_RUN current, configuring and sending traffic");
+    for (int g = 0; g < 2; g++) begin
+      set_period(g, 30);
+    end
+    configure_queues(0, 4, 1, longint'(ONE_BYTE_PER_CYCLE), 4000, 0, 2);
+    confirm_writes();
+    check_status();
+    ids_before = ids;
+    for (int q = 0; q < 4; q++) begin
+      enqueue(q, 200 + q);
+    end
+    wait_drained(3000);
+    if (ids - ids_before != 4) begin
+      fail($sformatf("%0d IDs for 4 packets after the abort by rst_n", ids - ids_before));
+    end
+    check_queues(0, 4, 1);
+
+    // Keep traffic going past the end of a run started at the release
+    quiet_until = release_cycle + MBIST_OPERATIONS + MBIST_ALLOWANCE + 500;
+    note($sformatf("traffic until cycle %0d, past the end of any run started at the release", quiet_until));
+    while (cycle < quiet_until) begin
+      enqueue(int'($urandom_range(3)), int'($urandom_range(1500, 64)));
+      wait_cycles(1500);
+    end
+    wait_drained(3000);
+    check_queues(0, 4, 1);
+    check_status();
+  endtask
+
   // Abort by trst_n (1), by Test-Logic-Reset through TMS (2) or by rst_n
-  // after loading BYPASS (3), or run to the end (0)
+  // with MBIST_RUN still current (3), or run to the end (0)
   task automatic run_mbist(input int abort_by);
     logic [15:0] header;
     logic [31:0] data;
@@ -1910,16 +1990,18 @@ module hogfish_tb;
     if (abort_by != 0) begin
       wait_cycles(3000);
       case (abort_by)
-        1: tap.pin_reset();
-        2: tap.tms_reset();
-        default: begin
-          tap.shift_ir(IR_BYPASS, captured_ir);
-          core_reset(10);
-          wait_running(700);
+        1: begin
+          tap.pin_reset();
+          wait_cycles(21000);
         end
+        2: begin
+          tap.tms_reset();
+          wait_cycles(21000);
+        end
+        default: abort_by_core_reset();
       endcase
-      wait_cycles(21000);
       mbist_status(status);
+      note($sformatf("MBIST status %h after the abort", status));
       if (status !== 12'h000) begin
         fail($sformatf("MBIST status %h after an abort", status));
       end
@@ -1935,8 +2017,9 @@ module hogfish_tb;
     wait_cycles(2000);
     tap.shift_ir(IR_MBIST_RUN, captured_ir);
     mbist_status(status);
-    if (status[0] !== 1'b0) begin
-      fail($sformatf("MBIST done %0.0f ns after the start", ($realtime - started) / 1ns));
+    if (status !== 12'h000) begin
+      fail($sformatf("MBIST status %h %0.0f ns after the start, expected 000 while running", status,
+                     ($realtime - started) / 1ns));
     end
 
     // Poll the done bit alone, 5 tck cycles a poll. The last capture that
@@ -2097,7 +2180,7 @@ module hogfish_tb;
     wait_cycles(200);
     core_reset(10);
     wait_running(700);
-    note("MBIST aborted by rst_n");
+    note("MBIST aborted by rst_n with MBIST_RUN current");
     run_mbist(3);
     note("MBIST run to the end");
     run_mbist(0);
