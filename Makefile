@@ -146,6 +146,7 @@ views: $(FINAL_DONE)
 	done
 	cp $(BUILD)/final/final.v $(BUILD)/views/$(DESIGN_NAME).v
 	cp $(BUILD)/final/final.gds $(BUILD)/views/$(DESIGN_NAME).gds
+	python3 scripts/scan_chains.py $(BUILD)/final/final.v -o $(BUILD)/views/scan_chains.json
 	ls $(BUILD)/views | grep -v '\.log$$'
 
 # Apply a list of edits to the placed design, with every other cell locked

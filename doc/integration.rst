@@ -54,15 +54,18 @@ Test
 Scan is handed off as eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
 balanced within two flops and ordered by placement. A lockup latch sits at
 each change of clock or root branch, and the TAP flops are not in any chain.
-The chain definition file comes with the stitched netlist, and until then
-``scan_out`` is tied low. Load ``SCAN_MODE`` through the TAP with
+``make views`` writes the chain definitions of the final netlist beside the
+other hand-off views (``scan_chains.json``: for each chain its ports, length and ordered flops and
+lockup latches with the clock and root branch of each). The RTL ties
+``scan_out`` low, and the chains drive it in the netlist. Load ``SCAN_MODE`` through the TAP with
 ``rst_n`` and ``ring_rst_n`` low, then shift with ``scan_en`` high and both
 ``clk`` and ``ring_clk`` at 20 MHz.
 
 After scan mode, the core and the ring node stay held until ``rst_n`` and
 ``ring_rst_n`` have each been pulsed. The initialisation sweep then runs.
 
-MBIST is started with ``MBIST_RUN`` and read with ``MBIST_STATUS``. It
-overwrites all tables, and the engine stays held after a run. Read the status
+MBIST is started with ``MBIST_RUN`` and read with ``MBIST_STATUS``. A run
+takes about 20,500 cycles (171 us at 120 MHz). It overwrites all tables, and
+the engine is held from the start of a run until the next core reset. Read the status
 first, then reset the core and write a new configuration. The core reset
 clears the MBIST status.
