@@ -37,6 +37,8 @@ module hogfish #(
 
   logic test_mode;
   logic core_hold;
+  logic scan_hold;
+  logic memory_hold;
   logic ring_hold;
   logic core_rst_n;
   logic ring_reset_n;
@@ -107,12 +109,13 @@ module hogfish #(
     .reset_n_out (ring_reset_n)
   );
 
-  // Give MBIST and its TAP crossings a reset that the test hold does not reach
+  // Give MBIST and its TAP crossings a reset that only the scan hold reaches, so
+  // that a controller state left by the last scan pattern never runs
   hogfish_reset_sync u_bist_reset (
     .clk         (clk),
     .reset_n_in  (rst_n),
     .test_mode   (test_mode),
-    .hold        (1'b0),
+    .hold        (scan_hold),
     .reset_n_out (bist_rst_n)
   );
 
@@ -137,6 +140,10 @@ module hogfish #(
     .clk_bist      (clk_bist)
   );
 
+  // Keep the macros disabled from scan mode until the core reset that must follow it. A request left in the
+  // macro pin registers by the last scan pattern is then cleared by that reset before any macro can act on it.
+  assign memory_hold = test_mode | scan_hold;
+
   // Engine
   hogfish_engine #(
     .GROUPS (GROUPS)
@@ -145,7 +152,7 @@ module hogfish #(
     .clk_wheel      (clk_wheel),
     .clk_engine     (clk_engine),
     .rst_n          (core_rst_n),
-    .test_mode      (test_mode),
+    .test_mode      (memory_hold),
     .notify_valid   (notify_valid),
     .notify_ready   (notify_ready),
     .notify_dequeue (notify_dequeue),
@@ -231,6 +238,7 @@ module hogfish #(
     .mbist_start       (mbist_start_tck),
     .tap_reset         (tap_reset_tck),
     .core_hold         (core_hold),
+    .scan_hold         (scan_hold),
     .ring_hold         (ring_hold)
   );
 

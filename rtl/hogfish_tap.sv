@@ -21,6 +21,7 @@ module hogfish_tap
   output logic       mbist_start,
   output logic       tap_reset,
   output logic       core_hold,
+  output logic       scan_hold,
   output logic       ring_hold
 );
 
@@ -204,5 +205,6 @@ module hogfish_tap
   // reset of their own that the hold does not reach, so the status stays readable while the core is held.
   assign core_hold = scan_core || mbist_start || mbist_session;
   assign ring_hold = scan_ring;
+  assign scan_hold = scan_core;
 
 endmodule
