@@ -113,7 +113,7 @@ reason = "scan mode bypasses the reset synchronizers, so the tester drives each 
 # Scan output
 [[crossing]]
 scheme = "other"
-from = ["u_ring_node.ring_out_valid"]
+from = ["u_ring_node.*"]
 to = ["scan_out"]
 reason = "the last element of chain 7 drives scan_out, which carries data only in shift mode with both scan clocks from one tester source"
 
