@@ -390,6 +390,12 @@ again. Only those resets clear the hold, and ``trst_n`` does not. When the
 core reset ends, the initialisation sweep runs, and no port accepts a transfer
 before it ends.
 
+The same hold keeps every macro disabled and the MBIST controller in reset
+from the start of scan mode until ``rst_n`` is asserted. The last pattern can
+leave a request in the registers that drive the macro pins. Those registers
+are cleared by the core reset while the macros are still disabled, so the
+profiles and periods that the sweep keeps are never written with scan data.
+
 MBIST
 -----
 
