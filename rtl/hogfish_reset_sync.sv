@@ -26,7 +26,14 @@ module hogfish_reset_sync (
     end
   end
 
-  // Let the pin drive the domain reset in scan mode
-  assign reset_n_out = test_mode ? reset_n_in : released;
+  // Let the pin drive the domain reset in scan mode. The select is a kit cell, so
+  // that test mode cuts the pin's path in every netlist, however synthesis
+  // shares the logic around it.
+  sg13g2_mux2_1 u_bypass (
+    .A0(released),
+    .A1(reset_n_in),
+    .S(test_mode),
+    .X(reset_n_out)
+  );
 
 endmodule
