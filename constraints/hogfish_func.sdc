@@ -15,6 +15,10 @@ set_case_analysis 0 [get_ports scan_en]
 # The TAP decodes test mode only under its SCAN_MODE instruction, which is not loaded in service
 set_case_analysis 0 [get_pins {u_tap.test_mode$_DFF_PN0_/Q}]
 
+# The scan session flag is set only by scan mode and cleared by the core reset that must follow it, so it is
+# 0 in service
+set_case_analysis 0 [get_pins {u_tap.scan_core$_DFF_PP0_/Q}]
+
 source constraints/hogfish_common.sdc
 
 # The ring node and the core exchange a four-phase handshake whose data are held

@@ -93,7 +93,7 @@ reason = "asserted at any time, released through the TAP's two-stage reset synch
 [[crossing]]
 scheme = "reset"
 modes = ["func", "mbist"]
-from = ["u_tap.mbist_session", "u_tap.mbist_start", "u_tap.scan_core", "u_tap.scan_ring"]
+from = ["u_tap.mbist_session", "u_tap.mbist_start", "u_tap.scan_ring"]
 reason = "the test holds assert the core and ring reset synchronizers asynchronously and are released through them"
 
 [[crossing]]
