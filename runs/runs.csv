@@ -43,3 +43,4 @@ route-9,grant rule and short winner paths (15:41),ring clock delayed to the core
 route-10,grant rule and short winner paths (15:41),constant nets on tie cells and 25% margins at global routes,44,,1.289,0.00,0.100,16,0,683060,0.58,routing.rst
 signoff-10,grant rule and short winner paths (15:41),sign-off timing group on route-10,44,,0.772,,0.079,,,,,routing.rst
 signoff-1,44 groups (b5cb739),whole sign-off on route-10,44,31883,0.772,0.00,0.079,,0,683062,0.634,signoff_first.rst
+signoff-2,MBIST start dropped on rst_n (9a3eb65),whole sign-off stopped at DRC,44,,,,,,,,,signoff_second.rst
