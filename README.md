@@ -61,7 +61,8 @@ from the pipeline document.
 
 ## Open items and known weaknesses
 
-- Four drawn mutants survive, each listed by the sign-off run: MBIST on one
+- Five drawn mutants survive, four of the 30 over all modules and one of the
+  20 in control logic, each listed by the sign-off run: MBIST on one
   port of L2 (3) and reads on MBIST write steps (109), which only a faulty
   macro would show; the wheel clock request stuck on (13), which costs only
   power; an extra profile read on configuration writes (26), whose data
