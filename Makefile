@@ -139,7 +139,7 @@ $(FINAL_DONE): | $(ROUTE_DONE)
 # mode's constraints, the netlist and the layout
 views: $(FINAL_DONE)
 	rm -rf $(BUILD)/views && mkdir -p $(BUILD)/views
-	for view in lef slow fast func shift capture mbist; do \
+	for view in lef slow typ fast func shift capture mbist; do \
 	  VIEW=$$view RESULTS_DIR=$(BUILD)/views DB_IN=$(BUILD)/final/final.odb \
 	    $(PNR_RUN) flow/views.tcl > $(BUILD)/views/$$view.log 2>&1 || { tail -20 $(BUILD)/views/$$view.log; exit 1; }; \
 	  grep -h '^Views:' $(BUILD)/views/$$view.log || true; \

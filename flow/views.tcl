@@ -8,10 +8,10 @@ set design $::env(DESIGN_NAME)
 
 # Load one corner alone, so that no view mixes the slow and the fast library;
 # the constraints of each mode are written from the slow one
-set corner [expr {$view eq "fast" ? "fast" : "slow"}]
+set corner [expr {$view in {typ fast} ? $view : "slow"}]
 if {$view ne "lef"} {
-    set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-    set macro_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+    set corner_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+    set macro_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
     read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name.lib
     foreach macro $::env(MACROS) {
         read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
@@ -26,16 +26,17 @@ if {$view eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $results/$design.lef
     puts "Views: abstract $design.lef"
 
-} elseif {$view in {slow fast}} {
+} elseif {$view in {slow typ fast}} {
 
     # Time the routed block at this corner and write its model and parasitics.
     # The platform's rules hold one nominal model, so the corner takes its
-    # capacitance 12% up (slow) or down (fast), as sign-off does
+    # capacitance 12% up (slow) or down (fast), as sign-off does, and the
+    # typical corner takes it as it is
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $results/${design}_nominal.spef
-    set factor [dict get {slow 1.12 fast 0.88} $view]
+    set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $view]
     exec python3 scripts/scale_spef.py $results/${design}_nominal.spef $results/${design}_$view.spef $factor
     file delete $results/${design}_nominal.spef
     read_spef $results/${design}_$view.spef
