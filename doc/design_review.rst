@@ -87,9 +87,14 @@ end with ``BENCH PASS``.
      - high
      - ``test_mode`` straight from the instruction decode and static.
        Leaving scan mode or running MBIST holds the core in reset and the
-       sweep runs after the next core reset.
+       sweep runs after the next core reset. The macros stay disabled and
+       MBIST stays in reset from scan mode until that reset, so a request
+       left in the macro pin registers by the last pattern is never taken.
      - Scan shift simulation with all-zero patterns, and ``tap_mbist`` (no
-       transfer before the sweep ends after scan mode and after MBIST).
+       transfer before the sweep ends after scan mode and after MBIST;
+       profiles and periods read back after random scan patterns, which the
+       gate-level runs of the sign-off command repeat on the routed
+       netlist).
    * - R8
      - The sweep clears backlog 17, then a dequeue of a packet held across
        the reset wraps the backlog to 4,294,965,796 and links the queue, which
