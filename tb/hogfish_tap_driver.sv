@@ -100,6 +100,29 @@ module hogfish_tap_driver
     idle(3);
   endtask
 
+  // Assert trst_n with TMS held at 0, so that only the pin can reset the TAP
+  task automatic assert_trst_alone();
+    @(negedge tck);
+    #(7ns);
+    trst_n = 0;
+    reset_seen = 1;
+    reset_cycles = 0;
+    tms = 0;
+  endtask
+
+  task automatic release_trst();
+    @(negedge tck);
+    trst_n = 1;
+  endtask
+
+  // Stop in Shift-DR from Run-Test/Idle, with TMS left at 0
+  task automatic enter_shift_dr();
+    bit sampled;
+    step(1, 0, sampled);
+    step(0, 0, sampled);
+    step(0, 0, sampled);
+  endtask
+
   task automatic tms_reset();
     for (int i = 0; i < 5; i++) begin
       step(1, 0, last_sample);

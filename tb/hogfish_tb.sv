@@ -2094,6 +2094,29 @@ module hogfish_tb;
       fail($sformatf("IDCODE %h after Test-Logic-Reset by TMS", captured[31:0]));
     end
 
+    // Reset by trst_n alone from Shift-DR with BYPASS current. TMS stays low
+    // throughout, so only the pin can bring back Test-Logic-Reset and IDCODE.
+    note("trst_n alone with TMS low, from Shift-DR with BYPASS current");
+    check_bypass(IR_BYPASS);
+    tap.enter_shift_dr();
+    tap.idle(4);
+    if (tdo_enable !== 1'b1) begin
+      fail($sformatf("tdo_enable %b in Shift-DR before trst_n", tdo_enable));
+    end
+    tap.assert_trst_alone();
+    for (int i = 0; i < 3; i++) begin
+      @(negedge tck);
+      if (tdo_enable !== 1'b0) begin
+        fail($sformatf("tdo_enable %b with trst_n low and TMS low", tdo_enable));
+      end
+    end
+    tap.release_trst();
+    tap.idle(3);
+    tap.shift_dr(64'h0, 32, captured);
+    if (captured[31:0] !== IDCODE) begin
+      fail($sformatf("IDCODE %h after trst_n alone with TMS low", captured[31:0]));
+    end
+
     // Pauses in both shift paths, and updates with nothing shifted
     note("pauses and empty shifts");
     check_bypass(IR_BYPASS);
