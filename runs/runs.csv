@@ -45,3 +45,4 @@ signoff-10,grant rule and short winner paths (15:41),sign-off timing group on ro
 signoff-1,44 groups (b5cb739),whole sign-off on route-10,44,31883,0.772,0.00,0.079,,0,683062,0.634,signoff_first.rst
 signoff-2,MBIST start dropped on rst_n (9a3eb65),whole sign-off stopped at DRC,44,,,,,,,,,signoff_second.rst
 signoff-3,macros held after scan and kit reset bypass (e809364),whole sign-off,44,32057,0.783,0.00,0.084,,0,686418,0.635,signoff_third.rst
+signoff-4,bench with trst_n alone (e15cc9b),whole sign-off,44,32057,0.783,0.00,0.084,,0,686418,0.635,signoff_fourth.rst

@@ -13,13 +13,14 @@ on its own clock.
 
 ![Routed layout](doc/images/hogfish_layout.png)
 
-The picture is the routed layout of commit e809364, drawn by `make
+The picture is the routed layout judged by the sign-off run below (built by
+`make final` from commit e809364 on, unchanged since), drawn by `make
 layout-picture`. The notification FIFO, the ring and TAP pins and two link
 macros sit on the north edge, the backlog, profile, link and descriptor macros
 form the spine, and the credit, timestamp and eligible FIFO macros sit on the
 south edge.
 
-**Status.** The whole sign-off run on commit e809364 ended in SIGNOFF PASS (29
+**Status.** The whole sign-off run on commit e15cc9b ended in SIGNOFF PASS (29
 checks passed, frozen, rebuilt, levels, faults and record not applicable), and
 the project's own checks pass on the same routed layout. The RTL is frozen at
 commit 730b24f. After the freeze an RTL change needs a reason from a report, a
@@ -27,8 +28,9 @@ review or a failing test. The die is 1,880.16 x 1,632.96 um (3.070 mm2).
 
 ## Targets and results
 
-All figures come from the whole sign-off run on commit e809364 (runs/signoff_third.rst)
-or from the project's checks on the routed layout of that commit.
+All figures come from the whole sign-off run on commit e15cc9b
+(runs/signoff_fourth.rst) or from the project's checks on the same routed
+layout.
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
@@ -43,7 +45,7 @@ or from the project's checks on the routed layout of that commit.
 | DRC, LVS, router violations, antennas | none | 0, clean, 0, 0 | sign-off `drc`, `lvs`, `routing`, `antenna` |
 | Synthesized cells | at most 64,000 | 32,057 | sign-off `size` |
 | Lines and branches covered | at least 90% | 99.7% and 99.6% | sign-off `coverage` |
-| Mutants caught, all modules and control | 85% and 70% | 86.7% and 95% | sign-off `mutants` |
+| Mutants caught, all modules and control | 85% and 70% | 90% and 95% | sign-off `mutants` |
 | Scan shift through all eight chains | every bit | 22,276 bits, no mismatch | `make test-dft` |
 | MBIST started through the TAP | done, no fail | status 0x001 | `make test-dft` |
 | No control output unknown after reset | none | pass on RTL and netlist | `make test-dft` |
@@ -61,13 +63,13 @@ from the pipeline document.
 
 ## Open items and known weaknesses
 
-- Five drawn mutants survive, four of the 30 over all modules and one of the
-  20 in control logic, each listed by the sign-off run: MBIST on one
-  port of L2 (3) and reads on MBIST write steps (109), which only a faulty
-  macro would show; the wheel clock request stuck on (13), which costs only
-  power; an extra profile read on configuration writes (26), whose data
-  nothing uses; and the TAP reset synchronizer's output stuck released (22),
-  which the bench should catch through `trst_n` alone and does not yet.
+- Four drawn mutants survive, three of the 30 over all modules and one of
+  the 20 in control logic, each listed by the sign-off run. Two of them, MBIST
+  on one port of L2 (3) and reads on MBIST write steps (109), would show only
+  with a faulty macro. The wheel clock request stuck on (13) costs only power.
+  The extra profile read on configuration writes (26) returns data that
+  nothing uses. The TAP reset synchronizer's output stuck released (22)
+  survived the previous draw and is now caught by a test of `trst_n` alone.
 - With all 512 queues in one group, the group lock lets a single group carry
   about 109 ring operations per 1,000 cycles (bench `one_group`), below line
   rate when every packet empties its queue. Design review, second review,
