@@ -23,9 +23,7 @@ SDC_FILES := $(SDC_FILE) constraints/hogfish_common.sdc
 SYNTH_PARAMETERS ?=
 
 # Floorplan settings
-CORE_UTILIZATION := 0.52
-CORE_MIN_WIDTH := 1860
-CORE_MAX_ASPECT := 1.3
+CORE_SIZE := 1860.00 1610.28
 CORE_MARGIN := 11.34 11.34 10.08 10.08
 LOWER_BAND_SHARE := 0.5
 SCAN_CLOCKS := clk ring_clk
@@ -43,7 +41,7 @@ ROUTE_RESERVE_LOW := 0.2
 ROUTE_RESERVE_HIGH := 0.1
 
 export DESIGN_NAME PDK_ROOT FLOW_HOME MACROS SDC_FILE THREADS
-export CORE_UTILIZATION CORE_MIN_WIDTH CORE_MAX_ASPECT CORE_MARGIN LOWER_BAND_SHARE SCAN_CLOCKS
+export CORE_SIZE CORE_MARGIN LOWER_BAND_SHARE SCAN_CLOCKS
 export PLACE_DENSITY SCAN_CHAINS SRAM_CLOCK_OFFSET ROUTE_RESERVE_LOW ROUTE_RESERVE_HIGH
 export NUM_CORES := $(THREADS)
 
@@ -51,7 +49,7 @@ export NUM_CORES := $(THREADS)
 # so a stage is redone only when what it reads has changed
 hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
 SYNTH_KEY := $(shell echo '$(call hash,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk) $(MACROS) $(SYNTH_PARAMETERS)' | sha256sum | cut -c1-16)
-FLOORPLAN_KEY := $(shell echo '$(SYNTH_KEY) $(call hash,flow/setup.tcl flow/checks.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/power.tcl) $(CORE_UTILIZATION) $(CORE_MIN_WIDTH) $(CORE_MAX_ASPECT) $(CORE_MARGIN) $(LOWER_BAND_SHARE) $(SCAN_CLOCKS)' | sha256sum | cut -c1-16)
+FLOORPLAN_KEY := $(shell echo '$(SYNTH_KEY) $(call hash,flow/setup.tcl flow/checks.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/power.tcl) $(CORE_SIZE) $(CORE_MARGIN) $(LOWER_BAND_SHARE) $(SCAN_CLOCKS)' | sha256sum | cut -c1-16)
 PLACE_KEY := $(shell echo '$(FLOORPLAN_KEY) $(call hash,flow/place.tcl flow/scan_stitch.tcl flow/ties.tcl flow/checks.tcl $(PLACE_REPORTS)) $(PLACE_DENSITY) $(PLACE_ARGS) $(SCAN_CHAINS)' | sha256sum | cut -c1-16)
 CTS_KEY := $(shell echo '$(PLACE_KEY) $(call hash,flow/clock.tcl) $(CTS_ARGS) $(SRAM_CLOCK_OFFSET)' | sha256sum | cut -c1-16)
 GLOBAL_ROUTE_KEY := $(shell echo '$(CTS_KEY) $(call hash,flow/global_route.tcl) $(ROUTE_RESERVE_LOW) $(ROUTE_RESERVE_HIGH)' | sha256sum | cut -c1-16)

@@ -469,8 +469,10 @@ core period (8.33 ns) by a maximum-delay constraint.
 Floorplan
 =========
 
-The core is near-square, with aspect at most 1.3, and its area is the cell
-area plus the macro area, divided by a utilization of 0.52.
+The core is near-square, with aspect at most 1.3. Its area was set once, from
+the cell area of the first synthesis plus the macro area, divided by a
+utilization of 0.52, and the outline was frozen with the RTL. Later changes to
+the logic raise the utilization and never move the die.
 
 The ten macros take 1.041 mm\ :sup:`2`. Macros are not rotated. Their pins lie
 on Metal2 along the south edge in orientation R0, and a macro whose pins must
@@ -492,8 +494,10 @@ South edge    north      C1, C2, EF           1,790.93    1,850.93    219.77
 The south row is the widest at 1,851 um, so the core is 1,860 um wide. The
 first synthesis at 44 groups gives 515,117 um\ :sup:`2` of cells, so the core
 area at 52% is (0.515 + 1.041) / 0.52 = 2.992 mm\ :sup:`2` and its height
-2.992 mm\ :sup:`2` / 1,860 um = 1,610 um. The floorplan rounds the height up to
-whole rows of 3.78 um and the width to whole sites of 0.48 um.
+2.992 mm\ :sup:`2` / 1,860 um = 1,610 um. The height was rounded up to whole
+rows of 3.78 um and the width to whole sites of 0.48 um. The floorplan script
+takes this core as given (``CORE_SIZE`` in the Makefile) and prints the
+utilization that the current netlist gives.
 
 =======================================  =====================================
 Figure                                   Value
@@ -501,7 +505,7 @@ Figure                                   Value
 Core                                     1,860.0 x 1,610.3 um, 2.995 mm\ :sup:`2`
 Die (core and its margins)               1,880.16 x 1,632.96 um, 3.070 mm\ :sup:`2`
 Aspect                                   1.16
-Utilization at the floorplan             0.52
+Utilization at the frozen floorplan      0.52
 Macro height, four rows                  850.65 um
 Halos, four rows (10 + 40 each)          200 um
 Left for the two logic bands             560 um, about 280 um each

@@ -5,7 +5,7 @@ source flow/setup.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Size the core from the synthesized cell and macro area
+# Report the starting utilization of the frozen core
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -17,20 +17,21 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization $::env(CORE_UTILIZATION)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
-# Keep the core at least as wide as the south macro row and no flatter than the aspect limit
+# Take the core from the outline frozen with the RTL
+# The outline was sized once, at 52% starting utilization of the first synthesis, and
+# is held since, so later logic only raises the utilization.
 set site_width 0.48
 set row_height 3.78
-set width [expr {max($::env(CORE_MIN_WIDTH), sqrt($core_area))}]
-set sites [expr {int(ceil($width / $site_width))}]
-set width [expr {$sites * $site_width}]
-set height [expr {max($core_area / $width, $width / $::env(CORE_MAX_ASPECT))}]
-set rows [expr {int(ceil($height / $row_height))}]
-set height [expr {$rows * $row_height}]
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um (%d rows of %d sites), aspect %.3f" \
-    $cell_area $macro_area $width $height $rows $sites [expr {$width / $height}]]
+lassign $::env(CORE_SIZE) width height
+set sites [expr {int(round($width / $site_width))}]
+set rows [expr {int(round($height / $row_height))}]
+if {abs($sites * $site_width - $width) > 0.001 || abs($rows * $row_height - $height) > 0.001} {
+    error "core $width x $height um is not a whole number of sites and rows"
+}
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um (%d rows of %d sites), aspect %.3f, utilization %.3f" \
+    $cell_area $macro_area $width $height $rows $sites [expr {$width / $height}] \
+    [expr {($cell_area + $macro_area) / ($width * $height)}]]
 
 lassign $::env(CORE_MARGIN) margin_bottom margin_top margin_left margin_right
 set core_box [list $margin_left $margin_bottom [expr {$margin_left + $width}] [expr {$margin_bottom + $height}]]

@@ -100,3 +100,9 @@ max = 6
 [[goal]]
 figure = "bench_due_latency_cycles"
 max = 14
+
+# Outline at RTL freeze: the 52% starting utilization of the first synthesis,
+# 1,880.16 x 1,632.96 um with its margins
+[[goal]]
+figure = "die_area_um2"
+max = 3071000
