@@ -4,16 +4,18 @@ Hogfish-SHP Engine Pipeline
 
 The engine (``hogfish_engine``) is pipelined on a slot of three ``clk``
 cycles. In each slot it takes one decision, processes one notification and
-opens at most one ring operation, and each of them owns fixed cycles on the
-ports of the macros. The order in which the units see each other's writes
-follows from those cycles, and the reference model of the testbench must
-follow the same order.
+starts one ring operation, and each of them owns fixed cycles on the ports of
+the macros. The order in which the units see each other's writes follows from
+those cycles, and the reference model of the testbench must follow the same
+order.
 
 Cycle numbers are counted from the first cycle of a slot. Slot n covers
 cycles 3n, 3n + 1 and 3n + 2, called cycles 0, 1 and 2 of the slot. The slot
 counter runs on the engine branch and starts at cycle 0 after a core reset.
 Within one unit, S stands for cycle 0 of the slot in which the decision of
-that slot reads its descriptor.
+that slot is accepted, and K for cycle 0 of the slot in which a ring
+operation reads its link words. The decision and the ring operation of slot
+n therefore have S = K = 3n.
 
 Units
 =====
@@ -21,16 +23,18 @@ Units
 =========================  =====================================================
 Module                     Work
 =========================  =====================================================
-``hogfish_wheel``          Due times, active bits and tails of the groups, the
-                           three-stage tournament, group masks, rotation check
-``hogfish_server``         Decision stages from descriptor read to descriptor
-                           write
+``hogfish_wheel``          Due times, active bits, heads and tails of the
+                           groups, the three-stage tournament, served mask,
+                           rotation check, head of the winner
+``hogfish_server``         Decision stages from the serve register to the head
+                           and tail write, next-link select
 ``hogfish_credit``         Credit and timestamp updates for decisions (lane A)
                            and notifications (lane B), multiplier, bypass, push
 ``hogfish_link``           Notification intake side, backlog, link and unlink
                            requests, underflow
 ``hogfish_ring_ops``       Ordered queue of ring operations, profile fetch,
-                           group lock, link word updates, moves
+                           link word reads and forwarding, commit of head, tail
+                           and active bit, link word writes, moves
 ``hogfish_mover``          Moves FIFO (MV) between the configuration block and
                            the ring operations
 ``hogfish_config``         Register map, status, staging of the rate, holding of
@@ -45,30 +49,32 @@ Every address, enable, data and mask pin of a macro comes from a register in
 ``hogfish_mem_port``. The requests of the units are merged before that
 register, which is possible because each request owns fixed cycles of the
 slot. There are two exceptions, both late reads through one 2:1 multiplexer
-in front of the address pins. The descriptor read of a decision takes its
-address from the wheel's copy of the tournament winner, so the accept only
-sets the read select of D. The head returned by that read then drives the
-address of P, C2 port A and L1 port A directly from the read register of D.
-Data and mask registers load only on writes.
+in front of the address pins. The period read of a decision takes its address
+of D from the wheel's copy of the tournament winner, so the accept only sets
+the read select of D. The head read of a decision takes the address of P,
+C2 port A and L1 port A from the head register of the wheel, which is loaded
+from the head flops one cycle earlier. Data and mask registers load only on
+writes.
 
 Slot reservation table
 ======================
 
 The table lists each macro port and what uses it in each cycle of slot n. A
 decision, a notification or an update carries the number of the slot in which
-its decision read the descriptor. The notification of slot n is taken from the
-intake in cycle 2 of slot n - 1. A ring operation is named by the slot in
-which it opened (locked its group), and a fetch is the profile access with
-which a ring operation starts. A dash means that the port is idle in that
-cycle. No port is used twice in one cycle.
+its decision was accepted. The notification of slot n is taken from the
+intake in cycle 2 of slot n - 1. A ring operation carries the number of the
+slot in which it reads its link words, and its fetch (the profile access with
+which it starts) is in cycle 0 of the slot before. A dash means that the port
+is idle in that cycle. No port is used twice in one cycle.
 
 ======  =====================  =====================  =====================
 Port    Cycle 0                Cycle 1                Cycle 2
 ======  =====================  =====================  =====================
-D       read, decision n       write, ring op n - 1,  write, decision n - 1
-                               or configuration
-P       fetch (read, or write  read, notification n   read, decision n
-        of a move), or
+D       configuration          read, decision n       \-
+                               (period)
+P       fetch, ring op n + 1   read, notification n   read, decision n
+        (read, or write of a
+        move), or
         configuration
 C1 A    read, configuration    read, decision n - 1   write, decision n - 2
 C1 B    \-                     read, notification     write, notification
@@ -80,11 +86,13 @@ C3 A    read, configuration    read, notification n   \-
 C3 B    \-                     \-                     write, notification
                                                       n - 1
 L1 A    read, ring op n        write, ring op n - 1   read, decision n
-        (the queue)
-L1 B    read, ring op n        write, ring op n - 1   \-
-        (the tail)
+        (the queue)            (the queue)            (the head)
+L1 B    \-                     write, ring op n - 1   \-
+                               (tail or previous)
 L2 A    read, ring op n        write, ring op n - 1   \-
+        (the queue)            (the queue)
 L2 B    \-                     write, ring op n - 1   \-
+                               (head or next)
 ======  =====================  =====================  =====================
 
 The FIFO macros are not tied to the slot. Each of their ports has one user.
@@ -100,23 +108,37 @@ MV A    Write of a new move, in any cycle
 MV B    Read of the oldest move, in any cycle
 ======  ======================================================================
 
-Lane B of an update is the credit work of its notification. It writes C1
-for a dequeue, for an enqueue that makes the backlog nonzero and for a merged
-decision, and it writes C2 only for a dequeue or a merged decision. A
-decision and a notification that name the same queue in one update are merged
-(see `Credit pipeline`_), and then only port B reads and writes C1, and only
-port B writes C2.
+The flops of the wheel also have one writer per cycle of the slot.
 
-During the initialisation sweep the table does not apply (see
+=========  ====================  ====================  ====================
+Flops      Cycle 0               Cycle 1               Cycle 2
+=========  ====================  ====================  ====================
+Due time   service, decision     rotation check        activation, ring op
+           n - 1                                       n
+Head       \-                    decision n - 1        ring op n
+Tail       \-                    decision n - 1        ring op n
+Active     \-                    \-                    ring op n
+=========  ====================  ====================  ====================
+
+Each write takes effect at the end of the cycle named. Lane B of an update is
+the credit work of its notification. It writes C1 for a dequeue, for an
+enqueue that makes the backlog nonzero and for a merged decision, and it
+writes C2 only for a dequeue or a merged decision. A decision and a
+notification that name the same queue in one update are merged (see `Credit
+pipeline`_), and then only port B reads and writes C1, and only port B
+writes C2.
+
+During the initialisation sweep the tables do not apply (see
 `Initialisation sweep`_).
 
 Decision path
 =============
 
-A decision starts when the wheel accepts the tournament winner in cycle 2 of
+A decision starts when the wheel accepts the tournament winner in cycle 0 of
 a slot. The winner must be valid, the eligible FIFO must report room for
 eight more IDs, and the sweep must be over. The winner's group and due time
-are registered, and its descriptor is read in the next cycle.
+are registered, and in the next cycle the head of its ring is taken from the
+head flops. The descriptor macro D now holds only the period.
 
 The tournament keys are due times. Each group enters when it is active,
 unmasked and due against ``entry_time``, a copy of the low 16 bits of
@@ -126,22 +148,31 @@ entry has a lateness of 0 to 32,767 cycles, and an equal due time goes to the
 lower group number. The compares are built as halving trees. The first stage
 compares pairs at two levels (64 to 16). The second and third stages each
 choose one of four by comparing all six pairs at once (16 to 4, then 4 to 1),
-so each costs one compare and one select.
+so each costs one compare and one select. Only the entry in cycle 1 of a slot
+can be accepted.
 
 ================  ============================================================
 Cycle             Step
 ================  ============================================================
-S - 3 to S - 1    Tournament. Entry and two compare levels, one choice of
-                  four, and the last choice of four with the accept.
-S                 Descriptor (D) read.
-S + 1             The due time is tested against 16,384 cycles of lateness.
-S + 2             Head and period in the D read register. P, C2 A and L1 A read
-                  the head (late address). New due time and the new tail (the
-                  old head) are written into the wheel. Each bank of 16 groups
-                  adds the period to its own copy of the served due time.
+S - 2             Entry and two compare levels (cycle 1 of a slot).
+S - 1             Choice of four.
+S                 Last choice of four and the accept. Group, due time and the
+                  copy of the group for D are registered.
+S + 1             Serve register. The head and active bit of the group are
+                  selected from the flops (44-way multiplexer) and the head is
+                  loaded into the head register. A group found inactive drops
+                  the decision. D reads the period (late address).
+S + 2             P, C2 A and L1 A read the head (late address). The head and
+                  the valid bit go to lane A of the credit updater. The served
+                  due time is tested against 16,384 cycles of lateness.
+S + 3             Period in the D read register. The new due time is written
+                  at the end of this cycle. Each bank of 16 groups adds the
+                  period to its own copy of the served due time.
 S + 4             Profile, timestamp and next link in their read registers.
-                  Elapsed time. The next link goes to the D write register.
-S + 5             First multiply stage. D write of the new head.
+                  Elapsed time. The next link (or the value forwarded from
+                  ring op n) is written into the head flop and the served
+                  head into the tail flop at the end of this cycle.
+S + 5             First multiply stage.
 S + 6             Second multiply stage, shift and saturation.
 S + 7             Add, clamp at the burst and eligibility.
 S + 8             C1 write. The ID is pushed into the output stage.
@@ -149,60 +180,71 @@ S + 9             The ID is in the output register (``eligible_valid``), if
                   the eligible FIFO was empty.
 ================  ============================================================
 
+The steps from S + 2 on are those of the earlier design, so lane A, the
+update time (``time_now`` in S + 3) and the credit pipeline below are
+unchanged. The descriptor read that used to give the head in S + 2 is
+replaced by the head flops, and the accept moves from cycle 2 to cycle 0.
+
 The uncontended latency is measured from the cycle in which the lateness of
 the group reaches 0 to the first cycle in which its queue ID is in the output
 register. For an activation, the lateness is 0 in the cycle of the write that
-activates the group.
+activates the group, which is cycle 2 of a slot. A decision is uncontended
+when no other group is due and the eligible FIFO is empty.
 
 =============================================  ========
 Step                                           Cycles
 =============================================  ========
+Wait for cycle 1 of a slot                     0 to 2
 Tournament, three stages                       3
-Wait for cycle 0 of a slot                     0 to 2
-Descriptor read                                2
+Head from the flops                            1
 Profile, timestamp and next-link reads         2
 Elapsed time, two multiply stages, add         4
-Output register                                1
-Total                                          12 to 14
+C1 write and push                              1
+Total                                          11 to 13
 =============================================  ========
 
-A group that falls due in cycle 0 of a slot takes 12 cycles, one that falls
-due in cycle 1 takes 14 and one that falls due in cycle 2 takes 13.
+=====================================  =========  ========
+Group falls due in                     Wait       Latency
+=====================================  =========  ========
+Cycle 1 of a slot                      0          11
+Cycle 0 of a slot                      1          12
+Cycle 2 of a slot, or activation       2          13
+=====================================  =========  ========
 
-Group lock
-==========
+The worst case is 13 cycles, one under the limit of 14. The testbench
+measures it whole, from the activation write to ``eligible_valid``, and the
+grid check of later services expects 11, 12 or 13 cycles by the slot cycle in
+which each service falls due.
 
-A group is locked from the read of its descriptor until its descriptor, tail
-and due time have been written. Two masks keep the tournament away from
-locked groups. Because only the tournament that enters in cycle 0 of a slot
-can be accepted, a mask that covers an entry in cycle 0 decides which
-decision the group can get next.
+Served mask and rotation check
+==============================
 
-* The served mask holds a group for three cycles from its descriptor read (S
-  to S + 2). Its new due time is written at the end of S + 2, so the entry at
-  S + 3 sees it and its next descriptor read can be at S + 6, after the
-  descriptor write at S + 5. A group is therefore served at most once every
-  six cycles. The mask at S is decoded from the serve register of the wheel
-  and the mask at S + 1 and S + 2 is registered, so the accept drives no
-  mask flop.
-* The ring mask holds a group from the cycle after its ring operation has
-  fetched the profile until the wheel shows the effect of the operation (see
-  `Ring operations`_).
+No group is locked. A group that has just been served is kept out of the
+tournament by the served mask, and ring operations run beside decisions on
+the same group under the order and forwarding rules of `Ring operations`_.
+
+The served mask holds a group for three cycles from its serve register (S + 1
+to S + 3). The new due time is written at the end of S + 3, so the entry in
+S + 4 sees it. The earliest next accept is S + 6, and its head read in S + 7
+follows the head write at the end of S + 4. A group is therefore served at
+most once every six cycles. The mask in S + 1 is decoded from the serve
+register and the mask in S + 2 and S + 3 is registered, so the accept drives
+no mask flop. The wheel also checks the four candidates of the last stage
+against the three served groups and drops a winner that was served in the
+three cycles before. With the mask this does not happen.
+
+A decision whose group is inactive in S + 1 is dropped, and the slot has no
+decision. It writes no due time, head or tail and makes no credit update. This
+happens only when ring op n - 1 unlinked the last queue of the group after
+the winner entered the tournament in S - 2.
 
 The rotation check reads the due time and mask of one group in cycle 0 of
 every slot and, if the group is active, unmasked and more than 16,384 cycles
 late in cycle 1, writes ``time_now`` - 16,384 at the end of cycle 1. A masked
-group is skipped because the service or ring operation that holds it writes
-its due time itself. The lateness of an active group therefore stays at or
-below 16,384 + 3 x ``GROUPS`` + 1 cycles.
-
-The wheel checks the winner against the served mask once more and drops it
-if it was served in the three cycles before, in which case the slot has no
-decision. The four candidates of the last stage are compared with the three
-served groups beside the last two compare levels, and the result travels
-with the winner. With the masks above this does not happen, and a ring
-operation never opens a group for which a winner is in flight, so no decision
-is ever dropped because of a ring operation.
+group is skipped because its service writes its due time itself with the same
+limit. A winner carries the due time it entered with, and a rotation write in
+between gives the same result as the service's own limit. The lateness of an
+active group therefore stays at or below 16,384 + 3 x ``GROUPS`` + 1 cycles.
 
 Credit pipeline
 ===============
@@ -297,39 +339,36 @@ Ring operations
 Link and unlink requests from the link manager (pushed in cycle 1 of a slot)
 and moves from the moves FIFO (accepted in cycle 0) enter one ordered queue of
 four entries. A notification is taken only when the queue has room for it and
-for the one still in flight, and a move only when three entries are free.
+for the one still in flight, and a move only when three entries are free. The
+queue issues one operation in cycle 2 of every slot, and an operation never
+waits once it is issued.
 
-An operation passes three stages.
-
-Fetch
-  In cycle 0 of a slot the operation reads the profile of its queue, which
-  gives the group of a link or unlink and the old group of a move. The
-  second half of a move writes the group field of the profile instead. The
-  data arrives in cycle 2 of the same slot.
-Hold
-  The operation waits in one of two hold registers with its group masked at
-  the tournament entry from the next cycle on. A link or unlink whose group
-  is ``GROUPS`` or more, and a move to the group the queue is already in, end
-  here. A move whose old group is ``GROUPS`` or more goes straight to its
-  second half.
-Open
-  In cycle 2 of a slot (K - 1) the oldest held operation locks its group for
-  cycle 0 (K) if no decision read the descriptor of that group at K - 3 and
-  no ring operation opened it at K - 3. The group was masked for at least
-  three cycles, so no winner naming it is in flight. The tail and active bit
-  of the group are sampled at K - 1.
+A ring consists of the head, tail and active bit of its group in the wheel and
+the link words of its queues. L1 holds the linked bit and next link of each
+queue and L2 its previous link. The ring is circular, so the tail is always
+the previous link of the head.
 
 ================  ============================================================
-Cycle             Step of an operation that opens at K
+Cycle             Step of ring op n (K = 3n)
 ================  ============================================================
-K                 L1 A reads the queue, L1 B reads the tail, L2 A reads the
-                  queue.
-K + 2             Link words arrive. The linked bit decides whether the
-                  operation acts. An activation sets the active bit and due
-                  time at the end of this cycle.
-K + 3             Tail and deactivation are written into the wheel at the end
-                  of this cycle.
-K + 4             L1 and L2 writes, and the D write of the head when needed.
+K - 4             Issued from the ordered queue (cycle 2).
+K - 3             Fetch. P reads the profile of the queue, or the second half
+                  of a move writes its group field.
+K - 1             Profile in the P read register. A link or unlink whose
+                  group is ``GROUPS`` or more, and a move to the group the
+                  queue is already in, end here. The group is registered.
+K                 L1 A and L2 A read the link words of the queue. The
+                  forwarding selects against ring op n - 1 are formed.
+K + 1             Head, tail and active bit of the group are sampled into the
+                  view registers, with the head and tail write of decision
+                  n - 1 forwarded. Decision n is checked for the same group.
+K + 2             Link words arrive and are corrected by forwarding. The
+                  linked bit decides whether the operation acts. Commit: head,
+                  tail and active bit, and for an activation the due time
+                  (``time_now``), are written at the end of this cycle. The
+                  write addresses and data are registered.
+K + 3             Write requests go to the pin registers.
+K + 4             L1 A, L1 B, L2 A and L2 B write (cycle 1).
 ================  ============================================================
 
 ==============================  ==============================================
@@ -341,29 +380,95 @@ Link into a ring                L1[q] = linked, next head. L1[tail] = linked,
                                 next q. L2[q] = tail. L2[head] = q. Tail = q.
 Unlink of the last queue        L1[q] cleared. Active cleared.
 Unlink                          L1[q] cleared. L1[prev] = linked, next next.
-                                L2[next] = prev. Head = next if prev is the
-                                tail. Tail = prev if q is the tail.
+                                L2[next] = prev. Head = next if q is the head.
+                                Tail = prev if q is the tail.
 ==============================  ==============================================
 
-The head of a ring that is not empty is read as the next link of the tail, so
-a link never reads D. An unlink finds out whether it removes the head by
-comparing the previous link with the tail.
+L1 A writes L1[q], L1 B writes L1[tail] or L1[prev], L2 A writes L2[q] and
+L2 B writes L2[head] or L2[next]. The two writes on one macro never share an
+address, because q is not in the ring for a link and a ring of one queue has
+no neighbour write. A link of a queue that is already linked, or an unlink of
+one that is not, writes nothing. The queue is the last one when its next link
+is itself.
 
-The ring mask covers the group up to K + 3, or K + 2 for an activation, so
-the next tournament entry in cycle 0 sees the new active bit and due time.
-Another ring operation on the same group can open at K + 6, and the next
-decision on the group can read its descriptor at K + 9 (K + 6 after an
-activation). Operations on different groups touch disjoint link words and can
-open in consecutive slots, so the queue serves one operation per slot as long
-as consecutive operations name different groups.
+Order on one group
+------------------
 
-When all operations fall on one group, each holds the group for two slots
-and they alternate with its decisions. One group then takes at most one ring
-operation every six cycles (167 per 1,000 cycles), and about 110 per 1,000
-cycles in simulation with all 512 queues in one group, minimum-size packets
-that each empty their queue and decisions going on. Line rate needs 248 per
-1,000 cycles in that case, which is known and not fixed. The ``one_group``
-run of the testbench records the figure.
+On one group, operations take effect in this order:
+
+   decision n - 1, ring op n, decision n, ring op n + 1, ...
+
+The one exception is an unlink of the queue that decision n serves, which
+takes effect after decision n. Decisions of one group are at least two slots
+apart, so at most one ring operation falls between two of them.
+
+Ring op n commits in K + 2, after decision n has read the head in S + 1, yet
+is ordered before it. This holds because a link, or an unlink of a queue other
+than the head, leaves the head unchanged, so decision n read the head that
+ring op n leaves. Decision n then writes the tail (its served head) and the
+new head at the end of S + 4, on top of the commit of ring op n, which is
+what a rotation after ring op n gives. The new head is the next link of the
+served head as changed by ring op n (rule 4 below).
+
+For the exception, ring op n sees decision n live on its group (from the
+check in K + 1) and the queue equal to the head view. It commits as an unlink
+of the head: the head becomes next, and the tail is unchanged, because the
+previous link of the head is the tail. It also cancels the tail write of
+decision n. Decision n writes the head from its own L1 read in S + 2, which
+is earlier than the clear of L1[q] in K + 4 and takes no forwarding, so it
+writes the same queue. The result is that of decision n followed by the
+unlink. If the queue was the last one, the group is deactivated in K + 2, and
+the due time and head that decision n writes later land on an inactive group
+and are not used. Its credit update finds grant outstanding set by the
+dequeue that emptied the queue, so no ID is issued.
+
+Forwarding
+----------
+
+Each read that can race a write in flight takes the write of exactly one
+earlier operation. The compare is made one cycle ahead and registered, so the
+cycle that uses the data sees only a registered select.
+
+1. Link words of ring op n (read in K, data in K + 2). Ring op n - 1 writes
+   in K + 1, after this read. The L1 word takes the L1 A or L1 B write of
+   ring op n - 1 whose address equals q, and the L2 word the L2 A or L2 B
+   write. Ring op n - 2 wrote in K - 2 and has landed. The write registers of
+   ring op n - 1 hold from its commit (K - 1) to the commit of ring op n
+   (K + 2), and their valid bits are cleared when a slot has no ring
+   operation. The compares are made in K + 1.
+2. Head, tail and active view of ring op n (sampled in K + 1, used in
+   K + 2). The flops already hold ring op n - 1 (end of K - 1) and decision
+   n - 2 (end of K - 2). Decision n - 1 writes head and tail at the end of
+   K + 1 itself, so when its group matches, the view takes its new head and,
+   unless cancelled, its tail. The active bit is written by ring operations
+   alone and needs no forwarding.
+3. Head of decision n (selected in S + 1). The flops hold ring op n - 1 (end
+   of S - 1) and decision n - 2 (end of S - 2). Decision n - 1 writes at the
+   end of S + 1 but on another group, because of the served mask. Ring op n
+   commits later and is covered by the order above. No forwarding is needed.
+4. Next link of decision n (L1 A read in S + 2, data in S + 4). Ring op
+   n - 1 wrote in S + 1 and has landed. Ring op n writes in S + 4, after the
+   read, so when its L1 B write address equals the served head, the new head
+   is taken from that write. The compare is made in S + 3. The L1 A write of
+   ring op n (L1[q]) is never taken, because q equals the served head only in
+   the exception, where decision n comes first.
+5. Due time. Service, rotation and activation write in different cycles, a
+   winner carries its due time, and a dropped decision writes nothing, so no
+   forwarding is needed. An activation in K + 2 cannot meet a live decision
+   on the same group, because that group was active in S + 1.
+
+Every ring operation on a group commits in cycle 2 and every decision writes
+its head in cycle 1, so a ring operation on a group emptied one slot before
+commits three cycles after the last write of any decision on it.
+
+Capacity
+--------
+
+The ordered queue issues one operation per slot whatever the groups, so one
+group takes up to 333 ring operations per 1,000 cycles, the same as many
+groups. Minimum-size packets at 10 Gb/s that each empty their queue need 248
+per 1,000 cycles, so one group has a margin of 1.34. The ``one_group`` run
+of the testbench records the figure as ``one_group_ops_per_kcycle``.
 
 Moves
 -----
@@ -373,29 +478,34 @@ always places a move (queue, new group) in the moves FIFO. The group field of
 the profile changes only through the move, so that it always names the ring
 that holds the queue.
 
-1. First slot. The fetch reads the old group. If it equals the new group the
-   move ends. Otherwise the operation is held on the old group, opens, reads
-   the linked bit and unlinks the queue if it is linked.
-2. Second slot. The fetch writes the new group into the profile. If the queue
-   was linked, the operation is held on the new group and links it there.
+1. First half. The fetch reads the old group. If it equals the new group the
+   move ends. Otherwise the operation reads the link words and unlinks the
+   queue from the old group if it is linked. A queue whose old group is
+   ``GROUPS`` or more goes straight to the second half.
+2. Second half. It is issued in the first cycle 2 after the first half has
+   committed, and its fetch writes the new group into the profile. If the
+   queue was linked, it then links the queue into the new group. Its link
+   word read sees the clear of the first half through rule 1 or from the
+   macro.
 
 A move uses the ring operations of two slots, six cycles of ring-operation
-service, and the decisions of both slots go on. One move is in flight at a
+service, and the decisions of every slot go on. One move is in flight at a
 time. An operation on the same queue that comes after the move in the ordered
-queue waits until the profile holds the new group. Notifications processed
-before the move executes act on the old group.
+queue waits until the profile holds the new group. Operations on other queues
+can be issued between the two halves. Notifications processed before the move
+executes act on the old group.
 
 Initialisation sweep
 ====================
 
 After a core reset the sequencer writes one index a cycle for 512 cycles,
 starting in the first engine cycle after the reset ends. In cycle i it writes
-0 to C1, C2, C3, L1 and L2 at address i through port A, and for i below
-``GROUPS`` it clears the head field of D at address i with a masked write, so
-the period is kept. Active bits, due times and tails are cleared by the reset
-itself. Nothing else uses the macros during the sweep, because the intake
-does not accept, all groups are inactive, the ring-operation queue is empty
-and a configuration request waits. ``STATUS`` bit 0 is set when the sweep ends.
+0 to C1, C2, C3, L1 and L2 at address i through port A. D is not written, so
+the periods are kept. Active bits, due times, heads and tails are cleared by
+the reset itself. Nothing else uses the macros during the sweep, because the
+intake does not accept, all groups are inactive, the ring-operation queue is
+empty and a configuration request waits. ``STATUS`` bit 0 is set when the
+sweep ends.
 
 Clock enables
 =============
@@ -419,6 +529,7 @@ reset, so no macro pin changes inside its setup or hold window when the core
 reset arrives, and the clock request stays high through the reset so that
 they see an edge.
 
+
 Enqueue into an idle engine
 ===========================
 
@@ -432,8 +543,8 @@ empty.
 
 A is the cycle after the accepting edge, the rising edge of ``clk`` at which
 ``notify_valid`` and ``notify_ready`` are both 1. T is the cycle in which the
-link manager takes the notification from the intake, and the link opens at
-K = T + 13 (see `Ring operations`_).
+link manager takes the notification from the intake, and the link reads its
+link words at K = T + 10 (see `Ring operations`_).
 
 =================  ===========================================================
 Cycle              Step
@@ -454,25 +565,26 @@ T + 4              The backlog is in its read register. The new backlog and
                    the link request are formed.
 T + 5              The link request enters the ring-operation queue.
 T + 6              C3 B writes the new backlog, and the ring-operation queue
-                   issues the fetch.
+                   issues the operation.
 T + 7              P reads the profile (fetch).
-T + 9              The group arrives from P and the operation is held. Its
-                   group is masked from the next cycle on.
-T + 12 (K - 1)     The link opens and samples the tail and active bit.
-T + 13 (K)         L1 and L2 read the link words.
-T + 15 (K + 2)     Activation write. The active bit is set and the due time
-                   takes ``time_now`` of this cycle, at the end of the cycle.
-T + 28             ``eligible_valid`` is 1, 13 cycles after an activation in
-                   cycle 2 of a slot (see `Decision path`_).
+T + 9              The group arrives from P and is registered.
+T + 10 (K)         L1 A and L2 A read the link words of the queue.
+T + 11 (K + 1)     Head, tail and active bit of the group are sampled.
+T + 12 (K + 2)     Commit. The active bit is set and the due time takes
+                   ``time_now`` of this cycle, at the end of the cycle.
+T + 14             The group enters the tournament (cycle 1).
+T + 16             The winner is accepted (S).
+T + 25             ``eligible_valid`` is 1, 13 cycles after the activation
+                   (see `Decision path`_).
 =================  ===========================================================
 
 =========================  =====  =====================  =====================
 Slot cycle of A + 4        w      Activation write       ``eligible_valid``
                                                          first 1
 =========================  =====  =====================  =====================
-2                          0      A + 19                 A + 32
-1                          1      A + 20                 A + 33
-0                          2      A + 21                 A + 34
+2                          0      A + 16                 A + 29
+1                          1      A + 17                 A + 30
+0                          2      A + 18                 A + 31
 =========================  =====  =====================  =====================
 
 The slot counter runs on the engine branch and holds its value while the
@@ -502,7 +614,8 @@ depends on what the engine did last.
        slot.
    * - Stopped after the unlink that emptied the last ring, with its ID
        already taken
-     - 0 (w = 2).
+     - 0 (w = 2). The last engine work is the link word write of the unlink
+       in cycle 1 of a slot.
    * - Stopped after the transfer of the last ID
      - (X + 1 - R) mod 3, where ``eligible_valid`` was 1 from cycle R and
        the transfer edge starts cycle X. This also holds when the accepting
@@ -522,11 +635,31 @@ Collisions
 
    * - Case
      - Behaviour
-   * - Decision and link on one group
-     - The link is held with the group masked. It opens only after the
-       decision that read the descriptor three cycles before has written its
-       descriptor, and the masked group gets no new decision until the link
-       has updated the wheel and written D.
+   * - Decision and link on one group in one slot
+     - The link takes effect first. It leaves the head alone, so the decision
+       serves the head it read. If the ring held one queue, the link writes
+       L1[head] and the decision takes its new head from that write (rule 4).
+       The decision's tail write puts the served queue behind the new one.
+   * - Decision and unlink of another queue in one slot
+     - The unlink takes effect first. When it removes the successor of the
+       head, the decision takes the new successor from its L1 B write.
+   * - Decision and unlink of the served queue in one slot
+     - The decision takes effect first. The unlink moves the head to the
+       successor, keeps the tail and cancels the decision's tail write. On
+       the last queue it deactivates the group, and the decision's late
+       writes are not used.
+   * - Unlink of the last queue, then a winner for that group
+     - The winner that entered before the unlink finds the group inactive in
+       S + 1 and the decision is dropped.
+   * - Ring operations on one group in consecutive slots
+     - The second reads link words before the first writes them and takes
+       them by forwarding (rule 1). It samples head and tail after the first
+       has committed.
+   * - Link into a ring emptied one slot before
+     - The link sees the active bit clear, which the unlink committed three
+       cycles earlier, and activates the group. Any decision on the old ring
+       has written its due time and head by then, or was dropped and writes
+       nothing.
    * - Decision and notification on one queue
      - In one slot they are merged in lane B, the notification first. In
        adjacent slots the timestamp is forwarded at the elapsed-time stage
@@ -538,7 +671,7 @@ Collisions
    * - Configuration write to a profile in use
      - Rate and burst are written in cycle 0 of a slot and apply to every
        refill whose profile read comes later. ``PERIOD`` writes the period
-       field of D in cycle 1, and a decision that read D before uses the old
+       field of D in cycle 0, and a decision that read D before uses the old
        period once.
    * - Access in the first cycle after reset
      - The pin registers are in reset and the sweep starts. ``notify_ready``

@@ -35,14 +35,14 @@ Units
 ==============  ==============================================================
 Unit            Function
 ==============  ==============================================================
-Wheel           Holds the 16-bit due time and the active bit of each group in
-                flops, and runs a three-stage tournament (two compare levels a
-                stage) that finds the most overdue group. Also holds the tail
-                pointer of each ring (``GROUPS`` x 9 flops) and the 32-bit
-                time base ``time_now``.
-Group server    Reads the descriptor of the winner, issues the decision for
-                the ring head, advances the head and writes back descriptor,
-                tail and due time.
+Wheel           Holds the 16-bit due time, the active bit and the head and
+                tail pointers of each group in flops (``GROUPS`` x 9 each for
+                head and tail), and runs a three-stage tournament (two compare
+                levels a stage) that finds the most overdue group. Also holds
+                the 32-bit time base ``time_now``.
+Group server    Takes the head of the winner from the wheel and the period
+                from D, issues the decision for the head, and writes back due
+                time, head and tail.
 Credit updater  One read-modify-write pipeline for credit and timestamp,
                 shared by decisions and dequeue notifications.
 Link manager    Keeps the byte backlog of each queue and requests links and
@@ -59,11 +59,12 @@ Slot
 The engine runs on a three-cycle slot. Each slot carries one decision, one
 notification (backlog update and credit debit) and one ring operation. A ring
 operation is a link, an unlink, half of a move, a configuration access or an
-initialisation step. The profile (P) and descriptor (D) macros are single
-port and are accessed once in each cycle of the slot, which sets its length
-of three cycles. During the initialisation sweep nothing else runs, and each
-step clears three queue indices, one per cycle. The reservation table for all
-macro ports, the credit pipeline and the latency of each step are given in
+initialisation step. The profile macro (P) is single port and is accessed in
+each cycle of the slot, by the ring operation, the notification and the
+decision, which sets its length of three cycles. During the initialisation
+sweep nothing else runs, and each step clears three queue indices, one per
+cycle. The reservation table for all macro ports, the credit pipeline and the
+latency of each step are given in
 *Hogfish-SHP Engine Pipeline*.
 
 ===============  ========  ===================================================
@@ -84,18 +85,35 @@ All active groups are served on time as long as the sum of 3/P over them is
 at most 1 (P in cycles). Beyond that all groups are served late, the most
 overdue first.
 
-An uncontended decision takes 12 to 14 cycles from the cycle in which its
+An uncontended decision takes 11 to 13 cycles from the cycle in which its
 group falls due to the cycle in which the queue ID is in the output register.
-The limit is 14 cycles. A decision is uncontended when no other group is due,
-its group is not locked and the eligible FIFO is empty. A group falls due in
-the first cycle in which its lateness is 0 or more, or when it is activated.
+The limit is 14 cycles. A decision is uncontended when no other group is due
+and the eligible FIFO is empty. A group falls due in the first cycle in which
+its lateness is 0 or more, or when it is activated.
 
-Rings and group lock
---------------------
+One group at line rate
+----------------------
+
+Minimum-size frames at 10 Gb/s take 84 bytes of line time each, including
+preamble and gap, which is 14.88 M packets a second or 124 per 1,000 cycles
+at 120 MHz (one every 8.06 cycles). A group is served at most once per
+period and at most once every six cycles, so at the shortest period of 8
+cycles one group takes 125 decisions per 1,000 cycles. That is a margin of
+1.008 over line rate. A decision that reaches a queue with grant outstanding
+issues nothing and is not made up, so each such decision uses up part of that
+margin.
+
+Ring operations do not depend on the group. One group takes one per slot,
+333 per 1,000 cycles, against the 248 per 1,000 cycles of a link and an
+unlink for every minimum-size packet, a margin of 1.34. The notifications of
+one group have the same margin.
+
+Rings
+-----
 
 Each ring is a circular, doubly linked list. L1 holds the next link and a
-linked bit of each queue, L2 the previous link, and D the head of the ring and
-the period of the group. The tail is held in flops beside the wheel, and an
+linked bit of each queue and L2 the previous link. The head and tail of each
+ring are held in flops in the wheel, D holds the period of each group, and an
 empty ring is a group whose active bit is clear. When a group is served, the
 successor of the head becomes the head and the old head becomes the tail, and
 no link word is written.
@@ -104,12 +122,12 @@ no link word is written.
 Operation  Effect
 =========  ===================================================================
 Link       Places the queue at the tail of the ring of the group named in its
-           profile when the link executes. Into an empty ring it writes the
-           head and activates the group with due time ``time_now``. Into a
-           ring that is not empty it writes only link words and the tail.
-Unlink     Removes the queue from its ring. The descriptor is written only
-           when the queue was the head. A ring that becomes empty deactivates
-           its group.
+           profile when the link executes. Into an empty ring it sets head
+           and tail and activates the group with due time ``time_now``. Into
+           a ring that is not empty it writes link words and the tail.
+Unlink     Removes the queue from its ring. The head moves on when the queue
+           was the head, and the tail moves back when it was the tail. A ring
+           that becomes empty deactivates its group.
 Move       Unlinks a linked queue from its old ring, links it into the new
            group and rewrites the group field of the profile. For an unlinked
            queue only the group field is rewritten.
@@ -121,13 +139,14 @@ overtake a link or unlink of the same queue. The linked bit is checked when
 the operation executes, and a link of a queue that is already linked, or an
 unlink of one that is not, does nothing.
 
-A group is locked from the read of its descriptor until the write of its
-descriptor, tail and due time, whether a decision or a ring operation opened
-it. Locked groups are masked at the entry of the tournament. A winner whose
-group was locked after it entered, or was just served, is dropped and the
-slot has no decision. Before a ring operation opens group g, it masks g at the
-tournament entry and waits until g is unlocked and no winner naming g is in
-flight.
+Ring operations and decisions on one group do not wait for each other. On
+one group, the ring operation of a slot takes effect before the decision of
+that slot, and the decision before the ring operation of the next slot. The
+exception is an unlink of the queue that the decision serves, which takes
+effect after the decision. A winner whose ring was emptied after it entered
+the tournament is dropped, and the slot has no decision. Link words, heads
+and tails still in flight are forwarded to the operation that reads them, as
+given in *Hogfish-SHP Engine Pipeline*, Ring operations.
 
 Credit
 ------
@@ -221,9 +240,9 @@ Due times
 ---------
 
 The lateness of a group is ``time_now[15:0] - due``, read as a signed 16-bit
-number. A group is eligible when it is active, not locked and its lateness is
-0 or more. The tournament picks the eligible group with the largest lateness,
-and the lowest group number among equals.
+number. A group is eligible when it is active, not served in the last three
+cycles and its lateness is 0 or more. The tournament picks the eligible
+group with the largest lateness, and the lowest group number among equals.
 
 =====================================  =======================================
 Event                                  New due time
@@ -236,8 +255,8 @@ Deactivation                           unchanged, active bit cleared
 =====================================  =======================================
 
 In each slot, stalls included, the rotation check takes the next group number
-in turn and applies its rule if that group is active and not locked. A locked
-group is being served, and the service applies the same limit.
+in turn and applies its rule if that group is active and not being served. A
+group that is being served gets the same limit from its service.
 
 The signed compare can order due times within 32,767 cycles (273 us), and the
 rules keep the lateness of an active group inside that window:
@@ -250,8 +269,8 @@ rules keep the lateness of an active group inside that window:
 * The due time of an inactive group is not used, and activation sets it
   afresh.
 
-A group is served at most once per pass through the tournament and its own
-lock window. A shorter period cannot be met, and such a group is served as
+A group is served at most once every six cycles. A period shorter than the
+time it must wait for its turn cannot be met, and such a group is served as
 often as it can be.
 
 Rate changes
@@ -291,7 +310,7 @@ C2     ``RM_IHPSG13_2P_512x32_c2_bm_bist``  685.49 x 219.77  [31:0] timestamp of
 C3     ``RM_IHPSG13_2P_512x32_c2_bm_bist``  685.49 x 219.77  [31:0] byte backlog
 L1     ``RM_IHPSG13_2P_512x16_c2_bm_bist``  402.61 x 219.77  [8:0] next link, [9] linked
 L2     ``RM_IHPSG13_2P_512x16_c2_bm_bist``  402.61 x 219.77  [8:0] previous link
-D      ``RM_IHPSG13_1P_64x64_c2_bm_bist``   784.48 x 64.36   [8:0] head, [22:9] period
+D      ``RM_IHPSG13_1P_64x64_c2_bm_bist``   784.48 x 64.36   [22:9] period, [8:0] unused
 MV     ``RM_IHPSG13_2P_256x16_c2_bm_bist``  419.95 x 136.97  [8:0] queue, [14:9] new group
 =====  ===================================  ===============  ================================
 
@@ -325,8 +344,8 @@ Reset           Clears                                       Keeps
 After a core reset the engine runs a 512-cycle initialisation sweep over
 queue index 0 to 511 and group 0 to ``GROUPS`` - 1. It sets backlog, credit,
 grant outstanding and timestamp to 0, clears both link words of each queue
-(not linked), clears the head field of each descriptor and keeps its period,
-and clears all active bits, due times and tails. The NF, EF and MV FIFOs are
+(not linked) and leaves D, and so the periods, untouched. The reset clears
+all active bits, due times, heads and tails. The NF, EF and MV FIFOs are
 emptied. ``notify_ready`` and ``eligible_valid`` stay low from reset until the
 sweep ends, when ``STATUS`` bit 0 (initialisation done) is set. The bound on
 the rise of ``notify_ready`` is given in *Hogfish-SHP Interface*, Resets.
@@ -432,8 +451,8 @@ Branch  Enable request                Contents
 always  none (the raw ``clk``)        Time base, reset synchronizer, NF write
                                       port and pin registers, ring and TAP
                                       crossings, enable requests, wake logic.
-wheel   any group active, or the      Due-time, active and tail flops,
-        engine request                tournament.
+wheel   any group active, or the      Due-time, active, head and tail
+        engine request                flops, tournament.
 engine  engine busy, intake pending,  Server, credit updater, link manager,
         configuration pending,        mover, output stage, all other SRAM
         initialisation pending or     clock pin.
