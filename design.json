@@ -26,6 +26,7 @@
     "rtl/hogfish_sync.sv",
     "rtl/hogfish_tap.sv",
     "rtl/hogfish_test_control.sv",
+    "rtl/hogfish_test_register.sv",
     "rtl/hogfish_time_base.sv",
     "rtl/hogfish_wheel.sv"
   ],

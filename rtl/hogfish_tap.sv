@@ -47,6 +47,7 @@ module hogfish_tap
   tap_state_t  state;
   tap_state_t  state_next;
   logic [3:0]  instruction;
+  logic        test_mode_next;
   logic [3:0]  ir_shift;
   logic [3:0]  ir_next;
   logic [31:0] dr_shift;
@@ -149,15 +150,29 @@ module hogfish_tap
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IR_IDCODE;
-      test_mode <= 1'b0;
     end else if (state_next == TEST_LOGIC_RESET) begin
       instruction <= IR_IDCODE;
-      test_mode <= 1'b0;
     end else if (state == UPDATE_IR) begin
       instruction <= ir_shift;
-      test_mode <= (ir_shift == IR_SCAN_MODE);
     end
   end
+
+  always_comb begin
+    test_mode_next = test_mode;
+    if (state_next == TEST_LOGIC_RESET) begin
+      test_mode_next = 1'b0;
+    end else if (state == UPDATE_IR) begin
+      test_mode_next = (ir_shift == IR_SCAN_MODE);
+    end
+  end
+
+  // Keep test mode in a register of fixed name, since every timing mode holds its output by case analysis
+  hogfish_test_register u_test_mode (
+    .clk     (tck),
+    .reset_n (trst_n),
+    .d       (test_mode_next),
+    .q       (test_mode)
+  );
 
   // Raise the MBIST start level at Update-IR and drop it at the next Capture-IR, so loading MBIST_RUN again gives
   // a fresh start. A core reset drops it too, so that a run aborted by rst_n does not start again when the reset
@@ -182,13 +197,19 @@ module hogfish_tap
   assign core_clear_n = rst_n_pin || test_mode;
   assign ring_clear_n = ring_rst_n_pin || test_mode;
 
-  // Open the sessions one edge after the mode, so no hold term sees two inputs switch on one edge
+  // Open the sessions one edge after the mode, so no hold term sees two inputs switch on one edge. The scan
+  // session flag is held by case analysis outside scan, so it has a register of fixed name too.
+  hogfish_test_register u_scan_core (
+    .clk     (tck),
+    .reset_n (core_clear_n),
+    .d       (scan_core || test_mode),
+    .q       (scan_core)
+  );
+
   always_ff @(posedge tck or negedge core_clear_n) begin
     if (!core_clear_n) begin
-      scan_core <= 1'b0;
       mbist_session <= 1'b0;
     end else begin
-      scan_core <= scan_core || test_mode;
       mbist_session <= mbist_session || mbist_start;
     end
   end
