@@ -13,7 +13,7 @@ create_clock -name tck -period 50.0 [get_ports tck]
 set_case_analysis 0 [get_ports scan_en]
 
 # SCAN_MODE stays loaded in the TAP through capture, which bypasses the reset synchronizers and holds the memories
-set_case_analysis 1 [get_pins {u_tap.test_mode$_DFF_PN0_/Q}]
+set_case_analysis 1 [get_pins u_tap.u_test_mode.u_buffer/X]
 
 source constraints/hogfish_common.sdc
 

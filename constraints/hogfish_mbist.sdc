@@ -13,11 +13,11 @@ create_clock -name tck -period 50.0 [get_ports tck]
 set_case_analysis 0 [get_ports scan_en]
 
 # MBIST runs under its own TAP instruction, so test mode is off
-set_case_analysis 0 [get_pins {u_tap.test_mode$_DFF_PN0_/Q}]
+set_case_analysis 0 [get_pins u_tap.u_test_mode.u_buffer/X]
 
 # The scan session flag is set only by scan mode and cleared by the core reset that must follow it, so it is
 # 0 while MBIST runs
-set_case_analysis 0 [get_pins {u_tap.scan_core$_DFF_PP0_/Q}]
+set_case_analysis 0 [get_pins u_tap.u_scan_core.u_buffer/X]
 
 source constraints/hogfish_common.sdc
 

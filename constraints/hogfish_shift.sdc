@@ -7,7 +7,7 @@ create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 create_clock -name tck -period 50.0 [get_ports tck]
 
 # SCAN_MODE stays loaded in the TAP while the chains shift
-set_case_analysis 1 [get_pins {u_tap.test_mode$_DFF_PN0_/Q}]
+set_case_analysis 1 [get_pins u_tap.u_test_mode.u_buffer/X]
 
 source constraints/hogfish_common.sdc
 

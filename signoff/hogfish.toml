@@ -100,7 +100,7 @@ reason = "the test holds assert the core and ring reset synchronizers asynchrono
 scheme = "other"
 modes = ["func", "mbist"]
 from = ["rst_n", "ring_rst_n"]
-to = ["u_tap.mbist_session", "u_tap.scan_core", "u_tap.scan_ring", "u_tap.mbist_start"]
+to = ["u_tap.mbist_session", "u_tap.u_scan_core.stored", "u_tap.scan_ring", "u_tap.mbist_start"]
 reason = "the reset pins clear the TAP's hold flops and MBIST start level asynchronously; outside Update-IR of a test instruction each of them holds its own value or loads 0, so its input equals the cleared value when the pin is released and no metastable state can follow"
 
 # Resets in the scan modes
