@@ -5,6 +5,14 @@ source flow/setup.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Keep the test register buffers out of repair, since every mode sets its case
+# analysis on their output pins
+foreach name {u_tap.u_test_mode.u_buffer u_tap.u_scan_core.u_buffer} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "no test register buffer $name in the netlist" }
+    $inst setDoNotTouch 1
+}
+
 # Report the starting utilization of the frozen core
 set cell_area 0.0
 set macro_area 0.0
