@@ -388,6 +388,12 @@ the reset synchronizers are bypassed, so that ``rst_n`` and ``ring_rst_n`` act
 directly, the SRAM enables are held low and the read registers of the
 wrappers are frozen.
 
+The TAP keeps ``test_mode`` and the scan session flag in registers that drive
+their loads through an instantiated ``sg13g2_buf_2``. The case analysis is set
+on the outputs of these buffers (``u_tap.u_test_mode.u_buffer/X`` and
+``u_tap.u_scan_core.u_buffer/X``), so the constraints hold for any synthesis
+of the RTL, and the layout must keep both cells unchanged.
+
 Scan
 ----
 
