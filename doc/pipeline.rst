@@ -180,10 +180,8 @@ S + 9             The ID is in the output register (``eligible_valid``), if
                   the eligible FIFO was empty.
 ================  ============================================================
 
-The steps from S + 2 on are those of the earlier design, so lane A, the
-update time (``time_now`` in S + 3) and the credit pipeline below are
-unchanged. The descriptor read that used to give the head in S + 2 is
-replaced by the head flops, and the accept moves from cycle 2 to cycle 0.
+From S + 2 on, the steps are those of lane A in `Credit pipeline`_, with
+the update time taken from ``time_now`` in S + 3.
 
 The uncontended latency is measured from the cycle in which the lateness of
 the group reaches 0 to the first cycle in which its queue ID is in the output
