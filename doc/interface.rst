@@ -157,7 +157,7 @@ Address      Name             Access   Fields
 0x0001 + 2q  ``SHAPE(q)``     RW       [15:0] burst in bytes, [21:16] group. A
                                        write commits the staged rate and the burst,
                                        and a new group as a move.
-0x0400 + g   ``PERIOD(g)``    RW       [13:0] period in cycles, 8 to 16,383.
+0x0400 + g   ``PERIOD(g)``    RW       [13:0] period in cycles, 6 to 16,383.
 0x0800 + q   ``BACKLOG(q)``   RO       [31:0] byte backlog.
 0x0A00 + q   ``CREDIT(q)``    RO       [30:0] credit (signed, 2^-14 byte), [31]
                                        grant outstanding.
@@ -174,7 +174,7 @@ write ``RATE(q)`` immediately before ``SHAPE(q)``, even when only the burst or
 group changes.
 
 A ``SHAPE`` write with group at or above ``GROUPS``, or a ``PERIOD`` write
-outside 8 to 16,383, is ignored and sets ``STATUS.config_error``. A read of
+outside 6 to 16,383, is ignored and sets ``STATUS.config_error``. A read of
 ``SHAPE(q)`` returns the group in the profile, which changes when the move
 executes. ``BACKLOG`` and ``CREDIT`` return the stored value. The credit is
 the one written at the last update of the queue and not refilled to the time of

@@ -97,11 +97,13 @@ One group at line rate
 Minimum-size frames at 10 Gb/s take 84 bytes of line time each, including
 preamble and gap, which is 14.88 M packets a second or 124 per 1,000 cycles
 at 120 MHz (one every 8.06 cycles). A group is served at most once per
-period and at most once every six cycles, so at the shortest period of 8
-cycles one group takes 125 decisions per 1,000 cycles. That is a margin of
-1.008 over line rate. A decision that reaches a queue with grant outstanding
+period and at most once every six cycles, so at the shortest period of 6
+cycles one group takes 167 decisions per 1,000 cycles. That is a margin of
+1.34 over line rate. A decision that reaches a queue with grant outstanding
 issues nothing and is not made up, so each such decision uses up part of that
-margin.
+margin. A group configured at 8 cycles has 125 decisions per 1,000 cycles, a
+margin of only 1.008, so a group that carries a whole link should be given
+the shortest period.
 
 Ring operations do not depend on the group. One group takes one per slot,
 333 per 1,000 cycles, against the 248 per 1,000 cycles of a link and an
@@ -290,10 +292,12 @@ Memories
 
 Each macro sits behind a wrapper (``hogfish_sram_1p`` or ``hogfish_sram_2p``)
 that contains its BIST collar. A read issued in cycle c gives data from cycle
-c + 2, held until the next read. The read data bus of the macro goes straight
-into a register placed at its pins, because the slow-corner clock-to-output
-time of the 512-word macros (6.4 to 6.6 ns) leaves no room for logic in the
-8.33 ns period. ``A_DLY`` and ``B_DLY`` are tied to 1.
+c + 2, held until the next read. No macro port is read and written in the same
+cycle, so a configuration write to a profile does not read P. The read data
+bus of the macro goes straight into a register placed at its pins, because the
+slow-corner clock-to-output time of the 512-word macros (6.4 to 6.6 ns) leaves
+no room for logic in the 8.33 ns period. ``A_DLY`` and ``B_DLY`` are tied to
+1.
 
 =====  ===================================  ===============  ================================
 Macro  Cell                                 Size (um)        Word
@@ -482,6 +486,8 @@ is up to 1.03 ns. The exact offset is set from the timing reports at both
 corners.
 
 With no backlog only the always branch, the ring domain and the TAP toggle.
+The enables of the wheel and engine root gates are low whenever no group is
+active and no notification, register access or MBIST run is pending.
 Idle power must stay under 15% of the power of the sustained workload.
 
 ``clk``, ``ring_clk`` and ``tck`` are mutually asynchronous. The ring crossing
