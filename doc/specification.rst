@@ -263,7 +263,7 @@ group that is being served gets the same limit from its service.
 The signed compare can order due times within 32,767 cycles (273 us), and the
 rules keep the lateness of an active group inside that window:
 
-* Periods are 8 to 16,383 cycles, and a service leaves the lateness at
+* Periods are 6 to 16,383 cycles, and a service leaves the lateness at
   -16,383 or more.
 * The rotation check reaches each group every 3 x ``GROUPS`` cycles. A group
   that is not served is pulled back before its lateness passes 16,384 + 192 =
