@@ -143,10 +143,12 @@ def check_power(lines, margin):
     granted = re.search(r"^Grid: ([0-9.]+) mW over", text, re.M)
     solved = re.findall(r"^\s*Total power\s*:\s*([-+0-9.eE]+)\s*W", text, re.M)
     pins = re.search(r"^Activity: (\d+) of (\d+) pins annotated", text, re.M)
-    if not granted or len(solved) != len(NETS) or not pins:
+    nets = re.search(r"^Activity: (\d+) of (\d+) nets annotated", text, re.M)
+    if not granted or len(solved) != len(NETS) or not pins or not nets:
         fail("the log lacks the power, the solution of each rail or the activity counts")
-    if int(pins.group(1)) < 0.95 * int(pins.group(2)):
-        fail(f"the workload activity covers {pins.group(1)} of {pins.group(2)} pins")
+    for kind, found in (("nets", nets), ("pins", pins)):
+        if int(found.group(1)) < 0.95 * int(found.group(2)):
+            fail(f"the workload activity covers {found.group(1)} of {found.group(2)} {kind}")
     for watts in solved:
         if abs(float(watts) * 1e3 - float(granted.group(1))) > 0.01 * float(granted.group(1)):
             fail(f"a rail was solved at {float(watts) * 1e3:.3f} mW, not the {granted.group(1)} mW set")

@@ -13,7 +13,7 @@ import time
 
 RUNS = ("idle", "workload")
 WINDOW_SLACK_NS = 10.0
-MIN_PIN_SHARE = 0.95
+MIN_SHARE = 0.95
 
 
 def fail(message):
@@ -191,16 +191,25 @@ def power(args, run, saif, scope):
 
 def check_activity(run, lines):
     text = "\n".join(lines)
-    pins = re.search(r"^Activity: (\d+) of (\d+) pins annotated", text, re.M)
-    clocks = re.search(r"^Activity: (\d+) of (\d+) clock pins annotated", text, re.M)
-    if not pins or not clocks:
-        fail(f"no activity counts in the {run} power log")
-    annotated, total = int(pins.group(1)), int(pins.group(2))
-    if total == 0 or annotated < MIN_PIN_SHARE * total:
-        fail(f"the {run} activity covers {annotated} of {total} pins, under {MIN_PIN_SHARE:.0%}")
-    clock_annotated, clock_total = int(clocks.group(1)), int(clocks.group(2))
-    if clock_total == 0 or clock_annotated < clock_total:
-        fail(f"the {run} activity covers {clock_annotated} of {clock_total} clock pins")
+    counts = {}
+    for kind in ("nets", "pins", "clock pins"):
+        found = re.search(rf"^Activity: (\d+) of (\d+) {kind} annotated", text, re.M)
+        if not found:
+            fail(f"no count of annotated {kind} in the {run} power log")
+        counts[kind] = (int(found.group(1)), int(found.group(2)))
+    shares = {kind: annotated / total if total else 0.0 for kind, (annotated, total) in counts.items()}
+    note(f"{run}: activity on {shares['nets']:.1%} of nets ({counts['nets'][0]} of {counts['nets'][1]}),"
+         f" {shares['pins']:.1%} of cell pins, {shares['clock pins']:.1%} of clock pins")
+
+    # Refuse a run whose activity leaves nets to the timer's default rate
+    for kind in ("nets", "pins"):
+        annotated, total = counts[kind]
+        if shares[kind] < MIN_SHARE:
+            fail(f"the {run} activity covers {annotated} of {total} {kind}, under {MIN_SHARE:.0%}")
+    annotated, total = counts["clock pins"]
+    if total == 0 or annotated < total:
+        fail(f"the {run} activity covers {annotated} of {total} clock pins")
+    return shares
 
 
 def standard_cells(report):
@@ -231,6 +240,7 @@ def report(args):
 
     # Take power from each run's activity, standard cells apart from macros
     figures = {}
+    shares = {}
     for run in RUNS:
         window = record["runs"][run]
         if window["bench"] != "PASS":
@@ -240,18 +250,25 @@ def report(args):
             fail(f"no activity file {saif}")
         note(f"{run}: power from {saif}")
         lines, json_report = power(args, run, saif, record["scope"])
-        check_activity(run, lines)
+        shares[run] = check_activity(run, lines)
         figures[run] = standard_cells(json_report)
 
     # Compare idle with full load
-    kind = "routed" if args.spef or args.routed else "estimate from placement parasitics"
-    print(f"Power ratio: typical corner, database {args.database} ({kind})")
-    print(f"{'Run':<10} {'Sequential':>11} {'Combinational':>14} {'Clock':>9} {'Cells':>9} {'Macros':>9} {'Total':>9}  (mW)")
+    if args.spef:
+        wires = f"wires from {args.spef}"
+    elif args.routed:
+        wires = "wires extracted from the routed layout"
+    else:
+        wires = "wires estimated from the placement"
+    print(f"Power ratio: typical corner (1.2 V, 25 C), database {args.database}, {wires}")
+    print(f"{'Run':<10} {'Sequential':>11} {'Combinational':>14} {'Clock':>9} {'Cells':>9} {'Macros':>9} {'Total':>9}"
+          f"  {'Nets':>6} {'Pins':>6}")
     for run in RUNS:
         cells, groups = figures[run]
         print(f"{run:<10} {groups['Sequential']['total'] * 1e3:11.3f} {groups['Combinational']['total'] * 1e3:14.3f}"
               f" {groups['Clock']['total'] * 1e3:9.3f} {cells * 1e3:9.3f} {groups['Macro']['total'] * 1e3:9.3f}"
-              f" {groups['Total']['total'] * 1e3:9.3f}")
+              f" {groups['Total']['total'] * 1e3:9.3f}  {shares[run]['nets']:6.1%} {shares[run]['pins']:6.1%}")
+    print("Power in mW, nets and cell pins as the share that the activity annotates")
     idle = figures["idle"][0]
     workload = figures["workload"][0]
     if workload <= 0:
@@ -259,7 +276,7 @@ def report(args):
     ratio = 100.0 * idle / workload
     verdict = "PASS" if ratio <= args.limit else "FAIL"
     print(f"Power ratio: {verdict} (idle {idle * 1e3:.3f} mW is {ratio:.1f}% of full load {workload * 1e3:.3f} mW,"
-          f" limit {args.limit:.0f}%{', estimate' if kind != 'routed' else ''})")
+          f" limit {args.limit:.0f}%{'' if args.spef or args.routed else ', estimate'})")
     if verdict != "PASS":
         sys.exit(1)
 

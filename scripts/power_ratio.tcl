@@ -7,12 +7,14 @@ set run $::env(POWER_RUN)
 
 # Read the typical corner alone, as the sign-off power check does
 set supply 1.2
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $liberty
 foreach macro $::env(MACROS) {
     read_liberty $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
 }
 read_db $::env(POWER_DB)
 read_sdc $::env(SDC_FILE)
+puts "Power: corner typ_1p20V_25C at $supply V, cells from [file tail $liberty]"
 
 # Propagate the clocks through the tree. A placed database has no tree yet, so
 # its clocks stay ideal, because one unbuffered clock net would give every
@@ -40,10 +42,19 @@ switch $::env(POWER_PARASITICS) {
     }
 }
 
-# Index the nets and input ports by unescaped name
+# Index the signal nets and input ports by unescaped name
+set supplies {}
+foreach port [get_ports *] {
+    if {[get_property $port direction] in {power ground}} {
+        lappend supplies [get_full_name $port]
+    }
+}
 set nets [dict create]
 foreach net [get_nets *] {
-    dict set nets [string map {\\ {}} [get_full_name $net]] $net
+    set name [string map {\\ {}} [get_full_name $net]]
+    if {$name ni $supplies} {
+        dict set nets $name $net
+    }
 }
 set clock_ports [lmap clock [get_clocks *] {get_full_name [get_property $clock sources]}]
 set dumped [dict create]
@@ -108,6 +119,7 @@ while {[gets $file line] >= 0} {
 close $file
 puts [format "Activity: %s, window %.1f us" $::env(ACTIVITY_FILE) [expr {$duration * $tick / 1000.0}]]
 puts "Activity: $matched nets matched, $missing nets of the dump not in the design, $unknown nets at X for a while"
+puts "Activity: [dict size $dumped] of [dict size $nets] nets annotated"
 
 # Count the pins whose activity is known. Pins that a clock port reaches only
 # through buffers keep the clock's own rate whatever is set on them, so they
