@@ -15,6 +15,10 @@ set_case_analysis 0 [get_ports scan_en]
 # SCAN_MODE stays loaded in the TAP through capture, which bypasses the reset synchronizers and holds the memories
 set_case_analysis 1 [get_pins u_tap.u_test_mode.u_buffer/X]
 
+# The scan session flag is set at the first TCK edge under SCAN_MODE and stays set until the core reset that
+# follows scan mode, so it is 1 in this mode
+set_case_analysis 1 [get_pins u_tap.u_scan_core.u_buffer/X]
+
 source constraints/hogfish_common.sdc
 
 # The ring node and the core exchange a four-phase handshake whose data are held

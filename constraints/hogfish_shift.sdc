@@ -9,6 +9,10 @@ create_clock -name tck -period 50.0 [get_ports tck]
 # SCAN_MODE stays loaded in the TAP while the chains shift
 set_case_analysis 1 [get_pins u_tap.u_test_mode.u_buffer/X]
 
+# The scan session flag is set at the first TCK edge under SCAN_MODE and stays set until the core reset that
+# follows scan mode, so it is 1 in this mode
+set_case_analysis 1 [get_pins u_tap.u_scan_core.u_buffer/X]
+
 source constraints/hogfish_common.sdc
 
 # Scan pins, scan enable among them: it is timed as data here rather than held by
