@@ -68,6 +68,7 @@
   "bench": {
     "top": "hogfish_tb",
     "files": [
+      "tb/hogfish_probes.sv",
       "tb/hogfish_model.sv",
       "tb/hogfish_ring_master.sv",
       "tb/hogfish_tap_driver.sv",

@@ -25,6 +25,7 @@ rtl/hogfish_ring_node.sv
 rtl/hogfish_ring_cross.sv
 rtl/hogfish_tap.sv
 rtl/hogfish_test_control.sv
+rtl/hogfish_test_register.sv
 rtl/hogfish.sv
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
@@ -36,6 +37,8 @@ ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_b
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v
+tb/hogfish_probes.sv
+tb/hogfish_binds.sv
 tb/hogfish_model.sv
 tb/hogfish_ring_master.sv
 tb/hogfish_tap_driver.sv

@@ -218,6 +218,17 @@ module hogfish_tb;
   longint gap_baseline_max;
   bit gap_baseline;
 
+  // Due-to-output timing from the wheel probe
+  bit due_timing;
+  bit due_before [GROUPS];
+  bit active_before [GROUPS];
+  longint fell_due_at [GROUPS];
+  longint last_due_cycle [GROUPS];
+  longint timed_decisions;
+  longint worst_due_latency;
+  longint latency_count [32];
+  longint wheel_gate_cycles;
+
   // Settled means every transferred notification has been processed
   function automatic bit settled();
     return notes.size() == 0 && answers.size() == 0 && cycle - last_accept_cycle > SETTLE_CYCLES;
@@ -259,6 +270,53 @@ module hogfish_tb;
     return int'($urandom_range(answer_max, answer_min));
   endfunction
 
+  // Find the cycle in which each group falls due. A group that was not
+  // active in the cycle before fell due in that cycle, the one of the write
+  // that activated it.
+  function automatic void follow_due();
+    bit due_now;
+    for (int g = 0; g < GROUPS; g++) begin
+      due_now = hogfish_probe::group_due[g] === 1'b1;
+      if (due_now && !due_before[g]) begin
+        fell_due_at[g] = active_before[g] ? cycle : cycle - 1;
+      end
+      if (due_now) begin
+        last_due_cycle[g] = cycle;
+      end
+      due_before[g] = due_now;
+      active_before[g] = hogfish_probe::group_active[g] === 1'b1;
+    end
+  endfunction
+
+  // Time an ID from the cycle in which its group fell due to the cycle in
+  // which it is in the output register. It counts only when no other group
+  // was due and no other ID was at the pins in between.
+  task automatic time_decision(input int queue_id, input longint output_cycle);
+    int group;
+    longint latency;
+    group = model.group[queue_id];
+    if (group < 0 || group >= GROUPS || fell_due_at[group] < 0 || last_id_cycle - 1 >= fell_due_at[group]) begin
+      return;
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      if (g != group && last_due_cycle[g] >= fell_due_at[group]) begin
+        return;
+      end
+    end
+    latency = output_cycle - fell_due_at[group];
+    timed_decisions++;
+    if (latency >= 0 && latency < 32) begin
+      latency_count[latency]++;
+    end
+    if (latency > worst_due_latency) begin
+      worst_due_latency = latency;
+    end
+    if (latency > 14) begin
+      fail($sformatf("queue %0d in group %0d: %0d cycles from falling due at %0d to the output register, limit 14",
+                     queue_id, group, latency, fell_due_at[group]));
+    end
+  endtask
+
   // Handle an ID transferred at the given cycle
   task automatic take_id(input int queue_id, input longint seen_at);
     int length;
@@ -278,6 +336,9 @@ module hogfish_tb;
       if (problem != "") begin
         fail(problem);
       end
+    end
+    if (due_timing && ready_mode == 0) begin
+      time_decision(queue_id, seen_at - 1);
     end
     answer.due = seen_at + longint'(answer_delay());
     answer.queue_id = queue_id;
@@ -384,6 +445,13 @@ module hogfish_tb;
       if (core_running && check_ready_high && !ready_seen && cycle - last_accept_cycle > SETTLE_CYCLES &&
           cycle - sweep_end_cycle > 8) begin
         fail("notify_ready low with the notification FIFO empty");
+      end
+
+      if (due_timing) begin
+        follow_due();
+      end
+      if (hogfish_probe::wheel_gate === 1'b1) begin
+        wheel_gate_cycles++;
       end
 
       // Drive eligible_ready and take IDs
@@ -640,6 +708,9 @@ module hogfish_tb;
     core_reset(16);
     wait_running(700);
     check_ready_high = 1;
+
+    // Macro pins hold their start state until the first core reset
+    hogfish_probe::clashes = 0;
   endtask
 
   // Register access
@@ -820,9 +891,29 @@ module hogfish_tb;
     check_status();
   endtask
 
+  // Wait out a gap between register reads. With no backlog and no access
+  // pending the wheel and engine root gates must be closed once the read
+  // has left the crossing, which takes a few cycles after its fetch returns.
+  localparam longint GATE_SETTLE_CYCLES = 40;
+
+  task automatic idle_gap(input longint length, inout longint latest_open);
+    longint start;
+    bit open;
+    start = cycle;
+    while (cycle - start < length) begin
+      @(negedge clk);
+      open = (hogfish_probe::wheel_gate_seen && hogfish_probe::wheel_gate !== 1'b0) ||
+             (hogfish_probe::engine_gate_seen && hogfish_probe::engine_gate !== 1'b0);
+      if (open && cycle - start > latest_open) begin
+        latest_open = cycle - start;
+      end
+    end
+  endtask
+
   // Idle with ring reads only
   task automatic run_idle();
     longint start;
+    longint latest_open;
     watchdog_cycles = 100000;
     power_up();
     for (int g = 0; g < 4; g++) begin
@@ -838,16 +929,30 @@ module hogfish_tb;
     end
     wait_drained(5000);
     check_queues(0, 8, 1);
+    if (hogfish_probe::wheel_gate_seen && wheel_gate_cycles == 0) begin
+      fail("the wheel root gate never opened during the burst");
+    end
     note("idle window");
     $display("FIGURE idle_start_ns %0d", longint'($realtime / 1ns));
     start = cycle;
+    latest_open = -1;
     while (cycle - start < 12000) begin
       read_check(REG_STATUS);
       read_check(REG_VERSION);
       read_check(period_address(2));
-      wait_cycles(300);
+      idle_gap(300, latest_open);
     end
     $display("FIGURE idle_end_ns %0d", longint'($realtime / 1ns));
+
+    // Check the root gates of the wheel and engine branches
+    if (!hogfish_probe::wheel_gate_seen || !hogfish_probe::engine_gate_seen) begin
+      note("no probe on the root gates in this netlist, so their enables are not checked");
+    end else if (latest_open >= GATE_SETTLE_CYCLES) begin
+      fail($sformatf("wheel or engine root gate still enabled %0d cycles into a gap after a read, with nothing pending",
+                     latest_open));
+    end else begin
+      note($sformatf("root gates of the wheel and engine closed from cycle %0d of every gap", latest_open + 1));
+    end
     if (ids != 8) begin
       fail($sformatf("%0d IDs for 8 packets", ids));
     end
@@ -1278,6 +1383,7 @@ module hogfish_tb;
     logic [31:0] credit;
     watchdog_cycles = 200000;
     power_up();
+    due_timing = hogfish_probe::wheel_seen;
     for (int g = 0; g < 4; g++) begin
       set_period(g, int'(latency_period[g]));
     end
@@ -1345,19 +1451,12 @@ module hogfish_tb;
     answer_min = 0;
     answer_max = 0;
 
-    // Figure derivation. The pins never show when a group falls due, so the
-    // figure is anchored at activations. A link into an empty ring sets due
-    // = time_now in the cycle of its activation write, cycle 2 of a slot,
-    // and service k of a group of period P falls due k x P cycles later.
-    // With out_k the cycle of the k-th ID at the pins:
-    //   measured   d_k = out_k - out_0 - k x P, which is L_k - L_0
-    //   specified  L_0 = 13 for a group due in cycle 2 of a slot, of which
-    //              the 6 cycles from S + 3 to the output register are
-    //              measured against the time base above
-    //   figure     13 + the largest d_k over uncontended decisions
-    // Each d_k is also checked against the specified 12, 14 or 13 cycles.
-    // The enqueue that activates the group is timed as well, but with no
-    // cycle count specified for the notification intake it is only printed.
+    // Pin-level grid. A link into an empty ring sets due = time_now in the
+    // cycle of its activation write, cycle 2 of a slot, and service k of a
+    // group of period P falls due k x P cycles later. With out_k the cycle
+    // of the k-th ID at the pins, out_k - out_0 - k x P must equal the
+    // difference of the specified 12, 14 or 13 cycles. The due-to-output
+    // latency itself is timed from the wheel probe on every decision.
     note("activations of one group at a time");
     worst = -2;
     checked = 0;
@@ -1412,15 +1511,28 @@ module hogfish_tb;
     for (int g = 0; g < GROUPS; g++) begin
       activate_alone(100 + g, longint'(spread_period(g)), 6, worst, checked);
     end
-    note($sformatf("%0d uncontended decisions checked, latest %0d cycles behind the activation's", checked, worst));
+    note($sformatf("%0d uncontended IDs on the due grid, latest %0d cycles behind the activation's", checked, worst));
     if (checked < 200) begin
       fail($sformatf("only %0d uncontended IDs", checked));
     end
-    $display("FIGURE due_latency_cycles %0d", decision_latency(2) + worst);
-    if (decision_latency(2) + worst > 14) begin
-      fail($sformatf("due-to-output latency %0d cycles, limit 14", decision_latency(2) + worst));
-    end
     check_queues(100, GROUPS, 1);
+
+    // Report the worst due-to-output latency seen
+    if (due_timing) begin
+      note($sformatf("%0d uncontended decisions timed from falling due, worst %0d cycles", timed_decisions,
+                     worst_due_latency));
+      for (int latency = 0; latency < 32; latency++) begin
+        if (latency_count[latency] != 0) begin
+          note($sformatf("  %0d decisions took %0d cycles", latency_count[latency], latency));
+        end
+      end
+      if (timed_decisions < 200) begin
+        fail($sformatf("only %0d uncontended decisions timed from falling due", timed_decisions));
+      end
+      $display("FIGURE due_latency_cycles %0d", worst_due_latency);
+    end else begin
+      note("no wheel probe in this netlist, so the due-to-output latency is checked at the pins only");
+    end
   endtask
 
   // Stall the scheduler past 40,000 cycles
@@ -2058,6 +2170,34 @@ module hogfish_tb;
     end
   endtask
 
+  // Run MBIST with stuck read bits planted behind single macro ports
+  task automatic mbist_faults();
+    logic [3:0] captured_ir;
+    logic [11:0] status;
+    logic [11:0] expected_status;
+    note("MBIST with read bits stuck behind L2 port A, C1 port B and D");
+    hogfish_probe::plant_fault(hogfish_probe::MACRO_L2, 0, 3, 1'b1);
+    hogfish_probe::plant_fault(hogfish_probe::MACRO_C1, 1, 17, 1'b0);
+    hogfish_probe::plant_fault(hogfish_probe::MACRO_D, 0, 40, 1'b1);
+    tap.shift_ir(IR_MBIST_RUN, captured_ir);
+    model.forget_tables();
+    enter_hold();
+    wait_cycles(MBIST_OPERATIONS + MBIST_ALLOWANCE + 2000);
+    mbist_status(status);
+    hogfish_probe::clear_faults();
+    expected_status = 12'h003;
+    expected_status[2 + hogfish_probe::MACRO_L2] = 1'b1;
+    expected_status[2 + hogfish_probe::MACRO_C1] = 1'b1;
+    expected_status[2 + hogfish_probe::MACRO_D] = 1'b1;
+    note($sformatf("MBIST status %h with the faults planted", status));
+    if (status !== expected_status) begin
+      fail($sformatf("MBIST status %h with faults behind L2 port A, C1 port B and D, expected %h", status,
+                     expected_status));
+    end
+    core_reset(10);
+    wait_running(700);
+  endtask
+
   task automatic run_tap_mbist();
     logic [3:0] captured_ir;
     logic [63:0] captured;
@@ -2228,6 +2368,14 @@ module hogfish_tb;
     end
     core_reset(10);
     wait_running(700);
+
+    // Plant a stuck read bit behind one port of three macros: port A of L2,
+    // port B of C1 and the single port of D. MBIST must flag exactly those.
+    if (!hogfish_probe::macro_seen[hogfish_probe::MACRO_L2]) begin
+      note("no probes in the macro models of this bench, so no MBIST run with faults");
+    end else begin
+      mbist_faults();
+    end
 
     // Tables are undefined after MBIST: configure again and run traffic
     for (int g = 0; g < 2; g++) begin
@@ -2535,6 +2683,19 @@ module hogfish_tb;
     gap_window_max = 0;
     gap_baseline_max = 0;
     gap_baseline = 0;
+    due_timing = 0;
+    timed_decisions = 0;
+    worst_due_latency = -1;
+    wheel_gate_cycles = 0;
+    foreach (latency_count[latency]) begin
+      latency_count[latency] = 0;
+    end
+    foreach (fell_due_at[g]) begin
+      fell_due_at[g] = -1;
+      last_due_cycle[g] = -1;
+      due_before[g] = 0;
+      active_before[g] = 0;
+    end
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 8.333;
     end
@@ -2564,6 +2725,7 @@ module hogfish_tb;
       "one_group": fork run_one_group(); join
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
+    check_probes();
     errors += ring.errors + tap.errors;
     note($sformatf("%0d enqueues, %0d notifications, %0d IDs, %0d ring frames", accepted_enqueues, accepted, ids,
                    ring.frames));
