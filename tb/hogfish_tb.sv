@@ -2619,12 +2619,47 @@ module hogfish_tb;
     wait_cycles(500);
     start = cycle;
     operations = model.links + model.unlinks;
-    offer_line_rate(0, 128, 12000);
+    fork
+      offer_line_rate(0, 128, 12000);
+      begin
+        wait_cycles(200);
+        while (cycle < start + 12000) begin
+          @(negedge clk);
+          if (notify_ready !== 1'b1) begin
+            fail("notify_ready fell at line rate with every queue in group 0");
+            break;
+          end
+        end
+      end
+    join
     rate = real'(model.links + model.unlinks - operations) * 1000.0 / real'(cycle - start);
     $display("FIGURE one_group_ops_per_kcycle %.1f", rate);
+    if (rate < 248.0) begin
+      fail($sformatf("%.1f ring operations per 1,000 cycles in one group, line rate needs 248", rate));
+    end
     wait_drained(20000);
     check_queues(0, 128, 5);
     check_status();
+  endtask
+
+  // Check the macro ports, and that every probe found its place where the
+  // probes are bound into the RTL
+  task automatic check_probes();
+    if (hogfish_probe::clashes != 0) begin
+      fail($sformatf("%0d macro accesses read and wrote one port in one cycle, the first %s", hogfish_probe::clashes,
+                     hogfish_probe::first_clash));
+    end
+    if (!hogfish_probe::wheel_seen) begin
+      return;
+    end
+    for (int index = 0; index < hogfish_probe::MACRO_COUNT; index++) begin
+      if (!hogfish_probe::macro_seen[index]) begin
+        fail($sformatf("no probe on macro %s", hogfish_probe::macro_label(index)));
+      end
+    end
+    if (!hogfish_probe::wheel_gate_seen || !hogfish_probe::engine_gate_seen) begin
+      fail("no probe on the wheel or engine root gate");
+    end
   endtask
 
   // Select and run the test
