@@ -20,7 +20,7 @@ package hogfish_pkg;
   localparam int CREDIT_FRACTION = 14;
   localparam int RATE_FRACTION = 20;
   localparam int ELAPSED_BITS = 24;
-  localparam int PERIOD_MIN = 8;
+  localparam int PERIOD_MIN = 6;
   localparam int LATE_LIMIT = 16384;
 
   // Profile word (P)
