@@ -206,13 +206,6 @@ module hogfish_config
         step <= step + 1'b1;
       end
       if (step == 3'd3) begin
-        if (target != TARGET_PERIOD) begin
-          cfg_rdata <= target_write ? '0 : memory_data;
-          step <= '0;
-          finish <= 1'b1;
-        end
-      end
-      if (step == 3'd4) begin
         cfg_rdata <= target_write ? '0 : memory_data;
         step <= '0;
         finish <= 1'b1;
@@ -247,8 +240,8 @@ module hogfish_config
   assign config_request = waiting & ~(target == TARGET_PROFILE & target_write & ~move_room);
 
   // Access the macros
-  // Profile, credit and backlog are accessed in the granted slot cycle, the descriptor
-  // one cycle later.
+  // Every target is accessed in the first cycle of the granted slot, so the period read
+  // of the decision in the second cycle finds D free.
   always_comb begin
     profile_read_next = config_grant & (target == TARGET_PROFILE) & ~target_write;
     profile_write_next = config_grant & (target == TARGET_PROFILE) & target_write;
@@ -263,8 +256,8 @@ module hogfish_config
     credit_address_next = target_queue;
     backlog_read_next = config_grant & (target == TARGET_BACKLOG);
     backlog_address_next = target_queue;
-    descriptor_read_next = (step == 3'd1) & (target == TARGET_PERIOD) & ~target_write;
-    descriptor_write_next = (step == 3'd1) & (target == TARGET_PERIOD) & target_write;
+    descriptor_read_next = config_grant & (target == TARGET_PERIOD) & ~target_write;
+    descriptor_write_next = config_grant & (target == TARGET_PERIOD) & target_write;
     descriptor_address_next = target_group;
     descriptor_data_next = '0;
     descriptor_data_next[D_PERIOD_LSB +: PERIOD_BITS] = target_wdata[PERIOD_BITS-1:0];

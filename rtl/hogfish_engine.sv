@@ -42,7 +42,6 @@ module hogfish_engine
   logic [2:0] phase;
   logic init_pending;
   logic sweep_write_next;
-  logic sweep_descriptor_next;
   logic [QUEUE_BITS-1:0] sweep_address_next;
 
   // Notification intake
@@ -64,27 +63,37 @@ module hogfish_engine
   logic [GROUP_BITS-1:0] descriptor_group;
   logic serve_valid;
   logic [GROUP_BITS-1:0] serve_group;
+  logic [QUEUE_BITS-1:0] serve_head;
+  logic [QUEUE_BITS-1:0] profile_head;
+  logic [QUEUE_BITS-1:0] stamp_head;
+  logic [QUEUE_BITS-1:0] link_head;
   logic any_active;
-  logic [GROUPS-1:0] ring_mask;
-  logic [GROUP_BITS-1:0] ring_read_group;
-  logic [QUEUE_BITS-1:0] ring_read_tail;
-  logic ring_read_active;
-  logic ring_update;
-  logic [GROUP_BITS-1:0] ring_group;
-  logic ring_activate;
-  logic [GROUP_BITS-1:0] ring_activate_group;
-  logic ring_deactivate;
+  logic [GROUP_BITS-1:0] ring_view_group;
+  logic [QUEUE_BITS-1:0] ring_view_head;
+  logic [QUEUE_BITS-1:0] ring_view_tail;
+  logic ring_view_active;
+  logic ring_commit;
+  logic [GROUP_BITS-1:0] ring_commit_group;
+  logic ring_head_write;
+  logic [QUEUE_BITS-1:0] ring_head;
   logic ring_tail_write;
   logic [QUEUE_BITS-1:0] ring_tail;
+  logic ring_activate;
+  logic ring_deactivate;
 
   // Server
   logic head_read_next;
   logic decision_valid;
-  logic [GROUP_BITS-1:0] decision_group;
-  logic server_descriptor_write_next;
-  logic [GROUP_BITS-1:0] server_descriptor_address_next;
-  logic [63:0] server_descriptor_data_next;
-  logic [63:0] server_descriptor_mask_next;
+  logic [QUEUE_BITS-1:0] decision_queue;
+  logic check_valid;
+  logic [QUEUE_BITS-1:0] check_head;
+  logic decision_forward;
+  logic [QUEUE_BITS-1:0] decision_forward_next;
+  logic tail_cancel;
+  logic decision_write;
+  logic [GROUP_BITS-1:0] decision_write_group;
+  logic [QUEUE_BITS-1:0] decision_next_head;
+  logic [QUEUE_BITS-1:0] decision_tail;
   logic server_busy;
 
   // Link manager
@@ -142,7 +151,6 @@ module hogfish_engine
   logic next_a_write_next;
   logic [QUEUE_BITS-1:0] next_a_address_next;
   logic [15:0] next_a_data_next;
-  logic next_b_read_next;
   logic next_b_write_next;
   logic [QUEUE_BITS-1:0] next_b_address_next;
   logic [15:0] next_b_data_next;
@@ -153,10 +161,6 @@ module hogfish_engine
   logic previous_b_write_next;
   logic [QUEUE_BITS-1:0] previous_b_address_next;
   logic [15:0] previous_b_data_next;
-  logic ring_descriptor_write_next;
-  logic [GROUP_BITS-1:0] ring_descriptor_address_next;
-  logic [63:0] ring_descriptor_data_next;
-  logic [63:0] ring_descriptor_mask_next;
   logic ring_busy;
 
   // Mover
@@ -265,15 +269,7 @@ module hogfish_engine
   logic [15:0] l2_b_q;
   logic [15:0] moves_write_q;
   logic macro_busy;
-  logic [143:0] read_unused;
-
-  // Mask the sweep to the head
-  logic [63:0] sweep_descriptor_mask;
-
-  always_comb begin
-    sweep_descriptor_mask = '0;
-    sweep_descriptor_mask[D_HEAD_LSB +: QUEUE_BITS] = '1;
-  end
+  logic [161:0] read_unused;
 
   hogfish_time_base u_time_base (
     .clk      (clk),
@@ -282,18 +278,15 @@ module hogfish_engine
     .entry_time (entry_time)
   );
 
-  hogfish_sequencer #(
-    .GROUPS (GROUPS)
-  ) u_sequencer (
-    .clk                   (clk),
-    .clk_engine            (clk_engine),
-    .rst_n                 (rst_n),
-    .phase                 (phase),
-    .init_done             (init_done),
-    .init_pending          (init_pending),
-    .sweep_write_next      (sweep_write_next),
-    .sweep_descriptor_next (sweep_descriptor_next),
-    .sweep_address_next    (sweep_address_next)
+  hogfish_sequencer u_sequencer (
+    .clk                (clk),
+    .clk_engine         (clk_engine),
+    .rst_n              (rst_n),
+    .phase              (phase),
+    .init_done          (init_done),
+    .init_pending       (init_pending),
+    .sweep_write_next   (sweep_write_next),
+    .sweep_address_next (sweep_address_next)
   );
 
   hogfish_intake u_intake (
@@ -345,46 +338,60 @@ module hogfish_engine
   hogfish_wheel #(
     .GROUPS (GROUPS)
   ) u_wheel (
-    .clk_wheel           (clk_wheel),
-    .rst_n               (rst_n),
-    .time_now            (time_now[DUE_BITS-1:0]),
-    .entry_time          (entry_time),
-    .phase               (phase),
-    .serve_allow         (room & init_done),
-    .ring_mask           (ring_mask),
-    .accept              (accept),
-    .descriptor_group    (descriptor_group),
-    .serve_valid         (serve_valid),
-    .serve_group         (serve_group),
-    .served_head         (d_q[D_HEAD_LSB +: QUEUE_BITS]),
-    .served_period       (d_q[D_PERIOD_LSB +: PERIOD_BITS]),
-    .ring_update         (ring_update),
-    .ring_group          (ring_group),
-    .ring_activate       (ring_activate),
-    .ring_activate_group (ring_activate_group),
-    .ring_deactivate     (ring_deactivate),
-    .ring_tail_write     (ring_tail_write),
-    .ring_tail           (ring_tail),
-    .ring_read_group     (ring_read_group),
-    .ring_read_tail      (ring_read_tail),
-    .ring_read_active    (ring_read_active),
-    .any_active          (any_active)
+    .clk_wheel            (clk_wheel),
+    .rst_n                (rst_n),
+    .time_now             (time_now[DUE_BITS-1:0]),
+    .entry_time           (entry_time),
+    .phase                (phase),
+    .serve_allow          (room & init_done),
+    .accept               (accept),
+    .descriptor_group     (descriptor_group),
+    .serve_valid          (serve_valid),
+    .serve_group          (serve_group),
+    .serve_head           (serve_head),
+    .profile_head         (profile_head),
+    .stamp_head           (stamp_head),
+    .link_head            (link_head),
+    .served_period        (d_q[D_PERIOD_LSB +: PERIOD_BITS]),
+    .decision_write       (decision_write),
+    .decision_write_group (decision_write_group),
+    .decision_next_head   (decision_next_head),
+    .decision_tail        (decision_tail),
+    .decision_tail_cancel (tail_cancel),
+    .ring_commit          (ring_commit),
+    .ring_commit_group    (ring_commit_group),
+    .ring_head_write      (ring_head_write),
+    .ring_head            (ring_head),
+    .ring_tail_write      (ring_tail_write),
+    .ring_tail            (ring_tail),
+    .ring_activate        (ring_activate),
+    .ring_deactivate      (ring_deactivate),
+    .ring_view_group      (ring_view_group),
+    .ring_view_head       (ring_view_head),
+    .ring_view_tail       (ring_view_tail),
+    .ring_view_active     (ring_view_active),
+    .any_active           (any_active)
   );
 
   hogfish_server u_server (
-    .clk_engine              (clk_engine),
-    .rst_n                   (rst_n),
-    .serve_valid             (serve_valid),
-    .serve_group             (serve_group),
-    .next_link               (l1_a_q[QUEUE_BITS-1:0]),
-    .head_read_next          (head_read_next),
-    .decision_valid          (decision_valid),
-    .decision_group          (decision_group),
-    .descriptor_write_next   (server_descriptor_write_next),
-    .descriptor_address_next (server_descriptor_address_next),
-    .descriptor_data_next    (server_descriptor_data_next),
-    .descriptor_mask_next    (server_descriptor_mask_next),
-    .busy                    (server_busy)
+    .clk_engine            (clk_engine),
+    .rst_n                 (rst_n),
+    .serve_valid           (serve_valid),
+    .serve_group           (serve_group),
+    .serve_head            (serve_head),
+    .next_link             (l1_a_q[QUEUE_BITS-1:0]),
+    .decision_forward      (decision_forward),
+    .decision_forward_next (decision_forward_next),
+    .head_read_next        (head_read_next),
+    .decision_valid        (decision_valid),
+    .decision_queue        (decision_queue),
+    .check_valid           (check_valid),
+    .check_head            (check_head),
+    .decision_write        (decision_write),
+    .decision_write_group  (decision_write_group),
+    .decision_next_head    (decision_next_head),
+    .decision_tail         (decision_tail),
+    .busy                  (server_busy)
   );
 
   hogfish_credit u_credit (
@@ -399,7 +406,7 @@ module hogfish_engine
     .queue_emptied         (queue_emptied),
     .queue_filled          (queue_filled),
     .decision_valid        (decision_valid),
-    .decision_queue        (d_q[D_HEAD_LSB +: QUEUE_BITS]),
+    .decision_queue        (decision_queue),
     .profile_rate          (p_q[P_RATE_LSB +: RATE_BITS]),
     .profile_burst         (p_q[P_BURST_LSB +: BURST_BITS]),
     .credit_a              (c1_a_q),
@@ -482,27 +489,31 @@ module hogfish_engine
     .profile_address_next    (ring_profile_address_next),
     .profile_data_next       (ring_profile_data_next),
     .profile_mask_next       (ring_profile_mask_next),
-    .ring_read_group         (ring_read_group),
-    .ring_read_tail          (ring_read_tail),
-    .ring_read_active        (ring_read_active),
-    .ring_update             (ring_update),
-    .ring_group              (ring_group),
-    .ring_activate           (ring_activate),
-    .ring_activate_group     (ring_activate_group),
-    .ring_deactivate         (ring_deactivate),
+    .ring_view_group         (ring_view_group),
+    .ring_view_head          (ring_view_head),
+    .ring_view_tail          (ring_view_tail),
+    .ring_view_active        (ring_view_active),
+    .ring_commit             (ring_commit),
+    .ring_commit_group       (ring_commit_group),
+    .ring_head_write         (ring_head_write),
+    .ring_head               (ring_head),
     .ring_tail_write         (ring_tail_write),
     .ring_tail               (ring_tail),
-    .ring_mask               (ring_mask),
-    .decision_valid          (decision_valid),
-    .decision_group          (decision_group),
+    .ring_activate           (ring_activate),
+    .ring_deactivate         (ring_deactivate),
+    .serve_valid             (serve_valid),
+    .serve_group             (serve_group),
+    .check_valid             (check_valid),
+    .check_head              (check_head),
+    .decision_forward        (decision_forward),
+    .decision_forward_next   (decision_forward_next),
+    .tail_cancel             (tail_cancel),
     .next_a                  (l1_a_q[L1_LINKED:0]),
-    .next_b                  (l1_b_q[QUEUE_BITS-1:0]),
     .previous_a              (l2_a_q[QUEUE_BITS-1:0]),
     .next_a_read_next        (next_a_read_next),
     .next_a_write_next       (next_a_write_next),
     .next_a_address_next     (next_a_address_next),
     .next_a_data_next        (next_a_data_next),
-    .next_b_read_next        (next_b_read_next),
     .next_b_write_next       (next_b_write_next),
     .next_b_address_next     (next_b_address_next),
     .next_b_data_next        (next_b_data_next),
@@ -513,10 +524,6 @@ module hogfish_engine
     .previous_b_write_next   (previous_b_write_next),
     .previous_b_address_next (previous_b_address_next),
     .previous_b_data_next    (previous_b_data_next),
-    .descriptor_write_next   (ring_descriptor_write_next),
-    .descriptor_address_next (ring_descriptor_address_next),
-    .descriptor_data_next    (ring_descriptor_data_next),
-    .descriptor_mask_next    (ring_descriptor_mask_next),
     .busy                    (ring_busy)
   );
 
@@ -597,7 +604,7 @@ module hogfish_engine
     .data_next    ({64'd0, config_profile_data_next, ring_profile_data_next}),
     .mask_next    ({64'd0, config_profile_mask_next, ring_profile_mask_next}),
     .late_next    (head_read_next),
-    .late_address (d_q[D_HEAD_LSB +: QUEUE_BITS]),
+    .late_address (profile_head),
     .read         (p_read),
     .write        (p_write),
     .address      (p_address),
@@ -606,23 +613,21 @@ module hogfish_engine
   );
 
   // Merge the descriptor port
-  // The decision read takes the late path, with its address from the wheel's own copy of the
-  // winner, so the accept loads one select flop here instead of the whole pin register.
+  // The period read of a decision takes the late path, with its address from the wheel's own
+  // copy of the winner, so the accept loads one select flop here instead of the whole pin
+  // register. Only the configuration block writes D.
   hogfish_mem_port #(
     .ADDRESS_BITS (GROUP_BITS),
     .DATA_BITS    (64),
-    .SOURCES      (4)
+    .SOURCES      (1)
   ) u_port_d (
     .clk          (clk_engine),
     .rst_n        (rst_n),
-    .read_next    ({1'b0, config_descriptor_read_next, 1'b0, 1'b0}),
-    .write_next   ({sweep_descriptor_next, config_descriptor_write_next, ring_descriptor_write_next,
-                    server_descriptor_write_next}),
-    .address_next ({sweep_address_next[GROUP_BITS-1:0], config_descriptor_address_next,
-                    ring_descriptor_address_next, server_descriptor_address_next}),
-    .data_next    ({64'd0, config_descriptor_data_next, ring_descriptor_data_next, server_descriptor_data_next}),
-    .mask_next    ({sweep_descriptor_mask, config_descriptor_mask_next, ring_descriptor_mask_next,
-                    server_descriptor_mask_next}),
+    .read_next    (config_descriptor_read_next),
+    .write_next   (config_descriptor_write_next),
+    .address_next (config_descriptor_address_next),
+    .data_next    (config_descriptor_data_next),
+    .mask_next    (config_descriptor_mask_next),
     .late_next    (accept),
     .late_address (descriptor_group),
     .read         (d_read),
@@ -689,7 +694,7 @@ module hogfish_engine
     .data_next    ({32'd0, stamp_a_data_next}),
     .mask_next    ({32'hFFFF_FFFF, 32'hFFFF_FFFF}),
     .late_next    (head_read_next),
-    .late_address (d_q[D_HEAD_LSB +: QUEUE_BITS]),
+    .late_address (stamp_head),
     .read         (c2_a_read),
     .write        (c2_a_write),
     .address      (c2_a_address),
@@ -775,7 +780,7 @@ module hogfish_engine
     .data_next    ({16'd0, next_a_data_next}),
     .mask_next    ({16'hFFFF, 16'hFFFF}),
     .late_next    (head_read_next),
-    .late_address (d_q[D_HEAD_LSB +: QUEUE_BITS]),
+    .late_address (link_head),
     .read         (l1_a_read),
     .write        (l1_a_write),
     .address      (l1_a_address),
@@ -790,7 +795,7 @@ module hogfish_engine
   ) u_port_l1_b (
     .clk          (clk_engine),
     .rst_n        (rst_n),
-    .read_next    (next_b_read_next),
+    .read_next    (1'b0),
     .write_next   (next_b_write_next),
     .address_next (next_b_address_next),
     .data_next    (next_b_data_next),
@@ -1077,8 +1082,8 @@ module hogfish_engine
   assign wheel_enable = any_active;
 
   // Collect the spare bits of the macro words
-  assign read_unused = {moves_write_q, c3_b_q, l2_b_q, moves_read_data[15], p_q[63:P_BURST_LSB+BURST_BITS],
-                        d_q[63:D_PERIOD_LSB+PERIOD_BITS], l1_a_q[15:L1_LINKED+1],
-                        l1_b_q[15:QUEUE_BITS], l2_a_q[15:QUEUE_BITS]};
+  assign read_unused = {moves_write_q, c3_b_q, l2_b_q, l1_b_q, moves_read_data[15], p_q[63:P_BURST_LSB+BURST_BITS],
+                        d_q[63:D_PERIOD_LSB+PERIOD_BITS], d_q[D_PERIOD_LSB-1:0], l1_a_q[15:L1_LINKED+1],
+                        l2_a_q[15:QUEUE_BITS]};
 
 endmodule

@@ -35,7 +35,6 @@ package hogfish_pkg;
   localparam int L1_LINKED = 9;
 
   // Descriptor word (D)
-  localparam int D_HEAD_LSB = 0;
   localparam int D_PERIOD_LSB = 9;
 
   // Notification word (NF)

@@ -26,27 +26,31 @@ module hogfish_ring_ops
   output logic [QUEUE_BITS-1:0] profile_address_next,
   output logic [63:0] profile_data_next,
   output logic [63:0] profile_mask_next,
-  output logic [GROUP_BITS-1:0] ring_read_group,
-  input  logic [QUEUE_BITS-1:0] ring_read_tail,
-  input  logic ring_read_active,
-  output logic ring_update,
-  output logic [GROUP_BITS-1:0] ring_group,
-  output logic ring_activate,
-  output logic [GROUP_BITS-1:0] ring_activate_group,
-  output logic ring_deactivate,
+  output logic [GROUP_BITS-1:0] ring_view_group,
+  input  logic [QUEUE_BITS-1:0] ring_view_head,
+  input  logic [QUEUE_BITS-1:0] ring_view_tail,
+  input  logic ring_view_active,
+  output logic ring_commit,
+  output logic [GROUP_BITS-1:0] ring_commit_group,
+  output logic ring_head_write,
+  output logic [QUEUE_BITS-1:0] ring_head,
   output logic ring_tail_write,
   output logic [QUEUE_BITS-1:0] ring_tail,
-  output logic [GROUPS-1:0] ring_mask,
-  input  logic decision_valid,
-  input  logic [GROUP_BITS-1:0] decision_group,
+  output logic ring_activate,
+  output logic ring_deactivate,
+  input  logic serve_valid,
+  input  logic [GROUP_BITS-1:0] serve_group,
+  input  logic check_valid,
+  input  logic [QUEUE_BITS-1:0] check_head,
+  output logic decision_forward,
+  output logic [QUEUE_BITS-1:0] decision_forward_next,
+  output logic tail_cancel,
   input  logic [L1_LINKED:0] next_a,
-  input  logic [QUEUE_BITS-1:0] next_b,
   input  logic [QUEUE_BITS-1:0] previous_a,
   output logic next_a_read_next,
   output logic next_a_write_next,
   output logic [QUEUE_BITS-1:0] next_a_address_next,
   output logic [15:0] next_a_data_next,
-  output logic next_b_read_next,
   output logic next_b_write_next,
   output logic [QUEUE_BITS-1:0] next_b_address_next,
   output logic [15:0] next_b_data_next,
@@ -57,10 +61,6 @@ module hogfish_ring_ops
   output logic previous_b_write_next,
   output logic [QUEUE_BITS-1:0] previous_b_address_next,
   output logic [15:0] previous_b_data_next,
-  output logic descriptor_write_next,
-  output logic [GROUP_BITS-1:0] descriptor_address_next,
-  output logic [63:0] descriptor_data_next,
-  output logic [63:0] descriptor_mask_next,
   output logic busy
 );
 
@@ -89,26 +89,32 @@ module hogfish_ring_ops
   logic [GROUP_BITS-1:0] fetch_target [3];
   logic fetch_linked [3];
 
-  // Held operations
-  logic [1:0] held_valid;
-  kind_t held_kind [2];
-  logic [QUEUE_BITS-1:0] held_queue [2];
-  logic [GROUP_BITS-1:0] held_group [2];
-  logic [GROUP_BITS-1:0] held_target [2];
-  logic [1:0] held_valid_next;
-  kind_t held_kind_next [2];
-  logic [QUEUE_BITS-1:0] held_queue_next [2];
-  logic [GROUP_BITS-1:0] held_group_next [2];
-  logic [GROUP_BITS-1:0] held_target_next [2];
+  // Read, view and commit stages
+  logic read_valid;
+  kind_t read_kind;
+  logic [QUEUE_BITS-1:0] read_queue;
+  logic [GROUP_BITS-1:0] read_group;
+  logic [GROUP_BITS-1:0] read_target;
+  logic view_valid;
+  kind_t view_kind;
+  logic [QUEUE_BITS-1:0] view_queue;
+  logic [GROUP_BITS-1:0] view_group;
+  logic [GROUP_BITS-1:0] view_target;
+  logic commit_valid;
+  kind_t commit_kind;
+  logic [QUEUE_BITS-1:0] commit_queue;
+  logic [GROUP_BITS-1:0] commit_group;
+  logic [GROUP_BITS-1:0] commit_target;
+  logic [QUEUE_BITS-1:0] commit_head;
+  logic [QUEUE_BITS-1:0] commit_tail;
+  logic commit_active;
+  logic commit_pending;
 
-  // Locked operations
-  logic [3:0] locked_valid;
-  kind_t locked_kind [4];
-  logic [QUEUE_BITS-1:0] locked_queue [4];
-  logic [GROUP_BITS-1:0] locked_group [4];
-  logic [GROUP_BITS-1:0] locked_target [4];
-  logic [QUEUE_BITS-1:0] locked_tail [4];
-  logic locked_active [4];
+  // Forwarding selects of the link words
+  logic forward_next_a;
+  logic forward_next_b;
+  logic forward_previous_a;
+  logic forward_previous_b;
 
   // Second half of a move
   logic relink_valid;
@@ -116,7 +122,7 @@ module hogfish_ring_ops
   logic [GROUP_BITS-1:0] relink_group;
   logic relink_linked;
 
-  // Pending link writes
+  // Link writes of the last commit
   logic write_next_a;
   logic [QUEUE_BITS-1:0] write_next_a_address;
   logic [15:0] write_next_a_data;
@@ -129,37 +135,31 @@ module hogfish_ring_ops
   logic write_previous_b;
   logic [QUEUE_BITS-1:0] write_previous_b_address;
   logic [15:0] write_previous_b_data;
-  logic write_head;
-  logic [QUEUE_BITS-1:0] write_head_value;
 
   logic idle;
   logic move_in_flight;
   logic move_of_head;
   logic head_blocked;
-  logic space;
   logic issue_relink;
   logic issue_pop;
-  logic lock;
   logic land;
   kind_t land_kind;
   logic [QUEUE_BITS-1:0] land_queue;
   logic [GROUP_BITS-1:0] land_group;
   logic [GROUP_BITS-1:0] land_target;
   logic relink_from_fetch;
+  logic link_read;
 
-  kind_t work_kind;
-  logic [QUEUE_BITS-1:0] work_queue;
-  logic [QUEUE_BITS-1:0] work_tail;
+  logic [L1_LINKED:0] work_word;
   logic work_linked;
   logic [QUEUE_BITS-1:0] work_next;
-  logic [QUEUE_BITS-1:0] work_head;
   logic [QUEUE_BITS-1:0] work_previous;
   logic work_link;
   logic work_unlink;
   logic work_empty;
   logic work_single;
-
-  logic [GROUPS-1:0] ring_mask_next;
+  logic work_is_head;
+  logic work_is_tail;
 
   // Accept requests
   // Links and unlinks arrive in the second cycle of a slot and moves in the first, so the
@@ -207,29 +207,27 @@ module hogfish_ring_ops
         move_of_head = move_of_head | (fetch_queue[stage] == waiting_queue[waiting_head]);
       end
     end
-    for (int entry = 0; entry < 2; entry++) begin
-      if (held_valid[entry] & (held_kind[entry] == KIND_MOVE)) begin
-        move_in_flight = 1'b1;
-        move_of_head = move_of_head | (held_queue[entry] == waiting_queue[waiting_head]);
-      end
+    if (read_valid & (read_kind == KIND_MOVE)) begin
+      move_in_flight = 1'b1;
+      move_of_head = move_of_head | (read_queue == waiting_queue[waiting_head]);
     end
-    for (int stage = 0; stage < 4; stage++) begin
-      if (locked_valid[stage] & (locked_kind[stage] == KIND_MOVE)) begin
-        move_in_flight = 1'b1;
-        move_of_head = move_of_head | (locked_queue[stage] == waiting_queue[waiting_head]);
-      end
+    if (view_valid & (view_kind == KIND_MOVE)) begin
+      move_in_flight = 1'b1;
+      move_of_head = move_of_head | (view_queue == waiting_queue[waiting_head]);
+    end
+    if (commit_valid & (commit_kind == KIND_MOVE)) begin
+      move_in_flight = 1'b1;
+      move_of_head = move_of_head | (commit_queue == waiting_queue[waiting_head]);
     end
     head_blocked = (waiting_kind[waiting_head] == KIND_MOVE) ? move_in_flight : move_of_head;
   end
 
   // Issue one profile access per slot
-  // The access is in the first cycle of the slot. An operation is issued only when the held
-  // entries will have room for it when its profile data returns.
-  assign idle = ~(|fetch_valid) & ~(|held_valid) & ~(|locked_valid) & ~relink_valid;
-  assign space = (2'(held_valid[0]) + 2'(held_valid[1]) - 2'(lock) + 2'(fetch_valid[2])) <= 2'd1;
+  // The access is in the first cycle of the slot. An issued operation never waits.
+  assign idle = ~(|fetch_valid) & ~read_valid & ~view_valid & ~commit_valid & ~relink_valid;
   assign config_grant = last_cycle & run & config_request & idle;
-  assign issue_relink = last_cycle & run & relink_valid & space;
-  assign issue_pop = last_cycle & run & ~config_request & ~relink_valid & (waiting_count != '0) & ~head_blocked & space;
+  assign issue_relink = last_cycle & run & relink_valid;
+  assign issue_pop = last_cycle & run & ~config_request & ~relink_valid & (waiting_count != '0) & ~head_blocked;
 
   always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
@@ -302,196 +300,180 @@ module hogfish_ring_ops
     end
   end
 
-  // Open the oldest held operation
-  // Its group has been masked for a whole slot, so no winner naming it is in flight. It
-  // still waits for a decision or an older operation on the same group whose writes have
-  // not landed.
-  assign lock = last_cycle & run & held_valid[0] &
-                ~(decision_valid & (decision_group == held_group[0])) &
-                ~(locked_valid[2] & (locked_group[2] == held_group[0]));
-
-  always_comb begin
-    held_valid_next = held_valid;
-    held_kind_next = held_kind;
-    held_queue_next = held_queue;
-    held_group_next = held_group;
-    held_target_next = held_target;
-    if (lock) begin
-      held_valid_next[0] = held_valid[1];
-      held_kind_next[0] = held_kind[1];
-      held_queue_next[0] = held_queue[1];
-      held_group_next[0] = held_group[1];
-      held_target_next[0] = held_target[1];
-      held_valid_next[1] = 1'b0;
-    end
-    if (land) begin
-      if (!held_valid_next[0]) begin
-        held_valid_next[0] = 1'b1;
-        held_kind_next[0] = land_kind;
-        held_queue_next[0] = land_queue;
-        held_group_next[0] = land_group;
-        held_target_next[0] = land_target;
-      end else begin
-        held_valid_next[1] = 1'b1;
-        held_kind_next[1] = land_kind;
-        held_queue_next[1] = land_queue;
-        held_group_next[1] = land_group;
-        held_target_next[1] = land_target;
-      end
-    end
-  end
-
+  // Step through read, view and commit
   always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
-      held_valid <= '0;
+      read_valid <= 1'b0;
+      view_valid <= 1'b0;
+      commit_valid <= 1'b0;
     end else begin
-      held_valid <= held_valid_next;
+      read_valid <= land;
+      view_valid <= read_valid;
+      commit_valid <= view_valid;
     end
   end
 
   always_ff @(posedge clk_engine) begin
-    held_kind <= held_kind_next;
-    held_queue <= held_queue_next;
-    held_group <= held_group_next;
-    held_target <= held_target_next;
+    read_kind <= land_kind;
+    read_queue <= land_queue;
+    read_group <= land_group;
+    read_target <= land_target;
+    view_kind <= read_kind;
+    view_queue <= read_queue;
+    view_group <= read_group;
+    view_target <= read_target;
+    commit_kind <= view_kind;
+    commit_queue <= view_queue;
+    commit_group <= view_group;
+    commit_target <= view_target;
   end
 
-  // Sample tail and active bit
-  assign ring_read_group = held_group[0];
-
-  always_ff @(posedge clk_engine or negedge rst_n) begin
-    if (!rst_n) begin
-      locked_valid <= '0;
-    end else begin
-      locked_valid <= {locked_valid[2:0], lock};
-    end
-  end
+  // Sample the group and match the writes in flight
+  // The view already carries the head and tail that the decision just ahead writes in this
+  // cycle. The link writes of the operation just ahead land after this operation read its
+  // words, so their addresses are compared here and the data taken at the commit.
+  assign ring_view_group = view_group;
 
   always_ff @(posedge clk_engine) begin
-    locked_kind[0] <= held_kind[0];
-    locked_queue[0] <= held_queue[0];
-    locked_group[0] <= held_group[0];
-    locked_target[0] <= held_target[0];
-    locked_tail[0] <= ring_read_tail;
-    locked_active[0] <= ring_read_active;
-    for (int stage = 1; stage < 4; stage++) begin
-      locked_kind[stage] <= locked_kind[stage-1];
-      locked_queue[stage] <= locked_queue[stage-1];
-      locked_group[stage] <= locked_group[stage-1];
-      locked_target[stage] <= locked_target[stage-1];
-      locked_tail[stage] <= locked_tail[stage-1];
-      locked_active[stage] <= locked_active[stage-1];
-    end
+    commit_head <= ring_view_head;
+    commit_tail <= ring_view_tail;
+    commit_active <= ring_view_active;
+    commit_pending <= serve_valid & (serve_group == view_group);
+    forward_next_a <= write_next_a & (write_next_a_address == view_queue);
+    forward_next_b <= write_next_b & (write_next_b_address == view_queue);
+    forward_previous_a <= write_previous_a & (write_previous_a_address == view_queue);
+    forward_previous_b <= write_previous_b & (write_previous_b_address == view_queue);
   end
 
   // Read and write links
+  // Link words are read in the first cycle of the slot, for every fetched operation, and
+  // written in the second.
+  assign link_read = fetch_valid[2];
+
   always_comb begin
-    next_a_read_next = lock;
-    next_a_write_next = locked_valid[3] & write_next_a;
-    next_a_address_next = lock ? held_queue[0] : write_next_a_address;
+    next_a_read_next = link_read;
+    next_a_write_next = first_cycle & write_next_a;
+    next_a_address_next = link_read ? fetch_queue[2] : write_next_a_address;
     next_a_data_next = write_next_a_data;
-    next_b_read_next = lock;
-    next_b_write_next = locked_valid[3] & write_next_b;
-    next_b_address_next = lock ? ring_read_tail : write_next_b_address;
+    next_b_write_next = first_cycle & write_next_b;
+    next_b_address_next = write_next_b_address;
     next_b_data_next = write_next_b_data;
-    previous_a_read_next = lock;
-    previous_a_write_next = locked_valid[3] & write_previous_a;
-    previous_a_address_next = lock ? held_queue[0] : write_previous_a_address;
+    previous_a_read_next = link_read;
+    previous_a_write_next = first_cycle & write_previous_a;
+    previous_a_address_next = link_read ? fetch_queue[2] : write_previous_a_address;
     previous_a_data_next = write_previous_a_data;
-    previous_b_write_next = locked_valid[3] & write_previous_b;
+    previous_b_write_next = first_cycle & write_previous_b;
     previous_b_address_next = write_previous_b_address;
     previous_b_data_next = write_previous_b_data;
-    descriptor_write_next = locked_valid[3] & write_head;
-    descriptor_address_next = locked_group[3];
-    descriptor_data_next = '0;
-    descriptor_data_next[D_HEAD_LSB +: QUEUE_BITS] = write_head_value;
-    descriptor_mask_next = '0;
-    descriptor_mask_next[D_HEAD_LSB +: QUEUE_BITS] = '1;
   end
 
   // Work out the operation
-  assign work_kind = locked_kind[2];
-  assign work_queue = locked_queue[2];
-  assign work_tail = locked_tail[2];
-  assign work_linked = next_a[L1_LINKED];
-  assign work_next = next_a[QUEUE_BITS-1:0];
-  assign work_head = next_b;
-  assign work_previous = previous_a;
-  assign work_link = locked_valid[2] & (work_kind == KIND_LINK) & ~work_linked;
-  assign work_unlink = locked_valid[2] & (work_kind != KIND_LINK) & work_linked;
-  assign work_empty = ~locked_active[2];
-  assign work_single = work_next == work_queue;
+  always_comb begin
+    if (forward_next_a) begin
+      work_word = write_next_a_data[L1_LINKED:0];
+    end else if (forward_next_b) begin
+      work_word = write_next_b_data[L1_LINKED:0];
+    end else begin
+      work_word = next_a;
+    end
+    if (forward_previous_a) begin
+      work_previous = write_previous_a_data[QUEUE_BITS-1:0];
+    end else if (forward_previous_b) begin
+      work_previous = write_previous_b_data[QUEUE_BITS-1:0];
+    end else begin
+      work_previous = previous_a;
+    end
+  end
 
-  // Activate the group early
+  assign work_linked = work_word[L1_LINKED];
+  assign work_next = work_word[QUEUE_BITS-1:0];
+  assign work_link = commit_valid & (commit_kind == KIND_LINK) & ~work_linked;
+  assign work_unlink = commit_valid & (commit_kind != KIND_LINK) & work_linked;
+  assign work_empty = ~commit_active;
+  assign work_single = work_next == commit_queue;
+  assign work_is_head = commit_queue == commit_head;
+  assign work_is_tail = commit_queue == commit_tail;
+
+  // Commit head, tail and active bit
+  assign ring_commit = work_link | work_unlink;
+  assign ring_commit_group = commit_group;
   assign ring_activate = work_link & work_empty;
-  assign ring_activate_group = locked_group[2];
+  assign ring_deactivate = work_unlink & work_single;
+  assign ring_head_write = ring_activate | (work_unlink & ~work_single & work_is_head);
+  assign ring_head = work_link ? commit_queue : work_next;
+  assign ring_tail_write = work_link | (work_unlink & ~work_single & work_is_tail);
+  assign ring_tail = work_link ? commit_queue : work_previous;
 
-  // Update the wheel
-  // Service writes the tails in the third cycle, so each tail needs only one write bus.
+  // Register the link writes
+  // They are loaded at every commit cycle, so a slot with no acting operation leaves no
+  // valid write for the next one to forward.
   always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
-      ring_update <= 1'b0;
-    end else begin
-      ring_update <= work_link | work_unlink;
+      write_next_a <= 1'b0;
+      write_next_b <= 1'b0;
+      write_previous_a <= 1'b0;
+      write_previous_b <= 1'b0;
+      tail_cancel <= 1'b0;
+    end else if (last_cycle) begin
+      write_next_a <= work_link | work_unlink;
+      write_next_b <= (work_link & ~work_empty) | (work_unlink & ~work_single);
+      write_previous_a <= work_link;
+      write_previous_b <= (work_link & ~work_empty) | (work_unlink & ~work_single);
+      tail_cancel <= work_unlink & commit_pending & work_is_head;
     end
   end
 
   always_ff @(posedge clk_engine) begin
-    ring_group <= locked_group[2];
-    ring_deactivate <= work_unlink & work_single;
-    ring_tail_write <= work_link | (work_unlink & ~work_single & (work_queue == work_tail));
-    ring_tail <= work_link ? work_queue : work_previous;
-  end
-
-  always_ff @(posedge clk_engine) begin
-    write_next_a <= work_link | work_unlink;
-    write_next_a_address <= work_queue;
-    write_next_a_data <= '0;
-    write_next_b <= 1'b0;
-    write_next_b_address <= work_previous;
-    write_next_b_data <= '0;
-    write_previous_a <= work_link;
-    write_previous_a_address <= work_queue;
-    write_previous_a_data <= '0;
-    write_previous_b <= 1'b0;
-    write_previous_b_address <= work_next;
-    write_previous_b_data <= '0;
-    write_head <= 1'b0;
-    write_head_value <= work_next;
-    if (work_link) begin
-      write_next_a_data[L1_LINKED] <= 1'b1;
-      if (work_empty) begin
-        write_next_a_data[QUEUE_BITS-1:0] <= work_queue;
-        write_previous_a_data[QUEUE_BITS-1:0] <= work_queue;
-        write_head <= 1'b1;
-        write_head_value <= work_queue;
-      end else begin
-        write_next_a_data[QUEUE_BITS-1:0] <= work_head;
-        write_next_b <= 1'b1;
-        write_next_b_address <= work_tail;
+    if (last_cycle) begin
+      write_next_a_address <= commit_queue;
+      write_next_a_data <= '0;
+      write_next_b_data <= '0;
+      write_previous_a_address <= commit_queue;
+      write_previous_a_data <= '0;
+      write_previous_b_data <= '0;
+      if (work_link) begin
+        write_next_a_data[L1_LINKED] <= 1'b1;
+        write_next_b_address <= commit_tail;
         write_next_b_data[L1_LINKED] <= 1'b1;
-        write_next_b_data[QUEUE_BITS-1:0] <= work_queue;
-        write_previous_a_data[QUEUE_BITS-1:0] <= work_tail;
-        write_previous_b <= 1'b1;
-        write_previous_b_address <= work_head;
-        write_previous_b_data[QUEUE_BITS-1:0] <= work_queue;
+        write_next_b_data[QUEUE_BITS-1:0] <= commit_queue;
+        write_previous_b_address <= commit_head;
+        write_previous_b_data[QUEUE_BITS-1:0] <= commit_queue;
+        if (work_empty) begin
+          write_next_a_data[QUEUE_BITS-1:0] <= commit_queue;
+          write_previous_a_data[QUEUE_BITS-1:0] <= commit_queue;
+        end else begin
+          write_next_a_data[QUEUE_BITS-1:0] <= commit_head;
+          write_previous_a_data[QUEUE_BITS-1:0] <= commit_tail;
+        end
+      end else begin
+        write_next_b_address <= work_previous;
+        write_next_b_data[L1_LINKED] <= 1'b1;
+        write_next_b_data[QUEUE_BITS-1:0] <= work_next;
+        write_previous_b_address <= work_next;
+        write_previous_b_data[QUEUE_BITS-1:0] <= work_previous;
       end
     end
-    if (work_unlink & ~work_single) begin
-      write_next_b <= 1'b1;
-      write_next_b_data[L1_LINKED] <= 1'b1;
-      write_next_b_data[QUEUE_BITS-1:0] <= work_next;
-      write_previous_b <= 1'b1;
-      write_previous_b_data[QUEUE_BITS-1:0] <= work_previous;
-      write_head <= work_previous == work_tail;
+  end
+
+  // Correct the next link of the decision
+  // The ring operation of the same slot writes its link words after the decision read the
+  // successor of its head. Only the previous-queue write can name that head outside the
+  // unlink of the head itself, which the decision precedes.
+  always_ff @(posedge clk_engine or negedge rst_n) begin
+    if (!rst_n) begin
+      decision_forward <= 1'b0;
+    end else begin
+      decision_forward <= check_valid & write_next_b & (write_next_b_address == check_head);
     end
   end
+
+  assign decision_forward_next = write_next_b_data[QUEUE_BITS-1:0];
 
   // Queue the second half of a move
   always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       relink_valid <= 1'b0;
-    end else if (locked_valid[2] & (work_kind == KIND_MOVE)) begin
+    end else if (commit_valid & (commit_kind == KIND_MOVE)) begin
       relink_valid <= 1'b1;
     end else if (relink_from_fetch) begin
       relink_valid <= 1'b1;
@@ -501,9 +483,9 @@ module hogfish_ring_ops
   end
 
   always_ff @(posedge clk_engine) begin
-    if (locked_valid[2] & (work_kind == KIND_MOVE)) begin
-      relink_queue <= work_queue;
-      relink_group <= locked_target[2];
+    if (commit_valid & (commit_kind == KIND_MOVE)) begin
+      relink_queue <= commit_queue;
+      relink_group <= commit_target;
       relink_linked <= work_linked;
     end else if (relink_from_fetch) begin
       relink_queue <= fetch_queue[2];
@@ -512,27 +494,6 @@ module hogfish_ring_ops
     end
   end
 
-  // Mask held and locked groups
-  // An activation is visible one cycle earlier than the other updates.
-  always_comb begin
-    for (int group = 0; group < GROUPS; group++) begin
-      ring_mask_next[group] = (held_valid_next[0] & (held_group_next[0] == GROUP_BITS'(group))) |
-                              (held_valid_next[1] & (held_group_next[1] == GROUP_BITS'(group))) |
-                              (lock & (held_group[0] == GROUP_BITS'(group))) |
-                              (locked_valid[0] & (locked_group[0] == GROUP_BITS'(group))) |
-                              (locked_valid[1] & (locked_group[1] == GROUP_BITS'(group))) |
-                              (locked_valid[2] & ~ring_activate & (locked_group[2] == GROUP_BITS'(group)));
-    end
-  end
-
-  always_ff @(posedge clk_engine or negedge rst_n) begin
-    if (!rst_n) begin
-      ring_mask <= '0;
-    end else begin
-      ring_mask <= ring_mask_next;
-    end
-  end
-
-  assign busy = (waiting_count != '0) | ~idle;
+  assign busy = (waiting_count != '0) | ~idle | write_next_a | write_next_b | write_previous_a | write_previous_b;
 
 endmodule

@@ -2,9 +2,7 @@
 
 module hogfish_sequencer
   import hogfish_pkg::*;
-#(
-  parameter int GROUPS = 64
-) (
+(
   input  logic clk,
   input  logic clk_engine,
   input  logic rst_n,
@@ -12,7 +10,6 @@ module hogfish_sequencer
   output logic init_done,
   output logic init_pending,
   output logic sweep_write_next,
-  output logic sweep_descriptor_next,
   output logic [QUEUE_BITS-1:0] sweep_address_next
 );
 
@@ -41,7 +38,6 @@ module hogfish_sequencer
   end
 
   assign sweep_write_next = ~init_done;
-  assign sweep_descriptor_next = ~init_done & (int'(sweep_index) < GROUPS);
   assign sweep_address_next = sweep_index[QUEUE_BITS-1:0];
 
   // Request the sweep clock

@@ -11,23 +11,32 @@ module hogfish_wheel
   input  logic [DUE_BITS-1:0] entry_time,
   input  logic [2:0] phase,
   input  logic serve_allow,
-  input  logic [GROUPS-1:0] ring_mask,
   output logic accept,
   output logic [GROUP_BITS-1:0] descriptor_group,
   output logic serve_valid,
   output logic [GROUP_BITS-1:0] serve_group,
-  input  logic [QUEUE_BITS-1:0] served_head,
+  output logic [QUEUE_BITS-1:0] serve_head,
+  output logic [QUEUE_BITS-1:0] profile_head,
+  output logic [QUEUE_BITS-1:0] stamp_head,
+  output logic [QUEUE_BITS-1:0] link_head,
   input  logic [PERIOD_BITS-1:0] served_period,
-  input  logic ring_update,
-  input  logic [GROUP_BITS-1:0] ring_group,
-  input  logic ring_activate,
-  input  logic [GROUP_BITS-1:0] ring_activate_group,
-  input  logic ring_deactivate,
+  input  logic decision_write,
+  input  logic [GROUP_BITS-1:0] decision_write_group,
+  input  logic [QUEUE_BITS-1:0] decision_next_head,
+  input  logic [QUEUE_BITS-1:0] decision_tail,
+  input  logic decision_tail_cancel,
+  input  logic ring_commit,
+  input  logic [GROUP_BITS-1:0] ring_commit_group,
+  input  logic ring_head_write,
+  input  logic [QUEUE_BITS-1:0] ring_head,
   input  logic ring_tail_write,
   input  logic [QUEUE_BITS-1:0] ring_tail,
-  input  logic [GROUP_BITS-1:0] ring_read_group,
-  output logic [QUEUE_BITS-1:0] ring_read_tail,
-  output logic ring_read_active,
+  input  logic ring_activate,
+  input  logic ring_deactivate,
+  input  logic [GROUP_BITS-1:0] ring_view_group,
+  output logic [QUEUE_BITS-1:0] ring_view_head,
+  output logic [QUEUE_BITS-1:0] ring_view_tail,
+  output logic ring_view_active,
   output logic any_active
 );
 
@@ -37,10 +46,12 @@ module hogfish_wheel
   localparam logic [DUE_BITS-1:0] LATE_STEP = DUE_BITS'(LATE_LIMIT);
 
   logic [DUE_BITS-1:0] due [GROUPS];
+  logic [QUEUE_BITS-1:0] head [GROUPS];
   logic [QUEUE_BITS-1:0] tail [GROUPS];
   logic [GROUPS-1:0] active;
 
   logic [DUE_BITS-1:0] due_view [SLOTS];
+  logic [QUEUE_BITS-1:0] head_view [SLOTS];
   logic [QUEUE_BITS-1:0] tail_view [SLOTS];
   logic [SLOTS-1:0] active_view;
   logic [SLOTS-1:0] mask_view;
@@ -66,13 +77,15 @@ module hogfish_wheel
   logic [SLOTS/16-1:0] stage2_valid;
   logic [DUE_BITS-1:0] stage2_due [SLOTS/16];
   logic [GROUP_BITS-1:0] stage2_index [SLOTS/16];
-  logic [SLOTS/16-1:0] stage2_served;
+  logic [SLOTS/16-1:0] stage2_blocked;
+  logic [SLOTS/16-1:0] stage2_open;
+  logic emptied_valid;
+  logic [GROUP_BITS-1:0] emptied_group;
 
   logic [1:0] stage2_pick;
   logic winner_valid;
   logic [DUE_BITS-1:0] winner_due;
   logic [GROUP_BITS-1:0] winner_index;
-  logic winner_served;
 
   logic served1_valid;
   logic [GROUP_BITS-1:0] served1_group;
@@ -92,11 +105,16 @@ module hogfish_wheel
 
   logic [GROUPS-1:0] write_served;
   logic [GROUPS-1:0] write_due;
+  logic [GROUPS-1:0] write_decision;
   logic [GROUPS-1:0] write_ring;
+  logic [GROUPS-1:0] write_head;
   logic [GROUPS-1:0] write_tail;
   logic [GROUPS-1:0] write_activate;
+  logic [GROUPS-1:0] write_deactivate;
   logic [DUE_BITS-1:0] due_write_value [BANKS];
+  logic [QUEUE_BITS-1:0] head_write_value;
   logic [QUEUE_BITS-1:0] tail_write_value;
+  logic view_decision;
 
   // Compare the low bits as a tree
   // Synthesis builds a plain less-than as a 15-stage ripple chain, too slow for the
@@ -172,11 +190,13 @@ module hogfish_wheel
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_view
     if (slot < GROUPS) begin : g_used
       assign due_view[slot] = due[slot];
+      assign head_view[slot] = head[slot];
       assign tail_view[slot] = tail[slot];
       assign active_view[slot] = active[slot];
-      assign mask_view[slot] = ring_mask[slot] | served_mask[slot] | served_now[slot];
+      assign mask_view[slot] = served_mask[slot] | served_now[slot];
     end else begin : g_unused
       assign due_view[slot] = '0;
+      assign head_view[slot] = '0;
       assign tail_view[slot] = '0;
       assign active_view[slot] = 1'b0;
       assign mask_view[slot] = 1'b1;
@@ -257,30 +277,45 @@ module hogfish_wheel
     end
   end
 
-  // Check the last candidates against recent service
-  // These compares run beside the last choice, so the accept waits for no group decode.
+  // Note the group that a ring operation has just emptied
+  // Its commit comes after the entry of the candidates now in the last stage.
+  always_ff @(posedge clk_wheel or negedge rst_n) begin
+    if (!rst_n) begin
+      emptied_valid <= 1'b0;
+    end else begin
+      emptied_valid <= ring_commit & ring_deactivate;
+    end
+  end
+
+  always_ff @(posedge clk_wheel) begin
+    emptied_group <= ring_commit_group;
+  end
+
+  // Check the last candidates against recent service and emptied groups
+  // These compares run beside the last choice, so the accept waits for no group decode. A
+  // blocked candidate leaves the choice to the other three, so the slot keeps its decision.
   always_comb begin
     for (int candidate = 0; candidate < SLOTS / 16; candidate++) begin
-      stage2_served[candidate] = (serve_valid & (serve_group == stage2_index[candidate])) |
-                                 (served1_valid & (served1_group == stage2_index[candidate])) |
-                                 (served2_valid & (served2_group == stage2_index[candidate]));
+      stage2_blocked[candidate] = (serve_valid & (serve_group == stage2_index[candidate])) |
+                                  (served1_valid & (served1_group == stage2_index[candidate])) |
+                                  (served2_valid & (served2_group == stage2_index[candidate])) |
+                                  (emptied_valid & (emptied_group == stage2_index[candidate]));
     end
+    stage2_open = stage2_valid & ~stage2_blocked;
   end
 
   // Choose the winner
   always_comb begin
-    stage2_pick = pick_four(stage2_valid, {stage2_due[3], stage2_due[2], stage2_due[1], stage2_due[0]});
-    winner_valid = stage2_valid[stage2_pick];
+    stage2_pick = pick_four(stage2_open, {stage2_due[3], stage2_due[2], stage2_due[1], stage2_due[0]});
+    winner_valid = stage2_open[stage2_pick];
     winner_due = stage2_due[stage2_pick];
     winner_index = stage2_index[stage2_pick];
-    winner_served = stage2_served[stage2_pick];
   end
 
   // Accept the winner
-  // A winner whose group was served in the last three cycles is dropped. The entry mask
-  // normally keeps it out, so this only guards the slot boundary. The accept drives two
-  // flops, the serve register and the read select of the descriptor port.
-  assign accept = phase[2] & serve_allow & winner_valid & ~winner_served;
+  // The accept drives two flops, the serve register and the read select of the descriptor
+  // port.
+  assign accept = phase[0] & serve_allow & winner_valid;
 
   // Track the served groups
   always_ff @(posedge clk_wheel or negedge rst_n) begin
@@ -308,10 +343,20 @@ module hogfish_wheel
     descriptor_group <= winner_index;
   end
 
+  // Take the head of the winner
+  // Each macro that reads the head gets its own copy of the register, placed at its pins.
+  always_ff @(posedge clk_wheel) begin
+    if (serve_valid) begin
+      serve_head <= head_view[serve_group];
+      profile_head <= head_view[serve_group];
+      stamp_head <= head_view[serve_group];
+      link_head <= head_view[serve_group];
+    end
+  end
+
   // Mask served groups for three cycles
-  // A tournament that enters three cycles after the descriptor read can only reach the
-  // next descriptor read, which follows the descriptor write of this decision. The first
-  // of the three cycles is decoded from the serve register, the other two are registered.
+  // The next entry of the group sees the due time that this service writes. The first of
+  // the three cycles is decoded from the serve register, the other two are registered.
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
       served_now[group] = serve_valid & (serve_group == GROUP_BITS'(group));
@@ -332,7 +377,7 @@ module hogfish_wheel
   // due time of an unmasked, active group between tournament entry and service. It is taken
   // in every decision cycle, accepted or not, and held until the due write.
   always_ff @(posedge clk_wheel) begin
-    if (phase[2]) begin
+    if (phase[0]) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         served_due[bank] <= winner_due;
       end
@@ -383,29 +428,32 @@ module hogfish_wheel
   end
 
   // Decode the writers
-  // Service writes in the third cycle of the slot, the rotation in the second and the tail
-  // updates of ring operations in the first, so they share one bus each. An activation
-  // comes in the third cycle beside a service and has its own path.
-  assign tail_write_value = served2_valid ? served_head : ring_tail;
+  // Each writer owns one cycle of the slot: the service due time the first, the rotation
+  // and the head and tail of a decision the second, the ring commit and its activation the
+  // third. Head and tail therefore share one bus each.
+  assign head_write_value = decision_write ? decision_next_head : ring_head;
+  assign tail_write_value = decision_write ? decision_tail : ring_tail;
 
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
       write_served[group] = served2_valid & (served2_group == GROUP_BITS'(group));
       write_due[group] = write_served[group] | (rotation_write & (rotation_group == GROUP_BITS'(group)));
-      write_activate[group] = ring_activate & (ring_activate_group == GROUP_BITS'(group));
-      write_ring[group] = ring_update & (ring_group == GROUP_BITS'(group));
-      write_tail[group] = write_served[group] | (write_ring[group] & ring_tail_write);
+      write_decision[group] = decision_write & (decision_write_group == GROUP_BITS'(group));
+      write_ring[group] = ring_commit & (ring_commit_group == GROUP_BITS'(group));
+      write_activate[group] = write_ring[group] & ring_activate;
+      write_deactivate[group] = write_ring[group] & ring_deactivate;
+      write_head[group] = write_decision[group] | (write_ring[group] & ring_head_write);
+      write_tail[group] = (write_decision[group] & ~decision_tail_cancel) | (write_ring[group] & ring_tail_write);
     end
   end
 
   // Write the group state
-  // Writers own disjoint groups in any one cycle: the locks and masks keep a served group,
-  // a group under a ring operation and the rotated group apart.
   always_ff @(posedge clk_wheel or negedge rst_n) begin
     if (!rst_n) begin
       active <= '0;
       for (int group = 0; group < GROUPS; group++) begin
         due[group] <= '0;
+        head[group] <= '0;
         tail[group] <= '0;
       end
     end else begin
@@ -416,19 +464,26 @@ module hogfish_wheel
         end else if (write_due[group]) begin
           due[group] <= due_write_value[group / BANK_GROUPS];
         end
+        if (write_deactivate[group]) begin
+          active[group] <= 1'b0;
+        end
+        if (write_head[group]) begin
+          head[group] <= head_write_value;
+        end
         if (write_tail[group]) begin
           tail[group] <= tail_write_value;
-        end
-        if (write_ring[group] & ring_deactivate) begin
-          active[group] <= 1'b0;
         end
       end
     end
   end
 
-  // Answer the ring operations
-  assign ring_read_tail = tail_view[ring_read_group];
-  assign ring_read_active = active_view[ring_read_group];
+  // Show the ring operation its group
+  // The head and tail that a decision writes at the end of this cycle are passed on, so the
+  // commit two cycles later builds on them.
+  assign view_decision = decision_write & (decision_write_group == ring_view_group);
+  assign ring_view_head = view_decision ? decision_next_head : head_view[ring_view_group];
+  assign ring_view_tail = (view_decision & ~decision_tail_cancel) ? decision_tail : tail_view[ring_view_group];
+  assign ring_view_active = active_view[ring_view_group];
   assign any_active = |active;
 
 endmodule
