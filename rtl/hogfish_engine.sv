@@ -1073,12 +1073,14 @@ module hogfish_engine
 
   // Request the gated clocks
   // Only always-branch flops (intake, configuration hold, sweep request) wake the engine.
-  // The gated flops only keep it running while they hold work.
+  // The gated flops only keep it running while they hold work. The request also stays up in
+  // cycle 1 of every slot, and the two edges that this adds bring the slot counter to cycle 0,
+  // so the engine always stops there and a wake-up takes the same time whatever ran last.
   assign macro_busy = p_read | p_write | d_read | d_write | c1_a_read | c1_a_write | c1_b_read | c1_b_write |
                       c2_a_read | c2_a_write | c2_b_read | c2_b_write | c3_a_read | c3_a_write | c3_b_write |
                       l1_a_read | l1_a_write | l1_b_read | l1_b_write | l2_a_read | l2_a_write | l2_b_write;
   assign engine_enable = init_pending | intake_pending | config_pending | any_active | server_busy | credit_busy |
-                         link_busy | ring_busy | mover_busy | config_busy | output_pending | macro_busy;
+                         link_busy | ring_busy | mover_busy | config_busy | output_pending | macro_busy | phase[1];
   assign wheel_enable = any_active;
 
   // Collect the spare bits of the macro words
