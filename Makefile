@@ -133,19 +133,25 @@ $(FINAL_DONE): | $(ROUTE_DONE)
 	  --tech $(PLATFORM_DIR)/sg13g2.lyt --lef $(LEF_FILES) --cells $(GDS_FILES)
 	touch $@
 
-# Hand-off views: abstract, a timing model and parasitics for each corner, each
-# mode's constraints, the netlist and the layout
+# Hand-off views: the abstract, the constraints of each mode, a timing model and
+# parasitics for each corner, the netlist, the layout and the scan chains. The
+# models are timed from the written func constraints, so the modes come first,
+# and every corner runs in a session of its own.
+VIEWS = $(BUILD)/views
+
 views: $(FINAL_DONE)
-	rm -rf $(BUILD)/views && mkdir -p $(BUILD)/views
-	for view in lef slow typ fast func shift capture mbist; do \
-	  VIEW=$$view RESULTS_DIR=$(BUILD)/views DB_IN=$(BUILD)/final/final.odb \
-	    $(PNR_RUN) flow/views.tcl > $(BUILD)/views/$$view.log 2>&1 || { tail -20 $(BUILD)/views/$$view.log; exit 1; }; \
-	  grep -h '^Views:' $(BUILD)/views/$$view.log || true; \
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	for view in lef func shift capture mbist slow typ fast; do \
+	  VIEW=$$view RESULTS_DIR=$(VIEWS) DB_IN=$(BUILD)/final/final.odb \
+	    $(PNR_RUN) flow/views.tcl > $(VIEWS)/$$view.log 2>&1 || { tail -20 $(VIEWS)/$$view.log; exit 1; }; \
+	  grep -h '^Views:' $(VIEWS)/$$view.log || true; \
+	  ! grep -E '^\[WARNING STA-[0-9]+\] .*not found' $(VIEWS)/$$view.log || \
+	    { echo "Views: FAIL (the $$view constraints name what the layout lacks)"; exit 1; }; \
 	done
-	cp $(BUILD)/final/final.v $(BUILD)/views/$(DESIGN_NAME).v
-	cp $(BUILD)/final/final.gds $(BUILD)/views/$(DESIGN_NAME).gds
-	python3 scripts/scan_chains.py $(BUILD)/final/final.v -o $(BUILD)/views/scan_chains.json
-	ls $(BUILD)/views | grep -v '\.log$$'
+	cp $(BUILD)/final/final.v $(VIEWS)/$(DESIGN_NAME).v
+	cp $(BUILD)/final/final.gds $(VIEWS)/$(DESIGN_NAME).gds
+	python3 scripts/scan_chains.py $(BUILD)/final/final.v -o $(VIEWS)/scan_chains.json
+	ls $(VIEWS) | grep -v '\.log$$'
 
 # Apply a list of edits to the placed design, with every other cell locked
 eco: $(PLACE_DONE)

@@ -6,8 +6,8 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set design $::env(DESIGN_NAME)
 
-# Load one corner alone, so that no view mixes the slow and the fast library;
-# the constraints of each mode are written from the slow one
+# Load one corner alone, so that no view mixes the slow and the fast library.
+# The constraints of each mode are written from the slow one.
 set corner [expr {$view in {typ fast} ? $view : "slow"}]
 if {$view ne "lef"} {
     set corner_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
@@ -28,18 +28,31 @@ if {$view eq "lef"} {
 
 } elseif {$view in {slow typ fast}} {
 
-    # Time the routed block at this corner and write its model and parasitics.
-    # The platform's rules hold one nominal model, so the corner takes its
-    # capacitance 12% up (slow) or down (fast), as sign-off does, and the
-    # typical corner takes it as it is
-    read_sdc $::env(SDC_FILE)
-    set_propagated_clock [all_clocks]
+    # Take the written functional constraints without their driving cells. The
+    # model would otherwise count the clock port's driver into every arc, and
+    # the chip adds its own.
+    set written [open $results/${design}_func.sdc]
+    set model_sdc $results/${design}_model_$view.sdc
+    set model [open $model_sdc w]
+    foreach line [split [read $written] "\n"] {
+        if {![string match set_driving_cell* $line]} { puts $model $line }
+    }
+    close $written
+    close $model
+    read_sdc $model_sdc
+    file delete $model_sdc
+
+    # Extract at this corner. The platform's rules hold one nominal model, so
+    # the slow corner takes the capacitance 12% up and the fast one 12% down,
+    # as sign-off does.
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $results/${design}_nominal.spef
     set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $view]
     exec python3 scripts/scale_spef.py $results/${design}_nominal.spef $results/${design}_$view.spef $factor
     file delete $results/${design}_nominal.spef
     read_spef $results/${design}_$view.spef
+
+    # Write the model of the routed block
     write_timing_model -library_name ${design}_$view $results/${design}_$view.lib
     puts [format "Views: %s corner, setup WNS %.3f ns, hold WNS %.3f ns" $view [worst_slack -max] [worst_slack -min]]
 
