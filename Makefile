@@ -66,7 +66,7 @@ FINAL_DONE := $(BUILD)/final/done.$(FINAL_KEY)
 
 
 .PHONY: layout-picture ci ci-function ci-place ci-floorplan ci-equiv ci-early signoff
-.PHONY: synth floorplan place cts global-route route final views eco check-floorplan test-check-floorplan test-flow-gates equiv early pictures ci clean-phys
+.PHONY: synth floorplan place cts global-route route final views check-views test-check-views eco check-floorplan test-check-floorplan test-flow-gates equiv early pictures ci clean-phys
 
 synth: $(SYNTH_DONE)
 floorplan: $(FLOORPLAN_DONE)
@@ -138,6 +138,7 @@ $(FINAL_DONE): | $(ROUTE_DONE)
 # models are timed from the written func constraints, so the modes come first,
 # and every corner runs in a session of its own.
 VIEWS = $(BUILD)/views
+HANDOFF ?= build/handoff
 
 views: $(FINAL_DONE)
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
@@ -152,6 +153,16 @@ views: $(FINAL_DONE)
 	cp $(BUILD)/final/final.gds $(VIEWS)/$(DESIGN_NAME).gds
 	python3 scripts/scan_chains.py $(BUILD)/final/final.v -o $(VIEWS)/scan_chains.json
 	ls $(VIEWS) | grep -v '\.log$$'
+
+# Read every view back as the chip's tools would
+check-views:
+	PNR_RUN="$(PNR_RUN)" SIM_RUN="$(SIM_RUN)" python3 scripts/check_views.py all $(VIEWS) \
+	  --out $(HANDOFF)/check --models $(DFT_MODELS)
+
+# The read-back must reject a LEF with a pin moved, one with a pin missing and
+# an SDC that names a missing pin
+test-check-views:
+	PNR_RUN="$(PNR_RUN)" bash tests/views_cases.sh $(VIEWS) $(HANDOFF)/cases
 
 # Apply a list of edits to the placed design, with every other cell locked
 eco: $(PLACE_DONE)

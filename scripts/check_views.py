@@ -1,0 +1,430 @@
+#!/usr/bin/env python3
+# Hand-off views read back
+
+import argparse
+import json
+import math
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+DESIGN = os.environ.get("DESIGN_NAME", "hogfish")
+MODES = ("func", "shift", "capture", "mbist")
+CORNERS = {"slow": (1.08, 125.0), "typ": (1.20, 25.0), "fast": (1.32, -40.0)}
+CLOCK_PORTS = ("clk", "ring_clk", "tck")
+HELPER = re.compile(r"^\s*source\b|at_mean_arrival|mean_clock_arrival|/opt/signoff", re.M)
+
+
+def say(check, message):
+    print(f"Views check: {check}: {message}", flush=True)
+
+
+def fail(check, problems, limit=8):
+    for problem in problems[:limit]:
+        say(check, problem)
+    if len(problems) > limit:
+        say(check, f"... and {len(problems) - limit} more")
+    say(check, f"FAIL ({len(problems)} mismatches)")
+    return False
+
+
+def run_tool(command, log, env):
+    with open(log, "w") as output:
+        status = subprocess.run(shlex.split(command), stdout=output, stderr=subprocess.STDOUT,
+                                env={**os.environ, **env}).returncode
+    return status, open(log).read()
+
+
+# Read the ports of the top module of a netlist, bit by bit
+def netlist_ports(path):
+    text = open(path).read()
+    module = re.search(rf"\bmodule\s+{DESIGN}\b(.*?)\bendmodule", text, re.S)
+    ports = {}
+    for kind, span, names in re.findall(r"\b(input|output|inout)\s+(?:wire\s+)?(\[\d+:\d+\])?\s*([^;]+);", module.group(1)):
+        for name in (name.strip().lstrip("\\") for name in names.split(",")):
+            if span:
+                high, low = map(int, span[1:-1].split(":"))
+                for bit in range(min(high, low), max(high, low) + 1):
+                    ports[f"{name}[{bit}]"] = kind
+            else:
+                ports[name] = kind
+    return ports
+
+
+# Read a LEF macro: size and pins with their direction, use and shapes
+def read_lef(path):
+    macro = {"pins": {}}
+    pin = None
+    layer = None
+    for line in open(path):
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            macro["name"] = words[1]
+        elif words[0] == "SIZE" and pin is None:
+            macro["size"] = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN":
+            pin = {"direction": None, "use": "SIGNAL", "shapes": []}
+            macro["pins"][words[1]] = pin
+        elif pin is not None and words[0] == "END" and len(words) > 1 and words[1] in macro["pins"]:
+            pin = None
+        elif pin is not None and words[0] == "DIRECTION":
+            pin["direction"] = words[1]
+        elif pin is not None and words[0] == "USE":
+            pin["use"] = words[1]
+        elif pin is not None and words[0] == "LAYER":
+            layer = words[1]
+        elif pin is not None and words[0] == "RECT":
+            pin["shapes"].append((layer, *map(float, words[1:5])))
+    return macro
+
+
+# Return the text inside the braces that open at or after a position
+def braces(text, position):
+    start = text.index("{", position) + 1
+    depth = 1
+    for match in re.finditer(r"[{}]", text[start:]):
+        depth += 1 if match.group(0) == "{" else -1
+        if depth == 0:
+            return text[start:start + match.start()]
+    raise ValueError("unbalanced braces")
+
+
+# Read the pins of the model: direction, clock flag and the related pin of each arc
+def read_liberty(path):
+    text = open(path).read()
+    header = {key: float(value) for key, value in re.findall(r"\b(nom_voltage|nom_temperature)\s*:\s*([-\d.]+)", text)}
+    cell = braces(text, text.index(f'cell ("{DESIGN}")'))
+    pins = {}
+    for match in re.finditer(r'\bpin\("([^"]+)"\)\s*\{', cell):
+        body = braces(cell, match.start())
+        arcs = []
+        for arc in re.finditer(r"\btiming\s*\(\s*\)\s*\{", body):
+            block = braces(body, arc.start())
+            related = re.search(r'related_pin\s*:\s*"([^"]+)"', block)
+            kind = re.search(r"timing_type\s*:\s*(\w+)", block)
+            values = [float(value) for table in re.findall(r"cell_(?:rise|fall)\s*\([^)]*\)\s*\{[^}]*?values\s*\(([^)]*)\)", block)
+                      for value in re.findall(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?", table)]
+            arcs.append({"related": related.group(1) if related else None,
+                         "type": kind.group(1) if kind else "combinational", "delays": values})
+        pins[match.group(1)] = {"direction": re.search(r"direction\s*:\s*(\w+)", body).group(1),
+                                "clock": bool(re.search(r"clock\s*:\s*true", body)), "arcs": arcs}
+    return header, pins
+
+
+# Join an SDC's continued lines and read each port's clock
+def sdc_commands(path):
+    return re.sub(r"\\\n\s*", " ", open(path).read()).splitlines()
+
+
+def sdc_port_clocks(path):
+    clocks = {}
+    for line in sdc_commands(path):
+        match = re.match(r"set_(input|output)_delay .*-clock \[get_clocks \{(\w+)\}\].*\[get_ports \{([^}]+)\}\]", line)
+        if match:
+            clocks.setdefault(match.group(3), set()).add(match.group(2))
+    return clocks
+
+
+def check_corners(views):
+    check = "corners"
+    problems = []
+    delays = {}
+    for corner, (voltage, temperature) in CORNERS.items():
+        header, pins = read_liberty(f"{views}/{DESIGN}_{corner}.lib")
+        if header.get("nom_voltage") != voltage or header.get("nom_temperature") != temperature:
+            problems.append(f"{DESIGN}_{corner}.lib is at {header}, not {voltage} V {temperature} C")
+        for name, pin in pins.items():
+            for arc in pin["arcs"]:
+                if arc["delays"]:
+                    delays.setdefault((name, arc["related"], arc["type"]), {})[corner] = max(arc["delays"])
+
+        # Every library read in the corner's session must be of that corner
+        for line in open(f"{views}/{corner}.log"):
+            if line.startswith("read ") and line.split()[1].endswith(".lib"):
+                library = os.path.basename(line.split()[1])
+                wanted = {"slow": "slow_", "typ": "typ_", "fast": "fast_"}[corner]
+                if wanted not in library:
+                    problems.append(f"the {corner} session read {library}")
+    ordered = 0
+    for arc, by_corner in delays.items():
+        if len(by_corner) == 3:
+            ordered += 1
+            if not by_corner["fast"] < by_corner["typ"] < by_corner["slow"]:
+                problems.append(f"arc {arc[1]} to {arc[0]} ({arc[2]}) is not fast < typ < slow: {by_corner}")
+    if not ordered:
+        problems.append("no delay arc is in all three models")
+
+    # The parasitics must scale as the corners' capacitance factors
+    totals = {}
+    for corner in CORNERS:
+        total = 0.0
+        nets = 0
+        with open(f"{views}/{DESIGN}_{corner}.spef") as spef:
+            for line in spef:
+                if line.startswith("*D_NET"):
+                    total += float(line.split()[2])
+                    nets += 1
+        totals[corner] = (total, nets)
+    for corner, factor in (("slow", 1.12), ("fast", 0.88)):
+        ratio = totals[corner][0] / totals["typ"][0]
+        if abs(ratio - factor) > 0.005 or totals[corner][1] != totals["typ"][1]:
+            problems.append(f"{corner} parasitics are {ratio:.4f} times typical over {totals[corner][1]} nets, not {factor}")
+    if problems:
+        return fail(check, problems)
+    say(check, f"PASS (three models at their own voltage and temperature, {ordered} arcs fast < typ < slow, "
+               f"parasitics {totals['slow'][0] / totals['typ'][0]:.3f} and {totals['fast'][0] / totals['typ'][0]:.3f} "
+               f"times typical over {totals['typ'][1]} nets)")
+    return True
+
+
+def check_macro(views, corner, out, lef_path=None):
+    check = f"macro ({corner})"
+    os.makedirs(out, exist_ok=True)
+    lef_path = lef_path or f"{views}/{DESIGN}.lef"
+    lef = read_lef(lef_path)
+    ports = netlist_ports(f"{views}/{DESIGN}.v")
+
+    # Wrap the block in a chip whose ports carry its pins, buses as in the netlist
+    buses = {}
+    for name, kind in ports.items():
+        base, _, bit = name.partition("[")
+        buses.setdefault(base, [kind, []])[1] += [int(bit[:-1])] if bit else []
+    top = os.path.join(out, "chip.v")
+    with open(top, "w") as netlist:
+        netlist.write(f"module {DESIGN}_chip ({', '.join(buses)});\n")
+        for base, (kind, bits) in buses.items():
+            span = f" [{max(bits)}:{min(bits)}]" if bits else ""
+            netlist.write(f"  {kind}{span} {base};\n")
+        netlist.write(f"  {DESIGN} u_block ({', '.join(f'.{base}({base})' for base in buses)});\nendmodule\n")
+    status, log = run_tool(os.environ["PNR_RUN"] + " " + "scripts/views_macro.tcl", os.path.join(out, "macro.log"),
+                           {"VIEWS_DIR": views, "CORNER": corner, "MACRO_LEF": lef_path,
+                            "MACRO_LIB": f"{views}/{DESIGN}_{corner}.lib", "TOP_NETLIST": top})
+    problems = []
+    if status != 0:
+        problems.append(f"the router stopped with exit {status}, see {out}/macro.log")
+        return fail(check, problems)
+    for line in log.split("Macro: master", 1)[0].splitlines():
+        if re.search(r"(WARNING|ERROR) (STA|ODB|ORD)-|^Error", line):
+            problems.append(line.strip())
+    master = re.search(r"^Macro: master (\S+) class (\S+) size (\S+) (\S+) placed (\S+)", log, re.M)
+    router_pins = {name: (direction, use) for name, direction, use, _ in
+                   re.findall(r"^Macro: lef_pin (\S+) (\S+) (\S+) (\d+)", log, re.M)}
+    lib_pins = dict(re.findall(r"^Macro: lib_pin (\S+) (\S+)", log, re.M))
+    slacks = {name: (setup, hold) for name, setup, hold in re.findall(r"^Macro: slack (\S+) (\S+) (\S+)", log, re.M)}
+    if not master or master.group(2) != "BLOCK":
+        problems.append(f"the router did not read {DESIGN} as a block: {master.group(0) if master else 'no master'}")
+    elif (float(master.group(3)), float(master.group(4))) != lef["size"]:
+        problems.append(f"the router sized the block {master.group(3)} x {master.group(4)}, the LEF says {lef['size']}")
+
+    # Compare names and directions of the abstract, the model and the netlist
+    signal_pins = {name for name, (direction, use) in router_pins.items() if use not in ("POWER", "GROUND")}
+    for name in sorted(set(ports) | signal_pins | set(lib_pins)):
+        where = [label for label, names in (("netlist", ports), ("LEF", signal_pins), ("Liberty", lib_pins)) if name not in names]
+        if where:
+            problems.append(f"pin {name} is missing from the {' and the '.join(where)}")
+            continue
+        directions = {ports[name], router_pins[name][0].lower(), lib_pins[name]}
+        if len(directions) != 1:
+            problems.append(f"pin {name} has directions {sorted(directions)}")
+
+    # Every pin with an arc in the model must be timed through the chip
+    _, model = read_liberty(f"{views}/{DESIGN}_{corner}.lib")
+    func_clocks = sdc_port_clocks(f"{views}/{DESIGN}_func.sdc")
+    bounded = set()
+    for line in sdc_commands(f"{views}/{DESIGN}_func.sdc"):
+        pair = re.match(r"set_max_delay .*-from \[get_clocks \{(\w+)\}\] -to \[get_clocks \{(\w+)\}\]", line)
+        if pair:
+            bounded.add(pair.groups())
+    timed = 0
+    crossings = []
+    for name, pin in model.items():
+        related = {arc["related"] for arc in pin["arcs"]
+                   if arc["type"] not in ("min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path")}
+        if not related or name in CLOCK_PORTS:
+            continue
+        setup, hold = slacks.get(name, ("INF", "INF"))
+        if not math.isfinite(float(setup)) and not math.isfinite(float(hold)):
+            problems.append(f"pin {name} has arcs from {sorted(related)} in the model but no path in the chip")
+        else:
+            timed += 1
+        # A pin launched from another clock than its SDC clock must be a bounded crossing
+        wanted = func_clocks.get(name)
+        if wanted and not related & wanted and not related & {"rst_n", "ring_rst_n", "trst_n"}:
+            if all((source, target) in bounded for source in related for target in wanted):
+                crossings.append(f"{name} ({'/'.join(sorted(related))} to {'/'.join(sorted(wanted))})")
+            else:
+                problems.append(f"pin {name} is timed to {sorted(related)} in the model and to {sorted(wanted)} in the func SDC")
+    untimed = sorted(name for name in lib_pins if name not in CLOCK_PORTS and not any(
+        arc["type"] not in ("min_pulse_width", "minimum_period") for arc in model.get(name, {}).get("arcs", [])))
+
+    # The chains must start and end on pins of the abstract
+    chains = json.load(open(f"{views}/scan_chains.json"))["chains"]
+    for chain in chains:
+        for end in (chain["scan_in"], chain["scan_out"]):
+            if end not in signal_pins:
+                problems.append(f"chain {chain['chain']} ends on {end}, which the LEF lacks")
+    if problems:
+        return fail(check, problems)
+    say(check, f"PASS ({len(signal_pins)} signal pins alike in LEF, Liberty and netlist, block {lef['size'][0]} x "
+               f"{lef['size'][1]} um placed by the router, {timed} pins timed through the chip, "
+               f"{len(chains)} chains on LEF pins; bounded crossings: {', '.join(crossings) or 'none'}; "
+               f"no arc in the model: {', '.join(untimed) or 'none'})")
+    return True
+
+
+def check_gds(views, lef_path=None, gds_path=None):
+    import klayout.db as db
+
+    check = "gds"
+    lef_path = lef_path or f"{views}/{DESIGN}.lef"
+    gds_path = gds_path or f"{views}/{DESIGN}.gds"
+    lef = read_lef(lef_path)
+    layout = db.Layout()
+    layout.read(gds_path)
+    top = layout.top_cell()
+    problems = []
+    if top.name != lef["name"]:
+        problems.append(f"top cell {top.name}, LEF macro {lef['name']}")
+    box = top.dbbox()
+    if (round(box.left, 3), round(box.bottom, 3), round(box.right, 3), round(box.top, 3)) != (0, 0, *lef["size"]):
+        problems.append(f"GDS extent {box}, LEF size {lef['size']}")
+
+    # Pin shapes and labels of the top cell by layer, from the platform's GDS map
+    numbers = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
+    shapes = {}
+    labels = {}
+    for layer, number in numbers.items():
+        pin_index = layout.find_layer(number, 2)
+        if pin_index is not None:
+            shapes[layer] = db.Region(top.shapes(pin_index))
+        text_index = layout.find_layer(number, 25)
+        if text_index is not None:
+            for shape in top.shapes(text_index).each():
+                if shape.is_text():
+                    labels.setdefault(shape.text.string, []).append((layer, shape.text.x * layout.dbu, shape.text.y * layout.dbu))
+    matched = 0
+    for name, pin in lef["pins"].items():
+        for layer, left, bottom, right, top_edge in pin["shapes"]:
+            rect = db.Region(db.DBox(left, bottom, right, top_edge).to_itype(layout.dbu))
+            if layer not in shapes or not (rect - shapes[layer]).is_empty():
+                problems.append(f"pin {name}: no {layer} pin shape in the GDS covers the LEF rectangle "
+                                f"({left}, {bottom}) ({right}, {top_edge})")
+                continue
+            if not any(label_layer == layer and left <= x <= right and bottom <= y <= top_edge
+                       for label_layer, x, y in labels.get(name, [])):
+                problems.append(f"pin {name}: no {layer} label in the LEF rectangle ({left}, {bottom}) ({right}, {top_edge})")
+                continue
+            matched += 1
+    for name in sorted(set(labels) - set(lef["pins"])):
+        problems.append(f"GDS label {name} at {labels[name][0]} has no LEF pin")
+    if problems:
+        return fail(check, problems)
+    say(check, f"PASS (top cell {top.name}, extent {box.width()} x {box.height()} um as the LEF, "
+               f"{matched} LEF pin rectangles each covered by a pin shape and label on its layer, no extra label)")
+    return True
+
+
+def check_netlist(views, models, out):
+    check = "netlist"
+    os.makedirs(out, exist_ok=True)
+    files = os.path.join(out, "views.f")
+    with open(files, "w") as listing:
+        listing.write("\n".join([*models, "rtl/hogfish_pkg.sv", f"{views}/{DESIGN}.v",
+                                 "tb/netlist/hogfish_tap_tester.sv", "tests/views_netlist_tb.sv"]) + "\n")
+    log_path = os.path.join(out, "netlist.log")
+    status, log = run_tool(f"{os.environ['SIM_RUN']} {log_path}.run hogfish_views_tb {files} netlist", log_path, {})
+    for line in re.findall(r"^Views netlist: (?!PASS|FAIL).*$", log, re.M):
+        say(check, line.split("Views netlist: ", 1)[1])
+    if status != 0 or not re.search(r"^Views netlist: PASS", log, re.M):
+        return fail(check, [f"the simulator run ended with exit {status}, see {log_path}"])
+    say(check, "PASS (netlist with the kit's cell models: IDCODE, bypass and the end of the sweep as specified)")
+    return True
+
+
+def check_sdc(views, mode, corner, out, sdc_path=None):
+    check = f"sdc {mode} ({corner})"
+    os.makedirs(out, exist_ok=True)
+    sdc_path = sdc_path or f"{views}/{DESIGN}_{mode}.sdc"
+    problems = []
+    helper = HELPER.search(open(sdc_path).read())
+    if helper:
+        problems.append(f"{sdc_path} still needs the sign-off helper ({helper.group(0).strip()})")
+    log_path = os.path.join(out, f"{mode}_{corner}.log")
+    status, log = run_tool(os.environ["PNR_RUN"] + " scripts/views_timing.tcl", log_path,
+                           {"VIEWS_DIR": views, "CORNER": corner, "SDC": sdc_path, "SPEF": f"{views}/{DESIGN}_{corner}.spef"})
+    if status != 0 or "Timing: setup WNS" not in log:
+        problems.append(f"the timer stopped with exit {status}, see {log_path}")
+        return fail(check, problems)
+
+    # Anything the timer says while it reads the constraints is a name that matched nothing
+    reading = log.split(f"Timing: reading {sdc_path}", 1)[1].split(f"Timing: read {sdc_path}", 1)[0]
+    for line in reading.splitlines():
+        if re.search(r"WARNING|ERROR|Warning|Error", line):
+            problems.append(line.strip())
+
+    # Every port must be a clock, carry a delay or be bounded by a maximum delay
+    ports = dict(re.findall(r"^Timing: port (\S+) (\S+)", log, re.M))
+    covered = set()
+    for line in sdc_commands(sdc_path):
+        if re.match(r"(create_clock|set_input_delay|set_output_delay|set_max_delay|set_case_analysis)\b", line):
+            covered.update(re.findall(r"get_ports \{([^}]+)\}", line))
+    for name in sorted(set(ports) - covered):
+        problems.append(f"port {name} is not constrained")
+
+    # Every driver must be annotated from the SPEF
+    reading = log.split(f"Timing: reading", 2)[-1]
+    for line in reading.splitlines():
+        if re.search(r"WARNING|ERROR", line):
+            problems.append(line.strip())
+    for count in re.findall(r"(?i)found (\d+) unannotated drivers|found (\d+) partially", log):
+        if any(value not in ("", "0") for value in count):
+            problems.append(f"unannotated drivers: {count}")
+    slack = re.search(r"Timing: setup WNS (\S+) ns, hold WNS (\S+) ns", log)
+    if problems:
+        return fail(check, problems)
+    say(check, f"PASS ({len(ports)} ports all constrained, nothing unmatched, no helper, "
+               f"{DESIGN}_{corner}.spef annotated, setup WNS {slack.group(1)} ns, hold WNS {slack.group(2)} ns)")
+    return True
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("check", choices=("all", "corners", "macro", "gds", "netlist", "sdc"))
+    parser.add_argument("views")
+    parser.add_argument("--out", default="build/handoff/check")
+    parser.add_argument("--corner", default="slow")
+    parser.add_argument("--mode", default="func")
+    parser.add_argument("--lef")
+    parser.add_argument("--sdc")
+    parser.add_argument("--models", nargs="*", default=[])
+    arguments = parser.parse_args()
+    views = arguments.views
+    out = arguments.out
+
+    if arguments.check == "corners":
+        return 0 if check_corners(views) else 1
+    if arguments.check == "macro":
+        return 0 if check_macro(views, arguments.corner, out, arguments.lef) else 1
+    if arguments.check == "gds":
+        return 0 if check_gds(views, arguments.lef) else 1
+    if arguments.check == "netlist":
+        return 0 if check_netlist(views, arguments.models, out) else 1
+    if arguments.check == "sdc":
+        return 0 if check_sdc(views, arguments.mode, arguments.corner, out, arguments.sdc) else 1
+
+    # Run every read-back, then count
+    results = [check_corners(views), check_macro(views, "slow", out), check_gds(views),
+               check_netlist(views, arguments.models, out)]
+    results += [check_sdc(views, mode, "slow", out) for mode in MODES]
+    results += [check_sdc(views, "func", corner, out) for corner in ("typ", "fast")]
+    failed = results.count(False)
+    print(f"Views check: {len(results) - failed} passed, {failed} failed", flush=True)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

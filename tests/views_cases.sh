@@ -1,0 +1,49 @@
+#!/bin/bash
+# Bad inputs for the views read-back
+
+views=$1
+work=$2
+mkdir -p "$work"
+rejected=0
+failures=0
+
+note() {
+    echo "Views cases: $*"
+}
+
+# Pass when the check failed and its output names the expected fault
+expect_failure() {
+    local name=$1 message=$2
+    shift 2
+    if "$@" > "$work/$name.log" 2>&1; then
+        note "$name was not rejected"
+        failures=$((failures + 1))
+    elif ! grep -q -F -- "$message" "$work/$name.log"; then
+        note "$name was rejected without \"$message\", see $work/$name.log"
+        failures=$((failures + 1))
+    else
+        note "$name rejected as expected: $(grep -m1 -F -- "$message" "$work/$name.log")"
+        rejected=$((rejected + 1))
+    fi
+}
+
+# Move tdo 5 um along the north edge
+awk '/^  PIN tdo$/ { inside = 1 } inside && $1 == "RECT" { $2 += 5; $4 += 5; $0 = "        " $0 } /^  END tdo$/ { inside = 0 } { print }' \
+    "$views/hogfish.lef" > "$work/pin_moved.lef"
+expect_failure pin_moved "pin tdo: no Metal2 pin shape" \
+    python3 scripts/check_views.py gds "$views" --lef "$work/pin_moved.lef"
+
+# Leave scan_out[7] out of the abstract
+sed '/^  PIN scan_out\[7\]$/,/^  END scan_out\[7\]$/d' "$views/hogfish.lef" > "$work/pin_missing.lef"
+expect_failure pin_missing_gds "GDS label scan_out[7]" \
+    python3 scripts/check_views.py gds "$views" --lef "$work/pin_missing.lef"
+expect_failure pin_missing_macro "pin scan_out[7] is missing from the LEF" \
+    python3 scripts/check_views.py macro "$views" --lef "$work/pin_missing.lef" --out "$work/macro"
+
+# Name a missing flop in the func constraints
+cat "$views/hogfish_func.sdc" tests/cases/views_missing_pin.sdc > "$work/missing_pin.sdc"
+expect_failure missing_pin_sdc "u_tap.test_mode_missing" \
+    python3 scripts/check_views.py sdc "$views" --mode func --sdc "$work/missing_pin.sdc" --out "$work/sdc"
+
+note "$rejected rejected, $failures not"
+[ "$failures" -eq 0 ]
