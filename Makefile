@@ -134,11 +134,12 @@ $(FINAL_DONE): | $(ROUTE_DONE)
 	touch $@
 
 # Hand-off views: the abstract, the constraints of each mode, a timing model and
-# parasitics for each corner, the netlist, the layout and the scan chains. The
-# models are timed from the written func constraints, so the modes come first,
-# and every corner runs in a session of its own.
+# parasitics for each corner, the netlist, the layout, the scan chains and the
+# clock tables. The models are timed from the written func constraints, so the
+# modes come first, and every corner runs in a session of its own.
 VIEWS = $(BUILD)/views
 HANDOFF ?= build/handoff
+LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null)
 
 views: $(FINAL_DONE)
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
@@ -152,12 +153,20 @@ views: $(FINAL_DONE)
 	cp $(BUILD)/final/final.v $(VIEWS)/$(DESIGN_NAME).v
 	cp $(BUILD)/final/final.gds $(VIEWS)/$(DESIGN_NAME).gds
 	python3 scripts/scan_chains.py $(BUILD)/final/final.v -o $(VIEWS)/scan_chains.json
+	for corner in slow fast; do \
+	  CORNER=$$corner ROUTED=1 DB_IN=$(BUILD)/final/final.odb \
+	    $(PNR_RUN) scripts/clock_branches.tcl > $(VIEWS)/clock_branches_$$corner.txt 2>&1 || exit 1; \
+	  grep '^Clock: [a-z_]* registers' $(VIEWS)/clock_branches_$$corner.txt; \
+	done
+	python3 scripts/integration_tables.py $(VIEWS) --commit "$(LAYOUT_COMMIT)" -o $(VIEWS)/integration_tables.rst
 	ls $(VIEWS) | grep -v '\.log$$'
 
-# Read every view back as the chip's tools would
+# Read every view back as the chip's tools would, and hold the integration
+# notes' generated tables to the views
 check-views:
 	PNR_RUN="$(PNR_RUN)" SIM_RUN="$(SIM_RUN)" python3 scripts/check_views.py all $(VIEWS) \
 	  --out $(HANDOFF)/check --models $(DFT_MODELS)
+	python3 scripts/integration_tables.py $(VIEWS) --check doc/integration.rst
 
 # The read-back must reject a LEF with a pin moved, one with a pin missing and
 # an SDC that names a missing pin

@@ -2,29 +2,371 @@
 Hogfish-SHP Integration Notes
 =============================
 
-These notes cover what the chip around Hogfish-SHP must provide. Ports,
-protocols and registers are in *Hogfish-SHP Interface*.
+Hogfish-SHP is handed to the chip as one flat hard block (``hogfish``) of
+1,880.16 x 1,632.96 um in IHP SG13G2, with its ten SRAM macros inside. These
+notes give what the chip around it must provide and how you drive its test
+features. Ports, protocols and registers are in *Hogfish-SHP Interface*.
+
+.. begin generated source
+
+The pin map, supply taps, clock tables, port budgets and TAP instructions
+below are written by ``scripts/integration_tables.py`` from the hand-off views
+of the routed layout of commit e15cc9b. Regenerate them after every rebuild.
+
+.. end generated source
+
+Hand-off views
+==============
+
+The views are not kept in the repository. Build them from the commit named
+above with ``make views``, which writes them into ``build/phys/views`` from
+the signed-off database, and read them back with ``make check-views``. Each
+corner's model and parasitics are written in a session that loads that corner
+alone, and the read-back checks the libraries each session read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - View
+     - Read back by
+     - Compared
+   * - ``hogfish.gds``
+     - KLayout
+     - Top cell name and extent against the LEF size. Every LEF pin rectangle
+       must be covered by a pin shape and a label of its name on the same
+       layer, and no top label may lack a LEF pin.
+   * - ``hogfish.lef`` with ``hogfish_slow.lib``
+     - The router, with the block placed as a macro in a chip that wraps it
+     - Class BLOCK and size as placed. Pin names and directions alike in LEF,
+       Liberty and netlist. Every pin with an arc in the model must be timed
+       through the chip, to the clock its SDC names or across a bounded
+       crossing.
+   * - ``hogfish_slow.lib``, ``hogfish_typ.lib``, ``hogfish_fast.lib``
+     - Liberty reader of the check
+     - Voltage and temperature of each corner, and every delay arc fast <
+       typical < slow.
+   * - ``hogfish_slow.spef``, ``hogfish_typ.spef``, ``hogfish_fast.spef``
+     - The timer, on the netlist
+     - Every driver annotated. Slow and fast capacitance 1.12 and 0.88 times
+       typical.
+   * - ``hogfish.v``
+     - The simulator, with the kit's cell and SRAM models
+     - Instruction capture, IDCODE, bypass, and ``notify_ready`` within 600
+       cycles of the core reset.
+   * - ``hogfish_func.sdc``, ``hogfish_shift.sdc``, ``hogfish_capture.sdc``,
+       ``hogfish_mbist.sdc``
+     - The timer, on the netlist with the slow SPEF
+     - No message while the file is read (nothing unmatched), no helper
+       needed, every port constrained. The func mode is also timed at the
+       typical and fast corners.
+   * - ``scan_chains.json``
+     - The macro check
+     - Chain ends on LEF pins. The chain rules are checked when the file is
+       written.
+
+On the layout named above, ``make check-views`` passed all ten read-backs
+(``build/handoff/check``). The netlist read IDCODE 32'h1485_3001 and raised
+``notify_ready`` 516 cycles after the core reset. The worst slacks with the
+hand-off SDC, netlist and SPEF were these:
+
+=======  ======  ==============  =============
+Mode     Corner  Setup WNS (ns)  Hold WNS (ns)
+=======  ======  ==============  =============
+func     slow    0.640           0.257
+shift    slow    2.509           0.176
+capture  slow    0.640           0.308
+mbist    slow    0.640           0.257
+func     typ     2.805           0.148
+func     fast    3.249           0.083
+=======  ======  ==============  =============
+
+The read-back was seen to reject a LEF with ``tdo`` moved by 5 um, a LEF
+without ``scan_out[7]`` and an SDC naming a missing flop
+(``make test-check-views``).
+
+The Liberty models hold the func mode. ``scan_en`` is held at 0 there and has
+no arc, so you time the shift, capture and mbist modes on the netlist with the
+SPEF and the mode's SDC. The models are written without driving cells on the
+ports, so your own drivers add their delay once. ``scan_out[7]`` is launched
+on ``ring_clk`` and its arc is related to ``ring_clk``, while the SDC gives
+it the ``clk`` budget across the bounded crossing.
+
+Each port delay in the SDC counts from a named register clock pin
+(``-reference_pin``) whose arrival is nearest the mean of the clock. The
+budget therefore holds at every corner once you propagate the block's tree.
+If your timer does not take ``-reference_pin``, add the mean insertion delay
+from the clock tables below to each delay.
+
+Pins and keep-outs
+==================
+
+Signal pins are on Metal3 on the west and east edges and on Metal2 on the
+north edge. The south edge has no signal pin. The abstract closes every layer
+from Metal1 to TopMetal2 over the whole die, so nothing of the chip may route
+over the block. The LEF carries the antenna areas of each pin, and your router
+must repair the antenna ratio of every net into the block with them.
+
+.. begin generated pin-map
+
+Each signal pin is 0.2 um wide along its edge and reaches 0.72 um into the
+block. Positions are the centre of the pin from the lower left corner of the
+block.
+
+=====================  ======  =====  ======  ========  ========
+Pin                    Dir     Edge   Layer   x (um)    y (um)
+=====================  ======  =====  ======  ========  ========
+``scan_in[7]``         input   west   Metal3  0.360     271.740
+``scan_in[6]``         input   west   Metal3  0.360     272.580
+``scan_in[5]``         input   west   Metal3  0.360     273.420
+``scan_in[4]``         input   west   Metal3  0.360     274.260
+``scan_in[3]``         input   west   Metal3  0.360     275.100
+``scan_in[2]``         input   west   Metal3  0.360     275.940
+``scan_in[1]``         input   west   Metal3  0.360     276.780
+``scan_in[0]``         input   west   Metal3  0.360     559.860
+``scan_en``            input   west   Metal3  0.360     560.700
+``clk``                input   west   Metal3  0.360     1123.500
+``rst_n``              input   west   Metal3  0.360     1332.660
+``notify_valid``       input   west   Metal3  0.360     1423.380
+``notify_length[13]``  input   west   Metal3  0.360     1424.220
+``notify_length[2]``   input   west   Metal3  0.360     1425.060
+``notify_length[3]``   input   west   Metal3  0.360     1425.900
+``notify_queue[1]``    input   west   Metal3  0.360     1426.740
+``notify_queue[8]``    input   west   Metal3  0.360     1427.580
+``notify_length[9]``   input   west   Metal3  0.360     1428.420
+``notify_ready``       output  west   Metal3  0.360     1429.260
+``notify_queue[6]``    input   west   Metal3  0.360     1430.100
+``notify_length[0]``   input   west   Metal3  0.360     1430.940
+``notify_length[12]``  input   west   Metal3  0.360     1431.780
+``notify_length[5]``   input   west   Metal3  0.360     1432.620
+``notify_queue[2]``    input   west   Metal3  0.360     1433.460
+``notify_queue[7]``    input   west   Metal3  0.360     1434.300
+``notify_length[7]``   input   west   Metal3  0.360     1435.140
+``notify_dequeue``     input   west   Metal3  0.360     1435.980
+``notify_length[4]``   input   west   Metal3  0.360     1436.820
+``notify_length[11]``  input   west   Metal3  0.360     1437.660
+``notify_queue[0]``    input   west   Metal3  0.360     1438.500
+``notify_length[6]``   input   west   Metal3  0.360     1439.340
+``notify_queue[3]``    input   west   Metal3  0.360     1440.180
+``notify_length[1]``   input   west   Metal3  0.360     1441.020
+``notify_length[10]``  input   west   Metal3  0.360     1441.860
+``notify_length[8]``   input   west   Metal3  0.360     1442.700
+``notify_queue[5]``    input   west   Metal3  0.360     1443.540
+``notify_queue[4]``    input   west   Metal3  0.360     1444.380
+``ring_in_valid``      input   north  Metal2  732.960   1632.600
+``ring_out_data[0]``   output  north  Metal2  733.920   1632.600
+``ring_out_data[10]``  output  north  Metal2  734.880   1632.600
+``ring_out_data[13]``  output  north  Metal2  735.840   1632.600
+``ring_out_data[14]``  output  north  Metal2  736.800   1632.600
+``ring_out_data[11]``  output  north  Metal2  737.760   1632.600
+``ring_out_data[15]``  output  north  Metal2  738.720   1632.600
+``ring_out_data[1]``   output  north  Metal2  739.680   1632.600
+``ring_out_data[2]``   output  north  Metal2  740.640   1632.600
+``ring_out_data[3]``   output  north  Metal2  741.600   1632.600
+``ring_out_data[4]``   output  north  Metal2  742.560   1632.600
+``ring_out_data[12]``  output  north  Metal2  743.520   1632.600
+``ring_out_data[5]``   output  north  Metal2  744.480   1632.600
+``ring_out_data[6]``   output  north  Metal2  745.440   1632.600
+``ring_out_data[7]``   output  north  Metal2  746.400   1632.600
+``ring_out_data[8]``   output  north  Metal2  747.360   1632.600
+``ring_in_data[14]``   input   north  Metal2  748.320   1632.600
+``ring_in_data[10]``   input   north  Metal2  749.280   1632.600
+``ring_in_data[13]``   input   north  Metal2  750.240   1632.600
+``ring_out_data[9]``   output  north  Metal2  751.200   1632.600
+``ring_in_data[15]``   input   north  Metal2  752.160   1632.600
+``ring_in_data[6]``    input   north  Metal2  753.120   1632.600
+``ring_in_data[12]``   input   north  Metal2  754.080   1632.600
+``ring_in_data[11]``   input   north  Metal2  755.040   1632.600
+``ring_in_data[4]``    input   north  Metal2  756.000   1632.600
+``ring_in_data[5]``    input   north  Metal2  756.960   1632.600
+``ring_in_data[1]``    input   north  Metal2  757.920   1632.600
+``ring_in_data[3]``    input   north  Metal2  758.880   1632.600
+``ring_in_data[7]``    input   north  Metal2  759.840   1632.600
+``ring_in_data[0]``    input   north  Metal2  760.800   1632.600
+``ring_in_data[9]``    input   north  Metal2  761.760   1632.600
+``ring_in_data[8]``    input   north  Metal2  762.720   1632.600
+``ring_in_data[2]``    input   north  Metal2  763.680   1632.600
+``ring_out_valid``     output  north  Metal2  764.640   1632.600
+``ring_clk``           input   north  Metal2  773.280   1632.600
+``ring_rst_n``         input   north  Metal2  822.240   1632.600
+``tms``                input   north  Metal2  859.680   1632.600
+``tdo``                output  north  Metal2  862.560   1632.600
+``trst_n``             input   north  Metal2  863.520   1632.600
+``tck``                input   north  Metal2  865.440   1632.600
+``tdi``                input   north  Metal2  868.320   1632.600
+``tdo_enable``         output  north  Metal2  871.200   1632.600
+``eligible_queue[4]``  output  east   Metal3  1879.800  232.260
+``eligible_queue[1]``  output  east   Metal3  1879.800  236.460
+``eligible_queue[7]``  output  east   Metal3  1879.800  238.140
+``eligible_queue[8]``  output  east   Metal3  1879.800  249.900
+``eligible_queue[3]``  output  east   Metal3  1879.800  251.580
+``eligible_ready``     input   east   Metal3  1879.800  254.100
+``eligible_queue[0]``  output  east   Metal3  1879.800  259.980
+``eligible_queue[5]``  output  east   Metal3  1879.800  262.500
+``eligible_queue[2]``  output  east   Metal3  1879.800  266.700
+``eligible_queue[6]``  output  east   Metal3  1879.800  267.540
+``eligible_valid``     output  east   Metal3  1879.800  505.260
+``scan_out[2]``        output  east   Metal3  1879.800  884.940
+``scan_out[4]``        output  east   Metal3  1879.800  887.460
+``scan_out[7]``        output  east   Metal3  1879.800  889.980
+``scan_out[6]``        output  east   Metal3  1879.800  892.500
+``scan_out[0]``        output  east   Metal3  1879.800  894.180
+``scan_out[3]``        output  east   Metal3  1879.800  895.860
+``scan_out[5]``        output  east   Metal3  1879.800  896.700
+``scan_out[1]``        output  east   Metal3  1879.800  898.380
+=====================  ======  =====  ======  ========  ========
+
+.. end generated pin-map
+
+Power
+=====
+
+The block has one supply, ``VDD`` at 1.2 V, and ``VSS``. Its grid has Metal1
+rails, Metal5 straps over the rows and across the macros' Metal4 supply pins,
+and a mesh of 4 um TopMetal1 and TopMetal2 straps at a 75.6 um pitch. Each rail
+is fed at six taps on its outermost TopMetal2 straps, three near the north edge
+and three near the south edge, at one sixth, one half and five sixths of the
+width. Connect all twelve taps.
+
+.. begin generated power-taps
+
+=======  =========  =======  =======  ============
+Rail     Layer      x (um)   y (um)   Size (um)
+=======  =========  =======  =======  ============
+``VDD``  TopMetal2  313.40   1551.34  10.00 x 4.00
+``VDD``  TopMetal2  940.10   1551.34  10.00 x 4.00
+``VDD``  TopMetal2  1566.70  1551.34  10.00 x 4.00
+``VDD``  TopMetal2  313.40   39.34    10.00 x 4.00
+``VDD``  TopMetal2  940.10   39.34    10.00 x 4.00
+``VDD``  TopMetal2  1566.70  39.34    10.00 x 4.00
+``VSS``  TopMetal2  313.40   1618.94  10.00 x 4.00
+``VSS``  TopMetal2  940.10   1618.94  10.00 x 4.00
+``VSS``  TopMetal2  1566.70  1618.94  10.00 x 4.00
+``VSS``  TopMetal2  313.40   31.34    10.00 x 4.00
+``VSS``  TopMetal2  940.10   31.34    10.00 x 4.00
+``VSS``  TopMetal2  1566.70  31.34    10.00 x 4.00
+=======  =========  =======  =======  ============
+
+.. end generated power-taps
 
 Clocks and resets
 =================
 
 ``clk`` (120 MHz), ``ring_clk`` (25 MHz) and ``tck`` (20 MHz) are mutually
-asynchronous, and you need no phase or frequency relation between them. Each
-reset is active low and can be asserted at any time. Its release is
-synchronized inside the block.
+asynchronous, and you need no phase or frequency relation between them. The
+figures below are the late arrivals of the rising edge at the clock pins,
+from the port, measured on the routed layout by ``scripts/clock_branches.tcl``
+with one corner loaded and the nominal extraction. The SRAM clock pins hang
+on an earlier point of their branch, about 0.9 ns ahead of the registers at
+the slow corner.
 
-Reset the buffer manager together with the core (``rst_n``). A core reset
-clears the backlog and grant state of all queues, and packets that the buffer
-manager keeps across it are unknown to the engine. Their dequeues clamp at
-zero backlog and set ``STATUS.underflow``. The queue is not scheduled again
-until a new packet arrives for it, and until then the packets it holds wait.
+.. begin generated clock-tables
 
-Reset the ring master together with ``ring_rst_n``, because the node counts
-frame words from the end of the ring reset.
+============  ======  ======================  ====================  =========
+Clock         Corner  Earliest register (ns)  Latest register (ns)  Skew (ns)
+============  ======  ======================  ====================  =========
+``clk``       slow    2.031                   2.219                 0.188
+``clk``       fast    0.887                   0.972                 0.085
+``ring_clk``  slow    2.208                   2.215                 0.007
+``ring_clk``  fast    0.925                   0.929                 0.004
+``tck``       slow    0.395                   0.398                 0.003
+``tck``       fast    0.174                   0.175                 0.002
+============  ======  ======================  ====================  =========
 
-After power-up, write ``RATE``, ``SHAPE`` and ``PERIOD`` for each queue and
-group in use before traffic starts, because the profile and descriptor memories
-come up with undefined contents.
+Each clock branch, by the kind of sink, with the mean insertion delay and the
+spread between its first and last sink:
+
+========  ========  =====  ==============  ================  ==============  ================
+Branch    Sinks     Count  Mean slow (ns)  Spread slow (ns)  Mean fast (ns)
+Spread fast (ns)
+========  ========  =====  ==============  ================  ==============  ================
+always    register  250    2.126           0.149             0.915
+0.062
+always    macro     2      1.218           0.000             0.534
+0.000
+ring_clk  register  146    2.212           0.007             0.927
+0.004
+tck       register  79     0.396           0.003             0.174
+0.002
+bist      register  35     2.134           0.013             0.926
+0.006
+engine    register  3389   2.084           0.127             0.919
+0.048
+engine    macro     34     1.198           0.050             0.537
+0.027
+wheel     register  1748   2.174           0.070             0.955
+0.033
+========  ========  =====  ==============  ================  ==============  ================
+
+.. end generated clock-tables
+
+Each reset is active low and can be asserted at any time. Its release is
+synchronized inside the block, and the domain runs from the third rising edge
+of its clock after the pin rises. Bring the block up as follows:
+
+#. Hold ``rst_n``, ``ring_rst_n`` and ``trst_n`` low while the supply and the
+   clocks come up.
+#. Release ``trst_n``. The TAP is in Test-Logic-Reset with ``IDCODE``.
+#. Release ``ring_rst_n`` together with the ring master, because the node
+   counts frame words from the end of the ring reset.
+#. Release ``rst_n`` together with the buffer manager. The initialisation
+   sweep runs, ``notify_ready`` rises within 600 ``clk`` cycles and
+   ``STATUS`` bit 0 is set. Ring frames come back busy until then.
+#. Write ``RATE``, ``SHAPE`` and ``PERIOD`` for each queue and group in use,
+   because the profile and descriptor memories come up undefined. Write
+   ``RATE(q)`` immediately before ``SHAPE(q)``, since the staged rate is
+   shared by all queues.
+#. Start traffic.
+
+Reset the buffer manager whenever you reset the core. Packets that it keeps
+across a core reset are unknown to the engine, so their dequeues clamp at zero
+backlog and set ``STATUS.underflow``, and the queue waits for a new packet.
+
+Port budgets
+============
+
+The budgets below are read from the hand-off SDC of each mode. They assume
+``sg13g2_buf_4`` driving each input (``sg13g2_buf_8`` on the clocks) and
+20 fF on each output. The resets are asynchronous, and only their path to the
+first synchronizer stage is bounded.
+
+.. begin generated port-budgets
+
+Delays are given as max / min in ns outside the block, with the clock they
+count from.
+
+=======================  ===  ===================  ===================  ===================  ===================
+Port                     Dir  func                 shift
+capture              mbist
+=======================  ===  ===================  ===================  ===================  ===================
+``clk``                  in   clock 8.333 ns       clock 50 ns          clock 8.333 ns       clock 8.333 ns
+``rst_n``                in   async, max 8.333 ns  async, max 8.333 ns  async, max 8.333 ns  async, max 8.333 ns
+``notify_valid``         in   3.3 / 0 (clk)        3.3 / 0 (clk)        3.3 / 0 (clk)        3.3 / 0 (clk)
+``notify_ready``         out  3.3 / 0 (clk)        3.3 / 0 (clk)        3.3 / 0 (clk)        3.3 / 0 (clk)
+``notify_dequeue``       in   3.3 / 0 (clk)        3.3 / 0 (clk)        3.3 / 0 (clk)        3.3 / 0 (clk)
+``notify_queue[8:0]``    in   3.3 / 0 (clk)        3.3 / 0 (clk)        3.3 / 0 (clk)        3.3 / 0 (clk)
+``notify_length[13:0]``  in   3.3 / 0 (clk)        3.3 / 0 (clk)        3.3 / 0 (clk)        3.3 / 0 (clk)
+``eligible_valid``       out  3.75 / 0 (clk)       3.75 / 0 (clk)       3.75 / 0 (clk)       3.75 / 0 (clk)
+``eligible_ready``       in   3.75 / 0 (clk)       3.75 / 0 (clk)       3.75 / 0 (clk)       3.75 / 0 (clk)
+``eligible_queue[8:0]``  out  3.75 / 0 (clk)       3.75 / 0 (clk)       3.75 / 0 (clk)       3.75 / 0 (clk)
+``ring_clk``             in   clock 40 ns          clock 50 ns          clock 40 ns          clock 40 ns
+``ring_rst_n``           in   async, max 8.333 ns  async, max 8.333 ns  async, max 8.333 ns  async, max 8.333 ns
+``ring_in_valid``        in   20 / 0 (ring_clk)    20 / 0 (ring_clk)    20 / 0 (ring_clk)    20 / 0 (ring_clk)
+``ring_in_data[15:0]``   in   20 / 0 (ring_clk)    20 / 0 (ring_clk)    20 / 0 (ring_clk)    20 / 0 (ring_clk)
+``ring_out_valid``       out  20 / 0 (ring_clk)    20 / 0 (ring_clk)    20 / 0 (ring_clk)    20 / 0 (ring_clk)
+``ring_out_data[15:0]``  out  20 / 0 (ring_clk)    20 / 0 (ring_clk)    20 / 0 (ring_clk)    20 / 0 (ring_clk)
+``tck``                  in   clock 50 ns          clock 50 ns          clock 50 ns          clock 50 ns
+``trst_n``               in   async, max 8.333 ns  async, max 8.333 ns  async, max 8.333 ns  async, max 8.333 ns
+``tms``                  in   25 / 0 (tck)         25 / 0 (tck)         25 / 0 (tck)         25 / 0 (tck)
+``tdi``                  in   25 / 0 (tck)         25 / 0 (tck)         25 / 0 (tck)         25 / 0 (tck)
+``tdo``                  out  25 / 0 (tck)         25 / 0 (tck)         25 / 0 (tck)         25 / 0 (tck)
+``tdo_enable``           out  25 / 0 (tck)         25 / 0 (tck)         25 / 0 (tck)         25 / 0 (tck)
+``scan_en``              in   held at 0            25 / 0 (clk)         held at 0            held at 0
+``scan_in[7:0]``         in   3.3 / 0 (clk)        25 / 0 (clk)         3.3 / 0 (clk)        3.3 / 0 (clk)
+``scan_out[7:0]``        out  3.3 / 0 (clk)        25 / 0 (clk)         3.3 / 0 (clk)        3.3 / 0 (clk)
+=======================  ===  ===================  ===================  ===================  ===================
+
+.. end generated port-budgets
 
 Register ring
 =============
@@ -32,40 +374,125 @@ Register ring
 Address the block with the hop count of its place on the ring. A frame that
 comes back with busy set was not executed and must be sent again. Busy is
 normal while the previous request is still crossing into the core and while
-the core is in reset or initialising. A read takes two frames: a read frame
-starts it, and a fetch frame collects the data. Send the fetch again while it
-comes back busy. Write ``RATE(q)`` immediately before ``SHAPE(q)``, because
-the staged rate is shared by all queues.
+the core is in reset, held or initialising. A read takes two frames. A read
+frame starts it, and a fetch frame collects the data. Send the fetch again
+while it comes back busy.
 
 TAP
 ===
 
 ``tdo`` and ``tdo_enable`` change on the rising edge of ``tck``, which keeps
-the 25 ns budget on all TAP pins. The chip's TAP or pad logic must retime TDO
-to the falling edge of TCK that IEEE 1149.1 requires at the chip's pins.
+the 25 ns budget on all TAP pins. The chip's TAP or pad logic must retime
+``tdo`` to the falling edge of ``tck`` that IEEE 1149.1 requires at the chip's
+pins. The manufacturer field of IDCODE (bits 11 to 1) is 0 in the block and is
+set at chip integration, in the ``IDCODE`` value of ``hogfish_pkg``. The
+boundary-scan instructions belong to the chip's pad ring. The instructions
+below are read from the RTL.
 
-The manufacturer field of IDCODE (bits 11 to 1) is 0 in the block and is set
-at chip integration, in the ``IDCODE`` value of ``hogfish_pkg``. The
-boundary-scan instructions belong to the chip's pad ring.
+.. begin generated tap-instructions
 
-Test
+The instruction register is 4 bits wide and captures 4'b0001. Data registers
+shift least significant bit first.
+
+====  ================  =======  =============  ===============================================================
+Code  Instruction       DR bits  Captures       Effect
+====  ================  =======  =============  ===============================================================
+0001  ``IDCODE``        32       32'h1485_3001  Selected after Test-Logic-
+Reset.
+1000  ``SCAN_MODE``     1        0              Sets ``test_mode`` while
+current. The core hold follows.
+1001  ``MBIST_RUN``     1        0              Starts MBIST at Update-IR.
+1010  ``MBIST_STATUS``  12       status         Reads done [0], fail [1] and
+the fail bit of each macro [11:2].
+1111  ``BYPASS``        1        0              None. Every unlisted code
+selects it too.
+====  ================  =======  =============  ===============================================================
+
+.. end generated tap-instructions
+
+Scan
 ====
 
 Scan is handed off as eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
-balanced within two flops and ordered by placement. A lockup latch sits at
-each change of clock or root branch, and the TAP flops are not in any chain.
-``make views`` writes the chain definitions of the final netlist beside the
-other hand-off views (``scan_chains.json``: for each chain its ports, length and ordered flops and
-lockup latches with the clock and root branch of each). The RTL ties
-``scan_out`` low, and the chains drive it in the netlist. Load ``SCAN_MODE`` through the TAP with
-``rst_n`` and ``ring_rst_n`` low, then shift with ``scan_en`` high and both
-``clk`` and ``ring_clk`` at 20 MHz.
+balanced within two flops and ordered by placement. ``scan_chains.json``
+lists for each chain its ports, length and the ordered flops and lockup
+latches with the clock and root branch of each. A lockup latch sits at each
+change of clock or root branch, and the TAP flops are in no chain. Run a scan
+session as follows:
 
-After scan mode, the core and the ring node stay held until ``rst_n`` and
-``ring_rst_n`` have each been pulsed. The initialisation sweep then runs.
+#. Hold ``rst_n`` and ``ring_rst_n`` low, reset the TAP and load
+   ``SCAN_MODE`` (1000). ``test_mode`` rises at Update-IR. It bypasses the
+   reset synchronizers and keeps every SRAM disabled.
+#. Release ``rst_n`` and ``ring_rst_n``, and keep them high through shift and
+   capture unless a pattern tests them. Leave the TAP in Run-Test/Idle.
+#. Shift with ``scan_en`` high and ``clk`` and ``ring_clk`` in phase at
+   20 MHz from the tester. The scan pins have a 25 ns budget.
+#. Capture with ``scan_en`` low and the func clocks (8.333 ns on ``clk``,
+   40 ns on ``ring_clk``).
+#. Leave scan mode by loading another instruction or by Test-Logic-Reset. The
+   core and the ring node stay held and the SRAMs stay disabled.
+#. Pulse ``rst_n`` and ``ring_rst_n`` low, each at least once. Only these
+   resets clear the hold, and ``trst_n`` does not. The sweep then runs, and no
+   port accepts a transfer before it ends. The profiles and periods written
+   before the session are kept.
 
-MBIST is started with ``MBIST_RUN`` and read with ``MBIST_STATUS``. A run
-takes about 20,500 cycles (171 us at 120 MHz). It overwrites all tables, and
-the engine is held from the start of a run until the next core reset. Read the status
-first, then reset the core and write a new configuration. The core reset
-clears the MBIST status.
+Memory BIST
+===========
+
+MBIST runs March C- on all ten macros in parallel at 120 MHz on ``clk``. A
+run takes 2 ports x 2 backgrounds x 10 x 512 = 20,480 cycles plus a few for
+the read pipeline, about 171 us. Run it as follows:
+
+#. With ``rst_n`` high and ``clk`` running, load ``MBIST_RUN`` (1001). The
+   run starts at Update-IR and holds the engine.
+#. Wait at least 21,000 ``clk`` cycles. Loading another instruction does not
+   stop the run, and a second start during a run is ignored.
+#. Load ``MBIST_STATUS`` (1010) and shift its 12 bits out. The value is
+   synchronized into the ``tck`` domain a few ``tck`` cycles behind the
+   controller.
+#. Pulse ``rst_n``. This clears the status and the hold, and the sweep runs.
+   Write a new configuration, because MBIST overwrites every table.
+
+======  ==============================================================
+Bits    Status
+======  ==============================================================
+[0]     Done.
+[1]     Fail in any macro.
+[11:2]  Fail of NF, EF, P, C1, C2, C3, L1, L2, D and MV, in that order.
+======  ==============================================================
+
+A passing run reads 0x001, and a fail in P alone reads 0x013. 0x000 means the
+run has not ended, or was aborted by ``trst_n`` or Test-Logic-Reset, which
+leave the done bit clear. ``make test-dft`` ran MBIST through the TAP on the
+final netlist with the kit's SRAM models and read 0x001.
+
+Power
+=====
+
+The figures are from the fourth whole sign-off run (commit e15cc9b,
+*runs/signoff_fourth.rst*) and from ``make power-ratio`` on the same routed
+layout. They will be measured again after the next rebuild.
+
+=======================================  ==============================
+Figure                                   Value
+=======================================  ==============================
+Sustained workload                       62.3 mW, 15.6 mW of it in the
+                                         macros
+Idle standard-cell power over workload   11.8% (4.09 of 34.7 mW)
+Static IR drop at the workload's power   0.41% per rail (4.9 mV)
+=======================================  ==============================
+
+Limitations and open items
+==========================
+
+* The ring-operation rate of a single group is being redesigned. Its figure
+  is given in *Hogfish-SHP Specification*.
+* Four drawn mutants survive the fourth sign-off run (3, 13, 26 and 109 of
+  its draw). Two of them would show only with a faulty macro.
+* The density rules were not run.
+* The SRAM macros are black boxes to DRC and LVS.
+* The abstract closes TopMetal2 around the supply taps as well, so your
+  router can reach a tap only through a connection drawn onto it. An abstract
+  with the block's real TopMetal2 shapes is open.
+* The kit's extraction rules are nominal only, so the slow and fast SPEF take
+  the nominal capacitance times 1.12 and 0.88, as sign-off does.
