@@ -99,10 +99,16 @@ its inputs changes.
 | --- | --- |
 | `make ci` | The test command: the sign-off command's function checks (bench, coverage, mutants), the flow through placement with its gates, the floorplan check, equivalence of the placed netlist and the early sign-off |
 | `make final` | Synthesis, floorplan, placement with scan, clock trees, routing, final DEF, netlist and GDS |
-| `make views` | Hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC of every mode, scan chain definitions |
+| `make views` | Hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC of every mode, scan chain definitions, clock tables |
+| `make check-views` | Reads every view back as the chip's tools would, and checks the integration notes' generated tables against the views |
 | `make signoff` | The layout and views from a clean checkout, the whole sign-off and the project's own checks |
 | `make test-dft` | Scan chain definitions and rules, scan shift, MBIST through the TAP, reset from X |
 | `make power-ratio current-density` | Idle power ratio and supply current density on the routed layout |
+
+The hand-off views are not kept in the repository. `make views` writes them
+into `build/phys/views` from the routed layout of the checked-out commit, after
+`make final`. The views that the integration notes describe were built from the
+layout signed off at commit e15cc9b, and passed `make check-views`.
 
 ## Documents
 
@@ -110,5 +116,5 @@ its inputs changes.
 - [Engine pipeline](doc/pipeline.rst): the three-cycle slot, the reservation table of every macro port, the credit pipeline and the latency.
 - [Interface](doc/interface.rst): ports, protocols, register ring, register map, TAP and the outcome wherever requests meet.
 - [Design review](doc/design_review.rst): the review findings, their fixes and the runs that cover them.
-- [Integration notes](doc/integration.rst).
+- [Integration notes](doc/integration.rst): the hand-off views and their read-back, pin map, power taps, port budgets, clock tables and the bring-up, scan and MBIST sequences.
 - [Run records](runs/): one table of the runs and a short record of each decisive one.
