@@ -245,13 +245,17 @@ Concurrent requests
      - Outcome
      - What the testbench can observe
    * - Decision and link on one group
-     - The group lock runs them one after the other, in either order. The
-       new queue joins the ring before or after the head moves on.
-     - Both ring orders. Each linked queue is served once per round.
+     - Neither waits. They take effect in slot order, and in one slot the
+       link first. The new queue joins the ring at the tail, so it is served
+       before or after the current head depending on the slots of the two.
+     - Both ring orders, because the pins do not show the slots. Each linked
+       queue is served once per round.
    * - Decision and unlink on one group
-     - One after the other, in either order. A decision that reaches the
-       queue before its unlink finds grant outstanding set by the dequeue
-       that emptied it and issues nothing.
+     - Neither waits. They take effect in slot order, except that an unlink
+       of the queue that the decision of the same slot serves takes effect
+       after that decision. A decision that reaches the queue before its
+       unlink finds grant outstanding set by the dequeue that emptied it and
+       issues nothing.
      - No ID for a queue whose backlog is 0.
    * - Decision and notification on one queue in one slot
      - Merged. The notification is applied first, then the decision, which
@@ -272,8 +276,9 @@ Concurrent requests
      - The new rate from the first refill of the queue after the write
        completes.
    * - ``PERIOD`` write to an active group
-     - Takes the group lock like a ring operation. The due time already set
-       stands, and the next service adds the new period.
+     - Written to D in the slot granted to the configuration block, between
+       two period reads of decisions. The due time already set stands, and
+       the next service that reads the period adds the new one.
      - The new spacing between the first and second services after the
        write.
    * - Configuration access during the sweep

@@ -53,8 +53,8 @@ in front of the address pins. The period read of a decision takes its address
 of D from the wheel's copy of the tournament winner, so the accept only sets
 the read select of D. The head read of a decision takes the address of P,
 C2 port A and L1 port A from the head register of the wheel, which is loaded
-from the head flops one cycle earlier. Data and mask registers load only on
-writes.
+from the head flops one cycle earlier and has one copy for each of the three
+macros. Data and mask registers load only on writes.
 
 Slot reservation table
 ======================
@@ -138,7 +138,9 @@ A decision starts when the wheel accepts the tournament winner in cycle 0 of
 a slot. The winner must be valid, the eligible FIFO must report room for
 eight more IDs, and the sweep must be over. The winner's group and due time
 are registered, and in the next cycle the head of its ring is taken from the
-head flops. The descriptor macro D now holds only the period.
+head flops. The descriptor macro D holds only the period. Every accepted
+decision is carried through to its head and tail write, and none is dropped
+after the accept.
 
 The tournament keys are due times. Each group enters when it is active,
 unmasked and due against ``entry_time``, a copy of the low 16 bits of
@@ -156,18 +158,20 @@ Cycle             Step
 ================  ============================================================
 S - 2             Entry and two compare levels (cycle 1 of a slot).
 S - 1             Choice of four.
-S                 Last choice of four and the accept. Group, due time and the
-                  copy of the group for D are registered.
-S + 1             Serve register. The head and active bit of the group are
-                  selected from the flops (44-way multiplexer) and the head is
-                  loaded into the head register. A group found inactive drops
-                  the decision. D reads the period (late address).
+S                 Last choice of four, leaving out a group served in the last
+                  three cycles or emptied at the end of S - 1, and the accept.
+                  Group, due time and the copy of the group for D are
+                  registered.
+S + 1             Serve register. The head of the group is selected from the
+                  flops (44-way multiplexer) and loaded into the head register
+                  and its copies. D reads the period (late address).
 S + 2             P, C2 A and L1 A read the head (late address). The head and
                   the valid bit go to lane A of the credit updater. The served
                   due time is tested against 16,384 cycles of lateness.
 S + 3             Period in the D read register. The new due time is written
                   at the end of this cycle. Each bank of 16 groups adds the
-                  period to its own copy of the served due time.
+                  period to its own copy of the served due time. The head is
+                  compared with the L1 B write address of ring op n (rule 4).
 S + 4             Profile, timestamp and next link in their read registers.
                   Elapsed time. The next link (or the value forwarded from
                   ring op n) is written into the head flop and the served
@@ -228,13 +232,18 @@ follows the head write at the end of S + 4. A group is therefore served at
 most once every six cycles. The mask in S + 1 is decoded from the serve
 register and the mask in S + 2 and S + 3 is registered, so the accept drives
 no mask flop. The wheel also checks the four candidates of the last stage
-against the three served groups and drops a winner that was served in the
+against the three served groups and leaves out one that was served in the
 three cycles before. With the mask this does not happen.
 
-A decision whose group is inactive in S + 1 is dropped, and the slot has no
-decision. It writes no due time, head or tail and makes no credit update. This
-happens only when ring op n - 1 unlinked the last queue of the group after
-the winner entered the tournament in S - 2.
+Ring op n - 1 commits at the end of S - 1, after the candidates of slot n
+entered the tournament in S - 2, and it can empty a ring. The wheel registers
+the group of a commit that clears an active bit, and in S the last stage
+leaves that group out in the same way as a served one. One of the other three
+candidates is accepted if any is valid, so a ring that is emptied under a
+winner does not cost the slot its decision. An accepted group is therefore
+active in S + 1. The first ring operation that can empty it afterwards is
+ring op n, and only by unlinking the served queue, which is the exception in
+`Order on one group`_.
 
 The rotation check reads the due time and mask of one group in cycle 0 of
 every slot and, if the group is active, unmasked and more than 16,384 cycles
@@ -354,17 +363,20 @@ K - 3             Fetch. P reads the profile of the queue, or the second half
                   of a move writes its group field.
 K - 1             Profile in the P read register. A link or unlink whose
                   group is ``GROUPS`` or more, and a move to the group the
-                  queue is already in, end here. The group is registered.
-K                 L1 A and L2 A read the link words of the queue. The
-                  forwarding selects against ring op n - 1 are formed.
+                  queue is already in, end here. The group is registered. The
+                  link word reads are requested for every fetched operation.
+K                 L1 A and L2 A read the link words of the queue.
 K + 1             Head, tail and active bit of the group are sampled into the
                   view registers, with the head and tail write of decision
                   n - 1 forwarded. Decision n is checked for the same group.
+                  The queue is compared with the link write addresses of ring
+                  op n - 1 (rule 1).
 K + 2             Link words arrive and are corrected by forwarding. The
                   linked bit decides whether the operation acts. Commit: head,
                   tail and active bit, and for an activation the due time
                   (``time_now``), are written at the end of this cycle. The
-                  write addresses and data are registered.
+                  write addresses and data, and the tail cancel of the
+                  exception below, are registered.
 K + 3             Write requests go to the pin registers.
 K + 4             L1 A, L1 B, L2 A and L2 B write (cycle 1).
 ================  ============================================================
@@ -397,8 +409,11 @@ On one group, operations take effect in this order:
    decision n - 1, ring op n, decision n, ring op n + 1, ...
 
 The one exception is an unlink of the queue that decision n serves, which
-takes effect after decision n. Decisions of one group are at least two slots
-apart, so at most one ring operation falls between two of them.
+takes effect after decision n. Two decisions of one group are at least two
+slots apart, so the ring operations of two or more slots can fall between
+them (ring ops n and n + 1 between decisions n - 1 and n + 1, for example).
+Each of them builds on the state that the one before left, through rules 1
+and 2 below.
 
 Ring op n commits in K + 2, after decision n has read the head in S + 1, yet
 is ordered before it. This holds because a link, or an unlink of a queue other
@@ -431,15 +446,18 @@ cycle that uses the data sees only a registered select.
    in K + 1, after this read. The L1 word takes the L1 A or L1 B write of
    ring op n - 1 whose address equals q, and the L2 word the L2 A or L2 B
    write. Ring op n - 2 wrote in K - 2 and has landed. The write registers of
-   ring op n - 1 hold from its commit (K - 1) to the commit of ring op n
-   (K + 2), and their valid bits are cleared when a slot has no ring
-   operation. The compares are made in K + 1.
+   ring op n - 1 are loaded at the end of every cycle 2 and hold from its
+   commit (K - 1) to the commit of ring op n (K + 2). Their valid bits are
+   cleared when a slot has no ring operation that acts. The compares are made
+   in K + 1.
 2. Head, tail and active view of ring op n (sampled in K + 1, used in
    K + 2). The flops already hold ring op n - 1 (end of K - 1) and decision
    n - 2 (end of K - 2). Decision n - 1 writes head and tail at the end of
-   K + 1 itself, so when its group matches, the view takes its new head and,
-   unless cancelled, its tail. The active bit is written by ring operations
-   alone and needs no forwarding.
+   K + 1 itself, so when it is valid and its group matches, the view takes
+   its new head and, unless cancelled, its tail. Only an accepted decision
+   is valid in this stage, and no accepted decision is dropped, so the view
+   never takes the write of a decision that writes nothing. The active bit is
+   written by ring operations alone and needs no forwarding.
 3. Head of decision n (selected in S + 1). The flops hold ring op n - 1 (end
    of S - 1) and decision n - 2 (end of S - 2). Decision n - 1 writes at the
    end of S + 1 but on another group, because of the served mask. Ring op n
@@ -450,14 +468,15 @@ cycle that uses the data sees only a registered select.
    is taken from that write. The compare is made in S + 3. The L1 A write of
    ring op n (L1[q]) is never taken, because q equals the served head only in
    the exception, where decision n comes first.
-5. Due time. Service, rotation and activation write in different cycles, a
-   winner carries its due time, and a dropped decision writes nothing, so no
-   forwarding is needed. An activation in K + 2 cannot meet a live decision
-   on the same group, because that group was active in S + 1.
+5. Due time. Service, rotation and activation write in different cycles and
+   a winner carries its due time, so no forwarding is needed. An activation
+   by ring op n cannot meet decision n on the same group, because that group
+   was active in S + 1.
 
-Every ring operation on a group commits in cycle 2 and every decision writes
-its head in cycle 1, so a ring operation on a group emptied one slot before
-commits three cycles after the last write of any decision on it.
+A ring can be emptied under a decision only by the exception, in K + 2 of
+ring op n. The earliest link into it again is ring op n + 1, which commits in
+K + 5, one cycle after decision n wrote its head in S + 4, so every write of
+that decision to the wheel comes before the new activation.
 
 Capacity
 --------
@@ -487,7 +506,8 @@ that holds the queue.
    macro.
 
 A move uses the ring operations of two slots, six cycles of ring-operation
-service, and the decisions of every slot go on. One move is in flight at a
+service, and the decisions of every slot go on. A move to the group that the
+queue is already in ends at its fetch and uses one. One move is in flight at a
 time. An operation on the same queue that comes after the move in the ordered
 queue waits until the profile holds the new group. Operations on other queues
 can be issued between the two halves. Notifications processed before the move
@@ -513,14 +533,19 @@ Request                   Sources
 ========================  ====================================================
 ``engine_enable``         Initialisation request (always branch, set by the
                           reset), intake pending, configuration request held
-                          on the always branch, any group active, and every
-                          busy flag of the engine units, the output stage and
-                          the macro enables
+                          on the always branch, any group active, every busy
+                          flag of the engine units, the output stage and the
+                          macro enables, and cycle 1 of the slot
 ``wheel_enable``          Any group active (the top adds the engine request)
 ========================  ====================================================
 
 The top adds the pending flag of the ring crossing and MBIST running to the
-engine request. A gated branch is only kept running by its own flops, never
+engine request. The request is registered on the always branch, so an edge
+of the engine branch follows a cycle in which the request was high. Because
+the request is also high in cycle 1 of every slot, the engine branch gets
+further edges after its work until the slot counter reaches cycle 0, and it
+stops there. Once it has stopped, it therefore always resumes in cycle 0,
+whatever it did last. A gated branch is only kept running by its own flops, never
 woken by them, because every request that wakes it comes from a flop on the
 always branch. The pin registers of every macro are cleared by a synchronous
 reset, so no macro pin changes inside its setup or hold window when the core
@@ -588,17 +613,17 @@ Slot cycle of A + 4        w      Activation write       ``eligible_valid``
 The slot counter runs on the engine branch and holds its value while the
 clock is off. The wake-up costs no cycle, because the intake cannot read NF
 before A + 2 even on a running engine. The engine edges that start A + 2,
-A + 3 and A + 4 bring the counter back to the slot cycle it held, which is
-the slot cycle of the cycle after the last engine edge. The figures therefore
-do not depend on how long the engine was idle or on ``time_now``, only on the
-slot cycle in which the engine stopped. On a running engine, for example with
-another group active, the steps are the same and cycle A + 4 follows the
-running count.
+A + 3 and A + 4 bring the counter back to the slot cycle it held, and a
+stopped engine always holds cycle 0 (see `Clock enables`_). An enqueue into a
+stopped engine therefore has w = 2, and its ID is first in the output
+register at A + 31, however long the engine was idle and whatever it did
+last. On a running engine, for example with another group active, the steps
+are the same and cycle A + 4 follows the running count.
 
 Only the ``eligible_valid`` column can be asserted at the pins. The
 activation write is internal, and the testbench sees it only through
-``eligible_valid``. How well the testbench knows the slot cycle of A + 4
-depends on what the engine did last.
+``eligible_valid``. The testbench can tell the slot cycle of A + 4 in these
+cases.
 
 .. list-table::
    :header-rows: 1
@@ -610,17 +635,16 @@ depends on what the engine did last.
        eligible FIFO empty
      - Known from that ID, which was in the output register in cycle 0 of a
        slot.
-   * - Stopped after the unlink that emptied the last ring, with its ID
-       already taken
-     - 0 (w = 2). The last engine work is the link word write of the unlink
-       in cycle 1 of a slot.
-   * - Stopped after the transfer of the last ID
+   * - Running, and the accepting edge is the transfer edge of the last ID
      - (X + 1 - R) mod 3, where ``eligible_valid`` was 1 from cycle R and
-       the transfer edge starts cycle X. This also holds when the accepting
-       edge is the transfer edge.
-   * - Stopped after the initialisation sweep with nothing else to do
-     - 1 (w = 1).
-   * - Stopped after any other work (a configuration access, for example)
+       the transfer edge starts cycle X.
+   * - Stopped, whatever ran last (the unlink that emptied the last ring,
+       the initialisation sweep, a configuration access). After the
+       transfer of the last ID with nothing else to do, the engine has
+       stopped by the time of an accepting edge three or more cycles later.
+     - 0 (w = 2).
+   * - Running down to cycle 0 after its last work (an accepting edge one or
+       two cycles after the transfer of the last ID, for example)
      - Not known at the pins, so the testbench accepts any row of the table
        above.
 
@@ -647,8 +671,8 @@ Collisions
        the last queue it deactivates the group, and the decision's late
        writes are not used.
    * - Unlink of the last queue, then a winner for that group
-     - The winner that entered before the unlink finds the group inactive in
-       S + 1 and the decision is dropped.
+     - A winner that entered before the unlink is left out of the last stage
+       of the tournament, and one of the other three candidates is accepted.
    * - Ring operations on one group in consecutive slots
      - The second reads link words before the first writes them and takes
        them by forwarding (rule 1). It samples head and tail after the first
@@ -656,8 +680,7 @@ Collisions
    * - Link into a ring emptied one slot before
      - The link sees the active bit clear, which the unlink committed three
        cycles earlier, and activates the group. Any decision on the old ring
-       has written its due time and head by then, or was dropped and writes
-       nothing.
+       has written its due time and head by then.
    * - Decision and notification on one queue
      - In one slot they are merged in lane B, the notification first. In
        adjacent slots the timestamp is forwarded at the elapsed-time stage

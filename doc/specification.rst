@@ -76,8 +76,11 @@ Ring operations  40 M/s    29.8 M/s when each packet finds its queue empty
                            and leaves it empty
 ===============  ========  ===================================================
 
-Decisions are never delayed by notifications or ring operations, and in the
+Decisions never wait for notifications or ring operations, and in the
 sustained workload the engine takes at least 333 decisions per 1,000 cycles.
+The one exception is a group whose ring a ring operation empties while the
+group is the winner of the tournament. It is left out of the last stage, and
+a due group that lost to it in an earlier stage waits for the next slot.
 The wheel stops serving groups while the eligible FIFO has fewer than eight
 free entries, which covers all decisions in flight, and no ID is dropped.
 
@@ -145,8 +148,9 @@ Ring operations and decisions on one group do not wait for each other. On
 one group, the ring operation of a slot takes effect before the decision of
 that slot, and the decision before the ring operation of the next slot. The
 exception is an unlink of the queue that the decision serves, which takes
-effect after the decision. A winner whose ring was emptied after it entered
-the tournament is dropped, and the slot has no decision. Link words, heads
+effect after the decision. A group whose ring was emptied after it entered
+the tournament is not accepted, and another candidate takes the slot. Link
+words, heads
 and tails still in flight are forwarded to the operation that reads them, as
 given in *Hogfish-SHP Engine Pipeline*, Ring operations.
 
@@ -280,12 +284,13 @@ Rate changes
 
 A ``SHAPE`` write (see *Hogfish-SHP Interface*, Register map) commits the
 staged rate and the burst at once, and they apply from the next refill of the
-queue. If its group field differs from the group in the profile, the change
-goes into the moves FIFO (MV, 256 entries) as a move, whether the queue is
-linked or not. A move uses the ring operations of two slots and costs at most
+queue. Every ``SHAPE`` write also places a move (queue and group field) in
+the moves FIFO (MV, 256 entries), whether the queue is linked or not and
+whether the group changes or not. The write waits while the moves FIFO is
+full. A move to the group that the queue is already in ends at its profile
+read. Any other move uses the ring operations of two slots and costs at most
 six cycles, and decisions go on in both slots. Notifications processed before
-the move executes act on the old group. The write waits while the moves FIFO
-is full.
+the move executes act on the old group.
 
 Memories
 ========
@@ -345,14 +350,14 @@ Reset           Clears                                       Keeps
                                                              both holds.
 ==============  ===========================================  =================
 
-After a core reset the engine runs a 512-cycle initialisation sweep over
-queue index 0 to 511 and group 0 to ``GROUPS`` - 1. It sets backlog, credit,
-grant outstanding and timestamp to 0, clears both link words of each queue
-(not linked) and leaves D, and so the periods, untouched. The reset clears
-all active bits, due times, heads and tails. The NF, EF and MV FIFOs are
-emptied. ``notify_ready`` and ``eligible_valid`` stay low from reset until the
-sweep ends, when ``STATUS`` bit 0 (initialisation done) is set. The bound on
-the rise of ``notify_ready`` is given in *Hogfish-SHP Interface*, Resets.
+After a core reset the engine runs a 512-cycle initialisation sweep over queue
+index 0 to 511. It sets backlog, credit, grant outstanding and timestamp to 0,
+clears both link words of each queue (not linked) and leaves D, and so the
+periods, untouched. The reset clears all active bits, due times, heads and
+tails. The NF, EF and MV FIFOs are emptied. ``notify_ready`` and
+``eligible_valid`` stay low from reset until the sweep ends, when ``STATUS``
+bit 0 (initialisation done) is set. The bound on the rise of ``notify_ready``
+is given in *Hogfish-SHP Interface*, Resets.
 
 The registers and enables that drive the P and D macros have a synchronous
 reset. An asynchronous core reset therefore lets the current access finish,
@@ -487,8 +492,10 @@ corners.
 
 With no backlog only the always branch, the ring domain and the TAP toggle.
 The enables of the wheel and engine root gates are low whenever no group is
-active and no notification, register access or MBIST run is pending.
-Idle power must stay under 15% of the power of the sustained workload.
+active, no notification, register access or MBIST run is pending, and the
+engine has run on to cycle 0 of a slot, which takes at most four cycles after
+its last work. Idle power must stay under 15% of the power of the sustained
+workload.
 
 ``clk``, ``ring_clk`` and ``tck`` are mutually asynchronous. The ring crossing
 is a four-phase request and acknowledge handshake with two-stage
