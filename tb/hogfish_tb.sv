@@ -1217,7 +1217,7 @@ module hogfish_tb;
   function automatic longint decision_latency(longint slot_cycle);
     case (slot_cycle)
       0: return 12;
-      1: return 14;
+      1: return 11;
       default: return 13;
     endcase
   endfunction
@@ -1455,7 +1455,7 @@ module hogfish_tb;
     // cycle of its activation write, cycle 2 of a slot, and service k of a
     // group of period P falls due k x P cycles later. With out_k the cycle
     // of the k-th ID at the pins, out_k - out_0 - k x P must equal the
-    // difference of the specified 12, 14 or 13 cycles. The due-to-output
+    // difference of the specified 12, 11 or 13 cycles. The due-to-output
     // latency itself is timed from the wheel probe on every decision.
     note("activations of one group at a time");
     worst = -2;
