@@ -19,6 +19,7 @@ GDS_FILES := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SDC_FILE := constraints/hogfish_func.sdc
+SHIFT_SDC_FILE := constraints/hogfish_shift.sdc
 SDC_FILES := $(SDC_FILE) constraints/hogfish_common.sdc
 SYNTH_PARAMETERS ?=
 
@@ -51,7 +52,7 @@ hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
 SYNTH_KEY := $(shell echo '$(call hash,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk) $(MACROS) $(SYNTH_PARAMETERS)' | sha256sum | cut -c1-16)
 FLOORPLAN_KEY := $(shell echo '$(SYNTH_KEY) $(call hash,flow/setup.tcl flow/checks.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/power.tcl) $(CORE_SIZE) $(CORE_MARGIN) $(LOWER_BAND_SHARE) $(SCAN_CLOCKS)' | sha256sum | cut -c1-16)
 PLACE_KEY := $(shell echo '$(FLOORPLAN_KEY) $(call hash,flow/place.tcl flow/scan_stitch.tcl flow/ties.tcl flow/checks.tcl $(PLACE_REPORTS)) $(PLACE_DENSITY) $(PLACE_ARGS) $(SCAN_CHAINS)' | sha256sum | cut -c1-16)
-CTS_KEY := $(shell echo '$(PLACE_KEY) $(call hash,flow/clock.tcl) $(CTS_ARGS) $(SRAM_CLOCK_OFFSET)' | sha256sum | cut -c1-16)
+CTS_KEY := $(shell echo '$(PLACE_KEY) $(call hash,flow/clock.tcl flow/shift_hold.tcl $(SHIFT_SDC_FILE)) $(CTS_ARGS) $(SRAM_CLOCK_OFFSET)' | sha256sum | cut -c1-16)
 GLOBAL_ROUTE_KEY := $(shell echo '$(CTS_KEY) $(call hash,flow/global_route.tcl) $(ROUTE_RESERVE_LOW) $(ROUTE_RESERVE_HIGH)' | sha256sum | cut -c1-16)
 ROUTE_KEY := $(shell echo '$(GLOBAL_ROUTE_KEY) $(call hash,flow/detail_route.tcl $(ROUTE_REPAIR))' | sha256sum | cut -c1-16)
 FINAL_KEY := $(shell echo '$(ROUTE_KEY) $(call hash,flow/final.tcl scripts/stream_gds.py)' | sha256sum | cut -c1-16)
@@ -104,6 +105,9 @@ $(CTS_DONE): | $(PLACE_DONE)
 	RESULTS_DIR=$(BUILD)/cts DB_IN=$(BUILD)/place/placed.odb \
 	  $(PNR_RUN) flow/clock.tcl > $(BUILD)/cts/cts.log 2>&1 || { tail -30 $(BUILD)/cts/cts.log; exit 1; }
 	grep -E '^(Gate|Clock):' $(BUILD)/cts/cts.log
+	RESULTS_DIR=$(BUILD)/cts DB_IN=$(BUILD)/cts/cts.odb SDC_FILE=$(SHIFT_SDC_FILE) \
+	  $(PNR_RUN) flow/shift_hold.tcl > $(BUILD)/cts/shift_hold.log 2>&1 || { tail -30 $(BUILD)/cts/shift_hold.log; exit 1; }
+	grep -E '^Clock:' $(BUILD)/cts/shift_hold.log
 	for corner in slow fast; do \
 	  CORNER=$$corner DB_IN=$(BUILD)/cts/cts.odb $(PNR_RUN) scripts/clock_branches.tcl > $(BUILD)/cts/clock_branches_$$corner.txt 2>&1 || exit 1; \
 	  grep -A12 '^Clock branches' $(BUILD)/cts/clock_branches_$$corner.txt | grep -v '^\[\|^read'; \

@@ -15,6 +15,39 @@ if {[info exists ::env(ROUTE_REPAIR)]} {
     source $::env(ROUTE_REPAIR)
 }
 
+# Keep the loads a margin under their limits at the slow corner. Sign-off
+# extracts that corner at 1.12 times the nominal capacitance of these rules,
+# while the repair above acts only on limits broken at nominal, so drivers
+# within 12% of a limit are sized up here and the nets of every cell that
+# changed or moved are routed again
+extract_parasitics -ext_model_file $rules -for_timing
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+global_route -start_incremental
+repair_design -cap_margin 12 -slew_margin 12
+detailed_placement
+set moved 0
+set rerouted {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
+    incr moved
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
+        dict set rerouted [$net getName] 1
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+global_route -end_incremental
+puts "Route: $moved cells changed or moved by the load margin, [dict size $rerouted] nets routed again"
+
 # Fill the rows with plain fill cells, since decap cells break the kit's Metal1
 # spacing rule, and let the router check and mend what the fill touches
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
