@@ -145,8 +145,8 @@ Register map
 
 Addresses are 16-bit word addresses and data is 32 bits. Bits not listed read
 0. A read of an unmapped address returns 0 and a write to it is ignored.
-``PERIOD(g)`` with g at or above ``GROUPS`` is unmapped. Writes to read-only
-registers and bits are ignored.
+``PERIOD(g)`` and ``DUE(g)`` with g at or above ``GROUPS`` are unmapped.
+Writes to read-only registers and bits are ignored.
 
 ===========  ===============  =======  ============================================
 Address      Name             Access   Fields
@@ -158,6 +158,7 @@ Address      Name             Access   Fields
                                        write commits the staged rate and the burst,
                                        and a new group as a move.
 0x0400 + g   ``PERIOD(g)``    RW       [13:0] period in cycles, 6 to 16,383.
+0x0600 + g   ``DUE(g)``       RO       [15:0] due time, [16] active.
 0x0800 + q   ``BACKLOG(q)``   RO       [31:0] byte backlog.
 0x0A00 + q   ``CREDIT(q)``    RO       [30:0] credit (signed, 2^-14 byte), [31]
                                        grant outstanding.
@@ -176,9 +177,12 @@ group changes.
 A ``SHAPE`` write with group at or above ``GROUPS``, or a ``PERIOD`` write
 outside 6 to 16,383, is ignored and sets ``STATUS.config_error``. A read of
 ``SHAPE(q)`` returns the group in the profile, which changes when the move
-executes. ``BACKLOG`` and ``CREDIT`` return the stored value. The credit is
-the one written at the last update of the queue and not refilled to the time of
-the read. A core reset clears ``STATUS``.
+executes. ``BACKLOG``, ``CREDIT`` and ``DUE`` return the stored value. The
+credit is the one written at the last update of the queue and not refilled to
+the time of the read. ``DUE(g)`` gives the due time and active bit of the group
+in the cycle in which the engine executes the read. An inactive group reads
+its last due time (0 after a core reset), which is not used. A core reset
+clears ``STATUS``.
 
 Test access port
 ================
@@ -233,6 +237,21 @@ Reset           First cycles after it ends
 ``trst_n``      The TAP stays in Test-Logic-Reset through the first two edges
                 and follows ``tms`` from the third.
 ==============  ==============================================================
+
+Time base
+=========
+
+The engine counts ``clk`` cycles in a 32-bit time base, and due times are
+given in its low 16 bits. If you number the ``clk`` cycles from the first
+rising edge of ``clk`` after ``rst_n`` rises, which starts cycle 0, and drive
+``rst_n`` high away from a rising edge (at a falling edge, for example), the
+time base is 0 in cycles 0 and 1 and n - 1 in every later cycle n. It counts
+every cycle, also while the engine and wheel clocks are gated.
+
+A group falls due in the first cycle in which it is active and the low 16
+bits of the time base minus its due time, read as a signed 16-bit number, is
+0 or more. An activation sets the due time to the time base of the cycle of
+the write that activates the group, so the group falls due in that cycle.
 
 Concurrent requests
 ===================

@@ -249,6 +249,8 @@ The lateness of a group is ``time_now[15:0] - due``, read as a signed 16-bit
 number. A group is eligible when it is active, not served in the last three
 cycles and its lateness is 0 or more. The tournament picks the eligible
 group with the largest lateness, and the lowest group number among equals.
+The due time and active bit of each group can be read as ``DUE(g)`` (see
+*Hogfish-SHP Interface*, Register map).
 
 =====================================  =======================================
 Event                                  New due time

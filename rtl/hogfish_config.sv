@@ -36,6 +36,10 @@ module hogfish_config
   input  logic [BACKLOG_BITS-1:0] backlog,
   output logic backlog_read_next,
   output logic [QUEUE_BITS-1:0] backlog_address_next,
+  input  logic [DUE_BITS-1:0] due,
+  input  logic due_active,
+  output logic due_read_load,
+  output logic [GROUP_BITS-1:0] due_read_group,
   output logic move_push,
   output logic [QUEUE_BITS-1:0] move_push_queue,
   output logic [GROUP_BITS-1:0] move_push_group,
@@ -45,11 +49,12 @@ module hogfish_config
   output logic busy
 );
 
-  typedef enum logic [1:0] {
-    TARGET_PROFILE = 2'd0,
-    TARGET_PERIOD = 2'd1,
-    TARGET_BACKLOG = 2'd2,
-    TARGET_CREDIT = 2'd3
+  typedef enum logic [2:0] {
+    TARGET_PROFILE = 3'd0,
+    TARGET_PERIOD = 3'd1,
+    TARGET_BACKLOG = 3'd2,
+    TARGET_CREDIT = 3'd3,
+    TARGET_DUE = 3'd4
   } target_t;
 
   // Always-branch request
@@ -78,6 +83,7 @@ module hogfish_config
   logic is_period;
   logic is_backlog;
   logic is_credit;
+  logic is_due;
   logic is_status;
   logic is_version;
   logic [GROUP_BITS-1:0] address_group;
@@ -120,6 +126,7 @@ module hogfish_config
   assign is_period = (hold_address[15:GROUP_BITS] == REG_PERIOD_BASE[15:GROUP_BITS]) & (int'(address_group) < GROUPS);
   assign is_backlog = hold_address[15:QUEUE_BITS] == REG_BACKLOG_BASE[15:QUEUE_BITS];
   assign is_credit = hold_address[15:QUEUE_BITS] == REG_CREDIT_BASE[15:QUEUE_BITS];
+  assign is_due = (hold_address[15:GROUP_BITS] == REG_DUE_BASE[15:GROUP_BITS]) & (int'(address_group) < GROUPS);
   assign is_status = hold_address == REG_STATUS;
   assign is_version = hold_address == REG_VERSION;
   assign period_in_range = hold_wdata[PERIOD_BITS-1:0] >= PERIOD_BITS'(PERIOD_MIN);
@@ -144,7 +151,7 @@ module hogfish_config
       end else begin
         immediate = 1'b0;
       end
-    end else if (is_backlog | is_credit) begin
+    end else if (is_backlog | is_credit | is_due) begin
       immediate = hold_write;
     end else if (is_status) begin
       immediate_data[STATUS_INIT_DONE] = init_done;
@@ -228,6 +235,9 @@ module hogfish_config
       end else if (is_backlog) begin
         target <= TARGET_BACKLOG;
         target_queue <= hold_address[QUEUE_BITS-1:0];
+      end else if (is_due) begin
+        target <= TARGET_DUE;
+        target_queue <= hold_address[QUEUE_BITS-1:0];
       end else begin
         target <= TARGET_CREDIT;
         target_queue <= hold_address[QUEUE_BITS-1:0];
@@ -265,6 +275,10 @@ module hogfish_config
     descriptor_mask_next[D_PERIOD_LSB +: PERIOD_BITS] = '1;
   end
 
+  // Sample the wheel in cycle 0 of the granted slot
+  assign due_read_load = (step == 3'd1) & (target == TARGET_DUE);
+  assign due_read_group = target_group;
+
   // Queue the move
   // A move to the group the queue is already in does nothing, so every shape write queues one.
   assign move_push = (step == 3'd1) & (target == TARGET_PROFILE) & target_write & target_shape;
@@ -288,6 +302,10 @@ module hogfish_config
       end
       TARGET_BACKLOG: begin
         memory_data = backlog;
+      end
+      TARGET_DUE: begin
+        memory_data[DUE_BITS-1:0] = due;
+        memory_data[DUE_BITS] = due_active;
       end
       default: begin
         memory_data = credit;

@@ -80,6 +80,10 @@ module hogfish_engine
   logic [QUEUE_BITS-1:0] ring_tail;
   logic ring_activate;
   logic ring_deactivate;
+  logic due_read_load;
+  logic [GROUP_BITS-1:0] due_read_group;
+  logic [DUE_BITS-1:0] due_read;
+  logic due_read_active;
 
   // Server
   logic head_read_next;
@@ -370,7 +374,11 @@ module hogfish_engine
     .ring_view_head       (ring_view_head),
     .ring_view_tail       (ring_view_tail),
     .ring_view_active     (ring_view_active),
-    .any_active           (any_active)
+    .any_active           (any_active),
+    .due_read_load        (due_read_load),
+    .due_read_group       (due_read_group),
+    .due_read             (due_read),
+    .due_read_active      (due_read_active)
   );
 
   hogfish_server u_server (
@@ -581,6 +589,10 @@ module hogfish_engine
     .backlog                 (c3_a_q),
     .backlog_read_next       (config_backlog_read_next),
     .backlog_address_next    (config_backlog_address_next),
+    .due                     (due_read),
+    .due_active              (due_read_active),
+    .due_read_load           (due_read_load),
+    .due_read_group          (due_read_group),
     .move_push               (move_push),
     .move_push_queue         (move_push_queue),
     .move_push_group         (move_push_group),

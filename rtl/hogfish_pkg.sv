@@ -49,6 +49,7 @@ package hogfish_pkg;
   // Register map
   localparam logic [15:0] REG_PROFILE_BASE = 16'h0000;
   localparam logic [15:0] REG_PERIOD_BASE = 16'h0400;
+  localparam logic [15:0] REG_DUE_BASE = 16'h0600;
   localparam logic [15:0] REG_BACKLOG_BASE = 16'h0800;
   localparam logic [15:0] REG_CREDIT_BASE = 16'h0A00;
   localparam logic [15:0] REG_STATUS = 16'h1000;

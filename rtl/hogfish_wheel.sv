@@ -37,7 +37,11 @@ module hogfish_wheel
   output logic [QUEUE_BITS-1:0] ring_view_head,
   output logic [QUEUE_BITS-1:0] ring_view_tail,
   output logic ring_view_active,
-  output logic any_active
+  output logic any_active,
+  input  logic due_read_load,
+  input  logic [GROUP_BITS-1:0] due_read_group,
+  output logic [DUE_BITS-1:0] due_read,
+  output logic due_read_active
 );
 
   localparam int SLOTS = 1 << GROUP_BITS;
@@ -485,5 +489,13 @@ module hogfish_wheel
   assign ring_view_tail = (view_decision & ~decision_tail_cancel) ? decision_tail : tail_view[ring_view_group];
   assign ring_view_active = active_view[ring_view_group];
   assign any_active = |active;
+
+  // Sample one group for a register read
+  always_ff @(posedge clk_wheel) begin
+    if (due_read_load) begin
+      due_read <= due_view[due_read_group];
+      due_read_active <= active_view[due_read_group];
+    end
+  end
 
 endmodule
