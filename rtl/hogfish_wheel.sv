@@ -118,6 +118,7 @@ module hogfish_wheel
   logic [DUE_BITS-1:0] due_write_value [BANKS];
   logic [QUEUE_BITS-1:0] head_write_value;
   logic [QUEUE_BITS-1:0] tail_write_value;
+  logic [GROUP_BITS-1:0] due_read_select;
   logic view_decision;
 
   // Compare the low bits as a tree
@@ -490,11 +491,19 @@ module hogfish_wheel
   assign ring_view_active = active_view[ring_view_group];
   assign any_active = |active;
 
+  // Copy the group of a register read
+  // The configuration block holds the group from the start of the access, at least one
+  // cycle before the sample, so this copy beside the select is always current and the
+  // long wire from the configuration block ends in a register.
+  always_ff @(posedge clk_wheel) begin
+    due_read_select <= due_read_group;
+  end
+
   // Sample one group for a register read
   always_ff @(posedge clk_wheel) begin
     if (due_read_load) begin
-      due_read <= due_view[due_read_group];
-      due_read_active <= active_view[due_read_group];
+      due_read <= due_view[due_read_select];
+      due_read_active <= active_view[due_read_select];
     end
   end
 
