@@ -620,9 +620,10 @@ register at A + 31, however long the engine was idle and whatever it did
 last. On a running engine, for example with another group active, the steps
 are the same and cycle A + 4 follows the running count.
 
-Only the ``eligible_valid`` column can be asserted at the pins. The
-activation write is internal, and the testbench sees it only through
-``eligible_valid``. The testbench can tell the slot cycle of A + 4 in these
+The ``eligible_valid`` column can be asserted at the pins. The activation
+write is internal, and the testbench sees its time through ``DUE(g)``, which
+holds the value of the time base at the activation until the first service
+(*Hogfish-SHP Interface*, Time base). The testbench can tell the slot cycle of A + 4 in these
 cases.
 
 .. list-table::
