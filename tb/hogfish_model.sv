@@ -454,6 +454,10 @@ package hogfish_model;
         end
         return "";
       end
+      // The testbench times due times itself
+      if (address >= REG_DUE_BASE && address < REG_DUE_BASE + 16'(groups)) begin
+        return "";
+      end
       if (address >= REG_BACKLOG_BASE && address < REG_BACKLOG_BASE + 16'(QUEUES)) begin
         index = int'(address) - int'(REG_BACKLOG_BASE);
         if (!settled) begin

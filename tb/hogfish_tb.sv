@@ -228,6 +228,35 @@ module hogfish_tb;
   longint worst_due_latency;
   longint latency_count [32];
   longint wheel_gate_cycles;
+  longint probe_latency [longint];
+
+  // Due-to-output timing at the pins. An episode of a group runs from the
+  // ID of its activation to the read of DUE(g) after its ring has emptied.
+  typedef struct {
+    int group;
+    longint fall;
+    longint output_cycle;
+    longint due_until;
+  } service_t;
+
+  typedef struct {
+    int group;
+    longint output_cycle;
+  } output_t;
+
+  bit pin_timing;
+  bit episode_open [GROUPS];
+  longint episode_start [GROUPS];
+  longint episode_release [GROUPS];
+  bit anchor_taken [GROUPS];
+  logic [DUE_BITS-1:0] anchor_due [GROUPS];
+  int anchor_low [GROUPS];
+  int anchor_high [GROUPS];
+  service_t services [$];
+  output_t id_outputs [$];
+
+  // Answers held back until the test releases them
+  bit answer_held [QUEUES];
 
   // Settled means every transferred notification has been processed
   function automatic bit settled();
@@ -304,6 +333,7 @@ module hogfish_tb;
       end
     end
     latency = output_cycle - fell_due_at[group];
+    probe_latency[output_cycle] = latency;
     timed_decisions++;
     if (latency >= 0 && latency < 32) begin
       latency_count[latency]++;
@@ -315,6 +345,254 @@ module hogfish_tb;
       fail($sformatf("queue %0d in group %0d: %0d cycles from falling due at %0d to the output register, limit 14",
                      queue_id, group, latency, fell_due_at[group]));
     end
+  endtask
+
+  // Open an episode at the ID of each activation and note every output cycle
+  task automatic log_output(input int queue_id, input bit activation, input longint output_cycle);
+    output_t record;
+    record.group = model.group[queue_id];
+    record.output_cycle = output_cycle;
+    id_outputs.push_back(record);
+    if (activation) begin
+      if (episode_open[record.group]) begin
+        fail($sformatf("group %0d activated again before its last episode was closed", record.group));
+      end
+      episode_open[record.group] = 1;
+      episode_start[record.group] = output_cycle;
+      episode_release[record.group] = release_cycle;
+      anchor_taken[record.group] = 0;
+    end
+  endtask
+
+  // Output cycles of the IDs of a group's open episode, in order
+  function automatic void episode_outputs(input int group, output longint cycles [$]);
+    cycles.delete();
+    if (!episode_open[group]) begin
+      return;
+    end
+    foreach (id_outputs[i]) begin
+      if (id_outputs[i].group == group && id_outputs[i].output_cycle >= episode_start[group]) begin
+        cycles.push_back(id_outputs[i].output_cycle);
+      end
+    end
+  endfunction
+
+  // Read DUE(g) and note the cycles in which the read started and returned
+  task automatic read_due(input int group, output logic [DUE_BITS-1:0] due, output bit active, output longint start,
+                          output longint finish);
+    logic [31:0] data;
+    start = cycle;
+    ring.read_register(REG_DUE_BASE + 16'(group), data);
+    finish = cycle;
+    due = data[DUE_BITS-1:0];
+    active = data[DUE_BITS];
+    if (data[31:DUE_BITS+1] !== '0) begin
+      fail($sformatf("DUE(%0d) read %h, bits above the active bit set", group, data));
+    end
+  endtask
+
+  // Read the due time of a group after the ID of its activation. The read
+  // shows the due time after s services, s between the IDs seen before it
+  // started and one more than those seen when it returned.
+  task automatic anchor_episode(input int group);
+    logic [DUE_BITS-1:0] due;
+    bit active;
+    longint start;
+    longint finish;
+    longint cycles [$];
+    episode_outputs(group, cycles);
+    if (cycles.size() == 0) begin
+      fail($sformatf("no activation of group %0d to read the due time of", group));
+      return;
+    end
+    anchor_low[group] = cycles.size();
+    read_due(group, due, active, start, finish);
+    episode_outputs(group, cycles);
+    anchor_high[group] = cycles.size() + 1;
+    anchor_due[group] = due;
+    anchor_taken[group] = 1;
+  endtask
+
+  // Close an episode once the ring has emptied. The activation falls due in
+  // the cycle of the write that sets due = time_now, and every service adds
+  // the period, so service k falls due where time_now equals due + k x P.
+  // The anchor read fixes the activation's due time: of its candidates one
+  // period apart, the one that puts the activation before its own ID and
+  // less than a period ahead of it. The read at the close must then show
+  // the due time after every service with an ID, or one more for a service
+  // that found the emptied queue before its unlink.
+  task automatic close_episode(input int group);
+    logic [DUE_BITS-1:0] final_due;
+    logic [DUE_BITS-1:0] candidate;
+    logic [DUE_BITS-1:0] gap;
+    bit active;
+    longint start;
+    longint finish;
+    longint period;
+    longint first_time;
+    longint lag;
+    longint due_zero;
+    longint picked;
+    int count;
+    int extra;
+    longint cycles [$];
+    service_t service;
+    if (!episode_open[group]) begin
+      return;
+    end
+    read_due(group, final_due, active, start, finish);
+    episode_outputs(group, cycles);
+    episode_open[group] = 0;
+    count = cycles.size();
+    period = longint'(model.period[group]);
+    if (active) begin
+      fail($sformatf("DUE(%0d) shows the group active after its ring emptied", group));
+      return;
+    end
+    if (!anchor_taken[group]) begin
+      fail($sformatf("group %0d closed with no due time read after its activation", group));
+      return;
+    end
+
+    // Place the activation
+    first_time = cycles[0] - episode_release[group] - 1;
+    picked = -1;
+    due_zero = 0;
+    for (int s = anchor_low[group]; s <= anchor_high[group]; s++) begin
+      candidate = anchor_due[group] - DUE_BITS'(longint'(s) * period);
+      gap = DUE_BITS'(first_time) - candidate;
+      lag = longint'(gap);
+      if (lag < period) begin
+        picked = s;
+        due_zero = first_time - lag;
+      end
+    end
+    if (picked < 0) begin
+      fail($sformatf("DUE(%0d) read %0d after its activation fits no service from %0d to %0d", group,
+                     anchor_due[group], anchor_low[group], anchor_high[group]));
+      return;
+    end
+
+    // Compare the prediction with the read at the close
+    extra = -1;
+    for (int more = 0; more <= 1; more++) begin
+      if (DUE_BITS'(due_zero + longint'(count + more) * period) == final_due) begin
+        extra = more;
+      end
+    end
+    if (extra < 0) begin
+      fail($sformatf("DUE(%0d) read %0d after %0d services, predicted %0d", group, final_due, count,
+                     DUE_BITS'(due_zero + longint'(count) * period)));
+      return;
+    end
+
+    // Keep each service for the timing at the end of the run
+    for (int k = 0; k < count; k++) begin
+      service.group = group;
+      service.fall = due_zero + longint'(k) * period + episode_release[group] + 1;
+      service.output_cycle = cycles[k];
+      service.due_until = service.output_cycle;
+      services.push_back(service);
+    end
+    if (extra != 0) begin
+      service.group = group;
+      service.fall = due_zero + longint'(count) * period + episode_release[group] + 1;
+      service.output_cycle = -1;
+      service.due_until = finish;
+      services.push_back(service);
+    end
+  endtask
+
+  task automatic close_all_episodes();
+    for (int g = 0; g < GROUPS; g++) begin
+      close_episode(g);
+    end
+  endtask
+
+  // Time every uncontended decision from the cycle its group fell due to
+  // the cycle its ID was in the output register. A decision is contended
+  // when another group was due at any time in between, counted from its
+  // falling due to its own ID, or another ID was at the pins.
+  task automatic report_pin_latency();
+    longint latency;
+    longint worst;
+    longint timed;
+    longint counts [32];
+    longint agreed;
+    bit contended;
+    service_t service;
+    service_t other;
+    worst = -1;
+    timed = 0;
+    agreed = 0;
+    foreach (counts[i]) begin
+      counts[i] = 0;
+    end
+    foreach (services[i]) begin
+      service = services[i];
+      if (service.output_cycle < 0) begin
+        continue;
+      end
+      latency = service.output_cycle - service.fall;
+      if (latency < 0) begin
+        fail($sformatf("group %0d: ID at %0d before the group fell due at %0d", service.group, service.output_cycle,
+                       service.fall));
+        continue;
+      end
+      contended = 0;
+      foreach (services[j]) begin
+        other = services[j];
+        if (other.group != service.group && other.fall <= service.output_cycle && other.due_until >= service.fall) begin
+          contended = 1;
+          break;
+        end
+      end
+      foreach (id_outputs[j]) begin
+        if (id_outputs[j].output_cycle >= service.fall && id_outputs[j].output_cycle < service.output_cycle) begin
+          contended = 1;
+          break;
+        end
+      end
+      if (contended) begin
+        continue;
+      end
+      timed++;
+      if (latency < 32) begin
+        counts[latency]++;
+      end
+      if (latency > worst) begin
+        worst = latency;
+      end
+      if (latency > 14) begin
+        fail($sformatf("group %0d: %0d cycles from falling due at %0d to the output register, limit 14", service.group,
+                       latency, service.fall));
+      end
+      if (probe_latency.exists(service.output_cycle)) begin
+        agreed++;
+        if (probe_latency[service.output_cycle] != latency) begin
+          fail($sformatf("group %0d: ID at %0d timed at %0d cycles from the pins and %0d from the wheel probe",
+                         service.group, service.output_cycle, latency, probe_latency[service.output_cycle]));
+        end
+      end
+    end
+    note($sformatf("%0d uncontended decisions timed at the pins from DUE reads, worst %0d cycles", timed, worst));
+    for (int i = 0; i < 32; i++) begin
+      if (counts[i] != 0) begin
+        note($sformatf("  %0d decisions took %0d cycles", counts[i], i));
+      end
+    end
+    if (timed < 200) begin
+      fail($sformatf("only %0d uncontended decisions timed at the pins", timed));
+    end
+    if (due_timing) begin
+      note($sformatf("wheel probe: %0d uncontended decisions, worst %0d cycles, %0d of them timed at the pins too",
+                     timed_decisions, worst_due_latency, agreed));
+      if (worst_due_latency != worst) begin
+        fail($sformatf("worst latency %0d cycles from the pins and %0d from the wheel probe", worst,
+                       worst_due_latency));
+      end
+    end
+    $display("FIGURE due_latency_cycles %0d", worst);
   endtask
 
   // Handle an ID transferred at the given cycle
@@ -340,7 +618,10 @@ module hogfish_tb;
     if (due_timing && ready_mode == 0) begin
       time_decision(queue_id, seen_at - 1);
     end
-    answer.due = seen_at + longint'(answer_delay());
+    if (pin_timing && ready_mode == 0) begin
+      log_output(queue_id, activation, seen_at - 1);
+    end
+    answer.due = answer_held[queue_id] ? FAR_FUTURE : seen_at + longint'(answer_delay());
     answer.queue_id = queue_id;
     answer.length = length;
     answers.push_back(answer);
@@ -1325,6 +1606,10 @@ module hogfish_tb;
     for (int k = 1; k < packets_sent; k++) begin
       enqueue(queue_id, 64 + 32 * k);
     end
+    while (model.queue_grants[queue_id] == 0 || model.last_empty_at[queue_id] >= model.grant_time[queue_id][$]) begin
+      @(negedge clk);
+    end
+    anchor_episode(model.group[queue_id]);
     while ((model.backlog[queue_id] != 0 || notes.size() != 0 || answers.size() != 0) &&
            cycle - enqueued < 200 * longint'(packets_sent) + period * longint'(packets_sent)) begin
       @(negedge clk);
@@ -1334,6 +1619,7 @@ module hogfish_tb;
     end
     wait_cycles(100);
     log_ids = 0;
+    close_episode(model.group[queue_id]);
     grid_check(queue_id, period, offset, count, anchors, lost);
     if (anchors != 1 || lost != 0) begin
       fail($sformatf("queue %0d alone: %0d clean and %0d contended activations, expected one clean", queue_id,
@@ -1384,6 +1670,7 @@ module hogfish_tb;
     watchdog_cycles = 200000;
     power_up();
     due_timing = hogfish_probe::wheel_seen;
+    pin_timing = 1;
     for (int g = 0; g < 4; g++) begin
       set_period(g, int'(latency_period[g]));
     end
@@ -1400,10 +1687,14 @@ module hogfish_tb;
     // First activation with the wheel branch still gated off
     note("R6: first enqueue after reset");
     first_id(8, "after reset", waited);
+    anchor_episode(8);
     wait_drained(2000);
+    close_episode(8);
     wait_cycles(5000);
     first_id(8, "after idle", waited);
+    anchor_episode(8);
     wait_drained(2000);
+    close_episode(8);
 
     // The engine branch and its slot counter stop while the engine is idle,
     // so after the same core reset and sweep the first ID must take the
@@ -1414,7 +1705,9 @@ module hogfish_tb;
       wait_running(700);
       wait_cycles(1000 + longint'(gap));
       first_id(8, $sformatf("%0d cycles after the sweep", 1000 + gap), gap_waited[gap]);
+      anchor_episode(8);
       wait_drained(2000);
+      close_episode(8);
     end
     if (gap_waited[1] != gap_waited[0] || gap_waited[2] != gap_waited[0]) begin
       fail($sformatf("first ID after idle gaps of 1,000 to 1,002 cycles took %0d, %0d and %0d cycles", gap_waited[0],
@@ -1446,8 +1739,10 @@ module hogfish_tb;
         fail($sformatf("CREDIT(9) %h with the ID out at time_now %0d, expected grant outstanding and %0d bytes",
                        credit, output_time, output_time - 6));
       end
+      anchor_episode(9);
     end
     wait_drained(5000);
+    close_episode(9);
     answer_min = 0;
     answer_max = 0;
 
@@ -1479,17 +1774,28 @@ module hogfish_tb;
       sent[g] = 3;
       wait_cycles(17);
     end
-    for (int c = 0; c < 12000; c++) begin
-      @(negedge clk);
-      for (int g = 0; g < 4; g++) begin
-        while (packets[g].size() < 3 && sent[g] < 160) begin
-          enqueue(g, 64 + 16 * ((sent[g] + g) % 24));
-          sent[g]++;
+    fork
+      for (int c = 0; c < 12000; c++) begin
+        @(negedge clk);
+        for (int g = 0; g < 4; g++) begin
+          while (packets[g].size() < 3 && sent[g] < 160) begin
+            enqueue(g, 64 + 16 * ((sent[g] + g) % 24));
+            sent[g]++;
+          end
         end
       end
-    end
+      for (int g = 0; g < 4; g++) begin
+        while (model.queue_grants[g] == 0 || model.last_empty_at[g] >= model.grant_time[g][$]) begin
+          @(negedge clk);
+        end
+        anchor_episode(g);
+      end
+    join
     wait_drained(5000);
     log_ids = 0;
+    for (int g = 0; g < 4; g++) begin
+      close_episode(g);
+    end
     for (int g = 0; g < 4; g++) begin
       grid_check(g, latency_period[g], offset, count, anchors, lost);
       checked += count;
@@ -1517,22 +1823,18 @@ module hogfish_tb;
     end
     check_queues(100, GROUPS, 1);
 
-    // Report the worst due-to-output latency seen
+    // Report the worst due-to-output latency, from the pins and the probe
     if (due_timing) begin
-      note($sformatf("%0d uncontended decisions timed from falling due, worst %0d cycles", timed_decisions,
-                     worst_due_latency));
       for (int latency = 0; latency < 32; latency++) begin
         if (latency_count[latency] != 0) begin
-          note($sformatf("  %0d decisions took %0d cycles", latency_count[latency], latency));
+          note($sformatf("  wheel probe: %0d decisions took %0d cycles", latency_count[latency], latency));
         end
       end
-      if (timed_decisions < 200) begin
-        fail($sformatf("only %0d uncontended decisions timed from falling due", timed_decisions));
-      end
-      $display("FIGURE due_latency_cycles %0d", worst_due_latency);
     end else begin
-      note("no wheel probe in this netlist, so the due-to-output latency is checked at the pins only");
+      note("no wheel probe in this bench, so the latency is timed from the pins alone");
     end
+    close_all_episodes();
+    report_pin_latency();
   endtask
 
   // Stall the scheduler past 40,000 cycles
@@ -1778,6 +2080,8 @@ module hogfish_tb;
     read_check(16'h1002);
     read_check(16'h0C00);
     read_check(16'hFFFF);
+    read_check(REG_DUE_BASE + 16'(GROUPS));
+    read_check(16'h0640);
     write_register(16'h1002, 32'hFFFF_FFFF);
     write_register(REG_VERSION, 32'h0);
     write_register(16'h0440, 32'd100);
@@ -2509,6 +2813,160 @@ module hogfish_tb;
     check_queues(0, 4, 1);
     check_queues(16, 5, 1);
     check_status();
+
+    ring_collisions();
+  endtask
+
+  // Send the held answer of a queue now
+  task automatic release_answer(input int queue_id);
+    notification_t item;
+    for (int i = 0; i < answers.size(); i++) begin
+      if (answers[i].queue_id == queue_id) begin
+        item.is_dequeue = 1;
+        item.queue_id = queue_id;
+        item.length = answers[i].length;
+        notes.push_back(item);
+        answers.delete(i);
+        return;
+      end
+    end
+    fail($sformatf("no answer held for queue %0d", queue_id));
+  endtask
+
+  // Wait for the next ID of a queue
+  task automatic wait_grant(input int queue_id, input longint limit);
+    longint start;
+    longint grants;
+    start = cycle;
+    grants = model.queue_grants[queue_id];
+    while (model.queue_grants[queue_id] == grants && cycle - start < limit) begin
+      @(negedge clk);
+    end
+    if (model.queue_grants[queue_id] == grants) begin
+      fail($sformatf("no ID for queue %0d within %0d cycles", queue_id, limit));
+    end
+  endtask
+
+  task automatic wait_answer_held(input int queue_id, input longint limit);
+    longint start;
+    start = cycle;
+    while (!model.answer_pending[queue_id] && cycle - start < limit) begin
+      @(negedge clk);
+    end
+    if (!model.answer_pending[queue_id]) begin
+      fail($sformatf("no ID for queue %0d within %0d cycles", queue_id, limit));
+    end
+  endtask
+
+  // Wait until queues hold nothing and their unlinks have executed
+  task automatic wait_queues_empty(input int first, input int count, input longint limit);
+    longint start;
+    bit busy;
+    start = cycle;
+    do begin
+      @(negedge clk);
+      busy = notes.size() != 0;
+      for (int q = first; q < first + count; q++) begin
+        busy |= model.backlog[q] != 0 || model.answer_pending[q] || packets[q].size() != 0;
+      end
+    end while (busy && cycle - start < limit);
+    if (busy) begin
+      fail($sformatf("queues %0d to %0d not served and emptied within %0d cycles", first, first + count - 1, limit));
+    end
+    wait_cycles(60);
+  endtask
+
+  // Collide ring operations with the decisions of groups decided every 6
+  // cycles, every second slot. Offsets from an ID of a busy queue move the
+  // operations across both slots and all three cycles. A broken ring shows
+  // as a queue that is never served again, an ID for a queue with no
+  // backlog, or a queue that cannot be linked again.
+  int last_queue [3] = '{28, 33, 35};
+
+  task automatic ring_collisions();
+    for (int g = 12; g < 15; g++) begin
+      set_period(g, 6);
+    end
+    configure_queues(24, 4, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 12, 1);
+    configure_queues(28, 2, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 13, 1);
+    configure_queues(30, 3, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 14, 1);
+    set_period(29, 6);
+    set_period(41, 6);
+    configure_queues(33, 2, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 29, 1);
+    configure_queues(35, 2, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 41, 1);
+    confirm_writes();
+    answer_min = 0;
+    answer_max = 0;
+    model.start_liveness(cycle, 1500);
+
+    // Two links into a ring of one queue under its decisions (rule 4)
+    note("collisions: links of 31 and 32 into the ring of queue 30");
+    for (int offset = 0; offset < 12; offset++) begin
+      while (packets[30].size() < 4) begin
+        enqueue(30, 64);
+      end
+      wait_grant(30, 500);
+      wait_cycles(longint'(offset));
+      enqueue(31, 64);
+      enqueue(32, 64);
+      wait_queues_empty(31, 2, 2000);
+    end
+    wait_queues_empty(30, 1, 2000);
+
+    // Ring 24, 25, 26 with 24 kept busy. Unlink 25 alone, then link 27
+    // (the served head in the slot of its decision, tail cancel), or unlink
+    // 25 and its successor 26 in consecutive slots, then link 27 (rule 1).
+    note("collisions: unlinks of 25 and 26 in the ring of queue 24, then a link of 27");
+    answer_held[25] = 1;
+    answer_held[26] = 1;
+    enqueue(24, 64);
+    wait_grant(24, 500);
+    for (int offset = 0; offset < 36; offset++) begin
+      while (packets[24].size() < 4) begin
+        enqueue(24, 64);
+      end
+      enqueue(25, 64);
+      enqueue(26, 64);
+      wait_answer_held(25, 1000);
+      wait_answer_held(26, 1000);
+      wait_grant(24, 500);
+      wait_cycles(longint'(offset % 18));
+      release_answer(25);
+      if (offset >= 18) begin
+        release_answer(26);
+      end
+      enqueue(27, 64);
+      if (offset < 18) begin
+        wait_cycles(40);
+        release_answer(26);
+      end
+      wait_queues_empty(25, 3, 2000);
+    end
+    answer_held[25] = 0;
+    answer_held[26] = 0;
+    wait_queues_empty(24, 1, 2000);
+
+    // The last queue of a ring unlinked, then a link into the emptied ring
+    // in the next slot, while the group is still a winner. Groups 13, 29
+    // and 41 enter the last stage of the tournament as three different
+    // candidates.
+    foreach (last_queue[i]) begin
+      note($sformatf("collisions: unlink of %0d, the last queue of its ring, then a link of %0d", last_queue[i],
+                     last_queue[i] + 1));
+      answer_held[last_queue[i]] = 1;
+      for (int offset = 0; offset < 12; offset++) begin
+        enqueue(last_queue[i], 64);
+        wait_answer_held(last_queue[i], 1000);
+        wait_cycles(20 + longint'(offset));
+        release_answer(last_queue[i]);
+        enqueue(last_queue[i] + 1, 64);
+        wait_queues_empty(last_queue[i], 2, 2000);
+      end
+      answer_held[last_queue[i]] = 0;
+    end
+    model.stop_liveness();
+    check_queues(24, 13, 1);
+    check_status();
   endtask
 
   // Reactivate groups after long idle
@@ -2719,6 +3177,14 @@ module hogfish_tb;
     gap_baseline_max = 0;
     gap_baseline = 0;
     due_timing = 0;
+    pin_timing = 0;
+    foreach (answer_held[q]) begin
+      answer_held[q] = 0;
+    end
+    foreach (episode_open[g]) begin
+      episode_open[g] = 0;
+      anchor_taken[g] = 0;
+    end
     timed_decisions = 0;
     worst_due_latency = -1;
     wheel_gate_cycles = 0;
