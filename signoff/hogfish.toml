@@ -127,3 +127,48 @@ sources.VDD = [["TopMetal2", 313.4, 1551.34], ["TopMetal2", 940.1, 1551.34], ["T
                ["TopMetal2", 313.4, 39.34], ["TopMetal2", 940.1, 39.34], ["TopMetal2", 1566.7, 39.34]]
 sources.VSS = [["TopMetal2", 313.4, 1618.94], ["TopMetal2", 940.1, 1618.94], ["TopMetal2", 1566.7, 1618.94],
                ["TopMetal2", 313.4, 31.34], ["TopMetal2", 940.1, 31.34], ["TopMetal2", 1566.7, 31.34]]
+
+# Design review fixes, each undone by one patch and caught by the run named
+[[fault]]
+patch = "tests/cases/faults/ring_view_forward.patch"
+fails = "bench:run/test=ring_hazards"
+
+[[fault]]
+patch = "tests/cases/faults/credit_bypass.patch"
+fails = "bench:run/test=ring_hazards"
+
+[[fault]]
+patch = "tests/cases/faults/timestamp_forward.patch"
+fails = "bench:run/test=ring_hazards"
+
+[[fault]]
+patch = "tests/cases/faults/due_clamp.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/cases/faults/grant_outstanding.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/cases/faults/dequeue_clamp.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/cases/faults/enable_ahead.patch"
+fails = "bench:run/test=latency"
+
+[[fault]]
+patch = "tests/cases/faults/emptied_exclusion.patch"
+fails = "bench:run/test=ring_hazards"
+
+[[fault]]
+patch = "tests/cases/faults/link_word_forward.patch"
+fails = "bench:run/test=ring_hazards"
+
+[[fault]]
+patch = "tests/cases/faults/next_link_forward.patch"
+fails = "bench:run/test=ring_hazards"
+
+[[fault]]
+patch = "tests/cases/faults/tail_cancel.patch"
+fails = "bench:run/test=ring_hazards"
