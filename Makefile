@@ -246,12 +246,26 @@ ci-equiv: equiv
 
 ci-early: early
 
-# The whole sign-off from a clean checkout, with the project's own checks
+# The whole sign-off from a clean checkout, with the project's own checks; every
+# step runs even when an earlier one fails, and the last line counts them
+SIGNOFF_ARGS ?=
+SIGNOFF_STEPS := signoff-run signoff-dft power-ratio current-density check-floorplan check-views
+
 signoff: final views
-	signoff run signoff/hogfish.toml
-	$(MAKE) test-dft DFT=build/dft/final DFT_NETLIST=$(BUILD)/final/final.v
-	$(MAKE) power-ratio current-density
-	$(MAKE) check-floorplan
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "Signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "Signoff: $$step FAILED"; fi; \
+	done; \
+	echo "Signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: signoff-run signoff-dft
+signoff-run:
+	signoff run signoff/hogfish.toml $(SIGNOFF_ARGS)
+
+signoff-dft:
+	$(MAKE) --no-print-directory test-dft DFT=build/dft/final DFT_NETLIST=$(BUILD)/final/final.v
 
 clean-phys:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/eco $(BUILD)/global_route $(BUILD)/route $(BUILD)/final $(BUILD)/views

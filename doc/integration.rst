@@ -11,7 +11,7 @@ features. Ports, protocols and registers are in *Hogfish-SHP Interface*.
 
 The pin map, supply taps, clock tables, port budgets and TAP instructions
 below are written by ``scripts/integration_tables.py`` from the hand-off views
-of the routed layout of commit e15cc9b. Regenerate them after every rebuild.
+of the routed layout of commit 97394f9. Regenerate them after every rebuild.
 
 .. end generated source
 
@@ -125,95 +125,95 @@ Pin                    Dir     Edge   Layer   x (um)    y (um)
 ``scan_in[1]``         input   west   Metal3  0.360     276.780
 ``scan_in[0]``         input   west   Metal3  0.360     559.860
 ``scan_en``            input   west   Metal3  0.360     560.700
-``clk``                input   west   Metal3  0.360     1123.500
-``rst_n``              input   west   Metal3  0.360     1332.660
+``clk``                input   west   Metal3  0.360     866.460
+``rst_n``              input   west   Metal3  0.360     1390.620
 ``notify_valid``       input   west   Metal3  0.360     1423.380
-``notify_length[13]``  input   west   Metal3  0.360     1424.220
-``notify_length[2]``   input   west   Metal3  0.360     1425.060
-``notify_length[3]``   input   west   Metal3  0.360     1425.900
-``notify_queue[1]``    input   west   Metal3  0.360     1426.740
-``notify_queue[8]``    input   west   Metal3  0.360     1427.580
-``notify_length[9]``   input   west   Metal3  0.360     1428.420
-``notify_ready``       output  west   Metal3  0.360     1429.260
-``notify_queue[6]``    input   west   Metal3  0.360     1430.100
-``notify_length[0]``   input   west   Metal3  0.360     1430.940
-``notify_length[12]``  input   west   Metal3  0.360     1431.780
-``notify_length[5]``   input   west   Metal3  0.360     1432.620
-``notify_queue[2]``    input   west   Metal3  0.360     1433.460
-``notify_queue[7]``    input   west   Metal3  0.360     1434.300
-``notify_length[7]``   input   west   Metal3  0.360     1435.140
-``notify_dequeue``     input   west   Metal3  0.360     1435.980
-``notify_length[4]``   input   west   Metal3  0.360     1436.820
-``notify_length[11]``  input   west   Metal3  0.360     1437.660
-``notify_queue[0]``    input   west   Metal3  0.360     1438.500
+``notify_length[8]``   input   west   Metal3  0.360     1424.220
+``notify_length[12]``  input   west   Metal3  0.360     1425.060
+``notify_length[1]``   input   west   Metal3  0.360     1425.900
+``notify_length[13]``  input   west   Metal3  0.360     1426.740
+``notify_queue[6]``    input   west   Metal3  0.360     1427.580
+``notify_length[5]``   input   west   Metal3  0.360     1428.420
+``notify_length[3]``   input   west   Metal3  0.360     1429.260
+``notify_length[0]``   input   west   Metal3  0.360     1430.100
+``notify_dequeue``     input   west   Metal3  0.360     1430.940
+``notify_length[7]``   input   west   Metal3  0.360     1431.780
+``notify_ready``       output  west   Metal3  0.360     1432.620
+``notify_queue[1]``    input   west   Metal3  0.360     1433.460
+``notify_queue[8]``    input   west   Metal3  0.360     1434.300
+``notify_queue[2]``    input   west   Metal3  0.360     1435.140
+``notify_length[4]``   input   west   Metal3  0.360     1435.980
+``notify_length[11]``  input   west   Metal3  0.360     1436.820
+``notify_length[10]``  input   west   Metal3  0.360     1437.660
+``notify_queue[3]``    input   west   Metal3  0.360     1438.500
 ``notify_length[6]``   input   west   Metal3  0.360     1439.340
-``notify_queue[3]``    input   west   Metal3  0.360     1440.180
-``notify_length[1]``   input   west   Metal3  0.360     1441.020
-``notify_length[10]``  input   west   Metal3  0.360     1441.860
-``notify_length[8]``   input   west   Metal3  0.360     1442.700
+``notify_queue[0]``    input   west   Metal3  0.360     1440.180
+``notify_length[2]``   input   west   Metal3  0.360     1441.020
+``notify_length[9]``   input   west   Metal3  0.360     1441.860
+``notify_queue[4]``    input   west   Metal3  0.360     1442.700
 ``notify_queue[5]``    input   west   Metal3  0.360     1443.540
-``notify_queue[4]``    input   west   Metal3  0.360     1444.380
-``ring_in_valid``      input   north  Metal2  732.960   1632.600
-``ring_out_data[0]``   output  north  Metal2  733.920   1632.600
-``ring_out_data[10]``  output  north  Metal2  734.880   1632.600
-``ring_out_data[13]``  output  north  Metal2  735.840   1632.600
-``ring_out_data[14]``  output  north  Metal2  736.800   1632.600
-``ring_out_data[11]``  output  north  Metal2  737.760   1632.600
-``ring_out_data[15]``  output  north  Metal2  738.720   1632.600
-``ring_out_data[1]``   output  north  Metal2  739.680   1632.600
-``ring_out_data[2]``   output  north  Metal2  740.640   1632.600
-``ring_out_data[3]``   output  north  Metal2  741.600   1632.600
-``ring_out_data[4]``   output  north  Metal2  742.560   1632.600
-``ring_out_data[12]``  output  north  Metal2  743.520   1632.600
-``ring_out_data[5]``   output  north  Metal2  744.480   1632.600
-``ring_out_data[6]``   output  north  Metal2  745.440   1632.600
-``ring_out_data[7]``   output  north  Metal2  746.400   1632.600
-``ring_out_data[8]``   output  north  Metal2  747.360   1632.600
-``ring_in_data[14]``   input   north  Metal2  748.320   1632.600
-``ring_in_data[10]``   input   north  Metal2  749.280   1632.600
-``ring_in_data[13]``   input   north  Metal2  750.240   1632.600
-``ring_out_data[9]``   output  north  Metal2  751.200   1632.600
-``ring_in_data[15]``   input   north  Metal2  752.160   1632.600
-``ring_in_data[6]``    input   north  Metal2  753.120   1632.600
-``ring_in_data[12]``   input   north  Metal2  754.080   1632.600
-``ring_in_data[11]``   input   north  Metal2  755.040   1632.600
-``ring_in_data[4]``    input   north  Metal2  756.000   1632.600
-``ring_in_data[5]``    input   north  Metal2  756.960   1632.600
-``ring_in_data[1]``    input   north  Metal2  757.920   1632.600
-``ring_in_data[3]``    input   north  Metal2  758.880   1632.600
-``ring_in_data[7]``    input   north  Metal2  759.840   1632.600
-``ring_in_data[0]``    input   north  Metal2  760.800   1632.600
-``ring_in_data[9]``    input   north  Metal2  761.760   1632.600
-``ring_in_data[8]``    input   north  Metal2  762.720   1632.600
-``ring_in_data[2]``    input   north  Metal2  763.680   1632.600
+``notify_queue[7]``    input   west   Metal3  0.360     1444.380
+``ring_in_data[10]``   input   north  Metal2  732.960   1632.600
+``ring_in_data[11]``   input   north  Metal2  733.920   1632.600
+``ring_in_data[13]``   input   north  Metal2  734.880   1632.600
+``ring_in_data[15]``   input   north  Metal2  735.840   1632.600
+``ring_in_data[8]``    input   north  Metal2  736.800   1632.600
+``ring_in_data[9]``    input   north  Metal2  737.760   1632.600
+``ring_in_valid``      input   north  Metal2  738.720   1632.600
+``ring_out_data[0]``   output  north  Metal2  739.680   1632.600
+``ring_out_data[10]``  output  north  Metal2  740.640   1632.600
+``ring_out_data[11]``  output  north  Metal2  741.600   1632.600
+``ring_out_data[12]``  output  north  Metal2  742.560   1632.600
+``ring_out_data[13]``  output  north  Metal2  743.520   1632.600
+``ring_in_data[14]``   input   north  Metal2  744.480   1632.600
+``ring_in_data[12]``   input   north  Metal2  745.440   1632.600
+``ring_out_data[14]``  output  north  Metal2  746.400   1632.600
+``ring_out_data[15]``  output  north  Metal2  747.360   1632.600
+``ring_in_data[2]``    input   north  Metal2  748.320   1632.600
+``ring_in_data[6]``    input   north  Metal2  749.280   1632.600
+``ring_in_data[5]``    input   north  Metal2  750.240   1632.600
+``ring_out_data[1]``   output  north  Metal2  751.200   1632.600
+``ring_out_data[2]``   output  north  Metal2  752.160   1632.600
+``ring_out_data[3]``   output  north  Metal2  753.120   1632.600
+``ring_in_data[0]``    input   north  Metal2  754.080   1632.600
+``ring_in_data[3]``    input   north  Metal2  755.040   1632.600
+``ring_in_data[1]``    input   north  Metal2  756.000   1632.600
+``ring_in_data[4]``    input   north  Metal2  756.960   1632.600
+``ring_in_data[7]``    input   north  Metal2  757.920   1632.600
+``ring_out_data[4]``   output  north  Metal2  758.880   1632.600
+``ring_out_data[5]``   output  north  Metal2  759.840   1632.600
+``ring_out_data[6]``   output  north  Metal2  760.800   1632.600
+``ring_out_data[7]``   output  north  Metal2  761.760   1632.600
+``ring_out_data[8]``   output  north  Metal2  762.720   1632.600
+``ring_out_data[9]``   output  north  Metal2  763.680   1632.600
 ``ring_out_valid``     output  north  Metal2  764.640   1632.600
-``ring_clk``           input   north  Metal2  773.280   1632.600
-``ring_rst_n``         input   north  Metal2  822.240   1632.600
-``tms``                input   north  Metal2  859.680   1632.600
-``tdo``                output  north  Metal2  862.560   1632.600
-``trst_n``             input   north  Metal2  863.520   1632.600
-``tck``                input   north  Metal2  865.440   1632.600
-``tdi``                input   north  Metal2  868.320   1632.600
-``tdo_enable``         output  north  Metal2  871.200   1632.600
-``eligible_queue[4]``  output  east   Metal3  1879.800  232.260
-``eligible_queue[1]``  output  east   Metal3  1879.800  236.460
-``eligible_queue[7]``  output  east   Metal3  1879.800  238.140
-``eligible_queue[8]``  output  east   Metal3  1879.800  249.900
-``eligible_queue[3]``  output  east   Metal3  1879.800  251.580
-``eligible_ready``     input   east   Metal3  1879.800  254.100
-``eligible_queue[0]``  output  east   Metal3  1879.800  259.980
-``eligible_queue[5]``  output  east   Metal3  1879.800  262.500
-``eligible_queue[2]``  output  east   Metal3  1879.800  266.700
-``eligible_queue[6]``  output  east   Metal3  1879.800  267.540
-``eligible_valid``     output  east   Metal3  1879.800  505.260
-``scan_out[2]``        output  east   Metal3  1879.800  884.940
-``scan_out[4]``        output  east   Metal3  1879.800  887.460
-``scan_out[7]``        output  east   Metal3  1879.800  889.980
-``scan_out[6]``        output  east   Metal3  1879.800  892.500
-``scan_out[0]``        output  east   Metal3  1879.800  894.180
-``scan_out[3]``        output  east   Metal3  1879.800  895.860
-``scan_out[5]``        output  east   Metal3  1879.800  896.700
-``scan_out[1]``        output  east   Metal3  1879.800  898.380
+``ring_rst_n``         input   north  Metal2  765.600   1632.600
+``ring_clk``           input   north  Metal2  766.560   1632.600
+``tms``                input   north  Metal2  790.560   1632.600
+``tdo``                output  north  Metal2  793.440   1632.600
+``tdo_enable``         output  north  Metal2  801.120   1632.600
+``trst_n``             input   north  Metal2  804.960   1632.600
+``tck``                input   north  Metal2  811.680   1632.600
+``tdi``                input   north  Metal2  815.520   1632.600
+``eligible_queue[4]``  output  east   Metal3  1879.800  242.340
+``eligible_queue[3]``  output  east   Metal3  1879.800  243.180
+``eligible_queue[7]``  output  east   Metal3  1879.800  247.380
+``eligible_queue[5]``  output  east   Metal3  1879.800  256.620
+``eligible_queue[8]``  output  east   Metal3  1879.800  260.820
+``eligible_ready``     input   east   Metal3  1879.800  262.500
+``eligible_queue[1]``  output  east   Metal3  1879.800  269.220
+``eligible_queue[0]``  output  east   Metal3  1879.800  270.060
+``eligible_queue[2]``  output  east   Metal3  1879.800  274.260
+``eligible_queue[6]``  output  east   Metal3  1879.800  277.620
+``eligible_valid``     output  east   Metal3  1879.800  543.900
+``scan_out[6]``        output  east   Metal3  1879.800  879.900
+``scan_out[4]``        output  east   Metal3  1879.800  881.580
+``scan_out[3]``        output  east   Metal3  1879.800  882.420
+``scan_out[5]``        output  east   Metal3  1879.800  884.100
+``scan_out[2]``        output  east   Metal3  1879.800  885.780
+``scan_out[0]``        output  east   Metal3  1879.800  887.460
+``scan_out[1]``        output  east   Metal3  1879.800  889.140
+``scan_out[7]``        output  east   Metal3  1879.800  890.820
 =====================  ======  =====  ======  ========  ========
 
 .. end generated pin-map
@@ -265,12 +265,12 @@ the slow corner.
 ============  ======  ======================  ====================  =========
 Clock         Corner  Earliest register (ns)  Latest register (ns)  Skew (ns)
 ============  ======  ======================  ====================  =========
-``clk``       slow    2.031                   2.219                 0.188
-``clk``       fast    0.887                   0.972                 0.085
-``ring_clk``  slow    2.208                   2.215                 0.007
-``ring_clk``  fast    0.925                   0.929                 0.004
-``tck``       slow    0.395                   0.398                 0.003
-``tck``       fast    0.174                   0.175                 0.002
+``clk``       slow    1.985                   2.195                 0.210
+``clk``       fast    0.859                   0.968                 0.109
+``ring_clk``  slow    2.037                   2.046                 0.009
+``ring_clk``  fast    0.850                   0.853                 0.003
+``tck``       slow    0.391                   0.394                 0.002
+``tck``       fast    0.171                   0.174                 0.003
 ============  ======  ======================  ====================  =========
 
 Each clock branch, by the kind of sink, with the mean insertion delay and the
@@ -280,22 +280,22 @@ spread between its first and last sink:
 Branch    Sinks     Count  Mean slow (ns)  Spread slow (ns)  Mean fast (ns)
 Spread fast (ns)
 ========  ========  =====  ==============  ================  ==============  ================
-always    register  250    2.126           0.149             0.915
-0.062
-always    macro     2      1.218           0.000             0.534
+always    register  250    2.060           0.182             0.890
+0.068
+always    macro     2      1.171           0.000             0.510
 0.000
-ring_clk  register  146    2.212           0.007             0.927
-0.004
-tck       register  79     0.396           0.003             0.174
-0.002
-bist      register  35     2.134           0.013             0.926
-0.006
-engine    register  3389   2.084           0.127             0.919
-0.048
-engine    macro     34     1.198           0.050             0.537
-0.027
-wheel     register  1748   2.174           0.070             0.955
-0.033
+ring_clk  register  146    2.042           0.009             0.851
+0.003
+tck       register  79     0.392           0.002             0.173
+0.003
+bist      register  35     2.064           0.008             0.890
+0.008
+engine    register  3259   2.063           0.123             0.906
+0.063
+engine    macro     34     1.154           0.067             0.520
+0.041
+wheel     register  2210   2.130           0.105             0.939
+0.061
 ========  ========  =====  ==============  ================  ==============  ================
 
 .. end generated clock-tables
