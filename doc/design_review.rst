@@ -24,11 +24,14 @@ end with ``BENCH PASS``.
        back its stale copy with head A. A is served twice, B is skipped, and a
        later link can drop A from the ring while it still has packets.
      - high
-     - Group lock from descriptor read to the write of descriptor, tail and
-       due time. Locked groups are masked in the tournament and ring
-       operations on them wait.
+     - Heads and tails of the rings in flops, and decisions and ring
+       operations of one group in a fixed order within the slot. The head and
+       tail that a decision writes are forwarded into the view of the ring
+       operation in the same cycle (the group lock of the first design was
+       replaced by this order, see Third review).
      - ``ring_hazards`` (link, unlink and move aimed at the group being
-       decided at each phase offset, ring checked after each).
+       decided at each phase offset, ring checked after each). Fault
+       ``ring_view_forward``.
    * - R2
      - The credit read-modify-write takes longer than the bypass covers. A
        dequeue for queue 17 reads the credit while a decision for 17 is still
@@ -126,8 +129,8 @@ end with ``BENCH PASS``.
 Second review
 =============
 
-A second review of the plan raised six more cases. Five are fixed by the
-design rules in *Hogfish-SHP Specification*. Case 2 is open.
+A second review of the plan raised six more cases. All six are fixed by the
+design rules in *Hogfish-SHP Specification* and *Hogfish-SHP Engine Pipeline*.
 
 .. list-table::
    :header-rows: 1
@@ -151,9 +154,13 @@ design rules in *Hogfish-SHP Specification*. Case 2 is open.
      - With all queues in one group, each decision and ring operation
        takes the same group lock, and they run one after the other instead
        of one of each per slot.
-     - open
-     - Not required to be fixed now. The rate is recorded.
-     - ``one_group``, figure ``one_group_ops_per_kcycle``
+     - fixed
+     - Ring heads in flops beside the tails, no lock, and head, tail and link
+       words in flight forwarded, so one group takes a ring operation in
+       every slot beside its decisions. Shortest period lowered to 6 cycles.
+     - ``one_group`` asserts that ``notify_ready`` never falls and that
+       ``one_group_ops_per_kcycle`` is at least 248 (249.3 measured).
+       Faults ``link_word_forward``, ``next_link_forward``, ``tail_cancel``.
    * - 3
      - During a long stall no group is served. The due-time limit applied at
        service does not act, and due times wrap.
@@ -173,9 +180,10 @@ design rules in *Hogfish-SHP Specification*. Case 2 is open.
      - A ring operation that opens a group while a winner for that group is
        already in the tournament reproduces R1.
      - fixed
-     - The ring operation masks the group at tournament entry first and
-       waits for older winners.
-     - ``ring_hazards``
+     - A winner reads the head and active bit of its group after every ring
+       operation ahead of it has committed, and the last tournament stage
+       leaves out a group that the ring operation just ahead deactivated.
+     - ``ring_hazards``. Fault ``emptied_exclusion``.
    * - 6
      - An asynchronous core reset during a P or D write can move a macro pin
        inside its setup or hold window and corrupt a profile or period that
@@ -188,10 +196,66 @@ design rules in *Hogfish-SHP Specification*. Case 2 is open.
        and the rule is held by the structure: no asynchronous reset reaches
        a register that drives a pin of P or D.
 
-Case 2 is the only open case. A group can be served only once per lock window,
-so the ``one_group`` run shows the worst case for ring operation capacity. Its
-figure ``one_group_ops_per_kcycle`` is the record for this case and for R3,
-against the 333 per 1,000 cycles that one ring operation per slot would give.
 Every CREDIT read of the testbench is checked against the range that the
 reference model allows, and the ``latency`` run is repeated on the final
-netlist by the gate-level simulation.
+netlist by the gate-level simulation. Each fix of both reviews is also planted
+back, undone, as a ``[[fault]]`` of the sign-off configuration, which names the
+run that must fail.
+
+Third review
+============
+
+Case 2 changed the architecture, so the new group server and ring-operation
+pipeline were reviewed before their RTL, from the requirements, the
+specification and the change alone, with collisions worked cycle by cycle.
+The review found four faults. All were fixed before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - Group g holds ring {5}. A ring operation unlinks 5 while a decision
+       that won g is dropped as inactive. The next link into g takes the
+       dropped decision's stale head and tail from the forwarding path, so
+       queue 30 is never served and queue 5 stays marked linked in no ring.
+     - high
+     - A decision is never dropped after its accept, so every forward comes
+       from a decision that writes. The case that needed the drop is covered
+       by T2.
+     - ``ring_hazards`` (last-queue unlink then link on groups 13, 29 and
+       41, each at 12 to 18 phase offsets). Fault ``ring_view_forward``.
+   * - T2
+     - Group g (ring {5}, lateness 10) beats group h (lateness 4). The ring
+       operation just ahead empties g, the decision on g is lost and h is
+       served a slot late, so decisions fall below one per slot.
+     - medium
+     - The last tournament stage leaves out a group that the ring operation
+       just ahead deactivated, and one of the other candidates is accepted.
+     - ``ring_hazards`` (last-queue unlink in the slot of a decision).
+       ``workload`` keeps 333.3 decisions per 1,000 cycles. Fault
+       ``emptied_exclusion``.
+   * - T3
+     - Without the lock, a decision on the emptied group still writes the
+       credit after the last unlink, so the engine clock stops one cycle later
+       than the wake-up table assumed and the first ID after an idle enqueue
+       comes one cycle earlier.
+     - low
+     - The engine clock request stays up in cycle 1 of every slot, so a
+       stopped engine always holds slot cycle 0 and the wake-up takes exactly
+       31 cycles from the accepting edge.
+     - Not asserted to the cycle at the pins. ``latency`` bounds the first
+       ID after reset and after idle and times each activation to its ID
+       from ``DUE(g)`` reads. Fault ``enable_ahead``.
+   * - T4
+     - Four statements of the documents still described the group lock, at
+       most one ring operation between two decisions, a sweep of the
+       descriptors, and a move placed only when the group differs.
+     - low
+     - Documents corrected.
+     - None needed.
