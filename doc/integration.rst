@@ -277,25 +277,16 @@ Each clock branch, by the kind of sink, with the mean insertion delay and the
 spread between its first and last sink:
 
 ========  ========  =====  ==============  ================  ==============  ================
-Branch    Sinks     Count  Mean slow (ns)  Spread slow (ns)  Mean fast (ns)
-Spread fast (ns)
+Branch    Sinks     Count  Mean slow (ns)  Spread slow (ns)  Mean fast (ns)  Spread fast (ns)
 ========  ========  =====  ==============  ================  ==============  ================
-always    register  250    2.060           0.182             0.890
-0.068
-always    macro     2      1.171           0.000             0.510
-0.000
-ring_clk  register  146    2.042           0.009             0.851
-0.003
-tck       register  79     0.392           0.002             0.173
-0.003
-bist      register  35     2.064           0.008             0.890
-0.008
-engine    register  3259   2.063           0.123             0.906
-0.063
-engine    macro     34     1.154           0.067             0.520
-0.041
-wheel     register  2210   2.130           0.105             0.939
-0.061
+always    register  250    2.060           0.182             0.890           0.068
+always    macro     2      1.171           0.000             0.510           0.000
+ring_clk  register  146    2.042           0.009             0.851           0.003
+tck       register  79     0.392           0.002             0.173           0.003
+bist      register  35     2.064           0.008             0.890           0.008
+engine    register  3259   2.063           0.123             0.906           0.063
+engine    macro     34     1.154           0.067             0.520           0.041
+wheel     register  2210   2.130           0.105             0.939           0.061
 ========  ========  =====  ==============  ================  ==============  ================
 
 .. end generated clock-tables
@@ -336,8 +327,7 @@ Delays are given as max / min in ns outside the block, with the clock they
 count from.
 
 =======================  ===  ===================  ===================  ===================  ===================
-Port                     Dir  func                 shift
-capture              mbist
+Port                     Dir  func                 shift                capture              mbist
 =======================  ===  ===================  ===================  ===================  ===================
 ``clk``                  in   clock 8.333 ns       clock 50 ns          clock 8.333 ns       clock 8.333 ns
 ``rst_n``                in   async, max 8.333 ns  async, max 8.333 ns  async, max 8.333 ns  async, max 8.333 ns
@@ -397,15 +387,11 @@ shift least significant bit first.
 ====  ================  =======  =============  ===============================================================
 Code  Instruction       DR bits  Captures       Effect
 ====  ================  =======  =============  ===============================================================
-0001  ``IDCODE``        32       32'h1485_3001  Selected after Test-Logic-
-Reset.
-1000  ``SCAN_MODE``     1        0              Sets ``test_mode`` while
-current. The core hold follows.
+0001  ``IDCODE``        32       32'h1485_3001  Selected after Test-Logic-Reset.
+1000  ``SCAN_MODE``     1        0              Sets ``test_mode`` while current. The core hold follows.
 1001  ``MBIST_RUN``     1        0              Starts MBIST at Update-IR.
-1010  ``MBIST_STATUS``  12       status         Reads done [0], fail [1] and
-the fail bit of each macro [11:2].
-1111  ``BYPASS``        1        0              None. Every unlisted code
-selects it too.
+1010  ``MBIST_STATUS``  12       status         Reads done [0], fail [1] and the fail bit of each macro [11:2].
+1111  ``BYPASS``        1        0              None. Every unlisted code selects it too.
 ====  ================  =======  =============  ===============================================================
 
 .. end generated tap-instructions

@@ -191,7 +191,8 @@ def blocks(views, commit):
 def render(name, lines):
     wrapped = []
     for line in lines:
-        wrapped += textwrap.wrap(line, 78) if line and not line.startswith(("=", "``")) else [line]
+        table_row = re.match(r"^\S.*\S {2,}\S", line) is not None
+        wrapped += textwrap.wrap(line, 78) if line and not table_row and not line.startswith(("=", "``")) else [line]
     return [f".. begin generated {name}", "", *wrapped, "", f".. end generated {name}"]
 
 
