@@ -30,13 +30,13 @@ macro get one strap of each net) join the Metal4 pins to TopMetal1. The second
 pass keeps those wires as an existing grid and adds the Metal5 straps over the
 rows, each pair over a VSS rail and the VDD rail one row up, joined to TopMetal1.
 
-=========================================== ================= =================
+=========================================== ================== =================
 Grid                                        Remaining channels check_power_grid
-=========================================== ================= =================
-One grid, rails joined to TopMetal1         71                not reached
-One grid, rails also joined to Metal5       23                not reached
-Two passes (``flow/power.tcl``)             0                 VDD and VSS clean
-=========================================== ================= =================
+=========================================== ================== =================
+One grid, rails joined to TopMetal1         71                 not reached
+One grid, rails also joined to Metal5       23                 not reached
+Two passes (``flow/power.tcl``)             0                  VDD and VSS clean
+=========================================== ================== =================
 
 Not checked
 -----------

@@ -26,15 +26,15 @@ Spine gap
 Every wire between the bands passes the spine gap (271 um wide). Two trials to
 thin it out were rejected:
 
-============================================ ============= =====================
-Trial                                        Overflow      Setup as routed
-============================================ ============= =====================
-Soft placement blockage over the gap         11,630 tracks -8.03 ns
+============================================ ================================= =====================
+Trial                                        Overflow                          Setup as routed
+============================================ ================================= =====================
+Soft placement blockage over the gap         11,630 tracks                     -8.03 ns
 Units held to their band by regions          does not route (1,720 nets cross)
-Reserve 0.3 on Metal1-3, 0.15 above          6,063 tracks  -1.42 ns
-Reserve 0.2 on Metal1-3, 0.1 above           3,174 tracks  -0.66 ns
-Reserve 0.1 on Metal1-3, 0.05 above          1,534 tracks  -0.85 ns
-============================================ ============= =====================
+Reserve 0.3 on Metal1-3, 0.15 above          6,063 tracks                      -1.42 ns
+Reserve 0.2 on Metal1-3, 0.1 above           3,174 tracks                      -0.66 ns
+Reserve 0.1 on Metal1-3, 0.05 above          1,534 tracks                      -0.85 ns
+============================================ ================================= =====================
 
 The blockage drove the cells that join the bands out of the gap and lengthened
 their wires. The regions (registers of each unit and their input logic held to
