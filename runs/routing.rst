@@ -95,7 +95,7 @@ No buffer at ``scan_en``            ``buffer_ports`` skips an input held by    `
                                     case analysis                              in ``flow/place.tcl``
 Slew at 9 D pins (1.185 ns against  Buffer trees that repair built on tie      ``flow/ties.tcl``: 825 buffers
 0.595) and load at 2 to 4 pins      nets, which timing treats as constant and  and inverters on constant nets
-(305 fF against 300)                never sizes; long wires round D at the      replaced by one tie cell a load;
+(305 fF against 300)                never sizes; long wires round D at the     replaced by one tie cell a load;
                                     limit at nominal RC                        25% slew and load margin at the
                                                                                global routes
 =================================== ========================================== ================================
