@@ -3,40 +3,40 @@ Timing exceptions
 
 The block is timed in four modes (func, shift, capture and mbist), each from
 its own SDC in ``constraints/``, which sources the shared
-``hogfish_common.sdc``. The third whole sign-off counted 27 exceptions over the
-four files, covering 7,750 of 60,397 timed endpoints:
+``hogfish_common.sdc``. The whole sign-off of the released layout counts 29
+exceptions over the four files, covering 9,162 of 64,901 timed endpoints::
 
-::
+    PASS  exceptions   3 of 3 items passed
+            reasons pass 0 of 29 exceptions have no reason (a comment of three words or more right above or after it, or -comment)
+            paths pass 0 of 29 exceptions match no path in any mode
+            blanket pass none
+    figures: timed_endpoints=64901 exceptions=29 excepted_endpoints=9162
 
-    PASS  exceptions   3 of 3 items passed, 343 s
-            0 of 27 exceptions have no reason (a comment of three words or more right above or after it, or -comment)
-            0 of 27 exceptions match no path in any mode
-            blanket: none
-    figures: timed_endpoints=60397 exceptions=27 excepted_endpoints=7750
-
-The 27 are distinct SDC lines. The six lines of ``hogfish_common.sdc`` apply in
-every mode, so the tables below hold 45 rows. The endpoint figure of sign-off
-is the sum of the path exceptions' endpoints over the modes. It leaves out case
-analysis.
+The 29 are distinct SDC lines, case analyses included. The six lines of
+``hogfish_common.sdc`` apply in every mode, so the table below holds 47 rows.
+The endpoint figure of sign-off is the sum of the path exceptions' endpoints
+over the modes. It leaves out case analysis.
 
 Counts
 ------
 
-The counts come from the layout of the third whole sign-off (``build/phys/final``,
-built from commit e809364) and the SDC of commit 6a0f233, which is the same text
-that sign-off read. ``scripts/exception_endpoints.py`` reads each mode in
-OpenSTA at the slow corner and prints one row for each exception:
+The counts come from the routed layout built from commit 97394f9 (ring heads
+in flops, ``DUE(g)`` registers) with the SDC of the release.
+``scripts/exception_endpoints.py`` reads each mode in OpenSTA at the slow
+corner and prints one row for each exception:
 
 ::
 
-    python3 scripts/exception_endpoints.py build/phys/final/final.v --root ROOT
+    python3 scripts/exception_endpoints.py build/phys/final/final.v
 
-where ``ROOT`` holds ``constraints/`` as of 6a0f233. A path exception is
-counted by the endpoints of the paths that it names. A case analysis is counted
-by the endpoints of the paths through its pin or port once the constant is
-lifted, unconstrained paths included. Every path exception count equals the
-``covers`` line of the sign-off report for the same file and line, and the
-path exceptions add up to 7,750.
+A path exception is counted by the endpoints of the paths that it names. A
+case analysis is counted by the endpoints of the paths through its pin or port
+once the constant is lifted, unconstrained paths included. The path exceptions
+add up to 9,162, the figure of the sign-off report. On the layout of the third
+whole sign-off (commit e809364, SDC of 6a0f233) the same script counted 27
+exceptions and 7,750 endpoints. The two new lines hold the scan session flag
+at 1 in shift and capture, and the rest of the growth is the new flops of the
+ring heads behind the reset pins in the scan modes.
 
 The exceptions of ``hogfish_common.sdc`` are:
 
@@ -60,8 +60,8 @@ case analyses carry the reasons given in the table.
 =======  ===================  ===============================================  =========
 Mode     SDC line             Exception and reason                             Endpoints
 =======  ===================  ===============================================  =========
-func     func 13              ``scan_en`` 0: held low in service                   5,567
-func     func 16              ``test_mode`` 0: SCAN_MODE is not loaded in          2,384
+func     func 13              ``scan_en`` 0: held low in service                   5,899
+func     func 16              ``test_mode`` 0: SCAN_MODE is not loaded in          2,737
                               service
 func     func 20              scan session flag 0: set only by scan mode and         616
                               cleared by the core reset that must follow it
@@ -70,22 +70,26 @@ func     common 60, 61        ``tck`` to ``clk``, each                          
 func     common 62, 63        ``clk`` to ``tck``, each                                12
 func     func 27, 28          ``ring_clk`` to ``clk``, each                           43
 func     func 29, 30          ``clk`` to ``ring_clk``, each                           36
-shift    shift 10             ``test_mode`` 1: SCAN_MODE stays loaded while        2,386
+shift    shift 10             ``test_mode`` 1: SCAN_MODE stays loaded while        2,127
                               the chains shift
-shift    common 55, 56        resets, each                                         1,773
+shift    shift 14             scan session flag 1: set at the first TCK edge           3
+                              under SCAN_MODE, kept until the core reset
+                              after it
+shift    common 55, 56        resets, each                                         2,126
 shift    common 60, 61        ``tck`` to ``clk``, each                                 2
 shift    common 62, 63        ``clk`` to ``tck``, each                                12
-capture  capture 13           ``scan_en`` 0: capture pulses come with scan         5,567
+capture  capture 13           ``scan_en`` 0: capture pulses come with scan         5,899
                               enable low
-capture  capture 16           ``test_mode`` 1: SCAN_MODE stays loaded through      2,386
+capture  capture 16           ``test_mode`` 1: SCAN_MODE stays loaded through      2,127
                               capture
-capture  common 55, 56        resets, each                                         1,773
+capture  capture 20           scan session flag 1: as in shift                         3
+capture  common 55, 56        resets, each                                         2,126
 capture  common 60, 61        ``tck`` to ``clk``, each                                 2
 capture  common 62, 63        ``clk`` to ``tck``, each                                12
-capture  capture 23, 24       ``ring_clk`` to ``clk``, each                           43
-capture  capture 25, 26       ``clk`` to ``ring_clk``, each                           36
-mbist    mbist 13             ``scan_en`` 0: held low while MBIST runs             5,567
-mbist    mbist 16             ``test_mode`` 0: MBIST runs under its own            2,384
+capture  capture 27, 28       ``ring_clk`` to ``clk``, each                           43
+capture  capture 29, 30       ``clk`` to ``ring_clk``, each                           36
+mbist    mbist 13             ``scan_en`` 0: held low while MBIST runs             5,899
+mbist    mbist 16             ``test_mode`` 0: MBIST runs under its own            2,737
                               instruction
 mbist    mbist 20             scan session flag 0: as in func                        616
 mbist    common 55, 56        resets, each                                            16
@@ -95,8 +99,8 @@ mbist    mbist 27, 28         ``ring_clk`` to ``clk``, each                     
 mbist    mbist 29, 30         ``clk`` to ``ring_clk``, each                           36
 =======  ===================  ===============================================  =========
 
-The path exceptions cover 222 endpoints in func and in mbist, 3,574 in shift
-and 3,732 in capture.
+The path exceptions cover 222 endpoints in func and in mbist, 4,280 in shift
+and 4,438 in capture, 9,162 in all.
 
 Why no functional path is hidden
 --------------------------------
@@ -115,7 +119,7 @@ synchronizer and the core synchronizer clears that the holds assert. The
 ``clk`` to ``tck`` endpoints are the 12 first stages of the status
 synchronizer. The ring endpoints are the handshake synchronizers, the held
 request and answer words (loaded only under a synchronized request or
-acknowledge) and ``scan_out``. The 1,773 reset endpoints of the scan modes are
+acknowledge) and ``scan_out``. The 2,126 reset endpoints of the scan modes are
 the flops that the reset pins clear directly while the synchronizers are
 bypassed, a path that exists only with ``test_mode`` set. Each case analysis
 holds a test control at the value that its mode requires, and every path that
@@ -166,8 +170,6 @@ and the flow gate still rejects ``tests/cases/gate_no_match.sdc``. The placed
 netlist was proved equal to the RTL, and the ``resets`` and ``tap_mbist`` runs
 of the testbench passed in the simulator that sign-off uses.
 
-The crossings, equivalence and RTL checks of sign-off were not run on the new
-netlist, since they need a routed layout. The name
-``u_tap.u_scan_core.stored`` in the reset crossing of the sign-off
-configuration is therefore still unchecked. The counts of the routed layout
-will be taken again at the next whole sign-off.
+The crossings, equivalence and RTL checks of sign-off passed on the routed
+layout of the ring-head RTL, with the name ``u_tap.u_scan_core.stored`` in the
+reset crossing of the sign-off configuration.
