@@ -73,12 +73,12 @@ hand-off SDC, netlist and SPEF were these:
 =======  ======  ==============  =============
 Mode     Corner  Setup WNS (ns)  Hold WNS (ns)
 =======  ======  ==============  =============
-func     slow    0.640           0.257
-shift    slow    2.509           0.176
-capture  slow    0.640           0.308
-mbist    slow    0.640           0.257
-func     typ     2.805           0.148
-func     fast    3.249           0.083
+func     slow    0.594           0.243
+shift    slow    2.462           0.305
+capture  slow    0.594           0.310
+mbist    slow    0.594           0.243
+func     typ     2.820           0.142
+func     fast    3.249           0.086
 =======  ======  ==============  =============
 
 The read-back was seen to reject a LEF with ``tdo`` moved by 5 um, a LEF
@@ -455,27 +455,35 @@ final netlist with the kit's SRAM models and read 0x001.
 Power
 =====
 
-The figures are from the fourth whole sign-off run (commit e15cc9b,
-*runs/signoff_fourth.rst*) and from ``make power-ratio`` on the same routed
-layout. They will be measured again after the next rebuild.
+The figures are from the whole sign-off and the project's own checks of the
+released layout (*runs/release.rst*).
 
 =======================================  ==============================
 Figure                                   Value
 =======================================  ==============================
-Sustained workload                       62.3 mW, 15.6 mW of it in the
+Sustained workload                       60.3 mW, 14.0 mW of it in the
                                          macros
-Idle standard-cell power over workload   11.8% (4.09 of 34.7 mW)
-Static IR drop at the workload's power   0.41% per rail (4.9 mV)
+Idle standard-cell power over workload   11.3% (3.83 of 33.95 mW)
+Static IR drop at the workload's power   0.43% per rail (5.1 mV)
+Supply current density at 1.25 times     13.2% of the limit (TopVia1)
+the workload
 =======================================  ==============================
+
+The sign-off figure charges the clock-pin energy of each scan flop twice, so
+it lies about 12 mW above the cell power that the idle ratio uses
+(*runs/idle_power.rst*). Budget the chip's supply from the sign-off figure.
 
 Limitations and open items
 ==========================
 
-* The ring-operation rate of a single group is being redesigned. Its figure
-  is given in *Hogfish-SHP Specification*.
-* Four drawn mutants survive the fourth sign-off run (3, 13, 26 and 109 of
-  its draw). Two of them would show only with a faulty macro.
-* The density rules were not run.
+* One group carries a ring operation in every slot beside its decisions, 333
+  per 1,000 cycles, against the 248 that minimum-size packets need when each
+  empties its queue (*Hogfish-SHP Specification*, One group at line rate).
+  Give a group that carries a whole link the shortest period of 6 cycles.
+* Five drawn mutants survive the sign-off draw. Three of them are caught by
+  testbench probes that the sign-off bench may not carry, and two change
+  nothing that a test can see (*README*).
+* The density rules were not run, and the block has no metal fill.
 * The SRAM macros are black boxes to DRC and LVS.
 * The abstract closes TopMetal2 around the supply taps as well, so your
   router can reach a tap only through a connection drawn onto it. An abstract
