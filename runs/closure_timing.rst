@@ -74,3 +74,14 @@ The figures marked * are the router's own after detailed routing, since no
 sign-off run was made on that layout. The last layout keeps 0.89 ns of setup
 slack at the slow corner and 0.098 ns of hold at the fast corner, against
 +0.783 and +0.084 ns at the last sign-off of the old RTL.
+
+A whole sign-off of the last layout, with the testbench as it stood before the
+latency was timed from ``DUE(g)`` reads, passed every check but two::
+
+    ERROR goals        3 of 4 items passed
+            error bench_due_latency_cycles: this run measured no figure bench_due_latency_cycles
+    FAIL  record       12 of 22 items passed
+    SIGNOFF FAIL hogfish (not signed off): 28 passed; failed: goals, record
+
+The testbench then gained the latency timed at the pins, and the record was
+renewed by the release run (*runs/release.rst*).

@@ -46,3 +46,10 @@ signoff-1,44 groups (b5cb739),whole sign-off on route-10,44,31883,0.772,0.00,0.0
 signoff-2,MBIST start dropped on rst_n (9a3eb65),whole sign-off stopped at DRC,44,,,,,,,,,signoff_second.rst
 signoff-3,macros held after scan and kit reset bypass (e809364),whole sign-off,44,32057,0.783,0.00,0.084,,0,686418,0.635,signoff_third.rst
 signoff-4,bench with trst_n alone (e15cc9b),whole sign-off,44,32057,0.783,0.00,0.084,,0,686418,0.635,signoff_fourth.rst
+place-11,ring heads in flops (bc4924a),placement with setup repair on the frozen outline,44,34166,0.542,0.00,-0.256,,,,0.530,one_group.rst
+route-11,ring heads in flops (bc4924a),detailed route,44,,0.877,0.00,0.101,,0,,,closure_timing.rst
+signoff-11,ring heads in flops (bc4924a),sign-off slack and limits on route-11,44,,0.976,,0.020,,,,,closure_timing.rst
+route-12,ring heads in flops (bc4924a),shift mode hold repair and slow-corner load margin,44,,1.007,0.00,0.100,,0,,,closure_timing.rst
+route-13,due-time registers (ccae1c4),detailed route,44,34961,0.524,0.00,0.100,,0,,,closure_timing.rst
+route-14,due-time group copy (97394f9),detailed route,44,34983,0.901,0.00,0.100,,0,,,closure_timing.rst
+signoff-5,due-time group copy (97394f9),whole sign-off on route-14 with the old bench and record,44,34973,0.888,0.00,0.098,,0,729583,0.651,closure_timing.rst
