@@ -2,7 +2,7 @@
 Hogfish-SHP Release 1.0
 =======================
 
-Release 1.0 of Hogfish-SHP is commit 715bef4, tagged ``v1.0``. It is
+Release 1.0 of Hogfish-SHP is commit 5994885, tagged ``v1.0``. It is
 the rate-grouped shaping eligibility engine as one flat hard block in IHP
 SG13G2, 1,880.16 x 1,632.96 um, at 120 MHz, with ten SRAM macros, eight scan
 chains, memory BIST and an IEEE 1149.1 TAP.
@@ -20,7 +20,7 @@ run and its figures are recorded in *runs/release.rst*.
 =======================================  =====================================
 Check                                    Result
 =======================================  =====================================
-Sign-off command                         SIGNOFF PASS, 30 checks
+Sign-off command                         SIGNOFF PASS, 31 checks
 Sign-off command, release bars           SIGNOFF PASS, 31 checks
 Scan shift through all eight chains      pass, 23,584 bits
 MBIST started through the TAP            pass, status 0x001

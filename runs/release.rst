@@ -1,34 +1,37 @@
 Release run
 ===========
 
-The release run took commit 715bef4 into a fresh clone with an empty
-``build/`` and ran ``make signoff SIGNOFF_ARGS=--record THREADS=8``. It
-rebuilt every stage from synthesis to GDS, wrote the hand-off views, ran the
-whole sign-off and then every check of the project's own. It took 28 minutes
-27 seconds on 15 cores, of which the DRC of the sign-off command took 20.5
-minutes. ``signoff run signoff/hogfish.toml --release`` then ran on
-the same build and took 10 minutes 14 seconds.
+The release run took commit 5994885 into a fresh clone with an empty
+``build/`` and ran ``make signoff THREADS=8``. It rebuilt every stage from
+synthesis to GDS, wrote the hand-off views, ran the whole sign-off and then
+every check of the project's own. It took 28 minutes 15 seconds on 15 cores,
+of which the DRC of the sign-off command took 20.3 minutes.
+``signoff run signoff/hogfish.toml --release`` then ran on the same build and
+took 9 minutes 46 seconds.
 
-The layout is the one of ``runs/closure_timing.rst`` to the last figure, since
-the flow pins its thread count and seeds.
+An earlier run of the same flow on commit 715bef4, with ``--record``, renewed
+``runs/signoff.csv``. It gave the same figures to the last digit, and commit
+5994885 differs from it only in documents and that record. The layout is the
+one of ``runs/closure_timing.rst``, since the flow pins its thread count and
+seeds.
 
 Sign-off
 --------
 
-::
+``make signoff``::
 
-    PASS  drc          3 of 3 items passed, 1232 s
+    PASS  drc          3 of 3 items passed, 1218 s
     PASS  goals        4 of 4 items passed, 0 s
-    PASS  faults       11 of 11 items passed, 142 s
-    N/A   record       21 figures were written to runs/signoff.csv, not compared
-    SIGNOFF PASS hogfish: 30 passed; not applicable: frozen, rebuilt, levels, record
+    PASS  faults       11 of 11 items passed, 121 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS hogfish: 31 passed; not applicable: frozen, rebuilt, levels
 
 The release bars on the same build::
 
-    PASS  drc          3 of 3 items passed, 486 s
+    PASS  drc          3 of 3 items passed, 455 s
             note: the kit's extra rules were not run: this is a release of over 10,000 cells
     PASS  goals        4 of 4 items passed, 0 s
-    PASS  faults       11 of 11 items passed, 123 s
+    PASS  faults       11 of 11 items passed, 127 s
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS hogfish: 31 passed; not applicable: frozen, rebuilt, levels
 
@@ -60,14 +63,15 @@ Own checks
 
 The reset check ran on the RTL and on the netlist, and MBIST read done after
 21,697 ``clk`` cycles. Every net and cell pin of both power runs was
-annotated.
+annotated. CI (``.ci/run`` with an empty home folder) passed on the same
+commit: 5 passed, 0 failed, in 3 minutes.
 
 Figures
 -------
 
 =================================== ================ ================
 Figure                              Fourth sign-off  Release
-                                    (e15cc9b)        (715bef4)
+                                    (e15cc9b)        (5994885)
 =================================== ================ ================
 Synthesized cells                   32,057           34,973
 Cell area                           686,418 um2      729,583 um2
@@ -87,12 +91,9 @@ Mutants, all and control            90%, 95%         86.7%, 95%
 Timing exceptions                   27               29
 =================================== ================ ================
 
-``runs/signoff.csv`` was renewed by this run.
-
 Not checked
 -----------
 
 The density rules were not run, and the SRAM macros are black boxes to DRC
 and LVS. The extra rules of the kit's DRC deck are left out at a release of
-over 10,000 cells, as the sign-off command prints; the run with
-``make signoff`` ran them.
+over 10,000 cells, as the sign-off command prints. ``make signoff`` ran them.

@@ -14,14 +14,14 @@ on its own clock.
 ![Routed layout](doc/images/hogfish_layout.png)
 
 The picture is the released layout, built by `make final` from commit
-715bef4 and drawn by `make layout-picture`. The notification FIFO, the
+5994885 and drawn by `make layout-picture`. The notification FIFO, the
 ring and TAP pins and two link macros sit on the north edge, the backlog,
 profile, link and descriptor macros form the spine, and the credit, timestamp
 and eligible FIFO macros sit on the south edge.
 
-**Status.** Release 1.0 is commit 715bef4 (tag `v1.0`). From a fresh
+**Status.** Release 1.0 is commit 5994885 (tag `v1.0`). From a fresh
 clone of that commit with an empty `build/`, `make signoff` rebuilt every stage
-to GDS and ran the whole sign-off, which ended in SIGNOFF PASS (30 checks
+to GDS and ran the whole sign-off, which ended in SIGNOFF PASS (31 checks
 passed), and every check of the project's own passed. `signoff run
 signoff/hogfish.toml --release` then ended in SIGNOFF PASS on the same build
 (31 checks passed, runs/release.rst). The die is the outline frozen with the RTL, 1,880.16 x
@@ -29,7 +29,7 @@ signoff/hogfish.toml --release` then ended in SIGNOFF PASS on the same build
 
 ## Targets and results
 
-All figures come from the release run on commit 715bef4
+All figures come from the release run on commit 5994885
 (runs/release.rst): the sign-off command's report, or the project's own checks
 on the same routed layout.
 
