@@ -24,8 +24,8 @@ clone of that commit with an empty `build/`, `make signoff` rebuilt every stage
 to GDS and ran the whole sign-off, which ended in SIGNOFF PASS (31 checks
 passed), and every check of the project's own passed. `signoff run
 signoff/hogfish.toml --release` then ended in SIGNOFF PASS on the same build
-(31 checks passed, runs/release.rst). The die is the outline frozen with the RTL, 1,880.16 x
-1,632.96 um (3.070 mm2). Later commits change documents only.
+(31 checks passed, runs/release.rst). The die is the outline frozen with the
+RTL, 1,880.16 x 1,632.96 um (3.070 mm2). Later commits change documents only.
 
 ## Targets and results
 
@@ -48,7 +48,7 @@ on the same routed layout.
 | DRC, LVS, router violations, antennas | none | 0, clean, 0, 0 | sign-off `drc`, `lvs`, `routing`, `antenna` |
 | Synthesized cells | at most 64,000 | 34,973 | sign-off `size` |
 | Lines and branches covered | at least 90% | 98.8% and 98.9% | sign-off `coverage` |
-| Mutants caught, all modules and control | 85% and 70% | 86.7% and 95% | sign-off `mutants` |
+| Mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | 26 of 30 (86.7%) and 19 of 20 (95%) | sign-off `mutants` |
 | Review fixes planted back as faults | each caught | 11 of 11 | sign-off `faults` |
 | Scan shift through all eight chains | every bit | 23,584 bits, no mismatch | `make test-dft` |
 | MBIST started through the TAP | done, no fail | status 0x001 | `make test-dft` |
@@ -77,10 +77,12 @@ core filled after routing, 3.08 m of signal wire.
   slot, 333 per 1,000 cycles, is the design's limit. The run uses a period of
   8 cycles, and the decision margin at the shortest period of 6 cycles is
   computed in the specification, not run.
-- The sign-off power figure counts the clock-pin energy of each scan flop
-  twice, so its 60.3 mW is about 12 mW above the router's power of the same
-  activity (runs/idle_power.rst). The idle ratio is taken from the router's
-  figures. Counted the sign-off way it is lower.
+- The sign-off power analysis charges the clock pin of each scan flop with
+  the power table of its state and its default table together, which puts
+  its 60.3 mW about 12 mW above the router's power of the same activity
+  (runs/idle_power.rst). The idle ratio is taken from the router's figures.
+  On the previous layout, counted the sign-off way, it was 11.5% against
+  11.8%.
 - The SRAM macros are black boxes to LVS and DRC, as the kit's are, and the
   density rules were not run.
 - The kit's extraction rules are nominal only, so sign-off takes the slow and
@@ -88,9 +90,10 @@ core filled after routing, 3.08 m of signal wire.
 - The abstract closes TopMetal2 over the whole block, the supply taps
   included, so the chip reaches the taps only through wires drawn onto them.
 - In a four-state simulation the profile macro holds unknown values after
-  power-up, and the first move of a queue compares against them. The
-  testbench therefore runs with registers and memories started at 0 or at
-  random values, as the sign-off command runs it.
+  power-up, and the first move of a queue compares its group against them,
+  so the testbench runs stall there. The sign-off command runs the testbench
+  two-state, where this does not arise, and in the simulator the runs pass
+  with registers and memories started at 0.
 
 ## Tools
 
