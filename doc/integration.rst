@@ -470,9 +470,10 @@ Supply current density at 1.25 times     13.2% of the limit (TopVia1)
 the workload
 =======================================  ==============================
 
-The sign-off figure charges the clock-pin energy of each scan flop twice, so
-it lies about 12 mW above the cell power that the idle ratio uses
-(*runs/idle_power.rst*). Budget the chip's supply from the sign-off figure.
+The sign-off analysis charges the clock pin of each scan flop with the power
+table of its state and its default table together, so its figure lies about
+12 mW above the cell power that the idle ratio uses (*runs/idle_power.rst*).
+Budget the chip's supply from the sign-off figure.
 
 Limitations and open items
 ==========================
