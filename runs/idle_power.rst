@@ -66,8 +66,8 @@ of the state tables, so it describes the same clock edge for the states that no
 condition names, not a second charge on top of them. The sign-off figure thus
 counts the clock-pin energy of every flop twice, which is not power that the
 cells draw, and the requirement asks for standard-cell power. This reading rests on the
-values of the Liberty tables, since the kit's documentation says nothing on
-how a default table combines with the conditional ones. The script was
+values of the Liberty tables, and no document on how a default table combines
+with the conditional ones was consulted. The script was
 right in corner, parasitics, clocks and annotation, and its method of taking
 power was left as it was.
 
