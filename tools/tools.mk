@@ -30,3 +30,6 @@ export SIM_THREADS ?= 4
 
 # Netlist simulation with switching activity for the power checks
 ACTIVITY_RUN ?= bash tools/activity.sh
+
+# Testbench runs with the probes bound into the RTL and the macro models
+PROBE_RUN = bash tools/probes.sh
