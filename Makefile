@@ -224,7 +224,7 @@ test-flow-gates: $(FLOORPLAN_DONE)
 # Checks of every landing: sources and bench, then the flow through placement
 # Continuous integration: each step runs even when an earlier one fails, and the
 # last line counts them
-CI_STEPS := ci-function ci-place ci-floorplan ci-equiv ci-early
+CI_STEPS := ci-function ci-probes ci-place ci-floorplan ci-equiv ci-early
 
 ci:
 	@passed=0; failed=0; \
@@ -238,6 +238,8 @@ ci:
 ci-function:
 	signoff run signoff/hogfish.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
+ci-probes: bench-probes test-bench-probes
+
 ci-place: place test-flow-gates
 
 ci-floorplan: check-floorplan test-check-floorplan
@@ -245,6 +247,21 @@ ci-floorplan: check-floorplan test-check-floorplan
 ci-equiv: equiv
 
 ci-early: early
+
+# Every testbench run with the probes that the sign-off bench may not carry:
+# macro port clashes, planted macro faults, root gate enables and the wheel
+.PHONY: bench-probes test-bench-probes
+bench-probes:
+	$(PROBE_RUN) build/probes
+
+# The runs must fail when the probes are left out of the file list
+test-bench-probes:
+	@mkdir -p build
+	@if $(PROBE_RUN) build/probes_cases tests/cases/bench_no_probes.f > build/probes_cases.log 2>&1; then \
+	  echo "bench-probes passed tests/cases/bench_no_probes.f"; exit 1; fi
+	@grep -E "^Probes: FAIL \(([0-9]+) of \1 runs\)" build/probes_cases.log || \
+	  { echo "bench-probes failed tests/cases/bench_no_probes.f for another reason"; exit 1; }
+	@echo "bench-probes rejected tests/cases/bench_no_probes.f as expected"
 
 # The whole sign-off from a clean checkout, with the project's own checks; every
 # step runs even when an earlier one fails, and the last line counts them

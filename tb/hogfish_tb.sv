@@ -3118,6 +3118,7 @@ module hogfish_tb;
     if (!hogfish_probe::wheel_gate_seen || !hogfish_probe::engine_gate_seen) begin
       fail("no probe on the wheel or engine root gate");
     end
+    note("probes watched every macro port, the wheel and both root gates");
   endtask
 
   // Select and run the test
