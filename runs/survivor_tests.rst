@@ -85,3 +85,18 @@ modules and 19 of 20 in control logic, and printed:
 Survivors 12 and 27 are mutants 13 and 26 under new numbers. The MBIST
 controller mutant is no longer drawn. Survivors 2 and 100 are new with the
 reworked wheel and ring operations and have no test yet.
+
+Runs in CI
+----------
+
+``make bench-probes`` runs all twelve runs through ``tb/bench.f`` with
+registers and memories started at 0, and fails unless every run ends in
+``BENCH PASS`` and reports that its probes watched every macro port, the
+wheel and both root gates. CI runs it, and ``make test-bench-probes`` checks
+that it fails on ``tests/cases/bench_no_probes.f``, the file list without the
+probes (12 of 12 runs fail). On scratch copies of the released RTL it failed
+on survivor 28 of the release draw (``profile_read_next`` with
+``~target_write`` stuck at 1, all twelve runs), on survivor 12 (the wheel
+clock request stuck on, the ``idle`` run) and on survivor 3 (``port_b_q`` of
+the L2 collar forced to 1, ``tap_mbist`` reading MBIST status 423 where 623
+was expected).

@@ -69,9 +69,9 @@ core filled after routing, 3.08 m of signal wire.
   port of L2), 12 (wheel clock request stuck on, power only) and 28 (an extra
   profile read beside a configuration write) are caught by tests that watch
   the macros and root gates through probes (runs/survivor_tests.rst). The
-  sign-off bench may not reach inside the design, so those tests run only in
-  the simulator's own file list (`tb/bench.f`), and the sign-off draw still
-  counts the three as survivors.
+  sign-off bench may not reach inside the design, so those tests run in the
+  simulator's own file list (`tb/bench.f`) by `make bench-probes`, which CI
+  runs, and the sign-off draw still counts the three as survivors.
 - The one-group ring-operation rate of 249.3 per 1,000 cycles is what the
   `one_group` run offers (one packet every 8 cycles). One ring operation per
   slot, 333 per 1,000 cycles, is the design's limit. The run uses a period of
@@ -114,7 +114,8 @@ its inputs changes.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the sign-off command's function checks (bench, coverage, mutants), the flow through placement with its gates, the floorplan check, equivalence of the placed netlist and the early sign-off |
+| `make ci` | The test command: the sign-off command's function checks (bench, coverage, mutants), the testbench with its probes, the flow through placement with its gates, the floorplan check, equivalence of the placed netlist and the early sign-off |
+| `make bench-probes` | Every testbench run with the probes that the sign-off bench may not carry |
 | `make final` | Synthesis, floorplan on the frozen outline, placement with scan, clock trees with the shift-mode hold repair, routing, final DEF, netlist and GDS |
 | `make views` | Hand-off views in `build/phys/views`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC of every mode, scan chain definitions |
 | `make check-views` | Reads every view back as chip integration would (doc/integration.rst) |
