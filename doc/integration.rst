@@ -11,7 +11,7 @@ features. Ports, protocols and registers are in *Hogfish-SHP Interface*.
 
 The pin map, supply taps, clock tables, port budgets and TAP instructions
 below are written by ``scripts/integration_tables.py`` from the hand-off views
-of the routed layout of commit 5994885 (release 1.0). Regenerate them after
+of the routed layout of commit e3f9e33 (release 1.0). Regenerate them after
 every rebuild.
 
 .. end generated source

@@ -2,7 +2,7 @@
 Hogfish-SHP Release 1.0
 =======================
 
-Release 1.0 of Hogfish-SHP is commit 5994885, tagged ``v1.0``. It is
+Release 1.0 of Hogfish-SHP is commit e3f9e33, tagged ``v1.0``. It is
 the rate-grouped shaping eligibility engine as one flat hard block in IHP
 SG13G2, 1,880.16 x 1,632.96 um, at 120 MHz, with ten SRAM macros, eight scan
 chains, memory BIST and an IEEE 1149.1 TAP.
@@ -29,6 +29,7 @@ Idle power ratio                         11.3%, limit 15%
 Supply current density                   13.2% of the limit, budget 70%
 Floorplan rules                          pass
 Hand-off views read back                 10 of 10
+CI (``.ci/run``)                         6 passed, 0 failed
 =======================================  =====================================
 
 Hand-off views

@@ -1,37 +1,38 @@
 Release run
 ===========
 
-The release run took commit 5994885 into a fresh clone with an empty
+The release run took commit e3f9e33 into a fresh clone with an empty
 ``build/`` and ran ``make signoff THREADS=8``. It rebuilt every stage from
 synthesis to GDS, wrote the hand-off views, ran the whole sign-off and then
-every check of the project's own. It took 28 minutes 15 seconds on 15 cores,
-of which the DRC of the sign-off command took 20.3 minutes.
+every check of the project's own. It took 29 minutes 10 seconds on 15 cores,
+of which the DRC of the sign-off command took 20.8 minutes.
 ``signoff run signoff/hogfish.toml --release`` then ran on the same build and
-took 9 minutes 46 seconds.
+took 10 minutes 4 seconds.
 
-An earlier run of the same flow on commit 715bef4, with ``--record``, renewed
-``runs/signoff.csv``. It gave the same figures to the last digit, and commit
-5994885 differs from it only in documents and that record. The layout is the
-one of ``runs/closure_timing.rst``, since the flow pins its thread count and
-seeds.
+Two earlier runs of the same flow led to it. The run on commit 715bef4, with
+``--record``, renewed ``runs/signoff.csv``. The run on commit 5994885 passed
+``make signoff`` with the record compared and the release bars, and the only
+change after it runs the testbench with its probes in CI. All three gave the
+same figures to the last digit, and the layout is the one of
+``runs/closure_timing.rst``, since the flow pins its thread count and seeds.
 
 Sign-off
 --------
 
 ``make signoff``::
 
-    PASS  drc          3 of 3 items passed, 1218 s
+    PASS  drc          3 of 3 items passed, 1245 s
     PASS  goals        4 of 4 items passed, 0 s
-    PASS  faults       11 of 11 items passed, 121 s
+    PASS  faults       11 of 11 items passed, 163 s
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS hogfish: 31 passed; not applicable: frozen, rebuilt, levels
 
 The release bars on the same build::
 
-    PASS  drc          3 of 3 items passed, 455 s
+    PASS  drc          3 of 3 items passed, 471 s
             note: the kit's extra rules were not run: this is a release of over 10,000 cells
     PASS  goals        4 of 4 items passed, 0 s
-    PASS  faults       11 of 11 items passed, 127 s
+    PASS  faults       11 of 11 items passed, 126 s
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS hogfish: 31 passed; not applicable: frozen, rebuilt, levels
 
@@ -64,14 +65,15 @@ Own checks
 The reset check ran on the RTL and on the netlist, and MBIST read done after
 21,697 ``clk`` cycles. Every net and cell pin of both power runs was
 annotated. CI (``.ci/run`` with an empty home folder) passed on the same
-commit: 5 passed, 0 failed, in 3 minutes.
+commit: 6 passed, 0 failed, in 3 minutes, the testbench with its probes
+included.
 
 Figures
 -------
 
 =================================== ================ ================
 Figure                              Fourth sign-off  Release
-                                    (e15cc9b)        (5994885)
+                                    (e15cc9b)        (e3f9e33)
 =================================== ================ ================
 Synthesized cells                   32,057           34,973
 Cell area                           686,418 um2      729,583 um2

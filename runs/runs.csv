@@ -54,4 +54,5 @@ route-13,due-time registers (ccae1c4),detailed route,44,34961,0.524,0.00,0.100,,
 route-14,due-time group copy (97394f9),detailed route,44,34983,0.901,0.00,0.100,,0,,,closure_timing.rst
 signoff-5,due-time group copy (97394f9),whole sign-off on route-14 with the old bench and record,44,34973,0.888,0.00,0.098,,0,729583,0.651,closure_timing.rst
 release-0,release candidate (715bef4),make signoff from a fresh clone with the record renewed,44,34973,0.888,0.00,0.098,,0,729583,0.651,release.rst
-release-1,release 1.0 (5994885),make signoff from a fresh clone and the release bars,44,34973,0.888,0.00,0.098,,0,729583,0.651,release.rst
+release-1,release candidate (5994885),make signoff from a fresh clone and the release bars,44,34973,0.888,0.00,0.098,,0,729583,0.651,release.rst
+release-2,release 1.0 with the probe runs in CI (e3f9e33),make signoff from a fresh clone and the release bars,44,34973,0.888,0.00,0.098,,0,729583,0.651,release.rst

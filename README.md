@@ -14,12 +14,12 @@ on its own clock.
 ![Routed layout](doc/images/hogfish_layout.png)
 
 The picture is the released layout, built by `make final` from commit
-5994885 and drawn by `make layout-picture`. The notification FIFO, the
+e3f9e33 and drawn by `make layout-picture`. The notification FIFO, the
 ring and TAP pins and two link macros sit on the north edge, the backlog,
 profile, link and descriptor macros form the spine, and the credit, timestamp
 and eligible FIFO macros sit on the south edge.
 
-**Status.** Release 1.0 is commit 5994885 (tag `v1.0`). From a fresh
+**Status.** Release 1.0 is commit e3f9e33 (tag `v1.0`). From a fresh
 clone of that commit with an empty `build/`, `make signoff` rebuilt every stage
 to GDS and ran the whole sign-off, which ended in SIGNOFF PASS (31 checks
 passed), and every check of the project's own passed. `signoff run
@@ -29,7 +29,7 @@ RTL, 1,880.16 x 1,632.96 um (3.070 mm2). Later commits change documents only.
 
 ## Targets and results
 
-All figures come from the release run on commit 5994885
+All figures come from the release run on commit e3f9e33
 (runs/release.rst): the sign-off command's report, or the project's own checks
 on the same routed layout.
 
