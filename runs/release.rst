@@ -11,9 +11,9 @@ took 10 minutes 4 seconds.
 
 Two earlier runs of the same flow led to it. The run on commit 715bef4, with
 ``--record``, renewed ``runs/signoff.csv``. The run on commit 5994885 passed
-``make signoff`` with the record compared and the release bars, and the only
-change after it runs the testbench with its probes in CI. All three gave the
-same figures to the last digit, and the layout is the one of
+``make signoff`` with the record compared and the release bars. The changes
+after it are the probe runs of the testbench in CI and documents. All three
+gave the same sign-off figures to the last digit, and the layout is the one of
 ``runs/closure_timing.rst``, since the flow pins its thread count and seeds.
 
 Sign-off
