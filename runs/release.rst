@@ -99,3 +99,18 @@ Not checked
 The density rules were not run, and the SRAM macros are black boxes to DRC
 and LVS. The extra rules of the kit's DRC deck are left out at a release of
 over 10,000 cells, as the sign-off command prints. ``make signoff`` ran them.
+
+Correction of 2026-12-22
+------------------------
+
+The coverage figures given above and in the 1.0 README (98.8% of lines and
+98.9% of branches) are not the release run's own. They first appear with the
+run on commit 715bef4 and were carried over. The coverage check on the
+sources of e3f9e33, run in the fresh clone of the release, reports::
+
+    lines     99.53 % (at least 90), 1271 of 1277 covered
+    branches  99.439 % (at least 90), 532 of 535 covered
+
+Why the run on 715bef4 counted fewer lines and branches was not traced. The
+table above is left as it was written, and the figures of release 1.1 are
+taken from its own release run.
