@@ -137,6 +137,26 @@ $(FINAL_DONE): | $(ROUTE_DONE)
 	  --tech $(PLATFORM_DIR)/sg13g2.lyt --lef $(LEF_FILES) --cells $(GDS_FILES)
 	touch $@
 
+# Release 1.1 ECO
+# The 1.0 RTL and scripts above stay as they were, so the stages above rebuild
+# the 1.0 routed database. The ECO's RTL and test changes are patches in eco/,
+# applied here to a copy of rtl/ and tb/, which eco/design.json describes.
+ECO := build/eco
+ECO_PATCHES := eco/start_up.patch
+ECO_SOURCES_KEY := $(shell cat rtl/*.sv tb/*.sv tb/*.f $(ECO_PATCHES) | sha256sum | cut -c1-16)
+ECO_SOURCES_DONE := $(ECO)/src/done.$(ECO_SOURCES_KEY)
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES_DONE)
+
+$(ECO_SOURCES_DONE):
+	rm -rf $(ECO)/src && mkdir -p $(ECO)/src
+	cp -r rtl tb $(ECO)/src/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(ECO)/src < $$patch || exit 1; \
+	done
+	touch $@
+
 # Hand-off views: the abstract, the constraints of each mode, a timing model and
 # parasitics for each corner, the netlist, the layout, the scan chains and the
 # clock tables. The models are timed from the written func constraints, so the
@@ -235,7 +255,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-function:
+ci-function: eco-sources
 	signoff run signoff/hogfish.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 ci-probes: bench-probes test-bench-probes

@@ -163,8 +163,8 @@ Address      Name             Access   Fields
 0x0A00 + q   ``CREDIT(q)``    RO       [30:0] credit (signed, 2^-14 byte), [31]
                                        grant outstanding.
 0x1000       ``STATUS``       RO, W1C  [0] initialisation done, [1] underflow, [2]
-                                       config_error. Bits 1 and 2 are sticky and
-                                       cleared by writing 1.
+                                       config_error, [3] moves pending. Bits 1
+                                       and 2 are sticky and cleared by writing 1.
 0x1001       ``VERSION``      RO       32'h4853_0001
 ===========  ===============  =======  ============================================
 
@@ -177,7 +177,26 @@ group changes.
 A ``SHAPE`` write with group at or above ``GROUPS``, or a ``PERIOD`` write
 outside 6 to 16,383, is ignored and sets ``STATUS.config_error``. A read of
 ``SHAPE(q)`` returns the group in the profile, which changes when the move
-executes. ``BACKLOG``, ``CREDIT`` and ``DUE`` return the stored value. The
+executes. ``STATUS`` bit 3 reads 1 while a move waits in MV or in the ordered
+queue of ring operations, or has not yet written its group.
+
+After power-up and after MBIST the profiles and periods are undefined until
+written. Start the block in this order:
+
+1. Release ``rst_n`` and wait for ``STATUS`` bit 0 (the sweep has ended).
+2. Write ``RATE(q)`` and then ``SHAPE(q)`` of every queue in use, and
+   ``PERIOD(g)`` of every group in use.
+3. Read ``STATUS`` until bit 3 reads 0. Every group is then written.
+4. Let the buffer manager send notifications.
+
+The first ``SHAPE(q)`` write after the sweep sets the rate and burst of queue
+q at once and its group when the move executes, whatever the profile held.
+Until then ``RATE(q)`` and ``SHAPE(q)`` read undefined values, and
+``PERIOD(g)`` reads an undefined value until its first write. A notification
+for a queue whose first move has not executed acts on the undefined group: a
+link into a group at or above ``GROUPS`` is dropped, and the queue is then
+never served until a core reset. Follow step 3 also when you bring a new
+queue into service while others run. ``BACKLOG``, ``CREDIT`` and ``DUE`` return the stored value. The
 credit is the one written at the last update of the queue and not refilled to
 the time of the read. ``DUE(g)`` gives the due time and active bit of the group
 in the cycle in which the engine executes the read. An inactive group reads
@@ -230,7 +249,12 @@ Reset           First cycles after it ends
 ``rst_n``       No notification is transferred (``notify_ready`` is low) and
                 ring frames come back busy until the 512-cycle sweep ends.
                 ``notify_ready`` rises no later than 600 ``clk`` cycles after
-                ``rst_n`` rises.
+                ``rst_n`` rises. Moves that were waiting or in flight are
+                dropped. A ``SHAPE`` write whose move was dropped keeps its
+                rate and burst, and its queue keeps the group it had, unless
+                the group write had already reached the pin register of P.
+                Read back ``SHAPE`` after a core reset and repeat every write
+                whose group differs.
 ``ring_rst_n``  The first valid word sampled at the third edge or later is W0
                 of a new frame, and the frame is served normally if the core
                 is running.

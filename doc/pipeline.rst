@@ -362,8 +362,8 @@ K - 4             Issued from the ordered queue (cycle 2).
 K - 3             Fetch. P reads the profile of the queue, or the second half
                   of a move writes its group field.
 K - 1             Profile in the P read register. A link or unlink whose
-                  group is ``GROUPS`` or more, and a move to the group the
-                  queue is already in, end here. The group is registered. The
+                  group is ``GROUPS`` or more ends here. The group is
+                  registered. The
                   link word reads are requested for every fetched operation.
 K                 L1 A and L2 A read the link words of the queue.
 K + 1             Head, tail and active bit of the group are sampled into the
@@ -495,23 +495,32 @@ always places a move (queue, new group) in the moves FIFO. The group field of
 the profile changes only through the move, so that it always names the ring
 that holds the queue.
 
-1. First half. The fetch reads the old group. If it equals the new group the
-   move ends. Otherwise the operation reads the link words and unlinks the
-   queue from the old group if it is linked. A queue whose old group is
-   ``GROUPS`` or more goes straight to the second half.
+1. First half. The fetch reads the old group and the operation reads the
+   link words. A linked queue whose old group differs from the new group is
+   unlinked from the old group at the commit. A linked queue whose old group
+   equals the new group ends the move at the commit. A queue that is not
+   linked goes on to the second half whatever the old group holds, because
+   the profile's group is undefined after power-up and after MBIST, and the
+   sweep leaves every queue unlinked. The groups are compared at the commit
+   and only for a linked queue, whose group is the one that its link read.
 2. Second half. It is issued in the first cycle 2 after the first half has
-   committed, and its fetch writes the new group into the profile. If the
-   queue was linked, it then links the queue into the new group. Its link
-   word read sees the clear of the first half through rule 1 or from the
-   macro.
+   committed (K + 5), and its fetch writes the new group into the profile
+   (K + 6). If the queue was linked, it then links the queue into the new
+   group. Its link word read (K + 9) comes after the clear of the first half
+   has landed (K + 4), so it reads the clear from the macro.
 
 A move uses the ring operations of two slots, six cycles of ring-operation
-service, and the decisions of every slot go on. A move to the group that the
-queue is already in ends at its fetch and uses one. One move is in flight at a
+service, and the decisions of every slot go on. A move of a linked queue to
+the group that it is already in uses one slot. One move is in flight at a
 time. An operation on the same queue that comes after the move in the ordered
-queue waits until the profile holds the new group. Operations on other queues
-can be issued between the two halves. Notifications processed before the move
-executes act on the old group.
+queue waits until the move has ended or its second half has been issued,
+because the group is written then. The operations behind it in the ordered queue wait too, so they
+lose up to two slots (from the issue of the first half to that of the second,
+slots n + 1 and n + 2). Operations on other queues at the head of the ordered
+queue are issued between the two halves. Notifications processed before the
+move executes act on the old group, so a queue whose first ``SHAPE`` write is
+still pending must not receive a notification (``STATUS`` bit 3, see
+*Hogfish-SHP Interface*, Register map).
 
 Initialisation sweep
 ====================

@@ -289,9 +289,11 @@ staged rate and the burst at once, and they apply from the next refill of the
 queue. Every ``SHAPE`` write also places a move (queue and group field) in
 the moves FIFO (MV, 256 entries), whether the queue is linked or not and
 whether the group changes or not. The write waits while the moves FIFO is
-full. A move to the group that the queue is already in ends at its profile
-read. Any other move uses the ring operations of two slots and costs at most
-six cycles, and decisions go on in both slots. Notifications processed before
+full. A move of a linked queue to the group that it is already in ends after
+one slot. Any other move uses the ring operations of two slots and costs at
+most six cycles, and decisions go on in both slots. A move of a queue that is
+not linked writes the new group whatever the profile held, so the first
+``SHAPE`` write after power-up or after MBIST defines the group. Notifications processed before
 the move executes act on the old group.
 
 Memories
@@ -368,7 +370,13 @@ profiles and periods intact across a core reset.
 
 After power-up, and after MBIST, the contents of P and D are undefined. You
 must write ``RATE``, ``SHAPE`` and ``PERIOD`` of each queue and group in use
-before the first notification.
+before the first notification, and wait until ``STATUS`` bit 3 (moves
+pending) reads 0. The sweep leaves every queue unlinked, so the first
+``SHAPE(q)`` write defines the rate and the burst of queue q at once and its
+group when its move executes, whatever P held, and the first ``PERIOD(g)``
+write defines the period of group g. A core reset drops the moves that are
+waiting or in flight (see *Hogfish-SHP Interface*, Resets). Until then a read of ``RATE(q)``, ``SHAPE(q)`` or ``PERIOD(g)`` returns an
+undefined value. The other bits of P and D are not used.
 
 A reset on either side of the ring crossing leaves the other side idle and
 consistent (see *Hogfish-SHP Interface*, Concurrent requests).
