@@ -168,9 +168,9 @@ LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null)
 views: $(FINAL_DONE)
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	for view in lef func shift capture mbist slow typ fast; do \
-	  VIEW=$$view RESULTS_DIR=$(VIEWS) DB_IN=$(BUILD)/final/final.odb \
+	  VIEW=$$view RESULTS_DIR=$(VIEWS) DB_IN=$(BUILD)/final/final.odb GDS_IN=$(BUILD)/final/final.gds \
 	    $(PNR_RUN) flow/views.tcl > $(VIEWS)/$$view.log 2>&1 || { tail -20 $(VIEWS)/$$view.log; exit 1; }; \
-	  grep -h '^Views:' $(VIEWS)/$$view.log || true; \
+	  grep -hE '^(Views|Abstract):' $(VIEWS)/$$view.log || true; \
 	  ! grep -E '^\[WARNING STA-[0-9]+\] .*not found' $(VIEWS)/$$view.log || \
 	    { echo "Views: FAIL (the $$view constraints name what the layout lacks)"; exit 1; }; \
 	done
@@ -185,15 +185,17 @@ views: $(FINAL_DONE)
 	python3 scripts/integration_tables.py $(VIEWS) --commit "$(LAYOUT_COMMIT)" -o $(VIEWS)/integration_tables.rst
 	ls $(VIEWS) | grep -v '\.log$$'
 
-# Read every view back as the chip's tools would, and hold the integration
-# notes' generated tables to the views
+# Read every view back as the chip's tools would, route a chip onto every pin
+# and supply tap of the abstract, and hold the integration notes' generated
+# tables to the views
 check-views:
 	PNR_RUN="$(PNR_RUN)" SIM_RUN="$(SIM_RUN)" python3 scripts/check_views.py all $(VIEWS) \
 	  --out $(HANDOFF)/check --models $(DFT_MODELS)
 	python3 scripts/integration_tables.py $(VIEWS) --check doc/integration.rst
 
-# The read-back must reject a LEF with a pin moved, one with a pin missing and
-# an SDC that names a missing pin
+# The read-back must reject a LEF with a pin moved, one with a pin missing, one
+# closed over the whole die, one open over the supply straps, and an SDC that
+# names a missing pin
 test-check-views:
 	PNR_RUN="$(PNR_RUN)" bash tests/views_cases.sh $(VIEWS) $(HANDOFF)/cases
 

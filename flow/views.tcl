@@ -23,7 +23,13 @@ set ::clock_tree_built 1
 if {$view eq "lef"} {
 
     # Write the abstract with every used layer closed over the die
-    write_abstract_lef -bloat_occupied_layers $results/$design.lef
+    write_abstract_lef -bloat_occupied_layers $results/${design}_closed.lef
+
+    # Open each layer around its pins by the layer's least spacing, and give each
+    # TopMetal2 supply tap a clear way out to the die edge
+    exec python3 scripts/open_abstract.py $results/${design}_closed.lef $results/$design.lef \
+        --tech $platform/lef/sg13g2_tech.lef --map $platform/sg13g2.map --gds $::env(GDS_IN) >@ stdout
+    file delete $results/${design}_closed.lef
     puts "Views: abstract $design.lef"
 
 } elseif {$view in {slow typ fast}} {
@@ -41,6 +47,25 @@ if {$view eq "lef"} {
     close $model
     read_sdc $model_sdc
     file delete $model_sdc
+
+    # Restore each layer's resistance from the technology LEF. The flow's wire
+    # estimates left theirs in the database, which puts 2 ohm on each cut from
+    # Via1 to Via4 where the LEF has 20.
+    set tech_lef [open $platform/lef/sg13g2_tech.lef]
+    set layer ""
+    set restored {}
+    foreach line [split [read $tech_lef] "\n"] {
+        if {[regexp {^LAYER (\S+)} $line -> name]} {
+            set layer [[ord::get_db_tech] findLayer $name]
+        } elseif {[regexp {^END } $line]} {
+            set layer ""
+        } elseif {$layer ni {"" NULL} && [regexp {^\s*RESISTANCE\s+(RPERSQ\s+)?([0-9.]+)\s*;} $line -> - ohms]} {
+            $layer setResistance $ohms
+            lappend restored "[$layer getName] $ohms"
+        }
+    }
+    close $tech_lef
+    puts "Views: resistance from the technology LEF: [join $restored {, }]"
 
     # Extract at this corner. The platform's rules hold one nominal model, so
     # the slow corner takes the capacitance 12% up and the fast one 12% down,

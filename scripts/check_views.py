@@ -10,7 +10,10 @@ import shlex
 import subprocess
 import sys
 
+from open_abstract import drawing_layers, layer_spacings
+
 DESIGN = os.environ.get("DESIGN_NAME", "hogfish")
+PLATFORM = os.environ.get("FLOW_HOME", "/opt/orfs/flow") + "/platforms/ihp-sg13g2"
 MODES = ("func", "shift", "capture", "mbist")
 CORNERS = {"slow": (1.08, 125.0), "typ": (1.20, 25.0), "fast": (1.32, -40.0)}
 CLOCK_PORTS = ("clk", "ring_clk", "tck")
@@ -53,11 +56,13 @@ def netlist_ports(path):
     return ports
 
 
-# Read a LEF macro: size and pins with their direction, use and shapes
+# Read a LEF macro: size, pins with their direction, use and shapes, and the
+# obstruction by layer
 def read_lef(path):
-    macro = {"pins": {}}
+    macro = {"pins": {}, "obstruction": {}}
     pin = None
     layer = None
+    blocked = False
     for line in open(path):
         words = line.replace(";", " ").split()
         if not words:
@@ -66,6 +71,15 @@ def read_lef(path):
             macro["name"] = words[1]
         elif words[0] == "SIZE" and pin is None:
             macro["size"] = (float(words[1]), float(words[3]))
+        elif words[0] == "OBS":
+            blocked = True
+        elif blocked and words[0] == "END":
+            blocked = False
+        elif blocked and words[0] == "LAYER":
+            layer = words[1]
+            macro["obstruction"].setdefault(layer, [])
+        elif blocked and words[0] == "RECT":
+            macro["obstruction"][layer].append(tuple(map(float, words[1:5])))
         elif words[0] == "PIN":
             pin = {"direction": None, "use": "SIGNAL", "shapes": []}
             macro["pins"][words[1]] = pin
@@ -181,14 +195,8 @@ def check_corners(views):
     return True
 
 
-def check_macro(views, corner, out, lef_path=None):
-    check = f"macro ({corner})"
-    os.makedirs(out, exist_ok=True)
-    lef_path = lef_path or f"{views}/{DESIGN}.lef"
-    lef = read_lef(lef_path)
-    ports = netlist_ports(f"{views}/{DESIGN}.v")
-
-    # Wrap the block in a chip whose ports carry its pins, buses as in the netlist
+# Wrap the block in a chip whose ports carry its pins, buses as in the netlist
+def write_chip(ports, out):
     buses = {}
     for name, kind in ports.items():
         base, _, bit = name.partition("[")
@@ -200,6 +208,16 @@ def check_macro(views, corner, out, lef_path=None):
             span = f" [{max(bits)}:{min(bits)}]" if bits else ""
             netlist.write(f"  {kind}{span} {base};\n")
         netlist.write(f"  {DESIGN} u_block ({', '.join(f'.{base}({base})' for base in buses)});\nendmodule\n")
+    return top
+
+
+def check_macro(views, corner, out, lef_path=None):
+    check = f"macro ({corner})"
+    os.makedirs(out, exist_ok=True)
+    lef_path = lef_path or f"{views}/{DESIGN}.lef"
+    lef = read_lef(lef_path)
+    ports = netlist_ports(f"{views}/{DESIGN}.v")
+    top = write_chip(ports, out)
     status, log = run_tool(os.environ["PNR_RUN"] + " " + "scripts/views_macro.tcl", os.path.join(out, "macro.log"),
                            {"VIEWS_DIR": views, "CORNER": corner, "MACRO_LEF": lef_path,
                             "MACRO_LIB": f"{views}/{DESIGN}_{corner}.lib", "TOP_NETLIST": top})
@@ -276,6 +294,55 @@ def check_macro(views, corner, out, lef_path=None):
     return True
 
 
+def check_reach(views, out, lef_path=None):
+    check = "reach"
+    out = os.path.join(out, "reach")
+    os.makedirs(out, exist_ok=True)
+    lef_path = lef_path or f"{views}/{DESIGN}.lef"
+    lef = read_lef(lef_path)
+    top = write_chip(netlist_ports(f"{views}/{DESIGN}.v"), out)
+    threads = str(min(4, int(os.environ.get("THREADS", "4"))))
+    status, log = run_tool(os.environ["PNR_RUN"] + " scripts/views_reach.tcl", os.path.join(out, "reach.log"),
+                           {"MACRO_LEF": os.path.abspath(lef_path), "TOP_NETLIST": top, "OUT_DIR": out, "THREADS": threads})
+    if status != 0:
+        return fail(check, [f"the router stopped with exit {status}, see {out}/reach.log"])
+
+    # Take the counts the router run reports
+    def count(pattern):
+        found = re.findall(rf"^Reach: (\d+) {pattern}", log, re.M)
+        return int(found[-1]) if found else None
+
+    counts = {"ports": count("signal ports placed"), "taps": count("supply taps drawn onto"),
+              "left": count("violations left by the router"), "violations": count("DRC violations"),
+              "near": count("chip wires too near"), "open": count("signal pins not joined to their ports"),
+              "antenna": count("nets over the antenna ratio")}
+    problems = [f"the router run did not report its {name}" for name, value in counts.items() if value is None]
+    if problems:
+        return fail(check, problems)
+    signals = sum(1 for pin in lef["pins"].values() if pin["use"] not in ("POWER", "GROUND"))
+    taps = sum(len(pin["shapes"]) for pin in lef["pins"].values() if pin["use"] in ("POWER", "GROUND"))
+    if counts["ports"] != signals:
+        problems.append(f"{counts['ports']} ports placed for {signals} signal pins")
+    if counts["taps"] != taps:
+        problems.append(f"{counts['taps']} supply taps drawn onto of {taps}")
+    for name, label in (("left", "violations left by the router"), ("violations", "DRC violations"),
+                        ("near", "chip wires too near the obstruction"),
+                        ("open", "signal pins not joined to their ports")):
+        if counts[name]:
+            problems.append(f"{counts[name]} {label}, see {out}")
+    problems += [line.split("Reach: ", 1)[1] for line in re.findall(r"^Reach: .*no clear way in.*$", log, re.M)]
+    problems += [line.split("Reach: ", 1)[1] for line in re.findall(r"^Reach: too near the obstruction: .*$", log, re.M)]
+    if problems:
+        return fail(check, sorted(set(problems), key=problems.index))
+    ways = re.findall(r"^Reach: (VDD|VSS) tap at .* fed from the (.*)$", log, re.M)
+    fed = ", ".join(f"{net} {sum(1 for n, _ in ways if n == net)}" for net in ("VDD", "VSS"))
+    say(check, f"PASS ({signals} signal pins routed from the chip's edge and {taps} TopMetal2 supply taps "
+               f"({fed}) drawn onto from outside the block, 0 DRC violations, no wire within a layer's "
+               f"spacing of the obstruction, every pin joined to its port by metal; {counts['antenna']} nets over "
+               f"the antenna ratio, left to the chip's repair)")
+    return True
+
+
 def check_gds(views, lef_path=None, gds_path=None):
     import klayout.db as db
 
@@ -321,10 +388,44 @@ def check_gds(views, lef_path=None, gds_path=None):
             matched += 1
     for name in sorted(set(labels) - set(lef["pins"])):
         problems.append(f"GDS label {name} at {labels[name][0]} has no LEF pin")
+
+    # Where the obstruction leaves a layer open, the layout may hold only the
+    # metal of a pin there, and none of it farther from the pin than the layer's
+    # least spacing
+    spacings = layer_spacings(f"{PLATFORM}/lef/sg13g2_tech.lef")
+    drawing = drawing_layers(f"{PLATFORM}/sg13g2.map")
+    die = db.Region(db.DBox(0, 0, *lef["size"]).to_itype(layout.dbu))
+    openings = 0
+    for layer, rects in lef["obstruction"].items():
+        blocked = db.Region()
+        for rect in rects:
+            blocked.insert(db.DBox(*rect).to_itype(layout.dbu))
+        pins = db.Region()
+        for pin in lef["pins"].values():
+            for pin_layer, *rect in pin["shapes"]:
+                if pin_layer == layer:
+                    pins.insert(db.DBox(*rect).to_itype(layout.dbu))
+        index = layout.find_layer(*drawing[layer])
+        for opening in (die - blocked).merged().each():
+            openings += 1
+            area = db.Region(opening)
+            inside = pins.interacting(area)
+            where = f"{layer} opening at {opening.bbox().to_dtype(layout.dbu)}"
+            if inside.is_empty():
+                problems.append(f"{where} holds no pin")
+                continue
+            metal = db.Region(top.begin_shapes_rec_touching(index, opening.bbox())).merged() if index is not None else db.Region()
+            own = metal.interacting(inside)
+            if not ((metal - own) & area).is_empty():
+                problems.append(f"{where} holds metal of another net at {((metal - own) & area).bbox().to_dtype(layout.dbu)}")
+            reach = round(spacings[layer] / layout.dbu)
+            if not ((own & area) - inside.sized(reach)).is_empty():
+                problems.append(f"{where} shows the pin's own metal beyond {spacings[layer]} um of the pin")
     if problems:
         return fail(check, problems)
     say(check, f"PASS (top cell {top.name}, extent {box.width()} x {box.height()} um as the LEF, "
-               f"{matched} LEF pin rectangles each covered by a pin shape and label on its layer, no extra label)")
+               f"{matched} LEF pin rectangles each covered by a pin shape and label on its layer, no extra label, "
+               f"{openings} openings in the obstruction each holding pins and no other metal)")
     return True
 
 
@@ -393,7 +494,7 @@ def check_sdc(views, mode, corner, out, sdc_path=None):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("check", choices=("all", "corners", "macro", "gds", "netlist", "sdc"))
+    parser.add_argument("check", choices=("all", "corners", "macro", "reach", "gds", "netlist", "sdc"))
     parser.add_argument("views")
     parser.add_argument("--out", default="build/handoff/check")
     parser.add_argument("--corner", default="slow")
@@ -409,6 +510,8 @@ def main():
         return 0 if check_corners(views) else 1
     if arguments.check == "macro":
         return 0 if check_macro(views, arguments.corner, out, arguments.lef) else 1
+    if arguments.check == "reach":
+        return 0 if check_reach(views, out, arguments.lef) else 1
     if arguments.check == "gds":
         return 0 if check_gds(views, arguments.lef) else 1
     if arguments.check == "netlist":
@@ -417,7 +520,7 @@ def main():
         return 0 if check_sdc(views, arguments.mode, arguments.corner, out, arguments.sdc) else 1
 
     # Run every read-back, then count
-    results = [check_corners(views), check_macro(views, "slow", out), check_gds(views),
+    results = [check_corners(views), check_macro(views, "slow", out), check_reach(views, out), check_gds(views),
                check_netlist(views, arguments.models, out)]
     results += [check_sdc(views, mode, "slow", out) for mode in MODES]
     results += [check_sdc(views, "func", corner, out) for corner in ("typ", "fast")]

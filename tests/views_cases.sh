@@ -40,6 +40,31 @@ expect_failure pin_missing_gds "GDS label scan_out[7]" \
 expect_failure pin_missing_macro "pin scan_out[7] is missing from the LEF" \
     python3 scripts/check_views.py macro "$views" --lef "$work/pin_missing.lef" --out "$work/macro"
 
+# Close every layer over the whole die, as the abstract of release 1.0 did
+awk '$1 == "SIZE" && !size { width = $2; height = $4; size = 1 }
+     /^  OBS$/ { blocked = 1 }
+     blocked && $1 == "RECT" { next }
+     { print }
+     blocked && $1 == "LAYER" { printf "     RECT  0 0 %s %s ;\n", width, height }
+     /^  END$/ { blocked = 0 }' "$views/hogfish.lef" > "$work/closed.lef"
+expect_failure closed_reach "chip wires too near the obstruction" \
+    python3 scripts/check_views.py reach "$views" --lef "$work/closed.lef" --out "$work/closed"
+
+# Open TopMetal2 over the whole die, straps and all
+awk '/^  OBS$/ { blocked = 1 } blocked && $1 == "LAYER" { top = ($2 == "TopMetal2") } blocked && top && $1 == "RECT" { next }
+     /^  END$/ { blocked = 0 } { print }' "$views/hogfish.lef" > "$work/straps_open.lef"
+expect_failure straps_open "holds metal of another net" \
+    python3 scripts/check_views.py gds "$views" --lef "$work/straps_open.lef"
+
+# Slide eligible_queue[0] 0.63 um south along the east edge, so that its
+# opening takes in its neighbour's pin
+awk '/^  PIN eligible_queue\[0\]$/ { inside = 1 } inside && $1 == "RECT" { $3 -= 0.63; $5 -= 0.63; $0 = "        " $0 }
+     /^  END eligible_queue\[0\]$/ { inside = 0 } { print }' "$views/hogfish.lef" > "$work/pin_slid.lef"
+expect_failure pin_slid "eligible_queue[0] on Metal3: the opening holds metal of another net" \
+    python3 scripts/open_abstract.py "$work/pin_slid.lef" "$work/pin_slid_open.lef" \
+    --tech "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef" --map "$FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map" \
+    --gds "$views/hogfish.gds"
+
 # Name a missing flop in the func constraints
 cat "$views/hogfish_func.sdc" tests/cases/views_missing_pin.sdc > "$work/missing_pin.sdc"
 expect_failure missing_pin_sdc "u_tap.test_mode_missing" \
