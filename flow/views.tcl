@@ -51,20 +51,7 @@ if {$view eq "lef"} {
     # Restore each layer's resistance from the technology LEF. The flow's wire
     # estimates left theirs in the database, which puts 2 ohm on each cut from
     # Via1 to Via4 where the LEF has 20.
-    set tech_lef [open $platform/lef/sg13g2_tech.lef]
-    set layer ""
-    set restored {}
-    foreach line [split [read $tech_lef] "\n"] {
-        if {[regexp {^LAYER (\S+)} $line -> name]} {
-            set layer [[ord::get_db_tech] findLayer $name]
-        } elseif {[regexp {^END } $line]} {
-            set layer ""
-        } elseif {$layer ni {"" NULL} && [regexp {^\s*RESISTANCE\s+(RPERSQ\s+)?([0-9.]+)\s*;} $line -> - ohms]} {
-            $layer setResistance $ohms
-            lappend restored "[$layer getName] $ohms"
-        }
-    }
-    close $tech_lef
+    source scripts/lef_resistance.tcl
     puts "Views: resistance from the technology LEF: [join $restored {, }]"
 
     # Extract at this corner. The platform's rules hold one nominal model, so

@@ -17,6 +17,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 if {[info exists ::env(ROUTED)] && $::env(ROUTED)} {
+    source scripts/lef_resistance.tcl
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 } else {
     estimate_parasitics -placement
