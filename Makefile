@@ -142,7 +142,7 @@ $(FINAL_DONE): | $(ROUTE_DONE)
 # the 1.0 routed database. The ECO's RTL and test changes are patches in eco/,
 # applied here to a copy of rtl/ and tb/, which eco/design.json describes.
 ECO := build/eco
-ECO_PATCHES := eco/start_up.patch
+ECO_PATCHES := eco/start_up.patch eco/tests.patch
 ECO_SOURCES_KEY := $(shell cat rtl/*.sv tb/*.sv tb/*.f $(ECO_PATCHES) | sha256sum | cut -c1-16)
 ECO_SOURCES_DONE := $(ECO)/src/done.$(ECO_SOURCES_KEY)
 
@@ -156,6 +156,97 @@ $(ECO_SOURCES_DONE):
 	  patch -p1 --no-backup-if-mismatch -d $(ECO)/src < $$patch || exit 1; \
 	done
 	touch $@
+
+# Start-up from unknown and random states
+# Every run of the bench starts once in four states, with each register
+# without reset and each macro word unknown, and once for each seed from
+# random two-state values. A netlist run takes 1 to 8 s in four states and 4
+# to 152 s from a random start, so the random netlist runs are a subset.
+START_UP := build/start_up
+START_UP_MODES ?= four-state random:1 random:2 random:3
+START_UP_NETLIST ?= $(ECO)/final/final.v
+START_UP_NETLIST_SEED ?= 1
+START_UP_NETLIST_RUNS ?= workload tap_mbist resets ring_config idle
+START_UP_V10 := $(START_UP)/v1.0
+
+.PHONY: start-up-rtl start-up-netlist start-up-v1.0 start-up-v1.0-rtl start-up-v1.0-netlist start-up-v1.0-sources
+.PHONY: test-start-up
+
+start-up-rtl: eco-sources
+	START_UP_MODES="$(START_UP_MODES)" $(START_UP_RUN) $(START_UP)/rtl $(ECO)/src eco/design.json
+
+start-up-netlist: eco-sources
+	@status=0; \
+	START_UP_MODES=four-state $(START_UP_RUN) $(START_UP)/netlist_four_state $(ECO)/src eco/design.json \
+	  $(START_UP_NETLIST) || status=1; \
+	START_UP_MODES=random:$(START_UP_NETLIST_SEED) START_UP_RUNS="$(START_UP_NETLIST_RUNS)" \
+	  $(START_UP_RUN) $(START_UP)/netlist_random $(ECO)/src eco/design.json $(START_UP_NETLIST) || status=1; \
+	exit $$status
+
+# Release 1.0 under the ECO's bench, so that only the design differs. With
+# START_UP_V10_PATCHES empty the bench is 1.0's own, which prints no start
+# state, so every run also fails for that.
+START_UP_V10_PATCHES ?= eco/tests.patch
+
+start-up-v1.0-sources:
+	rm -rf $(START_UP_V10)/src && mkdir -p $(START_UP_V10)/src
+	cp -r rtl tb $(START_UP_V10)/src/
+	for patch in $(START_UP_V10_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(START_UP_V10)/src < $$patch || exit 1; \
+	done
+
+start-up-v1.0-rtl: start-up-v1.0-sources
+	START_UP_MODES="$(START_UP_MODES)" $(START_UP_RUN) $(START_UP_V10)/rtl $(START_UP_V10)/src design.json
+
+start-up-v1.0-netlist: start-up-v1.0-sources
+	@status=0; \
+	START_UP_MODES=four-state $(START_UP_RUN) $(START_UP_V10)/netlist_four_state $(START_UP_V10)/src design.json \
+	  $(BUILD)/final/final.v || status=1; \
+	START_UP_MODES=random:$(START_UP_NETLIST_SEED) START_UP_RUNS="$(START_UP_NETLIST_RUNS)" \
+	  $(START_UP_RUN) $(START_UP_V10)/netlist_random $(START_UP_V10)/src design.json $(BUILD)/final/final.v \
+	  || status=1; \
+	exit $$status
+
+start-up-v1.0:
+	@status=0; \
+	$(MAKE) --no-print-directory start-up-v1.0-rtl || status=1; \
+	$(MAKE) --no-print-directory start-up-v1.0-netlist || status=1; \
+	exit $$status
+
+# The runner must fail a run that hangs, one with no verdict, random starts
+# whose words are all alike, a seed whose runs miss an equal start group, and
+# the four-state start of release 1.0
+START_UP_CASES := $(START_UP)/cases
+
+test-start-up: eco-sources start-up-v1.0-sources
+	@rm -rf $(START_UP_CASES) && mkdir -p $(START_UP_CASES)
+	@if START_UP_MODES=four-state START_UP_RUNS=idle START_UP_TIMEOUT=5 START_UP_LIST=tests/cases/start_up_silent.f \
+	  START_UP_OPTIONS=+hang $(START_UP_RUN) $(START_UP_CASES)/hang . design.json > $(START_UP_CASES)/hang.log 2>&1; then \
+	  echo "start_up passed a run that hangs"; exit 1; fi
+	@grep -E "idle FAIL \(.*time-out after 5 s" $(START_UP_CASES)/hang.log && \
+	  grep -E "^Start-up: FAIL \(1 of 1 runs" $(START_UP_CASES)/hang.log || \
+	  { echo "start_up failed the hanging run for another reason"; exit 1; }
+	@if START_UP_MODES=four-state START_UP_RUNS=idle START_UP_LIST=tests/cases/start_up_silent.f \
+	  $(START_UP_RUN) $(START_UP_CASES)/silent . design.json > $(START_UP_CASES)/silent.log 2>&1; then \
+	  echo "start_up passed a run with no verdict"; exit 1; fi
+	@grep -E "idle FAIL \(.*no verdict" $(START_UP_CASES)/silent.log || \
+	  { echo "start_up failed the run with no verdict for another reason"; exit 1; }
+	@if START_UP_MODES=random:1 START_UP_RUNS=idle START_UP_WORDS=alike \
+	  $(START_UP_RUN) $(START_UP_CASES)/alike $(ECO)/src eco/design.json > $(START_UP_CASES)/alike.log 2>&1; then \
+	  echo "start_up passed random starts with every word alike"; exit 1; fi
+	@grep -E "idle FAIL \(.*starts with every word equal to word 0" $(START_UP_CASES)/alike.log || \
+	  { echo "start_up failed the alike words for another reason"; exit 1; }
+	@if START_UP_MODES=random:1 START_UP_RUNS=idle \
+	  $(START_UP_RUN) $(START_UP_CASES)/no_equal $(ECO)/src eco/design.json > $(START_UP_CASES)/no_equal.log 2>&1; then \
+	  echo "start_up passed a seed that met no equal start group"; exit 1; fi
+	@grep -E "^Start-up: FAIL \(0 of 1 runs, random:1 missed a start group equal" $(START_UP_CASES)/no_equal.log || \
+	  { echo "start_up failed the seed without an equal start group for another reason"; exit 1; }
+	@if START_UP_MODES=four-state START_UP_RUNS=workload \
+	  $(START_UP_RUN) $(START_UP_CASES)/v1.0 $(START_UP_V10)/src design.json > $(START_UP_CASES)/v1.0.log 2>&1; then \
+	  echo "start_up passed the four-state start of release 1.0"; exit 1; fi
+	@grep -E "workload FAIL \(.*profiles without the group of their last move" $(START_UP_CASES)/v1.0.log || \
+	  { echo "start_up failed release 1.0 for another reason"; exit 1; }
+	@echo "start_up rejected a hang, no verdict, alike words, no equal start group and release 1.0 as expected"
 
 # Hand-off views: the abstract, the constraints of each mode, a timing model and
 # parasitics for each corner, the netlist, the layout, the scan chains and the

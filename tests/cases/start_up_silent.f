@@ -1,0 +1,1 @@
+tests/cases/start_up_silent.sv
