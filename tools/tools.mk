@@ -33,6 +33,3 @@ ACTIVITY_RUN ?= bash tools/activity.sh
 
 # Testbench runs with the probes bound into the RTL and the macro models
 PROBE_RUN = bash tools/probes.sh
-
-# Testbench runs from unknown and random start states, on RTL or a netlist
-START_UP_RUN = bash tools/start_up.sh
