@@ -71,7 +71,15 @@ ECO 1.1: defined start-up of the profile's group and a moves-pending status bit
    output logic busy
  );
  
-@@ -140,6 +141,8 @@
+@@ -109,6 +110,7 @@
+   logic [QUEUE_BITS-1:0] commit_tail;
+   logic commit_active;
+   logic commit_pending;
++  logic commit_same;
+ 
+   // Forwarding selects of the link words
+   logic forward_next_a;
+@@ -140,6 +142,8 @@
    logic move_in_flight;
    logic move_of_head;
    logic head_blocked;
@@ -80,7 +88,7 @@ ECO 1.1: defined start-up of the profile's group and a moves-pending status bit
    logic issue_relink;
    logic issue_pop;
    logic land;
-@@ -147,7 +150,6 @@
+@@ -147,7 +151,6 @@
    logic [QUEUE_BITS-1:0] land_queue;
    logic [GROUP_BITS-1:0] land_group;
    logic [GROUP_BITS-1:0] land_target;
@@ -88,14 +96,6 @@ ECO 1.1: defined start-up of the profile's group and a moves-pending status bit
    logic link_read;
  
    logic [L1_LINKED:0] work_word;
-@@ -156,6 +158,7 @@
-   logic [QUEUE_BITS-1:0] work_previous;
-   logic work_link;
-   logic work_unlink;
-+  logic work_same;
-   logic work_empty;
-   logic work_single;
-   logic work_is_head;
 @@ -197,12 +200,13 @@
  
    // Keep moves apart
@@ -135,38 +135,39 @@ ECO 1.1: defined start-up of the profile's group and a moves-pending status bit
          end
          default: begin
            land = fetch_linked[2];
-@@ -388,12 +385,18 @@
+@@ -339,6 +336,7 @@
+     commit_tail <= ring_view_tail;
+     commit_active <= ring_view_active;
+     commit_pending <= serve_valid & (serve_group == view_group);
++    commit_same <= (view_kind == KIND_MOVE) & (view_group == view_target);
+     forward_next_a <= write_next_a & (write_next_a_address == view_queue);
+     forward_next_b <= write_next_b & (write_next_b_address == view_queue);
+     forward_previous_a <= write_previous_a & (write_previous_a_address == view_queue);
+@@ -388,7 +386,11 @@
    assign work_linked = work_word[L1_LINKED];
    assign work_next = work_word[QUEUE_BITS-1:0];
    assign work_link = commit_valid & (commit_kind == KIND_LINK) & ~work_linked;
 -  assign work_unlink = commit_valid & (commit_kind != KIND_LINK) & work_linked;
-+  assign work_unlink = commit_valid & (commit_kind != KIND_LINK) & work_linked & ~work_same;
++
++  // A move compares the groups only for a linked queue, because the profile's group is
++  // undefined after power-up and after MBIST and the sweep leaves every queue unlinked. The
++  // compare is registered at the view, off the path to the head and tail enables.
++  assign work_unlink = commit_valid & (commit_kind != KIND_LINK) & work_linked & ~commit_same;
    assign work_empty = ~commit_active;
    assign work_single = work_next == commit_queue;
    assign work_is_head = commit_queue == commit_head;
-   assign work_is_tail = commit_queue == commit_tail;
- 
-+  // Compare groups only for a linked queue
-+  // The profile's group is undefined after power-up and after MBIST, and the sweep leaves
-+  // every queue unlinked, so a move of a queue that is not linked writes its group whatever
-+  // the old one holds.
-+  assign work_same = (commit_kind == KIND_MOVE) & (commit_group == commit_target);
-+
-   // Commit head, tail and active bit
-   assign ring_commit = work_link | work_unlink;
-   assign ring_commit_group = commit_group;
-@@ -473,9 +476,7 @@
+@@ -473,9 +475,7 @@
    always_ff @(posedge clk_engine or negedge rst_n) begin
      if (!rst_n) begin
        relink_valid <= 1'b0;
 -    end else if (commit_valid & (commit_kind == KIND_MOVE)) begin
 -      relink_valid <= 1'b1;
 -    end else if (relink_from_fetch) begin
-+    end else if (commit_valid & (commit_kind == KIND_MOVE) & ~(work_linked & work_same)) begin
++    end else if (commit_valid & (commit_kind == KIND_MOVE) & ~(work_linked & commit_same)) begin
        relink_valid <= 1'b1;
      end else if (issue_relink) begin
        relink_valid <= 1'b0;
-@@ -487,13 +488,20 @@
+@@ -487,13 +487,20 @@
        relink_queue <= commit_queue;
        relink_group <= commit_target;
        relink_linked <= work_linked;
