@@ -66,7 +66,7 @@ ROUTE_DONE := $(BUILD)/route/done.$(ROUTE_KEY)
 FINAL_DONE := $(BUILD)/final/done.$(FINAL_KEY)
 
 
-.PHONY: layout-picture ci ci-function ci-place ci-floorplan ci-equiv ci-early signoff
+.PHONY: layout-picture ci ci-function ci-start-up ci-place ci-floorplan ci-equiv ci-early signoff
 .PHONY: synth floorplan place cts global-route route final views check-views test-check-views eco check-floorplan test-check-floorplan test-flow-gates equiv early pictures ci clean-phys
 
 synth: $(SYNTH_DONE)
@@ -248,6 +248,93 @@ test-start-up: eco-sources start-up-v1.0-sources
 	  { echo "start_up failed release 1.0 for another reason"; exit 1; }
 	@echo "start_up rejected a hang, no verdict, alike words, no equal start group and release 1.0 as expected"
 
+# Functional ECO on the 1.0 routed database
+# The new RTL is synthesized as 1.0 was, the registers and ports whose cones
+# changed in function are found by comparing the two netlists, and their new
+# cones are copied into the routed database, placed, routed and repaired there.
+# The base is read as it stands and never rebuilt from here.
+include tools/eco.mk
+ECO_BASE := $(BUILD)
+ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))' 2>/dev/null)
+ECO_RTL_PATCHES := $(shell grep -l '^+++ b/rtl/' $(ECO_PATCHES) 2>/dev/null)
+ECO_LIBERTY := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+ECO_SYNTH_KEY := $(shell echo '$(call hash,rtl/*.sv $(ECO_RTL_PATCHES) $(SDC_FILES) tools/synth.tcl tools/tools.mk) $(MACROS) $(SYNTH_PARAMETERS)' | sha256sum | cut -c1-16)
+ECO_CONES_KEY := $(shell echo '$(ECO_SYNTH_KEY) $(notdir $(wildcard $(ECO_BASE)/final/done.*)) $(call hash,scripts/eco_cones.py)' | sha256sum | cut -c1-16)
+ECO_ROUTE_KEY := $(shell echo '$(ECO_CONES_KEY) $(call hash,flow/eco_route.tcl flow/setup.tcl flow/checks.tcl eco/hogfish.tcl tools/eco.mk $(ECO_ROUTE_REPAIR))' | sha256sum | cut -c1-16)
+ECO_FINAL_KEY := $(shell echo '$(ECO_ROUTE_KEY) $(call hash,flow/final.tcl scripts/stream_gds.py scripts/scan_chains.py)' | sha256sum | cut -c1-16)
+
+ECO_SYNTH_DONE := $(ECO)/synth/done.$(ECO_SYNTH_KEY)
+ECO_CONES_DONE := $(ECO)/cones/done.$(ECO_CONES_KEY)
+ECO_ROUTE_DONE := $(ECO)/route/done.$(ECO_ROUTE_KEY)
+ECO_FINAL_DONE := $(ECO)/final/done.$(ECO_FINAL_KEY)
+
+.PHONY: eco-synth eco-cones eco-route eco-final eco-equiv
+eco-synth: $(ECO_SYNTH_DONE)
+eco-cones: $(ECO_CONES_DONE)
+eco-route: $(ECO_ROUTE_DONE)
+eco-final: $(ECO_FINAL_DONE)
+
+$(ECO_SYNTH_DONE): | $(ECO_SOURCES_DONE)
+	@test -n "$(ECO_RTL_FILES)" || { echo "no RTL files: eco/design.json is missing or empty"; exit 1; }
+	rm -rf $(ECO)/synth && mkdir -p $(ECO)/synth
+	TOP=$(DESIGN_NAME) SYNTH_DIR=$(ECO)/synth SYNTH_SDC=$(SDC_FILE) RTL_FILES="$(ECO_RTL_FILES)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	  $(SYNTH_RUN) > $(ECO)/synth/synth.log 2>&1 || { tail -20 $(ECO)/synth/synth.log; exit 1; }
+	grep "^Synthesis:" $(ECO)/synth/synth.log
+	python3 scripts/count_cells.py $(ECO)/synth/synth.v | tee $(ECO)/synth/cell_count.txt
+	touch $@
+
+$(ECO_CONES_DONE): | $(ECO_SYNTH_DONE)
+	@for file in $(ECO_BASE)/synth/synth.v $(ECO_BASE)/final/final.v $(ECO_BASE)/final/final.odb; do \
+	  test -f $$file || { echo "ECO: no base file $$file; build release 1.0 with make final first"; exit 1; }; \
+	done
+	rm -rf $(ECO)/cones && mkdir -p $(ECO)/cones
+	python3 scripts/eco_cones.py --old $(ECO_BASE)/synth/synth.v --new $(ECO)/synth/synth.v --base $(ECO_BASE)/final/final.v \
+	  --liberty $(ECO_LIBERTY) -o $(ECO)/cones/patch.tsv > $(ECO)/cones/cones.log 2>&1 || { tail -20 $(ECO)/cones/cones.log; exit 1; }
+	grep -v '^Cones: root ' $(ECO)/cones/cones.log
+	touch $@
+
+$(ECO_ROUTE_DONE): | $(ECO_CONES_DONE)
+	rm -rf $(ECO)/route && mkdir -p $(ECO)/route
+	RESULTS_DIR=$(ECO)/route DB_IN=$(ECO_BASE)/final/final.odb ECO_PATCH=$(ECO)/cones/patch.tsv ECO_FILE=eco/hogfish.tcl \
+	  $(PNR_RUN) flow/eco_route.tcl > $(ECO)/route/eco.log 2>&1 || { tail -30 $(ECO)/route/eco.log; exit 1; }
+	grep -E '^(ECO|Gate):' $(ECO)/route/eco.log
+	touch $@
+
+# Write the final views as the 1.0 final stage does, and hold the chains to
+# their rules
+$(ECO_FINAL_DONE): | $(ECO_ROUTE_DONE)
+	rm -rf $(ECO)/final && mkdir -p $(ECO)/final
+	RESULTS_DIR=$(ECO)/final DB_IN=$(ECO)/route/eco.odb \
+	  $(PNR_RUN) flow/final.tcl > $(ECO)/final/final.log 2>&1 || { tail -30 $(ECO)/final/final.log; exit 1; }
+	python3 scripts/stream_gds.py $(ECO)/final/final.def $(ECO)/final/final.gds \
+	  --tech $(PLATFORM_DIR)/sg13g2.lyt --lef $(LEF_FILES) --cells $(GDS_FILES)
+	python3 scripts/scan_chains.py $(ECO)/final/final.v -o $(ECO)/final/scan_chains.json > $(ECO)/final/scan_chains.log 2>&1 || \
+	  { grep -E 'ERROR|FAIL' $(ECO)/final/scan_chains.log | head -20; exit 1; }
+	grep -E '^Scan chains: (lengths|flops left|PASS)' $(ECO)/final/scan_chains.log
+	touch $@
+
+# Prove the ECO's netlist equal to the changed RTL
+eco-equiv: $(ECO_FINAL_DONE)
+	$(EQUIV_RUN) $(ECO)/final/final.v $(ECO)/synth/stages $(ECO)/equiv $(ECO_RTL_FILES)
+
+# List the cells that the ECO removed in the sign-off's frozen section, and run
+# the sign-off checks that an ECO touches
+.PHONY: eco-frozen eco-signoff
+eco-frozen: $(ECO_ROUTE_DONE)
+	python3 scripts/eco_frozen.py $(ECO)/route/removed.txt --registers $(ECO)/route/registers.txt \
+	  --config signoff/hogfish.toml --start $(ECO_BASE)/final/final.def
+
+eco-signoff: $(ECO_FINAL_DONE)
+	signoff run signoff/hogfish.toml --only frozen,equiv,placement,routing,antenna --out build/signoff/eco
+
+# The stages must refuse a missing base, a changed register clock, a new
+# register that no chain can take and a register left without a clock, and
+# must stitch a new register that a chain can take
+.PHONY: test-eco
+test-eco: $(ECO_FINAL_DONE)
+	PNR_RUN="$(PNR_RUN)" bash tests/eco_cases.sh $(ECO) $(ECO_BASE)
+
 # Hand-off views: the abstract, the constraints of each mode, a timing model and
 # parasitics for each corner, the netlist, the layout, the scan chains and the
 # clock tables. The models are timed from the written func constraints, so the
@@ -337,7 +424,7 @@ test-flow-gates: $(FLOORPLAN_DONE)
 # Checks of every landing: sources and bench, then the flow through placement
 # Continuous integration: each step runs even when an earlier one fails, and the
 # last line counts them
-CI_STEPS := ci-function ci-probes ci-place ci-floorplan ci-equiv ci-early
+CI_STEPS := ci-function ci-probes ci-start-up ci-place ci-floorplan ci-equiv ci-early
 
 ci:
 	@passed=0; failed=0; \
@@ -353,6 +440,8 @@ ci-function: eco-sources
 
 ci-probes: bench-probes test-bench-probes
 
+ci-start-up: start-up-rtl test-start-up
+
 ci-place: place test-flow-gates
 
 ci-floorplan: check-floorplan test-check-floorplan
@@ -364,8 +453,9 @@ ci-early: early
 # Every testbench run with the probes that the sign-off bench may not carry:
 # macro port clashes, planted macro faults, root gate enables and the wheel
 .PHONY: bench-probes test-bench-probes
-bench-probes:
-	$(PROBE_RUN) build/probes
+bench-probes: eco-sources
+	sed -e 's#^rtl/#$(ECO)/src/rtl/#' -e 's#^tb/#$(ECO)/src/tb/#' $(ECO)/src/tb/bench.f > $(ECO)/bench.f
+	$(PROBE_RUN) build/probes $(ECO)/bench.f
 
 # The runs must fail when the probes are left out of the file list
 test-bench-probes:
