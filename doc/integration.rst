@@ -305,10 +305,20 @@ of its clock after the pin rises. Bring the block up as follows:
    sweep runs, ``notify_ready`` rises within 600 ``clk`` cycles and
    ``STATUS`` bit 0 is set. Ring frames come back busy until then.
 #. Write ``RATE``, ``SHAPE`` and ``PERIOD`` for each queue and group in use,
-   because the profile and descriptor memories come up undefined. Write
-   ``RATE(q)`` immediately before ``SHAPE(q)``, since the staged rate is
-   shared by all queues.
+   because the profile and descriptor memories come up undefined, after
+   power-up and after MBIST alike. Write ``RATE(q)`` immediately before
+   ``SHAPE(q)``, since the staged rate is shared by all queues.
+#. Read back ``SHAPE`` of each queue until it holds the written group. A
+   ``SHAPE`` write sets the queue's group through a move, and a
+   notification for a queue whose move has not run acts on the undefined
+   group.
 #. Start traffic.
+
+Hold the same order when you bring a queue into service while others run:
+write its ``RATE`` and ``SHAPE``, read ``SHAPE`` back until it holds the new
+group, then send its first packet. After a core reset, read back ``RATE`` and
+``SHAPE`` of the queues written just before it and repeat both writes where
+either differs (*Hogfish-SHP Interface*, Resets).
 
 Reset the buffer manager whenever you reset the core. Packets that it keeps
 across a core reset are unknown to the engine, so their dequeues clamp at zero

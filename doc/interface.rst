@@ -163,8 +163,8 @@ Address      Name             Access   Fields
 0x0A00 + q   ``CREDIT(q)``    RO       [30:0] credit (signed, 2^-14 byte), [31]
                                        grant outstanding.
 0x1000       ``STATUS``       RO, W1C  [0] initialisation done, [1] underflow, [2]
-                                       config_error, [3] moves pending. Bits 1
-                                       and 2 are sticky and cleared by writing 1.
+                                       config_error. Bits 1 and 2 are sticky and
+                                       cleared by writing 1.
 0x1001       ``VERSION``      RO       32'h4853_0001
 ===========  ===============  =======  ============================================
 
@@ -177,8 +177,12 @@ group changes.
 A ``SHAPE`` write with group at or above ``GROUPS``, or a ``PERIOD`` write
 outside 6 to 16,383, is ignored and sets ``STATUS.config_error``. A read of
 ``SHAPE(q)`` returns the group in the profile, which changes when the move
-executes. ``STATUS`` bit 3 reads 1 while a move waits in MV or in the ordered
-queue of ring operations, or has not yet written its group.
+executes. ``BACKLOG``, ``CREDIT`` and ``DUE`` return the stored value. The
+credit is the one written at the last update of the queue and not refilled to
+the time of the read. ``DUE(g)`` gives the due time and active bit of the group
+in the cycle in which the engine executes the read. An inactive group reads
+its last due time (0 after a core reset), which is not used. A core reset
+clears ``STATUS``.
 
 After power-up and after MBIST the profiles and periods are undefined until
 written. Start the block in this order:
@@ -186,22 +190,21 @@ written. Start the block in this order:
 1. Release ``rst_n`` and wait for ``STATUS`` bit 0 (the sweep has ended).
 2. Write ``RATE(q)`` and then ``SHAPE(q)`` of every queue in use, and
    ``PERIOD(g)`` of every group in use.
-3. Read ``STATUS`` until bit 3 reads 0. Every group is then written.
+3. Read ``SHAPE(q)`` of every queue in use until its group field holds the
+   written group.
 4. Let the buffer manager send notifications.
 
 The first ``SHAPE(q)`` write after the sweep sets the rate and burst of queue
 q at once and its group when the move executes, whatever the profile held.
 Until then ``RATE(q)`` and ``SHAPE(q)`` read undefined values, and
 ``PERIOD(g)`` reads an undefined value until its first write. A notification
-for a queue whose first move has not executed acts on the undefined group: a
-link into a group at or above ``GROUPS`` is dropped, and the queue is then
-never served until a core reset. Follow step 3 also when you bring a new
-queue into service while others run. ``BACKLOG``, ``CREDIT`` and ``DUE`` return the stored value. The
-credit is the one written at the last update of the queue and not refilled to
-the time of the read. ``DUE(g)`` gives the due time and active bit of the group
-in the cycle in which the engine executes the read. An inactive group reads
-its last due time (0 after a core reset), which is not used. A core reset
-clears ``STATUS``.
+for a queue whose move has not executed acts on the group that the profile
+holds. A link into a group at or above ``GROUPS`` is dropped, and the queue
+is then not served until a core reset. Step 3 rules this out, because the
+group read back is the one that a link uses, whether the move wrote it or
+the profile already held it. A move runs within a few slots, so the first
+read normally shows the new group. Follow step 3 also when you bring a new
+queue into service while others run.
 
 Test access port
 ================
@@ -253,8 +256,13 @@ Reset           First cycles after it ends
                 dropped. A ``SHAPE`` write whose move was dropped keeps its
                 rate and burst, and its queue keeps the group it had, unless
                 the group write had already reached the pin register of P.
-                Read back ``SHAPE`` after a core reset and repeat every write
-                whose group differs.
+                A core reset while the crossing still closes the handshake of
+                a write whose frame has returned makes the core execute that
+                write once more after the sweep. A ``SHAPE`` write repeated
+                so commits the staged rate, which the reset cleared, so
+                ``RATE`` then reads 0. After a core reset, read back ``RATE``
+                and ``SHAPE`` of the queues written just before it and repeat
+                both writes where either differs.
 ``ring_rst_n``  The first valid word sampled at the third edge or later is W0
                 of a new frame, and the frame is served normally if the core
                 is running.

@@ -518,8 +518,8 @@ because the group is written then. The operations behind it in the ordered queue
 lose up to two slots (from the issue of the first half to that of the second,
 slots n + 1 and n + 2). Operations on other queues at the head of the ordered
 queue are issued between the two halves. Notifications processed before the
-move executes act on the old group, so a queue whose first ``SHAPE`` write is
-still pending must not receive a notification (``STATUS`` bit 3, see
+move executes act on the old group, so a queue must not receive a
+notification before ``SHAPE`` reads back the group of its first write (see
 *Hogfish-SHP Interface*, Register map).
 
 Initialisation sweep

@@ -370,8 +370,8 @@ profiles and periods intact across a core reset.
 
 After power-up, and after MBIST, the contents of P and D are undefined. You
 must write ``RATE``, ``SHAPE`` and ``PERIOD`` of each queue and group in use
-before the first notification, and wait until ``STATUS`` bit 3 (moves
-pending) reads 0. The sweep leaves every queue unlinked, so the first
+before the first notification, and read back the group of each ``SHAPE``
+write before the first notification of its queue. The sweep leaves every queue unlinked, so the first
 ``SHAPE(q)`` write defines the rate and the burst of queue q at once and its
 group when its move executes, whatever P held, and the first ``PERIOD(g)``
 write defines the period of group g. A core reset drops the moves that are
