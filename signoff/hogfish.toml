@@ -543,58 +543,56 @@ sources.VSS = [["TopMetal2", 313.4, 1618.94], ["TopMetal2", 940.1, 1618.94], ["T
                ["TopMetal2", 313.4, 31.34], ["TopMetal2", 940.1, 31.34], ["TopMetal2", 1566.7, 31.34]]
 
 # Design review fixes, each undone by one patch and caught by the run named. The
-# patch changes the 1.0 source, and the ECO's copy is made again from it
+# patch changes the ECO's copy of the RTL, which make eco-sources writes
 [[fault]]
 patch = "tests/cases/faults/ring_view_forward.patch"
-build = "make eco-sources"
 fails = "bench:run/test=ring_hazards"
 
 [[fault]]
 patch = "tests/cases/faults/credit_bypass.patch"
-build = "make eco-sources"
 fails = "bench:run/test=ring_hazards"
 
 [[fault]]
 patch = "tests/cases/faults/timestamp_forward.patch"
-build = "make eco-sources"
 fails = "bench:run/test=ring_hazards"
 
 [[fault]]
 patch = "tests/cases/faults/due_clamp.patch"
-build = "make eco-sources"
 fails = "bench:run/test=backpressure"
 
 [[fault]]
 patch = "tests/cases/faults/grant_outstanding.patch"
-build = "make eco-sources"
 fails = "bench:run/test=backpressure"
 
 [[fault]]
 patch = "tests/cases/faults/dequeue_clamp.patch"
-build = "make eco-sources"
 fails = "bench:run/test=resets"
 
 [[fault]]
 patch = "tests/cases/faults/enable_ahead.patch"
-build = "make eco-sources"
 fails = "bench:run/test=latency"
 
 [[fault]]
 patch = "tests/cases/faults/emptied_exclusion.patch"
-build = "make eco-sources"
 fails = "bench:run/test=ring_hazards"
 
 [[fault]]
 patch = "tests/cases/faults/link_word_forward.patch"
-build = "make eco-sources"
 fails = "bench:run/test=ring_hazards"
 
 [[fault]]
 patch = "tests/cases/faults/next_link_forward.patch"
-build = "make eco-sources"
 fails = "bench:run/test=ring_hazards"
 
 [[fault]]
 patch = "tests/cases/faults/tail_cancel.patch"
-build = "make eco-sources"
 fails = "bench:run/test=ring_hazards"
+
+[[fault]]
+patch = "tests/cases/faults/start_up_compare.patch"
+command = "make start-up-rtl START_UP_MODES=four-state"
+says = "Start-up: FAIL"
+
+[[fault]]
+patch = "tests/cases/faults/second_half_block.patch"
+fails = "bench:run/test=rate_change"
