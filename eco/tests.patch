@@ -211,7 +211,46 @@ ECO 1.1: testbench for unknown and random start states
 +bind hogfish_tb hogfish_reset_probe u_reset_probe (.rst_n(rst_n));
 --- a/tb/hogfish_model.sv
 +++ b/tb/hogfish_model.sv
-@@ -414,6 +414,21 @@
+@@ -95,6 +95,11 @@
+ 
+   localparam int HISTORY = 48;
+ 
++  // STATUS bit 3, moves pending. It is named here and not taken from the
++  // design's package, so that the bench also runs on release 1.0, where the
++  // bit reads 0.
++  localparam int MOVES_PENDING_BIT = 3;
++
+   // Engine scoreboard
+   class engine_model;
+ 
+@@ -113,6 +118,10 @@
+     bit underflow;
+     bit config_error;
+ 
++    // A SHAPE write since the last core reset whose move may still be
++    // pending. STATUS bit 3 may read 1 until a read of it gives 0.
++    bit moves_unsettled;
++
+     // Queue state by transferred notifications and IDs. The grant
+     // outstanding bit follows the credit rules; an answer is pending from an
+     // ID until the dequeue for it is transferred.
+@@ -196,6 +205,7 @@
+       staged_rate = 0;
+       underflow = 0;
+       config_error = 0;
++      moves_unsettled = 0;
+     endfunction
+ 
+     // Forget profiles and periods, as after MBIST
+@@ -394,6 +404,7 @@
+           group[index] = int'(data[21:16]);
+           profile_known[index] = 1;
+           group_settled_at[index] = now + MOVE_BOUND;
++          moves_unsettled = 1;
+           window_start[index] = now;
+         end
+       end else if (address >= REG_PERIOD_BASE && address < REG_PERIOD_BASE + 16'(groups)) begin
+@@ -414,6 +425,21 @@
        end
      endfunction
  
@@ -233,6 +272,21 @@ ECO 1.1: testbench for unknown and random start states
      // Compare a register read with the model. Settled means every
      // transferred notification has been processed.
      function string check_read(logic [15:0] address, logic [31:0] data, longint now, bit settled);
+@@ -497,6 +523,14 @@
+         if (!settled) begin
+           expected[STATUS_UNDERFLOW] = data[STATUS_UNDERFLOW];
+         end
++
++        // Moves pending reads 1 at most until it first reads 0 after the
++        // last SHAPE write, and 0 from then on
++        if (moves_unsettled && data[MOVES_PENDING_BIT] === 1'b1) begin
++          expected[MOVES_PENDING_BIT] = 1'b1;
++        end else if (moves_unsettled && data[MOVES_PENDING_BIT] === 1'b0) begin
++          moves_unsettled = 0;
++        end
+         if (data !== expected) begin
+           return $sformatf("STATUS read %h, expected %h", data, expected);
+         end
 --- a/tb/hogfish_probes.sv
 +++ b/tb/hogfish_probes.sv
 @@ -26,6 +26,20 @@
@@ -407,7 +461,18 @@ ECO 1.1: testbench for unknown and random start states
            fail("scan_out unknown");
          end
        end
-@@ -1002,7 +1003,11 @@
+@@ -990,6 +991,10 @@
+     wait_running(700);
+     check_ready_high = 1;
+ 
++    // Read STATUS bit 0 before the first write, as the start-up order asks.
++    // Frames come back busy until the sweep ends, so the read returns with it set.
++    read_check(REG_STATUS);
++
+     // Macro pins hold their start state until the first core reset
+     hogfish_probe::clashes = 0;
+   endtask
+@@ -1002,7 +1007,11 @@
  
    task automatic read_register(input logic [15:0] address, output logic [31:0] data);
      string problem;
@@ -420,7 +485,365 @@ ECO 1.1: testbench for unknown and random start states
      problem = model.check_read(address, data, cycle, settled());
      if (problem != "") begin
        fail(problem);
-@@ -2134,7 +2139,11 @@
+@@ -1022,6 +1031,25 @@
+     end
+   endtask
+ 
++  // Read STATUS until no move is pending, as the start-up order asks before
++  // the first notification of a newly written queue
++  task automatic wait_moves(input longint limit, input string what);
++    logic [31:0] data;
++    longint start;
++    int polls;
++    start = cycle;
++    polls = 0;
++    do begin
++      read_register(REG_STATUS, data);
++      polls++;
++    end while (data[MOVES_PENDING_BIT] !== 1'b0 && cycle - start < limit);
++    if (data[MOVES_PENDING_BIT] !== 1'b0) begin
++      fail($sformatf("STATUS bit 3 still %b %0d cycles after %s", data[MOVES_PENDING_BIT], cycle - start, what));
++    end else begin
++      note($sformatf("moves written %0d cycles after %s, %0d STATUS reads", cycle - start, what, polls));
++    end
++  endtask
++
+   task automatic set_period(input int group, input int period);
+     write_register(period_address(group), 32'(period));
+   endtask
+@@ -1124,6 +1152,7 @@
+     // decision grants.
+     configure_queues(0, QUEUES, 1, longint'(ONE_BYTE_PER_CYCLE), 4096, 0, GROUPS);
+     confirm_writes();
++    wait_moves(MOVE_BOUND, "the start-up writes");
+     check_status();
+ 
+     // Fill every queue, then let the rounds settle
+@@ -1201,6 +1230,7 @@
+       set_period(g, 100 + g);
+     end
+     configure_queues(0, 8, 1, longint'(ONE_BYTE_PER_CYCLE), 2048, 0, 4);
++    wait_moves(MOVE_BOUND, "the start-up writes");
+     ready_mode = 0;
+     answer_min = 1;
+     answer_max = 4;
+@@ -1264,6 +1294,7 @@
+       write_register(shape_address(random_queues[i]), {10'b0, 6'(group), 16'(burst)});
+     end
+     confirm_writes();
++    wait_moves(MOVE_BOUND, "the start-up writes");
+     ready_mode = 1;
+     ready_percent = 70;
+     notify_percent = 60;
+@@ -1338,6 +1369,138 @@
+     model.write_register(shape_address(queue_id), {10'b0, 6'(group), 16'(model.burst[queue_id])}, cycle + 32);
+   endtask
+ 
++  // S2: the move of a linked queue, followed in the ordered queue by the
++  // unlink of the same queue and by links of other queues. Queue 210 is the
++  // only member of group 32, or shares it with queue 211, which group 32
++  // serves every 400 cycles. The answer to the ID of queue 210 is held, so
++  // that the queue stays linked, and just served it is the tail of the ring.
++  // After the next ID of queue 211 it is the head. The dequeue that empties
++  // it and enqueues to queue 212 (group 34) and 213 (group 32) are sent 0 to
++  // 23 cycles after the SHAPE frame returns.
++  //
++  // The link of queue 212 can wait behind the move for four slots at most:
++  // the two that the unlink of queue 210 waits for the second half, the
++  // second half and the unlink. A second half that still blocks the unlink
++  // through its fetch stages costs a fifth.
++  localparam int FOLLOW_OFFSETS = 24;
++  localparam longint FOLLOW_WAIT = 12;
++
++  // Send the dequeue that empties queue 210 and links of queues 212 and 213,
++  // then time the ID of queue 212 from its enqueue
++  task automatic unlink_and_links(output longint latency);
++    answer_held[210] = 0;
++    release_answer(210);
++    enqueue(212, 64);
++    enqueue(213, 64);
++    wait_queues_empty(212, 2, 2000);
++    latency = model.grant_time[212][$] - enqueued_at[212];
++  endtask
++
++  task automatic moves_with_followers();
++    int moved;
++    int partner;
++    int home;
++    int away;
++    string place;
++    longint latency;
++    longint alone_low;
++    longint alone_high;
++    longint worst;
++    longint behind;
++    logic [31:0] data;
++    moved = 210;
++    partner = 211;
++    home = 32;
++    away = 33;
++    note("S2: moves of a linked queue with its own unlink and other links right behind");
++    set_period(home, 400);
++    set_period(away, 40);
++    set_period(34, 40);
++    configure_queues(moved, 2, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, home, 1);
++    configure_queues(212, 1, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 34, 1);
++    configure_queues(213, 1, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, home, 1);
++    wait_moves(MOVE_BOUND, "the SHAPE writes of queues 210 to 213");
++    answer_min = 0;
++    answer_max = 0;
++
++    // Time the same notifications without a move, in each phase of the slot
++    alone_low = FAR_FUTURE;
++    alone_high = 0;
++    for (int step = 0; step < 9; step++) begin
++      top_up(partner, partner, 4);
++      answer_held[moved] = 1;
++      enqueue(moved, 64);
++      wait_answer_held(moved, 2000);
++      wait_cycles(longint'(step));
++      unlink_and_links(latency);
++      alone_low = latency < alone_low ? latency : alone_low;
++      alone_high = latency > alone_high ? latency : alone_high;
++    end
++    note($sformatf("S2: without a move queue 212 served %0d to %0d cycles after its enqueue", alone_low, alone_high));
++
++    behind = 0;
++    for (int position = 0; position < 3; position++) begin
++      place = position == 0 ? "only member" : (position == 1 ? "tail" : "head");
++      worst = 0;
++      wait_queues_empty(partner, 1, 6000);
++      for (int offset = 0; offset < FOLLOW_OFFSETS; offset++) begin
++        // Link the queue and hold the answer to its ID
++        if (position != 0) begin
++          top_up(partner, partner, 4);
++        end
++        answer_held[moved] = 1;
++        enqueue(moved, 64);
++        wait_answer_held(moved, 2000);
++        if (position == 2) begin
++          top_up(partner, partner, 4);
++          wait_grant(partner, 1000);
++        end
++
++        // Move it, then send its dequeue and two links behind the move
++        model.restart_windows(moved, FAR_FUTURE);
++        ring.write_register(rate_address(moved), 32'(8 * ONE_BYTE_PER_CYCLE));
++        ring.write_register(shape_address(moved), {10'b0, 6'(away), 16'd16000});
++        wait_cycles(longint'(offset));
++        model.write_register(rate_address(moved), 32'(8 * ONE_BYTE_PER_CYCLE), cycle);
++        model.write_register(shape_address(moved), {10'b0, 6'(away), 16'd16000}, cycle);
++        unlink_and_links(latency);
++        worst = latency > worst ? latency : worst;
++
++        // The queue is served in its new group, and group 32 still serves its ring
++        wait_moves(MOVE_BOUND, "the move of queue 210");
++        read_register(shape_address(moved), data);
++        if (data !== {10'b0, 6'(away), 16'd16000}) begin
++          fail($sformatf("S2: SHAPE(210) %h after the move to group %0d", data, away));
++        end
++        enqueue(moved, 64);
++        wait_queues_empty(moved, 1, 2000);
++        if (position != 0) begin
++          top_up(partner, partner, 4);
++          wait_grant(partner, 1000);
++        end
++        check_queues(moved, 1, 1);
++        check_queues(212, 2, 1);
++        note($sformatf("S2 %s, links %0d cycles after the SHAPE frame: queue 212 served %0d cycles after its enqueue",
++                       place, offset, latency));
++
++        // Bring the queue back while it is empty
++        change_profile(moved, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, home);
++        wait_moves(MOVE_BOUND, "the move back of queue 210");
++      end
++      note($sformatf("S2 %s: queue 212 served at most %0d cycles after its enqueue", place, worst));
++      if (worst > alone_high + FOLLOW_WAIT) begin
++        fail($sformatf("S2 %s: a link behind a move and an unlink of the moved queue waited %0d cycles, at most %0d",
++                       place, worst - alone_high, FOLLOW_WAIT));
++      end
++      behind = worst > behind ? worst : behind;
++    end
++    if (behind < alone_low + FOLLOW_WAIT - 3) begin
++      fail($sformatf("S2: the links never fell right behind a move, the longest wait %0d cycles", behind - alone_low));
++    end
++    wait_queues_empty(partner, 1, 6000);
++    check_queues(moved, 4, 1);
++  endtask
++
+   task automatic run_rate_change();
+     int heavy;
+     int directed;
+@@ -1364,6 +1527,7 @@
+     configure_queues(203, 1, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, directed + 1, 1);
+     configure_queues(205, 2, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, directed + 3, 2);
+     confirm_writes();
++    wait_moves(MOVE_BOUND, "the start-up writes");
+     ready_mode = 0;
+     answer_min = 0;
+     answer_max = 3;
+@@ -1424,6 +1588,8 @@
+     check_queues(205, 2, 1);
+     ready_mode = 0;
+ 
++    moves_with_followers();
++
+     // Full load on the heavy groups, then moves measured against it
+     note($sformatf("full load of 128 queues on %0d groups", heavy));
+     chunk_mode = 1;
+@@ -1680,6 +1846,7 @@
+     configure_queues(8, 1, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 8, 1);
+     configure_queues(9, 1, 1, longint'(ONE_BYTE_PER_CYCLE), 65535, 9, 1);
+     confirm_writes();
++    wait_moves(MOVE_BOUND, "the start-up writes");
+     ready_mode = 0;
+     answer_min = 0;
+     answer_max = 0;
+@@ -1814,6 +1981,7 @@
+     end
+     configure_queues(100, GROUPS, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 0, GROUPS);
+     confirm_writes();
++    wait_moves(MOVE_BOUND, "the writes of queues 100 to 143");
+     for (int g = 0; g < GROUPS; g++) begin
+       activate_alone(100 + g, longint'(spread_period(g)), 6, worst, checked);
+     end
+@@ -1853,6 +2021,7 @@
+     end
+     configure_queues(0, 280, 1, longint'(2 * ONE_BYTE_PER_CYCLE), 8000, 0, GROUPS);
+     confirm_writes();
++    wait_moves(MOVE_BOUND, "the start-up writes");
+     answer_min = 0;
+     answer_max = 4;
+ 
+@@ -1974,6 +2143,7 @@
+     end
+     configure_queues(0, 32, 1, longint'(2 * ONE_BYTE_PER_CYCLE), 6000, 0, 8);
+     confirm_writes();
++    wait_moves(MOVE_BOUND, "the start-up writes");
+     ready_mode = 1;
+     ready_percent = 80;
+     answer_min = 0;
+@@ -2058,6 +2228,119 @@
+     check_status();
+     write_register(REG_STATUS, 32'h6);
+     check_status();
++
++    reset_against_moves();
++  endtask
++
++  // S3: a core reset between a SHAPE write and its group write. The reset
++  // follows the return of the write frame by 0 to 31 cycles. Early resets
++  // find the request still open in the crossing, which serves the write
++  // again after the sweep with the staged rate that the reset cleared, so
++  // RATE reads 0. Later ones drop the pending move, and the queue keeps its
++  // old group with the new rate and burst. In the second pass the queue is
++  // linked, and the first half of its move unlinks it from the old group.
++  localparam int RESET_OFFSETS = 32;
++
++  task automatic reset_against_moves();
++    int queue_id;
++    int old_group;
++    int new_group;
++    logic [31:0] new_rate;
++    logic [15:0] new_burst;
++    logic [31:0] rate;
++    logic [31:0] shape;
++    string outcome;
++    string pass_name;
++    int kept_old;
++    int served_again;
++    int completed;
++    queue_id = 40;
++    model.stop_liveness();
++    note("S3: core resets between a SHAPE write and its group write");
++    set_period(3, 30);
++    set_period(6, 45);
++    write_register(rate_address(queue_id), 32'(4 * ONE_BYTE_PER_CYCLE));
++    write_register(shape_address(queue_id), {10'b0, 6'd3, 16'd3000});
++    wait_moves(MOVE_BOUND, "the first SHAPE write of queue 40");
++    ready_mode = 0;
++    answer_min = 0;
++    answer_max = 0;
++    for (int linked = 0; linked < 2; linked++) begin
++      pass_name = linked != 0 ? "linked" : "idle";
++      kept_old = 0;
++      served_again = 0;
++      completed = 0;
++      for (int offset = 0; offset < RESET_OFFSETS; offset++) begin
++        old_group = model.group[queue_id];
++        new_group = old_group == 3 ? 6 : 3;
++        new_rate = 32'(4 * ONE_BYTE_PER_CYCLE + 64 * (offset + 1));
++        new_burst = 16'(3000 + 10 * offset + linked);
++
++        // Hold the answer of one packet, so that the queue stays linked
++        if (linked != 0) begin
++          answer_held[queue_id] = 1;
++          enqueue(queue_id, 64);
++          wait_answer_held(queue_id, 2000);
++        end
++
++        // Write the profile, then reset the core some cycles after the frame returns
++        ring.write_register(rate_address(queue_id), new_rate);
++        ring.write_register(shape_address(queue_id), {10'b0, 6'(new_group), new_burst});
++        wait_cycles(longint'(offset));
++        core_reset(4);
++        held.delete();
++        packets[queue_id].delete();
++        answer_held[queue_id] = 0;
++        wait_running(700);
++
++        // Read back: the burst is the new one, and the group the old or the new
++        ring.read_register(rate_address(queue_id), rate);
++        ring.read_register(shape_address(queue_id), shape);
++        if (shape[15:0] !== new_burst || shape[31:22] !== '0) begin
++          fail($sformatf("S3: SHAPE(40) %h after a core reset, burst %0d written", shape, new_burst));
++        end
++        if (shape[21:16] === 6'(old_group) && rate === new_rate) begin
++          kept_old++;
++          outcome = "old group, new rate and burst";
++        end else if (shape[21:16] === 6'(new_group) && rate === new_rate) begin
++          completed++;
++          outcome = "new group, rate and burst";
++        end else if (shape[21:16] === 6'(new_group) && rate === 32'h0) begin
++          served_again++;
++          outcome = "new group and burst, rate 0 from a write served again after the sweep";
++        end else begin
++          outcome = "wrong";
++          fail($sformatf("S3: RATE(40) %h and SHAPE(40) %h after a core reset, %h and group %0d written over group %0d",
++                         rate, shape, new_rate, new_group, old_group));
++        end
++        note($sformatf("S3 %s, reset %0d cycles after the SHAPE frame: %s", pass_name, offset, outcome));
++
++        // Repeat the writes whose values differ, then serve the queue
++        model.write_register(rate_address(queue_id), new_rate, cycle);
++        model.write_register(shape_address(queue_id), {10'b0, 6'(new_group), new_burst}, cycle);
++        if (rate !== new_rate || shape[21:16] !== 6'(new_group)) begin
++          write_register(rate_address(queue_id), new_rate);
++          write_register(shape_address(queue_id), {10'b0, 6'(new_group), new_burst});
++        end
++        wait_moves(MOVE_BOUND, "the repair of queue 40");
++        ring.read_register(rate_address(queue_id), rate);
++        ring.read_register(shape_address(queue_id), shape);
++        if (rate !== new_rate || shape !== {10'b0, 6'(new_group), new_burst}) begin
++          fail($sformatf("S3: RATE(40) %h and SHAPE(40) %h after the repair, expected %h and %h", rate, shape,
++                         new_rate, {10'b0, 6'(new_group), new_burst}));
++        end
++        enqueue(queue_id, 64);
++        wait_grant(queue_id, 2000);
++        wait_drained(3000);
++      end
++      note($sformatf("S3 %s: %0d resets kept the old group, %0d served the write again, %0d came after the move",
++                     pass_name, kept_old, served_again, completed));
++      if (kept_old == 0) begin
++        fail($sformatf("S3 %s: no core reset fell between a SHAPE write and its group write", pass_name));
++      end
++    end
++    check_queues(40, 1, 1);
++    check_status();
+   endtask
+ 
+   // Exercise ring frames and registers
+@@ -2134,7 +2417,12 @@
        write_register(REG_STATUS, 32'h0000_0004);
        read_check(REG_STATUS);
      end
@@ -429,11 +852,154 @@ ECO 1.1: testbench for unknown and random start states
 +    // Underflow from an empty queue whose profile is written. A notification
 +    // for a queue never configured acts on an undefined group, and from a
 +    // four-state start that makes a netlist's clock gate requests unknown.
++    wait_moves(MOVE_BOUND, "the SHAPE writes of queues 5 and 9");
 +    flush(9, 100);
      wait_settled(3000);
      read_check(REG_STATUS);
      write_register(REG_STATUS, 32'h0000_0002);
-@@ -2603,6 +2612,11 @@
+@@ -2142,6 +2430,7 @@
+ 
+     note("backlog and credit registers");
+     configure_queues(20, 4, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 0, 1);
++    wait_moves(MOVE_BOUND, "the writes of queues 20 to 23");
+     ready_mode = 2;
+     enqueue(20, 1000);
+     enqueue(20, 0);
+@@ -2162,6 +2451,7 @@
+     // 31 follows the grant outstanding rules and not the sign.
+     note("credit debits, saturation and grant outstanding");
+     configure_queues(60, 3, 1, 0, 0, 0, 1);
++    wait_moves(MOVE_BOUND, "the writes of queues 60 to 62");
+     flush(60, 1000);
+     wait_settled(3000);
+     expect_credit(60, 1'b1, -1000);
+@@ -2287,6 +2577,109 @@
+     read_check(rate_address(11));
+     read_check(shape_address(11));
+     note($sformatf("%0d frames served, %0d busy", ring.frames, ring.busy_frames));
++
++    moves_pending();
++  endtask
++
++  // S1: queues brought into service while links and unlinks of 32 other
++  // queues keep the ordered queue of ring operations busy. Their six groups
++  // are decided in three slots of four, and a packet every 6 cycles to an
++  // empty queue asks for a ring operation in every slot. Each new queue
++  // gets its first SHAPE write since power-up, so its start group is
++  // undefined, and its first notification waits until STATUS bit 3 reads 0.
++  // The group must then be written, and the queue served.
++  bit busy_traffic;
++
++  task automatic keep_rings_busy();
++    int next;
++    int queue_id;
++    next = 0;
++    while (busy_traffic) begin
++      wait_cycles(6);
++      for (int i = 0; i < 32; i++) begin
++        queue_id = 100 + (next + i) % 32;
++        if (packets[queue_id].size() == 0 && model.backlog[queue_id] == 0 && !model.answer_pending[queue_id]) begin
++          enqueue(queue_id, 64);
++          next = (next + i + 1) % 32;
++          break;
++        end
++      end
++    end
++  endtask
++
++  task automatic moves_pending();
++    int target;
++    int group;
++    int pending_reads;
++    int reads;
++    longint start;
++    longint waited;
++    logic [31:0] data;
++    logic [31:0] shape;
++    note("S1: new queues brought into service beside the ring operations of 32 busy queues");
++    for (int g = 38; g < 44; g++) begin
++      set_period(g, 24);
++    end
++    set_period(36, 50);
++    set_period(37, 50);
++    configure_queues(100, 32, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 38, 6);
++    wait_moves(MOVE_BOUND, "the SHAPE writes of queues 100 to 131");
++    ready_mode = 0;
++    answer_min = 0;
++    answer_max = 0;
++    busy_traffic = 1;
++    pending_reads = 0;
++    fork
++      keep_rings_busy();
++      begin
++        wait_cycles(500);
++        for (int k = 0; k < 8; k++) begin
++          target = 300 + 7 * k;
++          group = 36 + k % 2;
++          shape = {10'b0, 6'(group), 16'(2000 + k)};
++          write_register(rate_address(target), 32'(8 * ONE_BYTE_PER_CYCLE));
++          write_register(shape_address(target), shape);
++
++          // Read STATUS until no move is pending
++          start = cycle;
++          reads = 0;
++          do begin
++            read_register(REG_STATUS, data);
++            reads++;
++            if (data[MOVES_PENDING_BIT] === 1'b1) begin
++              pending_reads++;
++            end
++          end while (data[MOVES_PENDING_BIT] !== 1'b0 && cycle - start < MOVE_BOUND);
++          if (data[MOVES_PENDING_BIT] !== 1'b0) begin
++            fail($sformatf("S1: STATUS bit 3 still %b %0d cycles after the SHAPE write of queue %0d",
++                           data[MOVES_PENDING_BIT], cycle - start, target));
++          end
++
++          // The group is written once bit 3 reads 0, and the queue is served
++          read_register(shape_address(target), data);
++          if (data !== shape) begin
++            fail($sformatf("S1: SHAPE(%0d) %h once STATUS bit 3 read 0, written %h", target, data, shape));
++          end
++          // The enqueue may wait behind a full notification FIFO, one entry a slot
++          enqueue(target, 64);
++          start = cycle;
++          wait_grant(target, FIRST_ID_BOUND + 3 * 256);
++          waited = cycle - start;
++          note($sformatf("S1: queue %0d, group %0d: bit 3 read 0 at read %0d, ID %0d cycles after the enqueue", target,
++                         group, reads, waited));
++        end
++        busy_traffic = 0;
++      end
++    join
++    note($sformatf("S1: %0d STATUS reads gave bit 3 set, %0d ring operations so far", pending_reads,
++                   model.links + model.unlinks));
++    wait_drained(5000);
++    for (int k = 0; k < 8; k++) begin
++      read_check(shape_address(300 + 7 * k));
++      check_queues(300 + 7 * k, 1, 1);
++    end
++    check_queues(100, 32, 1);
++    check_status();
+   endtask
+ 
+   // Fetch again and compare with the last read. The fetch is busy while
+@@ -2357,6 +2750,7 @@
+     end
+     configure_queues(0, 4, 1, longint'(ONE_BYTE_PER_CYCLE), 4000, 0, 2);
+     confirm_writes();
++    wait_moves(MOVE_BOUND, "the writes after MBIST");
+     check_status();
+     ids_before = ids;
+     for (int q = 0; q < 4; q++) begin
+@@ -2513,6 +2907,7 @@
+     end
+     configure_queues(0, 4, 1, longint'(ONE_BYTE_PER_CYCLE), 4000, 0, 2);
+     confirm_writes();
++    wait_moves(MOVE_BOUND, "the start-up writes");
+     ready_mode = 0;
+ 
+     note("IDCODE after reset, instruction capture, BYPASS");
+@@ -2603,6 +2998,11 @@
        fail($sformatf("instruction capture %b", captured_ir));
      end
  
@@ -445,7 +1011,55 @@ ECO 1.1: testbench for unknown and random start states
      // Shift random patterns; no output is defined until scan mode ends
      hold_active = 1;
      hold_grace_until = FAR_FUTURE;
-@@ -3204,6 +3218,10 @@
+@@ -2687,6 +3087,7 @@
+     end
+     configure_queues(0, 4, 1, longint'(ONE_BYTE_PER_CYCLE), 4000, 0, 2);
+     confirm_writes();
++    wait_moves(MOVE_BOUND, "the writes after MBIST");
+     for (int q = 0; q < 4; q++) begin
+       enqueue(q, 100 + q);
+     end
+@@ -2722,6 +3123,7 @@
+     configure_queues(16, 4, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 10, 1);
+     configure_queues(20, 1, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 11, 1);
+     confirm_writes();
++    wait_moves(MOVE_BOUND, "the start-up writes");
+     ready_mode = 0;
+ 
+     // R2: one queue per group at half a byte a cycle, kept backlogged, with
+@@ -2895,6 +3297,7 @@
+     configure_queues(33, 2, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 29, 1);
+     configure_queues(35, 2, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 41, 1);
+     confirm_writes();
++    wait_moves(MOVE_BOUND, "the writes of queues 24 to 36");
+     answer_min = 0;
+     answer_max = 0;
+     model.start_liveness(cycle, 1500);
+@@ -2983,6 +3386,7 @@
+     configure_queues(5, 1, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 5, 1);
+     configure_queues(6, 1, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 6, 1);
+     confirm_writes();
++    wait_moves(MOVE_BOUND, "the start-up writes");
+     ready_mode = 0;
+     answer_min = 0;
+     answer_max = 0;
+@@ -3043,6 +3447,7 @@
+     end
+     configure_queues(0, 128, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 0, GROUPS);
+     confirm_writes();
++    wait_moves(MOVE_BOUND, "the start-up writes");
+     ready_mode = 0;
+     answer_min = 0;
+     answer_max = 0;
+@@ -3074,6 +3479,7 @@
+     note("case 2: 128 queues in one group at line rate");
+     configure_queues(0, 128, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 0, 1);
+     confirm_writes();
++    wait_moves(MOVE_BOUND, "the writes of queues 0 to 127");
+     wait_cycles(500);
+     start = cycle;
+     operations = model.links + model.unlinks;
+@@ -3204,6 +3610,10 @@
      clk_half = period_ns * 0.5 * 1ns;
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("max_errors=%d", max_errors));
@@ -456,7 +1070,7 @@ ECO 1.1: testbench for unknown and random start states
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
      end
-@@ -3229,6 +3247,9 @@
+@@ -3229,6 +3639,9 @@
      endcase
      check_probes();
      errors += ring.errors + tap.errors;

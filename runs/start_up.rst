@@ -166,6 +166,103 @@ Release 1.0 RTL, four-state            BENCH FAIL: workload, 2 errors, 512 profi
                                        the group of their last move
 =====================================  =====================================================
 
+Start-up order and findings S1 to S3
+------------------------------------
+
+Every run now follows the start-up order of the *Hogfish-SHP Interface*
+(Register map). It reads ``STATUS`` once the sweep has ended, and after its
+writes it reads ``STATUS`` until bit 3 reads 0 before the first notification,
+also when it brings new queues into service while others run. A run fails
+when bit 3 still reads 1 after 2,048 cycles. The model allows bit 3 set only
+from a ``SHAPE`` write until the first read of 0, and expects 0 otherwise and
+after a core reset.
+
+Three directed cases cover findings S1 to S3 of the *Hogfish-SHP Design
+Review*. Each prints a line per case. The lines below are from the sign-off
+bench.
+
+=======  ===============  ==================================  ======================================
+Finding  Run              Case                                Fails on
+=======  ===============  ==================================  ======================================
+S1       ``ring_config``  Eight queues get their first        Bit 3 set after 2,048 cycles,
+                          ``SHAPE`` write while 32 busy       ``SHAPE(q)`` other than the written
+                          queues ask for a ring operation in  value once bit 3 reads 0, no ID
+                          every slot                          within 968 cycles of the enqueue
+S2       ``rate_change``  Move of queue 210 as the only       The link of queue 212 waits more than
+                          member, tail and head of its ring,  12 cycles longer than without the
+                          its unlink and two links sent 0 to  move, ``SHAPE`` not the new group, a
+                          23 cycles after the ``SHAPE``       queue of the case not served, a wrong
+                          frame                               ``BACKLOG`` or ``CREDIT``
+S3       ``resets``       Core reset 0 to 31 cycles after     Burst not the new one, group neither
+                          the ``SHAPE`` frame of queue 40,    old nor new, no reset that kept the
+                          idle and linked                     old group, wrong values after the
+                                                              repair, no ID after it
+=======  ===============  ==================================  ======================================
+
+::
+
+    S2: without a move queue 212 served 32 to 34 cycles after its enqueue
+    S2 head: queue 212 served at most 46 cycles after its enqueue
+    S3 idle: 6 resets kept the old group, 19 served the write again, 7 came after the move
+    S3 linked: 9 resets kept the old group, 15 served the write again, 8 came after the move
+    S1: 0 STATUS reads gave bit 3 set, 1163 ring operations so far
+
+The link of queue 212 can wait behind the move for four slots, 12 cycles: the
+two that the unlink of queue 210 waits for the second half, the second half
+and the unlink. With the second half blocking the unlink through its fetch
+stages again it waited 14 or 15 cycles in each position.
+
+No read found bit 3 set. A temporary probe on the mover and the ring
+operation unit, not part of the repository, measured the twelve runs on the
+RTL. The 1,864 moves each ended at most 24 cycles after the moves FIFO took
+them, and the mover alone held one for at most 9 cycles. The next register
+access started 39 cycles after that at the soonest, because the crossing
+completes its four-phase handshake first. So at 120 MHz and 25 MHz a
+``STATUS`` read after a ``SHAPE`` write always finds the move done, and no
+test at the pins can see bit 3 set. Mutant 17 of the sign-off draw
+(``mover_busy`` stuck at 0 in ``moves_pending``) survives for that reason,
+and ``STATUS`` bit 3 tied to 0 passes all 17 items of the bench.
+
+A core reset up to about 15 cycles after the ``SHAPE`` frame returns finds the
+write still open in the crossing. The crossing serves it again after the
+sweep, and the write commits the staged rate, which the reset has cleared, so
+``RATE(q)`` reads 0 with the new burst and group. The repair in the
+*Hogfish-SHP Interface* (Resets) repeats only the writes whose group differs,
+and would leave such a queue at rate 0. The test repeats both writes when the
+rate or the group differs.
+
+Two faults undo fixes in the ECO's copy of the RTL. Each passes without the
+patch.
+
+=============================  ===================================  ==========================================
+Patch                          Run                                  Result with the patch
+=============================  ===================================  ==========================================
+``start_up_compare.patch``     ``make start-up-rtl                  ``Start-up: FAIL (12 of 12 runs)``
+                               START_UP_MODES=four-state``
+``second_half_block.patch``    Sign-off bench, ``rate_change``      ``S2 only member: a link behind a move and
+                                                                    an unlink of the moved queue waited 15
+                                                                    cycles, at most 12``, in all three
+                                                                    positions
+=============================  ===================================  ==========================================
+
+===============================  ===============  ===============
+Sign-off figures                 Before           After
+===============================  ===============  ===============
+Bench runs, one after another    8.7 s            11.2 s
+``rate_change``, ``resets``      0.7 s, 0.9 s     2.4 s, 1.8 s
+``bench_idle_start_ns``          31,867           33,507
+``bench_workload_start_ns``      311,347          312,789
+Mutants, all modules             25 of 30         25 of 30
+Mutants, control                 19 of 20         19 of 20
+===============================  ===============  ===============
+
+``make start-up-rtl`` passed 48 of 48 runs, with 1,291 first moves from an
+unknown group in four states and 18, 31 and 15 first moves equal to the start
+group for seeds 1, 2 and 3. ``make start-up-v1.0-rtl`` now fails 15 of 48
+runs: the twelve four-state runs as before, and ``rate_change`` from each
+random start, where release 1.0 holds the unlink behind the second half for 14
+or 15 cycles. The other 33 random runs pass on 1.0.
+
 Open items
 ----------
 
@@ -179,8 +276,13 @@ Open items
   probe on every flop that is not part of the repository: at 0.5 ns under
   seed 1 none of 5,975 flops was unknown and 1,936 were 1, and in four states
   3,801 were unknown.
-* The bench does not read ``STATUS`` bit 3 before its first notification, as
-  the start-up order in the *Hogfish-SHP Interface* (Register map) asks. Every
-  run met its moves in time, so nothing failed from it.
 * With ``START_UP_V10_PATCHES`` empty, ``make start-up-v1.0-rtl`` runs 1.0's
   own bench, and every run also fails because no start state is printed.
+* Bit 3 of ``STATUS`` was never seen set at the pins, and the draw stays at 25
+  of 30 mutants over all modules, one below the bar, with survivors 2, 3, 12,
+  17 and 28.
+* ``RATE(q)`` reads 0 after a core reset that meets its ``SHAPE`` write open in
+  the crossing. The *Hogfish-SHP Interface* does not say so.
+* ``bench_idle_start_ns`` moved by 5.1%, more than the record allows, and is
+  not recorded again. The netlist runs of ``start-up-netlist`` were not
+  repeated with the longer ``resets`` run.
