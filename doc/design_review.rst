@@ -259,3 +259,74 @@ The review found four faults. All were fixed before the RTL was written.
      - low
      - Documents corrected.
      - None needed.
+
+Fourth review
+=============
+
+The start-up change of release 1.1 was reviewed before its layout, from the
+requirements, the specification and the change alone. The review worked the
+first ``SHAPE`` write after power-up and after MBIST, a move of a linked
+queue while service continues, a core reset in the middle of a move and two
+``SHAPE`` writes to one queue, each cycle by cycle. It found three faults and
+several gaps in the documents. Every case that it worked kept the rings
+intact.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - After MBIST every profile holds group 63. Queue q gets its first
+       ``SHAPE`` write with group 5, and its first enqueue reaches the
+       ordered queue of ring operations ahead of the move. The link reads
+       group 63, which is at or above ``GROUPS``, and is dropped. The move
+       then writes group 5 but finds q unlinked, so q holds a backlog in no
+       ring and is never served.
+     - high
+     - The start-up order reads ``SHAPE(q)`` back until it holds the written
+       group before the first notification of q. The group read back is the
+       one that a link uses. A status bit for pending moves was tried first
+       and removed, because no read at the pins can find it set.
+     - Every run follows the order. ``ring_config`` brings eight queues into
+       service while 32 busy queues keep the ring operations going. Fault
+       ``start_up_compare`` in the four-state start-up runs.
+   * - S2
+     - A move of a linked queue to its own group, and any move of an
+       unlinked queue, now runs to its commit or its second half, and the
+       second half blocked the ordered queue through its fetch stages. An
+       operation on the same queue and the links behind it waited five
+       slots.
+     - medium
+     - The second half stops blocking once it has been issued, since it
+       writes the group then. An operation behind the move waits at most
+       four slots, two of them the move's own.
+     - ``rate_change`` (the moved queue as only member, tail and head, its
+       own unlink and other links 0 to 23 cycles behind, extra wait at most
+       four slots). Fault ``second_half_block``.
+   * - S3
+     - A core reset between a ``SHAPE`` write and its group write leaves the
+       new rate and burst with the old group, and the documents said that
+       the first write defines the group.
+     - medium
+     - Documented in the interface's Resets table: pending moves are
+       dropped, and ``RATE`` and ``SHAPE`` are read back and rewritten
+       after a core reset. The test also showed that a reset while the
+       crossing closes a write's handshake repeats that write, and a
+       repeated ``SHAPE`` commits the cleared staged rate; the table says so.
+     - ``resets`` (core reset 0 to 31 cycles after a ``SHAPE`` frame, idle
+       and linked, repair by read-back). No fault, since nothing in the RTL
+       was changed.
+   * - S4
+     - The documents still said that a move to the group the queue is
+       already in ends at its fetch, that the second half sees the clear of
+       the first half by forwarding, and nothing about what is defined after
+       power-up and after MBIST.
+     - low
+     - Documents corrected. The compare that the review pointed out as a
+       long path was registered at the view stage.
+     - None needed.
