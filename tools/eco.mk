@@ -1,7 +1,8 @@
 # Tool options of the functional ECO
 
-# The ECO's repair sizes only cells on failing paths and moves none of the base
-export ECO_REPAIR_ARGS := -few_cells -skip_cell_moves
+# The ECO's repair sizes and buffers new cells, and moves or removes none, so
+# that the buffers that keep new loads off base nets stay
+export ECO_REPAIR_ARGS := -skip_cell_moves -skip_buffer_removal
 export ECO_ROUTE_REPAIR := tools/eco_route_repair.tcl
 
 # Testbench runs from unknown and random start states, on RTL or a netlist
