@@ -11,8 +11,15 @@ set eco_fill_window {12.0 1}
 set eco_isolate_reach 80.0
 set eco_isolate_cell sg13g2_buf_2
 
-# Margins of the repair on the touched paths, as in the 1.0 route stage
-set eco_setup_margin 0.05
+# Most loads on a clock leaf, the library's fanout limit. A new register joins
+# only a leaf with room.
+set eco_clock_fanout 8
+
+# Margins of the repair on the touched paths. Setup aims at release 1.0's slack
+# at its route stage (0.901 ns), so that new logic is repaired until it no
+# longer sets the worst path. Only new cells can change, so base paths under the
+# margin are left as they are. Hold and the limits keep the 1.0 margins.
+set eco_setup_margin 0.9
 set eco_hold_margin 0.1
 set eco_design_margin 25
 

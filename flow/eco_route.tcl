@@ -188,6 +188,9 @@ foreach record $records {
         if {$tag eq "NULL" || [$tag getValue] ne [$branch getValue] || ![dict exists $members [$inst getName]]} continue
         set chain [dict get $members [$inst getName]]
         if {$chain ni $open} continue
+        # The new flop joins this flop's clock leaf, which must keep within
+        # the fanout limit
+        if {[llength [[[$inst findITerm CLK] getNet] getITerms]] - 1 >= $eco_clock_fanout} continue
         lassign [$inst getLocation] x y
         set cost [list [lindex $lengths $chain] [expr {abs($x - $px) + abs($y - $py)}]]
         if {$best eq "" || [lindex $cost 0] < [lindex $best_cost 0] ||
@@ -198,7 +201,7 @@ foreach record $records {
         }
     }
     if {$best eq ""} {
-        error "ECO: new register $name fits no chain: no chain that keeps the lengths ($lengths) within two flops holds a flop of branch [$branch getValue]"
+        error "ECO: new register $name fits no chain: no chain that keeps the lengths ($lengths) within two flops holds a flop of branch [$branch getValue] on a clock leaf with room"
     }
     set inst [odb::dbInst_create $block [master [dict get $scan_twin $cell]] $name]
     odb::dbStringProperty_create $inst scan_branch [$branch getValue]
@@ -427,7 +430,8 @@ proc relax {rounds} {
 set place {}
 relax 30
 
-# Read each old signal from the buffer of its tree nearest to the new cell
+# Read each old signal from the buffer of its tree nearest to the new cell.
+# Clock pins keep the leaf of their peer, since the clock tree stays frozen.
 proc buffer_tree {net} {
     set nets [list $net]
     for {set k 0} {$k < [llength $nets] && $k < 200} {incr k} {
@@ -445,7 +449,7 @@ foreach inst $added {
     lassign [dict get $place $inst] x y
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [set driver [$net getFirstOutput]] eq "NULL"} continue
+        if {![$iterm isInputSignal] || [$iterm isClocked] || $net eq "NULL" || [$net isSpecial] || [set driver [$net getFirstOutput]] eq "NULL"} continue
         if {![dict exists $start [[$driver getInst] getName]]} continue
         set best $net
         set best_distance ""
@@ -467,16 +471,63 @@ foreach inst $added {
 relax 10
 puts "ECO: $nearer new inputs read a nearer buffer of their signal"
 
+# Take each place to the nearest fill cell, which marks a free site in a row.
+# The legalizer would otherwise take a cell whose place lies on a macro, a
+# blockage or a full stretch of rows to the nearest site cleared for another
+# cell, which may lie hundreds of microns away.
+set fill_bins {}
+set bin [expr {20 * $dbu}]
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $fill_masters [[$inst getMaster] getName]] < 0} continue
+    lassign [$inst getLocation] x y
+    dict lappend fill_bins "[expr {$x / $bin}] [expr {$y / $bin}]" $inst
+}
+proc nearest_fill {x y} {
+    set i0 [expr {$x / $::bin}]
+    set j0 [expr {$y / $::bin}]
+    set best ""
+    for {set ring 0} {$ring < 40} {incr ring} {
+        for {set i [expr {$i0 - $ring}]} {$i <= $i0 + $ring} {incr i} {
+            for {set j [expr {$j0 - $ring}]} {$j <= $j0 + $ring} {incr j} {
+                if {max(abs($i - $i0), abs($j - $j0)) != $ring || ![dict exists $::fill_bins "$i $j"]} continue
+                foreach fill [dict get $::fill_bins "$i $j"] {
+                    lassign [$fill getLocation] fx fy
+                    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+                    if {$best eq "" || $distance < $best_distance} {
+                        set best [list $fx $fy]
+                        set best_distance $distance
+                    }
+                }
+            }
+        }
+        # A fill cell in a further ring can still be nearer than one found
+        if {$best ne "" && $best_distance < $ring * $::bin} break
+    }
+    return $best
+}
+set unblocked 0
+foreach inst $added {
+    lassign [dict get $place $inst] x y
+    set fill [nearest_fill $x $y]
+    if {$fill eq ""} continue
+    lassign $fill fx fy
+    # The fill window below already frees a site this near
+    if {abs($fx - $x) + abs($fy - $y) <= 10 * $dbu} continue
+    dict set place $inst $fill
+    incr unblocked
+}
+puts "ECO: $unblocked new cells taken to the nearest free site"
+
 # Keep the new loads off the old paths: where a base net reaches a new cell
-# further away than the reach below, a buffer beside the driver takes all its
-# new loads
+# further away than the reach below, a buffer on the free site nearest the
+# driver takes all its new loads. Clock nets get no such buffer.
 set isolated 0
 set reach [expr {round($eco_isolate_reach * $dbu)}]
 set loads {}
 foreach inst $added {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [set driver [$net getFirstOutput]] eq "NULL"} continue
+        if {![$iterm isInputSignal] || [$iterm isClocked] || $net eq "NULL" || [$net isSpecial] || [set driver [$net getFirstOutput]] eq "NULL"} continue
         if {[dict exists $start [[$driver getInst] getName]]} { dict lappend loads [$net getName] $iterm }
     }
 }
@@ -498,10 +549,21 @@ dict for {name iterms} $loads {
         $iterm connect $output
     }
     lappend added $buffer
-    dict set place $buffer [list $dx $dy]
+    set fill [nearest_fill $dx $dy]
+    if {$fill eq ""} { set fill [list $dx $dy] }
+    dict set place $buffer $fill
     incr isolated
 }
 puts "ECO: $isolated base nets reach their new loads through a buffer of their own"
+
+# Stop if a new cell other than a register's clock pin reads a clock net
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$iterm isClocked] || [$net getSigType] ne "CLOCK"} continue
+        error "ECO: new cell [$inst getName] reads clock net [$net getName] on pin [[$iterm getMTerm] getName]; the stage edits no clock tree"
+    }
+}
 foreach inst $added {
     if {![dict exists $place $inst]} { error "ECO: found no place for [$inst getName]" }
     lassign [dict get $place $inst] x y
@@ -510,14 +572,6 @@ foreach inst $added {
 }
 
 # Clear the fill around each new cell and each spare cluster, and no more
-set core [$block getCoreArea]
-set fill_bins {}
-set bin [expr {20 * $dbu}]
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $fill_masters [[$inst getMaster] getName]] < 0} continue
-    lassign [$inst getLocation] x y
-    dict lappend fill_bins "[expr {$x / $bin}] [expr {$y / $bin}]" $inst
-}
 set cleared {}
 proc clear_fill {x0 y0 x1 y1} {
     for {set i [expr {$x0 / $::bin}]} {$i <= $x1 / $::bin} {incr i} {
@@ -565,6 +619,18 @@ lock_start LOCKED
 detailed_placement
 lock_start PLACED
 check_start "placement"
+
+# Report how far the legalizer took new cells from their places
+set far 0
+set furthest {0 -}
+foreach inst $added {
+    lassign [dict get $place $inst] x y
+    lassign [$inst getLocation] lx ly
+    set distance [expr {(abs($lx - $x) + abs($ly - $y)) / double($dbu)}]
+    if {abs($ly - $y) > 12 * $row_height} { incr far }
+    if {$distance > [lindex $furthest 0]} { set furthest [list $distance [$inst getName]] }
+}
+puts [format "ECO: %d new cells placed over 12 rows from their places, the furthest %.0f um (%s)" $far {*}$furthest]
 check_placement
 global_connect
 
@@ -627,6 +693,8 @@ check_start "placement of the repair"
 reroute [touched_nets [concat $added $repaired]]
 global_route -end_incremental -congestion_iterations 100
 puts "ECO: repair added [llength $repaired] cells"
+estimate_parasitics -global_routing
+puts [format "ECO: as repaired, setup WNS %.3f ns at slow, hold WNS %.3f ns at fast" [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 
 # Repair antennas on the global routes of the touched nets
 repair_antennas sg13g2_antennanp -ratio_margin 10

@@ -57,6 +57,14 @@ echo "ECO cases: unclocked"
 route unclocked "$work/unclocked.tsv"
 refused unclocked "flow gate faults" $?
 
+# Stop on a new cell that reads a clock net, since the clock tree is frozen
+echo "ECO cases: clock_load"
+{ cat "$eco/cones/patch.tsv"
+  printf 'cell\teco_case_clock\tsg13g2_buf_1\tX\teco_case_clock_net\n'
+  printf 'pin\teco_case_clock\tA\tinst\tu_engine.u_ring_ops.relink_valid$_DFFE_PN0P_\tCLK\n'; } > "$work/clock_load.tsv"
+route clock_load "$work/clock_load.tsv"
+refused clock_load "reads clock net" $?
+
 # Stitch a new register into a chain, with the lengths and lockup rules kept
 echo "ECO cases: new_register"
 { cat "$eco/cones/patch.tsv"
