@@ -67,7 +67,7 @@ FINAL_DONE := $(BUILD)/final/done.$(FINAL_KEY)
 
 
 .PHONY: layout-picture ci ci-function ci-start-up ci-place ci-floorplan ci-equiv ci-early signoff
-.PHONY: synth floorplan place cts global-route route final views check-views test-check-views eco check-floorplan test-check-floorplan test-flow-gates equiv early pictures ci clean-phys
+.PHONY: synth floorplan place cts global-route route final views check-views test-check-views eco check-floorplan check-layout-floorplan test-check-floorplan test-flow-gates equiv early pictures ci clean-phys
 
 synth: $(SYNTH_DONE)
 floorplan: $(FLOORPLAN_DONE)
@@ -329,8 +329,8 @@ eco-signoff: $(ECO_FINAL_DONE)
 	signoff run signoff/hogfish.toml --only frozen,equiv,placement,routing,antenna --out build/signoff/eco
 
 # The stages must refuse a missing base, a changed register clock, a new
-# register that no chain can take and a register left without a clock, and
-# must stitch a new register that a chain can take
+# register that no chain can take, a register left without a clock and a new
+# cell on a clock net, and must stitch a new register that a chain can take
 .PHONY: test-eco
 test-eco: $(ECO_FINAL_DONE)
 	PNR_RUN="$(PNR_RUN)" bash tests/eco_cases.sh $(ECO) $(ECO_BASE)
@@ -339,24 +339,26 @@ test-eco: $(ECO_FINAL_DONE)
 # parasitics for each corner, the netlist, the layout, the scan chains and the
 # clock tables. The models are timed from the written func constraints, so the
 # modes come first, and every corner runs in a session of its own.
-VIEWS = $(BUILD)/views
+# The released layout is the ECO's on the 1.0 routed database.
+LAYOUT := $(ECO)/final
+VIEWS = $(ECO)/views
 HANDOFF ?= build/handoff
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null)
 
-views: $(FINAL_DONE)
+views: $(ECO_FINAL_DONE)
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	for view in lef func shift capture mbist slow typ fast; do \
-	  VIEW=$$view RESULTS_DIR=$(VIEWS) DB_IN=$(BUILD)/final/final.odb GDS_IN=$(BUILD)/final/final.gds \
+	  VIEW=$$view RESULTS_DIR=$(VIEWS) DB_IN=$(LAYOUT)/final.odb GDS_IN=$(LAYOUT)/final.gds \
 	    $(PNR_RUN) flow/views.tcl > $(VIEWS)/$$view.log 2>&1 || { tail -20 $(VIEWS)/$$view.log; exit 1; }; \
 	  grep -hE '^(Views|Abstract):' $(VIEWS)/$$view.log || true; \
 	  ! grep -E '^\[WARNING STA-[0-9]+\] .*not found' $(VIEWS)/$$view.log || \
 	    { echo "Views: FAIL (the $$view constraints name what the layout lacks)"; exit 1; }; \
 	done
-	cp $(BUILD)/final/final.v $(VIEWS)/$(DESIGN_NAME).v
-	cp $(BUILD)/final/final.gds $(VIEWS)/$(DESIGN_NAME).gds
-	python3 scripts/scan_chains.py $(BUILD)/final/final.v -o $(VIEWS)/scan_chains.json
+	cp $(LAYOUT)/final.v $(VIEWS)/$(DESIGN_NAME).v
+	cp $(LAYOUT)/final.gds $(VIEWS)/$(DESIGN_NAME).gds
+	python3 scripts/scan_chains.py $(LAYOUT)/final.v -o $(VIEWS)/scan_chains.json
 	for corner in slow fast; do \
-	  CORNER=$$corner ROUTED=1 DB_IN=$(BUILD)/final/final.odb \
+	  CORNER=$$corner ROUTED=1 DB_IN=$(LAYOUT)/final.odb \
 	    $(PNR_RUN) scripts/clock_branches.tcl > $(VIEWS)/clock_branches_$$corner.txt 2>&1 || exit 1; \
 	  grep '^Clock: [a-z_]* registers' $(VIEWS)/clock_branches_$$corner.txt; \
 	done
@@ -388,6 +390,10 @@ eco: $(PLACE_DONE)
 check-floorplan: $(PLACE_DONE)
 	python3 scripts/check_floorplan.py $(BUILD)/place/placed.def
 
+# The same rules on the released layout, with the chains read back from its netlist
+check-layout-floorplan: $(ECO_FINAL_DONE)
+	python3 scripts/check_floorplan.py $(LAYOUT)/final.def --chains $(LAYOUT)/scan_chains.json
+
 # Draw the floorplan and the placement
 pictures: $(PLACE_DONE)
 	for stage in floorplan place; do \
@@ -397,10 +403,10 @@ pictures: $(PLACE_DONE)
 	done
 
 # The README's picture of the routed block, drawn from the final DEF and reduced
-layout-picture: $(FINAL_DONE)
-	DEF_FILE=$(BUILD)/final/final.def IMAGE_FILE=$(BUILD)/final/final.png \
-	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
-	convert $(BUILD)/final/final.png -resize 640x -strip -colors 64 doc/images/hogfish_layout.png
+layout-picture: $(ECO_FINAL_DONE)
+	DEF_FILE=$(LAYOUT)/final.def IMAGE_FILE=$(LAYOUT)/final.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LAYOUT)/picture.log 2>&1
+	convert $(LAYOUT)/final.png -resize 640x -strip -colors 64 doc/images/hogfish_layout.png
 	@echo "Picture: doc/images/hogfish_layout.png"
 
 # Prove the placed netlist, scan and buffers included, equal to the RTL
@@ -469,9 +475,9 @@ test-bench-probes:
 # The whole sign-off from a clean checkout, with the project's own checks; every
 # step runs even when an earlier one fails, and the last line counts them
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := signoff-run signoff-dft power-ratio current-density check-floorplan check-views
+SIGNOFF_STEPS := signoff-run signoff-dft start-up-netlist power-ratio current-density check-layout-floorplan check-views
 
-signoff: final views
+signoff: final eco-final views
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "Signoff: $$step"; \
@@ -485,7 +491,7 @@ signoff-run:
 	signoff run signoff/hogfish.toml $(SIGNOFF_ARGS)
 
 signoff-dft:
-	$(MAKE) --no-print-directory test-dft DFT=build/dft/final DFT_NETLIST=$(BUILD)/final/final.v
+	$(MAKE) --no-print-directory test-dft DFT=build/dft/final DFT_NETLIST=$(LAYOUT)/final.v
 
 clean-phys:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/eco $(BUILD)/global_route $(BUILD)/route $(BUILD)/final $(BUILD)/views
@@ -530,9 +536,9 @@ mbist-sim: dft-netlist
 	@grep -q "^MBIST: PASS" $(DFT)/mbist_sim.log || { echo "MBIST: FAIL (no result in the log)"; exit 1; }
 
 # Reset from X everywhere, on the RTL and on the netlist
-xcheck: dft-netlist
-	@test -n "$(RTL_FILES)" || { echo "Reset X check: FAIL (no RTL files: design.json is missing or empty)"; exit 1; }
-	printf '%s\n' $(DFT_MODELS) $(RTL_FILES) tb/netlist/hogfish_reset_tb.sv > $(DFT)/reset_rtl.f
+xcheck: dft-netlist eco-sources
+	@test -n "$(ECO_RTL_FILES)" || { echo "Reset X check: FAIL (no RTL files: eco/design.json is missing or empty)"; exit 1; }
+	printf '%s\n' $(DFT_MODELS) $(ECO_RTL_FILES) tb/netlist/hogfish_reset_tb.sv > $(DFT)/reset_rtl.f
 	{ cat $(DFT)/netlist.f; echo tb/netlist/hogfish_reset_tb.sv; } > $(DFT)/reset_netlist.f
 	$(SIM_RUN) $(DFT)/reset_rtl.log hogfish_reset_tb $(DFT)/reset_rtl.f
 	@grep -q "^Reset X check: PASS" $(DFT)/reset_rtl.log || { echo "Reset X check: FAIL (RTL)"; exit 1; }
@@ -546,20 +552,23 @@ test-dft: scan-sim mbist-sim xcheck
 # Power: idle ratio and supply current density from the bench's activity on the netlist
 
 POWER ?= build/power
-POWER_STAGE ?= $(if $(wildcard $(BUILD)/final/final.odb),final,place)
+POWER_STAGE ?= final
 POWER_RESULTS = $(POWER)/$(POWER_STAGE)
-POWER_NETLIST ?= $(if $(filter final,$(POWER_STAGE)),$(BUILD)/final/final.v,$(BUILD)/place/placed.v)
-POWER_DB ?= $(if $(filter final,$(POWER_STAGE)),$(BUILD)/final/final.odb,$(BUILD)/place/placed.odb)
-POWER_SPEF ?= $(if $(filter final,$(POWER_STAGE)),$(firstword $(wildcard $(BUILD)/final/*.spef)))
-POWER_WIRES = $(if $(POWER_SPEF),--spef $(POWER_SPEF),$(if $(filter final,$(POWER_STAGE)),--routed))
-POWER_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+POWER_NETLIST ?= $(LAYOUT)/final.v
+POWER_DB ?= $(LAYOUT)/final.odb
+POWER_SPEF ?=
+POWER_WIRES = $(if $(POWER_SPEF),--spef $(POWER_SPEF),--routed)
+POWER_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["bench"]["files"]))' 2>/dev/null)
+
+# The bench is the ECO's copy
+$(POWER_BENCH): | $(ECO_SOURCES_DONE) ;
 POWER_ENV = PNR_RUN="$(PNR_RUN)" ACTIVITY_RUN="$(ACTIVITY_RUN)"
 
 .PHONY: power-activity power-ratio current-density test-power-checks
 
 # Run the idle and workload tests on the netlist, then again for each one's window of activity
-$(POWER_RESULTS)/activity.json: $(POWER_NETLIST) $(POWER_BENCH) design.json scripts/power_ratio.py tools/activity.sh
-	$(POWER_ENV) python3 scripts/power_ratio.py simulate --netlist $(POWER_NETLIST) --out $(POWER_RESULTS)
+$(POWER_RESULTS)/activity.json: $(POWER_NETLIST) $(POWER_BENCH) eco/design.json scripts/power_ratio.py tools/activity.sh
+	$(POWER_ENV) python3 scripts/power_ratio.py simulate --design eco/design.json --netlist $(POWER_NETLIST) --out $(POWER_RESULTS)
 
 power-activity: $(POWER_RESULTS)/activity.json
 

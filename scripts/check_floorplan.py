@@ -4,6 +4,7 @@
 import argparse
 import collections
 import csv
+import json
 import os
 import re
 import sys
@@ -238,9 +239,17 @@ def main():
         lengths = collections.Counter()
         listed = collections.Counter()
         with open(chains_path) as table:
-            for entry in csv.DictReader(table, delimiter="\t"):
-                lengths[entry["chain"]] += 1
-                listed[entry["instance"]] += 1
+            if chains_path.endswith(".json"):
+                # Chains read back from a netlist, with names as the DEF escapes them
+                for chain in json.load(table)["chains"]:
+                    for element in chain["elements"]:
+                        if element["kind"] == "flop":
+                            lengths[chain["chain"]] += 1
+                            listed[re.sub(r"([\[\]])", r"\\\1", element["instance"])] += 1
+            else:
+                for entry in csv.DictReader(table, delimiter="\t"):
+                    lengths[entry["chain"]] += 1
+                    listed[entry["instance"]] += 1
         repeated = [name for name, count in listed.items() if count > 1]
         unlisted = scan_cells - set(listed)
         spread = max(lengths.values()) - min(lengths.values()) if lengths else 0

@@ -87,7 +87,7 @@ def saif_window(name):
 
 
 def simulate(args):
-    with open("design.json") as source:
+    with open(args.design) as source:
         design = json.load(source)
     if not os.path.isfile(args.netlist):
         fail(f"no netlist {args.netlist}")
@@ -285,6 +285,7 @@ def main():
     parser = argparse.ArgumentParser(description="Idle standard-cell power as a share of full load")
     parser.add_argument("step", choices=("simulate", "report"))
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--design", default="design.json", help="the design file whose bench runs on the netlist")
     parser.add_argument("--database")
     parser.add_argument("--spef", default="")
     parser.add_argument("--routed", action="store_true", help="extract the database's wires when no SPEF is given")
