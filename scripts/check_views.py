@@ -481,14 +481,27 @@ def check_sdc(views, mode, corner, out, sdc_path=None):
     for line in reading.splitlines():
         if re.search(r"WARNING|ERROR", line):
             problems.append(line.strip())
-    for count in re.findall(r"(?i)found (\d+) unannotated drivers|found (\d+) partially", log):
-        if any(value not in ("", "0") for value in count):
-            problems.append(f"unannotated drivers: {count}")
+    # except an output left open, which drives no wire
+    open_outputs = set(re.findall(r"^Timing: open output (\S+)", log, re.M))
+    unannotated = re.search(r"(?i)found (\d+) unannotated drivers\.\n((?: \S+\n)*)", log)
+    partial = re.search(r"(?i)found (\d+) partially", log)
+    if not unannotated or not partial:
+        problems.append("no annotation report")
+    else:
+        listed = unannotated.group(2).split()
+        if len(listed) != int(unannotated.group(1)):
+            problems.append(f"annotation report lists {len(listed)} of {unannotated.group(1)} unannotated drivers")
+        loaded = [pin for pin in listed if pin not in open_outputs]
+        if loaded:
+            problems.append(f"{len(loaded)} unannotated drivers, the first {loaded[0]}")
+        if partial.group(1) != "0":
+            problems.append(f"{partial.group(1)} partially unannotated drivers")
     slack = re.search(r"Timing: setup WNS (\S+) ns, hold WNS (\S+) ns", log)
     if problems:
         return fail(check, problems)
     say(check, f"PASS ({len(ports)} ports all constrained, nothing unmatched, no helper, "
-               f"{DESIGN}_{corner}.spef annotated, setup WNS {slack.group(1)} ns, hold WNS {slack.group(2)} ns)")
+               f"{DESIGN}_{corner}.spef annotated but for {len(open_outputs)} open outputs, "
+               f"setup WNS {slack.group(1)} ns, hold WNS {slack.group(2)} ns)")
     return True
 
 

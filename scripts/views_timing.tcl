@@ -29,5 +29,12 @@ foreach port [get_ports *] {
 puts "Timing: reading $::env(SPEF)"
 read_spef $::env(SPEF)
 puts "Timing: read $::env(SPEF)"
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
+
+# List the outputs left open, such as the spare cells', which have no wire to annotate
+foreach pin [get_pins -hierarchical * -filter "direction==output"] {
+    if {[get_nets -quiet -of_objects $pin] in {"" NULL}} {
+        puts "Timing: open output [get_full_name $pin]"
+    }
+}
 puts [format "Timing: setup WNS %.3f ns, hold WNS %.3f ns" [worst_slack -max] [worst_slack -min]]

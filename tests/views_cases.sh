@@ -70,5 +70,16 @@ cat "$views/hogfish_func.sdc" tests/cases/views_missing_pin.sdc > "$work/missing
 expect_failure missing_pin_sdc "u_tap.test_mode_missing" \
     python3 scripts/check_views.py sdc "$views" --mode func --sdc "$work/missing_pin.sdc" --out "$work/sdc"
 
+# Drop the parasitics of the first net in the slow SPEF, which has loads
+mkdir -p "$work/spef_cut"
+for file in "$views"/*; do
+    ln -sf "$(realpath "$file")" "$work/spef_cut/$(basename "$file")"
+done
+rm "$work/spef_cut/hogfish_slow.spef"
+awk '$1 == "*D_NET" && !cut { skip = 1; cut = 1 } !skip { print } skip && $1 == "*END" { skip = 0 }' \
+    "$views/hogfish_slow.spef" > "$work/spef_cut/hogfish_slow.spef"
+expect_failure spef_cut "unannotated drivers, the first" \
+    python3 scripts/check_views.py sdc "$work/spef_cut" --mode func --out "$work/spef_cut_check"
+
 note "$rejected rejected, $failures not"
 [ "$failures" -eq 0 ]
