@@ -3,7 +3,9 @@ Hogfish-SHP Integration Notes
 =============================
 
 Hogfish-SHP is handed to the chip as one flat hard block (``hogfish``) of
-1,880.16 x 1,632.96 um in IHP SG13G2, with its ten SRAM macros inside. These
+1,880.16 x 1,632.96 um in IHP SG13G2, with its ten SRAM macros inside.
+Release 1.1 is a functional ECO on the routed layout of release 1.0, so the
+outline, pins, supply taps, macros and clock tree are those of 1.0. These
 notes give what the chip around it must provide and how you drive its test
 features. Ports, protocols and registers are in *Hogfish-SHP Interface*.
 
@@ -11,8 +13,8 @@ features. Ports, protocols and registers are in *Hogfish-SHP Interface*.
 
 The pin map, supply taps, clock tables, port budgets and TAP instructions
 below are written by ``scripts/integration_tables.py`` from the hand-off views
-of the routed layout of commit e3f9e33 (release 1.0). Regenerate them after
-every rebuild.
+of the routed layout of commit of release 1.1. Regenerate them after every
+rebuild.
 
 .. end generated source
 
@@ -20,8 +22,8 @@ Hand-off views
 ==============
 
 The views are not kept in the repository. Build them from the commit named
-above with ``make views``, which writes them into ``build/phys/views`` from
-the signed-off database, and read them back with ``make check-views``. Each
+above with ``make views``, which writes them into ``build/eco/views`` from
+the ECO's routed layout, and read them back with ``make check-views``. Each
 corner's model and parasitics are written in a session that loads that corner
 alone, and the read-back checks the libraries each session read.
 
@@ -36,21 +38,29 @@ alone, and the read-back checks the libraries each session read.
      - KLayout
      - Top cell name and extent against the LEF size. Every LEF pin rectangle
        must be covered by a pin shape and a label of its name on the same
-       layer, and no top label may lack a LEF pin.
+       layer, and no top label may lack a LEF pin. Every opening of the
+       obstruction must hold a pin and no metal of another net.
    * - ``hogfish.lef`` with ``hogfish_slow.lib``
      - The router, with the block placed as a macro in a chip that wraps it
      - Class BLOCK and size as placed. Pin names and directions alike in LEF,
        Liberty and netlist. Every pin with an arc in the model must be timed
        through the chip, to the clock its SDC names or across a bounded
        crossing.
+   * - ``hogfish.lef``
+     - The router, with the block placed 100.8 um inside a chip die
+     - Each signal pin routed from a port on the facing die edge, and a
+       TopMetal2 wire drawn from the die edge onto each of the 12 supply
+       taps. No violation left by the router or found by its DRC check, no
+       chip wire within a layer's least spacing of the obstruction, and every
+       pin joined to its port by metal.
    * - ``hogfish_slow.lib``, ``hogfish_typ.lib``, ``hogfish_fast.lib``
      - Liberty reader of the check
      - Voltage and temperature of each corner, and every delay arc fast <
        typical < slow.
    * - ``hogfish_slow.spef``, ``hogfish_typ.spef``, ``hogfish_fast.spef``
      - The timer, on the netlist
-     - Every driver annotated. Slow and fast capacitance 1.12 and 0.88 times
-       typical.
+     - Every driver annotated, but for the 364 open outputs of the spare
+       cells. Slow and fast capacitance 1.12 and 0.88 times typical.
    * - ``hogfish.v``
      - The simulator, with the kit's cell and SRAM models
      - Instruction capture, IDCODE, bypass, and ``notify_ready`` within 600
@@ -66,25 +76,59 @@ alone, and the read-back checks the libraries each session read.
      - Chain ends on LEF pins. The chain rules are checked when the file is
        written.
 
-On the layout named above, ``make check-views`` passed all ten read-backs
-(``build/handoff/check``). The netlist read IDCODE 32'h1485_3001 and raised
-``notify_ready`` 516 cycles after the core reset. The worst slacks with the
-hand-off SDC, netlist and SPEF were these:
+On the layout named above, ``make check-views`` passed all eleven
+read-backs (``build/handoff/check``). The netlist read IDCODE 32'h1485_3001
+and raised ``notify_ready`` 516 cycles after the core reset. The chip around
+the abstract routed 98 signal pins and drew onto 12 supply taps with no
+violation. The worst slacks with the hand-off SDC, netlist and SPEF were
+these:
 
 =======  ======  ==============  =============
 Mode     Corner  Setup WNS (ns)  Hold WNS (ns)
 =======  ======  ==============  =============
-func     slow    0.594           0.243
-shift    slow    2.462           0.305
-capture  slow    0.594           0.310
-mbist    slow    0.594           0.243
-func     typ     2.820           0.142
-func     fast    3.249           0.086
+func     slow    0.561           0.254
+shift    slow    2.134           0.309
+capture  slow    0.561           0.309
+mbist    slow    0.561           0.254
+func     typ     2.813           0.153
+func     fast    3.232           0.086
 =======  ======  ==============  =============
 
 The read-back was seen to reject a LEF with ``tdo`` moved by 5 um, a LEF
-without ``scan_out[7]`` and an SDC naming a missing flop
-(``make test-check-views``).
+without ``scan_out[7]``, a LEF closed over the whole die as release 1.0's
+was, one open over the TopMetal2 straps, an abstract whose pin opening takes
+in a neighbouring pin, an SDC naming a missing flop and a SPEF without the
+parasitics of one net (``make test-check-views``). On the abstract of
+release 1.0 the chip's wires came within the obstruction's spacing at all 98
+signal pins, and the supply wires drawn onto the taps shorted the
+obstruction.
+
+Timing against sign-off
+-----------------------
+
+The read-back times the func mode at the slow corner 0.19 ns below the
+sign-off command on the same layout (0.561 against 0.756 ns), and within
+0.06 ns at the typical and fast corners. Constraints, derates, drivers,
+loads and the SPEF scaling are the same in both, so the difference lies in
+two inputs, each measured on the layout of release 1.0, where it was 0.29 ns
+(0.594 against 0.888 ns) on the same worst path in both:
+
+* The views are timed with the kit's cell library (revision 0.1.4), which
+  the block was built with, and sign-off reads the platform's copy (revision
+  0.1.3). Their delay tables agree within 0.7%, but revision 0.1.4 gives each
+  input pin a range of capacitance, whose upper end counts on setup paths
+  and lower end on hold paths. That adds about 2% load to each stage and
+  took 0.224 ns from the path at the slow corner.
+* The views' parasitics come from the router's extraction, which found 2.6%
+  more capacitance than sign-off's from the same rules. That took a further
+  0.085 ns at the slow corner and less than 5 ps at the others.
+
+With the platform's library the views gave 0.803, 2.878 and 3.300 ns at the
+slow, typical and fast corners on the 1.0 layout, against sign-off's 0.888,
+2.875 and 3.298 ns, and 0.103 ns of hold at the fast corner against 0.098
+ns. Time your own cells and the block's model with one and the same library.
+The model holds only the paths through the ports, so the block's internal
+margin does not appear in it.
 
 The Liberty models hold the func mode. ``scan_en`` is held at 0 there and has
 no arc, so you time the shift, capture and mbist modes on the netlist with the
@@ -104,8 +148,19 @@ Pins and keep-outs
 
 Signal pins are on Metal3 on the west and east edges and on Metal2 on the
 north edge. The south edge has no signal pin. The abstract closes every layer
-from Metal1 to TopMetal2 over the whole die, so nothing of the chip may route
-over the block. The LEF carries the antenna areas of each pin, and your router
+from Metal1 to TopMetal2 over the die, except for an opening at each pin, so
+nothing of the chip may route over the block. Each opening keeps the least
+spacing of its layer from the pin, from the technology LEF: 0.21 um on Metal2
+and Metal3 and 2.0 um on TopMetal2. A wire of the layer's default width on a
+signal pin then keeps that spacing from the obstruction, because the opening
+is 0.93 um deep and the wider spacing of the table starts at a parallel run
+of 1 um. You reach each signal pin on its own layer from outside the edge,
+and the layers above it stay closed. Each VSS tap opens into a 14 um lane
+straight to the north or south edge. The VDD taps lie between VSS straps, so
+each opens into a 14 um lane beside its strap that runs to the nearer west or
+east edge (y 1555.34 to 1569.34 in the north and 43.34 to 57.34 in the
+south). Draw each supply wire 10 um wide, as long as the tap, down the middle
+of its lane. The LEF carries the antenna areas of each pin, and your router
 must repair the antenna ratio of every net into the block with them.
 
 .. begin generated pin-map
@@ -266,12 +321,12 @@ the slow corner.
 ============  ======  ======================  ====================  =========
 Clock         Corner  Earliest register (ns)  Latest register (ns)  Skew (ns)
 ============  ======  ======================  ====================  =========
-``clk``       slow    1.985                   2.195                 0.210
-``clk``       fast    0.859                   0.968                 0.109
-``ring_clk``  slow    2.037                   2.046                 0.009
-``ring_clk``  fast    0.850                   0.853                 0.003
-``tck``       slow    0.391                   0.394                 0.002
-``tck``       fast    0.171                   0.174                 0.003
+``clk``       slow    2.031                   2.257                 0.226
+``clk``       fast    0.907                   1.056                 0.148
+``ring_clk``  slow    2.051                   2.059                 0.008
+``ring_clk``  fast    0.862                   0.870                 0.008
+``tck``       slow    0.400                   0.407                 0.007
+``tck``       fast    0.181                   0.189                 0.008
 ============  ======  ======================  ====================  =========
 
 Each clock branch, by the kind of sink, with the mean insertion delay and the
@@ -280,14 +335,14 @@ spread between its first and last sink:
 ========  ========  =====  ==============  ================  ==============  ================
 Branch    Sinks     Count  Mean slow (ns)  Spread slow (ns)  Mean fast (ns)  Spread fast (ns)
 ========  ========  =====  ==============  ================  ==============  ================
-always    register  250    2.060           0.182             0.890           0.068
-always    macro     2      1.171           0.000             0.510           0.000
-ring_clk  register  146    2.042           0.009             0.851           0.003
-tck       register  79     0.392           0.002             0.173           0.003
-bist      register  35     2.064           0.008             0.890           0.008
-engine    register  3259   2.063           0.123             0.906           0.063
-engine    macro     34     1.154           0.067             0.520           0.041
-wheel     register  2210   2.130           0.105             0.939           0.061
+always    register  250    2.101           0.175             0.936           0.059
+always    macro     2      1.196           0.000             0.538           0.000
+ring_clk  register  146    2.054           0.008             0.865           0.008
+tck       register  79     0.403           0.007             0.185           0.008
+bist      register  35     2.103           0.010             0.932           0.010
+engine    register  3260   2.132           0.148             0.976           0.086
+engine    macro     34     1.193           0.080             0.567           0.045
+wheel     register  2210   2.199           0.113             1.021           0.098
 ========  ========  =====  ==============  ================  ==============  ================
 
 .. end generated clock-tables
@@ -485,6 +540,47 @@ table of its state and its default table together, so its figure lies about
 12 mW above the cell power that the idle ratio uses (*runs/idle_power.rst*).
 Budget the chip's supply from the sign-off figure.
 
+Spare cells
+===========
+
+Release 1.1 carries 364 spare cells for a later fix that changes metal only,
+in sixteen clusters of 20 or 31 cells (*Hogfish-SHP Spare Cells*). Each
+spare's inputs are held low by a tie cell of its own, its outputs are left
+open, and both are dont_touch. The 36 spare flops (``sg13g2_dfrbpq_1``) have
+their clock, data and reset tied low, join no clock tree and no scan chain,
+and the scan check counts them as flops without a clock. A flop taken into
+use gets a spare mux in front of its D pin to join a chain.
+
+The clusters of 31 cells hold 6 ``inv_1``, 5 ``nand2_1``, 5 ``nor2_1`` and 3
+each of ``and2_1``, ``or2_1``, ``mux2_1``, ``buf_2`` and ``dfrbpq_1``. Those of
+20 hold 4, 3, 3 and 2 of each.
+
+==========  ============  =====
+Cluster     Centre (um)   Cells
+==========  ============  =====
+config      668, 1221     31
+ring_ops    932, 1297     31
+mover       1573, 1418    31
+tap         822, 1478     31
+south_1     250, 420      20
+south_2     700, 420      20
+south_3     1150, 420     20
+south_4     1600, 420     20
+middle_1    940, 700      20
+middle_2    1250, 650     20
+middle_3    940, 920      20
+middle_4    1670, 920     20
+north_1     250, 1200     20
+north_2     1250, 1200    20
+north_3     1700, 1250    20
+north_4     450, 1350     20
+==========  ============  =====
+
+The first four clusters sit at the configuration block, the ring operations,
+the mover and the TAP, the logic that a change of register access or move
+handling would touch. The spares are named ``eco_spare_<cluster>_<cell>_<n>``
+and their tie cells end in ``_tie``.
+
 Limitations and open items
 ==========================
 
@@ -492,13 +588,10 @@ Limitations and open items
   per 1,000 cycles, against the 248 that minimum-size packets need when each
   empties its queue (*Hogfish-SHP Specification*, One group at line rate).
   Give a group that carries a whole link the shortest period of 6 cycles.
-* Five drawn mutants survive the sign-off draw. Three of them are caught by
-  testbench probes that the sign-off bench may not carry, and two change
-  nothing that a test can see (*README*).
+* Some drawn mutants survive the sign-off draw (*README*, Open items).
 * The density rules were not run, and the block has no metal fill.
 * The SRAM macros are black boxes to DRC and LVS.
-* The abstract closes TopMetal2 around the supply taps as well, so your
-  router can reach a tap only through a connection drawn onto it. An abstract
-  with the block's real TopMetal2 shapes is open.
+* The VDD taps' lanes in the abstract are long strips of TopMetal2 open over
+  the die, which follows from where the taps are.
 * The kit's extraction rules are nominal only, so the slow and fast SPEF take
   the nominal capacitance times 1.12 and 0.88, as sign-off does.

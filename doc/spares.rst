@@ -1,5 +1,6 @@
-Spare cells
-===========
+========================
+Hogfish-SHP Spare Cells
+========================
 
 Release 1.1 carries 364 spare cells for a later fix that changes metal only.
 They are placed by the ECO stage (``make eco-route``) in free sites of the
@@ -12,20 +13,20 @@ Types
 -----
 
 A cluster is made of units of 20 cells. The four clusters at the changed logic
-have one and a half units, the others one.
+have one and a half units, with halves rounded up to 31 cells, the others one.
 
-================== ============ ============== ======================================
-Cell               In a unit    In the design  Use
-================== ============ ============== ======================================
-``sg13g2_inv_1``   4            72             polarity of a signal
-``sg13g2_nand2_1`` 3            56             a new condition
-``sg13g2_nor2_1``  3            56             a new condition
-``sg13g2_and2_1``  2            36             a qualified enable
-``sg13g2_or2_1``   2            36             a merged request
-``sg13g2_mux2_1``  2            36             a new select, or scan in front of a spare flop
-``sg13g2_buf_2``   2            36             drive of a longer net
-``sg13g2_dfrbpq_1`` 2           36             a missed state bit, with reset
-================== ============ ============== ======================================
+=================== ============ ============== ======================================
+Cell                In a unit    In the design  Use
+=================== ============ ============== ======================================
+``sg13g2_inv_1``    4            72             polarity of a signal
+``sg13g2_nand2_1``  3            56             a new condition
+``sg13g2_nor2_1``   3            56             a new condition
+``sg13g2_and2_1``   2            36             a qualified enable
+``sg13g2_or2_1``    2            36             a merged request
+``sg13g2_mux2_1``   2            36             a new select, or scan in front of a spare flop
+``sg13g2_buf_2``    2            36             drive of a longer net
+``sg13g2_dfrbpq_1`` 2            36             a missed state bit, with reset
+=================== ============ ============== ======================================
 
 The spare flops are plain flops, not scan flops. Their clock, data and reset
 pins are tied low, so they hold 0, draw no clock power and join no clock tree,
