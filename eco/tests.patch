@@ -211,46 +211,55 @@ ECO 1.1: testbench for unknown and random start states
 +bind hogfish_tb hogfish_reset_probe u_reset_probe (.rst_n(rst_n));
 --- a/tb/hogfish_model.sv
 +++ b/tb/hogfish_model.sv
-@@ -95,6 +95,11 @@
- 
-   localparam int HISTORY = 48;
- 
-+  // STATUS bit 3, moves pending. It is named here and not taken from the
-+  // design's package, so that the bench also runs on release 1.0, where the
-+  // bit reads 0.
-+  localparam int MOVES_PENDING_BIT = 3;
-+
-   // Engine scoreboard
-   class engine_model;
- 
-@@ -113,6 +118,10 @@
+@@ -113,6 +113,14 @@
      bit underflow;
      bit config_error;
  
-+    // A SHAPE write since the last core reset whose move may still be
-+    // pending. STATUS bit 3 may read 1 until a read of it gives 0.
-+    bit moves_unsettled;
++    // SHAPE writes whose group has not yet been read back. Until then a
++    // read may show the group before the write, or that of an earlier
++    // write not yet read back, or any value after the first write since
++    // power-up or MBIST.
++    bit shape_unread [QUEUES];
++    bit start_group_unknown [QUEUES];
++    longint unsigned earlier_groups [QUEUES];
 +
      // Queue state by transferred notifications and IDs. The grant
      // outstanding bit follows the credit rules; an answer is pending from an
      // ID until the dequeue for it is transferred.
-@@ -196,6 +205,7 @@
-       staged_rate = 0;
-       underflow = 0;
-       config_error = 0;
-+      moves_unsettled = 0;
-     endfunction
- 
-     // Forget profiles and periods, as after MBIST
-@@ -394,6 +404,7 @@
-           group[index] = int'(data[21:16]);
-           profile_known[index] = 1;
-           group_settled_at[index] = now + MOVE_BOUND;
-+          moves_unsettled = 1;
-           window_start[index] = now;
-         end
-       end else if (address >= REG_PERIOD_BASE && address < REG_PERIOD_BASE + 16'(groups)) begin
-@@ -414,6 +425,21 @@
+@@ -156,6 +164,9 @@
+         group[q] = 0;
+         old_group[q] = 0;
+         group_settled_at[q] = 0;
++        shape_unread[q] = 0;
++        start_group_unknown[q] = 0;
++        earlier_groups[q] = 0;
+         floor_check[q] = 0;
+       end
+       for (int g = 0; g < group_count; g++) begin
+@@ -202,6 +213,7 @@
+     function void forget_tables();
+       for (int q = 0; q < QUEUES; q++) begin
+         profile_known[q] = 0;
++        shape_unread[q] = 0;
+       end
+       for (int g = 0; g < groups; g++) begin
+         period_known[g] = 0;
+@@ -388,6 +400,14 @@
+         end else if (int'(data[21:16]) >= groups) begin
+           config_error = 1;
+         end else begin
++          if (!shape_unread[index]) begin
++            start_group_unknown[index] = !profile_known[index];
++            earlier_groups[index] = 0;
++          end
++          if (profile_known[index]) begin
++            earlier_groups[index] |= 64'd1 << group[index];
++          end
++          shape_unread[index] = 1;
+           old_group[index] = profile_known[index] ? group[index] : int'(data[21:16]);
+           rate[index] = longint'(staged_rate);
+           burst[index] = longint'(data[BURST_BITS-1:0]);
+@@ -414,6 +434,45 @@
        end
      endfunction
  
@@ -269,24 +278,33 @@ ECO 1.1: testbench for unknown and random start states
 +      return defined;
 +    endfunction
 +
++    // Check a read of SHAPE(q) while its write is not yet read back. The
++    // rate and burst are set by the write itself, and the group once the
++    // move has run.
++    function string check_readback(int queue_id, logic [31:0] data, longint now, output bit written);
++      logic [5:0] seen;
++      written = 0;
++      if (data[31:22] !== '0 || data[15:0] !== 16'(burst[queue_id])) begin
++        return $sformatf("SHAPE(%0d) read %h during its read-back, burst %0d written", queue_id, data,
++                         burst[queue_id]);
++      end
++      seen = data[21:16];
++      if (seen === 6'(group[queue_id])) begin
++        written = 1;
++        shape_unread[queue_id] = 0;
++        group_settled_at[queue_id] = now;
++        return "";
++      end
++      if (start_group_unknown[queue_id] || (!$isunknown(seen) && earlier_groups[queue_id][seen])) begin
++        return "";
++      end
++      return $sformatf("SHAPE(%0d) read group %0d during its read-back, neither the written %0d nor an earlier one",
++                       queue_id, seen, group[queue_id]);
++    endfunction
++
      // Compare a register read with the model. Settled means every
      // transferred notification has been processed.
      function string check_read(logic [15:0] address, logic [31:0] data, longint now, bit settled);
-@@ -497,6 +523,14 @@
-         if (!settled) begin
-           expected[STATUS_UNDERFLOW] = data[STATUS_UNDERFLOW];
-         end
-+
-+        // Moves pending reads 1 at most until it first reads 0 after the
-+        // last SHAPE write, and 0 from then on
-+        if (moves_unsettled && data[MOVES_PENDING_BIT] === 1'b1) begin
-+          expected[MOVES_PENDING_BIT] = 1'b1;
-+        end else if (moves_unsettled && data[MOVES_PENDING_BIT] === 1'b0) begin
-+          moves_unsettled = 0;
-+        end
-         if (data !== expected) begin
-           return $sformatf("STATUS read %h, expected %h", data, expected);
-         end
 --- a/tb/hogfish_probes.sv
 +++ b/tb/hogfish_probes.sv
 @@ -26,6 +26,20 @@
@@ -452,7 +470,41 @@ ECO 1.1: testbench for unknown and random start states
    logic [31:0] last_read;
    engine_model model;
  
-@@ -678,7 +679,7 @@
+@@ -165,6 +166,18 @@
+   bit late_sweep_reported;
+   logic rst_previous;
+ 
++  // Outputs are left unchecked while scan mode is current, from the update
++  // of SCAN_MODE to the grace after leaving it. The chains, and the capture
++  // cycles after them, drive the output flops from registers without reset.
++  realtime scan_asked_at;
++  longint scan_checks_from;
++  longint scan_window_start;
++  longint scan_unknown_cycles;
++
++  function automatic bit scan_unchecked();
++    return scan_asked_at >= 0.0 && tap.update_ir_time > scan_asked_at && cycle < scan_checks_from;
++  endfunction
++
+   // Traffic on the two clk interfaces
+   typedef struct {
+     bit is_dequeue;
+@@ -672,13 +685,20 @@
+       rst_previous = rst_n;
+       grace = hold_active && cycle < hold_grace_until;
+ 
+-      // Check for unknown outputs once the reset has acted
+-      if (core_reset_seen && (rst_n || rst_low_cycles > 1)) begin
++      // Check for unknown outputs once the reset has acted, outside scan mode
++      if (scan_unchecked()) begin
++        if (scan_window_start < 0) begin
++          scan_window_start = cycle;
++        end
++        if ($isunknown(notify_ready) || $isunknown(eligible_valid)) begin
++          scan_unknown_cycles++;
++        end
++      end else if (core_reset_seen && (rst_n || rst_low_cycles > 1)) begin
+         if ($isunknown(notify_ready) || $isunknown(eligible_valid)) begin
            fail($sformatf("unknown output: notify_ready %b eligible_valid %b", notify_ready, eligible_valid));
          end else if (eligible_valid && $isunknown(eligible_queue)) begin
            fail("eligible_queue unknown while eligible_valid is high");
@@ -461,7 +513,7 @@ ECO 1.1: testbench for unknown and random start states
            fail("scan_out unknown");
          end
        end
-@@ -990,6 +991,10 @@
+@@ -990,6 +1010,10 @@
      wait_running(700);
      check_ready_high = 1;
  
@@ -472,11 +524,16 @@ ECO 1.1: testbench for unknown and random start states
      // Macro pins hold their start state until the first core reset
      hogfish_probe::clashes = 0;
    endtask
-@@ -1002,7 +1007,11 @@
+@@ -1002,7 +1026,16 @@
  
    task automatic read_register(input logic [15:0] address, output logic [31:0] data);
      string problem;
 -    ring.read_register(address, data);
++    int reads;
++    if (address < REG_PERIOD_BASE && address[0] && model.shape_unread[int'(address) >> 1]) begin
++      read_back_shape(int'(address) >> 1, data, reads);
++      return;
++    end
 +    if (model.read_defined(address)) begin
 +      ring.read_register(address, data);
 +    end else begin
@@ -485,57 +542,92 @@ ECO 1.1: testbench for unknown and random start states
      problem = model.check_read(address, data, cycle, settled());
      if (problem != "") begin
        fail(problem);
-@@ -1022,6 +1031,25 @@
+@@ -1022,6 +1055,60 @@
      end
    endtask
  
-+  // Read STATUS until no move is pending, as the start-up order asks before
-+  // the first notification of a newly written queue
-+  task automatic wait_moves(input longint limit, input string what);
-+    logic [31:0] data;
++  // Read SHAPE(q) until its group field holds the written group, as the
++  // start-up order asks before the first notification of the queue
++  int readback_earlier;
++
++  task automatic read_back_shape(input int queue_id, output logic [31:0] data, output int reads);
 +    longint start;
-+    int polls;
++    bit written;
++    string problem;
 +    start = cycle;
-+    polls = 0;
++    reads = 0;
++    written = 0;
++    problem = "";
 +    do begin
-+      read_register(REG_STATUS, data);
-+      polls++;
-+    end while (data[MOVES_PENDING_BIT] !== 1'b0 && cycle - start < limit);
-+    if (data[MOVES_PENDING_BIT] !== 1'b0) begin
-+      fail($sformatf("STATUS bit 3 still %b %0d cycles after %s", data[MOVES_PENDING_BIT], cycle - start, what));
-+    end else begin
-+      note($sformatf("moves written %0d cycles after %s, %0d STATUS reads", cycle - start, what, polls));
++      ring.read_undefined(shape_address(queue_id), data);
++      reads++;
++      problem = model.check_readback(queue_id, data, cycle, written);
++      if (!written && problem == "") begin
++        readback_earlier++;
++      end
++    end while (!written && problem == "" && cycle - start < MOVE_BOUND);
++    if (problem != "") begin
++      fail(problem);
++    end else if (!written) begin
++      fail($sformatf("SHAPE(%0d) read %h %0d cycles into its read-back, group %0d written", queue_id, data,
++                     cycle - start, model.group[queue_id]));
 +    end
++
++    // Check later reads against the written group alone
++    model.shape_unread[queue_id] = 0;
++  endtask
++
++  // Read back every SHAPE write not yet read back
++  task automatic read_back_shapes(input string what);
++    longint start;
++    int queues;
++    int reads;
++    int total;
++    int earlier;
++    logic [31:0] data;
++    start = cycle;
++    queues = 0;
++    total = 0;
++    earlier = readback_earlier;
++    for (int q = 0; q < QUEUES; q++) begin
++      if (model.shape_unread[q]) begin
++        read_back_shape(q, data, reads);
++        queues++;
++        total += reads;
++      end
++    end
++    note($sformatf("SHAPE of %0d queue%s read back in %0d cycles after %s, %0d reads, %0d with an earlier group",
++                   queues, queues == 1 ? "" : "s", cycle - start, what, total, readback_earlier - earlier));
 +  endtask
 +
    task automatic set_period(input int group, input int period);
      write_register(period_address(group), 32'(period));
    endtask
-@@ -1124,6 +1152,7 @@
+@@ -1124,6 +1211,7 @@
      // decision grants.
      configure_queues(0, QUEUES, 1, longint'(ONE_BYTE_PER_CYCLE), 4096, 0, GROUPS);
      confirm_writes();
-+    wait_moves(MOVE_BOUND, "the start-up writes");
++    read_back_shapes("the start-up writes");
      check_status();
  
      // Fill every queue, then let the rounds settle
-@@ -1201,6 +1230,7 @@
+@@ -1201,6 +1289,7 @@
        set_period(g, 100 + g);
      end
      configure_queues(0, 8, 1, longint'(ONE_BYTE_PER_CYCLE), 2048, 0, 4);
-+    wait_moves(MOVE_BOUND, "the start-up writes");
++    read_back_shapes("the start-up writes");
      ready_mode = 0;
      answer_min = 1;
      answer_max = 4;
-@@ -1264,6 +1294,7 @@
+@@ -1264,6 +1353,7 @@
        write_register(shape_address(random_queues[i]), {10'b0, 6'(group), 16'(burst)});
      end
      confirm_writes();
-+    wait_moves(MOVE_BOUND, "the start-up writes");
++    read_back_shapes("the start-up writes");
      ready_mode = 1;
      ready_percent = 70;
      notify_percent = 60;
-@@ -1338,6 +1369,138 @@
+@@ -1338,6 +1428,138 @@
      model.write_register(shape_address(queue_id), {10'b0, 6'(group), 16'(model.burst[queue_id])}, cycle + 32);
    endtask
  
@@ -589,7 +681,7 @@ ECO 1.1: testbench for unknown and random start states
 +    configure_queues(moved, 2, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, home, 1);
 +    configure_queues(212, 1, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 34, 1);
 +    configure_queues(213, 1, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, home, 1);
-+    wait_moves(MOVE_BOUND, "the SHAPE writes of queues 210 to 213");
++    read_back_shapes("the SHAPE writes of queues 210 to 213");
 +    answer_min = 0;
 +    answer_max = 0;
 +
@@ -637,7 +729,7 @@ ECO 1.1: testbench for unknown and random start states
 +        worst = latency > worst ? latency : worst;
 +
 +        // The queue is served in its new group, and group 32 still serves its ring
-+        wait_moves(MOVE_BOUND, "the move of queue 210");
++        read_back_shapes("the move of queue 210");
 +        read_register(shape_address(moved), data);
 +        if (data !== {10'b0, 6'(away), 16'd16000}) begin
 +          fail($sformatf("S2: SHAPE(210) %h after the move to group %0d", data, away));
@@ -655,7 +747,7 @@ ECO 1.1: testbench for unknown and random start states
 +
 +        // Bring the queue back while it is empty
 +        change_profile(moved, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, home);
-+        wait_moves(MOVE_BOUND, "the move back of queue 210");
++        read_back_shapes("the move back of queue 210");
 +      end
 +      note($sformatf("S2 %s: queue 212 served at most %0d cycles after its enqueue", place, worst));
 +      if (worst > alone_high + FOLLOW_WAIT) begin
@@ -674,15 +766,15 @@ ECO 1.1: testbench for unknown and random start states
    task automatic run_rate_change();
      int heavy;
      int directed;
-@@ -1364,6 +1527,7 @@
+@@ -1364,6 +1586,7 @@
      configure_queues(203, 1, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, directed + 1, 1);
      configure_queues(205, 2, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, directed + 3, 2);
      confirm_writes();
-+    wait_moves(MOVE_BOUND, "the start-up writes");
++    read_back_shapes("the start-up writes");
      ready_mode = 0;
      answer_min = 0;
      answer_max = 3;
-@@ -1424,6 +1588,8 @@
+@@ -1424,6 +1647,8 @@
      check_queues(205, 2, 1);
      ready_mode = 0;
  
@@ -691,39 +783,39 @@ ECO 1.1: testbench for unknown and random start states
      // Full load on the heavy groups, then moves measured against it
      note($sformatf("full load of 128 queues on %0d groups", heavy));
      chunk_mode = 1;
-@@ -1680,6 +1846,7 @@
+@@ -1680,6 +1905,7 @@
      configure_queues(8, 1, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 8, 1);
      configure_queues(9, 1, 1, longint'(ONE_BYTE_PER_CYCLE), 65535, 9, 1);
      confirm_writes();
-+    wait_moves(MOVE_BOUND, "the start-up writes");
++    read_back_shapes("the start-up writes");
      ready_mode = 0;
      answer_min = 0;
      answer_max = 0;
-@@ -1814,6 +1981,7 @@
+@@ -1814,6 +2040,7 @@
      end
      configure_queues(100, GROUPS, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 0, GROUPS);
      confirm_writes();
-+    wait_moves(MOVE_BOUND, "the writes of queues 100 to 143");
++    read_back_shapes("the writes of queues 100 to 143");
      for (int g = 0; g < GROUPS; g++) begin
        activate_alone(100 + g, longint'(spread_period(g)), 6, worst, checked);
      end
-@@ -1853,6 +2021,7 @@
+@@ -1853,6 +2080,7 @@
      end
      configure_queues(0, 280, 1, longint'(2 * ONE_BYTE_PER_CYCLE), 8000, 0, GROUPS);
      confirm_writes();
-+    wait_moves(MOVE_BOUND, "the start-up writes");
++    read_back_shapes("the start-up writes");
      answer_min = 0;
      answer_max = 4;
  
-@@ -1974,6 +2143,7 @@
+@@ -1974,6 +2202,7 @@
      end
      configure_queues(0, 32, 1, longint'(2 * ONE_BYTE_PER_CYCLE), 6000, 0, 8);
      confirm_writes();
-+    wait_moves(MOVE_BOUND, "the start-up writes");
++    read_back_shapes("the start-up writes");
      ready_mode = 1;
      ready_percent = 80;
      answer_min = 0;
-@@ -2058,6 +2228,119 @@
+@@ -2058,6 +2287,119 @@
      check_status();
      write_register(REG_STATUS, 32'h6);
      check_status();
@@ -760,7 +852,7 @@ ECO 1.1: testbench for unknown and random start states
 +    set_period(6, 45);
 +    write_register(rate_address(queue_id), 32'(4 * ONE_BYTE_PER_CYCLE));
 +    write_register(shape_address(queue_id), {10'b0, 6'd3, 16'd3000});
-+    wait_moves(MOVE_BOUND, "the first SHAPE write of queue 40");
++    read_back_shapes("the first SHAPE write of queue 40");
 +    ready_mode = 0;
 +    answer_min = 0;
 +    answer_max = 0;
@@ -814,14 +906,14 @@ ECO 1.1: testbench for unknown and random start states
 +        end
 +        note($sformatf("S3 %s, reset %0d cycles after the SHAPE frame: %s", pass_name, offset, outcome));
 +
-+        // Repeat the writes whose values differ, then serve the queue
++        // Repeat both writes where RATE or SHAPE differs, then serve the queue
 +        model.write_register(rate_address(queue_id), new_rate, cycle);
 +        model.write_register(shape_address(queue_id), {10'b0, 6'(new_group), new_burst}, cycle);
-+        if (rate !== new_rate || shape[21:16] !== 6'(new_group)) begin
++        if (rate !== new_rate || shape !== {10'b0, 6'(new_group), new_burst}) begin
 +          write_register(rate_address(queue_id), new_rate);
 +          write_register(shape_address(queue_id), {10'b0, 6'(new_group), new_burst});
 +        end
-+        wait_moves(MOVE_BOUND, "the repair of queue 40");
++        read_back_shapes("the repair of queue 40");
 +        ring.read_register(rate_address(queue_id), rate);
 +        ring.read_register(shape_address(queue_id), shape);
 +        if (rate !== new_rate || shape !== {10'b0, 6'(new_group), new_burst}) begin
@@ -843,7 +935,7 @@ ECO 1.1: testbench for unknown and random start states
    endtask
  
    // Exercise ring frames and registers
-@@ -2134,7 +2417,12 @@
+@@ -2134,7 +2476,12 @@
        write_register(REG_STATUS, 32'h0000_0004);
        read_check(REG_STATUS);
      end
@@ -852,33 +944,33 @@ ECO 1.1: testbench for unknown and random start states
 +    // Underflow from an empty queue whose profile is written. A notification
 +    // for a queue never configured acts on an undefined group, and from a
 +    // four-state start that makes a netlist's clock gate requests unknown.
-+    wait_moves(MOVE_BOUND, "the SHAPE writes of queues 5 and 9");
++    read_back_shapes("the SHAPE writes of queues 5 and 9");
 +    flush(9, 100);
      wait_settled(3000);
      read_check(REG_STATUS);
      write_register(REG_STATUS, 32'h0000_0002);
-@@ -2142,6 +2430,7 @@
+@@ -2142,6 +2489,7 @@
  
      note("backlog and credit registers");
      configure_queues(20, 4, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 0, 1);
-+    wait_moves(MOVE_BOUND, "the writes of queues 20 to 23");
++    read_back_shapes("the writes of queues 20 to 23");
      ready_mode = 2;
      enqueue(20, 1000);
      enqueue(20, 0);
-@@ -2162,6 +2451,7 @@
+@@ -2162,6 +2510,7 @@
      // 31 follows the grant outstanding rules and not the sign.
      note("credit debits, saturation and grant outstanding");
      configure_queues(60, 3, 1, 0, 0, 0, 1);
-+    wait_moves(MOVE_BOUND, "the writes of queues 60 to 62");
++    read_back_shapes("the writes of queues 60 to 62");
      flush(60, 1000);
      wait_settled(3000);
      expect_credit(60, 1'b1, -1000);
-@@ -2287,6 +2577,109 @@
+@@ -2287,6 +2636,104 @@
      read_check(rate_address(11));
      read_check(shape_address(11));
      note($sformatf("%0d frames served, %0d busy", ring.frames, ring.busy_frames));
 +
-+    moves_pending();
++    first_shapes_in_traffic();
 +  endtask
 +
 +  // S1: queues brought into service while links and unlinks of 32 other
@@ -886,8 +978,8 @@ ECO 1.1: testbench for unknown and random start states
 +  // are decided in three slots of four, and a packet every 6 cycles to an
 +  // empty queue asks for a ring operation in every slot. Each new queue
 +  // gets its first SHAPE write since power-up, so its start group is
-+  // undefined, and its first notification waits until STATUS bit 3 reads 0.
-+  // The group must then be written, and the queue served.
++  // undefined, and its first notification waits until SHAPE reads back the
++  // written group. The queue must then be served.
 +  bit busy_traffic;
 +
 +  task automatic keep_rings_busy();
@@ -907,11 +999,12 @@ ECO 1.1: testbench for unknown and random start states
 +    end
 +  endtask
 +
-+  task automatic moves_pending();
++  task automatic first_shapes_in_traffic();
 +    int target;
 +    int group;
-+    int pending_reads;
 +    int reads;
++    int earlier;
++    int status_reads;
 +    longint start;
 +    longint waited;
 +    logic [31:0] data;
@@ -923,12 +1016,13 @@ ECO 1.1: testbench for unknown and random start states
 +    set_period(36, 50);
 +    set_period(37, 50);
 +    configure_queues(100, 32, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 38, 6);
-+    wait_moves(MOVE_BOUND, "the SHAPE writes of queues 100 to 131");
++    read_back_shapes("the SHAPE writes of queues 100 to 131");
 +    ready_mode = 0;
 +    answer_min = 0;
 +    answer_max = 0;
 +    busy_traffic = 1;
-+    pending_reads = 0;
++    earlier = readback_earlier;
++    status_reads = 0;
 +    fork
 +      keep_rings_busy();
 +      begin
@@ -940,39 +1034,32 @@ ECO 1.1: testbench for unknown and random start states
 +          write_register(rate_address(target), 32'(8 * ONE_BYTE_PER_CYCLE));
 +          write_register(shape_address(target), shape);
 +
-+          // Read STATUS until no move is pending
-+          start = cycle;
-+          reads = 0;
-+          do begin
-+            read_register(REG_STATUS, data);
-+            reads++;
-+            if (data[MOVES_PENDING_BIT] === 1'b1) begin
-+              pending_reads++;
-+            end
-+          end while (data[MOVES_PENDING_BIT] !== 1'b0 && cycle - start < MOVE_BOUND);
-+          if (data[MOVES_PENDING_BIT] !== 1'b0) begin
-+            fail($sformatf("S1: STATUS bit 3 still %b %0d cycles after the SHAPE write of queue %0d",
-+                           data[MOVES_PENDING_BIT], cycle - start, target));
++          // Read STATUS first for every second queue. Bit 3 must read 0
++          // like every unlisted bit, also with the move just sent.
++          if (k % 2 == 0) begin
++            read_check(REG_STATUS);
++            status_reads++;
 +          end
 +
-+          // The group is written once bit 3 reads 0, and the queue is served
-+          read_register(shape_address(target), data);
++          // Read SHAPE back until it holds the written group
++          read_back_shape(target, data, reads);
 +          if (data !== shape) begin
-+            fail($sformatf("S1: SHAPE(%0d) %h once STATUS bit 3 read 0, written %h", target, data, shape));
++            fail($sformatf("S1: SHAPE(%0d) %h at the end of its read-back, written %h", target, data, shape));
 +          end
++
 +          // The enqueue may wait behind a full notification FIFO, one entry a slot
 +          enqueue(target, 64);
 +          start = cycle;
 +          wait_grant(target, FIRST_ID_BOUND + 3 * 256);
 +          waited = cycle - start;
-+          note($sformatf("S1: queue %0d, group %0d: bit 3 read 0 at read %0d, ID %0d cycles after the enqueue", target,
-+                         group, reads, waited));
++          note($sformatf("S1: queue %0d, group %0d: group read back at read %0d, ID %0d cycles after the enqueue",
++                         target, group, reads, waited));
 +        end
 +        busy_traffic = 0;
 +      end
 +    join
-+    note($sformatf("S1: %0d STATUS reads gave bit 3 set, %0d ring operations so far", pending_reads,
-+                   model.links + model.unlinks));
++    note($sformatf("S1: %0d SHAPE reads showed an earlier group, %0d STATUS reads right after a SHAPE write, %0d %s",
++                   readback_earlier - earlier, status_reads, model.links + model.unlinks, "ring operations so far"));
 +    wait_drained(5000);
 +    for (int k = 0; k < 8; k++) begin
 +      read_check(shape_address(300 + 7 * k));
@@ -983,23 +1070,30 @@ ECO 1.1: testbench for unknown and random start states
    endtask
  
    // Fetch again and compare with the last read. The fetch is busy while
-@@ -2357,6 +2750,7 @@
+@@ -2357,6 +2804,7 @@
      end
      configure_queues(0, 4, 1, longint'(ONE_BYTE_PER_CYCLE), 4000, 0, 2);
      confirm_writes();
-+    wait_moves(MOVE_BOUND, "the writes after MBIST");
++    read_back_shapes("the writes after MBIST");
      check_status();
      ids_before = ids;
      for (int q = 0; q < 4; q++) begin
-@@ -2513,6 +2907,7 @@
+@@ -2513,6 +2961,7 @@
      end
      configure_queues(0, 4, 1, longint'(ONE_BYTE_PER_CYCLE), 4000, 0, 2);
      confirm_writes();
-+    wait_moves(MOVE_BOUND, "the start-up writes");
++    read_back_shapes("the start-up writes");
      ready_mode = 0;
  
      note("IDCODE after reset, instruction capture, BYPASS");
-@@ -2603,6 +2998,11 @@
+@@ -2598,11 +3047,18 @@
+     model.reset_core(cycle);
+     ring.ring_reset_hold(1);
+     wait_cycles(10);
++    scan_asked_at = $realtime;
++    scan_checks_from = FAR_FUTURE;
+     tap.shift_ir(IR_SCAN_MODE, captured_ir);
+     if (captured_ir !== 4'b0001) begin
        fail($sformatf("instruction capture %b", captured_ir));
      end
  
@@ -1011,55 +1105,78 @@ ECO 1.1: testbench for unknown and random start states
      // Shift random patterns; no output is defined until scan mode ends
      hold_active = 1;
      hold_grace_until = FAR_FUTURE;
-@@ -2687,6 +3087,7 @@
+@@ -2620,7 +3076,10 @@
+     // Leave scan mode: core and ring node stay held
+     tap.shift_ir(IR_BYPASS, captured_ir);
+     hold_grace_until = cycle + 24;
++    scan_checks_from = hold_grace_until;
+     wait_cycles(24);
++    note($sformatf("R7: outputs unchecked in scan mode from cycle %0d to %0d, unknown in %0d of them",
++                   scan_window_start, scan_checks_from - 1, scan_unknown_cycles));
+     ring.scan_active = 0;
+     node_held = 1;
+     wait_cycles(1000);
+@@ -2687,6 +3146,7 @@
      end
      configure_queues(0, 4, 1, longint'(ONE_BYTE_PER_CYCLE), 4000, 0, 2);
      confirm_writes();
-+    wait_moves(MOVE_BOUND, "the writes after MBIST");
++    read_back_shapes("the writes after MBIST");
      for (int q = 0; q < 4; q++) begin
        enqueue(q, 100 + q);
      end
-@@ -2722,6 +3123,7 @@
+@@ -2722,6 +3182,7 @@
      configure_queues(16, 4, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 10, 1);
      configure_queues(20, 1, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 11, 1);
      confirm_writes();
-+    wait_moves(MOVE_BOUND, "the start-up writes");
++    read_back_shapes("the start-up writes");
      ready_mode = 0;
  
      // R2: one queue per group at half a byte a cycle, kept backlogged, with
-@@ -2895,6 +3297,7 @@
+@@ -2895,6 +3356,7 @@
      configure_queues(33, 2, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 29, 1);
      configure_queues(35, 2, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 41, 1);
      confirm_writes();
-+    wait_moves(MOVE_BOUND, "the writes of queues 24 to 36");
++    read_back_shapes("the writes of queues 24 to 36");
      answer_min = 0;
      answer_max = 0;
      model.start_liveness(cycle, 1500);
-@@ -2983,6 +3386,7 @@
+@@ -2983,6 +3445,7 @@
      configure_queues(5, 1, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 5, 1);
      configure_queues(6, 1, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 6, 1);
      confirm_writes();
-+    wait_moves(MOVE_BOUND, "the start-up writes");
++    read_back_shapes("the start-up writes");
      ready_mode = 0;
      answer_min = 0;
      answer_max = 0;
-@@ -3043,6 +3447,7 @@
+@@ -3043,6 +3506,7 @@
      end
      configure_queues(0, 128, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 0, GROUPS);
      confirm_writes();
-+    wait_moves(MOVE_BOUND, "the start-up writes");
++    read_back_shapes("the start-up writes");
      ready_mode = 0;
      answer_min = 0;
      answer_max = 0;
-@@ -3074,6 +3479,7 @@
+@@ -3074,6 +3538,7 @@
      note("case 2: 128 queues in one group at line rate");
      configure_queues(0, 128, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 0, 1);
      confirm_writes();
-+    wait_moves(MOVE_BOUND, "the writes of queues 0 to 127");
++    read_back_shapes("the writes of queues 0 to 127");
      wait_cycles(500);
      start = cycle;
      operations = model.links + model.unlinks;
-@@ -3204,6 +3610,10 @@
+@@ -3186,6 +3651,11 @@
+       episode_open[g] = 0;
+       anchor_taken[g] = 0;
+     end
++    readback_earlier = 0;
++    scan_asked_at = -1.0;
++    scan_checks_from = 0;
++    scan_window_start = -1;
++    scan_unknown_cycles = 0;
+     timed_decisions = 0;
+     worst_due_latency = -1;
+     wheel_gate_cycles = 0;
+@@ -3204,6 +3674,10 @@
      clk_half = period_ns * 0.5 * 1ns;
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("max_errors=%d", max_errors));
@@ -1070,7 +1187,7 @@ ECO 1.1: testbench for unknown and random start states
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
      end
-@@ -3229,6 +3639,9 @@
+@@ -3229,6 +3703,9 @@
      endcase
      check_probes();
      errors += ring.errors + tap.errors;

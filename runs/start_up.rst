@@ -127,7 +127,11 @@ A netlist run takes 1 to 8 s in four states and 4 to 152 s from a random
 start (``tap_mbist`` 130 to 152 s, ``workload`` 75 to 105 s). The twelve
 random runs of one seed took 1,020 s of simulation on the 1.0 netlist, about
 six minutes three at a time, so ``start-up-netlist`` runs a subset that still
-holds 512 first moves. It took 2 minutes 39 s.
+holds 512 first moves. It took 2 minutes 39 s. On the ECO's routed netlist
+with the read-back bench, in two runs on a shared machine, a run took 2 to
+24 s in four states and 5 to 225 s from seed 1 (``resets`` 184 and 225 s,
+``tap_mbist`` 155 and 172 s, ``workload`` 115 and 125 s), and
+``start-up-netlist`` took 3 minutes 42 s and 4 minutes 27 s.
 
 Results
 -------
@@ -169,13 +173,13 @@ Release 1.0 RTL, four-state            BENCH FAIL: workload, 2 errors, 512 profi
 Start-up order and findings S1 to S3
 ------------------------------------
 
-Every run now follows the start-up order of the *Hogfish-SHP Interface*
-(Register map). It reads ``STATUS`` once the sweep has ended, and after its
-writes it reads ``STATUS`` until bit 3 reads 0 before the first notification,
-also when it brings new queues into service while others run. A run fails
-when bit 3 still reads 1 after 2,048 cycles. The model allows bit 3 set only
-from a ``SHAPE`` write until the first read of 0, and expects 0 otherwise and
-after a core reset.
+Every run follows the start-up order of the *Hogfish-SHP Interface*
+(Register map). It reads ``STATUS`` once the sweep has ended, writes ``RATE``,
+``SHAPE`` and ``PERIOD``, and then reads ``SHAPE(q)`` of every queue it wrote
+until the group field holds the written group, before the first notification
+of any of them. It does the same when it brings new queues into service while
+others run, after each move of S2 and after the repair of S3. The read-back
+is described in the next section.
 
 Three directed cases cover findings S1 to S3 of the *Hogfish-SHP Design
 Review*. Each prints a line per case. The lines below are from the sign-off
@@ -184,10 +188,11 @@ bench.
 =======  ===============  ==================================  ======================================
 Finding  Run              Case                                Fails on
 =======  ===============  ==================================  ======================================
-S1       ``ring_config``  Eight queues get their first        Bit 3 set after 2,048 cycles,
-                          ``SHAPE`` write while 32 busy       ``SHAPE(q)`` other than the written
-                          queues ask for a ring operation in  value once bit 3 reads 0, no ID
-                          every slot                          within 968 cycles of the enqueue
+S1       ``ring_config``  Eight queues get their first        ``SHAPE(q)`` without the written
+                          ``SHAPE`` write while 32 busy       group 2,048 cycles into its
+                          queues ask for a ring operation in  read-back or with another burst,
+                          every slot, are read back and then  ``STATUS`` bit 3 set, no ID within
+                          get a packet each                   968 cycles of the enqueue
 S2       ``rate_change``  Move of queue 210 as the only       The link of queue 212 waits more than
                           member, tail and head of its ring,  12 cycles longer than without the
                           its unlink and two links sent 0 to  move, ``SHAPE`` not the new group, a
@@ -195,8 +200,8 @@ S2       ``rate_change``  Move of queue 210 as the only       The link of queue 
                           frame                               ``BACKLOG`` or ``CREDIT``
 S3       ``resets``       Core reset 0 to 31 cycles after     Burst not the new one, group neither
                           the ``SHAPE`` frame of queue 40,    old nor new, no reset that kept the
-                          idle and linked                     old group, wrong values after the
-                                                              repair, no ID after it
+                          idle and linked, then the repair    old group, wrong values after the
+                          of the *Interface* (Resets)         repair, no ID after it
 =======  ===============  ==================================  ======================================
 
 ::
@@ -205,84 +210,222 @@ S3       ``resets``       Core reset 0 to 31 cycles after     Burst not the new 
     S2 head: queue 212 served at most 46 cycles after its enqueue
     S3 idle: 6 resets kept the old group, 19 served the write again, 7 came after the move
     S3 linked: 9 resets kept the old group, 15 served the write again, 8 came after the move
-    S1: 0 STATUS reads gave bit 3 set, 1163 ring operations so far
+    S1: queue 349, group 37: group read back at read 1, ID 107 cycles after the enqueue
+    S1: 0 SHAPE reads showed an earlier group, 4 STATUS reads right after a SHAPE write, 1050 ring operations so far
 
 The link of queue 212 can wait behind the move for four slots, 12 cycles: the
 two that the unlink of queue 210 waits for the second half, the second half
 and the unlink. With the second half blocking the unlink through its fetch
 stages again it waited 14 or 15 cycles in each position.
 
-No read found bit 3 set. A temporary probe on the mover and the ring
-operation unit, not part of the repository, measured the twelve runs on the
-RTL. The 1,864 moves each ended at most 24 cycles after the moves FIFO took
-them, and the mover alone held one for at most 9 cycles. The next register
-access started 39 cycles after that at the soonest, because the crossing
-completes its four-phase handshake first. So at 120 MHz and 25 MHz a
-``STATUS`` read after a ``SHAPE`` write always finds the move done, and no
-test at the pins can see bit 3 set. Mutant 17 of the sign-off draw
-(``mover_busy`` stuck at 0 in ``moves_pending``) survives for that reason,
-and ``STATUS`` bit 3 tied to 0 passes all 17 items of the bench.
+The following was measured on 22 December 2026, while the RTL still had
+``STATUS`` bit 3 (moves pending). No read found bit 3 set. A temporary probe
+on the mover and the ring operation unit, not part of the repository,
+measured the twelve runs on the RTL. The 1,864 moves each ended at most 24
+cycles after the moves FIFO took them, and the mover alone held one for at
+most 9 cycles. The next register access started 39 cycles after that at the
+soonest, because the crossing completes its four-phase handshake first. So at
+120 MHz and 25 MHz a ``STATUS`` read after a ``SHAPE`` write always finds the
+move done, and no test at the pins can see bit 3 set. Mutant 17 of the
+sign-off draw (``mover_busy`` stuck at 0 in ``moves_pending``) survived for
+that reason, and ``STATUS`` bit 3 tied to 0 passed all 17 items of the bench.
+The bit has since been removed.
 
 A core reset up to about 15 cycles after the ``SHAPE`` frame returns finds the
 write still open in the crossing. The crossing serves it again after the
 sweep, and the write commits the staged rate, which the reset has cleared, so
-``RATE(q)`` reads 0 with the new burst and group. The repair in the
-*Hogfish-SHP Interface* (Resets) repeats only the writes whose group differs,
-and would leave such a queue at rate 0. The test repeats both writes when the
-rate or the group differs.
+``RATE(q)`` reads 0 with the new burst and group. The *Hogfish-SHP
+Interface* (Resets) now states this, and its repair reads back ``RATE`` and
+``SHAPE`` of the queues written just before the reset and repeats both writes
+where either differs. The test follows it, then reads ``SHAPE`` back until the
+new group shows before it sends the next packet.
 
 Two faults undo fixes in the ECO's copy of the RTL. Each passes without the
-patch.
+patch. Both were applied again to a scratch copy with the read-back bench, and
+each still fails its run.
 
 =============================  ===================================  ==========================================
 Patch                          Run                                  Result with the patch
 =============================  ===================================  ==========================================
-``start_up_compare.patch``     ``make start-up-rtl                  ``Start-up: FAIL (12 of 12 runs)``
-                               START_UP_MODES=four-state``
+``start_up_compare.patch``     ``make start-up-rtl                  ``Start-up: FAIL (12 of 12 runs)``. The
+                               START_UP_MODES=four-state``          first error of ``workload`` is now
+                                                                    ``SHAPE(0) read 00Xx1000 2072 cycles into
+                                                                    its read-back, group 0 written``
 ``second_half_block.patch``    Sign-off bench, ``rate_change``      ``S2 only member: a link behind a move and
                                                                     an unlink of the moved queue waited 15
                                                                     cycles, at most 12``, in all three
                                                                     positions
 =============================  ===================================  ==========================================
 
-===============================  ===============  ===============
-Sign-off figures                 Before           After
-===============================  ===============  ===============
-Bench runs, one after another    8.7 s            11.2 s
-``rate_change``, ``resets``      0.7 s, 0.9 s     2.4 s, 1.8 s
-``bench_idle_start_ns``          31,867           33,507
-``bench_workload_start_ns``      311,347          312,789
-Mutants, all modules             25 of 30         25 of 30
-Mutants, control                 19 of 20         19 of 20
-===============================  ===============  ===============
+===============================  ===============  ===============  ===============
+Sign-off figures                 Before S1 to S3  With bit 3       Read-back
+===============================  ===============  ===============  ===============
+Bench runs, one after another    8.7 s            11.2 s           11.4 s
+``rate_change``, ``resets``      0.7 s, 0.9 s     2.4 s, 1.8 s     2.8 s, 1.8 s
+``bench_idle_start_ns``          31,867           33,507           38,547
+``bench_workload_start_ns``      311,347          312,789          680,710
+Mutants, all modules             25 of 30         25 of 30         26 of 30
+Mutants, control                 19 of 20         19 of 20         19 of 20
+===============================  ===============  ===============  ===============
 
 ``make start-up-rtl`` passed 48 of 48 runs, with 1,291 first moves from an
 unknown group in four states and 18, 31 and 15 first moves equal to the start
-group for seeds 1, 2 and 3. ``make start-up-v1.0-rtl`` now fails 15 of 48
-runs: the twelve four-state runs as before, and ``rate_change`` from each
-random start, where release 1.0 holds the unlink behind the second half for 14
-or 15 cycles. The other 33 random runs pass on 1.0.
+group for seeds 1, 2 and 3, with bit 3 and again with the read-back.
+``make start-up-v1.0-rtl`` fails 15 of 48 runs: the twelve four-state runs,
+and ``rate_change`` from each random start, where release 1.0 holds the
+unlink behind the second half for 14 or 15 cycles. The other 33 random runs
+pass on 1.0. With the read-back the four-state runs of 1.0 fail at the
+read-back itself, because the group of a move from an unknown group is never
+written.
+
+Read-back instead of STATUS bit 3
+---------------------------------
+
+``STATUS`` bit 3 (moves pending) has been removed from the RTL, because no
+read at the pins could find it set (see above). The model no longer knows the
+bit, so every ``STATUS`` read must show bit 3 at 0, like every bit that the
+register map does not list. In S1 every second new queue reads ``STATUS``
+right after its ``SHAPE`` write, where a move is most likely still open.
+
+The start-up order now reads ``SHAPE(q)`` back until its group field holds
+the written group. Until a write is read back, a read may show the group
+before the write, the group of an earlier write that is not yet read back, or,
+after the first write since power-up or MBIST, any value, unknown included.
+The burst and bits 31 to 22 must already hold the written values, because the
+write sets them at once. A run fails when the group is still not the written
+one 2,048 cycles into the read-back of a queue, and a read of ``SHAPE`` through
+the model takes the same path while the queue's write is not yet read back.
+Each read-back prints a line:
+
+::
+
+    SHAPE of 512 queues read back in 44234 cycles after the start-up writes, 512 reads, 0 with an earlier group
+
+Every read-back in every run showed the written group at the first read, as
+the bit 3 measurement predicts. The read-back of 512 queues adds about
+44,000 cycles to ``workload``, which moves ``bench_workload_start_ns``.
+
+Both checks were seen to fail on bad inputs. On release 1.0 in four states,
+and with ``start_up_compare.patch``, the group is never written. With the
+move's group changed (written group XOR 4) or bit 0 of the burst inverted in
+the read data, in scratch copies of the RTL, ``ring_config`` failed at once:
+
+::
+
+    ERROR 290827.1 ns, cycle 34872: SHAPE(0) read 00Xx1000 2072 cycles into its read-back, group 0 written
+    ERROR 42907.1 ns, cycle 5145: SHAPE(5) read group 7 during its read-back, neither the written 3 nor an earlier one
+    ERROR 21547.1 ns, cycle 2584: SHAPE(5) read 00021235 during its read-back, burst 4660 written
+
+With ``STATUS`` bit 3 tied to 1 in a scratch copy of the RTL, ``ring_config``
+failed at its first ``STATUS`` read:
+
+::
+
+    ERROR 5467.1 ns, cycle 656: STATUS read 00000009, expected 00000001
+
+Scan mode on the routed netlist
+-------------------------------
+
+A routed netlist of the ECO with scan chains failed ``tap_mbist`` in four
+states, inside the R7 case (scan mode entered and left through the TAP):
+
+::
+
+    ERROR 48684.4 ns, cycle 5842: unknown output: notify_ready 0 eligible_valid x
+    ERROR 50917.9 ns, cycle 6110: unknown output: notify_ready x eligible_valid 0
+
+``eligible_valid`` comes from ``lane_valid[0]`` of the output stage and
+``notify_ready`` from the intake's own flop. Both are scan flops, at position
+143 of chains 2 and 0. A temporary probe on both flops, not part of the
+repository, showed the cause. The chains shifted from cycle 5807 to 6105, and
+``eligible_valid`` was unknown at 5842, one cycle after its scan input (the
+flop before it in the chain) was unknown. From 6106 ``scan_en`` was low with
+test mode still set, so the flops captured from logic fed by registers
+without reset, and ``notify_ready`` stayed unknown from 6110 to 6187. At 6188
+test mode fell, the hold reset both flops, and every output was known from
+then on. Every unknown output fell while scan mode was current, where the
+bench already treats no output as defined, so this is not a design fault.
+These cycles are from the earlier bench. The read-back bench reaches R7
+about 260 cycles later.
+
+The bench now leaves ``notify_ready`` and ``eligible_valid`` unchecked from
+the update of ``SCAN_MODE`` to the end of the 24-cycle grace after leaving it,
+and checks them before and after. It prints the window:
+
+::
+
+    R7: outputs unchecked in scan mode from cycle 6056 to 6465, unknown in 81 of them
+
+On the RTL the count is 0. With the window closed at the end of the shift on a
+scratch copy of the bench, the netlist run failed again in the capture cycles
+(``unknown output: notify_ready x eligible_valid 0`` at cycle 6368), so the
+check is active right behind the window.
+
+Results with the read-back bench
+--------------------------------
+
+=================================================  =====================================================
+Run                                                Result
+=================================================  =====================================================
+Sign-off bench (``--only design,bench``)           14 of 14 and 17 of 17 items
+``make start-up-rtl``                              48 of 48 runs
+``make test-start-up``                             Every bad input rejected for its own reason
+``make start-up-netlist``, routed ECO netlist       12 of 12 four-state, 5 of 5 from seed 1, with 9 first
+with scan chains                                   moves equal and 598 different
+``make start-up-v1.0-rtl``                         15 of 48 runs fail, as before
+Sign-off coverage                                  99.5% of lines, 99.4% of branches
+Sign-off mutants                                   26 of 30 over all modules, 19 of 20 in control
+=================================================  =====================================================
+
+Five mutants of the draw survive. Survivor 17 of the earlier draw, in the
+bit 3 logic, is gone with the bit. None of the five can be seen at the pins:
+
+=========  =============================================  =============================================
+Survivor   Change                                         Why no test at the pins sees it
+=========  =============================================  =============================================
+2          A term of ``stage2_blocked`` in the wheel      The term can never act in the last stage of
+           stuck at 0                                     the tournament (*README*, Open items)
+3          ``port_b_q`` of the L2 collar stuck at 1       MBIST tests port B twice and still passes
+                                                          with sound macros. The MBIST run with faults
+                                                          planted behind the macro ports catches it
+                                                          (status 423, 623 expected)
+12         The wheel clock request stuck on               Only power changes. The ``idle`` check of
+                                                          the root gates catches it
+28         A profile read beside each profile write       The read data is unused. The macro port rule
+                                                          catches it (8 accesses that read and wrote
+                                                          one port in one cycle)
+99         The ``~work_single`` term of                   It writes the previous link of a queue that
+           ``write_previous_b`` stuck at 1                is alone in its ring with itself, the value
+                                                          that the word already holds
+=========  =============================================  =============================================
+
+The checks that catch 3, 12 and 28 watch the macros and root gates through
+probes, so they run only in the simulator's own file list (``make
+bench-probes``). Mutants 3, 12 and 28 were applied by hand to scratch copies
+of the ECO's RTL and run there with the read-back bench. Each failed its run
+as shown, and the unchanged copy passed ``idle`` and ``tap_mbist``.
 
 Open items
 ----------
 
-* The ECO's routed netlist did not exist for these runs. The netlist that
-  passed is the ECO's RTL synthesized alone, without scan chains and not
-  placed, so ``+scan_chains`` was not exercised on the ECO.
-* Release 1.0 cannot be shown to fail from a random start, because it passes
-  every random run. The random checks were seen to fail on the runner's bad
-  inputs instead.
+* The routed netlist with scan chains came from a snapshot of the ECO's
+  layout (sha256 c02cb2e75793), which still has ``STATUS`` bit 3. Bit 3 read
+  0 in every ``STATUS`` read of its runs. The layout of the current RTL has
+  not been run yet.
+* From a random start release 1.0 fails only ``rate_change``, through the S2
+  case. The random checks of the runner were seen to fail on its bad inputs.
 * That registers start random was checked only on the 1.0 netlist, with a
   probe on every flop that is not part of the repository: at 0.5 ns under
   seed 1 none of 5,975 flops was unknown and 1,936 were 1, and in four states
   3,801 were unknown.
 * With ``START_UP_V10_PATCHES`` empty, ``make start-up-v1.0-rtl`` runs 1.0's
   own bench, and every run also fails because no start state is printed.
-* Bit 3 of ``STATUS`` was never seen set at the pins, and the draw stays at 25
-  of 30 mutants over all modules, one below the bar, with survivors 2, 3, 12,
-  17 and 28.
-* ``RATE(q)`` reads 0 after a core reset that meets its ``SHAPE`` write open in
-  the crossing. The *Hogfish-SHP Interface* does not say so.
-* ``bench_idle_start_ns`` moved by 5.1%, more than the record allows, and is
-  not recorded again. The netlist runs of ``start-up-netlist`` were not
-  repeated with the longer ``resets`` run.
+* No read-back in the runs found a group other than the written one. The
+  branches that accept an earlier group or reject another one ran only on the
+  bad inputs above.
+* Moves of queues already in service (``random``, the R5 cases of
+  ``rate_change``) still send notifications around the move on purpose, and
+  read ``SHAPE`` back only where the run reads it anyway.
+* ``bench_idle_start_ns`` reads 38,547 and ``bench_workload_start_ns``
+  680,710, 21% and 119% above the recorded values, because every run now
+  reads ``SHAPE`` back. Neither is recorded again.
