@@ -13,87 +13,96 @@ on its own clock.
 
 ![Routed layout](doc/images/hogfish_layout.png)
 
-The picture is the released layout, built by `make final` from commit
-e3f9e33 and drawn by `make layout-picture`. The notification FIFO, the
-ring and TAP pins and two link macros sit on the north edge, the backlog,
-profile, link and descriptor macros form the spine, and the credit, timestamp
-and eligible FIFO macros sit on the south edge.
+The picture is the layout of release 1.1, built by `make eco-final` and drawn
+by `make layout-picture`. The notification FIFO, the ring and TAP pins and two
+link macros sit on the north edge, the backlog, profile, link and descriptor
+macros form the spine, and the credit, timestamp and eligible FIFO macros sit
+on the south edge.
 
-**Status.** Release 1.0 is commit e3f9e33 (tag `v1.0`). From a fresh
-clone of that commit with an empty `build/`, `make signoff` rebuilt every stage
-to GDS and ran the whole sign-off, which ended in SIGNOFF PASS (31 checks
-passed), and every check of the project's own passed. `signoff run
-signoff/hogfish.toml --release` then ended in SIGNOFF PASS on the same build
-(31 checks passed, runs/release.rst). The die is the outline frozen with the
-RTL, 1,880.16 x 1,632.96 um (3.070 mm2). Later commits change documents only.
+**Status.** Release 1.1 is a functional ECO on the routed layout of release
+1.0 (tag `v1.0`, commit e3f9e33). It makes the start-up defined from unknown
+or random register and memory contents, adds 364 spare cells, and opens the
+abstract at every pin and supply tap. The 1.0 RTL and flow stay as they were,
+so `make final` rebuilds the 1.0 database, and the ECO's RTL and test changes
+are patches in `eco/` that `make eco-sources` applies to a copy. The ECO is
+signed off against the 1.0 layout with the sign-off command's frozen check.
+[doc/release.rst](doc/release.rst) names the released commit and
+[runs/release.rst](runs/release.rst) records its release run.
 
 ## Targets and results
 
-All figures come from the release run on commit e3f9e33
-(runs/release.rst): the sign-off command's report, or the project's own checks
-on the same routed layout.
+All figures come from the release run of 1.1 (runs/release.rst): the sign-off
+command's report, or the project's own checks on the same routed layout.
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
 | Decisions under sustained full load | at least 333 per 1,000 cycles | 333.3 | bench `workload` |
 | Ring operations of one group, each packet emptying its queue | at least 248 per 1,000 cycles, `notify_ready` never falls | 249.3, never falls | bench `one_group` |
 | Service lost per rate change | at most 6 cycles | 0 | bench `rate_change` |
-| Group due to ID in the output register, measured whole | at most 14 cycles | 13 (535 decisions) | bench `latency` |
-| Setup at 8.333 ns, slow corner, 0.25 ns uncertainty, 5% derates | no negative slack | +0.888 ns (worst of four modes) | sign-off `slack` |
+| Group due to ID in the output register, measured whole | at most 14 cycles | 13 | bench `latency` |
+| Setup at 8.333 ns, slow corner, 0.25 ns uncertainty, 5% derates | no negative slack | +0.756 ns (worst of four modes; 1.0: +0.888 ns) | sign-off `slack` |
 | Hold, 0.05 ns uncertainty, both corners | no negative slack | +0.098 ns | sign-off `slack` |
 | Static IR drop at the workload's power | at most 1.6% per rail | 0.43% (5.1 mV) | sign-off `ir` |
-| Idle standard-cell power over full load | at most 15% | 11.3% (3.83 of 33.95 mW) | `make power-ratio` |
+| Idle standard-cell power over full load | at most 15% | 11.2% | `make power-ratio` |
 | Supply current density at 1.25 times the workload | under 70% of the LEF limit | 13.2% (TopVia1) | `make current-density` |
 | Die area (outline frozen with the RTL) | at most 3,071,000 um2 | 3,070,226 um2 | sign-off `goals` |
+| ECO against the 1.0 layout: ports, pins, pin order, outline, clock tree, placement | unchanged but for the listed cells | 0 cells moved or resized, 4,051 added, 2,389 removed | sign-off `frozen` |
 | DRC, LVS, router violations, antennas | none | 0, clean, 0, 0 | sign-off `drc`, `lvs`, `routing`, `antenna` |
-| Synthesized cells | at most 64,000 | 34,973 | sign-off `size` |
-| Lines and branches covered | at least 90% | 98.8% and 98.9% | sign-off `coverage` |
+| Synthesized cells | at most 64,000 | 35,032 | sign-off `size` |
+| Lines and branches covered | at least 90% | 99.53% and 99.43% | sign-off `coverage` |
 | Mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | 26 of 30 (86.7%) and 19 of 20 (95%) | sign-off `mutants` |
-| Review fixes planted back as faults | each caught | 11 of 11 | sign-off `faults` |
-| Scan shift through all eight chains | every bit | 23,584 bits, no mismatch | `make test-dft` |
+| Review fixes planted back as faults | each caught | 13 of 13 | sign-off `faults` |
+| Start from unknown and from random contents | every run passes | RTL 48 of 48, netlist 17 of 17 | `make start-up-rtl`, `start-up-netlist` |
+| Scan shift through all eight chains | every bit | 23,623 bits, no mismatch | `make test-dft` |
 | MBIST started through the TAP | done, no fail | status 0x001 | `make test-dft` |
 | No control output unknown after reset | none | pass on RTL and netlist | `make test-dft` |
-| Floorplan rules | the plan's | pass | `make check-floorplan` |
-| Hand-off views read back | no mismatch | 10 of 10 | `make check-views` |
+| Floorplan rules | the plan's | pass | `make check-layout-floorplan` |
+| Hand-off views read back, a chip routed onto the abstract | no mismatch, no violation | 11 of 11 | `make check-views` |
 
-Other figures of the run: clock skew 0.24 ns and insertion 2.05 ns at the slow
-corner, 60.3 mW in the workload (14.0 mW of it in the macros), 65.1% of the
-core filled after routing, 3.08 m of signal wire.
+Other figures of the run: clock skew 0.22 ns and insertion 2.07 ns at the slow
+corner, 60.4 mW in the workload (14.0 mW of it in the macros), 65.7% of the
+core filled after routing, 3.36 m of signal wire.
 
 ## Open items and known weaknesses
 
-- Five drawn mutants survive (2, 3, 12 and 28 of the 30 over all modules, 100
+- The setup margin at the slow corner is 0.132 ns below release 1.0's. The
+  worst path runs through base cells from `view_group[3]` to `commit_tail[4]`,
+  whose net gained an isolating buffer and was routed again in the ECO
+  (runs/eco.rst).
+- Five drawn mutants survive (2, 3, 12 and 28 of the 30 over all modules, 99
   of the 20 in control logic). Survivor 2 changes terms of the last
-  tournament stage that can never act, and 100 writes a link word with the
+  tournament stage that can never act, and 99 writes a link word with the
   value it already holds, so no test can see either. Survivors 3 (MBIST on one
   port of L2), 12 (wheel clock request stuck on, power only) and 28 (an extra
   profile read beside a configuration write) are caught by tests that watch
   the macros and root gates through probes (runs/survivor_tests.rst). The
   sign-off bench may not reach inside the design, so those tests run in the
-  simulator's own file list (`tb/bench.f`) by `make bench-probes`, which CI
-  runs, and the sign-off draw still counts the three as survivors.
+  simulator's own file list by `make bench-probes`, which CI runs, and the
+  sign-off draw still counts the three as survivors.
+- Release 1.0 fails every four-state run but passes the random-start runs,
+  since its compare is right for any known old group (runs/start_up.rst).
+- The start-up order relies on reading `SHAPE` back. A status bit for moves
+  still pending was built and removed, because no read at the pins could find
+  it set.
+- The timing views read 0.19 ns less setup margin than the sign-off command
+  at the slow corner, because they use the kit's cell library with its pin
+  capacitance ranges and the router's extraction (doc/integration.rst,
+  Timing against sign-off).
 - The one-group ring-operation rate of 249.3 per 1,000 cycles is what the
   `one_group` run offers (one packet every 8 cycles). One ring operation per
-  slot, 333 per 1,000 cycles, is the design's limit. The run uses a period of
-  8 cycles, and the decision margin at the shortest period of 6 cycles is
-  computed in the specification, not run.
+  slot, 333 per 1,000 cycles, is the design's limit, and the decision margin at
+  the shortest period of 6 cycles is computed in the specification, not run.
 - The sign-off power analysis charges the clock pin of each scan flop with
   the power table of its state and its default table together, which puts
-  its 60.3 mW about 12 mW above the router's power of the same activity
-  (runs/idle_power.rst). The idle ratio is taken from the router's figures.
-  On the previous layout, counted the sign-off way, it was 11.5% against
-  11.8%.
+  its workload power about 12 mW above the router's power of the same
+  activity (runs/idle_power.rst). The idle ratio is taken from the router's
+  figures.
 - The SRAM macros are black boxes to LVS and DRC, as the kit's are, and the
-  density rules were not run.
+  density rules were not run. The block has no metal fill.
 - The kit's extraction rules are nominal only, so sign-off takes the slow and
   fast corners as the nominal capacitance times 1.12 and 0.88.
-- The abstract closes TopMetal2 over the whole block, the supply taps
-  included, so the chip reaches the taps only through wires drawn onto them.
-- In a four-state simulation the profile macro holds unknown values after
-  power-up, and the first move of a queue compares its group against them,
-  so the testbench runs stall there. The sign-off command runs the testbench
-  two-state, where this does not arise, and in the simulator the runs pass
-  with registers and memories started at 0.
+- The ECO stage checks that a reused base net matches the new netlist, and
+  that check was not seen to fail on a bad input.
 
 ## Tools
 
@@ -102,10 +111,10 @@ Only its SIGNOFF PASS is a sign-off. Synthesis, placement and routing,
 simulation and equivalence run on the tools named in
 [tools/README.rst](tools/README.rst), which also gives their versions and the
 step each one runs. OpenROAD draws the pictures and reads the views back,
-KLayout streams and checks the GDS, Verilator builds the testbench and
-ImageMagick reduces the picture. The IHP SG13G2 kit is read from `$PDK_ROOT`
-and the platform's LEF files from `$FLOW_HOME`. Nothing of either is copied
-into the repository.
+KLayout streams and checks the GDS, Verilator builds the testbench,
+ImageMagick reduces the picture and `patch` applies the ECO's patches. The
+IHP SG13G2 kit is read from `$PDK_ROOT` and the platform's LEF files from
+`$FLOW_HOME`. Nothing of either is copied into the repository.
 
 ## Building and checking
 
@@ -114,12 +123,16 @@ its inputs changes.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the sign-off command's function checks (bench, coverage, mutants), the testbench with its probes, the flow through placement with its gates, the floorplan check, equivalence of the placed netlist and the early sign-off |
+| `make ci` | The test command: the sign-off command's function checks (bench, coverage, mutants) on the ECO's sources, the testbench with its probes, the start-up runs on the RTL and their bad cases, the 1.0 flow through placement with its gates, the floorplan check, equivalence of the placed netlist and the early sign-off |
+| `make final` | Release 1.0: synthesis, floorplan on the frozen outline, placement with scan, clock trees with the shift-mode hold repair, routing, final DEF, netlist and GDS |
+| `make eco-sources` | The ECO's copy of the RTL and testbench in `build/eco/src`, from `rtl/`, `tb/` and the patches in `eco/` |
+| `make eco-final` | Release 1.1: synthesis of the ECO's RTL, the changed cones, the ECO on the routed 1.0 database with the spare cells, final DEF, netlist and GDS |
+| `make eco-frozen` | The except list of the frozen check in `signoff/hogfish.toml`, from the cells that the ECO removed |
+| `make views` | Hand-off views of the ECO's layout in `build/eco/views`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC of every mode, scan chain definitions |
+| `make check-views` | Reads every view back as chip integration would, and routes a chip onto the abstract (doc/integration.rst) |
+| `make signoff` | Both layouts and the views from a clean checkout, the whole sign-off and every check of the project's own |
+| `make start-up-rtl`, `start-up-netlist`, `start-up-v1.0` | The testbench from unknown and from random contents on the ECO's RTL, on its netlist, and on release 1.0 |
 | `make bench-probes` | Every testbench run with the probes that the sign-off bench may not carry |
-| `make final` | Synthesis, floorplan on the frozen outline, placement with scan, clock trees with the shift-mode hold repair, routing, final DEF, netlist and GDS |
-| `make views` | Hand-off views in `build/phys/views`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC of every mode, scan chain definitions |
-| `make check-views` | Reads every view back as chip integration would (doc/integration.rst) |
-| `make signoff` | The layout and views from a clean checkout, the whole sign-off and every check of the project's own |
 | `make test-dft` | Scan chain definitions and rules, scan shift, MBIST through the TAP, reset from X |
 | `make power-ratio current-density` | Idle power ratio and supply current density on the routed layout |
 
@@ -130,8 +143,9 @@ released commit with `make views`, and read them back with `make check-views`.
 
 - [Specification](doc/specification.rst): the engine, its rules and modes, clocking, floorplan and power.
 - [Engine pipeline](doc/pipeline.rst): the three-cycle slot, the reservation table of every macro port, the ring operations, the credit pipeline and the latency.
-- [Interface](doc/interface.rst): ports, protocols, register ring, register map, time base, TAP and the outcome wherever requests meet.
-- [Design review](doc/design_review.rst): the findings of three reviews, their fixes and the runs and faults that cover them.
-- [Integration notes](doc/integration.rst): pin map, supplies, budgets, clocks, reset, scan and MBIST sequences for the chip team.
-- [Release note](doc/release.rst): release 1.0, its views and open items.
+- [Interface](doc/interface.rst): ports, protocols, register ring, register map, start-up order, time base, TAP and the outcome wherever requests meet.
+- [Design review](doc/design_review.rst): the findings of four reviews, their fixes and the runs and faults that cover them.
+- [Integration notes](doc/integration.rst): pin map, abstract, supplies, budgets, clocks, reset and bring-up, scan and MBIST sequences and spare cells for the chip team.
+- [Spare cells](doc/spares.rst): the plan of the spare cells and how a metal-only fix uses them.
+- [Release note](doc/release.rst): release 1.1, what changed from 1.0, its views and open items.
 - [Run records](runs/): one table of the runs and a short record of each decisive one.
