@@ -13,8 +13,8 @@ features. Ports, protocols and registers are in *Hogfish-SHP Interface*.
 
 The pin map, supply taps, clock tables, port budgets and TAP instructions
 below are written by ``scripts/integration_tables.py`` from the hand-off views
-of the routed layout of commit of release 1.1. Regenerate them after every
-rebuild.
+of the routed layout of commit f263d37 (release 1.1). Regenerate them after
+every rebuild.
 
 .. end generated source
 
@@ -522,14 +522,14 @@ Power
 =====
 
 The figures are from the whole sign-off and the project's own checks of the
-released layout (*runs/release.rst*).
+released layout (*runs/release_1_1.rst*).
 
 =======================================  ==============================
 Figure                                   Value
 =======================================  ==============================
-Sustained workload                       60.3 mW, 14.0 mW of it in the
+Sustained workload                       60.4 mW, 14.0 mW of it in the
                                          macros
-Idle standard-cell power over workload   11.3% (3.83 of 33.95 mW)
+Idle standard-cell power over workload   11.2% (3.83 of 34.14 mW)
 Static IR drop at the workload's power   0.43% per rail (5.1 mV)
 Supply current density at 1.25 times     13.2% of the limit (TopVia1)
 the workload

@@ -2,8 +2,9 @@
 Hogfish-SHP Release 1.1
 =======================
 
-Release 1.1 of Hogfish-SHP is a functional ECO on the routed layout of
-release 1.0 (commit e3f9e33, tag ``v1.0``). It is the rate-grouped shaping
+Release 1.1 of Hogfish-SHP is commit f263d37, tagged ``v1.1``. It is a
+functional ECO on the routed layout of release 1.0 (commit e3f9e33, tag
+``v1.0``). It is the rate-grouped shaping
 eligibility engine as one flat hard block in IHP SG13G2, 1,880.16 x 1,632.96
 um, at 120 MHz, with ten SRAM macros, eight scan chains, memory BIST and an
 IEEE 1149.1 TAP. The outline, pins, supply taps, macros, clock tree and the
@@ -80,9 +81,27 @@ Sign-off
 From a fresh clone of the released commit with an empty ``build/``,
 ``make signoff`` rebuilt release 1.0 from synthesis to GDS, applied the ECO,
 wrote and read back the hand-off views, and ran the sign-off command and every
-check of the project's own. ``signoff run signoff/hogfish.toml --release``
-then ran on the same build. The runs and their figures are recorded in
-*runs/release.rst*.
+check of the project's own. The sign-off command ended in SIGNOFF PASS with
+its frozen check, and ``signoff run signoff/hogfish.toml --release`` passed
+on the same build. The runs and their figures are recorded in
+*runs/release_1_1.rst*.
+
+=======================================  =====================================
+Check                                    Result
+=======================================  =====================================
+Sign-off command                         SIGNOFF PASS, 32 checks
+Sign-off command, release bars           SIGNOFF PASS, 32 checks
+Frozen against the 1.0 layout            0 cells moved or resized
+Start-up runs, RTL and netlist           48 of 48, 17 of 17
+Scan shift through all eight chains      pass, 23,623 bits
+MBIST started through the TAP            pass, status 0x001
+Reset from X, RTL and netlist            pass
+Idle power ratio                         11.2%, limit 15%
+Supply current density                   13.2% of the limit, budget 70%
+Floorplan rules                          pass
+Hand-off views read back                 11 of 11
+CI (``.ci/run``)                         7 passed, 0 failed
+=======================================  =====================================
 
 Hand-off views
 ==============

@@ -408,10 +408,12 @@ as shown, and the unchanged copy passed ``idle`` and ``tap_mbist``.
 Open items
 ----------
 
-* The routed netlist with scan chains came from a snapshot of the ECO's
-  layout (sha256 c02cb2e75793), which still has ``STATUS`` bit 3. Bit 3 read
-  0 in every ``STATUS`` read of its runs. The layout of the current RTL has
-  not been run yet.
+* The scan-mode runs above used a snapshot of the ECO's layout (sha256
+  c02cb2e75793), which still had ``STATUS`` bit 3. Bit 3 read 0 in every
+  ``STATUS`` read of its runs. The release run of 1.1 then ran
+  ``make start-up-netlist`` on the released netlist (sha256 4f28f6ec13c9):
+  12 of 12 four-state runs and 5 of 5 from seed 1 passed
+  (*runs/release_1_1.rst*).
 * From a random start release 1.0 fails only ``rate_change``, through the S2
   case. The random checks of the runner were seen to fail on its bad inputs.
 * That registers start random was checked only on the 1.0 netlist, with a
@@ -427,5 +429,5 @@ Open items
   ``rate_change``) still send notifications around the move on purpose, and
   read ``SHAPE`` back only where the run reads it anyway.
 * ``bench_idle_start_ns`` reads 38,547 and ``bench_workload_start_ns``
-  680,710, 21% and 119% above the recorded values, because every run now
-  reads ``SHAPE`` back. Neither is recorded again.
+  680,710, 21% and 119% above the values of release 1.0, because every run
+  now reads ``SHAPE`` back. Both were recorded again for release 1.1.

@@ -26,13 +26,19 @@ abstract at every pin and supply tap. The 1.0 RTL and flow stay as they were,
 so `make final` rebuilds the 1.0 database, and the ECO's RTL and test changes
 are patches in `eco/` that `make eco-sources` applies to a copy. The ECO is
 signed off against the 1.0 layout with the sign-off command's frozen check.
-[doc/release.rst](doc/release.rst) names the released commit and
-[runs/release.rst](runs/release.rst) records its release run.
+Release 1.1 is commit f263d37 (tag `v1.1`). From a fresh clone of that commit
+with an empty `build/`, `make signoff` rebuilt both layouts and the views and
+ended in SIGNOFF PASS (32 checks passed, the frozen check among them), and
+every check of the project's own passed. `signoff run signoff/hogfish.toml
+--release` then ended in SIGNOFF PASS on the same build
+([runs/release_1_1.rst](runs/release_1_1.rst)). Later commits change
+documents only.
 
 ## Targets and results
 
-All figures come from the release run of 1.1 (runs/release.rst): the sign-off
-command's report, or the project's own checks on the same routed layout.
+All figures come from the release run of 1.1 on commit f263d37
+(runs/release_1_1.rst): the sign-off command's report, or the project's own
+checks on the same routed layout.
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
@@ -43,7 +49,7 @@ command's report, or the project's own checks on the same routed layout.
 | Setup at 8.333 ns, slow corner, 0.25 ns uncertainty, 5% derates | no negative slack | +0.756 ns (worst of four modes; 1.0: +0.888 ns) | sign-off `slack` |
 | Hold, 0.05 ns uncertainty, both corners | no negative slack | +0.098 ns | sign-off `slack` |
 | Static IR drop at the workload's power | at most 1.6% per rail | 0.43% (5.1 mV) | sign-off `ir` |
-| Idle standard-cell power over full load | at most 15% | 11.2% | `make power-ratio` |
+| Idle standard-cell power over full load | at most 15% | 11.2% (3.83 of 34.14 mW) | `make power-ratio` |
 | Supply current density at 1.25 times the workload | under 70% of the LEF limit | 13.2% (TopVia1) | `make current-density` |
 | Die area (outline frozen with the RTL) | at most 3,071,000 um2 | 3,070,226 um2 | sign-off `goals` |
 | ECO against the 1.0 layout: ports, pins, pin order, outline, clock tree, placement | unchanged but for the listed cells | 0 cells moved or resized, 4,051 added, 2,389 removed | sign-off `frozen` |
@@ -52,7 +58,7 @@ command's report, or the project's own checks on the same routed layout.
 | Lines and branches covered | at least 90% | 99.53% and 99.43% | sign-off `coverage` |
 | Mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | 26 of 30 (86.7%) and 19 of 20 (95%) | sign-off `mutants` |
 | Review fixes planted back as faults | each caught | 13 of 13 | sign-off `faults` |
-| Start from unknown and from random contents | every run passes | RTL 48 of 48, netlist 17 of 17 | `make start-up-rtl`, `start-up-netlist` |
+| Start from unknown and from random contents | every run passes | RTL 48 of 48, netlist 17 of 17 | `make start-up-rtl` (CI on the same commit), `start-up-netlist` |
 | Scan shift through all eight chains | every bit | 23,623 bits, no mismatch | `make test-dft` |
 | MBIST started through the TAP | done, no fail | status 0x001 | `make test-dft` |
 | No control output unknown after reset | none | pass on RTL and netlist | `make test-dft` |
@@ -79,8 +85,9 @@ core filled after routing, 3.36 m of signal wire.
   sign-off bench may not reach inside the design, so those tests run in the
   simulator's own file list by `make bench-probes`, which CI runs, and the
   sign-off draw still counts the three as survivors.
-- Release 1.0 fails every four-state run but passes the random-start runs,
-  since its compare is right for any known old group (runs/start_up.rst).
+- Release 1.0 fails every four-state run. From random starts it fails only
+  `rate_change`, through the slot loss that the fourth review found, since
+  its compare is right for any known old group (runs/start_up.rst).
 - The start-up order relies on reading `SHAPE` back. A status bit for moves
   still pending was built and removed, because no read at the pins could find
   it set.
