@@ -10,6 +10,10 @@ took 39 minutes 59 seconds on 15 cores, of which the DRC of the sign-off
 command took 23 minutes. ``signoff run signoff/hogfish.toml --release`` then
 ran on the same build and took 13 minutes 28 seconds.
 
+The routed DEF and netlist of release 1.0 that this run rebuilt are byte for
+byte those of the fresh clone of the 1.0 release run (sha256 e53faa694e4d
+and d851651fecc0), so the ECO starts from the released 1.0 layout.
+
 An earlier run of the same flow, in a fresh clone of commit 37243f2 with
 ``--record``, renewed ``runs/signoff.csv`` and passed the sign-off command.
 Two of its own checks failed there: the four-state netlist run of
