@@ -61,3 +61,4 @@ eco-2,1.1 compare registered at the view (d01e396),ECO route stage,44,,-0.353,-0
 eco-3,1.1 without the status bit (69b710e),ECO route stage with free-site placement,44,,0.942,0.00,0.100,,0,,,eco.rst
 signoff-11,1.1 candidate (37243f2),make signoff from a fresh clone with the record renewed,44,35032,0.756,0.00,0.098,,0,745718,0.657,eco.rst
 release-11,release 1.1 (f263d37),make signoff from a fresh clone and the release bars,44,35032,0.756,0.00,0.098,,0,745718,0.657,release_1_1.rst
+views-11,abstract opened at every pin (1766ead),views read back with a chip routed onto the abstract,44,,0.579,,0.254,,0,,,views_1_1.rst
