@@ -328,9 +328,10 @@ eco-frozen: $(ECO_ROUTE_DONE)
 eco-signoff: $(ECO_FINAL_DONE)
 	signoff run signoff/hogfish.toml --only frozen,equiv,placement,routing,antenna --out build/signoff/eco
 
-# The stages must refuse a missing base, a changed register clock, a new
-# register that no chain can take, a register left without a clock and a new
-# cell on a clock net, and must stitch a new register that a chain can take
+# The stages must refuse a missing base, a changed register clock, a reused
+# net that a false proof matched, a new register that no chain can take, a
+# register left without a clock and a new cell on a clock net, and must stitch
+# a new register that a chain can take
 .PHONY: test-eco
 test-eco: $(ECO_FINAL_DONE)
 	PNR_RUN="$(PNR_RUN)" bash tests/eco_cases.sh $(ECO) $(ECO_BASE)

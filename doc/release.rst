@@ -2,9 +2,8 @@
 Hogfish-SHP Release 1.1
 =======================
 
-Release 1.1 of Hogfish-SHP is commit f263d37, tagged ``v1.1``. It is a
-functional ECO on the routed layout of release 1.0 (commit e3f9e33, tag
-``v1.0``). It is the rate-grouped shaping
+Release 1.1 of Hogfish-SHP is commit f263d37. It is a functional ECO on the
+routed layout of release 1.0 (commit e3f9e33). It is the rate-grouped shaping
 eligibility engine as one flat hard block in IHP SG13G2, 1,880.16 x 1,632.96
 um, at 120 MHz, with ten SRAM macros, eight scan chains, memory BIST and an
 IEEE 1149.1 TAP. The outline, pins, supply taps, macros, clock tree and the

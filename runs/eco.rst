@@ -124,11 +124,25 @@ cells alone. The ECO added an isolating buffer on the ``view_group[3]`` net
 and routed it again, and sign-off's extraction gives that net 94 fF where the
 stage's gives 87 fF, so sign-off reads the path 0.34 ns below the stage's
 1.098 ns. A higher repair margin stalled on base paths that the ECO may not
+resize or move, since the frozen check holds ``cells_resized`` and
+``cells_moved`` at 0. The repair's setup margin was left at 0.9 ns.
 
 Not checked
 -----------
 
 The ECO stage's check that a reused base net matches the new netlist was not
-seen to fail on a bad input. Its cases (``make test-eco``) cover a missing
-base, a register no chain can take, a register without a clock, a new cell
-on a clock net and a new register that a chain must take.
+seen to fail in these runs. It has since failed on the ``false_proof`` case of
+``make test-eco``, which gives the cone search a solver that proves every pair
+equal:
+
+::
+
+    Cones: FAIL (1 reused nets of the base layout differ from the new netlist, such as _41033_/Y)
+
+Reuse follows the base netlist's own structure, so only a false proof can put
+a net of another function into the patch. A copy of the base netlist with one
+input of the reused gate ``_42770_`` moved to another net was not refused,
+because the patch then copied that gate instead of reusing it. The other
+cases of ``make test-eco`` cover a missing base, a changed register clock, a
+register no chain can take, a register without a clock, a new cell on a clock
+net and a new register that a chain must take.

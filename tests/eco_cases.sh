@@ -39,11 +39,20 @@ refused missing_base "ECO: no base database" $?
 
 # Stop on a register whose clock changes, since the stage edits no clock tree
 echo "ECO cases: clock_change"
+liberty=("$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib" "$kit"/sg13g2_sram/lib/RM_IHPSG13_*_slow_1p08V_125C.lib)
 sed '0,/\.CLK(_00525_)/s//.CLK(_00527_)/' "$eco/synth/synth.v" > "$work/clock_change.v"
 python3 scripts/eco_cones.py --old "$base/synth/synth.v" --new "$work/clock_change.v" --base "$base/final/final.v" \
-    --liberty "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib" "$kit"/sg13g2_sram/lib/RM_IHPSG13_*_slow_1p08V_125C.lib \
-    -o "$work/clock_change.tsv" > "$work/clock_change.log" 2>&1
+    --liberty "${liberty[@]}" -o "$work/clock_change.tsv" > "$work/clock_change.log" 2>&1
 refused clock_change "register clock pins change" $?
+
+# Stop on a reused base net that differs from the new gate it stands for. Reuse
+# follows the base netlist's own structure, which only a false proof of the
+# solver can defeat, so the case runs a solver that proves every pair equal.
+echo "ECO cases: false_proof"
+python3 scripts/eco_cones.py --old "$base/synth/synth.v" --new "$eco/synth/synth.v" --base "$base/final/final.v" \
+    --liberty "${liberty[@]}" --abc tests/cases/solver_proves_all.sh -o "$work/false_proof/patch.tsv" \
+    > "$work/false_proof.log" 2>&1
+refused false_proof "Cones: FAIL ([0-9]* reused nets of the base layout differ from the new netlist" $?
 
 # Stop on a new register that no chain can take
 echo "ECO cases: no_chain"

@@ -20,13 +20,13 @@ macros form the spine, and the credit, timestamp and eligible FIFO macros sit
 on the south edge.
 
 **Status.** Release 1.1 is a functional ECO on the routed layout of release
-1.0 (tag `v1.0`, commit e3f9e33). It makes the start-up defined from unknown
+1.0 (commit e3f9e33). It makes the start-up defined from unknown
 or random register and memory contents, adds 364 spare cells, and opens the
 abstract at every pin and supply tap. The 1.0 RTL and flow stay as they were,
 so `make final` rebuilds the 1.0 database, and the ECO's RTL and test changes
 are patches in `eco/` that `make eco-sources` applies to a copy. The ECO is
 signed off against the 1.0 layout with the sign-off command's frozen check.
-Release 1.1 is commit f263d37 (tag `v1.1`). From a fresh clone of that commit
+Release 1.1 is commit f263d37. From a fresh clone of that commit
 with an empty `build/`, `make signoff` rebuilt both layouts and the views and
 ended in SIGNOFF PASS (32 checks passed, the frozen check among them), and
 every check of the project's own passed. `signoff run signoff/hogfish.toml
@@ -108,8 +108,11 @@ core filled after routing, 3.36 m of signal wire.
   density rules were not run. The block has no metal fill.
 - The kit's extraction rules are nominal only, so sign-off takes the slow and
   fast corners as the nominal capacitance times 1.12 and 0.88.
-- The ECO stage checks that a reused base net matches the new netlist, and
-  that check was not seen to fail on a bad input.
+- The ECO stage's check that a reused base net matches the new netlist was
+  seen to fail on a solver that proves every pair equal (`make test-eco`).
+  Reuse follows the base netlist's own structure, so a base netlist with a
+  gate changed in function is not refused. The patch copies that gate instead
+  of reusing it (runs/eco.rst).
 
 ## Tools
 
@@ -126,7 +129,10 @@ IHP SG13G2 kit is read from `$PDK_ROOT` and the platform's LEF files from
 ## Building and checking
 
 `build/` holds every result, and each stage is redone only when the content of
-its inputs changes.
+its inputs changes. To build an earlier release as it was released, check out
+its commit in a fresh clone and run the same targets with an empty `build/`,
+for example `git clone <repository> hogfish-1.0 && cd hogfish-1.0 && git
+checkout e3f9e33` for release 1.0.
 
 | Command | What it does |
 | --- | --- |
