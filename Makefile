@@ -314,16 +314,82 @@ $(ECO_FINAL_DONE): | $(ECO_ROUTE_DONE)
 	grep -E '^Scan chains: (lengths|flops left|PASS)' $(ECO)/final/scan_chains.log
 	touch $@
 
+# Density fill of the released layout. The metal fill goes into the database
+# and the Activ fill into the GDS alone. The stage removes the fill of any
+# earlier run first, so it runs again as it is after a later change of the
+# database.
+FILL := $(ECO)/fill
+FILL_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+FILL_KEY := $(shell echo '$(ECO_FINAL_KEY) $(call hash,flow/fill.tcl flow/fill.py scripts/fill_nets.tcl scripts/open_abstract.py scripts/stream_gds.py $(FILL_RULES) $(SDC_FILES) constraints/hogfish_*.sdc) $(FILL_SLACK_NS)' | sha256sum | cut -c1-16)
+FILL_DONE := $(FILL)/done.$(FILL_KEY)
+
+# Nets on setup paths with less slack than this at the slow corner, in any mode,
+# keep fill further off. They are found by the sign-off's extractor and timer,
+# which OpenROAD runs.
+FILL_SLACK_NS := 1.5
+FILL_STA_RUN = openroad -no_splash -no_init -threads 1 -exit
+
+.PHONY: fill
+fill: $(FILL_DONE)
+
+$(FILL_DONE): | $(ECO_FINAL_DONE)
+	rm -rf $(FILL) && mkdir -p $(FILL)
+	FILL_SLACK_NS=$(FILL_SLACK_NS) DEF_IN=$(ECO)/final/final.def RESULTS_DIR=$(FILL) \
+	  $(FILL_STA_RUN) scripts/fill_nets.tcl > $(FILL)/nets.log 2>&1 || { tail -20 $(FILL)/nets.log; exit 1; }
+	grep '^Fill nets:' $(FILL)/nets.log
+	python3 flow/fill.py plan $(ECO)/final/final.gds --def $(ECO)/final/final.def \
+	  --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef --rules $(FILL_RULES) --report $(FILL)/fill.json \
+	  --database-fill $(FILL)/database_fill.txt --gds-fill $(FILL)/gds_fill.txt --keep-nets $(FILL)/fill_nets.txt \
+	  --jobs $(THREADS) > $(FILL)/fill.log 2>&1 || { tail -20 $(FILL)/fill.log; exit 1; }
+	grep '^Fill:' $(FILL)/fill.log
+	RESULTS_DIR=$(FILL) DB_IN=$(ECO)/final/final.odb FILL_SHAPES=$(FILL)/database_fill.txt \
+	  $(PNR_RUN) flow/fill.tcl > $(FILL)/database.log 2>&1 || { tail -20 $(FILL)/database.log; exit 1; }
+	grep '^Fill:' $(FILL)/database.log
+	python3 scripts/stream_gds.py $(FILL)/final.def $(FILL)/streamed.gds \
+	  --tech $(PLATFORM_DIR)/sg13g2.lyt --lef $(LEF_FILES) --cells $(GDS_FILES)
+	python3 flow/fill.py merge $(FILL)/streamed.gds $(FILL)/final.gds \
+	  --database-fill $(FILL)/database_fill.txt --gds-fill $(FILL)/gds_fill.txt
+	rm $(FILL)/streamed.gds
+	touch $@
+
+# Timing with the density fill
+# Sign-off's extractor skips the fill objects of the database. Each mode and
+# corner is timed here a second time with the fill's rectangles added to the
+# database as grounded wires, which bounds from above what the floating fill
+# adds. OpenROAD runs these sessions because its extractor is the one that
+# sign-off uses.
+FILL_TIMING := $(ECO)/fill_timing
+FILL_TIMING_GDS ?= $(FILL)/final.gds
+FILL_TIMING_SIGNOFF ?= build/signoff/hogfish/report.json
+FILL_TIMING_LOGS := $(foreach corner,slow fast,$(foreach mode,func shift capture mbist,$(FILL_TIMING)/$(mode)_$(corner).log))
+
+.PHONY: fill-timing
+fill-timing: $(FILL_DONE)
+	rm -rf $(FILL_TIMING) && mkdir -p $(FILL_TIMING)
+	python3 scripts/fill_timing.py $(FILL_TIMING_GDS) --top $(DESIGN_NAME) -o $(FILL_TIMING)/fill_shapes.txt
+	$(MAKE) --no-print-directory -j4 -k $(FILL_TIMING_LOGS)
+	@grep -h -E '^Fill timing: (fill adds|calibration|[a-z]+ [a-z]+ (setup|hold) WNS|PASS)' $(FILL_TIMING_LOGS)
+
+# One session for each mode and corner, four side by side
+$(FILL_TIMING)/%.log:
+	mkdir -p $(FILL_TIMING)/$*
+	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) RESULTS_DIR=$(FILL_TIMING)/$* \
+	  FILL_SHAPES=$(FILL_TIMING)/fill_shapes.txt DEF_IN=$(FILL)/final.def SIGNOFF_REPORT=$(FILL_TIMING_SIGNOFF) \
+	  $(FILL_STA_RUN) scripts/fill_timing.tcl > $@.part 2>&1 || { grep '^Fill timing' $@.part | tail -3; exit 1; }
+	mv $@.part $@
+
 # Prove the ECO's netlist equal to the changed RTL
 eco-equiv: $(ECO_FINAL_DONE)
 	$(EQUIV_RUN) $(ECO)/final/final.v $(ECO)/synth/stages $(ECO)/equiv $(ECO_RTL_FILES)
 
-# List the cells that the ECO removed in the sign-off's frozen section, and run
-# the sign-off checks that an ECO touches
+# Write release 1.1's frozen section, against the 1.0 routed database, from the
+# cells that the ECO removed. The configuration of 1.2 holds its own section,
+# against the 1.1 database, so this one goes to a file of its own.
 .PHONY: eco-frozen eco-signoff
 eco-frozen: $(ECO_ROUTE_DONE)
+	printf '[files]\n' > $(ECO)/route/frozen_1_1.toml
 	python3 scripts/eco_frozen.py $(ECO)/route/removed.txt --registers $(ECO)/route/registers.txt \
-	  --config signoff/hogfish.toml --start $(ECO_BASE)/final/final.def
+	  --config $(ECO)/route/frozen_1_1.toml --start $(ECO_BASE)/final/final.def
 
 eco-signoff: $(ECO_FINAL_DONE)
 	signoff run signoff/hogfish.toml --only frozen,equiv,placement,routing,antenna --out build/signoff/eco
@@ -340,23 +406,25 @@ test-eco: $(ECO_FINAL_DONE)
 # parasitics for each corner, the netlist, the layout, the scan chains and the
 # clock tables. The models are timed from the written func constraints, so the
 # modes come first, and every corner runs in a session of its own.
-# The released layout is the ECO's on the 1.0 routed database.
+# The released layout is the ECO's on the 1.0 routed database, and its GDS
+# carries the density fill.
 LAYOUT := $(ECO)/final
 VIEWS = $(ECO)/views
 HANDOFF ?= build/handoff
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null)
 
-views: $(ECO_FINAL_DONE)
+views: $(ECO_FINAL_DONE) $(FILL_DONE)
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	for view in lef func shift capture mbist slow typ fast; do \
-	  VIEW=$$view RESULTS_DIR=$(VIEWS) DB_IN=$(LAYOUT)/final.odb GDS_IN=$(LAYOUT)/final.gds \
+	  VIEW=$$view RESULTS_DIR=$(VIEWS) DB_IN=$(FILL)/final.odb GDS_IN=$(FILL)/final.gds \
 	    $(PNR_RUN) flow/views.tcl > $(VIEWS)/$$view.log 2>&1 || { tail -20 $(VIEWS)/$$view.log; exit 1; }; \
 	  grep -hE '^(Views|Abstract):' $(VIEWS)/$$view.log || true; \
 	  ! grep -E '^\[WARNING STA-[0-9]+\] .*not found' $(VIEWS)/$$view.log || \
 	    { echo "Views: FAIL (the $$view constraints name what the layout lacks)"; exit 1; }; \
 	done
 	cp $(LAYOUT)/final.v $(VIEWS)/$(DESIGN_NAME).v
-	cp $(LAYOUT)/final.gds $(VIEWS)/$(DESIGN_NAME).gds
+	cp $(FILL)/final.gds $(VIEWS)/$(DESIGN_NAME).gds
+	cp $(FILL)/fill.json $(VIEWS)/fill.json
 	python3 scripts/scan_chains.py $(LAYOUT)/final.v -o $(VIEWS)/scan_chains.json
 	for corner in slow fast; do \
 	  CORNER=$$corner ROUTED=1 DB_IN=$(LAYOUT)/final.odb \
@@ -476,9 +544,9 @@ test-bench-probes:
 # The whole sign-off from a clean checkout, with the project's own checks; every
 # step runs even when an earlier one fails, and the last line counts them
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := signoff-run signoff-dft start-up-netlist power-ratio current-density check-layout-floorplan check-views
+SIGNOFF_STEPS := signoff-run fill-timing signoff-dft start-up-netlist power-ratio current-density check-layout-floorplan check-views
 
-signoff: final eco-final views
+signoff: final eco-final fill views
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "Signoff: $$step"; \

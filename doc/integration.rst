@@ -4,16 +4,17 @@ Hogfish-SHP Integration Notes
 
 Hogfish-SHP is handed to the chip as one flat hard block (``hogfish``) of
 1,880.16 x 1,632.96 um in IHP SG13G2, with its ten SRAM macros inside.
-Release 1.1 is a functional ECO on the routed layout of release 1.0, so the
+Release 1.2 is the routed layout of release 1.1 with density fill added, and
+release 1.1 is a functional ECO on the routed layout of release 1.0, so the
 outline, pins, supply taps, macros and clock tree are those of 1.0. These
 notes give what the chip around it must provide and how you drive its test
 features. Ports, protocols and registers are in *Hogfish-SHP Interface*.
 
 .. begin generated source
 
-The pin map, supply taps, clock tables, port budgets and TAP instructions
-below are written by ``scripts/integration_tables.py`` from the hand-off views
-of the routed layout of commit f263d37 (release 1.1). Regenerate them after
+The pin map, supply taps, clock tables, port budgets, TAP instructions and
+fill densities below are written by ``scripts/integration_tables.py`` from the
+hand-off views of the routed layout of commit 797bbcd. Regenerate them after
 every rebuild.
 
 .. end generated source
@@ -305,6 +306,58 @@ Rail     Layer      x (um)   y (um)   Size (um)
 
 .. end generated power-taps
 
+Fill
+====
+
+The block arrives filled and meets the kit's density rules by itself
+(*Hogfish-SHP Density Fill*). Its abstract obstructs every layer over the die
+but the openings at the pins and taps, so your fill must stay outside the
+outline. The fill is floating and lies in the top cell of the GDS, on the kit's
+fill datatype:
+
+=========== ============ =========================================
+Layer       GDS          Also in the block's database
+=========== ============ =========================================
+Activ       1/22         no
+Metal1      8/22         yes
+Metal2      10/22        yes
+Metal3      30/22        yes
+Metal4      50/22        yes
+Metal5      67/22        yes
+TopMetal1   126/22       yes
+TopMetal2   134/22       yes
+=========== ============ =========================================
+
+GatPoly has no fill. The block's fill keeps 1.0 um inside the outline on
+Activ and Metal1 to Metal5 and 2.0 um on TopMetal1 and TopMetal2. Keep your
+own fill the same distance outside the outline, 1.0 um and 2.0 um, so that
+fill meets fill across the edge no nearer than 2.0 um and 4.0 um, against the
+rules' 0.42 um and 3.0 um. The block's fill keeps the rules' distance from
+every opening of the abstract and from each tap's lane, so the wires that you
+bring to a pin or tap have no block fill beside them.
+
+A density window of the chip that crosses the block's edge takes the block's
+share near that edge. The table gives each layer's share over the whole block
+and in bands 100 um and 400 um deep along the west, east, south and north
+edges, in percent.
+
+.. begin generated fill-density
+
+=========  ====  =====  =====  =====  =====  =====  =====  =====  =====
+Layer      Die   W 100  E 100  S 100  N 100  W 400  E 400  S 400  N 400
+=========  ====  =====  =====  =====  =====  =====  =====  =====  =====
+Activ      37.9  36.9   36.5   39.5   38.2   37.6   37.1   39.7   38.0
+Metal1     45.7  53.7   54.7   38.5   42.4   48.3   48.4   44.5   48.2
+Metal2     38.2  51.0   51.9   44.2   45.9   44.2   40.7   39.0   41.9
+Metal3     40.3  52.5   51.9   47.8   50.0   46.3   41.5   42.4   44.5
+Metal4     45.7  50.3   55.6   48.1   48.3   50.7   47.4   48.5   49.6
+Metal5     51.2  59.5   58.9   60.3   59.3   57.7   51.7   55.9   54.8
+TopMetal1  43.1  38.4   42.1   43.9   42.4   42.9   43.3   43.9   43.3
+TopMetal2  41.3  41.1   38.8   33.0   31.9   41.3   40.6   40.6   40.1
+=========  ====  =====  =====  =====  =====  =====  =====  =====  =====
+
+.. end generated fill-density
+
 Clocks and resets
 =================
 
@@ -589,7 +642,6 @@ Limitations and open items
   empties its queue (*Hogfish-SHP Specification*, One group at line rate).
   Give a group that carries a whole link the shortest period of 6 cycles.
 * Some drawn mutants survive the sign-off draw (*README*, Open items).
-* The density rules were not run, and the block has no metal fill.
 * The SRAM macros are black boxes to DRC and LVS.
 * The VDD taps' lanes in the abstract are long strips of TopMetal2 open over
   the die, which follows from where the taps are.

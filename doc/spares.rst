@@ -2,10 +2,10 @@
 Hogfish-SHP Spare Cells
 ========================
 
-Release 1.1 carries 364 spare cells for a later fix that changes metal only.
-They are placed by the ECO stage (``make eco-route``) in free sites of the
-routed 1.0 layout, in sixteen clusters, and each spare has a tie cell of its
-own that holds every input low. The spares and their tie cells are marked
+Release 1.1 added 364 spare cells for a later fix that changes metal only,
+and release 1.2 keeps them. They are placed by the ECO stage (``make
+eco-route``) in free sites of the routed 1.0 layout, in sixteen clusters,
+and each spare has a tie cell of its own that holds every input low. The spares and their tie cells are marked
 dont_touch, so that no repair or removal of unused logic takes them. The plan
 is kept in ``eco/hogfish.tcl``, and the stage prints the clusters as built.
 
@@ -86,3 +86,22 @@ removing it would change the base layers. Route the changed nets again with
 net and ``global_route -end_incremental``, followed by ``detailed_route``. The
 sign-off's frozen check with ``keep`` set to the base layers then confirms that
 no cell moved.
+
+Fill and a metal-only fix
+-------------------------
+
+From release 1.2 the database carries the metal fill. Before you route the
+changed nets, remove every fill object (``odb::dbFill_destroy`` on each of
+``[$block getFills]``), not only the fill beside the changed nets, since a
+new route may run anywhere. Then
+route as above and run ``make fill`` on the changed database. The stage
+removes any fill left in the database and the GDS and fills every layer
+again against the new wiring (*Hogfish-SHP Density Fill*).
+
+The Activ fill depends only on the cells' outlines, which a metal-only fix
+keeps, so it comes out the same and the base layers stay as they were. The
+metal fill is placed run by run along fixed bands, so a run that the change
+does not touch gets the same bars. Fill changes near the changed wires, and
+near nets whose setup slack crossed the 1.5 ns under which fill keeps further
+off. The sign-off runs the density rules again on the new GDS, and its frozen
+check with ``base_layers`` kept confirms that no cell moved.

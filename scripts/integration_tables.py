@@ -2,6 +2,7 @@
 # Integration tables from the hand-off views
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -174,10 +175,21 @@ def tap_instructions():
     return lines + [""] + table(("Code", "Instruction", "DR bits", "Captures", "Effect"), rows)
 
 
+def fill_density(views):
+    report = json.load(open(f"{views}/fill.json"))
+    rows = []
+    for name, layer in report["layers"].items():
+        bands = layer["after"]["bands"]
+        rows.append((name, f"{100 * layer['after']['global']:.1f}",
+                     *(f"{100 * bands[f'{side}_{depth}']:.1f}" for depth in ("100", "400")
+                       for side in ("west", "east", "south", "north"))))
+    return table(("Layer", "Die", "W 100", "E 100", "S 100", "N 100", "W 400", "E 400", "S 400", "N 400"), rows)
+
+
 def blocks(views, commit):
     lef = read_lef(f"{views}/{DESIGN}.lef")
     return {
-        "source": [f"The pin map, supply taps, clock tables, port budgets and TAP instructions below are written by "
+        "source": [f"The pin map, supply taps, clock tables, port budgets, TAP instructions and fill densities below are written by "
                    f"``scripts/integration_tables.py`` from the hand-off views of the routed layout of commit {commit}. "
                    "Regenerate them after every rebuild."],
         "pin-map": pin_map(lef),
@@ -185,6 +197,7 @@ def blocks(views, commit):
         "port-budgets": port_budgets(views),
         "clock-tables": clock_tables(views),
         "tap-instructions": tap_instructions(),
+        "fill-density": fill_density(views),
     }
 
 

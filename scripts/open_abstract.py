@@ -7,6 +7,8 @@ import sys
 
 import klayout.db as db
 
+FILL_DATATYPE = 22
+
 
 def say(message):
     print(f"Abstract: {message}", flush=True)
@@ -169,6 +171,14 @@ def main():
                             f"at {foreign.bbox().to_dtype(1 / unit)}")
         if not ((own & region) - db.Region(opening)).is_empty():
             problems.append(f"pin {pin['name']} on {layer}: its own metal runs into the way out")
+
+        # Fill may lie neither in the opening nor in the way out
+        fill_index = layout.find_layer(numbers[layer][0], FILL_DATATYPE)
+        if fill_index is not None:
+            fill = db.Region(top.begin_shapes_rec_touching(fill_index, region.bbox())) & region
+            if not fill.is_empty():
+                problems.append(f"pin {pin['name']} on {layer}: the opening holds fill "
+                                f"at {fill.bbox().to_dtype(1 / unit)}")
 
     if problems:
         for problem in problems:

@@ -1,0 +1,140 @@
+========================
+Hogfish-SHP Density Fill
+========================
+
+Hogfish-SHP leaves for the chip with its density fill in place. The kit's
+density rules (*SG13G2 Layout Rules*, sections 5.6, 5.9, 5.16 to 5.18, 5.22,
+5.25 and 7.3) hold the share of each layer over the whole die and in every
+window of 800 x 800 um. The block's abstract obstructs every layer over the
+whole die, so the chip's own fill cannot enter its area, and the block must
+meet the rules alone. Release 1.1 did not: its Activ, Metal1 to Metal5,
+TopMetal1 and TopMetal2 were all under their floors (*runs/density_1_1*).
+
+``make fill`` adds the fill to the routed 1.1 layout and writes the database
+and GDS of release 1.2. The netlist, placement and routing stay as they are.
+
+Where the fill lives
+====================
+
+Metal fill goes into the database as fill objects, and the GDS is streamed
+from that database, where the fill lands on datatype 22 of each metal. Activ
+has no layer in the technology LEF, so its fill is added to the GDS alone, on
+1/22, in the top cell. Keeping the metal fill in the database lets the
+sign-off trace it for shorts, hold the GDS to the database with the fill
+included, and hold everything else to release 1.1 with its frozen check.
+
+The sign-off's extractor skips fill objects, so its timing does not count the
+fill. ``make fill-timing`` times the block again with the fill added as
+grounded wires (*runs/fill_timing*).
+
+Targets
+=======
+
+Each layer is filled until its share over the die lies at least 2 points
+above its floor and at least 5 points below its ceiling, and its worst window
+at least 4 points above the window floor and 10 points below the window
+ceiling. The table gives the rules and the shares of the fill stage's run on
+the 1.1 layout, from ``build/eco/fill/fill.json``.
+
+=========== ============ ============ ============== ============== ===============
+Layer       Die rule (%) Window (%)   1.1 die (%)    Filled die (%) Filled windows
+=========== ============ ============ ============== ============== ===============
+Activ       35 to 55     25 to 65     32.0           37.9           37.1 to 38.6
+GatPoly     15 or more                20.3           20.3
+Metal1      35 to 60     25 to 75     27.4           45.7           42.3 to 48.6
+Metal2      35 to 60     25 to 75     18.6           38.2           29.8 to 42.8
+Metal3      35 to 60     25 to 75     23.7           40.3           32.3 to 44.5
+Metal4      35 to 60     25 to 75     20.1           45.7           35.1 to 49.1
+Metal5      35 to 60     25 to 75     15.3           51.2           38.8 to 56.0
+TopMetal1   25 to 70                  10.4           43.1           41.7 to 44.0
+TopMetal2   25 to 70                  10.5           41.3           40.8 to 42.5
+=========== ============ ============ ============== ============== ===============
+
+GatPoly is above its floor without fill and gets none. No metal plate of the
+block is wider than 35 um (the widest are the 10 x 4 um supply taps and the
+4 um top-metal straps), so the slit rule Slt.i has nothing to judge, and no
+slits are drawn.
+
+Activ sets the tightest margin. The rows hold the cells' own Activ, about 28%
+of their area, and fill may not cover a cell, so Activ fill can only go into
+the macro halos, the gaps between rows and the ring between the core and the
+die edge, about 0.38 mm2 in all. The stage therefore uses the largest Activ
+shape that the rules allow, 5 x 5 um, in that ground, and narrower bars in
+what is left. That gives 37.9%, 2.9 points above the floor. More would need
+Activ in the rows, which only different filler cells could bring, and that
+would change the placement that this release keeps.
+
+How each layer is filled
+========================
+
+Fill is drawn as bars along the layer's routing direction, on a grid of bands
+across the die, each band as high as the bar. In each band, every run that is
+clear of the layer's shapes over the band's whole height takes bars of the
+longest length, spaced apart, and a shorter last bar where one fits. Each
+pass keeps its distance from the layer's shapes and the spacing from the
+passes before it. All shapes lie within the kit's fill rules (*SG13G2 Layout
+Rules*, sections 5.6, 5.18, 5.23 and 5.26), and the stage stops on a setting
+that breaks them.
+
+============== ================================= ============== ===============
+Layer          Passes (width x length, um)        Spacing (um)   Distance (um)
+============== ================================= ============== ===============
+Activ          5 x 1.5-5, 2.5 x 1.5-5, 1.5 x 1.5-5 1.0            1.1 from cells
+Metal1         5 x 5, 2.4 x 2-5 in the rows       1.2            1.0, then 0.42
+               (twice), 1 x 1-5 along and across  0.42           0.42
+Metal2 to      5 x 5, 2 x 2-5 (twice), 1 x 1-5    1.2, 0.42      1.0, then 0.42
+Metal5         along and across
+TopMetal1 and  5 x 5-10                           3.1            3.0
+TopMetal2
+============== ================================= ============== ===============
+
+The first metal passes keep 1.0 um from every wire, more than the rules' 0.42,
+so that the fill next to most wires couples less. The later passes fill what
+is left at the rules' distance, and narrow bars along and across the routing
+direction reach the gaps between the Via1 and Via2 pads that fragment Metal2
+and Metal3. Metal1's bars step with the rows, 2.4 um across, so that one fits
+between the rails of a filler cell at 0.47 um from each rail. The top-metal
+spacing is 3.1 um, against the rules' 3.0, to keep clear of rounding on the
+5 nm grid.
+
+Where no fill goes
+==================
+
+=============================== ===================================================================
+Place                           Reason
+=============================== ===================================================================
+Inside the SRAM macros          The memories' own drawing holds their density. Activ and Metal1 to
+                                Metal4 keep their distance from each macro's outline. Metal5 and
+                                the top metals run over the macros, as the block's wires and straps
+                                do, and are filled there.
+Over any cell (Activ)           No device layer may cover a cell. Activ fill keeps 1.1 um from
+                                every cell's drawn extent, the largest of the rules' distances to Activ,
+                                GatPoly, Cont, NWell and TRANS.
+Beside and over the pins and    Fill keeps the rules' distance from each opening of the abstract on
+supply taps, and in the lanes   the pin's layer, which is the pin grown by the layer's least
+                                spacing, and from each tap's lane to the die edge. The openings are
+                                found as the abstract finds them, and the views stop on fill inside
+                                one.
+At the die edge                 1.0 um inside the outline on Activ and Metal1 to Metal5, 2.0 um on
+                                the top metals. The chip's fill keeps the same distance outside it
+                                (*Hogfish-SHP Integration Notes*, Fill).
+Near nets with little slack     Fill with the rules' distance next to every wire cost the worst
+                                setup path 380 ps at the slow corner, counted as grounded
+                                (*runs/fill_timing*). Nets on setup paths with less than 1.5 ns of
+                                slack at the slow corner in any mode, about 1,700 of 47,000, keep
+                                fill 2.0 um off on their own layer and 0.5 um off their footprint
+                                on the layers above and below.
+=============================== ===================================================================
+
+Clock nets get no keep-out of their own. With fill beside them at the rules'
+distance, the worst hold slack at the fast corner rose by 5 ps rather than
+fell (*runs/fill_timing*).
+
+Running the stage again
+=======================
+
+The stage removes all fill from the database and the GDS before it fills, so
+it runs as it is on a database that a later change has edited. The fill
+depends only on the shapes near it, so where the change touched nothing the
+new fill is the old. The density rules run again in every sign-off. How a
+metal-only fix treats the fill is in *Hogfish-SHP Spare Cells*.
