@@ -46,7 +46,7 @@ Metal2      35 to 60     25 to 75     18.6           38.2           29.8 to 42.8
 Metal3      35 to 60     25 to 75     23.7           40.3           32.3 to 44.5
 Metal4      35 to 60     25 to 75     20.1           45.7           35.1 to 49.1
 Metal5      35 to 60     25 to 75     15.3           51.2           38.8 to 56.0
-TopMetal1   25 to 70                  10.4           43.1           41.7 to 44.0
+TopMetal1   25 to 70                  10.4           42.9           41.1 to 43.8
 TopMetal2   25 to 70                  10.5           41.3           40.8 to 42.5
 =========== ============ ============ ============== ============== ===============
 
@@ -76,17 +76,17 @@ passes before it. All shapes lie within the kit's fill rules (*SG13G2 Layout
 Rules*, sections 5.6, 5.18, 5.23 and 5.26), and the stage stops on a setting
 that breaks them.
 
-============== ================================= ============== ===============
-Layer          Passes (width x length, um)        Spacing (um)   Distance (um)
-============== ================================= ============== ===============
-Activ          5 x 1.5-5, 2.5 x 1.5-5, 1.5 x 1.5-5 1.0            1.1 from cells
-Metal1         5 x 5, 2.4 x 2-5 in the rows       1.2            1.0, then 0.42
-               (twice), 1 x 1-5 along and across  0.42           0.42
-Metal2 to      5 x 5, 2 x 2-5 (twice), 1 x 1-5    1.2, 0.42      1.0, then 0.42
-Metal5         along and across
-TopMetal1 and  5 x 5-10                           3.1            3.0
+============= =================================== ============ ==============
+Layer         Passes (width x length, um)         Spacing (um) Distance (um)
+============= =================================== ============ ==============
+Activ         5 x 1.5-5, 2.5 x 1.5-5, 1.5 x 1.5-5 1.0          1.1 from cells
+Metal1        5 x 5, 2.4 x 2-5 in the rows        1.2          1.0, then 0.42
+              (twice), 1 x 1-5 along and across   0.42         0.42
+Metal2 to     5 x 5, 2 x 2-5 (twice), 1 x 1-5     1.2, 0.42    1.0, then 0.42
+Metal5        along and across
+TopMetal1 and 5 x 5-10                            3.1          3.0
 TopMetal2
-============== ================================= ============== ===============
+============= =================================== ============ ==============
 
 The first metal passes keep 1.0 um from every wire, more than the rules' 0.42,
 so that the fill next to most wires couples less. The later passes fill what
@@ -120,10 +120,11 @@ At the die edge                 1.0 um inside the outline on Activ and Metal1 to
                                 (*Hogfish-SHP Integration Notes*, Fill).
 Near nets with little slack     Fill with the rules' distance next to every wire cost the worst
                                 setup path 380 ps at the slow corner, counted as grounded
-                                (*runs/fill_timing*). Nets on setup paths with less than 1.5 ns of
-                                slack at the slow corner in any mode, about 1,700 of 47,000, keep
-                                fill 2.0 um off on their own layer and 0.5 um off their footprint
-                                on the layers above and below.
+                                (*runs/fill_timing*). The nets of the worst setup path to each
+                                endpoint with less than 1.5 ns of slack at the slow corner in any
+                                mode, 1,675 of 47,000, keep fill 2.0 um off on their own layer and
+                                0.5 um off their footprint on the layers above and below. A second
+                                path to the same endpoint is not protected.
 =============================== ===================================================================
 
 Clock nets get no keep-out of their own. With fill beside them at the rules'

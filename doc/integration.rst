@@ -14,7 +14,7 @@ features. Ports, protocols and registers are in *Hogfish-SHP Interface*.
 
 The pin map, supply taps, clock tables, port budgets, TAP instructions and
 fill densities below are written by ``scripts/integration_tables.py`` from the
-hand-off views of the routed layout of commit 797bbcd. Regenerate them after
+hand-off views of the routed layout of commit f796980. Regenerate them after
 every rebuild.
 
 .. end generated source
@@ -352,7 +352,7 @@ Metal2     38.2  51.0   51.9   44.2   45.9   44.2   40.7   39.0   41.9
 Metal3     40.3  52.5   51.9   47.8   50.0   46.3   41.5   42.4   44.5
 Metal4     45.7  50.3   55.6   48.1   48.3   50.7   47.4   48.5   49.6
 Metal5     51.2  59.5   58.9   60.3   59.3   57.7   51.7   55.9   54.8
-TopMetal1  43.1  38.4   42.1   43.9   42.4   42.9   43.3   43.9   43.3
+TopMetal1  42.9  38.4   42.1   43.9   42.2   42.8   43.0   43.9   43.1
 TopMetal2  41.3  41.1   38.8   33.0   31.9   41.3   40.6   40.6   40.1
 =========  ====  =====  =====  =====  =====  =====  =====  =====  =====
 

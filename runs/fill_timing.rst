@@ -6,8 +6,9 @@ extractor skips the fill objects of the database, so its timing figures do not
 count the fill. ``make fill-timing`` times every mode at the slow and fast
 corners twice, once as sign-off does and once with the fill's rectangles
 added as grounded wires, and fails when any slack with fill is negative. The
-figures below are from the fill of commit 797bbcd's working tree that became
-release 1.2's fill stage (``build/eco/fill``, 633,817 metal rectangles).
+result below is from the release run of commit f796980 (*runs/release_1_2*,
+633,512 metal rectangles). The first fill was timed on a working tree of
+commit 797bbcd.
 
 How the extractor sees fill
 ---------------------------
@@ -101,33 +102,47 @@ The densities fell by at most 0.9 points (Metal2, 39.1 to 38.2%).
 Result
 ------
 
-With the keep-out, the fill adds 56.4 pF to 612.2 pF at the slow corner
-(9.21%) and 44.3 pF to 481.0 pF at the fast one. Worst slack, in ns:
+With the keep-out, the fill adds 56.3 pF to 612.2 pF at the slow corner
+(9.20%) and 44.2 pF to 481.0 pF at the fast one. Worst slack, in ns:
 
 ======= ====== ============= ========== ======= ============ ========== =======
 Mode    Corner Setup without With fill  Change  Hold without With fill  Change
 ======= ====== ============= ========== ======= ============ ========== =======
-func    slow   0.7564        0.7074     -0.0490 0.2636       0.3141     +0.0505
-shift   slow   2.2323        2.0195     -0.2128 0.3131       0.3141     +0.0010
-capture slow   0.7564        0.7074     -0.0490 0.3131       0.3141     +0.0010
-mbist   slow   0.7564        0.7074     -0.0490 0.2636       0.3141     +0.0505
-func    fast   3.2838        3.2404     -0.0434 0.0980       0.1031     +0.0051
+func    slow   0.7564        0.7075     -0.0489 0.2636       0.3141     +0.0505
+shift   slow   2.2323        2.0193     -0.2130 0.3131       0.3141     +0.0010
+capture slow   0.7564        0.7075     -0.0489 0.3131       0.3141     +0.0010
+mbist   slow   0.7564        0.7075     -0.0489 0.2636       0.3141     +0.0505
+func    fast   3.2838        3.2427     -0.0411 0.0980       0.1031     +0.0051
 shift   fast   5.9335        5.8664     -0.0671 0.1028       0.1031     +0.0003
-capture fast   3.2838        3.2404     -0.0434 0.1028       0.1031     +0.0003
-mbist   fast   3.2838        3.2404     -0.0434 0.0980       0.1031     +0.0051
+capture fast   3.2838        3.2427     -0.0411 0.1028       0.1031     +0.0003
+mbist   fast   3.2838        3.2427     -0.0411 0.0980       0.1031     +0.0051
 ======= ====== ============= ========== ======= ============ ========== =======
 
 Total negative slack is zero everywhere. The worst setup path is again the
 one that limits sign-off, ``view_group[3]`` to ``commit_tail[4]``, and loses
-49 ps, its first net gaining 2.28 fF (+2.7%). The ``commit_same`` paths keep
-0.749 ns and more. In shift mode the reset tree from ``rst_n`` loses 213 ps
+49 ps, its first net gaining 2.28 fF (+2.7%). The second worst path, from
+``commit_same`` to the wheel's ``head[15][3]``, falls from 1.136 to 0.741 ns,
+because its first nets got no keep-out::
+
+    Fill timing: setup path 2, slack 0.7405 ns with fill, 1.1358 ns without, u_engine.u_ring_ops.commit_same$_DFF_P_/Q to u_engine.u_wheel.head[15][3]$_DFFE_PN0P_/D
+    Fill timing:   net eco_net_u_engine.u_ring_ops.commit_same$_DFF_P__Q 84.77 fF, 109.81 fF with fill, +25.04 fF (+29.5%)
+
+The selection of ``scripts/fill_nets.tcl`` takes the worst path to each
+endpoint alone. Two paths reach ``head[15][3]`` with the same slack, one from
+``forward_next_b`` and one from ``commit_same``, and only the first was
+taken, so the nets that the second has of its own keep fill at the rules'
+distance. A probe that took every net whose driver has less than 1.5 ns of
+slack found 3,287 nets in mbist mode alone, 1,631 of them not in the list.
+The selection was not changed for this release, since the path stays above
+the worst and a wider keep-out costs density where Metal2's windows have
+least margin (*Hogfish-SHP Density Fill*). In shift mode the reset tree from ``rst_n`` loses 213 ps
 of its 2.23 ns. Hold improves: the SRAM mask inputs of ``u_mem_c1`` that
 limited func and mbist at the fast corner gain delay with the fill, and the
 TCK synchronizer's ``meta`` to ``data_out`` stages at 0.1031 ns become the
 worst, their nets gaining under 0.4 fF.
 
 The loss against release 1.1 is therefore 49 ps of setup (0.756 to
-0.707 ns) as an upper bound, and hold rises from 0.098 to 0.103 ns. The real
+0.708 ns) as an upper bound, and hold rises from 0.098 to 0.103 ns. The real
 fill floats, so its effect lies between the two columns.
 
 Failing inputs

@@ -140,7 +140,7 @@ checkout e3f9e33` for release 1.0.
 | `make final` | Release 1.0: synthesis, floorplan on the frozen outline, placement with scan, clock trees with the shift-mode hold repair, routing, final DEF, netlist and GDS |
 | `make eco-sources` | The ECO's copy of the RTL and testbench in `build/eco/src`, from `rtl/`, `tb/` and the patches in `eco/` |
 | `make eco-final` | Release 1.1: synthesis of the ECO's RTL, the changed cones, the ECO on the routed 1.0 database with the spare cells, final DEF, netlist and GDS |
-| `make eco-frozen` | The except list of the frozen check in `signoff/hogfish.toml`, from the cells that the ECO removed |
+| `make eco-frozen` | Release 1.1's frozen section, against the 1.0 database, from the cells that the ECO removed (written to `build/eco/route/frozen_1_1.toml`) |
 | `make views` | Hand-off views of the ECO's layout in `build/eco/views`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC of every mode, scan chain definitions |
 | `make check-views` | Reads every view back as chip integration would, and routes a chip onto the abstract (doc/integration.rst) |
 | `make signoff` | Both layouts and the views from a clean checkout, the whole sign-off and every check of the project's own |
