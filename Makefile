@@ -252,7 +252,9 @@ test-start-up: eco-sources start-up-v1.0-sources
 # The new RTL is synthesized as 1.0 was, the registers and ports whose cones
 # changed in function are found by comparing the two netlists, and their new
 # cones are copied into the routed database, placed, routed and repaired there.
-# The base is read as it stands and never rebuilt from here.
+# The base is read as it stands and never rebuilt from here. Its key is the
+# 1.0 final stage's key, known before the base exists, so that one make run
+# and the runs it starts agree on the ECO's stages.
 include tools/eco.mk
 ECO_BASE := $(BUILD)
 ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))' 2>/dev/null)
@@ -260,7 +262,7 @@ ECO_RTL_PATCHES := $(shell grep -l '^+++ b/rtl/' $(ECO_PATCHES) 2>/dev/null)
 ECO_LIBERTY := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 ECO_SYNTH_KEY := $(shell echo '$(call hash,rtl/*.sv $(ECO_RTL_PATCHES) $(SDC_FILES) tools/synth.tcl tools/tools.mk) $(MACROS) $(SYNTH_PARAMETERS)' | sha256sum | cut -c1-16)
-ECO_CONES_KEY := $(shell echo '$(ECO_SYNTH_KEY) $(notdir $(wildcard $(ECO_BASE)/final/done.*)) $(call hash,scripts/eco_cones.py)' | sha256sum | cut -c1-16)
+ECO_CONES_KEY := $(shell echo '$(ECO_SYNTH_KEY) $(notdir $(FINAL_DONE)) $(call hash,scripts/eco_cones.py)' | sha256sum | cut -c1-16)
 ECO_ROUTE_KEY := $(shell echo '$(ECO_CONES_KEY) $(call hash,flow/eco_route.tcl flow/setup.tcl flow/checks.tcl eco/hogfish.tcl tools/eco.mk $(ECO_ROUTE_REPAIR))' | sha256sum | cut -c1-16)
 ECO_FINAL_KEY := $(shell echo '$(ECO_ROUTE_KEY) $(call hash,flow/final.tcl scripts/stream_gds.py scripts/scan_chains.py)' | sha256sum | cut -c1-16)
 
