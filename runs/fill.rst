@@ -77,7 +77,8 @@ The markers lay between bars of one band, 1.2 um to 2.9 um apart. The keep-out
 over a Metal5 net's footprint, its wire grown by 0.5 um, is narrower than the
 TopMetal1 fill spacing, so it cut a band into two runs whose bars came closer
 than 3.1 um. Each bar now keeps the spacing from the last bar of its band
-across any keep-out.
+across any keep-out. With that fix, the release run passed ``drc`` with the density
+rules and every other check (*runs/release_1_2*).
 
 Not checked
 -----------

@@ -62,3 +62,10 @@ eco-3,1.1 without the status bit (69b710e),ECO route stage with free-site placem
 signoff-11,1.1 candidate (37243f2),make signoff from a fresh clone with the record renewed,44,35032,0.756,0.00,0.098,,0,745718,0.657,eco.rst
 release-11,release 1.1 (f263d37),make signoff from a fresh clone and the release bars,44,35032,0.756,0.00,0.098,,0,745718,0.657,release_1_1.rst
 views-11,abstract opened at every pin (1766ead),views read back with a chip routed onto the abstract,44,,0.579,,0.254,,0,,,views_1_1.rst
+density-1-1,release 1.1 layout (797bbcd),density rules on the 1.1 GDS,44,35032,,,,,63,745718,0.657,density_1_1.rst
+fill-1,fill in the GDS alone (working tree of 797bbcd),DRC with density and LVS on the filled GDS,44,35032,,,,,0,745718,0.657,fill.rst
+fill-2,fill in the database with the slack keep-out (working tree of 797bbcd),sign-off on the filled layout,44,35032,0.756,0.00,0.098,,909,745718,0.657,fill.rst
+fill-timing-1,fill at the rules' distance from every wire (working tree of 797bbcd),timing with grounded fill,44,35032,0.376,0.00,,,,745718,0.657,fill_timing.rst
+release-12a,release candidate (f796980),make signoff from a fresh clone,44,35032,0.756,0.00,0.098,,0,745718,0.657,release_1_2.rst
+fill-timing-12,release 1.2 (25bc83d),timing with grounded fill from the release run,44,35032,0.708,0.00,0.103,,,745718,0.657,fill_timing.rst
+release-12,release 1.2 (25bc83d),make signoff from a fresh clone and the release bars,44,35032,0.756,0.00,0.098,,0,745718,0.657,release_1_2.rst

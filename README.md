@@ -14,31 +14,36 @@ on its own clock.
 ![Routed layout](doc/images/hogfish_layout.png)
 
 The picture is the layout of release 1.1, built by `make eco-final` and drawn
-by `make layout-picture`. The notification FIFO, the ring and TAP pins and two
+by `make layout-picture`. Release 1.2 adds only the density fill, which the
+picture leaves out. The notification FIFO, the ring and TAP pins and two
 link macros sit on the north edge, the backlog, profile, link and descriptor
 macros form the spine, and the credit, timestamp and eligible FIFO macros sit
 on the south edge.
 
-**Status.** Release 1.1 is a functional ECO on the routed layout of release
-1.0 (commit e3f9e33). It makes the start-up defined from unknown
-or random register and memory contents, adds 364 spare cells, and opens the
-abstract at every pin and supply tap. The 1.0 RTL and flow stay as they were,
-so `make final` rebuilds the 1.0 database, and the ECO's RTL and test changes
-are patches in `eco/` that `make eco-sources` applies to a copy. The ECO is
-signed off against the 1.0 layout with the sign-off command's frozen check.
-Release 1.1 is commit f263d37. From a fresh clone of that commit
-with an empty `build/`, `make signoff` rebuilt both layouts and the views and
-ended in SIGNOFF PASS (32 checks passed, the frozen check among them), and
-every check of the project's own passed. `signoff run signoff/hogfish.toml
---release` then ended in SIGNOFF PASS on the same build
-([runs/release_1_1.rst](runs/release_1_1.rst)). Later commits change
+**Status.** Release 1.2 is commit 25bc83d. It is the routed layout of release
+1.1 (commit f263d37) with density fill added, so that the block meets the
+kit's density rules by itself (doc/fill.rst). Release 1.1 is a functional ECO
+on the routed layout of release 1.0 (commit e3f9e33). It makes the start-up
+defined from unknown or random register and memory contents, adds 364 spare
+cells, and opens the abstract at every pin and supply tap. The 1.0 RTL and
+flow stay as they were, so `make final` rebuilds the 1.0 database, the ECO's
+RTL and test changes are patches in `eco/` that `make eco-sources` applies to
+a copy, and `make fill` fills the ECO's routed database. The sign-off command
+runs the density rules and holds the filled layout to the routed layout of
+1.1 with its frozen check. From a fresh clone of commit 25bc83d with an empty
+`build/`, `make signoff` rebuilt the three layouts and the views and ended in
+SIGNOFF PASS (32 checks passed, the frozen check and the density rules among
+them), and every check of the project's own passed. `signoff run
+signoff/hogfish.toml --release` then ended in SIGNOFF PASS on the same build
+([runs/release_1_2.rst](runs/release_1_2.rst)). Later commits change
 documents only.
 
 ## Targets and results
 
-All figures come from the release run of 1.1 on commit f263d37
-(runs/release_1_1.rst): the sign-off command's report, or the project's own
-checks on the same routed layout.
+All figures come from the release run of 1.2 on commit 25bc83d
+(runs/release_1_2.rst): the sign-off command's report, or the project's own
+checks on the same layout. The density shares are the fill stage's own
+report, and the sign-off's density rules are the verdict.
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
@@ -48,12 +53,18 @@ checks on the same routed layout.
 | Group due to ID in the output register, measured whole | at most 14 cycles | 13 | bench `latency` |
 | Setup at 8.333 ns, slow corner, 0.25 ns uncertainty, 5% derates | no negative slack | +0.756 ns (worst of four modes; 1.0: +0.888 ns) | sign-off `slack` |
 | Hold, 0.05 ns uncertainty, both corners | no negative slack | +0.098 ns | sign-off `slack` |
+| Setup and hold with the fill counted as grounded wires, every mode, both corners | no negative slack | +0.708 ns and +0.103 ns | `make fill-timing` |
 | Static IR drop at the workload's power | at most 1.6% per rail | 0.43% (5.1 mV) | sign-off `ir` |
 | Idle standard-cell power over full load | at most 15% | 11.2% (3.83 of 34.14 mW) | `make power-ratio` |
 | Supply current density at 1.25 times the workload | under 70% of the LEF limit | 13.2% (TopVia1) | `make current-density` |
 | Die area (outline frozen with the RTL) | at most 3,071,000 um2 | 3,070,226 um2 | sign-off `goals` |
-| ECO against the 1.0 layout: ports, pins, pin order, outline, clock tree, placement | unchanged but for the listed cells | 0 cells moved or resized, 4,051 added, 2,389 removed | sign-off `frozen` |
-| DRC, LVS, router violations, antennas | none | 0, clean, 0, 0 | sign-off `drc`, `lvs`, `routing`, `antenna` |
+| Fill against the 1.1 layout: ports, netlist, logic, clock tree, placement, base layers, pins, pin order, outline, Via1 to TopVia2 | unchanged | 15 of 15 items, 0 cells added, removed, resized or moved | sign-off `frozen` |
+| DRC with the density rules, LVS, router violations, antennas | none | 0, clean, 0, 0 | sign-off `drc`, `lvs`, `routing`, `antenna` |
+| Activ density (AFil.g, g2, g3) | 35 to 55% of the die, 25 to 65% of each 800 um window; plan: 2 points inside the die floor, 4 inside the window floor | 37.9%, windows 37.1 to 38.6% | sign-off `drc`, fill stage |
+| GatPoly density (GFil.g) | at least 15% | 20.3%, no fill | sign-off `drc` |
+| Metal1 to Metal5 density (Mn.j, Mn.k, MnFil.h, MnFil.k) | 35 to 60% of the die, 25 to 75% of each window; plan as for Activ, and 5 and 10 points inside the ceilings | die 38.2% (Metal2) to 51.2% (Metal5), windows 29.8% (Metal2) to 56.0% (Metal5) | sign-off `drc`, fill stage |
+| TopMetal1 and TopMetal2 density (TM1.c, d, TM2.c, d) | 25 to 70% of the die | 42.9% and 41.3% | sign-off `drc`, fill stage |
+| Slits in wide metal (Slt.i) | no plate wider than 35 um without slits | none wider than 35 um | sign-off `drc` |
 | Synthesized cells | at most 64,000 | 35,032 | sign-off `size` |
 | Lines and branches covered | at least 90% | 99.53% and 99.43% | sign-off `coverage` |
 | Mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | 26 of 30 (86.7%) and 19 of 20 (95%) | sign-off `mutants` |
@@ -63,7 +74,7 @@ checks on the same routed layout.
 | MBIST started through the TAP | done, no fail | status 0x001 | `make test-dft` |
 | No control output unknown after reset | none | pass on RTL and netlist | `make test-dft` |
 | Floorplan rules | the plan's | pass | `make check-layout-floorplan` |
-| Hand-off views read back, a chip routed onto the abstract | no mismatch, no violation | 11 of 11 | `make check-views` |
+| Hand-off views read back, a chip routed onto the filled block's abstract | no mismatch, no violation | 11 of 11, 98 pins and 12 taps reached | `make check-views` |
 
 Other figures of the run: clock skew 0.22 ns and insertion 2.07 ns at the slow
 corner, 60.4 mW in the workload (14.0 mW of it in the macros), 65.7% of the
@@ -74,7 +85,19 @@ core filled after routing, 3.36 m of signal wire.
 - The setup margin at the slow corner is 0.132 ns below release 1.0's. The
   worst path runs through base cells from `view_group[3]` to `commit_tail[4]`,
   whose net gained an isolating buffer and was routed again in the ECO
-  (runs/eco.rst).
+  (runs/eco.rst). The fill takes at most another 49 ps from it.
+- The sign-off's extractor does not see the fill, and the views' parasitics
+  and timing models do not count it. `make fill-timing` counts every fill
+  shape as a grounded wire, which bounds the effect of the floating fill from
+  above. The floating fill itself is not extracted, and the typical corner is
+  not timed with the fill (runs/fill_timing.rst).
+- Fill keeps its distance only from the nets of the worst path to each
+  endpoint with less than 1.5 ns of setup slack. A path that ties with it is
+  not protected, and the second worst path, from `commit_same` to the wheel's
+  `head[15][3]`, falls from 1.136 to 0.741 ns with the fill counted.
+- Activ is 2.9 points above its density floor, because fill may not cover the
+  cells of the rows. The sign-off's density rules report only windows that
+  break a rule, so the window margins are the fill stage's own figures.
 - Five drawn mutants survive (2, 3, 12 and 28 of the 30 over all modules, 99
   of the 20 in control logic). Survivor 2 changes terms of the last
   tournament stage that can never act, and 99 writes a link word with the
@@ -104,8 +127,7 @@ core filled after routing, 3.36 m of signal wire.
   its workload power about 12 mW above the router's power of the same
   activity (runs/idle_power.rst). The idle ratio is taken from the router's
   figures.
-- The SRAM macros are black boxes to LVS and DRC, as the kit's are, and the
-  density rules were not run. The block has no metal fill.
+- The SRAM macros are black boxes to LVS and DRC, as the kit's are.
 - The kit's extraction rules are nominal only, so sign-off takes the slow and
   fast corners as the nominal capacitance times 1.12 and 0.88.
 - The ECO stage's check that a reused base net matches the new netlist was
@@ -141,9 +163,11 @@ checkout e3f9e33` for release 1.0.
 | `make eco-sources` | The ECO's copy of the RTL and testbench in `build/eco/src`, from `rtl/`, `tb/` and the patches in `eco/` |
 | `make eco-final` | Release 1.1: synthesis of the ECO's RTL, the changed cones, the ECO on the routed 1.0 database with the spare cells, final DEF, netlist and GDS |
 | `make eco-frozen` | Release 1.1's frozen section, against the 1.0 database, from the cells that the ECO removed (written to `build/eco/route/frozen_1_1.toml`) |
-| `make views` | Hand-off views of the ECO's layout in `build/eco/views`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC of every mode, scan chain definitions |
+| `make fill` | Release 1.2: density fill on the ECO's routed database, the filled database, DEF and GDS in `build/eco/fill`, and each layer's share in `fill.json` |
+| `make fill-timing` | Every mode at the slow and fast corners with the fill added as grounded wires, against the sign-off's figures without it |
+| `make views` | Hand-off views of the filled layout in `build/eco/views`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC of every mode, scan chain definitions, fill shares |
 | `make check-views` | Reads every view back as chip integration would, and routes a chip onto the abstract (doc/integration.rst) |
-| `make signoff` | Both layouts and the views from a clean checkout, the whole sign-off and every check of the project's own |
+| `make signoff` | The three layouts and the views from a clean checkout, the whole sign-off and every check of the project's own |
 | `make start-up-rtl`, `start-up-netlist`, `start-up-v1.0` | The testbench from unknown and from random contents on the ECO's RTL, on its netlist, and on release 1.0 |
 | `make bench-probes` | Every testbench run with the probes that the sign-off bench may not carry |
 | `make test-dft` | Scan chain definitions and rules, scan shift, MBIST through the TAP, reset from X |
@@ -159,6 +183,7 @@ released commit with `make views`, and read them back with `make check-views`.
 - [Interface](doc/interface.rst): ports, protocols, register ring, register map, start-up order, time base, TAP and the outcome wherever requests meet.
 - [Design review](doc/design_review.rst): the findings of four reviews, their fixes and the runs and faults that cover them.
 - [Integration notes](doc/integration.rst): pin map, abstract, supplies, budgets, clocks, reset and bring-up, scan and MBIST sequences and spare cells for the chip team.
-- [Spare cells](doc/spares.rst): the plan of the spare cells and how a metal-only fix uses them.
-- [Release note](doc/release.rst): release 1.1, what changed from 1.0, its views and open items.
+- [Density fill](doc/fill.rst): the fill plan, each layer's target and share, and where no fill goes.
+- [Spare cells](doc/spares.rst): the plan of the spare cells and how a metal-only fix uses them and treats the fill.
+- [Release note](doc/release.rst): release 1.2, what changed from 1.1, its views and open items.
 - [Run records](runs/): one table of the runs and a short record of each decisive one.
