@@ -322,28 +322,29 @@ $(ECO_FINAL_DONE): | $(ECO_ROUTE_DONE)
 # database.
 FILL := $(ECO)/fill
 FILL_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
-FILL_KEY := $(shell echo '$(ECO_FINAL_KEY) $(call hash,flow/fill.tcl flow/fill.py scripts/fill_nets.tcl scripts/open_abstract.py scripts/stream_gds.py $(FILL_RULES) $(SDC_FILES) constraints/hogfish_*.sdc) $(FILL_SLACK_NS)' | sha256sum | cut -c1-16)
-FILL_DONE := $(FILL)/done.$(FILL_KEY)
 
-# Nets on setup paths with less slack than this at the slow corner, in any mode,
-# keep fill further off. They are found by the sign-off's extractor and timer,
-# which OpenROAD runs.
+# Nets with less setup slack than this at the slow corner, in any mode, keep
+# fill further off. They are found by the sign-off's extractor and timer, which
+# OpenROAD runs. After each pass, the nets whose slack the fill, counted as
+# grounded, cut by the second figure or more keep it further off again, for at
+# most the given number of passes. The second figure is well under the 0.1 ns
+# that make fill-timing allows any endpoint to lose.
 FILL_SLACK_NS := 1.5
+FILL_WIDEN_NS := 0.04
+FILL_PASSES := 3
 FILL_STA_RUN = openroad -no_splash -no_init -threads 1 -exit
+
+FILL_KEY := $(shell echo '$(ECO_FINAL_KEY) $(call hash,flow/fill.tcl flow/fill.py flow/fill_passes.sh scripts/fill_nets.tcl scripts/fill_nets.py scripts/open_abstract.py scripts/stream_gds.py $(FILL_RULES) $(SDC_FILES) constraints/hogfish_*.sdc) $(FILL_SLACK_NS) $(FILL_WIDEN_NS) $(FILL_PASSES)' | sha256sum | cut -c1-16)
+FILL_DONE := $(FILL)/done.$(FILL_KEY)
 
 .PHONY: fill
 fill: $(FILL_DONE)
 
 $(FILL_DONE): | $(ECO_FINAL_DONE)
 	rm -rf $(FILL) && mkdir -p $(FILL)
-	FILL_SLACK_NS=$(FILL_SLACK_NS) DEF_IN=$(ECO)/final/final.def RESULTS_DIR=$(FILL) \
-	  $(FILL_STA_RUN) scripts/fill_nets.tcl > $(FILL)/nets.log 2>&1 || { tail -20 $(FILL)/nets.log; exit 1; }
-	grep '^Fill nets:' $(FILL)/nets.log
-	python3 flow/fill.py plan $(ECO)/final/final.gds --def $(ECO)/final/final.def \
-	  --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef --rules $(FILL_RULES) --report $(FILL)/fill.json \
-	  --database-fill $(FILL)/database_fill.txt --gds-fill $(FILL)/gds_fill.txt --keep-nets $(FILL)/fill_nets.txt \
-	  --jobs $(THREADS) > $(FILL)/fill.log 2>&1 || { tail -20 $(FILL)/fill.log; exit 1; }
-	grep '^Fill:' $(FILL)/fill.log
+	FILL_SLACK_NS=$(FILL_SLACK_NS) FILL_WIDEN_NS=$(FILL_WIDEN_NS) FILL_PASSES=$(FILL_PASSES) STA_RUN="$(FILL_STA_RUN)" \
+	  DEF_IN=$(ECO)/final/final.def GDS_IN=$(ECO)/final/final.gds TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  FILL_RULES=$(FILL_RULES) bash flow/fill_passes.sh $(FILL)
 	RESULTS_DIR=$(FILL) DB_IN=$(ECO)/final/final.odb FILL_SHAPES=$(FILL)/database_fill.txt \
 	  $(PNR_RUN) flow/fill.tcl > $(FILL)/database.log 2>&1 || { tail -20 $(FILL)/database.log; exit 1; }
 	grep '^Fill:' $(FILL)/database.log

@@ -55,12 +55,22 @@ LAYERS = [
         {"across": 5.0, "length": (5.0, 10.0), "space": 3.1, "distance": "rule"}]},
 ]
 
-# Nets on paths with little setup slack keep fill further off: on their own
-# layer by this distance, and on the layers above and below out of their
-# footprint grown by the second figure
-KEEP_NET_DISTANCE = 2.0
-KEEP_NET_ADJACENT = 0.5
-METAL_STACK = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+# Nets on paths with little setup slack keep fill further off. Every such net
+# keeps the first passes' distance on its own layer. A net whose slack lost
+# more than a set amount to an earlier fill, counted as grounded, keeps fill
+# further off on its own layer, out of its footprint on the layers above and
+# below, and off the layers two away. Grounded fill next to a wire at the
+# rules' distance added up to 30% to a long net, and a weak clock buffer's net
+# gained 40% with only the first distance kept.
+KEEP_CLASSES = {
+    "near": {0: 1.0},
+    "wide": {0: 4.0, 1: 2.0, 2: 0.5},
+}
+
+# The keep-out stops at Metal5, the last signal layer. The top metals carry no
+# signal and lie above a thick dielectric, and their wide fill holds their
+# density.
+METAL_STACK = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
 # Least width, greatest width and least spacing of fill shapes, from the kit's
 # layout rules (SG13G2 Layout Rules, sections 5.6, 5.18, 5.23 and 5.26). The
@@ -273,9 +283,12 @@ def fill_layer(job):
     # over and under them
     if layer["name"] in METAL_STACK:
         level = METAL_STACK.index(layer["name"])
-        for other, distance in ((level, KEEP_NET_DISTANCE), (level - 1, KEEP_NET_ADJACENT), (level + 1, KEEP_NET_ADJACENT)):
-            if 0 <= other < len(METAL_STACK) and METAL_STACK[other] in kept:
-                allowed -= db.Region([db.Box(*box) for box in kept[METAL_STACK[other]]]).sized(round(distance * unit))
+        for name, distances in KEEP_CLASSES.items():
+            for step, distance in distances.items():
+                for other in {level - step, level + step}:
+                    wires = kept.get(name, {}).get(METAL_STACK[other]) if 0 <= other < len(METAL_STACK) else None
+                    if wires:
+                        allowed -= db.Region([db.Box(*box) for box in wires]).sized(round(distance * unit))
 
     # Keep out of the abstract's openings by the rules' distance
     openings, pins = db.Region(), 0
@@ -430,20 +443,31 @@ def plan(arguments):
     rows = row_grid(arguments.def_file)
     kept = {}
     if arguments.keep_nets:
-        names = [line.strip() for line in open(arguments.keep_nets) if line.strip()]
-        if not names:
+        classes = {}
+        for line in open(arguments.keep_nets):
+            words = line.split()
+            if words:
+                if len(words) != 4 or words[3] not in KEEP_CLASSES:
+                    say(f"FAIL ({arguments.keep_nets}: '{line.strip()}' is not a net, slack, capacitance and keep-out)")
+                    return 1
+                classes.setdefault(words[3], []).append(words[0])
+        if not classes:
             say(f"FAIL ({arguments.keep_nets} names no net)")
             return 1
-        wires, found = net_wires(arguments.def_file, names, layer_widths(arguments.tech, 1000))
-        if not found:
-            say(f"FAIL (none of the nets in {arguments.keep_nets} has routing in the DEF)")
-            return 1
-        for layer, region in wires.items():
-            pieces = region.decompose_trapezoids_to_region().each()
-            kept[layer] = [(piece.bbox().left, piece.bbox().bottom, piece.bbox().right, piece.bbox().top)
-                           for piece in pieces]
-        say(f"keeping fill off {found} routed nets of {len(names)}, " +
-            ", ".join(f"{layer} {sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes) / 1e6:.0f} um2" for layer, boxes in kept.items()))
+        widths = layer_widths(arguments.tech, 1000)
+        for name, names in sorted(classes.items()):
+            wires, found = net_wires(arguments.def_file, names, widths)
+            if found < len(names):
+                say(f"FAIL ({len(names) - found} of the {name} nets in {arguments.keep_nets} have no routing in the DEF)")
+                return 1
+            kept[name] = {}
+            for layer, region in wires.items():
+                pieces = region.decompose_trapezoids_to_region().each()
+                kept[name][layer] = [(piece.bbox().left, piece.bbox().bottom, piece.bbox().right, piece.bbox().top)
+                                     for piece in pieces]
+            say(f"keeping fill off {found} nets ({name}), wire area " +
+                ", ".join(f"{layer} {sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes) / 1e6:.0f} um2"
+                          for layer, boxes in sorted(kept[name].items())))
 
     # Fill every layer in a process of its own
     say(f"reading {arguments.gds}, die {die_box}")
