@@ -319,10 +319,11 @@ $(ECO_FINAL_DONE): | $(ECO_ROUTE_DONE)
 # Density fill of the released layout. The metal fill goes into the database
 # and the Activ fill into the GDS alone. The stage removes the fill of any
 # earlier run first, so it runs again as it is after a later change of the
-# database.
+# database. Once the database is written, every net's wires and vias in it are
+# compared with the routed database's, and the stage stops on any difference.
 FILL := $(ECO)/fill
 FILL_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
-FILL_KEY := $(shell echo '$(ECO_FINAL_KEY) $(call hash,flow/fill.tcl flow/fill.py scripts/fill_nets.tcl scripts/open_abstract.py scripts/stream_gds.py $(FILL_RULES) $(SDC_FILES) constraints/hogfish_*.sdc) $(FILL_SLACK_NS)' | sha256sum | cut -c1-16)
+FILL_KEY := $(shell echo '$(ECO_FINAL_KEY) $(call hash,flow/fill.tcl flow/fill.py scripts/fill_nets.tcl scripts/open_abstract.py scripts/stream_gds.py scripts/wiring_dump.tcl scripts/wiring_compare.py $(FILL_RULES) $(SDC_FILES) constraints/hogfish_*.sdc) $(FILL_SLACK_NS)' | sha256sum | cut -c1-16)
 FILL_DONE := $(FILL)/done.$(FILL_KEY)
 
 # Nets on setup paths with less slack than this at the slow corner, in any mode,
@@ -347,12 +348,27 @@ $(FILL_DONE): | $(ECO_FINAL_DONE)
 	RESULTS_DIR=$(FILL) DB_IN=$(ECO)/final/final.odb FILL_SHAPES=$(FILL)/database_fill.txt \
 	  $(PNR_RUN) flow/fill.tcl > $(FILL)/database.log 2>&1 || { tail -20 $(FILL)/database.log; exit 1; }
 	grep '^Fill:' $(FILL)/database.log
+	DB_IN=$(ECO)/final/final.odb WIRING_OUT=$(FILL)/wiring_routed.txt \
+	  $(PNR_RUN) scripts/wiring_dump.tcl > $(FILL)/wiring_routed.log 2>&1 || { tail -5 $(FILL)/wiring_routed.log; exit 1; }
+	DB_IN=$(FILL)/final.odb WIRING_OUT=$(FILL)/wiring_filled.txt \
+	  $(PNR_RUN) scripts/wiring_dump.tcl > $(FILL)/wiring_filled.log 2>&1 || { tail -5 $(FILL)/wiring_filled.log; exit 1; }
+	grep -h '^Wiring dump:' $(FILL)/wiring_routed.log $(FILL)/wiring_filled.log
+	python3 scripts/wiring_compare.py $(FILL)/wiring_routed.txt $(FILL)/wiring_filled.txt > $(FILL)/wiring.log 2>&1 || \
+	  { grep -v '^Wiring: reading' $(FILL)/wiring.log; exit 1; }
+	grep -E '^Wiring: (fill|PASS)' $(FILL)/wiring.log
 	python3 scripts/stream_gds.py $(FILL)/final.def $(FILL)/streamed.gds \
 	  --tech $(PLATFORM_DIR)/sg13g2.lyt --lef $(LEF_FILES) --cells $(GDS_FILES)
 	python3 flow/fill.py merge $(FILL)/streamed.gds $(FILL)/final.gds \
 	  --database-fill $(FILL)/database_fill.txt --gds-fill $(FILL)/gds_fill.txt
 	rm $(FILL)/streamed.gds
 	touch $@
+
+# The wiring comparison must pass the filled database written back unchanged
+# and stop on one signal segment or one supply box moved by 10 nm, and on a
+# dump cut short
+.PHONY: test-wiring
+test-wiring: $(FILL_DONE)
+	PNR_RUN="$(PNR_RUN)" bash tests/wiring_cases.sh $(FILL)
 
 # Timing with the density fill
 # Sign-off's extractor skips the fill objects of the database. Each mode and
