@@ -27,6 +27,29 @@ The sign-off's extractor skips fill objects, so its timing does not count the
 fill. ``make fill-timing`` times the block again with the fill added as
 grounded wires (*runs/fill_timing*).
 
+Wiring kept as it was
+=====================
+
+The sign-off's frozen check holds the cells, pins and via layers to release
+1.1, but it counts the fill with the wires on the metal layers, so it cannot
+show that the wires themselves stayed where they were. The fill stage
+therefore compares the wiring of the filled database with the routed one's as
+soon as the filled database is written, and stops on any difference. A router
+session dumps each database, and the dumps hold the net names with each net's
+signal and wire type, every segment of each signal net's wire (layer, end
+points, extensions, width and rule), every via and patch, and every box of
+each supply net's special wires (layer or via, rectangle, shape type). Fill
+objects are counted but not compared. On the release layout, ``make fill``
+prints::
+
+    Wiring: PASS (47349 signal nets, 2 special nets, 901058 shapes identical)
+
+On a difference the stage names each net that differs with its first removed
+and first added shape, and you find the dumps and the comparison's log in
+``build/eco/fill``. ``make test-wiring`` moves one signal segment and one
+supply stripe by 10 nm in a copy of the filled database, and the comparison
+must fail on each (*runs/wiring*).
+
 Targets
 =======
 

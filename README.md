@@ -163,7 +163,8 @@ checkout e3f9e33` for release 1.0.
 | `make eco-sources` | The ECO's copy of the RTL and testbench in `build/eco/src`, from `rtl/`, `tb/` and the patches in `eco/` |
 | `make eco-final` | Release 1.1: synthesis of the ECO's RTL, the changed cones, the ECO on the routed 1.0 database with the spare cells, final DEF, netlist and GDS |
 | `make eco-frozen` | Release 1.1's frozen section, against the 1.0 database, from the cells that the ECO removed (written to `build/eco/route/frozen_1_1.toml`) |
-| `make fill` | Release 1.2: density fill on the ECO's routed database, the filled database, DEF and GDS in `build/eco/fill`, and each layer's share in `fill.json` |
+| `make fill` | Release 1.2: density fill on the ECO's routed database, the filled database, DEF and GDS in `build/eco/fill`, and each layer's share in `fill.json`. Stops if any net's wiring differs from the routed database's |
+| `make test-wiring` | The fill stage's wiring comparison on the filled database written back unchanged and with one signal segment and one supply stripe moved, each of which it must name |
 | `make fill-timing` | Every mode at the slow and fast corners with the fill added as grounded wires, against the sign-off's figures without it |
 | `make views` | Hand-off views of the filled layout in `build/eco/views`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC of every mode, scan chain definitions, fill shares |
 | `make check-views` | Reads every view back as chip integration would, and routes a chip onto the abstract (doc/integration.rst) |
