@@ -354,31 +354,74 @@ $(FILL_DONE): | $(ECO_FINAL_DONE)
 	rm $(FILL)/streamed.gds
 	touch $@
 
-# Timing with the density fill
-# Sign-off's extractor skips the fill objects of the database. Each mode and
-# corner is timed here a second time with the fill's rectangles added to the
-# database as grounded wires, which bounds from above what the floating fill
-# adds. OpenROAD runs these sessions because its extractor is the one that
-# sign-off uses.
-FILL_TIMING := $(ECO)/fill_timing
-FILL_TIMING_GDS ?= $(FILL)/final.gds
-FILL_TIMING_SIGNOFF ?= build/signoff/hogfish/report.json
-FILL_TIMING_LOGS := $(foreach corner,slow fast,$(foreach mode,func shift capture mbist,$(FILL_TIMING)/$(mode)_$(corner).log))
+# Parasitics with the density fill
+# Sign-off's extractor skips the fill objects of the database. Each corner is
+# extracted here twice from the filled DEF: as sign-off does, which is the
+# lower bound, and with the fill's rectangles added to the database as grounded
+# wires, which bounds from above what the floating fill adds. OpenROAD runs
+# these sessions because its extractor is the one that sign-off uses. The
+# hand-off views take the SPEFs by their names here.
+FILL_EXTRACT := $(ECO)/fill_extract
+FILL_EXTRACT_GDS ?= $(FILL)/final.gds
+FILL_EXTRACT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+FILL_CORNERS := slow typ fast
+FILL_EXTRACT_KEY := $(shell echo '$(FILL_KEY) $(FILL_EXTRACT_GDS) $(call hash,scripts/fill_extract.tcl scripts/fill_shapes.py scripts/check_annotation.tcl scripts/lef_resistance.tcl scripts/scale_spef.py $(FILL_EXTRACT_RULES))' | sha256sum | cut -c1-16)
+FILL_EXTRACT_DONE := $(FILL_EXTRACT)/done.$(FILL_EXTRACT_KEY)
+FILL_EXTRACT_LOGS := $(foreach corner,$(FILL_CORNERS),$(FILL_EXTRACT)/$(corner).log)
 
-.PHONY: fill-timing
-fill-timing: $(FILL_DONE)
+.PHONY: fill-extract
+fill-extract: $(FILL_EXTRACT_DONE)
+
+$(FILL_EXTRACT_DONE): | $(FILL_DONE)
+	rm -rf $(FILL_EXTRACT) && mkdir -p $(FILL_EXTRACT)
+	python3 scripts/fill_shapes.py $(FILL_EXTRACT_GDS) --top $(DESIGN_NAME) -o $(FILL_EXTRACT)/fill_shapes.txt
+	$(MAKE) --no-print-directory -j3 -k $(FILL_EXTRACT_LOGS)
+	@grep -h -E '^Fill extract: [a-z]+: (wire capacitance|PASS)' $(FILL_EXTRACT_LOGS)
+	touch $@
+
+# One session for each corner, side by side
+$(FILL_EXTRACT)/%.log:
+	CORNER=$* RESULTS_DIR=$(FILL_EXTRACT) FILL_SHAPES=$(FILL_EXTRACT)/fill_shapes.txt DEF_IN=$(FILL)/final.def \
+	  $(FILL_STA_RUN) scripts/fill_extract.tcl > $@.part 2>&1 || { grep '^Fill extract' $@.part | tail -3; exit 1; }
+	mv $@.part $@
+
+# Timing with the density fill
+# Every mode is timed at every corner with each of the two SPEFs, and each
+# session writes the setup and hold slack of every endpoint under both bounds.
+# The summary then holds the endpoints to the limits below and writes
+# summary.json, which the hand-off views and the integration notes read.
+FILL_TIMING := $(ECO)/fill_timing
+FILL_TIMING_SIGNOFF ?= build/signoff/hogfish/report.json
+FILL_TIMING_MODES := func shift capture mbist
+FILL_TIMING_LOGS := $(foreach corner,$(FILL_CORNERS),$(foreach mode,$(FILL_TIMING_MODES),$(FILL_TIMING)/$(mode)_$(corner).log))
+
+# At the slow corner, no endpoint with less setup slack than the window, with
+# or without the fill, may lose more than the limit to it. The window is the
+# fill stage's own FILL_SLACK_NS, so that every endpoint whose paths the
+# keep-out protects is held. A protected path lost 49 ps with the fill counted
+# as grounded, so a loss of more than twice that marks a path that the
+# keep-out missed.
+FILL_SETUP_WINDOW_NS := 1.5
+FILL_SETUP_LOSS_NS := 0.1
+
+.PHONY: fill-timing fill-timing-summary
+fill-timing: $(FILL_EXTRACT_DONE)
 	rm -rf $(FILL_TIMING) && mkdir -p $(FILL_TIMING)
-	python3 scripts/fill_timing.py $(FILL_TIMING_GDS) --top $(DESIGN_NAME) -o $(FILL_TIMING)/fill_shapes.txt
 	$(MAKE) --no-print-directory -j4 -k $(FILL_TIMING_LOGS)
-	@grep -h -E '^Fill timing: (fill adds|calibration|[a-z]+ [a-z]+ (setup|hold) WNS|PASS)' $(FILL_TIMING_LOGS)
+	@grep -h -E '^Fill timing: (calibration|[a-z]+ [a-z]+ (setup|hold) WNS)' $(FILL_TIMING_LOGS)
+	$(MAKE) --no-print-directory fill-timing-summary
 
 # One session for each mode and corner, four side by side
 $(FILL_TIMING)/%.log:
 	mkdir -p $(FILL_TIMING)/$*
 	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) RESULTS_DIR=$(FILL_TIMING)/$* \
-	  FILL_SHAPES=$(FILL_TIMING)/fill_shapes.txt DEF_IN=$(FILL)/final.def SIGNOFF_REPORT=$(FILL_TIMING_SIGNOFF) \
+	  SPEF_DIR=$(FILL_EXTRACT) DEF_IN=$(FILL)/final.def SIGNOFF_REPORT=$(FILL_TIMING_SIGNOFF) \
 	  $(FILL_STA_RUN) scripts/fill_timing.tcl > $@.part 2>&1 || { grep '^Fill timing' $@.part | tail -3; exit 1; }
 	mv $@.part $@
+
+fill-timing-summary:
+	python3 scripts/fill_timing_summary.py $(FILL_TIMING) --modes $(FILL_TIMING_MODES) --corners $(FILL_CORNERS) \
+	  --window $(FILL_SETUP_WINDOW_NS) --loss $(FILL_SETUP_LOSS_NS) -o $(FILL_TIMING)/summary.json
 
 # Prove the ECO's netlist equal to the changed RTL
 eco-equiv: $(ECO_FINAL_DONE)

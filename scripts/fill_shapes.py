@@ -12,7 +12,7 @@ METAL_LAYERS = {8: "Metal1", 10: "Metal2", 30: "Metal3", 50: "Metal4", 67: "Meta
 
 
 def say(text):
-    print(f"Fill timing: {text}", flush=True)
+    print(f"Fill extract: {text}", flush=True)
 
 
 def rectangles(polygon):
