@@ -404,7 +404,7 @@ FILL_TIMING_LOGS := $(foreach corner,$(FILL_CORNERS),$(foreach mode,$(FILL_TIMIN
 FILL_SETUP_WINDOW_NS := 1.5
 FILL_SETUP_LOSS_NS := 0.1
 
-.PHONY: fill-timing fill-timing-summary
+.PHONY: fill-timing fill-timing-summary test-fill-timing
 fill-timing: $(FILL_EXTRACT_DONE)
 	rm -rf $(FILL_TIMING) && mkdir -p $(FILL_TIMING)
 	$(MAKE) --no-print-directory -j4 -k $(FILL_TIMING_LOGS)
@@ -422,6 +422,18 @@ $(FILL_TIMING)/%.log:
 fill-timing-summary:
 	python3 scripts/fill_timing_summary.py $(FILL_TIMING) --modes $(FILL_TIMING_MODES) --corners $(FILL_CORNERS) \
 	  --window $(FILL_SETUP_WINDOW_NS) --loss $(FILL_SETUP_LOSS_NS) -o $(FILL_TIMING)/summary.json
+
+# The stages must refuse a GDS without fill, an empty fill list, fill outside
+# the die or on a missing layer, fill that lowers the capacitance, a net left
+# without parasitics, a report without the typical figures, missing parasitics
+# and paths that miss endpoints. The summary must refuse a missing session, an
+# endpoint missing with and without its count, a short session record, a slack
+# that is not a number, a setup loss, a hold miss and a setup miss. The cases
+# start from the sessions of the last make fill-timing.
+test-fill-timing: $(FILL_EXTRACT_DONE)
+	FILL_STA_RUN="$(FILL_STA_RUN)" FILL_SETUP_WINDOW_NS=$(FILL_SETUP_WINDOW_NS) FILL_SETUP_LOSS_NS=$(FILL_SETUP_LOSS_NS) \
+	  bash tests/fill_timing_cases.sh $(FILL_EXTRACT) $(FILL_TIMING) $(FILL)/final.def \
+	  $(FILL_TIMING_SIGNOFF) $(ECO)/final/final.gds $(ECO)/fill_timing_cases
 
 # Prove the ECO's netlist equal to the changed RTL
 eco-equiv: $(ECO_FINAL_DONE)
