@@ -3,12 +3,14 @@ Timing with the density fill
 
 Release 1.2 adds density fill to the routed layout of release 1.1. Sign-off's
 extractor skips the fill objects of the database, so its timing figures do not
-count the fill. ``make fill-timing`` times every mode at the slow and fast
-corners twice, once as sign-off does and once with the fill's rectangles
-added as grounded wires, and fails when any slack with fill is negative. The
-result below is from the release run of commit f796980 (*runs/release_1_2*,
-633,512 metal rectangles). The first fill was timed on a working tree of
-commit 797bbcd.
+count the fill. ``make fill-extract`` extracts the layout at the slow, typical
+and fast corners twice, once as sign-off does and once with the fill's
+rectangles added as grounded wires. ``make fill-timing`` times every mode with
+both at every corner, endpoint by endpoint, and fails on the setup losses and
+hold misses given under Method. The result below is from the release run of
+commit f796980 (*runs/release_1_2*, 633,512 metal rectangles), which timed
+the slow and fast corners and failed only on a negative slack. The first fill
+was timed on a working tree of commit 797bbcd.
 
 How the extractor sees fill
 ---------------------------
@@ -45,35 +47,137 @@ table below.
 Method
 ------
 
-``scripts/fill_timing.py`` reads the filled GDS and writes every datatype-22
+Extraction
+~~~~~~~~~~
+
+``scripts/fill_shapes.py`` reads the filled GDS and writes every datatype-22
 rectangle of Metal1 to TopMetal2, flattened to the top cell, as a list in
 microns. Activ fill has no timing effect and is left out.
-``scripts/fill_timing.tcl`` then runs once for each mode and corner, each in a
-session of its own:
+``make fill-extract`` then runs ``scripts/fill_extract.tcl`` once for each
+corner, the three side by side:
 
 #. The corner's libraries are read, the database is built from the 1.2 DEF,
    and the cut resistances are taken from the technology LEF.
+#. Every fill rectangle must lie inside the die and on a layer of the
+   technology.
 #. The layout is extracted with ``IHP_rcx_patterns.rules`` and the SPEF is
-   scaled by 1.12 (slow) or 0.88 (fast), as sign-off does.
-#. The fill is added, and the layout is extracted and scaled again.
-#. The mode's constraints are read between two reads of the SPEF without
-   fill, with the clocks propagated, and the result is compared with the
-   sign-off figures.
-#. The SPEF with fill is read, and the block is timed again.
+   scaled by 1.12 (slow), 1.0 (typical) or 0.88 (fast), as sign-off does. This
+   is ``hogfish_CORNER_nofill.spef``, the lower bound.
+#. The fill is added, and the layout is extracted and scaled again into
+   ``hogfish_CORNER_fill.spef``, the upper bound.
+#. The fill must add wire capacitance, and both SPEFs are read back and must
+   annotate every driver but the open outputs.
 
-Both passes go through the same session and extractor, so the difference is
-the fill's alone. The sessions run in OpenROAD, whose extraction of the
-layout matched sign-off's SPEF line for line but the header. The router's own
-extractor read the same rules at 560.3 pF of nominal wire capacitance against
-546.6 pF, and timed func at the slow corner 90 ps below sign-off.
+The SPEFs are written to ``build/eco/fill_extract``, which the hand-off views
+read, and the stage is redone only when the fill stage or one of its own
+inputs changes. Both bounds come from the same session and extractor, so the
+difference is the fill's alone. OpenROAD's extraction of the layout matches
+sign-off's SPEF line for line but the header at the typical corner, and the
+slow and fast SPEFs differ only by the scale. The router's own extractor read
+the same rules at 560.3 pF of nominal wire capacitance against 546.6 pF, and
+timed func at the slow corner 90 ps below sign-off.
+
+Timing
+~~~~~~
+
+``make fill-timing`` runs ``scripts/fill_timing.tcl`` for each of the modes
+func, shift, capture and mbist at each corner, 12 sessions, four side by
+side. Each session reads the corner's libraries and the 1.2 DEF, then the
+lower bound's SPEF, the mode's constraints with the clocks propagated, and
+the SPEF again, as sign-off does. It takes the worst path to every endpoint
+with ``find_timing_paths``, one path an endpoint and as many paths a group as
+the block has endpoints, and an endpoint in several path groups keeps its
+worst. Every endpoint that the timer gives a slack must appear with that
+slack to within 1 ps (path search and the timer's own pin slack differed by
+up to 0.042 ps). The worst slacks are compared with the sign-off figures of
+the same mode and corner, which must exist. The upper bound's SPEF is then
+read, the same is repeated, and both bounds must time the same endpoints.
+
+Recovery checks of the asynchronous resets count as setup endpoints and
+removal checks as hold endpoints, as in the timer's worst slack, which is the
+sign-off figure that each session matches. Clock gating checks would count the
+same way, but the block has none. The outputs' setup and hold checks and the
+lockup latches' setup checks count as well. In func at the slow corner the
+setup endpoints are 13,425 inputs of registers and macros, 2,174 recovery
+checks, 37 outputs and 4 latches (15,640), and the hold endpoints are 13,405
+inputs of registers and macros, 2,165 removal checks and 37 outputs (15,607).
+
+Each session writes ``endpoints.tsv`` and ``figures.json`` into its folder
+(``build/eco/fill_timing/MODE_CORNER``). The table has one line an endpoint:
+
+============================================== ========================================
+Column                                         Content
+============================================== ========================================
+``endpoint``                                   Pin or port
+``setup_check``                                Check of the worst path with fill
+                                               (setup, recovery, output setup or latch
+                                               setup)
+``setup_nofill_ns``, ``setup_fill_ns``         Worst setup slack without and with fill
+``setup_start_nofill``, ``setup_start_fill``   Startpoint of that path without and with
+                                               fill
+``hold_check`` to ``hold_start_fill``          The same for hold (hold, removal or
+                                               output hold)
+============================================== ========================================
+
+An endpoint without a setup or a hold check has ``-`` in those five columns.
+
+Summary
+~~~~~~~
+
+``scripts/fill_timing_summary.py`` reads the 12 tables. Each table must hold
+as many endpoints as its session timed, with the session's worst slacks, and
+each mode must time the same endpoints at every corner. It then fails when:
+
+* at the slow corner, an endpoint with less than 1.5 ns of setup slack with
+  or without the fill loses more than 0.1 ns to it (``FILL_SETUP_WINDOW_NS``
+  and ``FILL_SETUP_LOSS_NS`` in the Makefile),
+* the setup slack with fill is negative at any corner,
+* the worse of the two bounds of any hold endpoint is negative at any corner.
+
+Hold slack can rise or fall with the fill, because the fill loads the clock
+branches as well as the data, so each endpoint takes the smaller of its two
+slacks. The window is the fill stage's own limit for the nets that it keeps
+fill away from, so every endpoint that the keep-out is meant to protect is
+held. The worst protected path lost 49 ps with the fill counted as grounded,
+so a loss of more than twice that marks a path that the keep-out missed. The
+summary prints the largest loss in each mode with its startpoint, endpoint
+and both slacks, the worst hold at the worse bound in each mode and corner,
+and at each corner how many hold endpoints are worse with the fill and the
+worst few of them.
+
+It writes ``build/eco/fill_timing/summary.json``, which the hand-off views and
+the integration notes read, also when a check fails. Its ``result`` is
+``PASS`` or ``FAIL`` with the ``failures`` listed, and ``modes`` holds for
+each mode and corner:
+
+============================================ ==========================================
+Key                                          Content
+============================================ ==========================================
+``signoff_setup_ns``, ``signoff_hold_ns``    Sign-off's worst setup and hold slack
+``setup_nofill_ns``, ``setup_fill_ns``       Worst setup slack without and with fill
+``hold_nofill_ns``, ``hold_fill_ns``         Worst hold slack without and with fill
+``hold_worse_ns``                            Worst over the endpoints of the smaller of
+                                             each endpoint's two hold slacks
+``endpoints_hold_worse_with_fill``           Hold endpoints with less slack with fill
+``setup_endpoints``, ``hold_endpoints``      Endpoints timed
+``setup_window_endpoints``                   Slow corner only: setup endpoints under
+                                             the window
+``largest_setup_loss_ns``                    Slow corner only: the largest loss in the
+                                             window (null where the window is empty)
+``largest_setup_loss_startpoint``            Its startpoint with fill
+``largest_setup_loss_endpoint``              Its endpoint
+============================================ ==========================================
+
+``make fill-timing-summary`` runs the summary alone on the last sessions.
 
 Calibration
 -----------
 
-Every figure without fill agreed with the 1.1 sign-off report to within
-0.1 ps, for example::
+Every figure without fill agreed with the sign-off report to within 0.1 ps,
+at the typical corner as well, for example::
 
     Fill timing: calibration func slow setup WNS 0.7564 ns without fill, sign-off 0.7564 ns, -0.0 ps
+    Fill timing: calibration func typ hold WNS 0.1631 ns without fill, sign-off 0.1631 ns, +0.0 ps
     Fill timing: calibration func fast hold WNS 0.0980 ns without fill, sign-off 0.0980 ns, +0.0 ps
 
 First fill: every wire at the rules' distance
@@ -145,32 +249,136 @@ The loss against release 1.1 is therefore 49 ps of setup (0.756 to
 0.708 ns) as an upper bound, and hold rises from 0.098 to 0.103 ns. The real
 fill floats, so its effect lies between the two columns.
 
+Per-endpoint check on the release 1.2 fill
+------------------------------------------
+
+The new stages were run on the release 1.2 layout with
+``make fill-extract fill-timing``. The extraction gave the totals of the
+release run at the slow and fast corners and these at the typical one::
+
+    Fill extract: typ: wire capacitance 546.6 pF without fill, 596.9 pF with fill, +50.3 pF (+9.20%) over 47349 nets
+
+The check fails on this fill, as expected. In func, capture and mbist, 385
+setup endpoints under 1.5 ns at the slow corner lose more than 0.1 ns, and
+shift has no endpoint under 1.5 ns::
+
+    Fill timing: func slow: 760 setup endpoints under 1.5 ns, 385 lose more than 0.1 ns, the most 0.5934 ns from u_engine.u_ring_ops.commit_same$_DFF_P_/Q (without fill u_engine.u_ring_ops.forward_next_b$_DFF_P_/Q) to u_engine.u_wheel.active[5]$_DFFE_PN0P_/D, 2.0506 ns without fill, 1.4572 ns with fill
+    Fill timing: shift slow: no setup endpoint under 1.5 ns
+    Fill timing: capture slow: 621 setup endpoints under 1.5 ns, 385 lose more than 0.1 ns, the most 0.5934 ns from u_engine.u_ring_ops.commit_same$_DFF_P_/Q (without fill u_engine.u_ring_ops.forward_next_b$_DFF_P_/Q) to u_engine.u_wheel.active[5]$_DFFE_PN0P_/D, 2.0506 ns without fill, 1.4572 ns with fill
+    Fill timing: mbist slow: 760 setup endpoints under 1.5 ns, 385 lose more than 0.1 ns, the most 0.5934 ns from u_engine.u_ring_ops.commit_same$_DFF_P_/Q (without fill u_engine.u_ring_ops.forward_next_b$_DFF_P_/Q) to u_engine.u_wheel.active[5]$_DFFE_PN0P_/D, 2.0506 ns without fill, 1.4572 ns with fill
+    Fill timing: slow: the largest setup losses
+    Fill timing:   loses 0.5934 ns in func/capture/mbist, u_engine.u_ring_ops.commit_same$_DFF_P_/Q (without fill u_engine.u_ring_ops.forward_next_b$_DFF_P_/Q) to u_engine.u_wheel.active[5]$_DFFE_PN0P_/D, 2.0506 ns without fill, 1.4572 ns with fill
+    Fill timing:   loses 0.5839 ns in func/capture/mbist, u_engine.u_ring_ops.commit_same$_DFF_P_/Q (without fill u_engine.u_ring_ops.forward_next_b$_DFF_P_/Q) to u_engine.u_wheel.active[17]$_DFFE_PN0P_/D, 2.0322 ns without fill, 1.4482 ns with fill
+    Fill timing:   loses 0.5332 ns in func/capture/mbist, u_engine.u_ring_ops.commit_same$_DFF_P_/Q (without fill u_engine.u_ring_ops.forward_next_b$_DFF_P_/Q) to u_engine.u_wheel.active[13]$_DFFE_PN0P_/D, 1.2741 ns without fill, 0.7409 ns with fill
+    Fill timing:   loses 0.4605 ns in func/capture/mbist, u_engine.u_ring_ops.commit_same$_DFF_P_/Q (without fill u_engine.u_ring_ops.forward_next_b$_DFF_P_/Q) to u_engine.u_wheel.head[11][6]$_DFFE_PN0P_/D, 1.6073 ns without fill, 1.1468 ns with fill
+    Fill timing:   loses 0.4501 ns in func/capture/mbist, u_engine.u_ring_ops.commit_same$_DFF_P_/Q (without fill u_engine.u_ring_ops.forward_next_b$_DFF_P_/Q) to u_engine.u_wheel.tail[8][7]$_DFFE_PN0P_/D, 1.7758 ns without fill, 1.3256 ns with fill
+    Fill timing: FAIL (func slow: 385 setup endpoints under 1.5 ns lose more than 0.1 ns, up to 0.5934 ns at u_engine.u_wheel.active[5]$_DFFE_PN0P_/D)
+    Fill timing: FAIL (capture slow: 385 setup endpoints under 1.5 ns lose more than 0.1 ns, up to 0.5934 ns at u_engine.u_wheel.active[5]$_DFFE_PN0P_/D)
+    Fill timing: FAIL (mbist slow: 385 setup endpoints under 1.5 ns lose more than 0.1 ns, up to 0.5934 ns at u_engine.u_wheel.active[5]$_DFFE_PN0P_/D)
+
+The wheel's ``head[15][3]`` loses 0.395 ns on the ``commit_same`` path that
+the Result section describes, 1.1358 ns without fill and 0.7405 ns with it.
+Its line of ``func_slow/endpoints.tsv``, setup columns::
+
+    u_engine.u_wheel.head[15][3]$_DFFE_PN0P_/D  setup  1.135756  0.740536  u_engine.u_ring_ops.forward_next_b$_DFF_P_/Q  u_engine.u_ring_ops.commit_same$_DFF_P_/Q
+
+It is one of many. Of the 385 endpoints in func, 358 are in the wheel, and
+292 had 1.5 ns or more without fill. The fill stage selects its nets by the
+slack without fill, so their paths were not selected, and the fill takes
+them into the window (``active[5]`` from 2.05 to 1.46 ns). For 269
+of the 385 the worst path with fill starts at another register than without
+it, for 184 of them at ``commit_same`` rather than ``forward_next_b``. The
+output net of ``commit_same`` is not in the fill stage's list
+(``build/eco/fill/fill_nets.txt``), and that of ``forward_next_b`` is.
+
+Hold passes at the worse bound everywhere. About 5% of the hold endpoints are
+worse with the fill, and the worst of them keep more than the block's worst
+hold slack:
+
+======= ========== ========== ========== ========= ================================
+Corner  func       shift      capture    mbist     Worst of those (ns)
+======= ========== ========== ========== ========= ================================
+slow    770        866        618        770       0.3645 (``update_time[7][18]``)
+typ     811        974        638        811       0.2139 (``waiting_queue[0][3]``)
+fast    858        696        653        858       0.1205 (``waiting_queue[0][3]``)
+======= ========== ========== ========== ========= ================================
+
+The table gives the hold endpoints worse with fill in each mode, of 15,607
+in func and mbist, 17,651 in shift and 11,745 in capture. The worst hold at
+the worse bound in each mode and corner is the figure without fill, which
+equals sign-off's. Setup with the fill is positive at every corner, the
+least 0.7075 ns at the slow one, 2.8225 ns at the typical and 3.2427 ns at
+the fast::
+
+    Fill timing: mode     corner    setup  w/ fill     hold  w/ fill    worse  hold endpoints worse with fill
+    Fill timing: func     slow     0.7564   0.7075   0.2636   0.3141   0.2636  770 of 15607
+    Fill timing: func     typ      2.8724   2.8225   0.1631   0.1803   0.1631  811 of 15607
+    Fill timing: func     fast     3.2838   3.2427   0.0980   0.1031   0.0980  858 of 15607
+    Fill timing: shift    slow     2.2323   2.0193   0.3131   0.3141   0.3131  866 of 17651
+    Fill timing: shift    typ      4.5757   4.4540   0.1798   0.1803   0.1798  974 of 17651
+    Fill timing: shift    fast     5.9335   5.8664   0.1028   0.1031   0.1028  696 of 17651
+    Fill timing: capture  slow     0.7564   0.7075   0.3131   0.3141   0.3131  618 of 11745
+    Fill timing: capture  typ      2.8724   2.8225   0.1798   0.1803   0.1798  638 of 11745
+    Fill timing: capture  fast     3.2838   3.2427   0.1028   0.1031   0.1028  653 of 11745
+    Fill timing: mbist    slow     0.7564   0.7075   0.2636   0.3141   0.2636  770 of 15607
+    Fill timing: mbist    typ      2.8724   2.8225   0.1631   0.1803   0.1631  811 of 15607
+    Fill timing: mbist    fast     3.2838   3.2427   0.0980   0.1031   0.0980  858 of 15607
+    Fill timing: fast: 3065 of 60610 hold endpoints in the 4 modes are worse with fill, the worst
+    Fill timing:   worse bound 0.1205 ns in shift, u_engine.u_ring_ops.waiting_queue[0][7]$_DFFE_PP_/Q to u_engine.u_ring_ops.waiting_queue[0][3]$_DFFE_PP_/SCD, 0.1560 ns without fill, 0.1205 ns with fill
+
 Failing inputs
 --------------
 
-Each check was seen to stop the run on a bad input:
+``make test-fill-timing`` builds each bad input from the outputs of the last
+``make fill-extract`` and ``make fill-timing`` and expects the stage to stop
+with the message given. All 17 were rejected:
 
-=============================================== ===============================================================
-Input                                           Result
-=============================================== ===============================================================
-The 1.1 GDS, which holds no fill                ``FAIL (... final.gds holds no metal fill on datatype 22)``
-An empty rectangle list                         ``FAIL (... holds no fill shapes)``
-The DEF with the routing of ``_05921_`` removed ``FAIL (... bare.spef leaves _34903_/Y unannotated)``
-Plates over the whole die on Metal2 to Metal5   ``FAIL (fill changes the wire capacitance by -167.6 pF)``
-The func clock at 7.6 ns rather than 8.333 ns   ``FAIL (func slow setup WNS -0.0152 ns with fill)``
-=============================================== ===============================================================
+=================================================== ===========================================================================
+Input                                               Result
+=================================================== ===========================================================================
+The 1.1 GDS, which holds no fill                    ``FAIL (build/eco/final/final.gds holds no metal fill on datatype 22)``
+An empty rectangle list                             ``FAIL (... empty.txt holds no fill shapes)``
+A rectangle past the east edge of the die           ``FAIL (1 fill rectangles reach outside the die, ...)``
+A rectangle on Metal9                               ``FAIL (no layer Metal9 in the technology)``
+Plates over the whole die on Metal2 to Metal5       ``FAIL (fill changes the wire capacitance by -167.6 pF)``
+The DEF with the routing of ``_00002_`` removed     ``FAIL (... hogfish_slow_nofill.spef leaves u_tap.instruction[0]$_DFFE_PN1P_/Q unannotated)``
+A sign-off report without the typical figures       ``FAIL (func typ: no setup_slack_func_typ_1p20V_25C_ns in ...)``
+No SPEF                                             ``FAIL (func fast: no parasitics .../hogfish_fast_nofill.spef)``
+100 paths a group (``FILL_TIMING_GROUP_PATHS``)     ``FAIL (shift fast: 440 endpoints have max paths without fill, but the timer gives 19765 a slack)``
+The shift typ session removed                       ``FAIL (no session shift typ: .../shift_typ/endpoints.tsv is missing)``
+A line removed from the func fast table             ``FAIL (... lists 15639 setup endpoints, the session timed 15640)``
+The same, with the session's counts lowered         ``FAIL (func: 1 setup endpoints differ between slow and fast, such as eligible_queue[0])``
+``hold_fill_ns`` removed from a session record      ``FAIL (.../capture_typ/figures.json is not the record of capture typ, or lacks hold_fill_ns)``
+A slack of ``0.7x`` in the capture slow table       ``FAIL (.../capture_slow/endpoints.tsv:3: slack '0.7x' or '8.085649' is not a number)``
+A func slow endpoint 2 ns worse with fill           ``FAIL (func slow: 386 setup endpoints under 1.5 ns lose more than 0.1 ns, up to 2.0000 ns at eligible_queue[0])``
+A hold slack of -0.01 ns with fill, mbist fast      ``FAIL (mbist fast: 1 hold endpoints negative at the worse bound, -0.0100 ns at eligible_queue[0])``
+A setup slack of -0.01 ns with fill, shift typ      ``FAIL (shift typ: setup -0.0100 ns with fill at _58386_/A)``
+=================================================== ===========================================================================
 
 The plates overlap every wire, and the extractor then returns 27% less
-capacitance, which grounded fill cannot cause. The test with the 7.6 ns
-clock met timing without fill (+0.0234 ns) and failed with it.
+capacitance, which grounded fill cannot cause. The endpoint check also failed
+once on the real layout, before its limit was set to 1 ps. Held to 0.01 ps,
+shift at the slow corner stopped on ``due_read[12]``, whose worst path read
+42.979473 ns against the timer's 42.979431 ns. The timer's slack of a pin
+that no path reaches reads ``INF``, which Tcl takes for a number, and the
+first version of the check counted 39 such pins in func (the SRAMs' BIST
+clock and enable pins among them).
 
 Not checked
 -----------
 
 * The floating fill as such. Only the grounded upper bound is computed.
-* The typical corner, which sign-off times but this run does not.
-* The clock nets of each path are not listed. The fill changes the clock
-  latencies as well, which shows in the hold changes.
+* The nets of each path and what the fill adds to each are no longer listed.
+  The extraction prints the totals only.
+* The fill changes the clock latencies as well, which shows in the hold
+  changes. The tables give the startpoint of each path but not its clock.
+* Minimum pulse width and clock period checks are not in the tables.
+* The calibration against sign-off is printed, not held to a limit.
+* ``make test-fill-timing`` leaves three guards unseen: both bounds timing
+  different endpoints, the worst path slack parting from the timer's worst
+  slack, and a net missing from the SPEF with fill.
 
-Each session took about 1.5 minutes and 1 GB, and the eight took about
-5 minutes, four at a time.
+``make fill-extract`` took 72 s for the three corners side by side (about
+70 s and 1.6 GB a session). ``make fill-timing`` took 117 s for the 12
+sessions, four at a time (about 38 s and 0.7 GB a session), and
+``make test-fill-timing`` took 110 s.

@@ -69,3 +69,4 @@ fill-timing-1,fill at the rules' distance from every wire (working tree of 797bb
 release-12a,release candidate (f796980),make signoff from a fresh clone,44,35032,0.756,0.00,0.098,,0,745718,0.657,release_1_2.rst
 fill-timing-12,release 1.2 (25bc83d),timing with grounded fill from the release run,44,35032,0.708,0.00,0.103,,,745718,0.657,fill_timing.rst
 release-12,release 1.2 (25bc83d),make signoff from a fresh clone and the release bars,44,35032,0.756,0.00,0.098,,0,745718,0.657,release_1_2.rst
+fill-timing-12e,release 1.2 (25bc83d),per-endpoint timing with grounded fill at three corners (385 endpoints lose over 0.1 ns),44,35032,0.708,0.00,0.098,,,745718,0.657,fill_timing.rst
