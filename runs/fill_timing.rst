@@ -355,6 +355,9 @@ A hold slack of -0.01 ns with fill, mbist fast      ``FAIL (mbist fast: 1 hold e
 A setup slack of -0.01 ns with fill, shift typ      ``FAIL (shift typ: setup -0.0100 ns with fill at _58386_/A)``
 =================================================== ===========================================================================
 
+A func fast table with its header alone, run by hand, stopped the summary
+with ``FAIL (.../func_fast/endpoints.tsv lists no setup endpoints)``.
+
 The plates overlap every wire, and the extractor then returns 27% less
 capacitance, which grounded fill cannot cause. The endpoint check also failed
 once on the real layout, before its limit was set to 1 ps. Held to 0.01 ps,

@@ -71,6 +71,8 @@ def read_session(folder, mode, corner):
     # The table must hold every endpoint that the session counted, with the
     # worst slack that the timer gave to within a picosecond
     for name, side in (("setup", setup), ("hold", hold)):
+        if not side:
+            raise Refused(f"{table_file} lists no {name} endpoints")
         if len(side) != record[f"{name}_endpoints"]:
             raise Refused(f"{table_file} lists {len(side)} {name} endpoints, the session timed "
                           f"{record[f'{name}_endpoints']}")
