@@ -326,16 +326,19 @@ FILL_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g
 
 # Nets with less setup slack than this at the slow corner, in any mode, keep
 # fill further off. They are found by the sign-off's extractor and timer, which
-# OpenROAD runs. After each pass, the nets whose slack the fill, counted as
-# grounded, cut by the second figure or more keep it further off again, for at
-# most the given number of passes. The second figure is well under the 0.1 ns
-# that make fill-timing allows any endpoint to lose.
+# OpenROAD runs. After each pass, a net keeps the fill further off again where
+# its worst path lost the second figure or more to the fill, counted as
+# grounded, and the fill added the given share or more to the net's own wire
+# capacitance, for at most the given number of passes. The loss is well under
+# the 0.1 ns that make fill-timing allows any endpoint to lose. Widening every
+# net of such paths took Metal2 under its window floor.
 FILL_SLACK_NS := 1.5
 FILL_WIDEN_NS := 0.04
+FILL_WIDEN_SHARE := 0.1
 FILL_PASSES := 3
 FILL_STA_RUN = openroad -no_splash -no_init -threads 1 -exit
 
-FILL_KEY := $(shell echo '$(ECO_FINAL_KEY) $(call hash,flow/fill.tcl flow/fill.py flow/fill_passes.sh scripts/fill_nets.tcl scripts/fill_nets.py scripts/open_abstract.py scripts/stream_gds.py scripts/wiring_dump.tcl scripts/wiring_compare.py $(FILL_RULES) $(SDC_FILES) constraints/hogfish_*.sdc) $(FILL_SLACK_NS) $(FILL_WIDEN_NS) $(FILL_PASSES)' | sha256sum | cut -c1-16)
+FILL_KEY := $(shell echo '$(ECO_FINAL_KEY) $(call hash,flow/fill.tcl flow/fill.py flow/fill_passes.sh scripts/fill_nets.tcl scripts/fill_nets.py scripts/open_abstract.py scripts/stream_gds.py scripts/wiring_dump.tcl scripts/wiring_compare.py $(FILL_RULES) $(SDC_FILES) constraints/hogfish_*.sdc) $(FILL_SLACK_NS) $(FILL_WIDEN_NS) $(FILL_WIDEN_SHARE) $(FILL_PASSES)' | sha256sum | cut -c1-16)
 FILL_DONE := $(FILL)/done.$(FILL_KEY)
 
 .PHONY: fill
@@ -343,7 +346,7 @@ fill: $(FILL_DONE)
 
 $(FILL_DONE): | $(ECO_FINAL_DONE)
 	rm -rf $(FILL) && mkdir -p $(FILL)
-	FILL_SLACK_NS=$(FILL_SLACK_NS) FILL_WIDEN_NS=$(FILL_WIDEN_NS) FILL_PASSES=$(FILL_PASSES) STA_RUN="$(FILL_STA_RUN)" \
+	FILL_SLACK_NS=$(FILL_SLACK_NS) FILL_WIDEN_NS=$(FILL_WIDEN_NS) FILL_WIDEN_SHARE=$(FILL_WIDEN_SHARE) FILL_PASSES=$(FILL_PASSES) STA_RUN="$(FILL_STA_RUN)" \
 	  DEF_IN=$(ECO)/final/final.def GDS_IN=$(ECO)/final/final.gds TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	  FILL_RULES=$(FILL_RULES) bash flow/fill_passes.sh $(FILL)
 	RESULTS_DIR=$(FILL) DB_IN=$(ECO)/final/final.odb FILL_SHAPES=$(FILL)/database_fill.txt \

@@ -56,16 +56,19 @@ LAYERS = [
 ]
 
 # Nets on paths with little setup slack keep fill further off. Every such net
-# keeps the first passes' distance on its own layer. A net whose slack lost
-# more than a set amount to an earlier fill, counted as grounded, keeps fill
-# further off on its own layer, out of its footprint on the layers above and
-# below, and off the layers two away. Grounded fill next to a wire at the
-# rules' distance added up to 30% to a long net, and a weak clock buffer's net
-# gained 40% with only the first distance kept.
+# keeps the first passes' distance on its own layer. A net on a path that lost
+# slack to an earlier fill, counted as grounded, where that fill added much to
+# the net itself, keeps fill further off on its own layer, out of its
+# footprint on the layers above and below, and off the layers two away.
+# Grounded fill next to a wire at the rules' distance added up to 30% to a long
+# net, and a weak clock buffer's net gained 40% with only the first distance
+# kept. Metal1 and Metal2 fill keeps the shorter distances of release 1.2 from
+# those nets, because Metal2's windows have the least density to spare.
 KEEP_CLASSES = {
-    "near": {0: 1.0},
-    "wide": {0: 4.0, 1: 2.0, 2: 0.5},
+    "near": {"upper": {0: 1.0}, "lower": {0: 1.0}},
+    "wide": {"upper": {0: 4.0, 1: 2.0, 2: 0.5}, "lower": {0: 2.0, 1: 0.5}},
 }
+KEEP_LOWER_LAYERS = {"Metal1", "Metal2"}
 
 # The keep-out stops at Metal5, the last signal layer. The top metals carry no
 # signal and lie above a thick dielectric, and their wide fill holds their
@@ -283,7 +286,8 @@ def fill_layer(job):
     # over and under them
     if layer["name"] in METAL_STACK:
         level = METAL_STACK.index(layer["name"])
-        for name, distances in KEEP_CLASSES.items():
+        for name, ranges in KEEP_CLASSES.items():
+            distances = ranges["lower" if layer["name"] in KEEP_LOWER_LAYERS else "upper"]
             for step, distance in distances.items():
                 for other in {level - step, level + step}:
                     wires = kept.get(name, {}).get(METAL_STACK[other]) if 0 <= other < len(METAL_STACK) else None

@@ -30,7 +30,7 @@ while [ "$pass" -le "$FILL_PASSES" ]; do
 
     # Join the modes, and widen the keep-out of nets that the last fill slowed
     python3 scripts/fill_nets.py "$work"/nets_{func,shift,capture,mbist}.txt ${previous:+--previous $previous/fill_nets.txt} \
-        --widen-ns "$FILL_WIDEN_NS" -o "$work/fill_nets.txt" | tee "$work/fill_nets.log"
+        --widen-ns "$FILL_WIDEN_NS" --widen-share "$FILL_WIDEN_SHARE" -o "$work/fill_nets.txt" | tee "$work/fill_nets.log"
     if [ -n "$previous" ] && grep -q 'widened 0 more' "$work/fill_nets.log"; then
         say "pass $pass: no net lost $FILL_WIDEN_NS ns or more to the fill of pass $final, which stands"
         break

@@ -24,9 +24,12 @@ def read_nets(path, columns):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("modes", nargs="+", help="each mode's list: net, slack, capacitance in fF, slack lost to fill")
+    parser.add_argument("modes", nargs="+",
+                        help="each mode's list: net, slack, capacitance in fF without and with fill, slack lost to fill")
     parser.add_argument("--previous", help="the list of the pass before, whose wide nets stay wide")
-    parser.add_argument("--widen-ns", type=float, required=True, help="loss from which a net's keep-out widens")
+    parser.add_argument("--widen-ns", type=float, required=True, help="path loss from which a net's keep-out widens")
+    parser.add_argument("--widen-share", type=float, required=True,
+                        help="share that fill adds to the net's own capacitance, from which its keep-out widens")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
 
@@ -34,13 +37,13 @@ def main():
     merged = {}
     try:
         for path in arguments.modes:
-            for net, (slack, capacitance, loss) in read_nets(path, 4).items():
-                slack, capacitance, loss = float(slack), float(capacitance), float(loss)
+            for net, values in read_nets(path, 5).items():
+                slack, capacitance, filled, loss = (float(value) for value in values)
                 if net in merged:
                     old = merged[net]
-                    merged[net] = (min(old[0], slack), capacitance, max(old[2], loss))
+                    merged[net] = (min(old[0], slack), capacitance, filled, max(old[3], loss))
                 else:
-                    merged[net] = (slack, capacitance, loss)
+                    merged[net] = (slack, capacitance, filled, loss)
         previous = read_nets(arguments.previous, 4) if arguments.previous else {}
     except (OSError, ValueError) as error:
         say(f"FAIL ({error})")
@@ -49,21 +52,30 @@ def main():
         say("FAIL (no mode has a net under the slack limit)")
         return 1
 
-    # Widen the keep-out of every net that lost at least the limit, and of
-    # every net that was widened before
+    # Widen the keep-out of a net on a path that lost at least the limit where
+    # the fill added at least the given share to the net itself, and of every
+    # net that was widened before. The other nets of such a path lose little.
+    # A net of the pass before that this pass no longer lists keeps its
+    # keep-out, since the fill that it kept off would otherwise return
+    kept = 0
+    for net, (slack, capacitance, keep) in previous.items():
+        if net not in merged:
+            merged[net] = (float(slack), float(capacitance), float(capacitance), 0.0)
+            kept += 1
     wide = 0
     more = 0
     with open(arguments.output, "w") as target:
         for net in sorted(merged):
-            slack, capacitance, loss = merged[net]
+            slack, capacitance, filled, loss = merged[net]
             before = previous.get(net, [None] * 3)[2] == "wide"
-            widen = loss >= arguments.widen_ns or before
+            grown = filled - capacitance >= arguments.widen_share * max(capacitance, 0.01)
+            widen = before or (loss >= arguments.widen_ns and grown)
             wide += widen
             more += widen and not before
             target.write(f"{net} {slack:.4f} {capacitance:.2f} {'wide' if widen else 'near'}\n")
-    largest = max(merged.items(), key=lambda item: item[1][2])
-    say(f"{len(merged)} nets, {wide} with the wide keep-out, widened {more} more; "
-        f"largest loss {largest[1][2]:.4f} ns on {largest[0]}")
+    largest = max(merged.items(), key=lambda item: item[1][3])
+    say(f"{len(merged)} nets ({kept} kept from the pass before), {wide} with the wide keep-out, widened {more} more; "
+        f"largest path loss {largest[1][3]:.4f} ns through {largest[0]}")
     return 0
 
 

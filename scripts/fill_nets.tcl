@@ -124,6 +124,7 @@ if {$fill_shapes ne ""} {
     close $list
     if {!$count} { fail "$fill_shapes holds no fill" }
     set filled [extract filled_$mode]
+    set filled_capacitance [net_capacitance $filled]
     read_spef $filled
     dict for {driver value} $all_drivers {
         set slack [get_property $driver slack_max]
@@ -137,17 +138,25 @@ if {$fill_shapes ne ""} {
         $mode $count $fill_shapes $worst [worst_slack -max]]
 }
 
-# Write each net with its slack, wire capacitance in fF and the slack it loses
+# Write each net with its slack, its wire capacitance in fF without and with
+# the earlier fill, and the slack that its worst path loses
 set nets [dict create]
 dict for {driver value} $drivers {
     lassign $value net slack
-    set loss [expr {[dict exists $losses $driver] ? [dict get $losses $driver] : 0.0}]
     if {![dict exists $capacitance $net]} { fail "no parasitics for net $net" }
-    dict set nets $net [list $slack [expr {1000 * [dict get $capacitance $net]}] $loss]
+    set before [expr {1000 * [dict get $capacitance $net]}]
+    set after $before
+    set loss 0.0
+    if {[dict exists $losses $driver]} {
+        if {![dict exists $filled_capacitance $net]} { fail "no parasitics with fill for net $net" }
+        set after [expr {1000 * [dict get $filled_capacitance $net]}]
+        set loss [dict get $losses $driver]
+    }
+    dict set nets $net [list $slack $before $after $loss]
 }
 set out [open $results/nets_$mode.txt w]
 foreach net [lsort [dict keys $nets]] {
-    puts $out [format "%s %.4f %.2f %.4f" $net {*}[dict get $nets $net]]
+    puts $out [format "%s %.4f %.2f %.2f %.4f" $net {*}[dict get $nets $net]]
 }
 close $out
 file delete $spef
