@@ -448,22 +448,25 @@ test-eco: $(ECO_FINAL_DONE)
 	PNR_RUN="$(PNR_RUN)" bash tests/eco_cases.sh $(ECO) $(ECO_BASE)
 
 # Hand-off views: the abstract, the constraints of each mode, a timing model and
-# parasitics for each corner, the netlist, the layout, the scan chains and the
-# clock tables. The models are timed from the written func constraints, so the
-# modes come first, and every corner runs in a session of its own.
-# The released layout is the ECO's on the 1.0 routed database, and its GDS
-# carries the density fill.
+# two sets of parasitics for each corner, the netlist, the layout, the scan
+# chains and the clock tables. The models are timed from the written func
+# constraints, so the modes come first, and every corner runs in a session of
+# its own. The released layout is the ECO's on the 1.0 routed database, and its
+# GDS carries the density fill. Each corner's parasitics are the fill's two
+# bounds from the fill-extract stage, with the fill as grounded wires and
+# without it. The chip times each corner with both, and the corner's model
+# takes the worse of the two in every table.
 LAYOUT := $(ECO)/final
 VIEWS = $(ECO)/views
 HANDOFF ?= build/handoff
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null)
 
-views: $(ECO_FINAL_DONE) $(FILL_DONE)
+views: $(ECO_FINAL_DONE) $(FILL_DONE) $(FILL_EXTRACT_DONE)
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	for view in lef func shift capture mbist slow typ fast; do \
-	  VIEW=$$view RESULTS_DIR=$(VIEWS) DB_IN=$(FILL)/final.odb GDS_IN=$(FILL)/final.gds \
+	  VIEW=$$view RESULTS_DIR=$(VIEWS) DB_IN=$(FILL)/final.odb GDS_IN=$(FILL)/final.gds SPEF_DIR=$(FILL_EXTRACT) \
 	    $(PNR_RUN) flow/views.tcl > $(VIEWS)/$$view.log 2>&1 || { tail -20 $(VIEWS)/$$view.log; exit 1; }; \
-	  grep -hE '^(Views|Abstract):' $(VIEWS)/$$view.log || true; \
+	  grep -hE '^(Views|Abstract|Model merge):' $(VIEWS)/$$view.log || true; \
 	  ! grep -E '^\[WARNING STA-[0-9]+\] .*not found' $(VIEWS)/$$view.log || \
 	    { echo "Views: FAIL (the $$view constraints name what the layout lacks)"; exit 1; }; \
 	done

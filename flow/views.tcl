@@ -7,15 +7,25 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set design $::env(DESIGN_NAME)
 
 # Load one corner alone, so that no view mixes the slow and the fast library.
-# The constraints of each mode are written from the slow one.
+# The constraints of each mode are written from the slow one. A corner's model
+# times the fill's two bounds as two scenes of that corner, with and without
+# the fill.
 set corner [expr {$view in {typ fast} ? $view : "slow"}]
-if {$view ne "lef"} {
+set scenes [expr {$view in {slow typ fast} ? {fill nofill} : {}}]
+proc read_corner {args} {
+    global kit corner
     set corner_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
     set macro_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name.lib
+    read_liberty {*}$args $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name.lib
     foreach macro $::env(MACROS) {
-        read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
+        read_liberty {*}$args $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
     }
+}
+if {[llength $scenes]} {
+    define_corners {*}$scenes
+    foreach scene $scenes { read_corner -corner $scene }
+} elseif {$view ne "lef"} {
+    read_corner
 }
 read_db $::env(DB_IN)
 
@@ -48,25 +58,25 @@ if {$view eq "lef"} {
     read_sdc $model_sdc
     file delete $model_sdc
 
-    # Restore each layer's resistance from the technology LEF. The flow's wire
-    # estimates left theirs in the database, which puts 2 ohm on each cut from
-    # Via1 to Via4 where the LEF has 20.
-    source scripts/lef_resistance.tcl
-    puts "Views: resistance from the technology LEF: [join $restored {, }]"
+    # Take each bound's parasitics from the fill-extract stage, and write the
+    # model of each
+    foreach scene $scenes {
+        read_spef -corner $scene $::env(SPEF_DIR)/${design}_${view}_$scene.spef
+    }
+    foreach scene $scenes {
+        write_timing_model -corner $scene -library_name ${design}_$view $results/${design}_${view}_$scene.lib
+        puts [format "Views: %s corner %s fill, setup WNS %.3f ns, hold WNS %.3f ns" $view \
+            [dict get {fill with nofill without} $scene] [worst_slack -max -corner $scene] [worst_slack -min -corner $scene]]
+    }
 
-    # Extract at this corner. The platform's rules hold one nominal model, so
-    # the slow corner takes the capacitance 12% up and the fast one 12% down,
-    # as sign-off does.
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $results/${design}_nominal.spef
-    set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $view]
-    exec python3 scripts/scale_spef.py $results/${design}_nominal.spef $results/${design}_$view.spef $factor
-    file delete $results/${design}_nominal.spef
-    read_spef $results/${design}_$view.spef
-
-    # Write the model of the routed block
-    write_timing_model -library_name ${design}_$view $results/${design}_$view.lib
-    puts [format "Views: %s corner, setup WNS %.3f ns, hold WNS %.3f ns" $view [worst_slack -max] [worst_slack -min]]
+    # Hand over the model that takes the worse bound in every table, and both
+    # parasitics
+    exec python3 scripts/merge_models.py {*}[lmap scene $scenes {string cat $results/${design}_${view}_$scene.lib}] \
+        -o $results/${design}_$view.lib >@ stdout
+    foreach scene $scenes {
+        file delete $results/${design}_${view}_$scene.lib
+        file copy -force $::env(SPEF_DIR)/${design}_${view}_$scene.spef $results/${design}_${view}_$scene.spef
+    }
 
 } else {
 
