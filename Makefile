@@ -483,18 +483,27 @@ views: $(ECO_FINAL_DONE) $(FILL_DONE) $(FILL_EXTRACT_DONE)
 	ls $(VIEWS) | grep -v '\.log$$'
 
 # Read every view back as the chip's tools would, route a chip onto every pin
-# and supply tap of the abstract, and hold the integration notes' generated
-# tables to the views
+# and supply tap of the abstract, time every mode at every corner with both
+# parasitics, and hold the integration notes' generated tables to the views.
+# The views' hold is also timed with sign-off's library, constraints and timer,
+# so that only the parasitics differ from the fill timing, and no endpoint may
+# hold more than the tolerance above the worse of the fill's two bounds there.
+# The tolerance only covers the rounding of the endpoint tables.
+VIEWS_HOLD_TOLERANCE_NS := 0.0001
+
 check-views:
-	PNR_RUN="$(PNR_RUN)" SIM_RUN="$(SIM_RUN)" python3 scripts/check_views.py all $(VIEWS) \
-	  --out $(HANDOFF)/check --models $(DFT_MODELS)
-	python3 scripts/integration_tables.py $(VIEWS) --check doc/integration.rst
+	PNR_RUN="$(PNR_RUN)" STA_RUN="$(FILL_STA_RUN)" SIM_RUN="$(SIM_RUN)" python3 scripts/check_views.py all $(VIEWS) \
+	  --out $(HANDOFF)/check --models $(DFT_MODELS) --fill-timing $(FILL_TIMING) --hold-tolerance $(VIEWS_HOLD_TOLERANCE_NS)
+	python3 scripts/integration_tables.py $(VIEWS) --timing $(HANDOFF)/check/timing.json \
+	  --fill-timing $(FILL_TIMING)/summary.json --check doc/integration.rst
 
 # The read-back must reject a LEF with a pin moved, one with a pin missing, one
-# closed over the whole die, one open over the supply straps, and an SDC that
-# names a missing pin
+# closed over the whole die, one open over the supply straps, an SDC that names
+# a missing pin, a SPEF of either bound without a net, views with one bound
+# alone, a fill timing without its summary, and notes checked without the
+# timing figures
 test-check-views:
-	PNR_RUN="$(PNR_RUN)" bash tests/views_cases.sh $(VIEWS) $(HANDOFF)/cases
+	PNR_RUN="$(PNR_RUN)" STA_RUN="$(FILL_STA_RUN)" bash tests/views_cases.sh $(VIEWS) $(HANDOFF)/cases $(FILL_TIMING)
 
 # Apply a list of edits to the placed design, with every other cell locked
 eco: $(PLACE_DONE)

@@ -2,6 +2,7 @@
 # Hand-off views read back
 
 import argparse
+import concurrent.futures
 import json
 import math
 import os
@@ -143,6 +144,31 @@ def sdc_port_clocks(path):
     return clocks
 
 
+# Read every net of a SPEF: its total capacitance and its connections, by name
+def read_spef_nets(path):
+    sections = {"*NAME_MAP", "*PORTS", "*D_NET", "*CONN", "*CAP", "*RES", "*END", "*POWER_NETS", "*GROUND_NETS"}
+    names = {}
+    nets = {}
+    section = None
+    net = None
+    with open(path) as spef:
+        for line in spef:
+            if not line.startswith("*"):
+                continue
+            words = line.split()
+            if words[0] in sections:
+                section = words[0]
+                if section == "*D_NET":
+                    net = names.get(words[1], words[1])
+                    nets[net] = [float(words[2]), []]
+            elif section == "*NAME_MAP" and len(words) == 2:
+                names[words[0]] = words[1]
+            elif section == "*CONN" and words[0] in ("*P", "*I"):
+                key, colon, pin = words[1].partition(":")
+                nets[net][1].append(names.get(key, key) + colon + pin)
+    return {name: (total, sorted(pins)) for name, (total, pins) in nets.items()}
+
+
 def check_corners(views):
     check = "corners"
     problems = []
@@ -172,26 +198,45 @@ def check_corners(views):
     if not ordered:
         problems.append("no delay arc is in all three models")
 
-    # The parasitics must scale as the corners' capacitance factors
+    # Each corner's two SPEFs must hold the same nets with the same connections,
+    # and the one with fill more capacitance than the one without. A few small
+    # nets lose a little where the fill takes over coupling to a neighbour.
     totals = {}
     for corner in CORNERS:
-        total = 0.0
-        nets = 0
-        with open(f"{views}/{DESIGN}_{corner}.spef") as spef:
-            for line in spef:
-                if line.startswith("*D_NET"):
-                    total += float(line.split()[2])
-                    nets += 1
-        totals[corner] = (total, nets)
+        bounds = {side: read_spef_nets(f"{views}/{DESIGN}_{corner}_{side}.spef") for side in ("nofill", "fill")}
+        if not bounds["nofill"]:
+            problems.append(f"{DESIGN}_{corner}_nofill.spef holds no nets")
+            continue
+        if set(bounds["nofill"]) != set(bounds["fill"]):
+            only = sorted(set(bounds["nofill"]) ^ set(bounds["fill"]))
+            problems.append(f"nets in one of the {corner} SPEFs alone: {len(only)}, such as {only[0]}")
+            continue
+        rewired = [net for net, (_, pins) in bounds["nofill"].items() if bounds["fill"][net][1] != pins]
+        if rewired:
+            problems.append(f"nets connected apart in the {corner} SPEFs: {len(rewired)}, such as {rewired[0]}")
+        for side, nets in bounds.items():
+            totals[corner, side] = (sum(total for total, _ in nets.values()), len(nets))
+
+    # The parasitics must scale as the corners' capacitance factors
     for corner, factor in (("slow", 1.12), ("fast", 0.88)):
-        ratio = totals[corner][0] / totals["typ"][0]
-        if abs(ratio - factor) > 0.005 or totals[corner][1] != totals["typ"][1]:
-            problems.append(f"{corner} parasitics are {ratio:.4f} times typical over {totals[corner][1]} nets, not {factor}")
+        for side in ("nofill", "fill"):
+            if (corner, side) not in totals or ("typ", side) not in totals:
+                continue
+            ratio = totals[corner, side][0] / totals["typ", side][0]
+            if abs(ratio - factor) > 0.005 or totals[corner, side][1] != totals["typ", side][1]:
+                problems.append(f"{corner} {side} parasitics are {ratio:.4f} times typical over "
+                                f"{totals[corner, side][1]} nets, not {factor}")
+    for corner in CORNERS:
+        if (corner, "nofill") in totals and totals[corner, "fill"][0] <= totals[corner, "nofill"][0]:
+            problems.append(f"the {corner} SPEF with fill holds {totals[corner, 'fill'][0]:.4f} pF, the one without "
+                            f"{totals[corner, 'nofill'][0]:.4f} pF")
     if problems:
         return fail(check, problems)
+    added = totals["typ", "fill"][0] / totals["typ", "nofill"][0] - 1
+    typical, nets = totals["typ", "nofill"]
     say(check, f"PASS (three models at their own voltage and temperature, {ordered} arcs fast < typ < slow, "
-               f"parasitics {totals['slow'][0] / totals['typ'][0]:.3f} and {totals['fast'][0] / totals['typ'][0]:.3f} "
-               f"times typical over {totals['typ'][1]} nets)")
+               f"parasitics {totals['slow', 'nofill'][0] / typical:.3f} and {totals['fast', 'nofill'][0] / typical:.3f} "
+               f"times typical over {nets} nets, {100 * added:.2f}% more with fill on the same nets and connections)")
     return True
 
 
@@ -446,18 +491,42 @@ def check_netlist(views, models, out):
     return True
 
 
-def check_sdc(views, mode, corner, out, sdc_path=None):
-    check = f"sdc {mode} ({corner})"
+# Time the netlist in one session for each mode and corner, four at a time.
+# The views are read as the chip would, with the written constraints in the
+# router, on the kit's library or on the platform's. For the comparison with
+# the fill timing they are read with sign-off's library, constraints and timer,
+# and every endpoint's slack is written out.
+def timing_sessions(views, out, cases, kind, sdc_path=None):
     os.makedirs(out, exist_ok=True)
+    runner = os.environ["STA_RUN" if kind == "signoff" else "PNR_RUN"]
+    runs = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
+        for mode, corner in cases:
+            base = os.path.join(out, f"{mode}_{corner}" + ("" if kind == "kit" else f"_{kind}"))
+            env = {"VIEWS_DIR": views, "CORNER": corner, "LIBRARY": "kit" if kind == "kit" else "platform"}
+            if kind == "signoff":
+                env.update(MODE=mode, ENDPOINTS=base + ".tsv")
+            else:
+                env["SDC"] = sdc_path or f"{views}/{DESIGN}_{mode}.sdc"
+            runs[mode, corner] = (pool.submit(run_tool, f"{runner} scripts/views_timing.tcl", base + ".log", env), base)
+    return {case: (*job.result(), base) for case, (job, base) in runs.items()}
+
+
+def worst_slacks(log):
+    slack = re.search(r"^Timing: setup WNS (\S+) ns, hold WNS (\S+) ns", log, re.M)
+    return (float(slack.group(1)), float(slack.group(2))) if slack else None
+
+
+def check_sdc(views, mode, corner, run, sdc_path=None, library="kit"):
+    check = f"sdc {mode} ({corner}" + (")" if library == "kit" else f", {library} library)")
     sdc_path = sdc_path or f"{views}/{DESIGN}_{mode}.sdc"
     problems = []
     helper = HELPER.search(open(sdc_path).read())
     if helper:
         problems.append(f"{sdc_path} still needs the sign-off helper ({helper.group(0).strip()})")
-    log_path = os.path.join(out, f"{mode}_{corner}.log")
-    status, log = run_tool(os.environ["PNR_RUN"] + " scripts/views_timing.tcl", log_path,
-                           {"VIEWS_DIR": views, "CORNER": corner, "SDC": sdc_path, "SPEF": f"{views}/{DESIGN}_{corner}.spef"})
-    if status != 0 or "Timing: setup WNS" not in log:
+    status, log, base = run
+    log_path = base + ".log"
+    if status != 0 or not worst_slacks(log):
         problems.append(f"the timer stopped with exit {status}, see {log_path}")
         return fail(check, problems)
 
@@ -496,18 +565,96 @@ def check_sdc(views, mode, corner, out, sdc_path=None):
             problems.append(f"{len(loaded)} unannotated drivers, the first {loaded[0]}")
         if partial.group(1) != "0":
             problems.append(f"{partial.group(1)} partially unannotated drivers")
-    slack = re.search(r"Timing: setup WNS (\S+) ns, hold WNS (\S+) ns", log)
+    setup, hold = worst_slacks(log)
     if problems:
         return fail(check, problems)
     say(check, f"PASS ({len(ports)} ports all constrained, nothing unmatched, no helper, "
-               f"{DESIGN}_{corner}.spef annotated but for {len(open_outputs)} open outputs, "
-               f"setup WNS {slack.group(1)} ns, hold WNS {slack.group(2)} ns)")
+               f"{DESIGN}_{corner}_fill.spef annotated but for {len(open_outputs)} open outputs, worse of the two "
+               f"bounds setup WNS {setup:.4f} ns, hold WNS {hold:.4f} ns)")
+    return True
+
+
+def read_table(path):
+    with open(path) as table:
+        header = table.readline().rstrip("\n").split("\t")
+        return header, [dict(zip(header, line.rstrip("\n").split("\t"))) for line in table]
+
+
+# Hold of the views on sign-off's library, constraints and timer, endpoint by
+# endpoint, against the worse of the fill's two bounds from the fill timing
+def check_fill_hold(mode, corner, run, fill_timing, tolerance):
+    check = f"fill hold {mode} ({corner})"
+    status, log, base = run
+    if status != 0 or not worst_slacks(log) or not re.search(r"^Timing: \d+ endpoints written", log, re.M):
+        return fail(check, [f"the timer stopped with exit {status}, see {base}.log"])
+    if not fill_timing:
+        return fail(check, ["no fill timing folder given"])
+    summary_path = os.path.join(fill_timing, "summary.json")
+    table_path = os.path.join(fill_timing, f"{mode}_{corner}", "endpoints.tsv")
+    for path in (summary_path, table_path):
+        if not os.path.isfile(path):
+            return fail(check, [f"no {path}: run make fill-timing first"])
+    try:
+        figures = json.load(open(summary_path))["modes"][mode][corner]
+        hold_worse = float(figures["hold_worse_ns"])
+        setup_worse = min(float(figures["setup_fill_ns"]), float(figures["setup_nofill_ns"]))
+    except (KeyError, TypeError, ValueError, json.JSONDecodeError) as error:
+        return fail(check, [f"{summary_path} lacks a figure of {mode} {corner} ({error!r})"])
+
+    # Take each endpoint's hold slack at the worse bound from both tables
+    problems = []
+    bounds = {}
+    try:
+        header, rows = read_table(table_path)
+        for row in rows:
+            if row["hold_check"] != "-":
+                bounds[row["endpoint"]] = min(float(row["hold_nofill_ns"]), float(row["hold_fill_ns"]))
+        _, rows = read_table(base + ".tsv")
+        views = {row["endpoint"]: min(float(row["hold_fill_ns"]), float(row["hold_nofill_ns"]))
+                 for row in rows if row["hold_fill_ns"] != "-"}
+    except (KeyError, ValueError) as error:
+        return fail(check, [f"unparsed endpoint table ({error!r})"])
+    if not bounds or set(bounds) != set(views):
+        only = sorted(set(bounds) ^ set(views)) or ["none"]
+        return fail(check, [f"the views time {len(views)} hold endpoints and the fill timing {len(bounds)}, "
+                            f"{len(set(bounds) ^ set(views))} apart, such as {only[0]}"])
+
+    # No endpoint may hold more margin in the views than at the worse bound
+    excess = sorted(((views[name] - bound, name) for name, bound in bounds.items()), reverse=True)
+    over = [(value, name) for value, name in excess if value > tolerance]
+    for value, name in over:
+        problems.append(f"{name} holds {views[name]:.4f} ns in the views, {1000 * value:.2f} ps above the worse "
+                        f"bound {bounds[name]:.4f} ns")
+    setup, hold = worst_slacks(log)
+    if hold > hold_worse + tolerance:
+        problems.append(f"hold WNS {hold:.4f} ns in the views, {hold_worse:.4f} ns at the worse bound")
+    if problems:
+        return fail(check, problems)
+    most, name = excess[0]
+    say(check, f"PASS ({len(views)} hold endpoints as sign-off times them, none above the worse bound by more than "
+               f"{1000 * tolerance:g} ps, the most {1000 * most:+.2f} ps at {name}; hold WNS {hold:.4f} ns against "
+               f"{hold_worse:.4f} ns, setup WNS {setup:.4f} ns against {setup_worse:.4f} ns)")
+    return True
+
+
+# Keep each mode and corner's worst slacks for the integration notes
+def write_timing(path, kit, platform):
+    figures = {}
+    for (mode, corner), run in kit.items():
+        own, timed = worst_slacks(run[1]), worst_slacks(platform[mode, corner][1])
+        if not own or not timed:
+            return False
+        figures.setdefault(mode, {})[corner] = {"setup_ns": own[0], "hold_ns": own[1],
+                                                "setup_platform_ns": timed[0], "hold_platform_ns": timed[1]}
+    with open(path, "w") as output:
+        json.dump({"modes": figures}, output, indent=2)
+        output.write("\n")
     return True
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("check", choices=("all", "corners", "macro", "reach", "gds", "netlist", "sdc"))
+    parser.add_argument("check", choices=("all", "corners", "macro", "reach", "gds", "netlist", "sdc", "fill"))
     parser.add_argument("views")
     parser.add_argument("--out", default="build/handoff/check")
     parser.add_argument("--corner", default="slow")
@@ -515,9 +662,13 @@ def main():
     parser.add_argument("--lef")
     parser.add_argument("--sdc")
     parser.add_argument("--models", nargs="*", default=[])
+    parser.add_argument("--fill-timing", help="folder of the fill timing stage, with summary.json")
+    parser.add_argument("--hold-tolerance", type=float, default=0.001,
+                        help="ns by which an endpoint's hold in the views may exceed the worse bound")
     arguments = parser.parse_args()
     views = arguments.views
     out = arguments.out
+    case = [(arguments.mode, arguments.corner)]
 
     if arguments.check == "corners":
         return 0 if check_corners(views) else 1
@@ -530,13 +681,28 @@ def main():
     if arguments.check == "netlist":
         return 0 if check_netlist(views, arguments.models, out) else 1
     if arguments.check == "sdc":
-        return 0 if check_sdc(views, arguments.mode, arguments.corner, out, arguments.sdc) else 1
+        run = timing_sessions(views, out, case, "kit", arguments.sdc)[case[0]]
+        return 0 if check_sdc(views, *case[0], run, arguments.sdc) else 1
+    if arguments.check == "fill":
+        run = timing_sessions(views, out, case, "signoff")[case[0]]
+        return 0 if check_fill_hold(*case[0], run, arguments.fill_timing, arguments.hold_tolerance) else 1
 
     # Run every read-back, then count
+    if not arguments.fill_timing:
+        parser.error("give the fill timing folder with --fill-timing")
+    timing = os.path.join(out, "timing.json")
+    if os.path.exists(timing):
+        os.remove(timing)
     results = [check_corners(views), check_macro(views, "slow", out), check_reach(views, out), check_gds(views),
                check_netlist(views, arguments.models, out)]
-    results += [check_sdc(views, mode, "slow", out) for mode in MODES]
-    results += [check_sdc(views, "func", corner, out) for corner in ("typ", "fast")]
+    cases = [(mode, corner) for corner in CORNERS for mode in MODES]
+    runs = {kind: timing_sessions(views, os.path.join(out, "timing"), cases, kind) for kind in ("kit", "platform", "signoff")}
+    results += [check_sdc(views, mode, corner, runs["kit"][mode, corner]) for mode, corner in cases]
+    results += [check_sdc(views, mode, corner, runs["platform"][mode, corner], library="platform") for mode, corner in cases]
+    results += [check_fill_hold(mode, corner, runs["signoff"][mode, corner], arguments.fill_timing, arguments.hold_tolerance)
+                for mode, corner in cases]
+    if write_timing(timing, runs["kit"], runs["platform"]):
+        say("timing", f"worst slacks of every mode and corner written to {timing}")
     failed = results.count(False)
     print(f"Views check: {len(results) - failed} passed, {failed} failed", flush=True)
     return 1 if failed else 0

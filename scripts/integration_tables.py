@@ -186,7 +186,27 @@ def fill_density(views):
     return table(("Layer", "Die", "W 100", "E 100", "S 100", "N 100", "W 400", "E 400", "S 400", "N 400"), rows)
 
 
-def blocks(views, commit):
+# Worst slacks of the views beside sign-off's, without the fill and with it
+def timing_tables(timing_path, summary_path):
+    try:
+        views = json.load(open(timing_path))["modes"]
+        signoff = json.load(open(summary_path))["modes"]
+        rows = {"setup": [], "hold": []}
+        for mode in MODES:
+            for corner in ("slow", "typ", "fast"):
+                own, fill = views[mode][corner], signoff[mode][corner]
+                for check, bound in (("setup", "setup_fill_ns"), ("hold", "hold_worse_ns")):
+                    rows[check].append((mode, corner, *(f"{value:.3f}" for value in (
+                        own[f"{check}_ns"], own[f"{check}_platform_ns"], fill[f"signoff_{check}_ns"], fill[bound]))))
+    except (OSError, KeyError, TypeError, ValueError) as error:
+        raise SystemExit(f"Integration tables: FAIL (no timing figures from {timing_path} and {summary_path}: {error!r})")
+    header = ("Mode", "Corner", "Views", "Views on 0.1.3", "Sign-off", "Fill as ground")
+    lines = ["Setup WNS in ns:", ""] + table(header, rows["setup"])
+    lines += ["", "Hold WNS in ns:", ""] + table((*header[:-1], "Worse bound"), rows["hold"])
+    return lines
+
+
+def blocks(views, commit, timing=None, summary=None):
     lef = read_lef(f"{views}/{DESIGN}.lef")
     return {
         "source": [f"The pin map, supply taps, clock tables, port budgets, TAP instructions and fill densities below are written by "
@@ -198,6 +218,7 @@ def blocks(views, commit):
         "clock-tables": clock_tables(views),
         "tap-instructions": tap_instructions(),
         "fill-density": fill_density(views),
+        **({"signoff-timing": timing_tables(timing, summary)} if timing and summary else {}),
     }
 
 
@@ -222,6 +243,9 @@ def splice(document, generated, check):
         if found.group(0) != block and name != "source":
             stale.append(name)
         text = text[:found.start()] + block + text[found.end():]
+    for name in re.findall(r"^\.\. begin generated ([\w-]+)$", text, re.M):
+        if name not in generated:
+            stale.append(f"{name} (not written: give its inputs)")
     if check:
         return stale
     open(document, "w").write(text)
@@ -235,9 +259,11 @@ def main():
     parser.add_argument("-o", "--output", help="write all tables to this file")
     parser.add_argument("--write", metavar="DOCUMENT", help="replace the generated blocks of this document")
     parser.add_argument("--check", metavar="DOCUMENT", help="fail if this document's generated blocks differ")
+    parser.add_argument("--timing", help="worst slacks of the views read-back (timing.json)")
+    parser.add_argument("--fill-timing", help="summary of the fill timing (summary.json)")
     arguments = parser.parse_args()
 
-    generated = blocks(arguments.views, arguments.commit)
+    generated = blocks(arguments.views, arguments.commit, arguments.timing, arguments.fill_timing)
     if arguments.output:
         with open(arguments.output, "w") as output:
             for name, lines in generated.items():

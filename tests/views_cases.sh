@@ -3,6 +3,7 @@
 
 views=$1
 work=$2
+fill_timing=$3
 mkdir -p "$work"
 rejected=0
 failures=0
@@ -70,16 +71,50 @@ cat "$views/hogfish_func.sdc" tests/cases/views_missing_pin.sdc > "$work/missing
 expect_failure missing_pin_sdc "u_tap.test_mode_missing" \
     python3 scripts/check_views.py sdc "$views" --mode func --sdc "$work/missing_pin.sdc" --out "$work/sdc"
 
-# Drop the parasitics of the first net in the slow SPEF, which has loads
-mkdir -p "$work/spef_cut"
-for file in "$views"/*; do
-    ln -sf "$(realpath "$file")" "$work/spef_cut/$(basename "$file")"
-done
-rm "$work/spef_cut/hogfish_slow.spef"
+# Give a check its own copy of the views, with links to every file but those
+# it replaces
+views_copy() {
+    mkdir -p "$work/$1"
+    for file in "$views"/*; do
+        ln -sf "$(realpath "$file")" "$work/$1/$(basename "$file")"
+    done
+}
+
+# Drop the parasitics of the first net in the slow SPEF with fill, which has
+# loads
+views_copy spef_cut
+rm "$work/spef_cut/hogfish_slow_fill.spef"
 awk '$1 == "*D_NET" && !cut { skip = 1; cut = 1 } !skip { print } skip && $1 == "*END" { skip = 0 }' \
-    "$views/hogfish_slow.spef" > "$work/spef_cut/hogfish_slow.spef"
+    "$views/hogfish_slow_fill.spef" > "$work/spef_cut/hogfish_slow_fill.spef"
 expect_failure spef_cut "unannotated drivers, the first" \
     python3 scripts/check_views.py sdc "$work/spef_cut" --mode func --out "$work/spef_cut_check"
+
+# Drop the same net from the slow SPEF without fill, whose annotation the
+# timer does not report
+views_copy spef_cut_nofill
+rm "$work/spef_cut_nofill/hogfish_slow_nofill.spef"
+awk '$1 == "*D_NET" && !cut { skip = 1; cut = 1 } !skip { print } skip && $1 == "*END" { skip = 0 }' \
+    "$views/hogfish_slow_nofill.spef" > "$work/spef_cut_nofill/hogfish_slow_nofill.spef"
+expect_failure spef_cut_nofill "nets in one of the slow SPEFs alone: 1" \
+    python3 scripts/check_views.py corners "$work/spef_cut_nofill"
+
+# Hand over the fast SPEF with fill in place of the one without, so that the
+# views lose the lower bound
+views_copy one_bound
+ln -sf "$(realpath "$views/hogfish_fast_fill.spef")" "$work/one_bound/hogfish_fast_nofill.spef"
+expect_failure one_bound "ps above the worse bound" \
+    python3 scripts/check_views.py fill "$work/one_bound" --mode func --corner fast --fill-timing "$fill_timing" \
+    --out "$work/one_bound_check"
+
+# Compare with a fill timing folder that has no summary
+mkdir -p "$work/no_fill_timing"
+expect_failure no_summary "summary.json: run make fill-timing first" \
+    python3 scripts/check_views.py fill "$views" --mode func --corner slow --fill-timing "$work/no_fill_timing" \
+    --out "$work/no_summary_check"
+
+# Check the integration notes without the timing figures
+expect_failure no_timing_figures "signoff-timing (not written: give its inputs)" \
+    python3 scripts/integration_tables.py "$views" --check doc/integration.rst
 
 note "$rejected rejected, $failures not"
 [ "$failures" -eq 0 ]
