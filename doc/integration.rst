@@ -58,48 +58,46 @@ alone, and the read-back checks the libraries each session read.
      - Liberty reader of the check
      - Voltage and temperature of each corner, and every delay arc fast <
        typical < slow.
-   * - ``hogfish_slow.spef``, ``hogfish_typ.spef``, ``hogfish_fast.spef``
+   * - ``hogfish_<corner>_fill.spef`` and ``hogfish_<corner>_nofill.spef``
+       for the slow, typical and fast corners
      - The timer, on the netlist
      - Every driver annotated, but for the 364 open outputs of the spare
-       cells. Slow and fast capacitance 1.12 and 0.88 times typical.
+       cells. Both files of a corner hold the same nets with the same
+       connections, and the one with fill more capacitance. Slow and fast
+       capacitance 1.12 and 0.88 times typical.
    * - ``hogfish.v``
      - The simulator, with the kit's cell and SRAM models
      - Instruction capture, IDCODE, bypass, and ``notify_ready`` within 600
        cycles of the core reset.
    * - ``hogfish_func.sdc``, ``hogfish_shift.sdc``, ``hogfish_capture.sdc``,
        ``hogfish_mbist.sdc``
-     - The timer, on the netlist with the slow SPEF
+     - The router's timer, on the netlist with both SPEFs of each corner
      - No message while the file is read (nothing unmatched), no helper
-       needed, every port constrained. The func mode is also timed at the
-       typical and fast corners.
+       needed, every port constrained. Every mode is timed at every corner,
+       with the kit's cell library and with the platform's.
+   * - The netlist and both SPEFs of each corner
+     - Sign-off's timer, library and constraints
+     - The hold slack of every endpoint in every mode and corner, against the
+       worse of the fill's two bounds from ``make fill-timing``.
    * - ``scan_chains.json``
      - The macro check
      - Chain ends on LEF pins. The chain rules are checked when the file is
        written.
 
-On the layout named above, ``make check-views`` passed all eleven
-read-backs (``build/handoff/check``). The netlist read IDCODE 32'h1485_3001
-and raised ``notify_ready`` 516 cycles after the core reset. The chip around
-the abstract routed 98 signal pins and drew onto 12 supply taps with no
-violation. The worst slacks with the hand-off SDC, netlist and SPEF were
-these:
-
-=======  ======  ==============  =============
-Mode     Corner  Setup WNS (ns)  Hold WNS (ns)
-=======  ======  ==============  =============
-func     slow    0.561           0.254
-shift    slow    2.134           0.309
-capture  slow    0.561           0.309
-mbist    slow    0.561           0.254
-func     typ     2.813           0.153
-func     fast    3.232           0.086
-=======  ======  ==============  =============
+On the layout named above, ``make check-views`` passed every read-back
+(``build/handoff/check``). The netlist read IDCODE 32'h1485_3001 and raised
+``notify_ready`` 516 cycles after the core reset. The chip around the
+abstract routed 98 signal pins and drew onto 12 supply taps with no
+violation. The worst slacks of every mode and corner are in the next
+section.
 
 The read-back was seen to reject a LEF with ``tdo`` moved by 5 um, a LEF
 without ``scan_out[7]``, a LEF closed over the whole die as release 1.0's
 was, one open over the TopMetal2 straps, an abstract whose pin opening takes
-in a neighbouring pin, an SDC naming a missing flop and a SPEF without the
-parasitics of one net (``make test-check-views``). On the abstract of
+in a neighbouring pin, an SDC naming a missing flop, a SPEF of either bound
+without the parasitics of one net, views that hand over the bound with fill
+in place of the one without, a fill timing folder without its summary, and
+these notes checked without the timing figures (``make test-check-views``). On the abstract of
 release 1.0 the chip's wires came within the obstruction's spacing at all 98
 signal pins, and the supply wires drawn onto the taps shorted the
 obstruction.
@@ -107,33 +105,114 @@ obstruction.
 Timing against sign-off
 -----------------------
 
-The read-back times the func mode at the slow corner 0.19 ns below the
-sign-off command on the same layout (0.561 against 0.756 ns), and within
-0.06 ns at the typical and fast corners. Constraints, derates, drivers,
-loads and the SPEF scaling are the same in both, so the difference lies in
-two inputs, each measured on the layout of release 1.0, where it was 0.29 ns
-(0.594 against 0.888 ns) on the same worst path in both:
+The block's metal fill floats, and sign-off's extractor leaves it out. The
+views therefore give two sets of parasitics for each corner, both extracted
+from the filled layout by sign-off's extractor and rules.
+``hogfish_<corner>_nofill.spef`` leaves the fill out, as sign-off does.
+``hogfish_<corner>_fill.spef`` counts every fill shape as a grounded wire,
+which adds more capacitance than the floating fill can (*Timing with the
+density fill*). The real fill lies between the two. Time each corner twice,
+once with each file, as two RC corners of the same library corner, and take
+the worse slack of the two at every endpoint, for setup and for hold.
 
-* The views are timed with the kit's cell library (revision 0.1.4), which
-  the block was built with, and sign-off reads the platform's copy (revision
-  0.1.3). Their delay tables agree within 0.7%, but revision 0.1.4 gives each
-  input pin a range of capacitance, whose upper end counts on setup paths
-  and lower end on hold paths. That adds about 2% load to each stage and
-  took 0.224 ns from the path at the slow corner.
-* The views' parasitics come from the router's extraction, which found 2.6%
-  more capacitance than sign-off's from the same rules. That took a further
-  0.085 ns at the slow corner and less than 5 ps at the others.
+Each bound must serve both checks, because the fill slows clock and data
+wires alike. The bound with fill mostly gives the worse setup and the one
+without it the worse hold, but at some hold endpoints the later capture clock
+outweighs the slower data, and the bound with fill is the worse there. The
+worse of the two is the safe figure at every corner, whichever checks your
+flow runs there. The
+Liberty model of each corner is written from both files in one session and
+takes, table by table, the worse of the two models: the larger setup and hold
+constraints, minimum period and pulse width, the smaller early and the larger
+late clock-to-output delays and slews. A single model thus serves setup and
+hold at every corner. Reading the file with fill as the maximum and the other
+as the minimum parasitics of one on-chip-variation analysis was tried and
+not taken. It times the late clock branches with the fill and the early ones
+without it, which charges the block more margin than either bound does, and
+it still left two outputs above the worse bound, because a port delay
+that counts from a reference pin takes that pin's early arrival from the file
+without fill (*Timing views with the density fill*).
 
-With the platform's library the views gave 0.803, 2.878 and 3.300 ns at the
-slow, typical and fast corners on the 1.0 layout, against sign-off's 0.888,
-2.875 and 3.298 ns, and 0.103 ns of hold at the fast corner against 0.098
-ns. Time your own cells and the block's model with one and the same library.
-The model holds only the paths through the ports, so the block's internal
-margin does not appear in it.
+The table below gives the worst slack of each mode and corner. *Views* is
+the hand-off views read back as you will read them, the written SDC with the
+kit's cell library (revision 0.1.4), which the block was built with, in the
+router. *Views on 0.1.3* is the same read-back with the platform's copy
+(revision 0.1.3), which sign-off reads. *Sign-off* is the sign-off command's
+figure, without fill. The last column is ``make fill-timing``'s, with the fill
+as grounded wires for setup and at the worse of the two bounds, endpoint by
+endpoint, for hold. The table is written by ``scripts/integration_tables.py``
+from the read-back and ``make fill-timing``, and ``make check-views`` holds it
+to them.
+
+.. begin generated signoff-timing
+
+Setup WNS in ns:
+
+=======  ======  =====  ==============  ========  ==============
+Mode     Corner  Views  Views on 0.1.3  Sign-off  Fill as ground
+=======  ======  =====  ==============  ========  ==============
+func     slow    0.566  0.707           0.756     0.707
+func     typ     2.764  2.822           2.872     2.822
+func     fast    3.193  3.243           3.284     3.243
+shift    slow    1.985  2.018           2.232     2.019
+shift    typ     4.430  4.453           4.576     4.454
+shift    fast    5.848  5.866           5.934     5.866
+capture  slow    0.566  0.707           0.756     0.707
+capture  typ     2.764  2.822           2.872     2.822
+capture  fast    3.193  3.243           3.284     3.243
+mbist    slow    0.566  0.707           0.756     0.707
+mbist    typ     2.764  2.822           2.872     2.822
+mbist    fast    3.193  3.243           3.284     3.243
+=======  ======  =====  ==============  ========  ==============
+
+Hold WNS in ns:
+
+=======  ======  =====  ==============  ========  ===========
+Mode     Corner  Views  Views on 0.1.3  Sign-off  Worse bound
+=======  ======  =====  ==============  ========  ===========
+func     slow    0.241  0.264           0.264     0.264
+func     typ     0.146  0.164           0.163     0.163
+func     fast    0.082  0.098           0.098     0.098
+shift    slow    0.309  0.313           0.313     0.313
+shift    typ     0.170  0.180           0.180     0.180
+shift    fast    0.085  0.103           0.103     0.103
+capture  slow    0.309  0.313           0.313     0.313
+capture  typ     0.170  0.180           0.180     0.180
+capture  fast    0.085  0.103           0.103     0.103
+mbist    slow    0.241  0.264           0.264     0.264
+mbist    typ     0.146  0.164           0.163     0.163
+mbist    fast    0.082  0.098           0.098     0.098
+=======  ======  =====  ==============  ========  ===========
+
+.. end generated signoff-timing
+
+The library explains the difference between the first two columns. Revision
+0.1.4 gives each input pin a range of capacitance, whose upper end counts on
+setup paths and lower end on hold paths, and that adds about 2% load to each
+stage. On the same library the views come within a picosecond of ``make
+fill-timing``. ``make check-views`` holds them to it endpoint by endpoint: it
+times the views' netlist and both SPEFs with sign-off's library, constraints
+and timer, so that only the parasitics can differ, and fails if any endpoint
+has more hold there than at the worse bound. Time your own cells and the
+block's model with one and the same library. The model holds only the paths
+through the ports, so the block's internal margin does not appear in it.
+
+Release 1.1's views read back 0.561 ns of setup in the func mode at the slow
+corner, and release 1.2's first views 0.542 ns. Both took their parasitics
+from the router's own extraction, of the 1.1 database and of the filled one,
+and that extraction counts a fill object only beside a wire on its own layer.
+Extracted again the same way, the 1.1 database gave 0.561 ns over 560.3 pF of
+nominal wire capacitance and the filled one 0.542 ns over 596.4 pF, on the
+same worst path, ``view_group[3]`` to ``commit_tail[4]``. The 19 ps are the
+part of the fill that the router's extraction counted, most of it on the
+clock tree. The launch clock gained 94 ps and the data path 24 ps, and the
+capture clock with its reconvergence credit 99 ps (*Timing views with the
+density fill*). The views now take sign-off's extraction, with both bounds,
+in place of the router's.
 
 The Liberty models hold the func mode. ``scan_en`` is held at 0 there and has
-no arc, so you time the shift, capture and mbist modes on the netlist with the
-SPEF and the mode's SDC. The models are written without driving cells on the
+no arc, so you time the shift, capture and mbist modes on the netlist with
+both SPEFs and the mode's SDC. The models are written without driving cells on the
 ports, so your own drivers add their delay once. ``scan_out[7]`` is launched
 on ``ring_clk`` and its arc is related to ``ring_clk``, while the SDC gives
 it the ``clk`` budget across the bounded crossing.
@@ -645,5 +724,7 @@ Limitations and open items
 * The SRAM macros are black boxes to DRC and LVS.
 * The VDD taps' lanes in the abstract are long strips of TopMetal2 open over
   the die, which follows from where the taps are.
-* The kit's extraction rules are nominal only, so the slow and fast SPEF take
+* The kit's extraction rules are nominal only, so the slow and fast SPEFs take
   the nominal capacitance times 1.12 and 0.88, as sign-off does.
+* The floating fill itself is not extracted. The two SPEFs of each corner
+  bound it, with every fill shape as a grounded wire and without the fill.
