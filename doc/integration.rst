@@ -14,7 +14,7 @@ features. Ports, protocols and registers are in *Hogfish-SHP Interface*.
 
 The pin map, supply taps, clock tables, port budgets, TAP instructions and
 fill densities below are written by ``scripts/integration_tables.py`` from the
-hand-off views of the routed layout of commit f796980. Regenerate them after
+hand-off views of the routed layout of commit aeee6e0. Regenerate them after
 every rebuild.
 
 .. end generated source
@@ -151,18 +151,18 @@ Setup WNS in ns:
 =======  ======  =====  ==============  ========  ==============
 Mode     Corner  Views  Views on 0.1.3  Sign-off  Fill as ground
 =======  ======  =====  ==============  ========  ==============
-func     slow    0.566  0.707           0.756     0.707
-func     typ     2.764  2.822           2.872     2.822
-func     fast    3.193  3.243           3.284     3.243
-shift    slow    1.985  2.018           2.232     2.019
-shift    typ     4.430  4.453           4.576     4.454
-shift    fast    5.848  5.866           5.934     5.866
-capture  slow    0.566  0.707           0.756     0.707
-capture  typ     2.764  2.822           2.872     2.822
-capture  fast    3.193  3.243           3.284     3.243
-mbist    slow    0.566  0.707           0.756     0.707
-mbist    typ     2.764  2.822           2.872     2.822
-mbist    fast    3.193  3.243           3.284     3.243
+func     slow    0.559  0.664           0.756     0.665
+func     typ     2.756  2.814           2.872     2.814
+func     fast    3.191  3.240           3.284     3.241
+shift    slow    2.025  2.058           2.232     2.059
+shift    typ     4.453  4.476           4.576     4.477
+shift    fast    5.861  5.879           5.934     5.879
+capture  slow    0.559  0.664           0.756     0.665
+capture  typ     2.756  2.814           2.872     2.814
+capture  fast    3.191  3.240           3.284     3.241
+mbist    slow    0.559  0.664           0.756     0.665
+mbist    typ     2.756  2.814           2.872     2.814
+mbist    fast    3.191  3.240           3.284     3.241
 =======  ======  =====  ==============  ========  ==============
 
 Hold WNS in ns:
@@ -173,12 +173,12 @@ Mode     Corner  Views  Views on 0.1.3  Sign-off  Worse bound
 func     slow    0.241  0.264           0.264     0.264
 func     typ     0.146  0.164           0.163     0.163
 func     fast    0.082  0.098           0.098     0.098
-shift    slow    0.309  0.313           0.313     0.313
-shift    typ     0.170  0.180           0.180     0.180
-shift    fast    0.085  0.103           0.103     0.103
+shift    slow    0.286  0.313           0.313     0.313
+shift    typ     0.175  0.180           0.180     0.180
+shift    fast    0.082  0.103           0.103     0.103
 capture  slow    0.309  0.313           0.313     0.313
-capture  typ     0.170  0.180           0.180     0.180
-capture  fast    0.085  0.103           0.103     0.103
+capture  typ     0.175  0.180           0.180     0.180
+capture  fast    0.082  0.103           0.103     0.103
 mbist    slow    0.241  0.264           0.264     0.264
 mbist    typ     0.146  0.164           0.163     0.163
 mbist    fast    0.082  0.098           0.098     0.098
@@ -426,12 +426,12 @@ edges, in percent.
 Layer      Die   W 100  E 100  S 100  N 100  W 400  E 400  S 400  N 400
 =========  ====  =====  =====  =====  =====  =====  =====  =====  =====
 Activ      37.9  36.9   36.5   39.5   38.2   37.6   37.1   39.7   38.0
-Metal1     45.7  53.7   54.7   38.5   42.4   48.3   48.4   44.5   48.2
-Metal2     38.2  51.0   51.9   44.2   45.9   44.2   40.7   39.0   41.9
-Metal3     40.3  52.5   51.9   47.8   50.0   46.3   41.5   42.4   44.5
-Metal4     45.7  50.3   55.6   48.1   48.3   50.7   47.4   48.5   49.6
-Metal5     51.2  59.5   58.9   60.3   59.3   57.7   51.7   55.9   54.8
-TopMetal1  42.9  38.4   42.1   43.9   42.2   42.8   43.0   43.9   43.1
+Metal1     45.7  53.7   54.7   38.5   42.4   48.4   48.4   44.6   48.2
+Metal2     38.1  51.2   51.9   44.2   45.9   44.4   40.3   39.2   41.7
+Metal3     39.2  52.6   51.1   47.8   50.0   46.0   39.4   42.3   43.8
+Metal4     42.6  50.3   54.1   48.1   48.3   49.6   42.5   46.9   47.5
+Metal5     47.7  59.2   57.2   60.3   59.3   56.3   47.4   54.4   52.7
+TopMetal1  43.7  38.4   42.2   43.9   41.0   42.8   44.1   43.9   43.3
 TopMetal2  41.3  41.1   38.8   33.0   31.9   41.3   40.6   40.6   40.1
 =========  ====  =====  =====  =====  =====  =====  =====  =====  =====
 
