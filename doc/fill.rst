@@ -11,7 +11,7 @@ meet the rules alone. Release 1.1 did not: its Activ, Metal1 to Metal5,
 TopMetal1 and TopMetal2 were all under their floors (*runs/density_1_1*).
 
 ``make fill`` adds the fill to the routed 1.1 layout and writes the database
-and GDS of release 1.2. The netlist, placement and routing stay as they are.
+and GDS of the release. The netlist, placement and routing stay as they are.
 
 Where the fill lives
 ====================
@@ -57,7 +57,8 @@ Each layer is filled until its share over the die lies at least 2 points
 above its floor and at least 5 points below its ceiling, and its worst window
 at least 4 points above the window floor and 10 points below the window
 ceiling. The table gives the rules and the shares of the fill stage's run on
-the 1.1 layout, from ``build/eco/fill/fill.json``.
+the 1.1 layout, from ``build/eco/fill/fill.json``. Every figure keeps these
+margins.
 
 =========== ============ ============ ============== ============== ===============
 Layer       Die rule (%) Window (%)   1.1 die (%)    Filled die (%) Filled windows
@@ -65,11 +66,11 @@ Layer       Die rule (%) Window (%)   1.1 die (%)    Filled die (%) Filled windo
 Activ       35 to 55     25 to 65     32.0           37.9           37.1 to 38.6
 GatPoly     15 or more                20.3           20.3
 Metal1      35 to 60     25 to 75     27.4           45.7           42.3 to 48.6
-Metal2      35 to 60     25 to 75     18.6           38.2           29.8 to 42.8
-Metal3      35 to 60     25 to 75     23.7           40.3           32.3 to 44.5
-Metal4      35 to 60     25 to 75     20.1           45.7           35.1 to 49.1
-Metal5      35 to 60     25 to 75     15.3           51.2           38.8 to 56.0
-TopMetal1   25 to 70                  10.4           42.9           41.1 to 43.8
+Metal2      35 to 60     25 to 75     18.6           38.1           29.8 to 42.8
+Metal3      35 to 60     25 to 75     23.7           39.2           30.1 to 43.7
+Metal4      35 to 60     25 to 75     20.1           42.6           30.8 to 47.1
+Metal5      35 to 60     25 to 75     15.3           47.7           32.0 to 53.7
+TopMetal1   25 to 70                  10.4           43.7           43.1 to 44.8
 TopMetal2   25 to 70                  10.5           41.3           40.8 to 42.5
 =========== ============ ============ ============== ============== ===============
 
@@ -143,16 +144,44 @@ At the die edge                 1.0 um inside the outline on Activ and Metal1 to
                                 (*Hogfish-SHP Integration Notes*, Fill).
 Near nets with little slack     Fill with the rules' distance next to every wire cost the worst
                                 setup path 380 ps at the slow corner, counted as grounded
-                                (*runs/fill_timing*). The nets of the worst setup path to each
-                                endpoint with less than 1.5 ns of slack at the slow corner in any
-                                mode, 1,675 of 47,000, keep fill 2.0 um off on their own layer and
-                                0.5 um off their footprint on the layers above and below. A second
-                                path to the same endpoint is not protected.
+                                (*runs/fill_timing*). Every net whose driver has less than 1.5 ns
+                                of setup slack at the slow corner in any mode keeps fill further
+                                off, clock nets included (see below).
 =============================== ===================================================================
 
-Clock nets get no keep-out of their own. With fill beside them at the rules'
-distance, the worst hold slack at the fast corner rose by 5 ps rather than
-fell (*runs/fill_timing*).
+Keep-out by slack
+=================
+
+A driver's setup slack is the worst of all paths through its net, so every
+path under 1.5 ns is covered, not only the worst path to each endpoint. The
+fill stage finds these nets in each mode in a session of its own, with the
+sign-off's extractor and timer, and fills in up to three passes:
+
+#. Every listed net keeps fill 1.0 um off on its own layer, the distance of
+   the first fill passes, and the layers are filled.
+#. The fill of the pass before is timed as grounded wires in every mode. A
+   net takes the wide keep-out when its worst path lost 0.04 ns or more and
+   the fill added 10% or more to its own wire capacitance. A net that the
+   fill takes under 1.5 ns joins the list. A net of the pass before keeps
+   its keep-out.
+#. The layers are filled again, and the next pass repeats the timing until
+   no net is widened or the third pass is done.
+
+The wide keep-out holds fill 4.0 um off on the net's own layer, 2.0 um off
+its footprint on the layers above and below, and 0.5 um off it on the layers
+two away. Metal1 and Metal2 fill keeps only 2.0 and 0.5 um from these nets,
+because Metal2's windows have the least density to spare. The keep-out stops
+at Metal5, since the top metals carry no signal. On the release layout 5,099
+nets keep 1.0 um and 809 the wide keep-out (*runs/fill_keepout*).
+
+A wire that a grounded fill shape loads is slowed in proportion to its
+driver's resistance. The clock branches behind small tree buffers and the
+ECO's small cells on long nets lose most, and the keep-out reaches them
+through the measured loss rather than by their size. With the fill counted
+as grounded, 208 setup endpoints still lose more than 0.1 ns, up to
+0.244 ns, and ``make fill-timing`` fails on them (*runs/fill_keepout*, Not
+met). Clock nets with little slack keep their distance like any other net,
+which also holds down the change of the clock latencies that hold depends on.
 
 Running the stage again
 =======================

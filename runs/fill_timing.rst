@@ -1,16 +1,19 @@
 Timing with the density fill
 ============================
 
-Release 1.2 adds density fill to the routed layout of release 1.1. Sign-off's
-extractor skips the fill objects of the database, so its timing figures do not
-count the fill. ``make fill-extract`` extracts the layout at the slow, typical
-and fast corners twice, once as sign-off does and once with the fill's
-rectangles added as grounded wires. ``make fill-timing`` times every mode with
-both at every corner, endpoint by endpoint, and fails on the setup losses and
-hold misses given under Method. The result below is from the release run of
-commit f796980 (*runs/release_1_2*, 633,512 metal rectangles), which timed
-the slow and fast corners and failed only on a negative slack. The first fill
-was timed on a working tree of commit 797bbcd.
+Release 1.2 adds density fill to the routed layout of release 1.1, and
+release 1.3 keeps it off every net with little slack. Sign-off's extractor
+skips the fill objects of the database, so its timing figures do not count
+the fill. ``make fill-extract`` extracts the layout at the slow, typical and
+fast corners twice, once as sign-off does and once with the fill's rectangles
+added as grounded wires. ``make fill-timing`` times every mode with both at
+every corner, endpoint by endpoint, and fails on the setup losses and hold
+misses given under Method. The Release 1.2 result below is from the release
+run of commit f796980 (*runs/release_1_2*, 633,512 metal rectangles), which
+timed the slow and fast corners and failed only on a negative slack. The
+per-endpoint check on that fill and the release 1.3 result come from the
+stages described here. The first fill was timed on a working tree of commit
+797bbcd.
 
 How the extractor sees fill
 ---------------------------
@@ -56,7 +59,7 @@ microns. Activ fill has no timing effect and is left out.
 ``make fill-extract`` then runs ``scripts/fill_extract.tcl`` once for each
 corner, the three side by side:
 
-#. The corner's libraries are read, the database is built from the 1.2 DEF,
+#. The corner's libraries are read, the database is built from the filled DEF,
    and the cut resistances are taken from the technology LEF.
 #. Every fill rectangle must lie inside the die and on a layer of the
    technology.
@@ -82,7 +85,7 @@ Timing
 
 ``make fill-timing`` runs ``scripts/fill_timing.tcl`` for each of the modes
 func, shift, capture and mbist at each corner, 12 sessions, four side by
-side. Each session reads the corner's libraries and the 1.2 DEF, then the
+side. Each session reads the corner's libraries and the filled DEF, then the
 lower bound's SPEF, the mode's constraints with the clocks propagated, and
 the SPEF again, as sign-off does. It takes the worst path to every endpoint
 with ``find_timing_paths``, one path an endpoint and as many paths a group as
@@ -203,8 +206,8 @@ mbist and 1 in shift, 1,675 nets), and keeps fill 2.0 um off their wires on
 their own layer and 0.5 um off their footprint on the layers above and below.
 The densities fell by at most 0.9 points (Metal2, 39.1 to 38.2%).
 
-Result
-------
+Release 1.2 result
+------------------
 
 With the keep-out, the fill adds 56.3 pF to 612.2 pF at the slow corner
 (9.20%) and 44.2 pF to 481.0 pF at the fast one. Worst slack, in ns:
@@ -366,6 +369,61 @@ shift at the slow corner stopped on ``due_read[12]``, whose worst path read
 that no path reaches reads ``INF``, which Tcl takes for a number, and the
 first version of the check counted 39 such pins in func (the SRAMs' BIST
 clock and enable pins among them).
+
+Release 1.3 result
+------------------
+
+Release 1.3 keeps fill off every net whose driver has less than 1.5 ns of
+setup slack, in up to three passes, and widens the keep-out where the fill
+still costs slack (*runs/fill_keepout*). ``make fill-extract`` and ``make
+fill-timing`` on its fill gave, with 587,657 metal rectangles::
+
+    Fill extract: slow: wire capacitance 612.2 pF without fill, 661.0 pF with fill, +48.8 pF (+7.97%) over 47349 nets
+    Fill extract: typ: wire capacitance 546.6 pF without fill, 590.2 pF with fill, +43.6 pF (+7.97%) over 47349 nets
+    Fill extract: fast: wire capacitance 481.0 pF without fill, 519.4 pF with fill, +38.4 pF (+7.97%) over 47349 nets
+
+Worst slack in ns, hold at the worse of the two bounds endpoint by endpoint,
+and the hold endpoints that are worse with the fill:
+
+======= ====== ============= ========= ============ ========= =========== ==========
+Mode    Corner Setup without With fill Hold without With fill Worse bound Worse with
+                                                                          fill
+======= ====== ============= ========= ============ ========= =========== ==========
+func    slow   0.7564        0.6646    0.2636       0.3141    0.2636      494
+func    typ    2.8724        2.8142    0.1631       0.1804    0.1631      520
+func    fast   3.2838        3.2407    0.0980       0.1031    0.0980      548
+shift   slow   2.2323        2.0589    0.3131       0.3141    0.3131      601
+shift   typ    4.5757        4.4771    0.1798       0.1804    0.1798      616
+shift   fast   5.9335        5.8789    0.1028       0.1031    0.1028      580
+capture slow   0.7564        0.6646    0.3131       0.3141    0.3131      486
+capture typ    2.8724        2.8142    0.1798       0.1804    0.1798      513
+capture fast   3.2838        3.2407    0.1028       0.1031    0.1028      542
+mbist   slow   0.7564        0.6646    0.2636       0.3141    0.2636      494
+mbist   typ    2.8724        2.8142    0.1631       0.1804    0.1631      520
+mbist   fast   3.2838        3.2407    0.0980       0.1031    0.0980      548
+======= ====== ============= ========= ============ ========= =========== ==========
+
+Func and mbist time 15,607 hold endpoints, shift 17,651 and capture 11,745.
+Every setup slack with fill and every worse-bound hold slack is positive. The
+worst hold endpoints are worse without the fill, so the worse bound equals
+sign-off's figure in every mode and corner. Of the endpoints that are worse
+with the fill, the worst at the fast corner has 0.1033 ns, the credit
+updater's ``notice_capped[10]`` to ``decision_refill[7]`` scan path, 3 ps
+below its 0.1064 ns without fill.
+
+The setup check fails. In func, capture and mbist, 208 endpoints under 1.5 ns
+lose more than 0.1 ns at the slow corner::
+
+    Fill timing:   loses 0.2438 ns in func/capture/mbist, u_engine.u_ring_ops.commit_same$_DFF_P_/Q (without fill u_engine.u_ring_ops.forward_next_b$_DFF_P_/Q) to u_engine.u_wheel.active[13]$_DFFE_PN0P_/D, 1.2741 ns without fill, 1.0303 ns with fill
+    Fill timing:   loses 0.2070 ns in func/capture/mbist, u_engine.u_config.target[2]$_DFFE_PP_/Q to u_engine.u_config.cfg_rdata[10]$_DFFE_PN0P_/D, 1.5005 ns without fill, 1.2935 ns with fill
+    Fill timing: FAIL (func slow: 208 setup endpoints under 1.5 ns lose more than 0.1 ns, up to 0.2438 ns at u_engine.u_wheel.active[13]$_DFFE_PN0P_/D)
+
+Against the 1.2 fill, the largest loss falls from 0.593 to 0.244 ns and the
+endpoints over 0.1 ns from 385 to 208. The worst setup slack with fill falls
+from 0.708 to 0.665 ns, because the worst path, ``view_group[3]`` to
+``commit_tail[4]``, now keeps 1.0 um rather than 2.0 um on its own layer. The
+attempts and why none met the limit are in *runs/fill_keepout*. The limit
+stays pending with 0.244 ns.
 
 Not checked
 -----------

@@ -71,3 +71,8 @@ fill-timing-12,release 1.2 (25bc83d),timing with grounded fill from the release 
 release-12,release 1.2 (25bc83d),make signoff from a fresh clone and the release bars,44,35032,0.756,0.00,0.098,,0,745718,0.657,release_1_2.rst
 wiring-1,release 1.2 (working tree of 796eb6d),wiring comparison of the routed and filled databases,,,,,,,,,,wiring.rst
 fill-timing-12e,release 1.2 (25bc83d),per-endpoint timing with grounded fill at three corners (385 endpoints lose over 0.1 ns),44,35032,0.708,0.00,0.098,,,745718,0.657,fill_timing.rst
+keepout-a,release 1.1 layout (working tree before d6ccf67),fill plan with every net under 1.5 ns at 2.0 and 0.5 um; func timed with grounded fill (largest loss 0.269 ns; Metal2 window 28.7%),44,35032,0.710,0.00,,,,745718,0.657,fill_keepout.rst
+keepout-b,release 1.1 layout (working tree before d6ccf67),fill plan with nets of 30 fF or more wide; func timed with grounded fill (largest loss 0.200 ns; Metal2 window 26.4%),44,35032,0.750,0.00,,,,745718,0.657,fill_keepout.rst
+keepout-c,release 1.1 layout (f75f283),make fill: every net of a path losing 0.04 ns widened (largest loss 0.173 ns; Metal2 window 23.4%),44,35032,0.718,0.00,,,,745718,0.657,fill_keepout.rst
+keepout-d,release 1.1 layout (working tree of f75f283),make fill and fill-timing: nets grown 10% widened (largest loss 0.268 ns; Metal2 window 28.4%),44,35032,0.661,0.00,0.098,,,745718,0.657,fill_keepout.rst
+keepout-13,release 1.1 layout (aeee6e0),make fill and fill-timing: widened nets kept (largest loss 0.244 ns; Metal2 window 29.8%),44,35032,0.665,0.00,0.098,,,745718,0.657,fill_keepout.rst
