@@ -122,8 +122,26 @@ keep-out from 809. ``make fill`` printed::
     Fill: pass 3: Metal2: 107737 shapes (passes 10778+9019+7682+47422+32836), density 18.6% to 38.1%, windows 29.8 to 42.8%, 139 s
     Wiring: PASS (47349 signal nets, 2 special nets, 901058 shapes identical)
 
-Every density keeps the plan's margins (*Hogfish-SHP Density Fill*,
-Targets). ``make fill-timing`` then fails, because 208 setup endpoints under
+Each layer's share over the die and in its worst window, in percent, for the
+first pass (1.0 um from every listed net), the release fill and the fill of
+release 1.2. Activ, GatPoly and TopMetal2 do not change:
+
+=========  ============  ============  ============  ==============
+Layer      Pass 1        Release 1.3   Release 1.2   Plan's margin
+=========  ============  ============  ============  ==============
+Metal1     45.9, 42.7    45.7, 42.3    45.7, 42.3    37.0, 29.0
+Metal2     38.8, 31.3    38.1, 29.8    38.2, 29.8    37.0, 29.0
+Metal3     40.6, 32.8    39.2, 30.1    40.3, 32.3    37.0, 29.0
+Metal4     46.5, 37.3    42.6, 30.8    45.7, 35.1    37.0, 29.0
+Metal5     51.3, 39.3    47.7, 32.0    51.2, 38.8    37.0, 29.0
+TopMetal1  43.7          43.7          42.9          27.0
+=========  ============  ============  ============  ==============
+
+Against the first pass, the wide keep-out of 809 nets costs Metal4 3.9 points
+over the die and 6.5 in its worst window, Metal5 3.6 and 7.3, Metal3 1.4 and
+2.7, and Metal2 0.7 and 1.5. Every density keeps the plan's margins
+(*Hogfish-SHP Density Fill*, Targets), and Metal2 and Metal3 have the least
+left, 0.8 and 1.1 points in their worst windows. ``make fill-timing`` then fails, because 208 setup endpoints under
 1.5 ns in func, capture and mbist lose more than 0.1 ns::
 
     Fill timing:   loses 0.2438 ns in func/capture/mbist, u_engine.u_ring_ops.commit_same$_DFF_P_/Q (without fill u_engine.u_ring_ops.forward_next_b$_DFF_P_/Q) to u_engine.u_wheel.active[13]$_DFFE_PN0P_/D, 1.2741 ns without fill, 1.0303 ns with fill
