@@ -1,70 +1,62 @@
 =======================
-Hogfish-SHP Release 1.2
+Hogfish-SHP Release 1.3
 =======================
 
-Release 1.2 of Hogfish-SHP is commit 25bc83d. It is the routed layout of
-release 1.1 (commit f263d37) with density fill added, so that the block meets
-the kit's density rules by itself. It is the rate-grouped shaping eligibility
-engine as one flat hard block in IHP SG13G2, 1,880.16 x 1,632.96 um, at
-120 MHz, with ten SRAM macros, eight scan chains, memory BIST and an IEEE
-1149.1 TAP. The netlist, the outline, pins, supply taps, macros, clock tree,
-placement and every wire of release 1.1 are unchanged. The release notes of
-1.1 and 1.0 are this document as it stands at commits f263d37 and e3f9e33.
+Release 1.3 of Hogfish-SHP is commit 9b7bd51. It is the routed layout of
+release 1.1 (commit f263d37) with density fill, made again so that the fill
+keeps off every net with little setup slack, and with hand-off views that
+count the fill. It is the rate-grouped shaping eligibility engine as one flat
+hard block in IHP SG13G2, 1,880.16 x 1,632.96 um, at 120 MHz, with ten SRAM
+macros, eight scan chains, memory BIST and an IEEE 1149.1 TAP. The netlist,
+the outline, pins, supply taps, macros, clock tree, placement and every wire
+of release 1.1 are unchanged. Release 1.3 is not signed off, because the fill
+still costs some setup endpoints more than the 0.1 ns that ``make
+fill-timing`` allows (Open items). The release notes of 1.2, 1.1 and 1.0 are
+this document as it stands at commits 4a682d2, f263d37 and e3f9e33.
 
-Changes from release 1.1
+Changes from release 1.2
 ========================
 
-Density fill
-------------
+Keep-out on every net with little slack
+---------------------------------------
 
-The abstract obstructs every layer over the whole die but the openings at the
-pins and taps, so the chip's fill cannot enter the block's area, and the
-block must meet the density rules alone. Release 1.1 had no fill, and the
-kit's density rules, run on its GDS for the first time, failed twelve rules:
-the die density of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2, and the
-800 x 800 um windows of Metal2 to Metal5 (*runs/density_1_1.rst*).
+Release 1.2 kept fill off the nets of the worst path to each endpoint alone.
+The fill stage now takes every net whose driver has less than 1.5 ns of setup
+slack at the slow corner in any mode, each mode timed in a session of its
+own, clock nets included. It fills in up to three passes. After each pass it
+times that fill as grounded wires and widens the keep-out of a net whose path
+lost 0.04 ns or more where the fill added 10% or more to the net itself. On
+the release layout 5,099 nets keep 1.0 um and 809 keep 4.0 um on their own
+layer, 2.0 um beyond their footprint on the layers beside it and 0.5 um two
+layers away (2.0 and 0.5 um on Metal1 and Metal2). Every layer keeps the fill
+plan's margins (*Hogfish-SHP Density Fill*, Keep-out by slack;
+*runs/fill_keepout.rst*).
 
-``make fill`` adds fill to the routed 1.1 layout. Metal fill goes into the
-database as fill objects, and the GDS is streamed from that database. Activ
-fill, which has no layer in the technology LEF, goes into the GDS alone. The
-fill keeps out of the macros, off the cells (Activ), out of the openings of
-the abstract and the taps' lanes, 1.0 um from the die edge (2.0 um on the top
-metals), and 2.0 um from the wires of nets with less than 1.5 ns of setup
-slack. The stage removes the old fill first, so it runs again on a database
-that a later change has edited. The plan, the targets and each layer's share
-are in *Hogfish-SHP Density Fill*, and the stage's development in
-*runs/fill.rst*.
+The fill stage also compares every net's wires, vias and supply boxes in the
+filled database with the routed database of 1.1, and stops on any
+difference. All 901,058 shapes are identical (*runs/wiring.rst*).
 
-Sign-off now runs the density rules (``decks.density = true``), and its
-frozen check holds the filled database to the routed database of 1.1.
+Timing at every corner
+----------------------
 
-Timing with the fill
---------------------
+``make fill-extract`` extracts the filled layout at the slow, typical and fast
+corners, with the fill as grounded wires and without it. ``make fill-timing``
+times all four modes at the three corners with both, endpoint by endpoint. It
+fails when an endpoint under 1.5 ns of setup slack at the slow corner loses
+more than 0.1 ns to the fill, and on any negative slack. Hold takes at each
+endpoint the worse of the two bounds (*runs/fill_timing.rst*).
 
-The sign-off's extractor does not see fill objects, so ``make fill-timing``
-times every mode at the slow and fast corners again with the fill added as
-grounded wires, an upper bound on what the floating fill adds. It is part of
-``make signoff`` and fails on any negative slack. The fill costs the worst
-setup path 49 ps at the slow corner and raises the worst hold slack by 5 ps
-(*runs/fill_timing.rst*).
+Views that count the fill
+-------------------------
 
-Hand-off
---------
-
-The views' GDS is the filled one, and the views carry the stage's density
-report (``fill.json``). The integration notes say on which layers and
-datatypes the block's fill lies, what keep-out the chip's fill keeps from the
-outline, and the block's density in bands along each edge (*Hogfish-SHP
-Integration Notes*, Fill). *Hogfish-SHP Spare Cells* says how a metal-only fix
-treats the fill.
-
-Records
--------
-
-Releases are named by their commits in every document, since a clone does
-not carry tags. *runs/eco.rst* was completed, and the ECO stage's check that
-a reused base net matches the new netlist is now seen to fail on a bad input
-in ``make test-eco``.
+Each corner's views hand over the SPEF with the fill counted as grounded and
+the SPEF without it, taken from the fill stage's extraction, which is
+sign-off's. You time each corner with both and take the worse slack at every
+endpoint. The Liberty model of each corner keeps, table by table, the worse of
+the models of the two bounds. ``make check-views`` times all four modes at the
+three corners and holds every endpoint's hold to the worse bound of ``make
+fill-timing`` (*Hogfish-SHP Integration Notes*, Timing against sign-off;
+*runs/views_fill.rst*).
 
 Sign-off
 ========
@@ -72,8 +64,9 @@ Sign-off
 From a fresh clone of the released commit with an empty ``build/``,
 ``make signoff`` rebuilt release 1.0 from synthesis to GDS, applied the 1.1
 ECO, filled the layout, wrote and read back the hand-off views, and ran the
-sign-off command and every check of the project's own. The runs and their
-figures are recorded in *runs/release_1_2.rst*.
+sign-off command and every check of the project's own. The release bars ran
+on a build of the same layout. The runs and their figures are recorded in
+*runs/release_1_3.rst*.
 
 =======================================  =====================================
 Check                                    Result
@@ -82,10 +75,14 @@ Sign-off command with density rules      SIGNOFF PASS, 32 checks
 Sign-off command, release bars           SIGNOFF PASS, 32 checks
 Frozen against the 1.1 layout            15 of 15 items, 0 cells added,
                                          removed, resized or moved
+Wiring against the 1.1 database          901,058 shapes identical
 Density rules                            0 markers, lowest die share 37.9%
                                          (Activ), lowest window 29.8%
                                          (Metal2)
-Timing with grounded fill                setup +0.708 ns, hold +0.103 ns
+Timing with the fill, three corners      setup +0.665 ns, hold +0.098 ns at
+                                         the worse bound
+Setup lost to the fill                   up to 0.244 ns, limit 0.1 ns
+                                         (fails, pending)
 Start-up runs on the netlist             12 of 12, 5 of 5
 Scan shift through all eight chains      pass, 23,623 bits
 MBIST started through the TAP            pass, status 0x001
@@ -93,7 +90,7 @@ Reset from X, RTL and netlist            pass
 Idle power ratio                         11.2%, limit 15%
 Supply current density                   13.2% of the limit, budget 70%
 Floorplan rules                          pass
-Hand-off views read back                 11 of 11, 98 pins and 12 taps
+Hand-off views read back                 41 of 41, 98 pins and 12 taps
                                          reached on the filled abstract
 CI (``.ci/run``)                         7 passed, 0 failed
 =======================================  =====================================
@@ -106,27 +103,28 @@ The views are built from the filled database by ``make views`` into
 kept in the repository. *Hogfish-SHP Integration Notes* says which tool read
 each view back and what was compared.
 
-=============================  ==============================================
-File                           Contents
-=============================  ==============================================
-``hogfish.gds``                Layout, cells, macros and density fill merged
-``hogfish.lef``                Abstract with pins, supply taps, and the
-                               obstruction opened around each of them
-``hogfish_slow.lib``,          Timing models of the func mode at the slow,
-``hogfish_typ.lib``,           typical and fast corners, each written in a
-``hogfish_fast.lib``           session of its own
-``hogfish_slow.spef``,         Parasitics at the three corners, without the
-``hogfish_typ.spef``,          fill
-``hogfish_fast.spef``
-``hogfish.v``                  Final netlist with scan and spare cells
-``hogfish_func.sdc``,          Constraints of each mode with every value
-``hogfish_shift.sdc``,         resolved
+===============================  ==============================================
+File                             Contents
+===============================  ==============================================
+``hogfish.gds``                  Layout, cells, macros and density fill merged
+``hogfish.lef``                  Abstract with pins, supply taps, and the
+                                 obstruction opened around each of them
+``hogfish_slow.lib``,            Timing models of the func mode at the slow,
+``hogfish_typ.lib``,             typical and fast corners, each written in a
+``hogfish_fast.lib``             session of its own, at the worse of the two
+                                 fill bounds table by table
+``hogfish_CORNER_fill.spef``     Parasitics at each corner with the fill
+                                 counted as grounded wires
+``hogfish_CORNER_nofill.spef``   Parasitics at each corner without the fill
+``hogfish.v``                    Final netlist with scan and spare cells
+``hogfish_func.sdc``,            Constraints of each mode with every value
+``hogfish_shift.sdc``,           resolved
 ``hogfish_capture.sdc``,
 ``hogfish_mbist.sdc``
-``scan_chains.json``           Scan chain definitions in shift order
-``fill.json``                  Share of each layer over the die and its
-                               windows
-=============================  ==============================================
+``scan_chains.json``             Scan chain definitions in shift order
+``fill.json``                    Share of each layer over the die and its
+                                 windows
+===============================  ==============================================
 
 The TAP instruction table, the pin map, the port budgets of every mode, the
 clock tables, the fill and the spare cells are in *Hogfish-SHP Integration
@@ -135,10 +133,21 @@ Notes*.
 Open items
 ==========
 
-* The timing with fill is an upper bound that counts every fill shape as
-  grounded. The floating fill itself is not extracted, and the typical corner
-  is not timed with it. The parasitics and timing models of the views do not
-  count the fill.
+* With the fill counted as grounded, 208 setup endpoints under 1.5 ns lose
+  more than 0.1 ns at the slow corner, up to 0.244 ns from ``commit_same`` to
+  the wheel's ``active[13]``. ``make fill-timing`` fails on them and the item
+  stands in ``signoff/pending``. Keep-outs by slack, by size and by measured
+  loss were tried, and wider ones break the Metal2 window margin of the fill
+  plan (*runs/fill_keepout.rst*).
+* The timing with fill is bounded by the fill as grounded wires and by no
+  fill. The floating fill itself is not extracted.
+* The sign-off's frozen check counts one net routed again and names none.
+  The fill stage's comparison of the two databases finds every wire
+  identical.
+* The sign-off's ``rtl`` check rests 60 compare points, the credit updater's
+  partial products, on random simulation. ``make eco-equiv`` proves the
+  netlist equal to the RTL at the outputs and macro pins, not register by
+  register.
 * Activ is 2.9 points above its density floor. More Activ fill would have to
   go into the cell rows, which only a different placement of filler cells
   could give.

@@ -76,3 +76,5 @@ keepout-b,release 1.1 layout (working tree before d6ccf67),fill plan with nets o
 keepout-c,release 1.1 layout (f75f283),make fill: every net of a path losing 0.04 ns widened (largest loss 0.173 ns; Metal2 window 23.4%),44,35032,0.718,0.00,,,,745718,0.657,fill_keepout.rst
 keepout-d,release 1.1 layout (working tree of f75f283),make fill and fill-timing: nets grown 10% widened (largest loss 0.268 ns; Metal2 window 28.4%),44,35032,0.661,0.00,0.098,,,745718,0.657,fill_keepout.rst
 keepout-13,release 1.1 layout (aeee6e0),make fill and fill-timing: widened nets kept (largest loss 0.244 ns; Metal2 window 29.8%),44,35032,0.665,0.00,0.098,,,745718,0.657,fill_keepout.rst
+release-13w,release 1.3 candidate (aeee6e0),make signoff on the working build (fill-timing fails its loss limit; integration tables stale),44,35032,0.756,0.00,0.098,,0,745718,0.657,release_1_3.rst
+release-13,release 1.3 (9b7bd51),make signoff from a fresh clone and the release bars (fill-timing fails its loss limit),44,35032,0.756,0.00,0.098,,0,745718,0.657,release_1_3.rst

@@ -14,34 +14,37 @@ on its own clock.
 ![Routed layout](doc/images/hogfish_layout.png)
 
 The picture is the layout of release 1.1, built by `make eco-final` and drawn
-by `make layout-picture`. Release 1.2 adds only the density fill, which the
-picture leaves out. The notification FIFO, the ring and TAP pins and two
+by `make layout-picture`. Releases 1.2 and 1.3 add only the density fill,
+which the picture leaves out. The notification FIFO, the ring and TAP pins and two
 link macros sit on the north edge, the backlog, profile, link and descriptor
 macros form the spine, and the credit, timestamp and eligible FIFO macros sit
 on the south edge.
 
-**Status.** Release 1.2 is commit 25bc83d. It is the routed layout of release
-1.1 (commit f263d37) with density fill added, so that the block meets the
-kit's density rules by itself (doc/fill.rst). Release 1.1 is a functional ECO
-on the routed layout of release 1.0 (commit e3f9e33). It makes the start-up
-defined from unknown or random register and memory contents, adds 364 spare
-cells, and opens the abstract at every pin and supply tap. The 1.0 RTL and
-flow stay as they were, so `make final` rebuilds the 1.0 database, the ECO's
-RTL and test changes are patches in `eco/` that `make eco-sources` applies to
-a copy, and `make fill` fills the ECO's routed database. The sign-off command
-runs the density rules and holds the filled layout to the routed layout of
-1.1 with its frozen check. From a fresh clone of commit 25bc83d with an empty
-`build/`, `make signoff` rebuilt the three layouts and the views and ended in
-SIGNOFF PASS (32 checks passed, the frozen check and the density rules among
-them), and every check of the project's own passed. `signoff run
-signoff/hogfish.toml --release` then ended in SIGNOFF PASS on the same build
-([runs/release_1_2.rst](runs/release_1_2.rst)). Later commits change
+**Status.** Release 1.3 is commit 9b7bd51, and it is not signed off. It is
+the routed layout of release 1.1 (commit f263d37) with its density fill made
+again so that fill keeps off every net with little setup slack, and with
+hand-off views that count the fill (doc/fill.rst, doc/integration.rst).
+Release 1.2 (commit 25bc83d) was the first fill, and it was signed off.
+Release 1.1 is a functional ECO on the routed layout of release 1.0 (commit
+e3f9e33). It makes the start-up defined from unknown or random register and
+memory contents, adds 364 spare cells, and opens the abstract at every pin and
+supply tap. The 1.0 RTL and flow stay as they were, so `make final` rebuilds
+the 1.0 database, the ECO's RTL and test changes are patches in `eco/` that
+`make eco-sources` applies to a copy, and `make fill` fills the ECO's routed
+database. From a fresh clone of commit 9b7bd51 with an empty `build/`, `make
+signoff` rebuilt the three layouts and the views and ended in SIGNOFF PASS
+(32 checks passed, the frozen check and the density rules among them), and 7
+of the 8 checks of the project's own passed. `make fill-timing` failed on its
+limit of 0.1 ns of setup lost to the fill, which stands in `signoff/pending`
+(Open items). `signoff run signoff/hogfish.toml --release` ended in SIGNOFF
+PASS on a build of the same layout
+([runs/release_1_3.rst](runs/release_1_3.rst)). Later commits change
 documents only.
 
 ## Targets and results
 
-All figures come from the release run of 1.2 on commit 25bc83d
-(runs/release_1_2.rst): the sign-off command's report, or the project's own
+All figures come from the release run of 1.3 on commit 9b7bd51
+(runs/release_1_3.rst): the sign-off command's report, or the project's own
 checks on the same layout. The density shares are the fill stage's own
 report, and the sign-off's density rules are the verdict.
 
@@ -53,17 +56,19 @@ report, and the sign-off's density rules are the verdict.
 | Group due to ID in the output register, measured whole | at most 14 cycles | 13 | bench `latency` |
 | Setup at 8.333 ns, slow corner, 0.25 ns uncertainty, 5% derates | no negative slack | +0.756 ns (worst of four modes; 1.0: +0.888 ns) | sign-off `slack` |
 | Hold, 0.05 ns uncertainty, both corners | no negative slack | +0.098 ns | sign-off `slack` |
-| Setup and hold with the fill counted as grounded wires, every mode, both corners | no negative slack | +0.708 ns and +0.103 ns | `make fill-timing` |
+| Setup with the fill counted as grounded wires, hold at the worse of that and no fill, endpoint by endpoint, every mode, slow, typical and fast corners | no negative slack | +0.665 ns and +0.098 ns | `make fill-timing` |
+| Setup lost to the fill counted as grounded, every endpoint under 1.5 ns, slow corner | at most 0.1 ns | **0.244 ns**, 208 endpoints over 0.1 ns (pending) | `make fill-timing` |
 | Static IR drop at the workload's power | at most 1.6% per rail | 0.43% (5.1 mV) | sign-off `ir` |
 | Idle standard-cell power over full load | at most 15% | 11.2% (3.83 of 34.14 mW) | `make power-ratio` |
 | Supply current density at 1.25 times the workload | under 70% of the LEF limit | 13.2% (TopVia1) | `make current-density` |
 | Die area (outline frozen with the RTL) | at most 3,071,000 um2 | 3,070,226 um2 | sign-off `goals` |
 | Fill against the 1.1 layout: ports, netlist, logic, clock tree, placement, base layers, pins, pin order, outline, Via1 to TopVia2 | unchanged | 15 of 15 items, 0 cells added, removed, resized or moved | sign-off `frozen` |
+| Fill against the 1.1 routed database: every net's wires, vias and supply boxes | unchanged | 901,058 shapes of 47,351 nets identical | `make fill` |
 | DRC with the density rules, LVS, router violations, antennas | none | 0, clean, 0, 0 | sign-off `drc`, `lvs`, `routing`, `antenna` |
 | Activ density (AFil.g, g2, g3) | 35 to 55% of the die, 25 to 65% of each 800 um window; plan: 2 points inside the die floor, 4 inside the window floor | 37.9%, windows 37.1 to 38.6% | sign-off `drc`, fill stage |
 | GatPoly density (GFil.g) | at least 15% | 20.3%, no fill | sign-off `drc` |
-| Metal1 to Metal5 density (Mn.j, Mn.k, MnFil.h, MnFil.k) | 35 to 60% of the die, 25 to 75% of each window; plan as for Activ, and 5 and 10 points inside the ceilings | die 38.2% (Metal2) to 51.2% (Metal5), windows 29.8% (Metal2) to 56.0% (Metal5) | sign-off `drc`, fill stage |
-| TopMetal1 and TopMetal2 density (TM1.c, d, TM2.c, d) | 25 to 70% of the die | 42.9% and 41.3% | sign-off `drc`, fill stage |
+| Metal1 to Metal5 density (Mn.j, Mn.k, MnFil.h, MnFil.k) | 35 to 60% of the die, 25 to 75% of each window; plan as for Activ, and 5 and 10 points inside the ceilings | die 38.1% (Metal2) to 47.7% (Metal5), windows 29.8% (Metal2) to 53.7% (Metal5) | sign-off `drc`, fill stage |
+| TopMetal1 and TopMetal2 density (TM1.c, d, TM2.c, d) | 25 to 70% of the die | 43.7% and 41.3% | sign-off `drc`, fill stage |
 | Slits in wide metal (Slt.i) | no plate wider than 35 um without slits | none wider than 35 um | sign-off `drc` |
 | Synthesized cells | at most 64,000 | 35,032 | sign-off `size` |
 | Lines and branches covered | at least 90% | 99.53% and 99.43% | sign-off `coverage` |
@@ -74,7 +79,8 @@ report, and the sign-off's density rules are the verdict.
 | MBIST started through the TAP | done, no fail | status 0x001 | `make test-dft` |
 | No control output unknown after reset | none | pass on RTL and netlist | `make test-dft` |
 | Floorplan rules | the plan's | pass | `make check-layout-floorplan` |
-| Hand-off views read back, a chip routed onto the filled block's abstract | no mismatch, no violation | 11 of 11, 98 pins and 12 taps reached | `make check-views` |
+| Hand-off views read back, a chip routed onto the filled block's abstract | no mismatch, no violation | 41 of 41, 98 pins and 12 taps reached | `make check-views` |
+| Views' hold, every endpoint, mode and corner, against the worse fill bound | no margin beyond it | none beyond it | `make check-views` |
 
 Other figures of the run: clock skew 0.22 ns and insertion 2.07 ns at the slow
 corner, 60.4 mW in the workload (14.0 mW of it in the macros), 65.7% of the
@@ -85,16 +91,20 @@ core filled after routing, 3.36 m of signal wire.
 - The setup margin at the slow corner is 0.132 ns below release 1.0's. The
   worst path runs through base cells from `view_group[3]` to `commit_tail[4]`,
   whose net gained an isolating buffer and was routed again in the ECO
-  (runs/eco.rst). The fill takes at most another 49 ps from it.
-- The sign-off's extractor does not see the fill, and the views' parasitics
-  and timing models do not count it. `make fill-timing` counts every fill
-  shape as a grounded wire, which bounds the effect of the floating fill from
-  above. The floating fill itself is not extracted, and the typical corner is
-  not timed with the fill (runs/fill_timing.rst).
-- Fill keeps its distance only from the nets of the worst path to each
-  endpoint with less than 1.5 ns of setup slack. A path that ties with it is
-  not protected, and the second worst path, from `commit_same` to the wheel's
-  `head[15][3]`, falls from 1.136 to 0.741 ns with the fill counted.
+  (runs/eco.rst). The fill, counted as grounded, takes at most another 92 ps
+  from it.
+- With the fill counted as grounded, 208 setup endpoints under 1.5 ns lose
+  more than 0.1 ns at the slow corner, up to 0.244 ns on the path from
+  `commit_same` to the wheel's `active[13]`, so `make fill-timing` fails and
+  the release is not signed off (signoff/pending). The keep-out was tried by
+  slack, by size and by measured loss, and any wider keep-out breaks the
+  fill plan's Metal2 window margin (runs/fill_keepout.rst). Release 1.2's fill
+  lost up to 0.593 ns at 385 such endpoints, and 0.708 ns stayed on the worst
+  path, against 0.665 ns now.
+- The sign-off's extractor does not see the fill. `make fill-timing` and the
+  views bound it, with every fill shape as a grounded wire and with none, and
+  take the worse of the two at each endpoint. The floating fill itself is not
+  extracted.
 - Activ is 2.9 points above its density floor, because fill may not cover the
   cells of the rows. The sign-off's density rules report only windows that
   break a rule, so the window margins are the fill stage's own figures.
@@ -114,10 +124,25 @@ core filled after routing, 3.36 m of signal wire.
 - The start-up order relies on reading `SHAPE` back. A status bit for moves
   still pending was built and removed, because no read at the pins could find
   it set.
-- The timing views read 0.19 ns less setup margin than the sign-off command
-  at the slow corner, because they use the kit's cell library with its pin
-  capacitance ranges and the router's extraction (doc/integration.rst,
-  Timing against sign-off).
+- The timing views, read back with the kit's cell library, give 0.559 ns of
+  setup in the func mode at the slow corner, against 0.664 ns with the
+  platform's copy that sign-off reads, because the kit's revision counts a
+  range of pin capacitance (doc/integration.rst, Timing against sign-off).
+- The sign-off's `rtl` check passes with the note "not a full proof: 60 of
+  20294 compare points rest on 20000 random cycles". The 60 points are the
+  credit updater's two partial-product registers of the refill multiply,
+  `u_engine.u_credit.partial_low` and `partial_high` (30 bits each), the
+  elapsed time times the low and the high half of the rate increment. The
+  project's own equivalence, `make eco-equiv`, proves the 1.1 routed netlist
+  equal to the changed RTL (EQUIVALENT, 2,573 compare points at the outputs
+  and macro pins, run on the build of commit 9b7bd51,
+  runs/release_1_3.rst). It leaves the registers unpaired, so it covers these
+  products through the credit that they reach at the macro pins, not register
+  by register. Paired register by register, the checker stopped undecided on
+  registers that synthesis had copied (exit 2).
+- The sign-off's frozen check reports one net routed again by the fill and
+  names none. The fill stage's own comparison of the two databases finds
+  every wire, via and supply box identical (runs/wiring.rst).
 - The one-group ring-operation rate of 249.3 per 1,000 cycles is what the
   `one_group` run offers (one packet every 8 cycles). One ring operation per
   slot, 333 per 1,000 cycles, is the design's limit, and the decision margin at
@@ -163,11 +188,14 @@ checkout e3f9e33` for release 1.0.
 | `make eco-sources` | The ECO's copy of the RTL and testbench in `build/eco/src`, from `rtl/`, `tb/` and the patches in `eco/` |
 | `make eco-final` | Release 1.1: synthesis of the ECO's RTL, the changed cones, the ECO on the routed 1.0 database with the spare cells, final DEF, netlist and GDS |
 | `make eco-frozen` | Release 1.1's frozen section, against the 1.0 database, from the cells that the ECO removed (written to `build/eco/route/frozen_1_1.toml`) |
-| `make fill` | Release 1.2: density fill on the ECO's routed database, the filled database, DEF and GDS in `build/eco/fill`, and each layer's share in `fill.json`. Stops if any net's wiring differs from the routed database's |
+| `make fill` | Density fill on the ECO's routed database in up to three passes, each keeping fill further off the nets that the last fill slowed; the filled database, DEF and GDS in `build/eco/fill`, and each layer's share in `fill.json`. Stops if any net's wiring differs from the routed database's |
 | `make test-wiring` | The fill stage's wiring comparison on the filled database written back unchanged and with one signal segment and one supply stripe moved, each of which it must name |
-| `make fill-timing` | Every mode at the slow and fast corners with the fill added as grounded wires, against the sign-off's figures without it |
-| `make views` | Hand-off views of the filled layout in `build/eco/views`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC of every mode, scan chain definitions, fill shares |
-| `make check-views` | Reads every view back as chip integration would, and routes a chip onto the abstract (doc/integration.rst) |
+| `make fill-extract` | Parasitics of the filled layout at the slow, typical and fast corners, with the fill as grounded wires and without it, in `build/eco/fill_extract` |
+| `make fill-timing` | Every mode at the three corners with both, endpoint by endpoint, against the sign-off's figures without fill: fails on a setup loss over 0.1 ns under 1.5 ns of slack and on any negative slack, hold at the worse bound |
+| `make test-fill-timing` | The fill extraction, timing and summary on 17 bad inputs, each of which they must refuse |
+| `make views` | Hand-off views of the filled layout in `build/eco/views`: GDS, LEF, Liberty at the worse of the two fill bounds and SPEF with and without the fill at the slow, typical and fast corners, netlist, SDC of every mode, scan chain definitions, fill shares |
+| `make check-views` | Reads every view back as chip integration would, times every mode at every corner, holds every endpoint's hold to the worse fill bound, and routes a chip onto the abstract (doc/integration.rst) |
+| `make test-check-views` | The read-back on bad views, each of which it must refuse |
 | `make signoff` | The three layouts and the views from a clean checkout, the whole sign-off and every check of the project's own |
 | `make start-up-rtl`, `start-up-netlist`, `start-up-v1.0` | The testbench from unknown and from random contents on the ECO's RTL, on its netlist, and on release 1.0 |
 | `make bench-probes` | Every testbench run with the probes that the sign-off bench may not carry |
@@ -186,5 +214,5 @@ released commit with `make views`, and read them back with `make check-views`.
 - [Integration notes](doc/integration.rst): pin map, abstract, supplies, budgets, clocks, reset and bring-up, scan and MBIST sequences and spare cells for the chip team.
 - [Density fill](doc/fill.rst): the fill plan, each layer's target and share, and where no fill goes.
 - [Spare cells](doc/spares.rst): the plan of the spare cells and how a metal-only fix uses them and treats the fill.
-- [Release note](doc/release.rst): release 1.2, what changed from 1.1, its views and open items.
+- [Release note](doc/release.rst): release 1.3, what changed from 1.2, its views and open items.
 - [Run records](runs/): one table of the runs and a short record of each decisive one.
