@@ -41,7 +41,19 @@ SRAM_CLOCK_OFFSET := -0.9
 ROUTE_RESERVE_LOW := 0.2
 ROUTE_RESERVE_HIGH := 0.1
 
-export DESIGN_NAME PDK_ROOT FLOW_HOME MACROS SDC_FILE THREADS
+# Instance path of the engine under the top, empty where the engine is the top
+CORE_PATH :=
+SYNTH_SOURCES = $(RTL_FILES)
+
+# The derivative at 64 groups replaces the settings above with its own
+BLOCK ?= hogfish
+ifeq ($(BLOCK),hogfish64)
+include hogfish64/block.mk
+else ifneq ($(BLOCK),hogfish)
+$(error BLOCK is hogfish or hogfish64, not $(BLOCK))
+endif
+
+export DESIGN_NAME PDK_ROOT FLOW_HOME MACROS SDC_FILE THREADS CORE_PATH
 export CORE_SIZE CORE_MARGIN LOWER_BAND_SHARE SCAN_CLOCKS
 export PLACE_DENSITY SCAN_CHAINS SRAM_CLOCK_OFFSET ROUTE_RESERVE_LOW ROUTE_RESERVE_HIGH
 export NUM_CORES := $(THREADS)
@@ -49,7 +61,7 @@ export NUM_CORES := $(THREADS)
 # Each stage is keyed by a hash of its inputs' content and of the stage before,
 # so a stage is redone only when what it reads has changed
 hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
-SYNTH_KEY := $(shell echo '$(call hash,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk) $(MACROS) $(SYNTH_PARAMETERS)' | sha256sum | cut -c1-16)
+SYNTH_KEY := $(shell echo '$(call hash,$(SYNTH_SOURCES) $(SDC_FILES) tools/synth.tcl tools/tools.mk) $(MACROS) $(SYNTH_PARAMETERS)' | sha256sum | cut -c1-16)
 FLOORPLAN_KEY := $(shell echo '$(SYNTH_KEY) $(call hash,flow/setup.tcl flow/checks.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/power.tcl) $(CORE_SIZE) $(CORE_MARGIN) $(LOWER_BAND_SHARE) $(SCAN_CLOCKS)' | sha256sum | cut -c1-16)
 PLACE_KEY := $(shell echo '$(FLOORPLAN_KEY) $(call hash,flow/place.tcl flow/scan_stitch.tcl flow/ties.tcl flow/checks.tcl $(PLACE_REPORTS)) $(PLACE_DENSITY) $(PLACE_ARGS) $(SCAN_CHAINS)' | sha256sum | cut -c1-16)
 CTS_KEY := $(shell echo '$(PLACE_KEY) $(call hash,flow/clock.tcl flow/shift_hold.tcl $(SHIFT_SDC_FILE)) $(CTS_ARGS) $(SRAM_CLOCK_OFFSET)' | sha256sum | cut -c1-16)
@@ -757,3 +769,26 @@ test-power-checks: $(POWER_RESULTS)/activity.json
 	@grep "^Current density: FAIL (worst" $(POWER_RESULTS)/cases/strict.log || \
 	  { echo "current_density failed tests/cases/current_density_strict.lef for another reason"; exit 1; }
 	@echo "current_density rejected tests/cases/current_density_strict.lef as expected"
+
+# Hogfish-SHP 64
+# The derivative's sources are the 1.1 RTL and bench, patched as the ECO's
+# copy is, then by the derivative's own patches, with its top beside them.
+# Every stage from synthesis on runs with BLOCK=hogfish64.
+.PHONY: hogfish64-sources
+ifeq ($(BLOCK),hogfish64)
+hogfish64-sources: $(SOURCES_DONE)
+
+$(SOURCES_DONE):
+	rm -rf $(DERIVATIVE)/src && mkdir -p $(DERIVATIVE)/src
+	cp -r rtl tb $(DERIVATIVE)/src/
+	for patch in $(DERIVATIVE_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(DERIVATIVE)/src < $$patch || exit 1; \
+	done
+	cp hogfish64/rtl/*.sv $(DERIVATIVE)/src/rtl/
+	touch $@
+
+$(SYNTH_DONE): | $(SOURCES_DONE)
+else
+hogfish64-sources:
+	$(MAKE) --no-print-directory BLOCK=hogfish64 hogfish64-sources
+endif

@@ -9,7 +9,7 @@ set results $::env(RESULTS_DIR)
 # Drive the core clock from a root buffer beside the root gates at the centre,
 # so that the clock from the west pin is buffered to the centre and the always
 # branch starts there with the gated ones
-set gate_box [[$block findInst u_clocking.u_gate_engine.u_gate] getBBox]
+set gate_box [[$block findInst $::env(CORE_PATH)u_clocking.u_gate_engine.u_gate] getBBox]
 set root_x [expr {[$gate_box xMin] / double($dbu)}]
 set root_y [expr {[$gate_box yMax] / double($dbu)}]
 insert_buffer -net clk -buffer_cell sg13g2_buf_16 -location [list $root_x $root_y] -buffer_name clock_root -net_name clock_root

@@ -8,6 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Keep the test register buffers out of repair, since every mode sets its case
 # analysis on their output pins
 foreach name {u_tap.u_test_mode.u_buffer u_tap.u_scan_core.u_buffer} {
+    set name $::env(CORE_PATH)$name
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "no test register buffer $name in the netlist" }
     $inst setDoNotTouch 1

@@ -1,0 +1,22 @@
+# Hogfish-SHP 64 settings
+
+DESIGN_NAME := hogfish64
+DERIVATIVE := build/hogfish64
+BUILD := $(DERIVATIVE)/phys
+CORE_PATH := u_core.
+
+# Sources: the 1.1 RTL and bench, with the derivative's own patches and top
+DERIVATIVE_PATCHES := eco/start_up.patch eco/tests.patch hogfish64/identity.patch
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("hogfish64/design.json"))["files"]))' 2>/dev/null)
+SYNTH_SOURCES := rtl/*.sv $(DERIVATIVE_PATCHES) hogfish64/rtl/*.sv
+SOURCES_KEY := $(shell cat rtl/*.sv tb/*.sv tb/*.f tb/netlist/*.sv $(DERIVATIVE_PATCHES) hogfish64/rtl/*.sv | sha256sum | cut -c1-16)
+SOURCES_DONE := $(DERIVATIVE)/src/done.$(SOURCES_KEY)
+
+SDC_FILE := constraints/hogfish64_func.sdc
+SHIFT_SDC_FILE := constraints/hogfish64_shift.sdc
+SDC_FILES := $(SDC_FILE) constraints/hogfish_common.sdc
+
+# Floorplan: 647,615 um2 of cells at the first synthesis and 1,040,813 um2 of
+# macros at 52% on a core 1,860 um wide, 462 rows high
+CORE_SIZE := 1860.00 1746.36
+LOWER_BAND_SHARE := 0.5

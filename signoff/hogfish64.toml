@@ -1,0 +1,129 @@
+# Hogfish-SHP 64 sign-off configuration
+include = "signoff/hogfish64.limits.toml"
+design = "hogfish64/design.json"
+patience = 4
+
+[files]
+synth = "build/hogfish64/phys/synth/synth.v"
+def = "build/hogfish64/fill/final.def"
+gds = "build/hogfish64/fill/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/hogfish64_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hogfish64_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/hogfish64_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/hogfish64_mbist.sdc"]
+
+# Macros from the kit
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Scan is inserted in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for their scan twins after the floorplan and stitched by placement"
+
+# Scan pins outside shift mode carry the notification interface's budget, since
+# the tester drives them from the same side as the buffer manager
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+# Lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold the last bit of a chain segment for half a cycle where the chain changes clock or root branch"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ring_cross.request", "u_core.u_ring_cross.acknowledge", "u_core.u_ring_cross.busy", "u_core.u_ring_cross.ready", "u_core.u_tap.mbist_start", "u_core.u_tap.tap_reset", "u_core.u_mbist.done", "u_core.u_mbist.fail", "u_core.u_mbist.fail_macro"]
+reason = "levels of the ring handshake and the MBIST start, abort and status, each taken through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring_cross.held_address", "u_core.u_ring_cross.held_wdata", "u_core.u_ring_cross.held_write", "u_core.u_ring_cross.rdata"]
+reason = "request and answer words are held stable while the four-phase handshake is open, and are loaded only under the synchronized request or acknowledge"
+
+# Resets in service and MBIST
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["rst_n", "ring_rst_n"]
+to = ["u_core.u_core_reset.meta", "u_core.u_core_reset.released", "u_core.u_bist_reset.meta", "u_core.u_bist_reset.released", "u_core.u_ring_reset.meta", "u_core.u_ring_reset.released"]
+reason = "asserted at any time, released through the two-stage reset synchronizer of each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_core.u_tap_reset.meta", "u_core.u_tap_reset.released"]
+reason = "asserted at any time, released through the TAP's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["u_core.u_tap.mbist_session", "u_core.u_tap.mbist_start", "u_core.u_tap.scan_ring"]
+reason = "the test holds assert the core and ring reset synchronizers asynchronously and are released through them"
+
+[[crossing]]
+scheme = "other"
+modes = ["func", "mbist"]
+from = ["rst_n", "ring_rst_n"]
+to = ["u_core.u_tap.mbist_session", "u_core.u_tap.u_scan_core.stored", "u_core.u_tap.scan_ring", "u_core.u_tap.mbist_start"]
+reason = "the reset pins clear the TAP's hold flops and MBIST start level asynchronously; outside Update-IR of a test instruction each of them holds its own value or loads 0, so its input equals the cleared value when the pin is released and no metastable state can follow"
+
+# Resets in the scan modes
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["rst_n", "ring_rst_n"]
+reason = "scan mode bypasses the reset synchronizers, so the tester drives each domain reset straight from its pin"
+
+# Scan output
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_ring_node.*"]
+to = ["scan_out"]
+reason = "the last element of chain 7 drives scan_out, which carries data only in shift mode with both scan clocks from one tester source"
+
+# Power: the sustained workload, fed at the six TopMetal2 taps of each rail,
+# three on the north edge and three on the south edge
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+sources.VDD = [["TopMetal2", 313.4, 1551.34], ["TopMetal2", 940.1, 1551.34], ["TopMetal2", 1566.7, 1551.34],
+               ["TopMetal2", 313.4, 39.34], ["TopMetal2", 940.1, 39.34], ["TopMetal2", 1566.7, 39.34]]
+sources.VSS = [["TopMetal2", 313.4, 1618.94], ["TopMetal2", 940.1, 1618.94], ["TopMetal2", 1566.7, 1618.94],
+               ["TopMetal2", 313.4, 31.34], ["TopMetal2", 940.1, 31.34], ["TopMetal2", 1566.7, 31.34]]
