@@ -36,6 +36,9 @@ SCAN_CHAINS := 8
 
 # Clock tree settings
 SRAM_CLOCK_OFFSET := -0.9
+CLOCK_NDR_LEVELS := half
+CLOCK_TREE_ARGS :=
+CLOCK_SPACING :=
 
 # Routing settings
 ROUTE_RESERVE_LOW := 0.2
@@ -56,6 +59,7 @@ endif
 export DESIGN_NAME PDK_ROOT FLOW_HOME MACROS SDC_FILE THREADS CORE_PATH
 export CORE_SIZE CORE_MARGIN LOWER_BAND_SHARE SCAN_CLOCKS
 export PLACE_DENSITY SCAN_CHAINS SRAM_CLOCK_OFFSET ROUTE_RESERVE_LOW ROUTE_RESERVE_HIGH
+export CLOCK_NDR_LEVELS CLOCK_TREE_ARGS CLOCK_SPACING
 export NUM_CORES := $(THREADS)
 
 # Each stage is keyed by a hash of its inputs' content and of the stage before,
@@ -64,7 +68,7 @@ hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
 SYNTH_KEY := $(shell echo '$(call hash,$(SYNTH_SOURCES) $(SDC_FILES) tools/synth.tcl tools/tools.mk) $(MACROS) $(SYNTH_PARAMETERS)' | sha256sum | cut -c1-16)
 FLOORPLAN_KEY := $(shell echo '$(SYNTH_KEY) $(call hash,flow/setup.tcl flow/checks.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/power.tcl) $(CORE_SIZE) $(CORE_MARGIN) $(LOWER_BAND_SHARE) $(SCAN_CLOCKS)' | sha256sum | cut -c1-16)
 PLACE_KEY := $(shell echo '$(FLOORPLAN_KEY) $(call hash,flow/place.tcl flow/scan_stitch.tcl flow/ties.tcl flow/checks.tcl $(PLACE_REPORTS)) $(PLACE_DENSITY) $(PLACE_ARGS) $(SCAN_CHAINS)' | sha256sum | cut -c1-16)
-CTS_KEY := $(shell echo '$(PLACE_KEY) $(call hash,flow/clock.tcl flow/shift_hold.tcl $(SHIFT_SDC_FILE)) $(CTS_ARGS) $(SRAM_CLOCK_OFFSET)' | sha256sum | cut -c1-16)
+CTS_KEY := $(shell echo '$(PLACE_KEY) $(call hash,flow/clock.tcl flow/shift_hold.tcl $(SHIFT_SDC_FILE)) $(CTS_ARGS) $(SRAM_CLOCK_OFFSET) $(CLOCK_NDR_LEVELS) $(CLOCK_TREE_ARGS) $(CLOCK_SPACING)' | sha256sum | cut -c1-16)
 GLOBAL_ROUTE_KEY := $(shell echo '$(CTS_KEY) $(call hash,flow/global_route.tcl) $(ROUTE_RESERVE_LOW) $(ROUTE_RESERVE_HIGH)' | sha256sum | cut -c1-16)
 ROUTE_KEY := $(shell echo '$(GLOBAL_ROUTE_KEY) $(call hash,flow/detail_route.tcl $(ROUTE_REPAIR))' | sha256sum | cut -c1-16)
 FINAL_KEY := $(shell echo '$(ROUTE_KEY) $(call hash,flow/final.tcl scripts/stream_gds.py)' | sha256sum | cut -c1-16)
@@ -556,6 +560,22 @@ eco: $(PLACE_DONE)
 	RESULTS_DIR=$(BUILD)/eco DB_IN=$(BUILD)/place/placed.odb ECO_FILE=$(ECO_FILE) \
 	  $(PNR_RUN) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || { tail -30 $(BUILD)/eco/eco.log; exit 1; }
 	grep -E '^ECO:' $(BUILD)/eco/eco.log
+
+# Time the placed design in every mode at the slow corner, with the worst paths
+# into the wheel's tournament and the descriptor address
+PLACE_MODES := func shift capture mbist
+
+.PHONY: place-modes
+place-modes: $(PLACE_DONE)
+	rm -rf $(BUILD)/place_modes && mkdir -p $(BUILD)/place_modes
+	pids=""; for mode in $(PLACE_MODES); do \
+	  MODE=$$mode RESULTS_DIR=$(BUILD)/place_modes DB_IN=$(BUILD)/place/placed.odb NUM_CORES=2 \
+	    $(PNR_RUN) scripts/place_modes.tcl > $(BUILD)/place_modes/$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h '^Place modes:' $(foreach mode,$(PLACE_MODES),$(BUILD)/place_modes/$(mode).log); \
+	for mode in $(PLACE_MODES); do grep -q "^Place modes: $$mode descriptor_address" $(BUILD)/place_modes/$$mode.log || status=1; done; \
+	exit $$status
 
 check-floorplan: $(PLACE_DONE)
 	python3 scripts/check_floorplan.py $(BUILD)/place/placed.def

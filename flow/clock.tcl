@@ -30,8 +30,8 @@ foreach inst [$block getInsts] {
 set_clock_latency $::env(SRAM_CLOCK_OFFSET) [get_pins $sram_clock_pins]
 
 # Build the trees; the kit's fanout limit of 8 binds the leaves too
-set_cts_config -sink_clustering_size 8 -apply_ndr half
-clock_tree_synthesis {*}$::env(CTS_ARGS)
+set_cts_config -sink_clustering_size 8 -apply_ndr $::env(CLOCK_NDR_LEVELS)
+clock_tree_synthesis {*}$::env(CTS_ARGS) {*}$::env(CLOCK_TREE_ARGS)
 unset_clock_latency [get_pins $sram_clock_pins]
 
 # Delay the ring_clk tree to the insertion of the core registers. In shift mode
@@ -60,6 +60,19 @@ for {set delays 0} {$delays < 16 && $lag > $step / 2} {incr delays} {
 }
 puts [format "Clock: ring_clk delayed by %d cells, %.3f ns behind the core registers at slow" $delays $lag]
 detailed_placement
+
+# Space every clock net, register nets included, from its neighbours by the
+# given multiple of the layer's spacing. Fill and neighbouring wires then add
+# less to the tree's delay.
+if {$::env(CLOCK_SPACING) ne ""} {
+    create_ndr -name clock_spacing -spacing *$::env(CLOCK_SPACING)
+    assign_ndr -ndr clock_spacing -all_clocks
+    set ruled 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} { incr ruled }
+    }
+    puts [format "Clock: %d clock nets at %s times the spacing" $ruled $::env(CLOCK_SPACING)]
+}
 
 # Port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1

@@ -16,7 +16,15 @@ SDC_FILE := constraints/hogfish64_func.sdc
 SHIFT_SDC_FILE := constraints/hogfish64_shift.sdc
 SDC_FILES := $(SDC_FILE) constraints/hogfish_common.sdc
 
-# Floorplan: 647,615 um2 of cells at the first synthesis and 1,040,813 um2 of
-# macros at 52% on a core 1,860 um wide, 462 rows high
+# Floorplan: 647,906 um2 of cells at the first synthesis and 1,040,813 um2 of
+# macros at 52% on a core 1,860 um wide, 462 rows high. The lower band holds
+# the wheel, whose 64 groups spilled into the upper band at an even split and
+# crowded the spine gap with its wires
 CORE_SIZE := 1860.00 1746.36
-LOWER_BAND_SHARE := 0.5
+LOWER_BAND_SHARE := 0.65
+
+# Clock tree: built for the density fill, with tree cells of at least four
+# times the unit drive, no inverters, and every clock net at twice the spacing
+CLOCK_NDR_LEVELS := none
+CLOCK_TREE_ARGS := -no_inverters -buf_list "sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16"
+CLOCK_SPACING := 2

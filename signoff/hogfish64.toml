@@ -123,7 +123,7 @@ reason = "the last element of chain 7 drives scan_out, which carries data only i
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-sources.VDD = [["TopMetal2", 313.4, 1551.34], ["TopMetal2", 940.1, 1551.34], ["TopMetal2", 1566.7, 1551.34],
+sources.VDD = [["TopMetal2", 313.4, 1702.54], ["TopMetal2", 940.1, 1702.54], ["TopMetal2", 1566.7, 1702.54],
                ["TopMetal2", 313.4, 39.34], ["TopMetal2", 940.1, 39.34], ["TopMetal2", 1566.7, 39.34]]
-sources.VSS = [["TopMetal2", 313.4, 1618.94], ["TopMetal2", 940.1, 1618.94], ["TopMetal2", 1566.7, 1618.94],
+sources.VSS = [["TopMetal2", 313.4, 1694.54], ["TopMetal2", 940.1, 1694.54], ["TopMetal2", 1566.7, 1694.54],
                ["TopMetal2", 313.4, 31.34], ["TopMetal2", 940.1, 31.34], ["TopMetal2", 1566.7, 31.34]]
