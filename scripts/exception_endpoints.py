@@ -9,6 +9,7 @@ import tempfile
 from concurrent.futures import ThreadPoolExecutor
 
 MODES = ["func", "shift", "capture", "mbist"]
+DESIGN = os.environ.get("DESIGN_NAME", "hogfish")
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 MACROS = [
     "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist",
@@ -61,7 +62,7 @@ proc path_options {arguments} {
 
 foreach library $libraries { read_liberty $library }
 read_verilog $netlist
-link_design hogfish
+link_design $design
 set ::clock_tree_built 1
 read_sdc $sdc
 
@@ -92,9 +93,10 @@ def run_mode(mode, root, netlist, work):
     script = os.path.join(work, f"{mode}.tcl")
     with open(script, "w") as out:
         out.write(f"set mode {mode}\n")
+        out.write(f"set design {DESIGN}\n")
         out.write(f"set libraries {{{' '.join(libraries)}}}\n")
         out.write(f"set netlist {os.path.abspath(netlist)}\n")
-        out.write(f"set sdc constraints/hogfish_{mode}.sdc\n")
+        out.write(f"set sdc constraints/{DESIGN}_{mode}.sdc\n")
         out.write(SESSION)
     log = os.path.join(work, f"{mode}.log")
     with open(log, "w") as out:

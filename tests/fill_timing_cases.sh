@@ -11,7 +11,7 @@ rm -rf "$work" && mkdir -p "$work"
 rejected=0
 failures=0
 modes="func shift capture mbist"
-: "${FILL_STA_RUN:?}" "${FILL_SETUP_WINDOW_NS:?}" "${FILL_SETUP_LOSS_NS:?}"
+: "${FILL_STA_RUN:?}" "${FILL_SETUP_WINDOW_NS:?}" "${FILL_SETUP_LOSS_NS:?}" "${DESIGN_NAME:?}"
 corners="slow typ fast"
 
 note() {
@@ -55,7 +55,8 @@ summary() {
 
 for corner in $corners; do
     for bound in nofill fill; do
-        test -f "$extract/hogfish_${corner}_$bound.spef" || { note "no $extract/hogfish_${corner}_$bound.spef; run make fill-extract"; exit 1; }
+        spef=$extract/${DESIGN_NAME}_${corner}_$bound.spef
+        test -f "$spef" || { note "no $spef; run make fill-extract"; exit 1; }
     done
 done
 for mode in $modes; do
@@ -64,9 +65,9 @@ for mode in $modes; do
     done
 done
 
-# The unfilled GDS of release 1.1
+# The routed GDS, before the fill
 expect_failure no_fill "holds no metal fill on datatype 22" \
-    python3 scripts/fill_shapes.py "$unfilled_gds" --top hogfish -o "$work/no_fill.txt"
+    python3 scripts/fill_shapes.py "$unfilled_gds" --top "$DESIGN_NAME" -o "$work/no_fill.txt"
 
 # An empty fill list
 : > "$work/empty.txt"
@@ -98,7 +99,7 @@ awk '$1 == "-" && $2 == "_00002_" { net = 1; print; next }
      net && ($1 == "+" || $1 == "NEW") { if ($NF == ";") { print "      ;"; net = 0 } next }
      { net = 0; print }' "$def" > "$work/unrouted.def"
 head -1000 "$extract/fill_shapes.txt" > "$work/thousand.txt"
-expect_failure unrouted "hogfish_slow_nofill.spef leaves u_tap.instruction" \
+expect_failure unrouted "${DESIGN_NAME}_slow_nofill.spef leaves " \
     extract_session slow "$work/thousand.txt" "$work/unrouted.def" "$work/unrouted"
 
 # A sign-off report without the typical corner's figures
@@ -108,7 +109,7 @@ expect_failure no_typical "no setup_slack_func_typ_1p20V_25C_ns in" \
 
 # No parasitics
 mkdir -p "$work/no_spef"
-expect_failure no_spef "no parasitics $work/no_spef/hogfish_fast_nofill.spef" \
+expect_failure no_spef "no parasitics $work/no_spef/${DESIGN_NAME}_fast_nofill.spef" \
     timing_session func fast "$work/no_spef" "$report" "$work/no_spef_session"
 
 # A hundred paths in each group, which leave endpoints out
