@@ -21,6 +21,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FILE := constraints/hogfish_func.sdc
 SHIFT_SDC_FILE := constraints/hogfish_shift.sdc
 SDC_FILES := $(SDC_FILE) constraints/hogfish_common.sdc
+MODE_SDC_FILES = constraints/$(DESIGN_NAME)_*.sdc
 SYNTH_PARAMETERS ?=
 
 # Floorplan settings
@@ -328,12 +329,16 @@ $(ECO_FINAL_DONE): | $(ECO_ROUTE_DONE)
 	grep -E '^Scan chains: (lengths|flops left|PASS)' $(ECO)/final/scan_chains.log
 	touch $@
 
-# Density fill of the released layout. The metal fill goes into the database
-# and the Activ fill into the GDS alone. The stage removes the fill of any
-# earlier run first, so it runs again as it is after a later change of the
-# database. Once the database is written, every net's wires and vias in it are
-# compared with the routed database's, and the stage stops on any difference.
-FILL := $(ECO)/fill
+# Density fill of the released layout, which is the ECO's final stage unless
+# the block names another. The metal fill goes into the database and the Activ
+# fill into the GDS alone. The stage removes the fill of any earlier run first,
+# so it runs again as it is after a later change of the database. Once the
+# database is written, every net's wires and vias in it are compared with the
+# routed database's, and the stage stops on any difference.
+LAYOUT ?= $(ECO)/final
+LAYOUT_KEY ?= $(ECO_FINAL_KEY)
+LAYOUT_DONE ?= $(ECO_FINAL_DONE)
+FILL ?= $(ECO)/fill
 FILL_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
 
 # Nets with less setup slack than this at the slow corner, in any mode, keep
@@ -350,21 +355,21 @@ FILL_WIDEN_SHARE := 0.1
 FILL_PASSES := 3
 FILL_STA_RUN = openroad -no_splash -no_init -threads 1 -exit
 
-FILL_KEY := $(shell echo '$(ECO_FINAL_KEY) $(call hash,flow/fill.tcl flow/fill.py flow/fill_passes.sh scripts/fill_nets.tcl scripts/fill_nets.py scripts/open_abstract.py scripts/stream_gds.py scripts/wiring_dump.tcl scripts/wiring_compare.py $(FILL_RULES) $(SDC_FILES) constraints/hogfish_*.sdc) $(FILL_SLACK_NS) $(FILL_WIDEN_NS) $(FILL_WIDEN_SHARE) $(FILL_PASSES)' | sha256sum | cut -c1-16)
+FILL_KEY := $(shell echo '$(LAYOUT_KEY) $(call hash,flow/fill.tcl flow/fill.py flow/fill_passes.sh scripts/fill_nets.tcl scripts/fill_nets.py scripts/open_abstract.py scripts/stream_gds.py scripts/wiring_dump.tcl scripts/wiring_compare.py $(FILL_RULES) $(SDC_FILES) $(MODE_SDC_FILES)) $(FILL_SLACK_NS) $(FILL_WIDEN_NS) $(FILL_WIDEN_SHARE) $(FILL_PASSES)' | sha256sum | cut -c1-16)
 FILL_DONE := $(FILL)/done.$(FILL_KEY)
 
 .PHONY: fill
 fill: $(FILL_DONE)
 
-$(FILL_DONE): | $(ECO_FINAL_DONE)
+$(FILL_DONE): | $(LAYOUT_DONE)
 	rm -rf $(FILL) && mkdir -p $(FILL)
 	FILL_SLACK_NS=$(FILL_SLACK_NS) FILL_WIDEN_NS=$(FILL_WIDEN_NS) FILL_WIDEN_SHARE=$(FILL_WIDEN_SHARE) FILL_PASSES=$(FILL_PASSES) STA_RUN="$(FILL_STA_RUN)" \
-	  DEF_IN=$(ECO)/final/final.def GDS_IN=$(ECO)/final/final.gds TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  DEF_IN=$(LAYOUT)/final.def GDS_IN=$(LAYOUT)/final.gds TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	  FILL_RULES=$(FILL_RULES) bash flow/fill_passes.sh $(FILL)
-	RESULTS_DIR=$(FILL) DB_IN=$(ECO)/final/final.odb FILL_SHAPES=$(FILL)/database_fill.txt \
+	RESULTS_DIR=$(FILL) DB_IN=$(LAYOUT)/final.odb FILL_SHAPES=$(FILL)/database_fill.txt \
 	  $(PNR_RUN) flow/fill.tcl > $(FILL)/database.log 2>&1 || { tail -20 $(FILL)/database.log; exit 1; }
 	grep '^Fill:' $(FILL)/database.log
-	DB_IN=$(ECO)/final/final.odb WIRING_OUT=$(FILL)/wiring_routed.txt \
+	DB_IN=$(LAYOUT)/final.odb WIRING_OUT=$(FILL)/wiring_routed.txt \
 	  $(PNR_RUN) scripts/wiring_dump.tcl > $(FILL)/wiring_routed.log 2>&1 || { tail -5 $(FILL)/wiring_routed.log; exit 1; }
 	DB_IN=$(FILL)/final.odb WIRING_OUT=$(FILL)/wiring_filled.txt \
 	  $(PNR_RUN) scripts/wiring_dump.tcl > $(FILL)/wiring_filled.log 2>&1 || { tail -5 $(FILL)/wiring_filled.log; exit 1; }
@@ -393,7 +398,7 @@ test-wiring: $(FILL_DONE)
 # wires, which bounds from above what the floating fill adds. OpenROAD runs
 # these sessions because its extractor is the one that sign-off uses. The
 # hand-off views take the SPEFs by their names here.
-FILL_EXTRACT := $(ECO)/fill_extract
+FILL_EXTRACT ?= $(ECO)/fill_extract
 FILL_EXTRACT_GDS ?= $(FILL)/final.gds
 FILL_EXTRACT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 FILL_CORNERS := slow typ fast
@@ -422,8 +427,8 @@ $(FILL_EXTRACT)/%.log:
 # session writes the setup and hold slack of every endpoint under both bounds.
 # The summary then holds the endpoints to the limits below and writes
 # summary.json, which the hand-off views and the integration notes read.
-FILL_TIMING := $(ECO)/fill_timing
-FILL_TIMING_SIGNOFF ?= build/signoff/hogfish/report.json
+FILL_TIMING ?= $(ECO)/fill_timing
+FILL_TIMING_SIGNOFF ?= build/signoff/$(DESIGN_NAME)/report.json
 FILL_TIMING_MODES := func shift capture mbist
 FILL_TIMING_LOGS := $(foreach corner,$(FILL_CORNERS),$(foreach mode,$(FILL_TIMING_MODES),$(FILL_TIMING)/$(mode)_$(corner).log))
 
@@ -465,7 +470,7 @@ fill-timing-summary:
 test-fill-timing: $(FILL_EXTRACT_DONE)
 	FILL_STA_RUN="$(FILL_STA_RUN)" FILL_SETUP_WINDOW_NS=$(FILL_SETUP_WINDOW_NS) FILL_SETUP_LOSS_NS=$(FILL_SETUP_LOSS_NS) \
 	  bash tests/fill_timing_cases.sh $(FILL_EXTRACT) $(FILL_TIMING) $(FILL)/final.def \
-	  $(FILL_TIMING_SIGNOFF) $(ECO)/final/final.gds $(ECO)/fill_timing_cases
+	  $(FILL_TIMING_SIGNOFF) $(LAYOUT)/final.gds $(FILL_TIMING)_cases
 
 # Prove the ECO's netlist equal to the changed RTL
 eco-equiv: $(ECO_FINAL_DONE)
@@ -500,7 +505,6 @@ test-eco: $(ECO_FINAL_DONE)
 # bounds from the fill-extract stage, with the fill as grounded wires and
 # without it. The chip times each corner with both, and the corner's model
 # takes the worse of the two in every table.
-LAYOUT := $(ECO)/final
 VIEWS = $(ECO)/views
 HANDOFF ?= build/handoff
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null)
@@ -561,8 +565,10 @@ check-floorplan: $(PLACE_DONE)
 	python3 scripts/check_floorplan.py $(BUILD)/place/placed.def
 
 # The same rules on the released layout, with the chains read back from its netlist
-check-layout-floorplan: $(ECO_FINAL_DONE)
-	python3 scripts/check_floorplan.py $(LAYOUT)/final.def --chains $(LAYOUT)/scan_chains.json
+LAYOUT_CHAINS ?= $(LAYOUT)/scan_chains.json
+
+check-layout-floorplan: $(LAYOUT_DONE)
+	python3 scripts/check_floorplan.py $(LAYOUT)/final.def --chains $(LAYOUT_CHAINS)
 
 # Draw the floorplan and the placement
 pictures: $(PLACE_DONE)
@@ -658,7 +664,7 @@ signoff: final eco-final fill views
 
 .PHONY: signoff-run signoff-dft
 signoff-run:
-	signoff run signoff/hogfish.toml $(SIGNOFF_ARGS)
+	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS)
 
 signoff-dft:
 	$(MAKE) --no-print-directory test-dft DFT=build/dft/final DFT_NETLIST=$(LAYOUT)/final.v
@@ -728,17 +734,19 @@ POWER_NETLIST ?= $(LAYOUT)/final.v
 POWER_DB ?= $(LAYOUT)/final.odb
 POWER_SPEF ?=
 POWER_WIRES = $(if $(POWER_SPEF),--spef $(POWER_SPEF),--routed)
-POWER_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["bench"]["files"]))' 2>/dev/null)
+POWER_DESIGN ?= eco/design.json
+POWER_SOURCES_DONE ?= $(ECO_SOURCES_DONE)
+POWER_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(POWER_DESIGN)"))["bench"]["files"]))' 2>/dev/null)
 
-# The bench is the ECO's copy
-$(POWER_BENCH): | $(ECO_SOURCES_DONE) ;
+# The bench is the copy of the sources that the design file names
+$(POWER_BENCH): | $(POWER_SOURCES_DONE) ;
 POWER_ENV = PNR_RUN="$(PNR_RUN)" ACTIVITY_RUN="$(ACTIVITY_RUN)"
 
 .PHONY: power-activity power-ratio current-density test-power-checks
 
 # Run the idle and workload tests on the netlist, then again for each one's window of activity
-$(POWER_RESULTS)/activity.json: $(POWER_NETLIST) $(POWER_BENCH) eco/design.json scripts/power_ratio.py tools/activity.sh
-	$(POWER_ENV) python3 scripts/power_ratio.py simulate --design eco/design.json --netlist $(POWER_NETLIST) --out $(POWER_RESULTS)
+$(POWER_RESULTS)/activity.json: $(POWER_NETLIST) $(POWER_BENCH) $(POWER_DESIGN) scripts/power_ratio.py tools/activity.sh
+	$(POWER_ENV) python3 scripts/power_ratio.py simulate --design $(POWER_DESIGN) --netlist $(POWER_NETLIST) --out $(POWER_RESULTS)
 
 power-activity: $(POWER_RESULTS)/activity.json
 
@@ -788,6 +796,16 @@ $(SOURCES_DONE):
 	touch $@
 
 $(SYNTH_DONE): | $(SOURCES_DONE)
+
+# The final stage writes no chain table, so the floorplan check of the
+# layout reads the chains back from its netlist here
+$(LAYOUT_CHAINS): $(FINAL_DONE)
+	mkdir -p $(dir $@)
+	python3 scripts/scan_chains.py $(LAYOUT)/final.v -o $@ > $(basename $@).log 2>&1 || \
+	  { grep -E 'ERROR|FAIL' $(basename $@).log | head -20; exit 1; }
+	grep -E '^Scan chains: (lengths|flops left|PASS)' $(basename $@).log
+
+check-layout-floorplan: $(LAYOUT_CHAINS)
 else
 hogfish64-sources:
 	$(MAKE) --no-print-directory BLOCK=hogfish64 hogfish64-sources

@@ -20,3 +20,17 @@ SDC_FILES := $(SDC_FILE) constraints/hogfish_common.sdc
 # macros at 52% on a core 1,860 um wide, 462 rows high
 CORE_SIZE := 1860.00 1746.36
 LOWER_BAND_SHARE := 0.5
+
+# Released layout: the derivative's own final stage, which no ECO follows
+LAYOUT = $(BUILD)/final
+LAYOUT_KEY = $(FINAL_KEY)
+LAYOUT_DONE = $(FINAL_DONE)
+LAYOUT_CHAINS := $(DERIVATIVE)/chains/scan_chains.json
+
+# Fill, fill timing and power
+FILL := $(DERIVATIVE)/fill
+FILL_EXTRACT := $(DERIVATIVE)/fill_extract
+FILL_TIMING := $(DERIVATIVE)/fill_timing
+POWER := $(DERIVATIVE)/power
+POWER_DESIGN := hogfish64/design.json
+POWER_SOURCES_DONE = $(SOURCES_DONE)
