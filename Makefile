@@ -355,7 +355,15 @@ FILL_WIDEN_SHARE := 0.1
 FILL_PASSES := 3
 FILL_STA_RUN = openroad -no_splash -no_init -threads 1 -exit
 
-FILL_KEY := $(shell echo '$(LAYOUT_KEY) $(call hash,flow/fill.tcl flow/fill.py flow/fill_passes.sh scripts/fill_nets.tcl scripts/fill_nets.py scripts/open_abstract.py scripts/stream_gds.py scripts/wiring_dump.tcl scripts/wiring_compare.py $(FILL_RULES) $(SDC_FILES) $(MODE_SDC_FILES)) $(FILL_SLACK_NS) $(FILL_WIDEN_NS) $(FILL_WIDEN_SHARE) $(FILL_PASSES)' | sha256sum | cut -c1-16)
+# With FILL_CLOCK_WIDE at 1, every clock net takes the wide keep-out from the
+# first pass, whatever its slack, because the fill loads the short branches
+# behind small tree buffers as it loads data nets (a 22.6 fF branch of the
+# 1.x tree gained 9 fF). The setting joins the stage key only when it is on,
+# so that a fill made without it keeps its key.
+FILL_CLOCK_WIDE ?= 0
+export FILL_CLOCK_WIDE
+
+FILL_KEY := $(shell echo '$(LAYOUT_KEY) $(call hash,flow/fill.tcl flow/fill.py flow/fill_passes.sh scripts/fill_nets.tcl scripts/fill_nets.py scripts/open_abstract.py scripts/stream_gds.py scripts/wiring_dump.tcl scripts/wiring_compare.py $(FILL_RULES) $(SDC_FILES) $(MODE_SDC_FILES)) $(FILL_SLACK_NS) $(FILL_WIDEN_NS) $(FILL_WIDEN_SHARE) $(FILL_PASSES)$(if $(filter 1,$(FILL_CLOCK_WIDE)), clock-wide)' | sha256sum | cut -c1-16)
 FILL_DONE := $(FILL)/done.$(FILL_KEY)
 
 .PHONY: fill

@@ -28,9 +28,13 @@ while [ "$pass" -le "$FILL_PASSES" ]; do
     grep -h '^Fill nets:' "$work"/nets_*.log
     [ "$failed" -eq 0 ] || { say "FAIL (pass $pass: a mode's net list failed)"; exit 1; }
 
-    # Join the modes, and widen the keep-out of nets that the last fill slowed
+    # Join the modes, and widen the keep-out of the clock nets where asked and
+    # of nets that the last fill slowed
+    clocks=()
+    [ "${FILL_CLOCK_WIDE:-0}" = 1 ] && clocks=(--clock-nets "$work"/clock_nets_{func,shift,capture,mbist}.txt)
     python3 scripts/fill_nets.py "$work"/nets_{func,shift,capture,mbist}.txt ${previous:+--previous $previous/fill_nets.txt} \
-        --widen-ns "$FILL_WIDEN_NS" --widen-share "$FILL_WIDEN_SHARE" -o "$work/fill_nets.txt" | tee "$work/fill_nets.log"
+        "${clocks[@]}" --widen-ns "$FILL_WIDEN_NS" --widen-share "$FILL_WIDEN_SHARE" -o "$work/fill_nets.txt" \
+        | tee "$work/fill_nets.log"
     if [ -n "$previous" ] && grep -q 'widened 0 more' "$work/fill_nets.log"; then
         say "pass $pass: no net lost $FILL_WIDEN_NS ns or more to the fill of pass $final, which stands"
         break

@@ -31,6 +31,7 @@ LAYOUT_CHAINS := $(DERIVATIVE)/chains/scan_chains.json
 FILL := $(DERIVATIVE)/fill
 FILL_EXTRACT := $(DERIVATIVE)/fill_extract
 FILL_TIMING := $(DERIVATIVE)/fill_timing
+FILL_CLOCK_WIDE := 1
 POWER := $(DERIVATIVE)/power
 POWER_DESIGN := hogfish64/design.json
 POWER_SOURCES_DONE = $(SOURCES_DONE)

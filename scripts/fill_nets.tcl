@@ -7,6 +7,7 @@ set slack_limit $::env(FILL_SLACK_NS)
 set mode $::env(MODE)
 set results $::env(RESULTS_DIR)
 set fill_shapes [expr {[info exists ::env(FILL_SHAPES)] ? $::env(FILL_SHAPES) : ""}]
+set clock_wide [expr {[info exists ::env(FILL_CLOCK_WIDE)] && $::env(FILL_CLOCK_WIDE) == 1}]
 
 proc say {text} { puts "Fill nets: $text" }
 proc fail {text} { say "FAIL ($text)"; exit 1 }
@@ -138,6 +139,22 @@ if {$fill_shapes ne ""} {
         $mode $count $fill_shapes $worst [worst_slack -max]]
 }
 
+# With the clock keep-out on, every clock net joins the list whatever its
+# slack, and the clock nets are written apart so that all of them are widened
+set clock_nets [dict create]
+set added 0
+if {$clock_wide} {
+    foreach net [sta::find_all_clk_nets] {
+        dict set clock_nets [string map {\\ {}} [$net getName]] 1
+    }
+    dict for {driver value} $all_drivers {
+        if {[dict exists $clock_nets [string map {\\ {}} [lindex $value 0]]] && ![dict exists $drivers $driver]} {
+            dict set drivers $driver $value
+            incr added
+        }
+    }
+}
+
 # Write each net with its slack, its wire capacitance in fF without and with
 # the earlier fill, and the slack that its worst path loses
 set nets [dict create]
@@ -160,4 +177,18 @@ foreach net [lsort [dict keys $nets]] {
 }
 close $out
 file delete $spef
-say [format "%s: %d nets under %s ns, worst %.4f ns, to %s" $mode [dict size $nets] $slack_limit $worst $results/nets_$mode.txt]
+say [format "%s: %d nets under %s ns, worst %.4f ns, to %s" $mode [expr {[dict size $nets] - $added}] $slack_limit $worst \
+    $results/nets_$mode.txt]
+
+if {$clock_wide} {
+    set listed {}
+    foreach net [lsort [dict keys $nets]] {
+        if {[dict exists $clock_nets [string map {\\ {}} $net]]} { lappend listed $net }
+    }
+    if {![llength $listed]} { fail "$mode: no clock net in the list" }
+    set out [open $results/clock_nets_$mode.txt w]
+    puts $out [join $listed "\n"]
+    close $out
+    say [format "%s: %d clock nets, %d of them only for the clock keep-out, to %s" $mode [llength $listed] $added \
+        $results/clock_nets_$mode.txt]
+}
