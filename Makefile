@@ -569,14 +569,18 @@ eco: $(PLACE_DONE)
 	  $(PNR_RUN) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || { tail -30 $(BUILD)/eco/eco.log; exit 1; }
 	grep -E '^ECO:' $(BUILD)/eco/eco.log
 
+# The check's figures default to the 1.x floorplan, and a block whose figures
+# differ passes its own
+FLOORPLAN_FIGURES ?=
+
 check-floorplan: $(PLACE_DONE)
-	python3 scripts/check_floorplan.py $(BUILD)/place/placed.def
+	python3 scripts/check_floorplan.py $(BUILD)/place/placed.def$(if $(FLOORPLAN_FIGURES), $(FLOORPLAN_FIGURES))
 
 # The same rules on the released layout, with the chains read back from its netlist
 LAYOUT_CHAINS ?= $(LAYOUT)/scan_chains.json
 
 check-layout-floorplan: $(LAYOUT_DONE)
-	python3 scripts/check_floorplan.py $(LAYOUT)/final.def --chains $(LAYOUT_CHAINS)
+	python3 scripts/check_floorplan.py $(LAYOUT)/final.def --chains $(LAYOUT_CHAINS)$(if $(FLOORPLAN_FIGURES), $(FLOORPLAN_FIGURES))
 
 # Draw the floorplan and the placement
 pictures: $(PLACE_DONE)

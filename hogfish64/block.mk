@@ -19,6 +19,7 @@ SDC_FILES := $(SDC_FILE) constraints/hogfish_common.sdc
 # Floorplan: 647,615 um2 of cells at the first synthesis and 1,040,813 um2 of
 # macros at 52% on a core 1,860 um wide, 462 rows high
 CORE_SIZE := 1860.00 1746.36
+FLOORPLAN_FIGURES = --core-size $(CORE_SIZE)
 LOWER_BAND_SHARE := 0.5
 
 # Released layout: the derivative's own final stage, which no ECO follows

@@ -107,6 +107,7 @@ def main():
     parser.add_argument("--chains", help="scan chain table, by default scan_chains.tsv beside the DEF")
     parser.add_argument("--setup", default="flow/setup.tcl")
     parser.add_argument("--pdk", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
+    parser.add_argument("--core-size", type=float, nargs=2, default=[1860.00, 1610.28], metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--min-width", type=float, default=1860.0)
     parser.add_argument("--max-aspect", type=float, default=1.3)
     parser.add_argument("--max-utilization", type=float, default=0.60)
@@ -135,8 +136,10 @@ def main():
     width = (core[2] - core[0]) / dbu
     height = (core[3] - core[1]) / dbu
     aspect = max(width, height) / min(width, height)
-    report("outline", width >= arguments.min_width and aspect <= arguments.max_aspect,
-           f"core {width:.1f} x {height:.1f} um, aspect {aspect:.3f}, at least {arguments.min_width} um wide")
+    planned = all(abs(size - want) < 0.005 for size, want in zip((width, height), arguments.core_size))
+    report("outline", planned and width >= arguments.min_width and aspect <= arguments.max_aspect,
+           f"core {width:.2f} x {height:.2f} um, planned {arguments.core_size[0]:.2f} x {arguments.core_size[1]:.2f}, "
+           f"aspect {aspect:.3f}, at least {arguments.min_width} um wide")
 
     # Macros by row
     macros = {}
