@@ -794,7 +794,9 @@ test-power-checks: $(POWER_RESULTS)/activity.json
 # The derivative's sources are the 1.1 RTL and bench, patched as the ECO's
 # copy is, then by the derivative's own patches, with its top beside them.
 # Every stage from synthesis on runs with BLOCK=hogfish64.
-.PHONY: hogfish64-sources
+.PHONY: hogfish64-sources hogfish64-signoff
+HOGFISH64_STEPS := signoff-run fill-timing signoff-dft start-up-netlist power-ratio current-density check-layout-floorplan
+
 ifeq ($(BLOCK),hogfish64)
 hogfish64-sources: $(SOURCES_DONE)
 
@@ -818,7 +820,19 @@ $(LAYOUT_CHAINS): $(FINAL_DONE)
 	grep -E '^Scan chains: (lengths|flops left|PASS)' $(basename $@).log
 
 check-layout-floorplan: $(LAYOUT_CHAINS)
+
+# The derivative's layout and fill from a clean checkout, its whole sign-off
+# and its own checks; every step runs even when an earlier one fails, and the
+# last line counts them
+hogfish64-signoff: final fill
+	@passed=0; failed=0; \
+	for step in $(HOGFISH64_STEPS); do \
+	  echo "Signoff: $$step"; \
+	  if $(MAKE) --no-print-directory BLOCK=hogfish64 $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "Signoff: $$step FAILED"; fi; \
+	done; \
+	echo "Signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 else
-hogfish64-sources:
-	$(MAKE) --no-print-directory BLOCK=hogfish64 hogfish64-sources
+hogfish64-sources hogfish64-signoff:
+	$(MAKE) --no-print-directory BLOCK=hogfish64 $@
 endif
