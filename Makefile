@@ -21,6 +21,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FILE := constraints/hogfish_func.sdc
 SHIFT_SDC_FILE := constraints/hogfish_shift.sdc
 SDC_FILES := $(SDC_FILE) constraints/hogfish_common.sdc
+MODE_SDC_FILES = constraints/$(DESIGN_NAME)_*.sdc
 SYNTH_PARAMETERS ?=
 
 # Floorplan settings
@@ -332,12 +333,16 @@ $(ECO_FINAL_DONE): | $(ECO_ROUTE_DONE)
 	grep -E '^Scan chains: (lengths|flops left|PASS)' $(ECO)/final/scan_chains.log
 	touch $@
 
-# Density fill of the released layout. The metal fill goes into the database
-# and the Activ fill into the GDS alone. The stage removes the fill of any
-# earlier run first, so it runs again as it is after a later change of the
-# database. Once the database is written, every net's wires and vias in it are
-# compared with the routed database's, and the stage stops on any difference.
-FILL := $(ECO)/fill
+# Density fill of the released layout, which is the ECO's final stage unless
+# the block names another. The metal fill goes into the database and the Activ
+# fill into the GDS alone. The stage removes the fill of any earlier run first,
+# so it runs again as it is after a later change of the database. Once the
+# database is written, every net's wires and vias in it are compared with the
+# routed database's, and the stage stops on any difference.
+LAYOUT ?= $(ECO)/final
+LAYOUT_KEY ?= $(ECO_FINAL_KEY)
+LAYOUT_DONE ?= $(ECO_FINAL_DONE)
+FILL ?= $(ECO)/fill
 FILL_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
 
 # Nets with less setup slack than this at the slow corner, in any mode, keep
@@ -354,21 +359,29 @@ FILL_WIDEN_SHARE := 0.1
 FILL_PASSES := 3
 FILL_STA_RUN = openroad -no_splash -no_init -threads 1 -exit
 
-FILL_KEY := $(shell echo '$(ECO_FINAL_KEY) $(call hash,flow/fill.tcl flow/fill.py flow/fill_passes.sh scripts/fill_nets.tcl scripts/fill_nets.py scripts/open_abstract.py scripts/stream_gds.py scripts/wiring_dump.tcl scripts/wiring_compare.py $(FILL_RULES) $(SDC_FILES) constraints/hogfish_*.sdc) $(FILL_SLACK_NS) $(FILL_WIDEN_NS) $(FILL_WIDEN_SHARE) $(FILL_PASSES)' | sha256sum | cut -c1-16)
+# With FILL_CLOCK_WIDE at 1, every clock net takes the wide keep-out from the
+# first pass, whatever its slack, because the fill loads the short branches
+# behind small tree buffers as it loads data nets (a 22.6 fF branch of the
+# 1.x tree gained 9 fF). The setting joins the stage key only when it is on,
+# so that a fill made without it keeps its key.
+FILL_CLOCK_WIDE ?= 0
+export FILL_CLOCK_WIDE
+
+FILL_KEY := $(shell echo '$(LAYOUT_KEY) $(call hash,flow/fill.tcl flow/fill.py flow/fill_passes.sh scripts/fill_nets.tcl scripts/fill_nets.py scripts/open_abstract.py scripts/stream_gds.py scripts/wiring_dump.tcl scripts/wiring_compare.py $(FILL_RULES) $(SDC_FILES) $(MODE_SDC_FILES)) $(FILL_SLACK_NS) $(FILL_WIDEN_NS) $(FILL_WIDEN_SHARE) $(FILL_PASSES)$(if $(filter 1,$(FILL_CLOCK_WIDE)), clock-wide)' | sha256sum | cut -c1-16)
 FILL_DONE := $(FILL)/done.$(FILL_KEY)
 
 .PHONY: fill
 fill: $(FILL_DONE)
 
-$(FILL_DONE): | $(ECO_FINAL_DONE)
+$(FILL_DONE): | $(LAYOUT_DONE)
 	rm -rf $(FILL) && mkdir -p $(FILL)
 	FILL_SLACK_NS=$(FILL_SLACK_NS) FILL_WIDEN_NS=$(FILL_WIDEN_NS) FILL_WIDEN_SHARE=$(FILL_WIDEN_SHARE) FILL_PASSES=$(FILL_PASSES) STA_RUN="$(FILL_STA_RUN)" \
-	  DEF_IN=$(ECO)/final/final.def GDS_IN=$(ECO)/final/final.gds TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  DEF_IN=$(LAYOUT)/final.def GDS_IN=$(LAYOUT)/final.gds TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	  FILL_RULES=$(FILL_RULES) bash flow/fill_passes.sh $(FILL)
-	RESULTS_DIR=$(FILL) DB_IN=$(ECO)/final/final.odb FILL_SHAPES=$(FILL)/database_fill.txt \
+	RESULTS_DIR=$(FILL) DB_IN=$(LAYOUT)/final.odb FILL_SHAPES=$(FILL)/database_fill.txt \
 	  $(PNR_RUN) flow/fill.tcl > $(FILL)/database.log 2>&1 || { tail -20 $(FILL)/database.log; exit 1; }
 	grep '^Fill:' $(FILL)/database.log
-	DB_IN=$(ECO)/final/final.odb WIRING_OUT=$(FILL)/wiring_routed.txt \
+	DB_IN=$(LAYOUT)/final.odb WIRING_OUT=$(FILL)/wiring_routed.txt \
 	  $(PNR_RUN) scripts/wiring_dump.tcl > $(FILL)/wiring_routed.log 2>&1 || { tail -5 $(FILL)/wiring_routed.log; exit 1; }
 	DB_IN=$(FILL)/final.odb WIRING_OUT=$(FILL)/wiring_filled.txt \
 	  $(PNR_RUN) scripts/wiring_dump.tcl > $(FILL)/wiring_filled.log 2>&1 || { tail -5 $(FILL)/wiring_filled.log; exit 1; }
@@ -397,7 +410,7 @@ test-wiring: $(FILL_DONE)
 # wires, which bounds from above what the floating fill adds. OpenROAD runs
 # these sessions because its extractor is the one that sign-off uses. The
 # hand-off views take the SPEFs by their names here.
-FILL_EXTRACT := $(ECO)/fill_extract
+FILL_EXTRACT ?= $(ECO)/fill_extract
 FILL_EXTRACT_GDS ?= $(FILL)/final.gds
 FILL_EXTRACT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 FILL_CORNERS := slow typ fast
@@ -426,8 +439,8 @@ $(FILL_EXTRACT)/%.log:
 # session writes the setup and hold slack of every endpoint under both bounds.
 # The summary then holds the endpoints to the limits below and writes
 # summary.json, which the hand-off views and the integration notes read.
-FILL_TIMING := $(ECO)/fill_timing
-FILL_TIMING_SIGNOFF ?= build/signoff/hogfish/report.json
+FILL_TIMING ?= $(ECO)/fill_timing
+FILL_TIMING_SIGNOFF ?= build/signoff/$(DESIGN_NAME)/report.json
 FILL_TIMING_MODES := func shift capture mbist
 FILL_TIMING_LOGS := $(foreach corner,$(FILL_CORNERS),$(foreach mode,$(FILL_TIMING_MODES),$(FILL_TIMING)/$(mode)_$(corner).log))
 
@@ -469,7 +482,7 @@ fill-timing-summary:
 test-fill-timing: $(FILL_EXTRACT_DONE)
 	FILL_STA_RUN="$(FILL_STA_RUN)" FILL_SETUP_WINDOW_NS=$(FILL_SETUP_WINDOW_NS) FILL_SETUP_LOSS_NS=$(FILL_SETUP_LOSS_NS) \
 	  bash tests/fill_timing_cases.sh $(FILL_EXTRACT) $(FILL_TIMING) $(FILL)/final.def \
-	  $(FILL_TIMING_SIGNOFF) $(ECO)/final/final.gds $(ECO)/fill_timing_cases
+	  $(FILL_TIMING_SIGNOFF) $(LAYOUT)/final.gds $(FILL_TIMING)_cases
 
 # Prove the ECO's netlist equal to the changed RTL
 eco-equiv: $(ECO_FINAL_DONE)
@@ -504,7 +517,6 @@ test-eco: $(ECO_FINAL_DONE)
 # bounds from the fill-extract stage, with the fill as grounded wires and
 # without it. The chip times each corner with both, and the corner's model
 # takes the worse of the two in every table.
-LAYOUT := $(ECO)/final
 VIEWS = $(ECO)/views
 HANDOFF ?= build/handoff
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null)
@@ -577,12 +589,18 @@ place-modes: $(PLACE_DONE)
 	for mode in $(PLACE_MODES); do grep -q "^Place modes: $$mode descriptor_address" $(BUILD)/place_modes/$$mode.log || status=1; done; \
 	exit $$status
 
+# The check's figures default to the 1.x floorplan, and a block whose figures
+# differ passes its own
+FLOORPLAN_FIGURES ?=
+
 check-floorplan: $(PLACE_DONE)
-	python3 scripts/check_floorplan.py $(BUILD)/place/placed.def
+	python3 scripts/check_floorplan.py $(BUILD)/place/placed.def$(if $(FLOORPLAN_FIGURES), $(FLOORPLAN_FIGURES))
 
 # The same rules on the released layout, with the chains read back from its netlist
-check-layout-floorplan: $(ECO_FINAL_DONE)
-	python3 scripts/check_floorplan.py $(LAYOUT)/final.def --chains $(LAYOUT)/scan_chains.json
+LAYOUT_CHAINS ?= $(LAYOUT)/scan_chains.json
+
+check-layout-floorplan: $(LAYOUT_DONE)
+	python3 scripts/check_floorplan.py $(LAYOUT)/final.def --chains $(LAYOUT_CHAINS)$(if $(FLOORPLAN_FIGURES), $(FLOORPLAN_FIGURES))
 
 # Draw the floorplan and the placement
 pictures: $(PLACE_DONE)
@@ -678,7 +696,7 @@ signoff: final eco-final fill views
 
 .PHONY: signoff-run signoff-dft
 signoff-run:
-	signoff run signoff/hogfish.toml $(SIGNOFF_ARGS)
+	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS)
 
 signoff-dft:
 	$(MAKE) --no-print-directory test-dft DFT=build/dft/final DFT_NETLIST=$(LAYOUT)/final.v
@@ -748,17 +766,19 @@ POWER_NETLIST ?= $(LAYOUT)/final.v
 POWER_DB ?= $(LAYOUT)/final.odb
 POWER_SPEF ?=
 POWER_WIRES = $(if $(POWER_SPEF),--spef $(POWER_SPEF),--routed)
-POWER_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["bench"]["files"]))' 2>/dev/null)
+POWER_DESIGN ?= eco/design.json
+POWER_SOURCES_DONE ?= $(ECO_SOURCES_DONE)
+POWER_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(POWER_DESIGN)"))["bench"]["files"]))' 2>/dev/null)
 
-# The bench is the ECO's copy
-$(POWER_BENCH): | $(ECO_SOURCES_DONE) ;
+# The bench is the copy of the sources that the design file names
+$(POWER_BENCH): | $(POWER_SOURCES_DONE) ;
 POWER_ENV = PNR_RUN="$(PNR_RUN)" ACTIVITY_RUN="$(ACTIVITY_RUN)"
 
 .PHONY: power-activity power-ratio current-density test-power-checks
 
 # Run the idle and workload tests on the netlist, then again for each one's window of activity
-$(POWER_RESULTS)/activity.json: $(POWER_NETLIST) $(POWER_BENCH) eco/design.json scripts/power_ratio.py tools/activity.sh
-	$(POWER_ENV) python3 scripts/power_ratio.py simulate --design eco/design.json --netlist $(POWER_NETLIST) --out $(POWER_RESULTS)
+$(POWER_RESULTS)/activity.json: $(POWER_NETLIST) $(POWER_BENCH) $(POWER_DESIGN) scripts/power_ratio.py tools/activity.sh
+	$(POWER_ENV) python3 scripts/power_ratio.py simulate --design $(POWER_DESIGN) --netlist $(POWER_NETLIST) --out $(POWER_RESULTS)
 
 power-activity: $(POWER_RESULTS)/activity.json
 
@@ -794,7 +814,9 @@ test-power-checks: $(POWER_RESULTS)/activity.json
 # The derivative's sources are the 1.1 RTL and bench, patched as the ECO's
 # copy is, then by the derivative's own patches, with its top beside them.
 # Every stage from synthesis on runs with BLOCK=hogfish64.
-.PHONY: hogfish64-sources
+.PHONY: hogfish64-sources hogfish64-signoff
+HOGFISH64_STEPS := signoff-run fill-timing signoff-dft start-up-netlist power-ratio current-density check-layout-floorplan
+
 ifeq ($(BLOCK),hogfish64)
 hogfish64-sources: $(SOURCES_DONE)
 
@@ -808,7 +830,29 @@ $(SOURCES_DONE):
 	touch $@
 
 $(SYNTH_DONE): | $(SOURCES_DONE)
+
+# The final stage writes no chain table, so the floorplan check of the
+# layout reads the chains back from its netlist here
+$(LAYOUT_CHAINS): $(FINAL_DONE)
+	mkdir -p $(dir $@)
+	python3 scripts/scan_chains.py $(LAYOUT)/final.v -o $@ > $(basename $@).log 2>&1 || \
+	  { grep -E 'ERROR|FAIL' $(basename $@).log | head -20; exit 1; }
+	grep -E '^Scan chains: (lengths|flops left|PASS)' $(basename $@).log
+
+check-layout-floorplan: $(LAYOUT_CHAINS)
+
+# The derivative's layout and fill from a clean checkout, its whole sign-off
+# and its own checks; every step runs even when an earlier one fails, and the
+# last line counts them
+hogfish64-signoff: final fill
+	@passed=0; failed=0; \
+	for step in $(HOGFISH64_STEPS); do \
+	  echo "Signoff: $$step"; \
+	  if $(MAKE) --no-print-directory BLOCK=hogfish64 $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "Signoff: $$step FAILED"; fi; \
+	done; \
+	echo "Signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 else
-hogfish64-sources:
-	$(MAKE) --no-print-directory BLOCK=hogfish64 hogfish64-sources
+hogfish64-sources hogfish64-signoff:
+	$(MAKE) --no-print-directory BLOCK=hogfish64 $@
 endif

@@ -22,9 +22,25 @@ SDC_FILES := $(SDC_FILE) constraints/hogfish_common.sdc
 # crowded the spine gap with its wires
 CORE_SIZE := 1860.00 1746.36
 LOWER_BAND_SHARE := 0.65
+FLOORPLAN_FIGURES = --core-size $(CORE_SIZE)
 
 # Clock tree: built for the density fill, with tree cells of at least four
 # times the unit drive, no inverters, and every clock net at twice the spacing
 CLOCK_NDR_LEVELS := none
 CLOCK_TREE_ARGS := -no_inverters -buf_list "sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16"
 CLOCK_SPACING := 2
+
+# Released layout: the derivative's own final stage, which no ECO follows
+LAYOUT = $(BUILD)/final
+LAYOUT_KEY = $(FINAL_KEY)
+LAYOUT_DONE = $(FINAL_DONE)
+LAYOUT_CHAINS := $(DERIVATIVE)/chains/scan_chains.json
+
+# Fill, fill timing and power
+FILL := $(DERIVATIVE)/fill
+FILL_EXTRACT := $(DERIVATIVE)/fill_extract
+FILL_TIMING := $(DERIVATIVE)/fill_timing
+FILL_CLOCK_WIDE := 1
+POWER := $(DERIVATIVE)/power
+POWER_DESIGN := hogfish64/design.json
+POWER_SOURCES_DONE = $(SOURCES_DONE)
