@@ -118,18 +118,50 @@ Column                                         Content
 ``setup_nofill_ns``, ``setup_fill_ns``         Worst setup slack without and with fill
 ``setup_start_nofill``, ``setup_start_fill``   Startpoint of that path without and with
                                                fill
+``setup_launch_ns``, ``setup_capture_ns``,     The setup loss split into launch clock,
+``setup_data_ns``                              capture clock and data (below)
 ``hold_check`` to ``hold_start_fill``          The same for hold (hold, removal or
-                                               output hold)
+                                               output hold), without a split
 ============================================== ========================================
 
-An endpoint without a setup or a hold check has ``-`` in those five columns.
+An endpoint without a setup check has ``-`` in its eight setup columns, and
+one without a hold check in its five hold columns.
+
+Each endpoint's setup loss, its slack without fill minus its slack with fill,
+is split between the worst path to it under each bound:
+
+================ ===================================================================
+Part             Definition
+================ ===================================================================
+Launch clock     Launch clock arrival with fill minus without
+Capture clock    Capture clock arrival without fill minus with, so that a capture
+                 clock that the fill delays gains slack and counts negative
+Data             The loss minus both clock parts: the data path and the setup
+                 margin
+================ ===================================================================
+
+The launch clock arrival is taken at the clock pin of the register, latch or
+macro that starts the path, on the edge that launches it, and at a port it
+is the arrival of the input delay, which counts from the clock's mean
+arrival. The capture clock arrival is the path's required time before the
+setup margin, so it holds the clock edge, the network latency, the
+uncertainty and the clock pessimism removal. A change in the common part of
+both clock paths therefore cancels between launch and capture rather than
+showing in the data. Where the worst path with fill starts at another
+register, each bound's own startpoint gives its launch arrival. Paths
+bounded by ``set_max_delay -ignore_clock_latency`` (the crossings between
+the core and ring clocks) count no clock latency, so their data part is
+the data path's change less the launch part, and their capture part is zero.
+None of them is under 1.5 ns.
 
 Summary
 ~~~~~~~
 
 ``scripts/fill_timing_summary.py`` reads the 12 tables. Each table must hold
-as many endpoints as its session timed, with the session's worst slacks, and
-each mode must time the same endpoints at every corner. It then fails when:
+as many endpoints as its session timed, with the session's worst slacks, each
+setup split must be three numbers that make up the endpoint's loss to within
+0.01 ps, and each mode must time the same endpoints at every corner. It then
+fails when:
 
 * at the slow corner, an endpoint with less than 1.5 ns of setup slack with
   or without the fill loses more than 0.1 ns to it (``FILL_SETUP_WINDOW_NS``
@@ -143,10 +175,10 @@ slacks. The window is the fill stage's own limit for the nets that it keeps
 fill away from, so every endpoint that the keep-out is meant to protect is
 held. The worst protected path lost 49 ps with the fill counted as grounded,
 so a loss of more than twice that marks a path that the keep-out missed. The
-summary prints the largest loss in each mode with its startpoint, endpoint
-and both slacks, the worst hold at the worse bound in each mode and corner,
-and at each corner how many hold endpoints are worse with the fill and the
-worst few of them.
+summary prints the largest loss in each mode with its startpoint, endpoint,
+both slacks and its split, the mean split of the losses over the limit, the
+worst hold at the worse bound in each mode and corner, and at each corner how
+many hold endpoints are worse with the fill and the worst few of them.
 
 It writes ``build/eco/fill_timing/summary.json``, which the hand-off views and
 the integration notes read, also when a check fails. Its ``result`` is
@@ -169,6 +201,12 @@ Key                                          Content
                                              window (null where the window is empty)
 ``largest_setup_loss_startpoint``            Its startpoint with fill
 ``largest_setup_loss_endpoint``              Its endpoint
+``largest_setup_loss_split_ns``              Its ``launch``, ``capture`` and ``data``
+                                             parts
+``setup_window_split``                       Slow corner only: every setup endpoint
+                                             under the window, largest loss first,
+                                             with both startpoints, the loss and its
+                                             three parts
 ============================================ ==========================================
 
 ``make fill-timing-summary`` runs the summary alone on the last sessions.
@@ -356,7 +394,14 @@ A slack of ``0.7x`` in the capture slow table       ``FAIL (.../capture_slow/end
 A func slow endpoint 2 ns worse with fill           ``FAIL (func slow: 386 setup endpoints under 1.5 ns lose more than 0.1 ns, up to 2.0000 ns at eligible_queue[0])``
 A hold slack of -0.01 ns with fill, mbist fast      ``FAIL (mbist fast: 1 hold endpoints negative at the worse bound, -0.0100 ns at eligible_queue[0])``
 A setup slack of -0.01 ns with fill, shift typ      ``FAIL (shift typ: setup -0.0100 ns with fill at _58386_/A)``
+The capture part of a func slow split turned round  ``FAIL (.../func_slow/endpoints.tsv:2: setup loss split +0.155174 +0.053413 +0.072882 ns does not add up to the loss of 0.174643 ns)``
+A capture typ split without its launch part         ``FAIL (.../capture_typ/endpoints.tsv:2: setup loss split - 0.000000 0.024290 is not three numbers)``
 =================================================== ===========================================================================
+
+The last two cases came with the loss split. They and the 17 before them
+were run by hand on the sessions of the release 1.3 fill, and all 19 were
+rejected (*runs/fill_split*). The cases that change a setup slack with fill
+move the split's data part with it, so that each stops on its own fault.
 
 A func fast table with its header alone, run by hand, stopped the summary
 with ``FAIL (.../func_fast/endpoints.tsv lists no setup endpoints)``.

@@ -67,7 +67,10 @@ set sta_gated_clock_checks_enabled 1
 # setup, removal and clock gating hold with hold, as in the timer's own worst
 # slack. An endpoint in several path groups keeps its worst path. Each group
 # keeps as many paths as there are endpoints, unless FILL_TIMING_GROUP_PATHS
-# sets fewer to see the endpoint check fail.
+# sets fewer to see the endpoint check fail. Each path also keeps the capture
+# clock's arrival as its check counts it (the required time before the setup
+# or hold margin, clock pessimism removal and uncertainty included) and the
+# arrival at its first pin, which starts the launch clock of a port.
 set group_paths [expr {[info exists ::env(FILL_TIMING_GROUP_PATHS)] ? $::env(FILL_TIMING_GROUP_PATHS) : [sta::endpoint_count]}]
 proc endpoint_paths {side} {
     set found [dict create]
@@ -75,10 +78,44 @@ proc endpoint_paths {side} {
         set endpoint [get_full_name [get_property $end endpoint]]
         set slack [get_property $end slack]
         if {![dict exists $found $endpoint] || $slack < [lindex [dict get $found $endpoint] 0]} {
-            dict set found $endpoint [list $slack [get_full_name [get_property $end startpoint]] [$end check_role]]
+            set capture [sta::time_sta_ui [expr {[$end data_required_time] + [$end margin]}]]
+            set first [get_property [lindex [get_property $end points] 0] arrival]
+            dict set found $endpoint [list $slack [get_full_name [get_property $end startpoint]] [$end check_role] \
+                $capture $first]
         }
     }
     return $found
+}
+
+# Launch clock arrival of each startpoint of the paths: at the clock pin of a
+# register, latch or macro, on the edge that launches it, and at a port the
+# arrival of its input delay, which counts from the clock. The pins are read
+# only once every path is taken, because reading a pin's arrival can discard
+# the paths that the timer holds.
+proc launch_arrivals {found} {
+    set arrivals [dict create]
+    foreach {endpoint item} $found {
+        lassign $item - start - - first
+        if {[dict exists $arrivals $start]} continue
+        if {[llength [get_ports -quiet $start]]} {
+            dict set arrivals $start $first
+            continue
+        }
+        set pin [get_pins $start]
+        set clocks [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock==1"]
+        set arrival ""
+        foreach clock $clocks {
+            foreach edge [get_timing_edges -from $clock -to $pin] {
+                set arc [lindex [$edge timing_arcs] 0]
+                set arrival [get_property $clock arrival_max_[$arc from_edge_name]]
+            }
+        }
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            fail "no launch clock arrival for the startpoint $start"
+        }
+        dict set arrivals $start $arrival
+    }
+    return $arrivals
 }
 
 # See that the paths reach every endpoint that the timer gives a slack, with
@@ -119,6 +156,7 @@ foreach side {max min} {
     set paths(nofill,$side) [endpoint_paths $side]
     set wns(nofill,$side) [check_endpoints $side $paths(nofill,$side) "without fill"]
 }
+set launch(nofill) [launch_arrivals $paths(nofill,max)]
 
 # Compare with the sign-off figures of the same layout
 foreach {side check} {max setup min hold} {
@@ -133,6 +171,7 @@ foreach side {max min} {
     set paths(fill,$side) [endpoint_paths $side]
     set wns(fill,$side) [check_endpoints $side $paths(fill,$side) "with fill"]
 }
+set launch(fill) [launch_arrivals $paths(fill,max)]
 foreach {side check} {max setup min hold} {
     say [format "%s %s %s WNS %.4f ns without fill, %.4f ns with fill, %+.1f ps" $mode $corner $check \
         $wns(nofill,$side) $wns(fill,$side) [expr {1000 * ($wns(fill,$side) - $wns(nofill,$side))}]]
@@ -145,20 +184,31 @@ foreach side {max min} {
     if {$without ne $with} { fail "the $side endpoints differ with and without fill" }
 }
 
-# Write the table, one endpoint a line, and the session's figures
+# Write the table, one endpoint a line, and the session's figures. The setup
+# loss of each endpoint is split between its worst paths with and without the
+# fill: the launch clock's later arrival, the capture clock's earlier arrival,
+# and the data path with the setup margin, which is the rest.
 set endpoints [lsort -unique [concat [dict keys $paths(nofill,max)] [dict keys $paths(nofill,min)]]]
 set table [open $results/endpoints.tsv.part w]
 puts $table [join {endpoint setup_check setup_nofill_ns setup_fill_ns setup_start_nofill setup_start_fill
+    setup_launch_ns setup_capture_ns setup_data_ns
     hold_check hold_nofill_ns hold_fill_ns hold_start_nofill hold_start_fill} "\t"]
 foreach endpoint $endpoints {
     set row [list $endpoint]
     foreach side {max min} {
         if {[dict exists $paths(nofill,$side) $endpoint]} {
-            lassign [dict get $paths(nofill,$side) $endpoint] slack_nofill start_nofill
-            lassign [dict get $paths(fill,$side) $endpoint] slack_fill start_fill role
+            lassign [dict get $paths(nofill,$side) $endpoint] slack_nofill start_nofill - capture_nofill
+            lassign [dict get $paths(fill,$side) $endpoint] slack_fill start_fill role capture_fill
             lappend row $role $slack_nofill $slack_fill $start_nofill $start_fill
+            if {$side eq "max"} {
+                set launch_part [expr {[dict get $launch(fill) $start_fill] - [dict get $launch(nofill) $start_nofill]}]
+                set capture_part [expr {$capture_nofill - $capture_fill}]
+                set data_part [expr {$slack_nofill - $slack_fill - $launch_part - $capture_part}]
+                lappend row {*}[lmap part [list $launch_part $capture_part $data_part] {format %.6f $part}]
+            }
         } else {
             lappend row - - - - -
+            if {$side eq "max"} { lappend row - - - }
         }
     }
     puts $table [join $row "\t"]

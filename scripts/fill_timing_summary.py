@@ -8,10 +8,13 @@ import os
 import sys
 
 COLUMNS = ["endpoint", "setup_check", "setup_nofill_ns", "setup_fill_ns", "setup_start_nofill", "setup_start_fill",
+           "setup_launch_ns", "setup_capture_ns", "setup_data_ns",
            "hold_check", "hold_nofill_ns", "hold_fill_ns", "hold_start_nofill", "hold_start_fill"]
+SPLIT = ("launch", "capture", "data")
 RECORD_KEYS = ["signoff_setup_ns", "signoff_hold_ns", "setup_nofill_ns", "setup_fill_ns", "hold_nofill_ns",
                "hold_fill_ns", "setup_endpoints", "hold_endpoints"]
 LISTED = 5
+SPLIT_TOLERANCE_NS = 1e-5
 
 
 def say(text):
@@ -22,9 +25,10 @@ class Refused(Exception):
     pass
 
 
-def read_side(fields, first, where):
+def read_side(fields, first, where, split=False):
+    count = 8 if split else 5
     check, nofill, fill, start_nofill, start_fill = fields[first:first + 5]
-    if [check, nofill, fill, start_nofill, start_fill] == ["-"] * 5:
+    if fields[first:first + count] == ["-"] * count:
         return None
     try:
         nofill, fill = float(nofill), float(fill)
@@ -32,7 +36,19 @@ def read_side(fields, first, where):
         raise Refused(f"{where}: slack {fields[first + 1]!r} or {fields[first + 2]!r} is not a number")
     if not (math.isfinite(nofill) and math.isfinite(fill)) or "-" in (check, start_nofill, start_fill):
         raise Refused(f"{where}: incomplete {fields[first]!r} entry")
-    return {"check": check, "nofill": nofill, "fill": fill, "start_nofill": start_nofill, "start_fill": start_fill}
+    entry = {"check": check, "nofill": nofill, "fill": fill, "start_nofill": start_nofill, "start_fill": start_fill}
+    if split:
+        # The launch, capture and data parts must make up the loss
+        try:
+            parts = [float(value) for value in fields[first + 5:first + 8]]
+        except ValueError:
+            raise Refused(f"{where}: setup loss split {' '.join(fields[first + 5:first + 8])} is not three numbers")
+        loss = nofill - fill
+        if not all(math.isfinite(part) for part in parts) or abs(sum(parts) - loss) > SPLIT_TOLERANCE_NS:
+            raise Refused(f"{where}: setup loss split {' '.join(f'{part:+.6f}' for part in parts)} ns does not add "
+                          f"up to the loss of {loss:.6f} ns")
+        entry.update(zip(SPLIT, parts))
+    return entry
 
 
 def read_session(folder, mode, corner):
@@ -63,8 +79,8 @@ def read_session(folder, mode, corner):
             endpoint = fields[0]
             if endpoint in setup or endpoint in hold:
                 raise Refused(f"{where}: {endpoint} listed twice")
-            for side, first in ((setup, 1), (hold, 6)):
-                entry = read_side(fields, first, where)
+            for side, first in ((setup, 1), (hold, 9)):
+                entry = read_side(fields, first, where, split=side is setup)
                 if entry:
                     side[endpoint] = entry
 
@@ -88,7 +104,20 @@ def path_text(endpoint, entry):
     start = entry["start_fill"]
     if entry["start_nofill"] != start:
         start += f" (without fill {entry['start_nofill']})"
-    return f"{start} to {endpoint}, {entry['nofill']:.4f} ns without fill, {entry['fill']:.4f} ns with fill"
+    text = f"{start} to {endpoint}, {entry['nofill']:.4f} ns without fill, {entry['fill']:.4f} ns with fill"
+    if "launch" in entry:
+        text += f"; {split_text(entry)}"
+    return text
+
+
+def split_text(entry):
+    return ", ".join(f"{name} {entry[name]:+.4f}" for name in SPLIT)
+
+
+def split_record(endpoint, entry):
+    return {"endpoint": endpoint, "startpoint_nofill": entry["start_nofill"], "startpoint_fill": entry["start_fill"],
+            "loss_ns": round(entry["nofill"] - entry["fill"], 6),
+            **{f"{name}_ns": entry[name] for name in SPLIT}}
 
 
 def listing(items, label, lowest=False):
@@ -196,15 +225,21 @@ def main():
         figures = summary[mode]["slow"]
         figures["setup_window_endpoints"] = len(window)
         figures.update(largest_setup_loss_ns=None, largest_setup_loss_startpoint=None,
-                       largest_setup_loss_endpoint=None)
+                       largest_setup_loss_endpoint=None, largest_setup_loss_split_ns=None)
+        figures["setup_window_split"] = [split_record(endpoint, entry) for _, endpoint, entry in window]
         if not window:
             say(f"{mode} slow: no setup endpoint under {arguments.window} ns")
             continue
         loss, endpoint, entry = window[0]
         figures.update(largest_setup_loss_ns=round(loss, 6), largest_setup_loss_startpoint=entry["start_fill"],
-                       largest_setup_loss_endpoint=endpoint)
+                       largest_setup_loss_endpoint=endpoint,
+                       largest_setup_loss_split_ns={name: entry[name] for name in SPLIT})
         say(f"{mode} slow: {len(window)} setup endpoints under {arguments.window} ns, {len(over)} lose more than "
             f"{arguments.loss} ns, the most {loss:.4f} ns from {path_text(endpoint, entry)}")
+        if over:
+            means = {name: sum(item[2][name] for item in over) / len(over) for name in SPLIT}
+            say(f"{mode} slow: the {len(over)} losses over {arguments.loss} ns split on average into "
+                f"{split_text(means)} ns")
         losses.extend((loss, endpoint, mode, entry) for loss, endpoint, entry in over)
         if over:
             failures.append(f"{mode} slow: {len(over)} setup endpoints under {arguments.window} ns lose more than "

@@ -164,7 +164,8 @@ expect_failure unparsed "is not a number" summary "$work/unparsed"
 
 # Change one endpoint's slack in a table. A loss moves the first endpoint
 # that stays above the session's worst slack and falls under the window, and
-# a value becomes the worst, with the session's figure changed to match.
+# a value becomes the worst, with the session's figure changed to match. A
+# setup slack moves the data part of the endpoint's loss split with it.
 doctor() {
     python3 - "$@" <<'EOF'
 import json, sys
@@ -183,6 +184,9 @@ for number, line in enumerate(lines[1:], 1):
             continue
     else:
         slack = record[column] = value
+    if column == "setup_fill_ns":
+        data = header.index("setup_data_ns")
+        fields[data] = f"{float(fields[data]) + float(fields[index]) - slack:.6f}"
     fields[index] = f"{slack:.6f}"
     lines[number] = "\t".join(fields)
     print(fields[0])
@@ -210,6 +214,24 @@ sessions "$work/setup_miss"
 own_copy "$work/setup_miss" shift_typ
 endpoint=$(doctor "$work/setup_miss/shift_typ" setup_fill_ns worst -0.01)
 expect_failure setup_miss "shift typ: setup -0.0100 ns with fill at $endpoint" summary "$work/setup_miss"
+
+# The capture part of the first setup loss split that has one, turned round,
+# so that the parts no longer make up the loss
+sessions "$work/bad_split"
+own_copy "$work/bad_split" func_slow
+awk -F '\t' -v OFS='\t' 'NR == 1 { for (i = 1; i <= NF; i++) column[$i] = i }
+     NR > 1 && !done && $column["setup_capture_ns"] !~ /^(-|-?0\.0+)$/ {
+         $column["setup_capture_ns"] = sprintf("%.6f", -$column["setup_capture_ns"]); done = 1 }
+     { print }' "$timing/func_slow/endpoints.tsv" > "$work/bad_split/func_slow/endpoints.tsv"
+expect_failure bad_split "does not add up to the loss of" summary "$work/bad_split"
+
+# A setup entry without its split
+sessions "$work/no_split"
+own_copy "$work/no_split" capture_typ
+awk -F '\t' -v OFS='\t' 'NR == 1 { for (i = 1; i <= NF; i++) column[$i] = i }
+     NR > 1 && !done && $column["setup_launch_ns"] != "-" { $column["setup_launch_ns"] = "-"; done = 1 }
+     { print }' "$timing/capture_typ/endpoints.tsv" > "$work/no_split/capture_typ/endpoints.tsv"
+expect_failure no_split "is not three numbers" summary "$work/no_split"
 
 note "$rejected rejected, $failures not"
 [ "$failures" -eq 0 ]
