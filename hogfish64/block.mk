@@ -6,9 +6,9 @@ BUILD := $(DERIVATIVE)/phys
 CORE_PATH := u_core.
 
 # Sources: the 1.1 RTL and bench, with the derivative's own patches and top
-DERIVATIVE_PATCHES := eco/start_up.patch eco/tests.patch hogfish64/identity.patch
+DERIVATIVE_PATCHES := eco/start_up.patch eco/tests.patch hogfish64/identity.patch hogfish64/tests.patch
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("hogfish64/design.json"))["files"]))' 2>/dev/null)
-SYNTH_SOURCES := rtl/*.sv $(DERIVATIVE_PATCHES) hogfish64/rtl/*.sv
+SYNTH_SOURCES := rtl/*.sv $(shell grep -l '^+++ b/rtl/' $(DERIVATIVE_PATCHES)) hogfish64/rtl/*.sv
 SOURCES_KEY := $(shell cat rtl/*.sv tb/*.sv tb/*.f tb/netlist/*.sv $(DERIVATIVE_PATCHES) hogfish64/rtl/*.sv | sha256sum | cut -c1-16)
 SOURCES_DONE := $(DERIVATIVE)/src/done.$(SOURCES_KEY)
 

@@ -78,6 +78,12 @@
     "inc": [
       "build/hogfish64/src/tb"
     ],
+    "defines": {
+      "HOGFISH_DUT": "hogfish64",
+      "HOGFISH_GROUPS": "64",
+      "HOGFISH_VERSION": "32'h4853_4001",
+      "HOGFISH_IDCODE": "32'h1484_0001"
+    },
     "data": [],
     "seconds": 40,
     "plusargs": [
