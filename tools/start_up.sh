@@ -23,6 +23,14 @@ rm -rf "$out"
 mkdir -p "$out"
 list=$(realpath "${START_UP_LIST:-$sources/tb/bench.f}")
 
+# Defines of the design and of its bench, such as the block under test
+mapfile -t defines < <(python3 -c 'import json, sys
+design = json.load(open(sys.argv[1]))
+for table in (design, design.get("bench") or {}):
+    given = table.get("defines") or {}
+    for name, value in (given.items() if isinstance(given, dict) else [(entry, None) for entry in given]):
+        print(f"+define+{name}" if value is None else f"+define+{name}={value}")' "$design")
+
 # Pick the runs from the bench list
 mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 if [ -n "$START_UP_RUNS" ]; then
@@ -76,7 +84,7 @@ if [ -n "$netlist" ]; then
     # The bench leaves scan_out unchecked, which the chains drive.
     netlist_options=(-nospecify --timescale-override 1ns/1ps +scan_chains)
 fi
-echo "Start-up: ${#runs[@]} runs in each of $modes, on the $target"
+echo "Start-up: ${#runs[@]} runs in each of $modes, on the $target${defines[*]:+ with ${defines[*]}}"
 
 # Run one test in one form, then judge its log. A four-state run starts every
 # register without reset and every macro word unknown, and random:SEED starts
@@ -106,7 +114,8 @@ run_one() {
     start=$(date +%s.%N)
     # shellcheck disable=SC2086
     (cd "$sources" && timeout --kill-after=10 "$limit" poppy sim --threads "$threads" --timescale 1ns/1ps \
-        "${options[@]}" "${netlist_options[@]}" $START_UP_OPTIONS -f "$list" --top hogfish_tb $run +period_ns=8.333) \
+        "${options[@]}" "${netlist_options[@]}" "${defines[@]}" $START_UP_OPTIONS -f "$list" --top hogfish_tb $run \
+        +period_ns=8.333) \
         > "$log" 2>&1
     status=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
