@@ -158,6 +158,12 @@ ECO_PATCHES := eco/start_up.patch eco/tests.patch
 ECO_SOURCES_KEY := $(shell cat rtl/*.sv tb/*.sv tb/*.f $(ECO_PATCHES) | sha256sum | cut -c1-16)
 ECO_SOURCES_DONE := $(ECO)/src/done.$(ECO_SOURCES_KEY)
 
+# Sources and design description of the bench runs of start-up-rtl,
+# bench-probes and the netlist benches, which the derivative's settings replace
+BENCH_SOURCES_TARGET ?= eco-sources
+BENCH_SOURCES ?= $(ECO)/src
+BENCH_DESIGN ?= eco/design.json
+
 .PHONY: eco-sources
 eco-sources: $(ECO_SOURCES_DONE)
 
@@ -175,6 +181,7 @@ $(ECO_SOURCES_DONE):
 # random two-state values. A netlist run takes 1 to 8 s in four states and 4
 # to 152 s from a random start, so the random netlist runs are a subset.
 START_UP := build/start_up
+START_UP_RTL ?= $(START_UP)/rtl
 START_UP_MODES ?= four-state random:1 random:2 random:3
 START_UP_NETLIST ?= $(ECO)/final/final.v
 START_UP_NETLIST_SEED ?= 1
@@ -184,8 +191,8 @@ START_UP_V10 := $(START_UP)/v1.0
 .PHONY: start-up-rtl start-up-netlist start-up-v1.0 start-up-v1.0-rtl start-up-v1.0-netlist start-up-v1.0-sources
 .PHONY: test-start-up
 
-start-up-rtl: eco-sources
-	START_UP_MODES="$(START_UP_MODES)" $(START_UP_RUN) $(START_UP)/rtl $(ECO)/src eco/design.json
+start-up-rtl: $(BENCH_SOURCES_TARGET)
+	START_UP_MODES="$(START_UP_MODES)" $(START_UP_RUN) $(START_UP_RTL) $(BENCH_SOURCES) $(BENCH_DESIGN)
 
 start-up-netlist: eco-sources
 	@status=0; \
@@ -629,9 +636,12 @@ ci-early: early
 # Every testbench run with the probes that the sign-off bench may not carry:
 # macro port clashes, planted macro faults, root gate enables and the wheel
 .PHONY: bench-probes test-bench-probes
-bench-probes: eco-sources
-	sed -e 's#^rtl/#$(ECO)/src/rtl/#' -e 's#^tb/#$(ECO)/src/tb/#' $(ECO)/src/tb/bench.f > $(ECO)/bench.f
-	$(PROBE_RUN) build/probes $(ECO)/bench.f
+PROBES ?= build/probes
+PROBES_LIST ?= $(ECO)/bench.f
+
+bench-probes: $(BENCH_SOURCES_TARGET)
+	sed -e 's#^rtl/#$(BENCH_SOURCES)/rtl/#' -e 's#^tb/#$(BENCH_SOURCES)/tb/#' $(BENCH_SOURCES)/tb/bench.f > $(PROBES_LIST)
+	$(PROBE_RUN) $(PROBES) $(PROBES_LIST)
 
 # The runs must fail when the probes are left out of the file list
 test-bench-probes:
@@ -670,6 +680,9 @@ clean-phys:
 
 DFT ?= build/dft
 DFT_NETLIST ?= $(BUILD)/place/placed.v
+DFT_BENCH ?= tb/netlist
+DFT_RTL_FILES ?= $(ECO_RTL_FILES)
+DFT_DEFINES ?=
 DFT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 DFT_MODELS = +define+FUNCTIONAL \
   $(DFT_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -685,7 +698,7 @@ dft-netlist:
 	@test -f $(DFT_NETLIST) || { echo "DFT: FAIL (no netlist $(DFT_NETLIST))"; exit 1; }
 	mkdir -p $(DFT)/cases
 	cp $(DFT_NETLIST) $(DFT)/netlist.v
-	printf '%s\n' $(DFT_MODELS) $(DFT)/netlist.v tb/netlist/hogfish_tap_tester.sv > $(DFT)/netlist.f
+	printf '%s\n' $(DFT_MODELS)$(if $(DFT_DEFINES), $(DFT_DEFINES)) $(DFT)/netlist.v $(DFT_BENCH)/hogfish_tap_tester.sv > $(DFT)/netlist.f
 
 # Extract the chains into the hand-off file and check their rules
 scan-chains: dft-netlist
@@ -694,22 +707,22 @@ scan-chains: dft-netlist
 # Shift four patterns through every chain in scan mode
 scan-sim: scan-chains
 	python3 scripts/scan_patterns.py $(DFT)/scan_chains.json -o $(DFT)/scan_vectors.hex
-	{ cat $(DFT)/netlist.f; echo tb/netlist/hogfish_scan_tb.sv; } > $(DFT)/scan.f
+	{ cat $(DFT)/netlist.f; echo $(DFT_BENCH)/hogfish_scan_tb.sv; } > $(DFT)/scan.f
 	$(SIM_RUN) $(DFT)/scan_sim.log hogfish_scan_tb $(DFT)/scan.f netlist \
 	  +vectors=$(DFT)/scan_vectors.hex $$(cat $(DFT)/scan_vectors.hex.args)
 	@grep -q "^Scan shift: PASS" $(DFT)/scan_sim.log || { echo "Scan shift: FAIL (no result in the log)"; exit 1; }
 
 # Run MBIST through the TAP with the kit's functional SRAM models
 mbist-sim: dft-netlist
-	{ cat $(DFT)/netlist.f; echo tb/netlist/hogfish_mbist_tb.sv; } > $(DFT)/mbist.f
+	{ cat $(DFT)/netlist.f; echo $(DFT_BENCH)/hogfish_mbist_tb.sv; } > $(DFT)/mbist.f
 	$(SIM_RUN) $(DFT)/mbist_sim.log hogfish_mbist_tb $(DFT)/mbist.f netlist
 	@grep -q "^MBIST: PASS" $(DFT)/mbist_sim.log || { echo "MBIST: FAIL (no result in the log)"; exit 1; }
 
 # Reset from X everywhere, on the RTL and on the netlist
-xcheck: dft-netlist eco-sources
-	@test -n "$(ECO_RTL_FILES)" || { echo "Reset X check: FAIL (no RTL files: eco/design.json is missing or empty)"; exit 1; }
-	printf '%s\n' $(DFT_MODELS) $(ECO_RTL_FILES) tb/netlist/hogfish_reset_tb.sv > $(DFT)/reset_rtl.f
-	{ cat $(DFT)/netlist.f; echo tb/netlist/hogfish_reset_tb.sv; } > $(DFT)/reset_netlist.f
+xcheck: dft-netlist $(BENCH_SOURCES_TARGET)
+	@test -n "$(DFT_RTL_FILES)" || { echo "Reset X check: FAIL (no RTL files: $(BENCH_DESIGN) is missing or empty)"; exit 1; }
+	printf '%s\n' $(DFT_MODELS)$(if $(DFT_DEFINES), $(DFT_DEFINES)) $(DFT_RTL_FILES) $(DFT_BENCH)/hogfish_reset_tb.sv > $(DFT)/reset_rtl.f
+	{ cat $(DFT)/netlist.f; echo $(DFT_BENCH)/hogfish_reset_tb.sv; } > $(DFT)/reset_netlist.f
 	$(SIM_RUN) $(DFT)/reset_rtl.log hogfish_reset_tb $(DFT)/reset_rtl.f
 	@grep -q "^Reset X check: PASS" $(DFT)/reset_rtl.log || { echo "Reset X check: FAIL (RTL)"; exit 1; }
 	$(SIM_RUN) $(DFT)/reset_netlist.log hogfish_reset_tb $(DFT)/reset_netlist.f netlist
@@ -792,3 +805,34 @@ else
 hogfish64-sources:
 	$(MAKE) --no-print-directory BLOCK=hogfish64 hogfish64-sources
 endif
+
+# The derivative's bench on the 1.1 RTL of hogfish, with its defines at the
+# 1.x values: the configuration run must find VERSION and IDCODE of 44 groups
+# and part number 4853. IDENTITY_DEFINES gives other expectations.
+IDENTITY := build/identity
+IDENTITY_BENCH := build/hogfish64/src/tb
+IDENTITY_DEFINES ?=
+.PHONY: identity-1x test-identity-1x
+
+identity-1x: eco-sources hogfish64-sources
+	rm -rf $(IDENTITY) && mkdir -p $(IDENTITY)
+	grep -v '^rtl/hogfish64.sv$$' $(IDENTITY_BENCH)/bench.f | \
+	  sed -e 's#^rtl/#$(ECO)/src/rtl/#' -e 's#^tb/#$(IDENTITY_BENCH)/#' > $(IDENTITY)/bench.f
+	printf '%s\n' "$(IDENTITY_DEFINES)" >> $(IDENTITY)/bench.f
+	$(SIM_RUN) $(IDENTITY)/ring_config.log hogfish_tb $(IDENTITY)/bench.f +test=ring_config +period_ns=8.333 > /dev/null
+	@grep -E '^(ERROR|BENCH)|identity of' $(IDENTITY)/ring_config.log
+	@test "$$(grep -E '^BENCH (PASS|FAIL)' $(IDENTITY)/ring_config.log)" = "BENCH PASS" || \
+	  { echo "Identity: FAIL (hogfish, see $(IDENTITY)/ring_config.log)"; exit 1; }
+	@echo "Identity: PASS (hogfish at 44 groups)"
+
+# The check must fail when it expects hogfish64's VERSION and IDCODE of hogfish
+test-identity-1x:
+	@mkdir -p build
+	@if $(MAKE) --no-print-directory identity-1x IDENTITY=build/identity_cases \
+	  IDENTITY_DEFINES="+define+HOGFISH_VERSION=32'h4853_4001 +define+HOGFISH_IDCODE=32'h1484_0001" \
+	  > build/identity_cases.log 2>&1; then \
+	  echo "identity-1x passed hogfish64's VERSION and IDCODE on hogfish"; exit 1; fi
+	@grep "VERSION read 48530001, which gives 44 groups, expected 48534001" build/identity_cases.log && \
+	  grep "IDCODE read 14853001, part number 4853, expected 14840001" build/identity_cases.log || \
+	  { echo "identity-1x failed hogfish64's VERSION and IDCODE for another reason"; exit 1; }
+	@echo "identity-1x rejected hogfish64's VERSION and IDCODE on hogfish as expected"

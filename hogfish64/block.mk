@@ -20,3 +20,16 @@ SDC_FILES := $(SDC_FILE) constraints/hogfish_common.sdc
 # macros at 52% on a core 1,860 um wide, 462 rows high
 CORE_SIZE := 1860.00 1746.36
 LOWER_BAND_SHARE := 0.5
+
+# Bench runs: start-up, probes and the netlist benches on the derivative
+BENCH_SOURCES_TARGET := hogfish64-sources
+BENCH_SOURCES := $(DERIVATIVE)/src
+BENCH_DESIGN := hogfish64/design.json
+START_UP_RTL := $(DERIVATIVE)/start_up/rtl
+PROBES := $(DERIVATIVE)/probes
+PROBES_LIST := $(DERIVATIVE)/bench.f
+export PROBES_DESIGN := $(BENCH_DESIGN)
+DFT := $(DERIVATIVE)/dft
+DFT_BENCH := $(DERIVATIVE)/src/tb/netlist
+DFT_RTL_FILES = $(RTL_FILES)
+DFT_DEFINES := +define+HOGFISH_DUT=hogfish64
