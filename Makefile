@@ -618,11 +618,11 @@ pictures: $(PLACE_DONE)
 	done
 
 # The README's picture of the routed block, drawn from the final DEF and reduced
-layout-picture: $(ECO_FINAL_DONE)
+layout-picture: $(LAYOUT_DONE)
 	DEF_FILE=$(LAYOUT)/final.def IMAGE_FILE=$(LAYOUT)/final.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LAYOUT)/picture.log 2>&1
-	convert $(LAYOUT)/final.png -resize 640x -strip -colors 64 doc/images/hogfish_layout.png
-	@echo "Picture: doc/images/hogfish_layout.png"
+	convert $(LAYOUT)/final.png -resize 640x -strip -colors 64 doc/images/$(DESIGN_NAME)_layout.png
+	@echo "Picture: doc/images/$(DESIGN_NAME)_layout.png"
 
 # Prove the placed netlist, scan and buffers included, equal to the RTL
 equiv: $(PLACE_DONE)
