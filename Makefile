@@ -709,7 +709,7 @@ signoff-run:
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS)
 
 signoff-dft:
-	$(MAKE) --no-print-directory test-dft DFT=build/dft/final DFT_NETLIST=$(LAYOUT)/final.v
+	$(MAKE) --no-print-directory test-dft DFT=$(DFT)/final DFT_NETLIST=$(LAYOUT)/final.v
 
 clean-phys:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/eco $(BUILD)/global_route $(BUILD)/route $(BUILD)/final $(BUILD)/views
