@@ -31,6 +31,9 @@ for table in (design, design.get("bench") or {}):
     for name, value in (given.items() if isinstance(given, dict) else [(entry, None) for entry in given]):
         print(f"+define+{name}" if value is None else f"+define+{name}={value}")' "$design")
 
+# The block under test, whose registers and memories start random
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design")
+
 # Pick the runs from the bench list
 mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 if [ -n "$START_UP_RUNS" ]; then
@@ -97,7 +100,7 @@ run_one() {
     log=$folder/$name.log
     options=()
     if [[ "$mode" == random:* ]]; then
-        options=(--two-state="$mode" --two-state-module hogfish)
+        options=(--two-state="$mode" --two-state-module "$top")
 
         # The netlist has no delays left once its specify blocks are off, and
         # two-state netlist runs are several times faster without them
