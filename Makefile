@@ -189,6 +189,7 @@ START_UP := build/start_up
 START_UP_RTL ?= $(START_UP)/rtl
 START_UP_MODES ?= four-state random:1 random:2 random:3
 START_UP_NETLIST ?= $(ECO)/final/final.v
+START_UP_NETLIST_DIR ?= $(START_UP)
 START_UP_NETLIST_SEED ?= 1
 START_UP_NETLIST_RUNS ?= workload tap_mbist resets ring_config idle
 START_UP_V10 := $(START_UP)/v1.0
@@ -199,12 +200,12 @@ START_UP_V10 := $(START_UP)/v1.0
 start-up-rtl: $(BENCH_SOURCES_TARGET)
 	START_UP_MODES="$(START_UP_MODES)" $(START_UP_RUN) $(START_UP_RTL) $(BENCH_SOURCES) $(BENCH_DESIGN)
 
-start-up-netlist: eco-sources
+start-up-netlist: $(BENCH_SOURCES_TARGET)
 	@status=0; \
-	START_UP_MODES=four-state $(START_UP_RUN) $(START_UP)/netlist_four_state $(ECO)/src eco/design.json \
+	START_UP_MODES=four-state $(START_UP_RUN) $(START_UP_NETLIST_DIR)/netlist_four_state $(BENCH_SOURCES) $(BENCH_DESIGN) \
 	  $(START_UP_NETLIST) || status=1; \
 	START_UP_MODES=random:$(START_UP_NETLIST_SEED) START_UP_RUNS="$(START_UP_NETLIST_RUNS)" \
-	  $(START_UP_RUN) $(START_UP)/netlist_random $(ECO)/src eco/design.json $(START_UP_NETLIST) || status=1; \
+	  $(START_UP_RUN) $(START_UP_NETLIST_DIR)/netlist_random $(BENCH_SOURCES) $(BENCH_DESIGN) $(START_UP_NETLIST) || status=1; \
 	exit $$status
 
 # Release 1.0 under the ECO's bench, so that only the design differs. With

@@ -52,7 +52,13 @@ def bench_files(design, netlist, copies):
         os.makedirs(os.path.dirname(os.path.join(copies, name)), exist_ok=True)
         shutil.copyfile(name, os.path.join(copies, name))
         sources.append(os.path.join(copies, name))
-    return ["+define+FUNCTIONAL"] + models + [netlist] + [f"+incdir+{folder}" for folder in folders] + sources
+    # Pick the block under test and its constants as the bench's own runs do
+    defines = []
+    for table in (design, bench):
+        given = table.get("defines") or {}
+        for name, value in (given.items() if isinstance(given, dict) else [(entry, None) for entry in given]):
+            defines.append(f"+define+{name}" if value is None else f"+define+{name}={value}")
+    return ["+define+FUNCTIONAL"] + defines + models + [netlist] + [f"+incdir+{folder}" for folder in folders] + sources
 
 
 def start_runs(commands):
