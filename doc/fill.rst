@@ -174,6 +174,14 @@ because Metal2's windows have the least density to spare. The keep-out stops
 at Metal5, since the top metals carry no signal. On the release layout 5,099
 nets keep 1.0 um and 809 the wide keep-out (*runs/fill_keepout*).
 
+With ``FILL_CLOCK_WIDE`` set to 1, every clock net takes the wide keep-out
+from the first pass, whatever its slack. Each mode's session then adds all of
+its clock nets to its list and names them in ``clock_nets_MODE.txt`` of the
+pass, and the join widens them. The setting is 0 for Hogfish-SHP, whose fill
+stays that of release 1.3, and 1 for Hogfish-SHP 64. Tried on the 1.x layout,
+it left the largest loss at 0.253 ns and took Metal2 0.1 point under the
+plan's margins (*runs/fill_split*).
+
 A wire that a grounded fill shape loads is slowed in proportion to its
 driver's resistance. The clock branches behind small tree buffers and the
 ECO's small cells on long nets lose most, and the keep-out reaches them
@@ -182,6 +190,22 @@ as grounded, 208 setup endpoints still lose more than 0.1 ns, up to
 0.244 ns, and ``make fill-timing`` fails on them (*runs/fill_keepout*, Not
 met). Clock nets with little slack keep their distance like any other net,
 which also holds down the change of the clock latencies that hold depends on.
+``make fill-timing`` splits each loss into launch clock, capture clock and
+data. Over the 208 losses the launch clock takes 61 ps on average and the
+capture clock gives back 47 ps, and the data part alone is over 0.1 ns at 191
+of them (*runs/fill_split*).
+
+Hogfish-SHP 64
+==============
+
+``make BLOCK=hogfish64 fill`` fills the derivative's own routed layout
+(``build/hogfish64/phys/final``) into ``build/hogfish64/fill``, which its
+sign-off configuration reads, with the plan and passes above and every clock
+net on the wide keep-out. ``fill-extract`` and ``fill-timing`` write to
+``build/hogfish64/fill_extract`` and ``build/hogfish64/fill_timing``, read the
+derivative's own mode constraints and compare with its sign-off report.
+``make hogfish64-signoff`` builds the layout and the fill and then runs the
+sign-off with the fill timing and the derivative's other checks.
 
 Running the stage again
 =======================

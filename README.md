@@ -191,8 +191,8 @@ checkout e3f9e33` for release 1.0.
 | `make fill` | Density fill on the ECO's routed database in up to three passes, each keeping fill further off the nets that the last fill slowed; the filled database, DEF and GDS in `build/eco/fill`, and each layer's share in `fill.json`. Stops if any net's wiring differs from the routed database's |
 | `make test-wiring` | The fill stage's wiring comparison on the filled database written back unchanged and with one signal segment and one supply stripe moved, each of which it must name |
 | `make fill-extract` | Parasitics of the filled layout at the slow, typical and fast corners, with the fill as grounded wires and without it, in `build/eco/fill_extract` |
-| `make fill-timing` | Every mode at the three corners with both, endpoint by endpoint, against the sign-off's figures without fill: fails on a setup loss over 0.1 ns under 1.5 ns of slack and on any negative slack, hold at the worse bound |
-| `make test-fill-timing` | The fill extraction, timing and summary on 17 bad inputs, each of which they must refuse |
+| `make fill-timing` | Every mode at the three corners with both, endpoint by endpoint, against the sign-off's figures without fill: fails on a setup loss over 0.1 ns under 1.5 ns of slack and on any negative slack, hold at the worse bound, and splits each setup loss into launch clock, capture clock and data |
+| `make test-fill-timing` | The fill extraction, timing and summary on 19 bad inputs, each of which they must refuse |
 | `make views` | Hand-off views of the filled layout in `build/eco/views`: GDS, LEF, Liberty at the worse of the two fill bounds and SPEF with and without the fill at the slow, typical and fast corners, netlist, SDC of every mode, scan chain definitions, fill shares |
 | `make check-views` | Reads every view back as chip integration would, times every mode at every corner, holds every endpoint's hold to the worse fill bound, and routes a chip onto the abstract (doc/integration.rst) |
 | `make test-check-views` | The read-back on bad views, each of which it must refuse |
@@ -201,6 +201,7 @@ checkout e3f9e33` for release 1.0.
 | `make bench-probes` | Every testbench run with the probes that the sign-off bench may not carry |
 | `make test-dft` | Scan chain definitions and rules, scan shift, MBIST through the TAP, reset from X |
 | `make power-ratio current-density` | Idle power ratio and supply current density on the routed layout |
+| `make hogfish64-signoff` | Hogfish-SHP 64: its layout and fill from a clean checkout, the sign-off on `signoff/hogfish64.toml` and its own checks. The fill, fill timing, power and floorplan targets above run on it with `BLOCK=hogfish64` and write under `build/hogfish64` |
 
 The hand-off views are not kept in the repository. Build them from the
 released commit with `make views`, and read them back with `make check-views`.
