@@ -180,7 +180,9 @@ its clock nets to its list and names them in ``clock_nets_MODE.txt`` of the
 pass, and the join widens them. The setting is 0 for Hogfish-SHP, whose fill
 stays that of release 1.3, and 1 for Hogfish-SHP 64. Tried on the 1.x layout,
 it left the largest loss at 0.253 ns and took Metal2 0.1 point under the
-plan's margins (*runs/fill_split*).
+plan's margins. On the derivative's first layout it cut the largest loss from
+0.284 to 0.210 ns, in the data part of that path, and took Metal3's worst
+window to 28.9% (*runs/fill_split*).
 
 A wire that a grounded fill shape loads is slowed in proportion to its
 driver's resistance. The clock branches behind small tree buffers and the

@@ -5,9 +5,10 @@ Setup loss split and the clock keep-out
 launch clock, capture clock and data (*runs/fill_timing*, Timing), and the
 fill stage can put every clock net on the wide keep-out from its first pass
 (``FILL_CLOCK_WIDE``, *Hogfish-SHP Density Fill*, Keep-out by slack). The
-setting is meant for Hogfish-SHP 64, whose layout did not exist yet, so both
-were run on the release 1.3 build. Its fill, extraction and sign-off report
-were read as they stood, and every output went to a folder of its own.
+setting is meant for Hogfish-SHP 64. Both were run first on the release 1.3
+build, whose fill, extraction and sign-off report were read as they stood,
+and then on a copy of the derivative's first routed layout. Every output went
+to a folder of its own.
 
 Split of the release 1.3 losses
 -------------------------------
@@ -140,13 +141,79 @@ rejected all 19 cases in 115 s, the two new ones with::
     Fill timing cases: bad_split rejected as expected: Fill timing: FAIL (.../func_slow/endpoints.tsv:2: setup loss split +0.155174 +0.053413 +0.072882 ns does not add up to the loss of 0.174643 ns)
     Fill timing cases: no_split rejected as expected: Fill timing: FAIL (.../capture_typ/endpoints.tsv:2: setup loss split - 0.000000 0.024290 is not three numbers)
 
+Hogfish-SHP 64
+--------------
+
+The derivative's final stage (key 164c9fc0bcb539a5) was copied, and the
+fill, extraction and timing ran on the copy with ``BLOCK=hogfish64``, the
+copy as ``BUILD`` and its done file as ``LAYOUT_DONE``. The fill and its
+extraction took 16 minutes, and the third pass widened no net, so the fill
+of the second pass stands::
+
+    Fill nets: 3025 nets (155 kept from the pass before), 1300 with the wide keep-out, widened 0 more; largest path loss 0.2096 ns through _04118_
+    Fill: pass 3: no net lost 0.04 ns or more to the fill of pass 2, which stands
+    Wiring: PASS (53989 signal nets, 2 special nets, 1013192 shapes identical)
+    Fill extract: slow: wire capacitance 644.0 pF without fill, 692.6 pF with fill, +48.6 pF (+7.54%) over 53989 nets
+
+Its ``fill_nets.txt``, ``database_fill.txt``, ``gds_fill.txt`` and
+``final.def`` are byte for byte those of the derivative's own fill stage of
+the same layout, whose DEF the sign-off report names (SHA-256 761ab030...).
+The fill timing compared with that report agreed to 0.0 ps in every mode and
+corner, and failed on the loss::
+
+    Fill timing: func slow: 326 setup endpoints under 1.5 ns, 61 lose more than 0.1 ns, the most 0.2096 ns from u_core.u_engine.u_ring_ops.view_group[5]$_DFF_P_/Q to u_core.u_engine.u_ring_ops.commit_tail[5]$_DFF_P_/D, 1.6735 ns without fill, 1.4640 ns with fill; launch +0.0733, capture -0.0741, data +0.2103
+    Fill timing: func slow: the 61 losses over 0.1 ns split on average into launch +0.0568, capture -0.0496, data +0.1161 ns
+
+The fill with ``FILL_CLOCK_WIDE=0`` was made and timed beside it. That
+sign-off report had been replaced by a later run by then, so its 24 figures
+were taken from the first timing's session records into a file of their
+own, and the calibration again agreed to 0.0 ps. Func at the slow corner,
+densities of the layers that differ, die and worst window in percent:
+
+=============================================== ============ ============
+Figure                                          Clocks wide  Clocks as 1.x
+=============================================== ============ ============
+Listed nets, wide among them                    3,025, 1,300 2,457, 333
+Wire capacitance added by the fill              48.6 pF      59.1 pF
+Worst setup slack with fill (ns), 1.0388 before 0.9165       0.9098
+Largest loss under 1.5 ns (ns)                  0.2096       0.2843
+Endpoints losing more than 0.1 ns               61           56
+Their data part alone over 0.1 ns               54           47
+Mean split of those (launch, capture, data, ps) 57, -50, 116 64, -58, 130
+Hold endpoints worse with fill                  273          403
+Metal2                                          37.5, 30.0   38.7, 31.0
+Metal3                                          37.5, 28.9   39.8, 31.1
+Metal4                                          39.5, 30.0   43.4, 32.1
+Metal5                                          46.6, 34.0   49.6, 36.4
+=============================================== ============ ============
+
+The worst endpoint, ``commit_tail[5]``, loses 75 ps less with the clocks
+wide, but its launch and capture parts are the same in both fills (+0.073
+and -0.074 ns against +0.075 and -0.076 ns), so the gain is in its data
+part. More endpoints cross the limit with the clocks wide, and Metal3's
+worst window falls 0.1 point under the plan's margin of 29.0%, though it
+stays above the rule's 25%. Both fills fail the 0.1 ns limit.
+
+The floorplan check on the derivative's DEF, with the chains read back from
+its netlist (8 chains of 829 to 830 flops), passes with its own core and
+fails with the 1.x default::
+
+    check outline: PASS (core 1860.00 x 1746.36 um, planned 1860.00 x 1746.36, aspect 1.065, at least 1860.0 um wide)
+    check utilization: PASS (0.579 of the core (cells 839254 um2, macros 1040813 um2), at most 0.6)
+    check outline: FAIL (core 1860.00 x 1746.36 um, planned 1860.00 x 1610.28, aspect 1.065, at least 1860.0 um wide)
+
+``make test-fill-timing`` on the derivative's sessions rejected all 19
+cases in 132 s.
+
 Not checked
 -----------
 
-* Nothing of Hogfish-SHP 64 was run: its fill, fill timing, power, floorplan
-  check and ``make hogfish64-signoff`` are checked by ``make -n`` alone.
-* Its power checks run the bench named in ``hogfish64/design.json`` on its
-  netlist, which needs a bench that instantiates the derivative's top.
+* The derivative's power checks and ``make hogfish64-signoff`` as a whole
+  were not run here. The power checks run the bench named in
+  ``hogfish64/design.json`` on its netlist.
+* The chain table of the derivative's check was made by hand with the
+  commands of its make rule, since that rule would have rebuilt the copy's
+  layout under this tree's stage keys.
 * The launch clock arrival is the latest over the clocks that reach a clock
   pin, which is the path's own only where one clock reaches it. Startpoints
   with two clocks in one mode were not looked for.

@@ -80,3 +80,5 @@ release-13w,release 1.3 candidate (aeee6e0),make signoff on the working build (f
 release-13,release 1.3 (9b7bd51),make signoff from a fresh clone and the release bars (fill-timing fails its loss limit),44,35032,0.756,0.00,0.098,,0,745718,0.657,release_1_3.rst
 split-13,release 1.3 build,fill timing with the setup loss split (208 endpoints over 0.1 ns; active[13] 0.244 ns: launch +0.061 capture -0.051 data +0.234),44,35032,0.665,0.00,0.098,,,745718,0.657,fill_split.rst
 clockwide-11,release 1.1 layout (release 1.3 build),make fill and fill-timing with every clock net wide (largest loss 0.253 ns; 224 endpoints over 0.1 ns; Metal2 window 28.9%),44,35032,0.680,0.00,0.098,,,745718,0.657,fill_split.rst
+fill64-1,hogfish64 first layout (final key 164c9fc0bcb539a5),make fill and fill-timing with every clock net wide (largest loss 0.210 ns; 61 endpoints over 0.1 ns; Metal3 window 28.9%),64,,0.917,0.00,0.103,,,,,fill_split.rst
+fill64-1-off,hogfish64 first layout (final key 164c9fc0bcb539a5),make fill and fill-timing with FILL_CLOCK_WIDE=0 (largest loss 0.284 ns; 56 endpoints over 0.1 ns; Metal3 window 31.1%),64,,0.910,0.00,0.103,,,,,fill_split.rst
