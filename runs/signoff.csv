@@ -20,3 +20,24 @@ hogfish,setup_slack_ns,0.756446
 hogfish,synth_cells,35032
 hogfish,timed_endpoints,64910
 hogfish,wire_length_um,3.35607e+06
+hogfish64,bench_decisions_per_kcycle,333.3
+hogfish64,bench_due_latency_cycles,13
+hogfish64,bench_idle_end_ns,140650
+hogfish64,bench_idle_start_ns,38547
+hogfish64,bench_move_cost_cycles,3
+hogfish64,bench_one_group_ops_per_kcycle,249.3
+hogfish64,bench_workload_end_ns,940322
+hogfish64,bench_workload_start_ns,690302
+hogfish64,cell_area_um2,839254
+hogfish64,core_area_um2,2.97403e+06
+hogfish64,die_area_um2,3.32608e+06
+hogfish64,excepted_endpoints,12042
+hogfish64,exceptions,29
+hogfish64,hold_slack_ns,0.102637
+hogfish64,max_delays_ns,8.333
+hogfish64,period_ns,8.333
+hogfish64,power_mw,66.7212
+hogfish64,setup_slack_ns,1.03875
+hogfish64,synth_cells,41909
+hogfish64,timed_endpoints,74794
+hogfish64,wire_length_um,3.62612e+06
