@@ -646,7 +646,7 @@ test-flow-gates: $(FLOORPLAN_DONE)
 # Checks of every landing: sources and bench, then the flow through placement
 # Continuous integration: each step runs even when an earlier one fails, and the
 # last line counts them
-CI_STEPS := ci-function ci-probes ci-start-up ci-place ci-floorplan ci-equiv ci-early
+CI_STEPS := ci-function ci-probes ci-start-up ci-place ci-floorplan ci-equiv ci-early ci-function64 ci-start-up64 ci-identity
 
 ci:
 	@passed=0; failed=0; \
@@ -663,6 +663,17 @@ ci-function: eco-sources
 ci-probes: bench-probes test-bench-probes
 
 ci-start-up: start-up-rtl test-start-up
+
+# The derivative's bench, coverage and mutants, its start-up runs, and the
+# identity check on both blocks
+.PHONY: ci-function64 ci-start-up64 ci-identity
+ci-function64: hogfish64-sources
+	signoff run signoff/hogfish64.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function64
+
+ci-start-up64:
+	$(MAKE) --no-print-directory BLOCK=hogfish64 start-up-rtl
+
+ci-identity: identity-1x test-identity-1x
 
 ci-place: place test-flow-gates
 
