@@ -59,3 +59,8 @@ DFT_RTL_FILES = $(RTL_FILES)
 DFT_DEFINES := +define+HOGFISH_DUT=hogfish64
 START_UP_NETLIST := $(LAYOUT)/final.v
 START_UP_NETLIST_DIR := $(DERIVATIVE)/start_up
+
+# The netlist runs from random values take about 20 times as long as the
+# four-state ones, and the configuration run's backlog saturation alone takes
+# over ten minutes there
+export START_UP_TIMEOUT := 1800
