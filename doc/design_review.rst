@@ -330,3 +330,75 @@ intact.
      - Documents corrected. The compare that the review pointed out as a
        long path was registered at the view stage.
      - None needed.
+
+Derivative at 64 groups
+=======================
+
+The plan of ``hogfish64`` was reviewed against the requirements in the same
+way, by recomputation only, before its first synthesis. It raised four faults,
+and the plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - Built from the 1.0 RTL with ``GROUPS`` = 64, a move compares an
+       unknown profile group after power-up and never ends, and
+       ``eligible_valid`` goes unknown at cycle 3,214, as in release 1.0.
+       Merging the ECO's patches into the 1.0 RTL instead would change what
+       ``hogfish`` rebuilds.
+     - high
+     - The derivative is built from a copy of the 1.1 sources, patched as the
+       ECO's copy is, with its own patch and top beside them. The sources and
+       stage keys of ``hogfish`` are left as they were.
+     - Four-state and random start-up runs on the derivative's RTL
+       (``make BLOCK=hogfish64 start-up-rtl``) and on its final netlist
+       (``make BLOCK=hogfish64 start-up-netlist``). A build of ``hogfish``
+       from a clean checkout gave the 1.1 netlist and filled DEF of release
+       1.3 byte for byte (*runs/hogfish64_first_pass*).
+   * - D2
+     - A placement region for the wheel held only its registers at 44 groups
+       and gave -7.05 ns (``due[9]`` to ``stage1_due[2]``, 3,783 um of wire),
+       and 64 groups have more such registers.
+     - medium
+     - The wheel stays in free placement with the bank split at 16 groups,
+       and the lower band's share of the height is the lever. At an even
+       split the wheel spread over both bands and overflowed the spine gap;
+       the share is 0.65.
+     - ``make BLOCK=hogfish64 place-modes`` times the placement in every mode
+       and reports the paths into ``stage1_due*``, ``stage2_*`` and the
+       address of D (*runs/hogfish64_first_pass*).
+   * - D3
+     - In release 1.3 the launch clock took 87 ps of the 242 ps worst loss to
+       the fill, through a 22.6 fF clock net driven by an ``inv_2``. A new
+       netlist does not remove that, and a new outline and tree cannot
+       isolate the ECO's cells, which the plan blamed.
+     - medium
+     - The tree is built for the fill: cells of at least four times the unit
+       drive, no inverters, twice the spacing on every clock net, and the
+       fill's wide keep-out from every clock net. ``make fill-timing`` splits
+       each endpoint's loss into launch clock, capture clock and data.
+     - ``make BLOCK=hogfish64 fill-timing``. The clock's share of the worst
+       loss now nets to zero (launch +73 ps, capture -74 ps), but the data
+       path still loses 210 ps, so the 0.1 ns limit stays pending.
+   * - D4
+     - ``VERSION`` reads 32'h4853_0001 in both blocks. Firmware that writes
+       ``SHAPE`` with group 50 to a 44-group block gets an ignored write and
+       ``config_error``, with no warning from ``VERSION``, and ``IDCODE`` is
+       readable only through the TAP.
+     - medium
+     - ``VERSION`` and ``IDCODE`` are parameters of the top.
+       ``hogfish64`` reads 32'h4853_4001 with the group count in bits 15:8,
+       and its ``IDCODE`` has part number 0x4840. ``hogfish`` keeps its
+       values, and a group field of 0 means 44 groups.
+     - ``ring_config`` reads ``VERSION`` through the ring and ``IDCODE``
+       through the TAP and checks both against the build's group count and
+       part number, on ``hogfish64`` and, with ``make identity-1x``, on the
+       1.1 RTL of ``hogfish``. ``make test-identity-1x`` shows the check
+       failing on the wrong block.

@@ -8,6 +8,12 @@ traffic interfaces run on ``clk`` and use a valid and ready handshake. The
 register ring runs on ``ring_clk`` and the TAP on ``tck``. The three clocks are
 mutually asynchronous.
 
+Two blocks share this interface. ``hogfish`` has 44 rate groups and
+``hogfish64`` has 64. They differ only in ``GROUPS``, in the registers that
+depend on it and in their identity (``VERSION`` and ``IDCODE``), so that
+firmware on the register ring and a tester on the TAP can each tell them
+apart.
+
 Ports
 =====
 
@@ -165,8 +171,23 @@ Address      Name             Access   Fields
 0x1000       ``STATUS``       RO, W1C  [0] initialisation done, [1] underflow, [2]
                                        config_error. Bits 1 and 2 are sticky and
                                        cleared by writing 1.
-0x1001       ``VERSION``      RO       32'h4853_0001
+0x1001       ``VERSION``      RO       [31:16] 16'h4853, [15:8] group count,
+                                       [7:0] revision 1. See below.
 ===========  ===============  =======  ============================================
+
+``VERSION`` reads as follows in the two blocks:
+
+=============  =============  ====================================================
+Block          ``VERSION``    Groups
+=============  =============  ====================================================
+``hogfish``    32'h4853_0001  44. The group field was added with ``hogfish64``,
+                              and a field of 0 means 44 groups.
+``hogfish64``  32'h4853_4001  64
+=============  =============  ====================================================
+
+Firmware must read ``VERSION`` before its first ``SHAPE`` or ``PERIOD`` write
+and use groups 0 to ``GROUPS`` - 1 only. A group at or above ``GROUPS`` is
+refused as described below.
 
 One staging register holds the rate for all queues. A ``SHAPE`` write commits
 whatever the last ``RATE`` write staged, whichever queue that write named. The
@@ -175,7 +196,9 @@ write ``RATE(q)`` immediately before ``SHAPE(q)``, even when only the burst or
 group changes.
 
 A ``SHAPE`` write with group at or above ``GROUPS``, or a ``PERIOD`` write
-outside 6 to 16,383, is ignored and sets ``STATUS.config_error``. A read of
+outside 6 to 16,383, is ignored and sets ``STATUS.config_error``. In
+``hogfish64`` every value of the 6-bit group field names a group, so a
+``SHAPE`` write is never refused for its group there. A read of
 ``SHAPE(q)`` returns the group in the profile, which changes when the move
 executes. ``BACKLOG``, ``CREDIT`` and ``DUE`` return the stored value. The
 credit is the one written at the last update of the queue and not refilled to
@@ -216,8 +239,10 @@ bits wide and captures 4'b0001, and after Test-Logic-Reset it holds
 ====  ================  =============  ============================================
 Code  Instruction       Data register  Effect
 ====  ================  =============  ============================================
-0001  ``IDCODE``        32 bits        32'h1485_3001: version 1, part 0x4853,
-                                       manufacturer 0, bit 0 set.
+0001  ``IDCODE``        32 bits        ``hogfish`` 32'h1485_3001 (part 0x4853),
+                                       ``hogfish64`` 32'h1484_0001 (part
+                                       0x4840). Both have version 1,
+                                       manufacturer 0 and bit 0 set.
 1000  ``SCAN_MODE``     bypass         ``test_mode`` is 1 while this instruction is
                                        current.
 1001  ``MBIST_RUN``     bypass         MBIST starts at Update-IR and runs to the

@@ -13,7 +13,9 @@ instances. Synthesis must stay under 64,000 cells.
 Each queue has a token bucket, set by a rate and a burst, and belongs to one
 of ``GROUPS`` rate groups. ``GROUPS`` is a parameter from 32 to 64. The block
 is built with 44 (``hogfish_pkg::GROUPS_DEFAULT``), the size that comes
-nearest 32,000 instances, and the decision rate does not depend on it. A group keeps its backlogged queues in a circular ring and has a
+nearest 32,000 instances, and the decision rate does not depend on it. The
+derivative ``hogfish64`` is built with the 64 groups that the requirements
+plan, and has an outline of its own (see Derivative at 64 groups). A group keeps its backlogged queues in a circular ring and has a
 period. Each time a group falls due, the engine serves the queue at the head
 of the ring. It refills the credit of that queue, issues the queue ID if the
 credit is not negative, moves the head on and sets the next due time one
@@ -607,3 +609,83 @@ TAP, scan shift   50           25            24.75
 
 For timing, clock ports are driven by ``sg13g2_buf_8`` and all other ports by
 ``sg13g2_buf_4`` with a load of 20 fF.
+
+Derivative at 64 groups
+=======================
+
+``hogfish64`` is the same engine with ``GROUPS`` = 64, the count that the
+requirements plan, for an access node that shapes more distinct rates. It has
+the function of release 1.1, the same ports, clocks, modes, memories, pin
+edges, budgets and targets as ``hogfish``, and an outline of its own. Its top
+module ``hogfish64`` holds the engine as instance ``u_core`` and sets three
+parameters on it: ``GROUPS``, ``VERSION`` and ``IDCODE`` (see *Hogfish-SHP
+Interface*, Register map and Test access port). Every instance path of the
+engine therefore starts with ``u_core.`` in this block, and its constraints
+(``constraints/hogfish64_*.sdc``) differ from those of ``hogfish`` only there.
+
+The derivative is built from the 1.1 sources, the 1.0 RTL and testbench with
+the ECO's patches applied, never from the 1.0 RTL alone, which fails every
+four-state start. Its own patch adds the two identity parameters to the
+engine, and ``make BLOCK=hogfish64`` builds it in ``build/hogfish64``. The
+sources and scripts of ``hogfish`` are shared, and its builds are unchanged.
+
+What grows
+----------
+
+==============================================  ==============  ==============
+Item                                            ``hogfish``     ``hogfish64``
+==============================================  ==============  ==============
+Due-time flops (16 bits a group)                704             1,024
+Head and tail flops (9 bits each a group)       792             1,152
+Active bits, served and write masks             44 each         64 each
+Tournament entries, compare levels and stages   44, 6, 3        64, 6, 3
+Descriptor words used (D, 64 x 64)              44              64
+==============================================  ==============  ==============
+
+The tournament keeps its depth, so the pipeline, the slot and the 14-cycle
+latency do not change. Its first level compares 64 due times instead of 44,
+and these come from a wheel with 37% more cell area, so the wires from the
+due-time flops and the time base to the first stage, and from the first
+stage to the second, grow with the lower band. The winner reaches the
+descriptor address through the register of D's port, whose path keeps
+several nanoseconds of slack.
+
+Size and outline
+----------------
+
+The outline comes from the first synthesis of the derivative, by the rule of
+the Floorplan section. The cells take 647,906 um\ :sup:`2` and the macros
+1,040,813 um\ :sup:`2`, so the core area at 52% is 3.248 mm\ :sup:`2` and its
+height at 1,860 um is 1,746.0 um, rounded up to 462 rows.
+
+=======================================  =====================================
+Figure                                   Value
+=======================================  =====================================
+Instances at the first synthesis         41,919 (6,712 flip-flops)
+Limit on synthesized cells               82,000
+Core                                     1,860.0 x 1,746.36 um, 3.248 mm\ :sup:`2`
+Die (core and its margins)               1,880.16 x 1,769.04 um, 3.326 mm\ :sup:`2`
+Aspect                                   1.06
+Utilization at the frozen floorplan      0.52
+Left for the two logic bands             716 um
+Lower band, upper band                   465 um, 251 um (65% below the spine)
+=======================================  =====================================
+
+The macro rows, their order, orientation, halos, the spine gaps, the pin edges
+and the power taps are those of ``hogfish``. The extra 136 um of height goes
+to the logic bands. The lower band holds the wheel in free placement and takes
+65% of the band height, because at an even split the placer spread the wheel's
+registers over both bands and its wires overflowed the spine gap. The bank
+split stays at 16 groups a bank, now four full banks.
+
+The clock trees of the derivative are built for the density fill: tree cells
+have at least four times the unit drive, no inverters are used, and every
+clock net, the nets at the registers included, is routed at twice the layer's
+spacing. The fill keeps its wide keep-out from every clock net.
+
+RTL freeze
+----------
+
+The derivative's RTL is frozen with the outline above. A later change of its
+RTL needs a reason from a report, a review or a failing test, and raises the
+utilization without moving the die.
