@@ -82,3 +82,13 @@ split-13,release 1.3 build,fill timing with the setup loss split (208 endpoints 
 clockwide-11,release 1.1 layout (release 1.3 build),make fill and fill-timing with every clock net wide (largest loss 0.253 ns; 224 endpoints over 0.1 ns; Metal2 window 28.9%),44,35032,0.680,0.00,0.098,,,745718,0.657,fill_split.rst
 fill64-1,hogfish64 first layout (final key 164c9fc0bcb539a5),make fill and fill-timing with every clock net wide (largest loss 0.210 ns; 61 endpoints over 0.1 ns; Metal3 window 28.9%),64,,0.917,0.00,0.103,,,,,fill_split.rst
 fill64-1-off,hogfish64 first layout (final key 164c9fc0bcb539a5),make fill and fill-timing with FILL_CLOCK_WIDE=0 (largest loss 0.284 ns; 56 endpoints over 0.1 ns; Metal3 window 31.1%),64,,0.910,0.00,0.103,,,,,fill_split.rst
+h64-synth-1,hogfish64 from the 1.1 sources (755fa96),synthesis,64,41919,-1.586,-174.15,,,,647615,0.520,hogfish64_first_pass.rst
+h64-place-1,hogfish64 lower band 0.50 (working tree of 755fa96),placement,64,51791,0.474,0.00,-0.243,,,,,hogfish64_first_pass.rst
+h64-place-2,hogfish64 lower band 0.65 (184ba54),placement,64,51512,0.532,0.00,-0.253,,,,,hogfish64_first_pass.rst
+h64-grt-1,hogfish64 lower band 0.50 (working tree of 755fa96),global route,64,,-0.985,-0.99,0.097,1949,,,,hogfish64_first_pass.rst
+h64-grt-2,hogfish64 lower band 0.60 (working tree of 755fa96),global route,64,,1.264,0.00,0.100,16,,,,hogfish64_first_pass.rst
+h64-grt-3,hogfish64 lower band 0.65 (184ba54),global route,64,,1.267,0.00,0.101,1,,,,hogfish64_first_pass.rst
+h64-grt-4,hogfish64 lower band 0.70 (working tree of 755fa96),global route,64,,1.235,0.00,0.085,1,,,,hogfish64_first_pass.rst
+h64-route-1,hogfish64 lower band 0.65 (184ba54),detailed route,64,53427,1.198,0.00,0.101,,0,,,hogfish64_first_pass.rst
+h64-signoff-1,hogfish64 first pass (f93f34a),whole sign-off on h64-route-1 with fill (mutants 22 of 30),64,41909,1.039,0.00,0.103,,0,839254,0.632,hogfish64_first_pass.rst
+h64-signoff-2,hogfish64 first pass (44f0710),whole sign-off with the record (mutants 24 of 30),64,41909,1.039,0.00,0.103,,0,839254,0.632,hogfish64_first_pass.rst
