@@ -9,7 +9,8 @@ queues that have earned the right to send leave for the packet scheduler. The
 block is one flat hard macro in IHP SG13G2 at 120 MHz, with about 35,000
 instances, ten SRAM macros, eight placement-ordered scan chains, memory BIST
 and an IEEE 1149.1 TAP. Configuration arrives on a daisy-chained register ring
-on its own clock.
+on its own clock. The derivative `hogfish64` is the same engine with 64 rate
+groups and an outline of its own (Hogfish-SHP 64, below).
 
 ![Routed layout](doc/images/hogfish_layout.png)
 
@@ -85,6 +86,77 @@ report, and the sign-off's density rules are the verdict.
 Other figures of the run: clock skew 0.22 ns and insertion 2.07 ns at the slow
 corner, 60.4 mW in the workload (14.0 mW of it in the macros), 65.7% of the
 core filled after routing, 3.36 m of signal wire.
+
+## Hogfish-SHP 64
+
+`hogfish64` is the same engine at the 64 rate groups that the requirements
+plan, for an access node that shapes more distinct rates. It has the
+function of release 1.1, the ports, clocks, modes, memories and targets of
+`hogfish`, and an outline of its own, 1,880.16 x 1,769.04 um (aspect 1.06),
+derived from its first synthesis of 41,919 instances. Its top sets
+`GROUPS`, `VERSION` (32'h4853_4001, with the group count in bits 15:8) and
+`IDCODE` (32'h1484_0001) on the engine, which is built from the 1.1 sources
+with a patch of the derivative's own (`hogfish64/`). Every target runs on it
+with `BLOCK=hogfish64`, and `make hogfish64-signoff` rebuilds it from a clean
+checkout and runs its sign-off and its own checks. Its RTL and outline are
+frozen (doc/specification.rst, Derivative at 64 groups).
+
+![Routed layout of hogfish64](doc/images/hogfish64_layout.png)
+
+The picture is the routed derivative without its fill, drawn by `make
+BLOCK=hogfish64 layout-picture`. The macro rows are those of `hogfish`, and
+the lower band, which holds the wheel, takes 65% of the height between the
+spine and the edge rows.
+
+**Status.** The derivative has had its first full pass, and it is not signed
+off. `signoff run signoff/hogfish64.toml` on commit 44f0710 passed 28 checks
+and failed only the mutant draw, and `make fill-timing` fails its loss limit;
+both stand in `signoff/pending`. All figures below come from that run and
+from the project's own checks on the same layout, built at commit 1fab68b
+([runs/hogfish64_first_pass.rst](runs/hogfish64_first_pass.rst)).
+
+| Target | Limit | First figure | Source |
+| --- | --- | --- | --- |
+| Decisions under sustained full load | at least 333 per 1,000 cycles | 333.3 | bench `workload` |
+| Service lost per rate change | at most 6 cycles | 3 | bench `rate_change` |
+| Group due to ID in the output register | at most 14 cycles | 13 | bench `latency` |
+| Placed setup, slow corner, every mode | at least -0.42 ns | +0.532 ns | `make place-modes` |
+| Setup, slow corner, four modes | no negative slack | +1.039 ns | sign-off `slack` |
+| Hold, both corners | no negative slack | +0.103 ns | sign-off `slack` |
+| Setup lost to the fill counted as grounded, endpoints under 1.5 ns | at most 0.1 ns | **0.210 ns**, 61 endpoints over 0.1 ns (pending): launch clock +0.073, capture clock -0.074, data +0.210 | `make fill-timing` |
+| Static IR drop at the workload's power | at most 1.6% | 0.42% | sign-off `ir` |
+| Idle standard-cell power over full load | at most 15% | 11.3% | `make power-ratio` |
+| Supply current density | under 70% of the limit | 14.1% | `make current-density` |
+| DRC with the density rules, LVS | none | 0, clean | sign-off `drc`, `lvs` |
+| Synthesized cells | at most 82,000 | 41,909 | sign-off `size` |
+| Lines and branches covered | at least 90% | 99.53% and 99.43% | sign-off `coverage` |
+| Mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | **24 of 30** (pending) and 17 of 20 | sign-off `mutants` |
+| Scan shift through all eight chains | every bit | 26,567 bits, no mismatch | `make test-dft` |
+| MBIST started through the TAP | done, no fail | status 0x001 | `make test-dft` |
+| Start from unknown and random contents | every run passes | RTL 48 of 48; netlist four-state 12 of 12, random 4 of 5 (one time-out, limit raised since) | `make start-up-rtl`, `start-up-netlist` |
+| `VERSION` and `IDCODE` on both blocks | the block's own | both read and checked | bench `ring_config`, `make identity-1x` |
+| Floorplan rules, its own figures | the plan's | pass | `make check-layout-floorplan` |
+
+The derivative's open items:
+
+- The mutant draw catches 24 of 30 over all modules. Of the six survivors,
+  two change nothing at the pins, two change MBIST collars and show only with
+  a fault inside a macro, one moves the MBIST done bit by one TCK cycle and
+  one changes which reset offsets repeat a ring write, which the interface
+  allows. No test from the pins was found for them.
+- With the fill counted as grounded, the worst path loses 0.210 ns. The clock
+  tree built for the fill (strong cells, twice the spacing, the wide fill
+  keep-out) makes the launch and capture clock parts cancel, and the data
+  path keeps the loss (runs/fill_split.rst).
+- Metal3's lowest fill window is 28.9%, 0.1 point under the fill plan's
+  margin and 3.9 points above the rule's floor, because of the clock
+  keep-out.
+- The random netlist run of `ring_config` ran out of its 600 s on the first
+  pass. The limit is now 1,800 s for the derivative.
+- The die-area goal joins the derivative's limits at its RTL freeze, from
+  the 3,326,078 um2 recorded here.
+- The derivative has no hand-off views, no `[[fault]]` entries of its own
+  and no release yet.
 
 ## Open items and known weaknesses
 
@@ -183,7 +255,7 @@ checkout e3f9e33` for release 1.0.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the sign-off command's function checks (bench, coverage, mutants) on the ECO's sources, the testbench with its probes, the start-up runs on the RTL and their bad cases, the 1.0 flow through placement with its gates, the floorplan check, equivalence of the placed netlist and the early sign-off |
+| `make ci` | The test command: the sign-off command's function checks (bench, coverage, mutants) on the ECO's sources, the testbench with its probes, the start-up runs on the RTL and their bad cases, the 1.0 flow through placement with its gates, the floorplan check, equivalence of the placed netlist and the early sign-off; then the derivative's function checks and start-up runs, and the identity check on both blocks |
 | `make final` | Release 1.0: synthesis, floorplan on the frozen outline, placement with scan, clock trees with the shift-mode hold repair, routing, final DEF, netlist and GDS |
 | `make eco-sources` | The ECO's copy of the RTL and testbench in `build/eco/src`, from `rtl/`, `tb/` and the patches in `eco/` |
 | `make eco-final` | Release 1.1: synthesis of the ECO's RTL, the changed cones, the ECO on the routed 1.0 database with the spare cells, final DEF, netlist and GDS |
@@ -201,6 +273,8 @@ checkout e3f9e33` for release 1.0.
 | `make bench-probes` | Every testbench run with the probes that the sign-off bench may not carry |
 | `make test-dft` | Scan chain definitions and rules, scan shift, MBIST through the TAP, reset from X |
 | `make power-ratio current-density` | Idle power ratio and supply current density on the routed layout |
+| `make BLOCK=hogfish64 place-modes` | The derivative's placement timed in every mode, with the worst paths into the tournament and the descriptor address |
+| `make identity-1x` | The derivative's bench on the 1.1 RTL of `hogfish`, which must read its own `VERSION` and `IDCODE` |
 | `make hogfish64-signoff` | Hogfish-SHP 64: its layout and fill from a clean checkout, the sign-off on `signoff/hogfish64.toml` and its own checks. The fill, fill timing, power and floorplan targets above run on it with `BLOCK=hogfish64` and write under `build/hogfish64` |
 
 The hand-off views are not kept in the repository. Build them from the
