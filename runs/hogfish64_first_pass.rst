@@ -218,3 +218,20 @@ than 0.1 ns, the worst 0.2096 ns from ``view_group[5]`` to
 it and the capture clock gave 74 ps back, so the loss is in the data path.
 The worst setup with fill is 0.917 ns, and hold takes the worse bound,
 0.103 ns. The item stands in ``signoff/pending``.
+
+The 1.x line
+------------
+
+The derivative shares the flow library and the Makefile with ``hogfish``,
+and its changes to them are settings whose 1.x values are the old ones. A
+clean clone of commit 65b16ec, which holds every change to the layout and
+fill scripts, built ``hogfish`` with ``make final fill THREADS=4`` in 21
+minutes 36 seconds::
+
+    sha256 build/eco/final/final.v      4f28f6ec13c9...
+    sha256 build/eco/fill/final.def     c9b728a954c3...
+
+Both are release 1.3's, byte for byte (*runs/release_1_3*). The same build,
+brought to commit 6fd90c6, finds every stage of ``make final``, ``make
+eco-final`` and ``make fill`` up to date, so no later commit changed what
+the 1.x line builds.
