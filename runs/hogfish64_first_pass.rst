@@ -219,6 +219,30 @@ it and the capture clock gave 74 ps back, so the loss is in the data path.
 The worst setup with fill is 0.917 ns, and hold takes the worse bound,
 0.103 ns. The item stands in ``signoff/pending``.
 
+From a clean checkout
+---------------------
+
+``make hogfish64-signoff THREADS=8`` in a clean clone of commit 8cb3594,
+with an empty ``build/``, rebuilt the derivative's layout and fill, and
+ran the sign-off and the project's own checks in 71 minutes 2 seconds. The
+final DEF and the filled DEF came out byte for byte as above (sha256
+d220e370a849 and 761ab030e1e6)::
+
+    OPEN  mutants      1 of 2 items passed, 625 s
+    PASS  lvs          15 of 15 items passed, 665 s
+    PASS  drc          3 of 3 items passed, 1509 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF OPEN hogfish64 (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+    Start-up: random:1 ring_config pass (1351.6 s, first moves 0 equal, 53 different, 0 unknown)
+    Start-up: PASS (5 runs in 1 forms on the netlist build/hogfish64/phys/final/final.v (sha256 dafd0a3b825d))
+    Signoff: 6 passed, 1 failed
+
+The sign-off figures equal those of the run on commit 44f0710, and the one
+failed check of the project's own is ``fill-timing``, with the same 0.2096 ns.
+The random netlist run of ``ring_config`` passed in 1,352 s under the new
+limit, so all 17 netlist start-up runs pass. The lock check had no locked
+copies to compare with in that clone.
+
 The 1.x line
 ------------
 
@@ -235,3 +259,12 @@ Both are release 1.3's, byte for byte (*runs/release_1_3*). The same build,
 brought to commit 6fd90c6, finds every stage of ``make final``, ``make
 eco-final`` and ``make fill`` up to date, so no later commit changed what
 the 1.x line builds.
+
+``make signoff THREADS=6`` then ran on that build at commit cff1581, so it
+rebuilt only the views, in 37 minutes 46 seconds. It gave SIGNOFF PASS for
+``hogfish`` with 31 checks (the lock check had no locked copies in that
+clone), setup +0.756 ns and hold +0.098 ns as in release 1.3, and 7 of the 8
+checks of the project's own. ``make fill-timing`` failed on its pending
+limit with release 1.3's figures, 208 endpoints and 0.2438 ns at
+``active[13]``, now split into launch +0.061, capture -0.051 and data
++0.234 ns.
