@@ -39,8 +39,9 @@ of the 8 checks of the project's own passed. `make fill-timing` failed on its
 limit of 0.1 ns of setup lost to the fill, which stands in `signoff/pending`
 (Open items). `signoff run signoff/hogfish.toml --release` ended in SIGNOFF
 PASS on a build of the same layout
-([runs/release_1_3.rst](runs/release_1_3.rst)). Later commits change
-documents only.
+([runs/release_1_3.rst](runs/release_1_3.rst)). Later commits add the
+derivative below and share the flow with it, and a clean build of `hogfish`
+from them gives the release's 1.1 netlist and filled DEF byte for byte.
 
 ## Targets and results
 
