@@ -105,3 +105,9 @@ max = 6
 [[goal]]
 figure = "bench_due_latency_cycles"
 max = 14
+
+# Outline at RTL freeze: the 52% starting utilization of the first synthesis at
+# 64 groups, core 1,860.00 x 1,746.36 um, die 1,880.16 x 1,769.04 um (3,326,078 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 3327000
