@@ -474,20 +474,55 @@ def check_gds(views, lef_path=None, gds_path=None):
     return True
 
 
-def check_netlist(views, models, out):
+# Take the block's own package and the defines that name the block and its
+# identity from its design file
+def bench_defines(design):
+    if not design:
+        return "rtl/hogfish_pkg.sv", []
+    description = json.load(open(design))
+    package = next(path for path in description["files"] if path.endswith("/hogfish_pkg.sv"))
+    defines = description["bench"]["defines"]
+    return package, [f"+define+{name}={defines[name]}" for name in ("HOGFISH_DUT", "HOGFISH_IDCODE", "HOGFISH_VERSION")]
+
+
+def check_netlist(views, models, out, design=None):
     check = "netlist"
     os.makedirs(out, exist_ok=True)
     files = os.path.join(out, "views.f")
+    package, defines = bench_defines(design)
     with open(files, "w") as listing:
-        listing.write("\n".join([*models, "rtl/hogfish_pkg.sv", f"{views}/{DESIGN}.v",
+        listing.write("\n".join([*models, *defines, package, f"{views}/{DESIGN}.v",
                                  "tb/netlist/hogfish_tap_tester.sv", "tests/views_netlist_tb.sv"]) + "\n")
     log_path = os.path.join(out, "netlist.log")
     status, log = run_tool(f"{os.environ['SIM_RUN']} {log_path}.run hogfish_views_tb {files} netlist", log_path, {})
     for line in re.findall(r"^Views netlist: (?!PASS|FAIL).*$", log, re.M):
         say(check, line.split("Views netlist: ", 1)[1])
     if status != 0 or not re.search(r"^Views netlist: PASS", log, re.M):
-        return fail(check, [f"the simulator run ended with exit {status}, see {log_path}"])
-    say(check, "PASS (netlist with the kit's cell models: IDCODE, bypass and the end of the sweep as specified)")
+        errors = re.findall(r"^ERROR: .*?Views netlist: (.*)$", log, re.M)
+        return fail(check, [*errors, f"the simulator run ended with exit {status}, see {log_path}"])
+    say(check, "PASS (netlist with the kit's cell models: IDCODE, bypass" + (", the end of the sweep and VERSION"
+               if defines else " and the end of the sweep") + " as specified)")
+    return True
+
+
+# Hold the abstract to the block's frozen outline and to its counts of signal
+# pins and supply taps
+def check_abstract(views, outline, signal_pins, supply_taps, lef_path=None):
+    check = "abstract"
+    lef = read_lef(lef_path or f"{views}/{DESIGN}.lef")
+    signals = [name for name, pin in lef["pins"].items() if pin["use"] not in ("POWER", "GROUND")]
+    taps = {net: len(pin["shapes"]) for net, pin in lef["pins"].items() if pin["use"] in ("POWER", "GROUND")}
+    problems = []
+    if lef["size"] != tuple(outline):
+        problems.append(f"the abstract is {lef['size'][0]} x {lef['size'][1]} um, the outline {outline[0]} x {outline[1]} um")
+    if len(signals) != signal_pins:
+        problems.append(f"the abstract has {len(signals)} signal pins, the block {signal_pins}")
+    if sum(taps.values()) != supply_taps or len(set(taps.values())) != 1:
+        problems.append(f"the abstract has supply taps {taps}, the block {supply_taps} shared alike by its rails")
+    if problems:
+        return fail(check, problems)
+    say(check, f"PASS (outline {outline[0]} x {outline[1]} um, {len(signals)} signal pins, "
+               f"{' and '.join(f'{count} {net}' for net, count in taps.items())} supply taps)")
     return True
 
 
@@ -500,7 +535,7 @@ def timing_sessions(views, out, cases, kind, sdc_path=None):
     os.makedirs(out, exist_ok=True)
     runner = os.environ["STA_RUN" if kind == "signoff" else "PNR_RUN"]
     runs = {}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=min(4, int(os.environ.get("THREADS", "4")))) as pool:
         for mode, corner in cases:
             base = os.path.join(out, f"{mode}_{corner}" + ("" if kind == "kit" else f"_{kind}"))
             env = {"VIEWS_DIR": views, "CORNER": corner, "LIBRARY": "kit" if kind == "kit" else "platform"}
@@ -654,7 +689,7 @@ def write_timing(path, kit, platform):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("check", choices=("all", "corners", "macro", "reach", "gds", "netlist", "sdc", "fill"))
+    parser.add_argument("check", choices=("all", "corners", "macro", "reach", "gds", "netlist", "sdc", "fill", "abstract"))
     parser.add_argument("views")
     parser.add_argument("--out", default="build/handoff/check")
     parser.add_argument("--corner", default="slow")
@@ -665,7 +700,14 @@ def main():
     parser.add_argument("--fill-timing", help="folder of the fill timing stage, with summary.json")
     parser.add_argument("--hold-tolerance", type=float, default=0.001,
                         help="ns by which an endpoint's hold in the views may exceed the worse bound")
+    parser.add_argument("--design", help="design file whose bench defines name the block and its identity")
+    parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"), help="frozen outline in um")
+    parser.add_argument("--signal-pins", type=int, help="signal pins of the block")
+    parser.add_argument("--supply-taps", type=int, help="supply taps of both rails together")
     arguments = parser.parse_args()
+    expected = (arguments.outline, arguments.signal_pins, arguments.supply_taps)
+    if any(value is not None for value in expected) and None in expected:
+        parser.error("give --outline, --signal-pins and --supply-taps together")
     views = arguments.views
     out = arguments.out
     case = [(arguments.mode, arguments.corner)]
@@ -679,7 +721,11 @@ def main():
     if arguments.check == "gds":
         return 0 if check_gds(views, arguments.lef) else 1
     if arguments.check == "netlist":
-        return 0 if check_netlist(views, arguments.models, out) else 1
+        return 0 if check_netlist(views, arguments.models, out, arguments.design) else 1
+    if arguments.check == "abstract":
+        if arguments.outline is None:
+            parser.error("give --outline, --signal-pins and --supply-taps")
+        return 0 if check_abstract(views, *expected, arguments.lef) else 1
     if arguments.check == "sdc":
         run = timing_sessions(views, out, case, "kit", arguments.sdc)[case[0]]
         return 0 if check_sdc(views, *case[0], run, arguments.sdc) else 1
@@ -694,7 +740,9 @@ def main():
     if os.path.exists(timing):
         os.remove(timing)
     results = [check_corners(views), check_macro(views, "slow", out), check_reach(views, out), check_gds(views),
-               check_netlist(views, arguments.models, out)]
+               check_netlist(views, arguments.models, out, arguments.design)]
+    if arguments.outline is not None:
+        results.append(check_abstract(views, *expected))
     cases = [(mode, corner) for corner in CORNERS for mode in MODES]
     runs = {kind: timing_sessions(views, os.path.join(out, "timing"), cases, kind) for kind in ("kit", "platform", "signoff")}
     results += [check_sdc(views, mode, corner, runs["kit"][mode, corner]) for mode, corner in cases]

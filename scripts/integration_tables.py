@@ -28,8 +28,8 @@ def table(header, rows):
     return lines + [rule]
 
 
-def rtl_ports():
-    text = open("rtl/hogfish.sv").read()
+def rtl_ports(top_rtl):
+    text = open(top_rtl).read()
     header = text[text.index(f"module {DESIGN}"):text.index(");")]
     ports = []
     for kind, span, name in re.findall(r"\b(input|output)\s+logic\s*(\[\d+:\d+\])?\s*(\w+)", header):
@@ -112,10 +112,10 @@ def mode_constraints(path):
     return text
 
 
-def port_budgets(views):
+def port_budgets(views, top_rtl):
     by_mode = {mode: mode_constraints(f"{views}/{DESIGN}_{mode}.sdc") for mode in MODES}
     rows = []
-    for name, kind, span in rtl_ports():
+    for name, kind, span in rtl_ports(top_rtl):
         if span:
             high, low = map(int, span[1:-1].split(":"))
             bits = [f"{name}[{bit}]" for bit in range(low, high + 1)]
@@ -154,11 +154,23 @@ def clock_tables(views):
     return lines + table(("Branch", "Sinks", "Count", "Mean slow (ns)", "Spread slow (ns)", "Mean fast (ns)", "Spread fast (ns)"), rows)
 
 
-def tap_instructions():
-    package = open("rtl/hogfish_pkg.sv").read()
-    tap = open("rtl/hogfish_tap.sv").read()
+# Read VERSION and IDCODE as the top sets them on the engine, or as the package gives them
+def identity_values(top_rtl, rtl):
+    package = open(f"{rtl}/hogfish_pkg.sv").read()
+    top = open(top_rtl).read()
+    values = {}
+    for name in ("VERSION", "IDCODE"):
+        override = re.search(rf"\.{name}\s*\(\s*32'h([0-9A-Fa-f_]+)\s*\)", top)
+        value = override or re.search(rf"localparam logic \[31:0\] {name} = 32'h([0-9A-Fa-f_]+);", package)
+        values[name] = value.group(1)
+    return values
+
+
+def tap_instructions(top_rtl, rtl):
+    package = open(f"{rtl}/hogfish_pkg.sv").read()
+    tap = open(f"{rtl}/hogfish_tap.sv").read()
     codes = re.findall(r"localparam logic \[3:0\] IR_(\w+) = 4'b([01]{4});", package)
-    idcode = re.search(r"localparam logic \[31:0\] IDCODE = 32'h([0-9A-Fa-f_]+);", package).group(1)
+    idcode = identity_values(top_rtl, rtl)["IDCODE"]
     shift = tap[tap.index("SHIFT_DR) begin"):]
     shift = shift[:shift.index("endcase")]
     capture_ir = re.search(r"CAPTURE_IR\) begin\s*ir_next = 4'b([01]{4})", tap).group(1)
@@ -173,6 +185,56 @@ def tap_instructions():
     lines = [f"The instruction register is 4 bits wide and captures 4'b{capture_ir}. Data registers shift least "
              "significant bit first."]
     return lines + [""] + table(("Code", "Instruction", "DR bits", "Captures", "Effect"), rows)
+
+
+def identity(top_rtl, rtl):
+    package = open(f"{rtl}/hogfish_pkg.sv").read()
+    values = identity_values(top_rtl, rtl)
+    version = int(values["VERSION"].replace("_", ""), 16)
+    idcode = int(values["IDCODE"].replace("_", ""), 16)
+    address = re.search(r"localparam logic \[15:0\] REG_VERSION = 16'h([0-9A-Fa-f]+);", package).group(1)
+    rows = [("``VERSION``", f"ring, 0x{address}", f"32'h{values['VERSION']}",
+             f"16'h{version >> 16:04X}, {(version >> 8) & 0xFF or 44} groups, revision {version & 0xFF}"),
+            ("``IDCODE``", "TAP, 0001", f"32'h{values['IDCODE']}",
+             f"version {idcode >> 28}, part number {(idcode >> 12) & 0xFFFF:04X}, manufacturer {(idcode >> 1) & 0x7FF}")]
+    return table(("Register", "Read through", "Value", "Fields"), rows)
+
+
+def scan_chains(views):
+    chains = json.load(open(f"{views}/scan_chains.json"))["chains"]
+    rows = []
+    for chain in chains:
+        flops = [element for element in chain["elements"] if element["kind"] == "flop"]
+        clocks = sorted({element["clock"] for element in flops})
+        rows.append((chain["chain"], f"``{chain['scan_in']}``", f"``{chain['scan_out']}``", chain["length"],
+                     chain["lockups"], ", ".join(clocks)))
+    lengths = [chain["length"] for chain in chains]
+    lines = [f"{len(chains)} chains hold {sum(lengths)} flops, {min(lengths)} to {max(lengths)} a chain."]
+    return lines + [""] + table(("Chain", "Scan in", "Scan out", "Flops", "Lockup latches", "Clocks"), rows)
+
+
+# Count the spare cells of the netlist by cluster and kind, from their names
+def spares(views):
+    text = open(f"{views}/{DESIGN}.v").read()
+    clusters = {}
+    ties = 0
+    for master, name in re.findall(r"^\s*(sg13g2_\w+)\s+\\?(\S*spare_\S+?)\s*\(", text, re.M):
+        if name.endswith("_tie"):
+            ties += 1
+            continue
+        kind = re.sub(r"^sg13g2_(.*)_\d+$", r"\1", master)
+        found = re.search(rf"spare_(\w+)_{kind}_\d+$", name)
+        cluster = found.group(1) if found else "unnamed"
+        clusters.setdefault(cluster, {}).setdefault(master, 0)
+        clusters[cluster][master] += 1
+    if not clusters:
+        return ["The netlist holds no spare cells."]
+    masters = sorted({master for counts in clusters.values() for master in counts})
+    rows = [(cluster, sum(counts.values()), *(counts.get(master, 0) for master in masters))
+            for cluster, counts in clusters.items()]
+    total = sum(row[1] for row in rows)
+    lines = [f"The netlist holds {total} spare cells in {len(clusters)} clusters and {ties} tie cells of theirs."]
+    return lines + [""] + table(("Cluster", "Cells", *(master.removeprefix("sg13g2_") for master in masters)), rows)
 
 
 def fill_density(views):
@@ -206,20 +268,35 @@ def timing_tables(timing_path, summary_path):
     return lines
 
 
-def blocks(views, commit, timing=None, summary=None):
+EXTRA = {"identity": "identity", "scan-chains": "scan chains", "spares": "spare cells"}
+
+
+def blocks(views, commit, timing=None, summary=None, top_rtl="rtl/hogfish.sv", rtl="rtl", extra=()):
     lef = read_lef(f"{views}/{DESIGN}.lef")
-    return {
-        "source": [f"The pin map, supply taps, clock tables, port budgets, TAP instructions and fill densities below are written by "
+    named = ["pin map", "supply taps", "clock tables", "port budgets", "TAP instructions", *(EXTRA[name] for name in extra)]
+    generated = {
+        "source": [f"The {', '.join(named)} and fill densities below are written by "
                    f"``scripts/integration_tables.py`` from the hand-off views of the routed layout of commit {commit}. "
                    "Regenerate them after every rebuild."],
         "pin-map": pin_map(lef),
         "power-taps": power_taps(lef),
-        "port-budgets": port_budgets(views),
+        "port-budgets": port_budgets(views, top_rtl),
         "clock-tables": clock_tables(views),
-        "tap-instructions": tap_instructions(),
+        "tap-instructions": tap_instructions(top_rtl, rtl),
+        **{name: {"identity": lambda: identity(top_rtl, rtl), "scan-chains": lambda: scan_chains(views),
+                  "spares": lambda: spares(views)}[name]() for name in extra},
         "fill-density": fill_density(views),
         **({"signoff-timing": timing_tables(timing, summary)} if timing and summary else {}),
     }
+
+    # A block other than hogfish names its tables after itself, so that both
+    # blocks' tables can stand in one document
+    return {(name if DESIGN == "hogfish" else f"{DESIGN}-{name}"): lines for name, lines in generated.items()}
+
+
+def owner(name):
+    found = re.match(r"(hogfish\w*)-", name)
+    return found.group(1) if found else "hogfish"
 
 
 def render(name, lines):
@@ -240,11 +317,11 @@ def splice(document, generated, check):
             stale.append(f"{name} (no block in {document})")
             continue
         block = "\n".join(render(name, lines))
-        if found.group(0) != block and name != "source":
+        if found.group(0) != block and not name.endswith("source"):
             stale.append(name)
         text = text[:found.start()] + block + text[found.end():]
     for name in re.findall(r"^\.\. begin generated ([\w-]+)$", text, re.M):
-        if name not in generated:
+        if name not in generated and owner(name) == DESIGN:
             stale.append(f"{name} (not written: give its inputs)")
     if check:
         return stale
@@ -261,9 +338,13 @@ def main():
     parser.add_argument("--check", metavar="DOCUMENT", help="fail if this document's generated blocks differ")
     parser.add_argument("--timing", help="worst slacks of the views read-back (timing.json)")
     parser.add_argument("--fill-timing", help="summary of the fill timing (summary.json)")
+    parser.add_argument("--top-rtl", default="rtl/hogfish.sv", help="RTL of the block's top, for its ports and identity")
+    parser.add_argument("--rtl", default="rtl", help="folder of the block's package and TAP")
+    parser.add_argument("--extra", nargs="*", default=[], choices=sorted(EXTRA), help="tables beyond those of hogfish")
     arguments = parser.parse_args()
 
-    generated = blocks(arguments.views, arguments.commit, arguments.timing, arguments.fill_timing)
+    generated = blocks(arguments.views, arguments.commit, arguments.timing, arguments.fill_timing,
+                       arguments.top_rtl, arguments.rtl, arguments.extra)
     if arguments.output:
         with open(arguments.output, "w") as output:
             for name, lines in generated.items():

@@ -2,6 +2,15 @@
 
 `timescale 1ns / 1ps
 
+// Block and IDCODE from the design's bench defines, hogfish's by default. A
+// build that defines HOGFISH_VERSION also has VERSION read through the ring.
+`ifndef HOGFISH_DUT
+`define HOGFISH_DUT hogfish
+`endif
+`ifndef HOGFISH_IDCODE
+`define HOGFISH_IDCODE hogfish_pkg::IDCODE
+`endif
+
 module hogfish_views_tb;
 
   localparam realtime CLK_PERIOD = 8.333ns;
@@ -37,7 +46,7 @@ module hogfish_views_tb;
 
   int errors;
 
-  hogfish dut (
+  `HOGFISH_DUT dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .notify_valid   (notify_valid),
@@ -86,6 +95,46 @@ module hogfish_views_tb;
     end
   endtask
 
+`ifdef HOGFISH_VERSION
+  // Pass one frame through the node and collect the four words that come back
+  task automatic ring_frame(input logic [1:0] operation, output logic [15:0] back [4]);
+    logic [15:0] words [4];
+    int sent;
+    int seen;
+    words = '{{operation, 14'h0000}, hogfish_pkg::REG_VERSION, 16'h0000, 16'h0000};
+    sent = 0;
+    seen = 0;
+    for (int cycle = 0; cycle < 16 && seen < 4; cycle++) begin
+      @(negedge ring_clk);
+      if (ring_out_valid === 1'b1) begin
+        back[seen] = ring_out_data;
+        seen++;
+      end
+      ring_in_valid = sent < 4;
+      ring_in_data = sent < 4 ? words[sent] : 16'h0000;
+      if (sent < 4) sent++;
+    end
+    ring_in_valid = 1'b0;
+    if (seen < 4) begin
+      $error("Views netlist: %0d of 4 ring words came back", seen);
+      errors++;
+    end
+  endtask
+
+  // Repeat a frame until the node serves it without busy
+  task automatic ring_until_served(input logic [1:0] operation, output logic [15:0] back [4], output bit served);
+    served = 1'b0;
+    for (int attempt = 0; attempt < 20 && !served; attempt++) begin
+      ring_frame(operation, back);
+      served = back[0][hogfish_pkg::RING_SERVED] === 1'b1 && back[0][hogfish_pkg::RING_BUSY] === 1'b0;
+    end
+    if (!served) begin
+      $error("Views netlist: ring operation %b still busy after 20 frames", operation);
+      errors++;
+    end
+  endtask
+`endif
+
   initial begin
     logic [3:0] captured_ir;
     logic [31:0] captured;
@@ -96,7 +145,7 @@ module hogfish_views_tb;
     tap.shift_ir(hogfish_pkg::IR_IDCODE, captured_ir);
     expect_equal("instruction capture", 32'(captured_ir), 32'b0001);
     tap.shift_dr('0, 32, captured);
-    expect_equal("IDCODE", captured, hogfish_pkg::IDCODE);
+    expect_equal("IDCODE", captured, `HOGFISH_IDCODE);
 
     // Pass a pattern through the one-bit bypass register
     tap.shift_ir(hogfish_pkg::IR_BYPASS, captured_ir);
@@ -124,6 +173,17 @@ module hogfish_views_tb;
     end else begin
       $display("Views netlist: notify_ready high %0d cycles after rst_n", cycles);
     end
+
+`ifdef HOGFISH_VERSION
+    // Read VERSION through the ring: a read frame, then fetch frames
+    begin
+      logic [15:0] back [4];
+      bit served;
+      ring_until_served(hogfish_pkg::RING_OP_READ, back, served);
+      if (served) ring_until_served(hogfish_pkg::RING_OP_FETCH, back, served);
+      if (served) expect_equal("VERSION", {back[2], back[3]}, `HOGFISH_VERSION);
+    end
+`endif
 
     if (errors == 0) $display("Views netlist: PASS");
     else $display("Views netlist: FAIL (%0d errors)", errors);
