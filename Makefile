@@ -520,16 +520,22 @@ test-eco: $(ECO_FINAL_DONE)
 # two sets of parasitics for each corner, the netlist, the layout, the scan
 # chains and the clock tables. The models are timed from the written func
 # constraints, so the modes come first, and every corner runs in a session of
-# its own. The released layout is the ECO's on the 1.0 routed database, and its
-# GDS carries the density fill. Each corner's parasitics are the fill's two
-# bounds from the fill-extract stage, with the fill as grounded wires and
-# without it. The chip times each corner with both, and the corner's model
-# takes the worse of the two in every table.
-VIEWS = $(ECO)/views
+# its own. The released layout is the ECO's on the 1.0 routed database unless
+# the block names another, and its GDS carries the density fill. Each corner's
+# parasitics are the fill's two bounds from the fill-extract stage, with the
+# fill as grounded wires and without it. The chip times each corner with both,
+# and the corner's model takes the worse of the two in every table.
+VIEWS ?= $(ECO)/views
 HANDOFF ?= build/handoff
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null)
 
-views: $(ECO_FINAL_DONE) $(FILL_DONE) $(FILL_EXTRACT_DONE)
+# A block other than hogfish gives the tables of its own notes, the figures
+# that the read-back holds its views to and the settings of its bad views
+VIEWS_TABLES_ARGS ?=
+VIEWS_CHECK_ARGS ?=
+VIEWS_CASES_ENV ?=
+
+views: $(LAYOUT_DONE) $(FILL_DONE) $(FILL_EXTRACT_DONE)
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	for view in lef func shift capture mbist slow typ fast; do \
 	  VIEW=$$view RESULTS_DIR=$(VIEWS) DB_IN=$(FILL)/final.odb GDS_IN=$(FILL)/final.gds SPEF_DIR=$(FILL_EXTRACT) \
@@ -547,7 +553,7 @@ views: $(ECO_FINAL_DONE) $(FILL_DONE) $(FILL_EXTRACT_DONE)
 	    $(PNR_RUN) scripts/clock_branches.tcl > $(VIEWS)/clock_branches_$$corner.txt 2>&1 || exit 1; \
 	  grep '^Clock: [a-z_]* registers' $(VIEWS)/clock_branches_$$corner.txt; \
 	done
-	python3 scripts/integration_tables.py $(VIEWS) --commit "$(LAYOUT_COMMIT)" -o $(VIEWS)/integration_tables.rst
+	python3 scripts/integration_tables.py $(VIEWS) --commit "$(LAYOUT_COMMIT)"$(if $(VIEWS_TABLES_ARGS), $(VIEWS_TABLES_ARGS)) -o $(VIEWS)/integration_tables.rst
 	ls $(VIEWS) | grep -v '\.log$$'
 
 # Read every view back as the chip's tools would, route a chip onto every pin
@@ -561,17 +567,19 @@ VIEWS_HOLD_TOLERANCE_NS := 0.0001
 
 check-views:
 	PNR_RUN="$(PNR_RUN)" STA_RUN="$(FILL_STA_RUN)" SIM_RUN="$(SIM_RUN)" python3 scripts/check_views.py all $(VIEWS) \
-	  --out $(HANDOFF)/check --models $(DFT_MODELS) --fill-timing $(FILL_TIMING) --hold-tolerance $(VIEWS_HOLD_TOLERANCE_NS)
+	  --out $(HANDOFF)/check --models $(DFT_MODELS) --fill-timing $(FILL_TIMING) --hold-tolerance $(VIEWS_HOLD_TOLERANCE_NS)$(if $(VIEWS_CHECK_ARGS), $(VIEWS_CHECK_ARGS))
 	python3 scripts/integration_tables.py $(VIEWS) --timing $(HANDOFF)/check/timing.json \
-	  --fill-timing $(FILL_TIMING)/summary.json --check doc/integration.rst
+	  --fill-timing $(FILL_TIMING)/summary.json$(if $(VIEWS_TABLES_ARGS), $(VIEWS_TABLES_ARGS)) --check doc/integration.rst
 
 # The read-back must reject a LEF with a pin moved, one with a pin missing, one
 # closed over the whole die, one open over the supply straps, an SDC that names
 # a missing pin, a SPEF of either bound without a net, views with one bound
 # alone, a fill timing without its summary, and notes checked without the
-# timing figures
+# timing figures. Where the block gives its figures, the read-back must also
+# reject an abstract one row short, one without a pin and one without a VDD
+# tap, and a netlist expected to carry the VERSION and IDCODE of hogfish.
 test-check-views:
-	PNR_RUN="$(PNR_RUN)" STA_RUN="$(FILL_STA_RUN)" bash tests/views_cases.sh $(VIEWS) $(HANDOFF)/cases $(FILL_TIMING)
+	PNR_RUN="$(PNR_RUN)" STA_RUN="$(FILL_STA_RUN)"$(if $(VIEWS_CASES_ENV), $(VIEWS_CASES_ENV)) bash tests/views_cases.sh $(VIEWS) $(HANDOFF)/cases $(FILL_TIMING)
 
 # Apply a list of edits to the placed design, with every other cell locked
 eco: $(PLACE_DONE)
@@ -840,7 +848,7 @@ test-power-checks: $(POWER_RESULTS)/activity.json
 # copy is, then by the derivative's own patches, with its top beside them.
 # Every stage from synthesis on runs with BLOCK=hogfish64.
 .PHONY: hogfish64-sources hogfish64-signoff
-HOGFISH64_STEPS := signoff-run fill-timing signoff-dft start-up-netlist power-ratio current-density check-layout-floorplan
+HOGFISH64_STEPS := signoff-run fill-timing signoff-dft start-up-netlist power-ratio current-density check-layout-floorplan check-views
 
 ifeq ($(BLOCK),hogfish64)
 hogfish64-sources: $(SOURCES_DONE)
@@ -866,10 +874,10 @@ $(LAYOUT_CHAINS): $(FINAL_DONE)
 
 check-layout-floorplan: $(LAYOUT_CHAINS)
 
-# The derivative's layout and fill from a clean checkout, its whole sign-off
-# and its own checks; every step runs even when an earlier one fails, and the
-# last line counts them
-hogfish64-signoff: final fill
+# The derivative's layout, fill and views from a clean checkout, its whole
+# sign-off and its own checks; every step runs even when an earlier one fails,
+# and the last line counts them
+hogfish64-signoff: final fill views
 	@passed=0; failed=0; \
 	for step in $(HOGFISH64_STEPS); do \
 	  echo "Signoff: $$step"; \

@@ -64,3 +64,18 @@ START_UP_NETLIST_DIR := $(DERIVATIVE)/start_up
 # four-state ones, and the configuration run's backlog saturation alone takes
 # over ten minutes there
 export START_UP_TIMEOUT := 1800
+
+# Hand-off views of the filled layout, with the notes' own tables: the
+# identity that the top sets, the scan chains and the spare cells
+VIEWS := $(DERIVATIVE)/views
+HANDOFF := $(DERIVATIVE)/handoff
+VIEWS_TABLES_ARGS := --top-rtl hogfish64/rtl/hogfish64.sv --rtl $(DERIVATIVE)/src/rtl --extra identity scan-chains spares
+
+# Read-back against the outline frozen with the RTL, the 98 signal pins of the
+# interface, the twelve supply taps of the power plan, and the VERSION and
+# IDCODE of the bench defines
+VIEWS_CHECK_ARGS := --design hogfish64/design.json --outline 1880.16 1769.04 --signal-pins 98 --supply-taps 12
+
+# Bad views: eligible_queue[4] lies 0.84 um above its neighbour on the east edge
+VIEWS_CASES_ENV = VIEWS_SLID_PIN='eligible_queue[4]' VIEWS_CHECK_ARGS='$(VIEWS_CHECK_ARGS)' \
+  VIEWS_TABLES_ARGS='$(VIEWS_TABLES_ARGS)' VIEWS_MODELS='$(DFT_MODELS)'
