@@ -8,7 +8,9 @@ Release 1.2 is the routed layout of release 1.1 with density fill added, and
 release 1.1 is a functional ECO on the routed layout of release 1.0, so the
 outline, pins, supply taps, macros and clock tree are those of 1.0. These
 notes give what the chip around it must provide and how you drive its test
-features. Ports, protocols and registers are in *Hogfish-SHP Interface*.
+features. Ports, protocols and registers are in *Hogfish-SHP Interface*. The
+derivative at 64 groups, ``hogfish64``, is integrated in the same way, and
+the last section gives what differs for it.
 
 .. begin generated source
 
@@ -728,3 +730,460 @@ Limitations and open items
   the nominal capacitance times 1.12 and 0.88, as sign-off does.
 * The floating fill itself is not extracted. The two SPEFs of each corner
   bound it, with every fill shape as a grounded wire and without the fill.
+
+Hogfish-SHP 64
+==============
+
+``hogfish64`` is handed to the chip as one flat hard block of 1,880.16 x
+1,769.04 um with 64 rate groups. It has the ports, protocols, clocks, modes,
+macros and port budgets of ``hogfish``, and the sections above hold for it
+except where this section differs: the outline, the pin positions, the
+supply taps, the identity, the clock tree, the scan chains and the spare
+cells. Every instance path of the engine starts with ``u_core.`` (*Hogfish-SHP
+Specification*, Derivative at 64 groups). The derivative is not released.
+Its views are built from its routed and filled layout before spare cells were
+added, and the tables below change when the views are built again from the
+layout that is released.
+
+.. begin generated hogfish64-source
+
+The pin map, supply taps, clock tables, port budgets, TAP instructions,
+identity, scan chains, spare cells and fill densities below are written by
+``scripts/integration_tables.py`` from the hand-off views of the routed layout
+of commit b5d83e6. Regenerate them after every rebuild.
+
+.. end generated hogfish64-source
+
+Views of the derivative
+-----------------------
+
+Build the views with ``make BLOCK=hogfish64 views``, which writes them into
+``build/hogfish64/views`` from the derivative's own final stage and its fill,
+and read them back with ``make BLOCK=hogfish64 check-views``. The files are
+those of ``hogfish`` under the name ``hogfish64`` (``hogfish64.lef``,
+``hogfish64_slow.lib``, ``hogfish64_<corner>_fill.spef`` and so on), and
+every read-back of the Hand-off views section runs on them. Three more are
+made. The abstract must have the outline above, 98 signal pins and six
+supply taps on each rail. The netlist must read ``VERSION`` through the ring
+as well as ``IDCODE`` through the TAP, each with the value of the
+derivative. The notes' tables must match the views, in this section.
+
+On the layout named above, ``make BLOCK=hogfish64 check-views`` passed all
+42 read-backs. The netlist read IDCODE 32'h1484_0001 and VERSION
+32'h4853_4001 and raised ``notify_ready`` 516 cycles after the core reset.
+The chip around the abstract routed 98 signal pins and drew onto 12 supply
+taps with no violation. The layout has no spare cells, so no driver was
+left unannotated.
+
+Identity
+--------
+
+The top ``hogfish64`` sets ``VERSION`` and ``IDCODE`` on the engine. Read
+``VERSION`` before the first ``SHAPE`` or ``PERIOD`` write. Its bits 15:8
+give 64 groups, so groups 0 to 63 are in use, and every value of the 6-bit
+group field of ``SHAPE`` names a group. The manufacturer field of IDCODE is 0
+in the block and is set at chip integration, in the ``IDCODE`` parameter
+that the top sets. The TAP instructions and their codes are those of
+``hogfish``. Only the value that ``IDCODE`` captures differs.
+
+.. begin generated hogfish64-identity
+
+===========  ============  =============  ===========================================
+Register     Read through  Value          Fields
+===========  ============  =============  ===========================================
+``VERSION``  ring, 0x1001  32'h4853_4001  16'h4853, 64 groups, revision 1
+``IDCODE``   TAP, 0001     32'h1484_0001  version 1, part number 4840, manufacturer 0
+===========  ============  =============  ===========================================
+
+.. end generated hogfish64-identity
+
+.. begin generated hogfish64-tap-instructions
+
+The instruction register is 4 bits wide and captures 4'b0001. Data registers
+shift least significant bit first.
+
+====  ================  =======  =============  ===============================================================
+Code  Instruction       DR bits  Captures       Effect
+====  ================  =======  =============  ===============================================================
+0001  ``IDCODE``        32       32'h1484_0001  Selected after Test-Logic-Reset.
+1000  ``SCAN_MODE``     1        0              Sets ``test_mode`` while current. The core hold follows.
+1001  ``MBIST_RUN``     1        0              Starts MBIST at Update-IR.
+1010  ``MBIST_STATUS``  12       status         Reads done [0], fail [1] and the fail bit of each macro [11:2].
+1111  ``BYPASS``        1        0              None. Every unlisted code selects it too.
+====  ================  =======  =============  ===============================================================
+
+.. end generated hogfish64-tap-instructions
+
+Pins, taps and keep-outs
+------------------------
+
+The signal pins keep the edges, layers, sizes and order of ``hogfish``, and
+their positions follow the taller outline. The abstract is closed and opened
+as that of ``hogfish``, so the rules of Pins and keep-outs apply with the
+figures below. The supply taps differ in one respect. At the north edge the
+outermost TopMetal2 strap is ``VDD``, with the ``VSS`` strap 8 um below it,
+so each north ``VDD`` tap opens straight to the north edge, and each north
+``VSS`` tap opens into a 14 um lane beside its strap (y 1676.54 to 1690.54)
+that runs to the nearer west or east edge. The south taps are those of
+``hogfish``. Connect all twelve.
+
+.. begin generated hogfish64-pin-map
+
+Each signal pin is 0.2 um wide along its edge and reaches 0.72 um into the
+block. Positions are the centre of the pin from the lower left corner of the
+block.
+
+=====================  ======  =====  ======  ========  ========
+Pin                    Dir     Edge   Layer   x (um)    y (um)
+=====================  ======  =====  ======  ========  ========
+``scan_in[7]``         input   west   Metal3  0.360     271.740
+``scan_in[6]``         input   west   Metal3  0.360     272.580
+``scan_in[5]``         input   west   Metal3  0.360     273.420
+``scan_in[4]``         input   west   Metal3  0.360     274.260
+``scan_in[3]``         input   west   Metal3  0.360     275.100
+``scan_in[2]``         input   west   Metal3  0.360     275.940
+``scan_in[1]``         input   west   Metal3  0.360     733.740
+``scan_in[0]``         input   west   Metal3  0.360     734.580
+``scan_en``            input   west   Metal3  0.360     736.260
+``clk``                input   west   Metal3  0.360     1042.020
+``rst_n``              input   west   Metal3  0.360     1485.540
+``notify_valid``       input   west   Metal3  0.360     1543.500
+``notify_ready``       output  west   Metal3  0.360     1545.180
+``notify_queue[3]``    input   west   Metal3  0.360     1561.140
+``notify_length[7]``   input   west   Metal3  0.360     1561.980
+``notify_length[1]``   input   west   Metal3  0.360     1562.820
+``notify_length[10]``  input   west   Metal3  0.360     1563.660
+``notify_dequeue``     input   west   Metal3  0.360     1564.500
+``notify_length[12]``  input   west   Metal3  0.360     1565.340
+``notify_queue[2]``    input   west   Metal3  0.360     1566.180
+``notify_queue[1]``    input   west   Metal3  0.360     1567.020
+``notify_queue[0]``    input   west   Metal3  0.360     1567.860
+``notify_length[6]``   input   west   Metal3  0.360     1568.700
+``notify_length[9]``   input   west   Metal3  0.360     1569.540
+``notify_length[8]``   input   west   Metal3  0.360     1570.380
+``notify_length[5]``   input   west   Metal3  0.360     1571.220
+``notify_length[3]``   input   west   Metal3  0.360     1572.060
+``notify_length[13]``  input   west   Metal3  0.360     1572.900
+``notify_length[11]``  input   west   Metal3  0.360     1573.740
+``notify_queue[7]``    input   west   Metal3  0.360     1574.580
+``notify_length[4]``   input   west   Metal3  0.360     1575.420
+``notify_length[0]``   input   west   Metal3  0.360     1576.260
+``notify_length[2]``   input   west   Metal3  0.360     1577.100
+``notify_queue[4]``    input   west   Metal3  0.360     1577.940
+``notify_queue[5]``    input   west   Metal3  0.360     1578.780
+``notify_queue[6]``    input   west   Metal3  0.360     1579.620
+``notify_queue[8]``    input   west   Metal3  0.360     1580.460
+``ring_in_data[12]``   input   north  Metal2  732.960   1768.680
+``ring_in_data[5]``    input   north  Metal2  733.920   1768.680
+``ring_in_valid``      input   north  Metal2  734.880   1768.680
+``ring_out_data[0]``   output  north  Metal2  735.840   1768.680
+``ring_out_data[12]``  output  north  Metal2  736.800   1768.680
+``ring_out_data[13]``  output  north  Metal2  737.760   1768.680
+``ring_out_data[14]``  output  north  Metal2  738.720   1768.680
+``ring_in_data[2]``    input   north  Metal2  739.680   1768.680
+``ring_in_data[14]``   input   north  Metal2  740.640   1768.680
+``ring_in_data[1]``    input   north  Metal2  741.600   1768.680
+``ring_out_data[10]``  output  north  Metal2  742.560   1768.680
+``ring_in_data[13]``   input   north  Metal2  743.520   1768.680
+``ring_out_data[11]``  output  north  Metal2  744.480   1768.680
+``ring_out_data[15]``  output  north  Metal2  745.440   1768.680
+``ring_out_data[1]``   output  north  Metal2  746.400   1768.680
+``ring_out_data[2]``   output  north  Metal2  747.360   1768.680
+``ring_out_data[3]``   output  north  Metal2  748.320   1768.680
+``ring_out_data[4]``   output  north  Metal2  749.280   1768.680
+``ring_out_data[5]``   output  north  Metal2  750.240   1768.680
+``ring_in_data[11]``   input   north  Metal2  751.200   1768.680
+``ring_out_data[6]``   output  north  Metal2  752.160   1768.680
+``ring_out_data[7]``   output  north  Metal2  753.120   1768.680
+``ring_in_data[3]``    input   north  Metal2  754.080   1768.680
+``ring_in_data[15]``   input   north  Metal2  755.040   1768.680
+``ring_in_data[4]``    input   north  Metal2  756.000   1768.680
+``ring_out_data[8]``   output  north  Metal2  756.960   1768.680
+``ring_out_data[9]``   output  north  Metal2  757.920   1768.680
+``ring_out_valid``     output  north  Metal2  758.880   1768.680
+``ring_clk``           input   north  Metal2  759.840   1768.680
+``ring_in_data[7]``    input   north  Metal2  762.720   1768.680
+``ring_in_data[9]``    input   north  Metal2  766.560   1768.680
+``ring_in_data[10]``   input   north  Metal2  772.320   1768.680
+``ring_in_data[6]``    input   north  Metal2  773.280   1768.680
+``ring_in_data[0]``    input   north  Metal2  774.240   1768.680
+``ring_in_data[8]``    input   north  Metal2  781.920   1768.680
+``ring_rst_n``         input   north  Metal2  790.560   1768.680
+``tdo``                output  north  Metal2  812.640   1768.680
+``tms``                input   north  Metal2  813.600   1768.680
+``tdo_enable``         output  north  Metal2  822.240   1768.680
+``tdi``                input   north  Metal2  840.480   1768.680
+``tck``                input   north  Metal2  843.360   1768.680
+``trst_n``             input   north  Metal2  851.040   1768.680
+``eligible_queue[7]``  output  east   Metal3  1879.800  224.700
+``eligible_queue[4]``  output  east   Metal3  1879.800  225.540
+``eligible_queue[3]``  output  east   Metal3  1879.800  230.580
+``eligible_queue[1]``  output  east   Metal3  1879.800  233.940
+``eligible_ready``     input   east   Metal3  1879.800  245.700
+``eligible_queue[8]``  output  east   Metal3  1879.800  246.540
+``eligible_queue[2]``  output  east   Metal3  1879.800  249.060
+``eligible_queue[0]``  output  east   Metal3  1879.800  256.620
+``eligible_queue[6]``  output  east   Metal3  1879.800  259.140
+``eligible_queue[5]``  output  east   Metal3  1879.800  263.340
+``eligible_valid``     output  east   Metal3  1879.800  454.860
+``scan_out[0]``        output  east   Metal3  1879.800  1018.500
+``scan_out[1]``        output  east   Metal3  1879.800  1019.340
+``scan_out[2]``        output  east   Metal3  1879.800  1020.180
+``scan_out[3]``        output  east   Metal3  1879.800  1021.860
+``scan_out[4]``        output  east   Metal3  1879.800  1023.540
+``scan_out[5]``        output  east   Metal3  1879.800  1026.060
+``scan_out[6]``        output  east   Metal3  1879.800  1027.740
+``scan_out[7]``        output  east   Metal3  1879.800  1028.580
+=====================  ======  =====  ======  ========  ========
+
+.. end generated hogfish64-pin-map
+
+.. begin generated hogfish64-power-taps
+
+=======  =========  =======  =======  ============
+Rail     Layer      x (um)   y (um)   Size (um)
+=======  =========  =======  =======  ============
+``VDD``  TopMetal2  313.40   1702.54  10.00 x 4.00
+``VDD``  TopMetal2  940.10   1702.54  10.00 x 4.00
+``VDD``  TopMetal2  1566.70  1702.54  10.00 x 4.00
+``VDD``  TopMetal2  313.40   39.34    10.00 x 4.00
+``VDD``  TopMetal2  940.10   39.34    10.00 x 4.00
+``VDD``  TopMetal2  1566.70  39.34    10.00 x 4.00
+``VSS``  TopMetal2  313.40   1694.54  10.00 x 4.00
+``VSS``  TopMetal2  940.10   1694.54  10.00 x 4.00
+``VSS``  TopMetal2  1566.70  1694.54  10.00 x 4.00
+``VSS``  TopMetal2  313.40   31.34    10.00 x 4.00
+``VSS``  TopMetal2  940.10   31.34    10.00 x 4.00
+``VSS``  TopMetal2  1566.70  31.34    10.00 x 4.00
+=======  =========  =======  =======  ============
+
+.. end generated hogfish64-power-taps
+
+Clocks and budgets
+------------------
+
+The clock tree of the derivative is built for the density fill, with tree
+cells of at least four times the unit drive, no inverters and every clock net
+at twice the layer's spacing, so its insertion delays and skew differ from
+those of ``hogfish``. The figures below are measured as for ``hogfish``. The
+port delays of the SDC count from reference pins in the same way, and the
+budgets below equal those of ``hogfish``.
+
+.. begin generated hogfish64-clock-tables
+
+============  ======  ======================  ====================  =========
+Clock         Corner  Earliest register (ns)  Latest register (ns)  Skew (ns)
+============  ======  ======================  ====================  =========
+``clk``       slow    2.107                   2.491                 0.384
+``clk``       fast    0.985                   1.101                 0.116
+``ring_clk``  slow    2.221                   2.240                 0.019
+``ring_clk``  fast    0.934                   0.946                 0.012
+``tck``       slow    0.402                   0.414                 0.012
+``tck``       fast    0.185                   0.191                 0.006
+============  ======  ======================  ====================  =========
+
+Each clock branch, by the kind of sink, with the mean insertion delay and the
+spread between its first and last sink:
+
+========  ========  =====  ==============  ================  ==============  ================
+Branch    Sinks     Count  Mean slow (ns)  Spread slow (ns)  Mean fast (ns)  Spread fast (ns)
+========  ========  =====  ==============  ================  ==============  ================
+always    register  250    2.183           0.169             1.006           0.045
+always    macro     2      1.302           0.000             0.604           0.000
+ring_clk  register  146    2.234           0.019             0.941           0.012
+tck       register  79     0.411           0.012             0.189           0.006
+bist      register  35     2.262           0.169             1.008           0.056
+engine    register  3260   2.164           0.208             1.031           0.068
+engine    macro     34     1.291           0.059             0.613           0.039
+wheel     register  2946   2.279           0.276             1.055           0.085
+========  ========  =====  ==============  ================  ==============  ================
+
+.. end generated hogfish64-clock-tables
+
+.. begin generated hogfish64-port-budgets
+
+Delays are given as max / min in ns outside the block, with the clock they
+count from.
+
+=======================  ===  ===================  ===================  ===================  ===================
+Port                     Dir  func                 shift                capture              mbist
+=======================  ===  ===================  ===================  ===================  ===================
+``clk``                  in   clock 8.333 ns       clock 50 ns          clock 8.333 ns       clock 8.333 ns
+``rst_n``                in   async, max 8.333 ns  async, max 8.333 ns  async, max 8.333 ns  async, max 8.333 ns
+``notify_valid``         in   3.3 / 0 (clk)        3.3 / 0 (clk)        3.3 / 0 (clk)        3.3 / 0 (clk)
+``notify_ready``         out  3.3 / 0 (clk)        3.3 / 0 (clk)        3.3 / 0 (clk)        3.3 / 0 (clk)
+``notify_dequeue``       in   3.3 / 0 (clk)        3.3 / 0 (clk)        3.3 / 0 (clk)        3.3 / 0 (clk)
+``notify_queue[8:0]``    in   3.3 / 0 (clk)        3.3 / 0 (clk)        3.3 / 0 (clk)        3.3 / 0 (clk)
+``notify_length[13:0]``  in   3.3 / 0 (clk)        3.3 / 0 (clk)        3.3 / 0 (clk)        3.3 / 0 (clk)
+``eligible_valid``       out  3.75 / 0 (clk)       3.75 / 0 (clk)       3.75 / 0 (clk)       3.75 / 0 (clk)
+``eligible_ready``       in   3.75 / 0 (clk)       3.75 / 0 (clk)       3.75 / 0 (clk)       3.75 / 0 (clk)
+``eligible_queue[8:0]``  out  3.75 / 0 (clk)       3.75 / 0 (clk)       3.75 / 0 (clk)       3.75 / 0 (clk)
+``ring_clk``             in   clock 40 ns          clock 50 ns          clock 40 ns          clock 40 ns
+``ring_rst_n``           in   async, max 8.333 ns  async, max 8.333 ns  async, max 8.333 ns  async, max 8.333 ns
+``ring_in_valid``        in   20 / 0 (ring_clk)    20 / 0 (ring_clk)    20 / 0 (ring_clk)    20 / 0 (ring_clk)
+``ring_in_data[15:0]``   in   20 / 0 (ring_clk)    20 / 0 (ring_clk)    20 / 0 (ring_clk)    20 / 0 (ring_clk)
+``ring_out_valid``       out  20 / 0 (ring_clk)    20 / 0 (ring_clk)    20 / 0 (ring_clk)    20 / 0 (ring_clk)
+``ring_out_data[15:0]``  out  20 / 0 (ring_clk)    20 / 0 (ring_clk)    20 / 0 (ring_clk)    20 / 0 (ring_clk)
+``tck``                  in   clock 50 ns          clock 50 ns          clock 50 ns          clock 50 ns
+``trst_n``               in   async, max 8.333 ns  async, max 8.333 ns  async, max 8.333 ns  async, max 8.333 ns
+``tms``                  in   25 / 0 (tck)         25 / 0 (tck)         25 / 0 (tck)         25 / 0 (tck)
+``tdi``                  in   25 / 0 (tck)         25 / 0 (tck)         25 / 0 (tck)         25 / 0 (tck)
+``tdo``                  out  25 / 0 (tck)         25 / 0 (tck)         25 / 0 (tck)         25 / 0 (tck)
+``tdo_enable``           out  25 / 0 (tck)         25 / 0 (tck)         25 / 0 (tck)         25 / 0 (tck)
+``scan_en``              in   held at 0            25 / 0 (clk)         held at 0            held at 0
+``scan_in[7:0]``         in   3.3 / 0 (clk)        25 / 0 (clk)         3.3 / 0 (clk)        3.3 / 0 (clk)
+``scan_out[7:0]``        out  3.3 / 0 (clk)        25 / 0 (clk)         3.3 / 0 (clk)        3.3 / 0 (clk)
+=======================  ===  ===================  ===================  ===================  ===================
+
+.. end generated hogfish64-port-budgets
+
+Bring-up, scan and MBIST
+------------------------
+
+Bring the derivative up in the order given under Clocks and resets, and read
+``VERSION`` before step 5 to find the group count. The initialisation sweep
+and the time within which ``notify_ready`` rises are those of ``hogfish``.
+
+Scan sessions run as given under Scan. ``scan_chains.json`` lists the eight
+chains below, balanced within two flops and ordered by placement, with the 79
+flops of the TAP in no chain. ``make BLOCK=hogfish64 test-dft`` shifted 26,567
+bits through all chains of the final netlist without a mismatch
+(*Hogfish-SHP 64: first synthesis to first full pass*, Checks of the
+project's own).
+
+.. begin generated hogfish64-scan-chains
+
+8 chains hold 6633 flops, 829 to 830 a chain.
+
+=====  ==============  ===============  =====  ==============  =============
+Chain  Scan in         Scan out         Flops  Lockup latches  Clocks
+=====  ==============  ===============  =====  ==============  =============
+0      ``scan_in[0]``  ``scan_out[0]``  830    2               clk
+1      ``scan_in[1]``  ``scan_out[1]``  829    0               clk
+2      ``scan_in[2]``  ``scan_out[2]``  829    0               clk
+3      ``scan_in[3]``  ``scan_out[3]``  829    0               clk
+4      ``scan_in[4]``  ``scan_out[4]``  829    1               clk
+5      ``scan_in[5]``  ``scan_out[5]``  829    0               clk
+6      ``scan_in[6]``  ``scan_out[6]``  829    0               clk
+7      ``scan_in[7]``  ``scan_out[7]``  829    1               clk, ring_clk
+=====  ==============  ===============  =====  ==============  =============
+
+.. end generated hogfish64-scan-chains
+
+MBIST runs as given under Memory BIST, on the same ten macros with the same
+run length and status bits. The same check ran it through the TAP on the
+derivative's final netlist and read 0x001.
+
+Spare cells of the derivative
+-----------------------------
+
+The derivative takes spare cells on the plan of ``hogfish`` (*Hogfish-SHP
+Spare Cells*). Units of 20 cells are placed in free sites of the routed
+layout, one and a half units at each of the configuration block, the ring
+operations, the mover and the TAP, and one unit in each of twelve clusters
+over the macro-free rows. Each spare's inputs are held low by a tie cell of
+its own, its outputs are left open, and both are dont_touch. The spare flops
+join no clock tree and no scan chain. Use them as that document describes,
+and expect the read-back to count their open outputs as unannotated drivers
+that load no wire.
+
+The table below is counted from the views' netlist by cluster and cell. The
+views of this section were built before the spares were added, so it is
+empty, and it gives the clusters once the views are built from the released
+layout.
+
+.. begin generated hogfish64-spares
+
+The netlist holds no spare cells.
+
+.. end generated hogfish64-spares
+
+Fill and timing
+---------------
+
+The derivative's fill follows the plan of ``hogfish`` (Fill), with the same
+layers, datatypes and distances from the outline. Its shares by layer and
+edge band, in percent:
+
+.. begin generated hogfish64-fill-density
+
+=========  ====  =====  =====  =====  =====  =====  =====  =====  =====
+Layer      Die   W 100  E 100  S 100  N 100  W 400  E 400  S 400  N 400
+=========  ====  =====  =====  =====  =====  =====  =====  =====  =====
+Activ      37.7  36.6   36.1   39.5   38.4   37.1   36.6   39.6   38.3
+Metal1     46.4  54.5   55.7   38.5   41.8   49.1   50.2   44.7   47.5
+Metal2     37.5  52.4   52.8   44.2   45.8   44.6   41.8   38.7   39.3
+Metal3     37.5  53.7   52.1   47.8   48.7   45.2   40.7   40.7   39.8
+Metal4     39.5  52.1   54.7   48.1   47.4   47.5   43.1   43.3   41.3
+Metal5     46.6  59.7   59.6   60.3   62.0   55.4   49.7   52.9   50.2
+TopMetal1  43.9  38.6   42.3   43.9   43.8   43.0   44.3   43.9   43.9
+TopMetal2  41.6  41.5   39.1   33.0   36.0   41.5   40.8   40.6   40.8
+=========  ====  =====  =====  =====  =====  =====  =====  =====  =====
+
+.. end generated hogfish64-fill-density
+
+Time each corner with both SPEFs, as given under Timing against sign-off. The
+columns of the table are those of that section.
+
+.. begin generated hogfish64-signoff-timing
+
+Setup WNS in ns:
+
+=======  ======  =====  ==============  ========  ==============
+Mode     Corner  Views  Views on 0.1.3  Sign-off  Fill as ground
+=======  ======  =====  ==============  ========  ==============
+func     slow    0.813  0.916           1.039     0.917
+func     typ     2.569  2.614           2.649     2.614
+func     fast    3.070  3.111           3.128     3.110
+shift    slow    2.479  2.527           2.783     2.525
+shift    typ     4.840  4.876           4.976     4.876
+shift    fast    6.121  6.140           6.193     6.140
+capture  slow    0.813  0.916           1.039     0.917
+capture  typ     2.569  2.614           2.649     2.614
+capture  fast    3.070  3.111           3.128     3.110
+mbist    slow    0.813  0.916           1.039     0.917
+mbist    typ     2.569  2.614           2.649     2.614
+mbist    fast    3.070  3.111           3.128     3.110
+=======  ======  =====  ==============  ========  ==============
+
+Hold WNS in ns:
+
+=======  ======  =====  ==============  ========  ===========
+Mode     Corner  Views  Views on 0.1.3  Sign-off  Worse bound
+=======  ======  =====  ==============  ========  ===========
+func     slow    0.265  0.286           0.287     0.287
+func     typ     0.170  0.181           0.181     0.181
+func     fast    0.093  0.103           0.103     0.103
+shift    slow    0.171  0.208           0.208     0.208
+shift    typ     0.136  0.165           0.165     0.165
+shift    fast    0.093  0.103           0.103     0.103
+capture  slow    0.305  0.313           0.313     0.313
+capture  typ     0.174  0.181           0.181     0.181
+capture  fast    0.093  0.103           0.103     0.103
+mbist    slow    0.265  0.286           0.287     0.287
+mbist    typ     0.170  0.181           0.181     0.181
+mbist    fast    0.093  0.103           0.103     0.103
+=======  ======  =====  ==============  ========  ===========
+
+.. end generated hogfish64-signoff-timing
+
+As for ``hogfish``, the kit's cell library in the views takes setup from the
+block against the platform's copy that sign-off reads, 103 ps in the func
+mode at the slow corner. On sign-off's library, constraints and timer the
+views held every hold endpoint of every mode and corner at the worse of the
+fill's two bounds.
+
+Open items of the derivative
+----------------------------
+
+* The derivative is not signed off. The mutant draw catches 24 of 30 over
+  all modules, and with the fill counted as grounded the worst setup path
+  loses 0.210 ns, over the 0.1 ns that ``make fill-timing`` allows. Both
+  stand as pending items of its sign-off.
+* The views come from the layout before its spare cells. The pin map, taps,
+  clock tables, scan chains, fill shares and timing will change with the
+  spares and the fill made again around them. Build the views from the
+  released layout and take these tables again.
+* The spare cell table is empty, so the read-back's count of open outputs
+  and the spares' positions are not yet known for the derivative.
+* The limitations of ``hogfish`` above hold for the derivative as well.

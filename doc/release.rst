@@ -161,3 +161,38 @@ Open items
 * The SRAM macros are black boxes to DRC and LVS.
 * The kit's extraction rules are nominal only, and the slow and fast corners
   take the nominal capacitance times 1.12 and 0.88.
+
+Hogfish-SHP 64
+==============
+
+The derivative at 64 groups, ``hogfish64``, has no release yet. It is the
+engine of release 1.1 at ``GROUPS`` = 64 in a block of 1,880.16 x 1,769.04
+um, with ``VERSION`` 32'h4853_4001 and ``IDCODE`` 32'h1484_0001, and its
+RTL and outline are frozen (*Hogfish-SHP Specification*, Derivative at 64
+groups). ``make hogfish64-signoff`` builds its layout, fill and views from a
+clean checkout, runs its sign-off on its own configuration and every check
+of the project's own, ``make BLOCK=hogfish64 check-views`` among them.
+
+Its hand-off views are those of ``hogfish``, named ``hogfish64``, and
+``make BLOCK=hogfish64 views`` writes them into ``build/hogfish64/views``
+from the derivative's final stage and its fill. The read-back also holds the
+abstract to the frozen outline, 98 signal pins and 12 supply taps, and reads
+``VERSION`` on the netlist through the ring. *Hogfish-SHP Integration
+Notes*, Hogfish-SHP 64, gives its pin map, taps, identity, clock tables,
+scan chains, spare cells, fill shares and timing, written from the views.
+
+The views were built and read back from the derivative's layout before its
+spare cells, whose filled DEF has the sha256 prefix 761ab030e1e6. All 42
+read-backs passed (*Hogfish-SHP 64: hand-off views*). The views and the
+notes' tables must be built again from the layout that is released.
+
+Open items of the derivative:
+
+* The mutant draw catches 24 of 30 over all modules against the 26 required,
+  and the fill, counted as grounded, takes up to 0.210 ns of setup, over the
+  limit of 0.1 ns. Both stand in ``signoff/pending``.
+* The spare cells are not yet in the layout that the views were built from.
+* The open items of release 1.3 that concern the flow hold for the
+  derivative too: the floating fill is bounded and not extracted, the SRAM
+  macros are black boxes to DRC and LVS, and the slow and fast corners take
+  the nominal capacitance times 1.12 and 0.88.
