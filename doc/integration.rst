@@ -750,7 +750,7 @@ layout that is released.
 The pin map, supply taps, clock tables, port budgets, TAP instructions,
 identity, scan chains, spare cells and fill densities below are written by
 ``scripts/integration_tables.py`` from the hand-off views of the routed layout
-of commit b5d83e6. Regenerate them after every rebuild.
+of commit ac901b3. Regenerate them after every rebuild.
 
 .. end generated hogfish64-source
 
