@@ -123,8 +123,8 @@ The abstract one row (3.78 um) short             ``the abstract is 1880.16 x 176
 The abstract without ``scan_out[7]``             ``the abstract has 97 signal pins, the block 98``
 The abstract without one ``VDD`` tap             ``the abstract has supply taps {'VDD': 5, 'VSS': 6}, the block 12
                                                  shared alike by its rails``
-The netlist expected to carry the ``VERSION``    ``VERSION read 0x48534001, expected 0x48530001``, and ``IDCODE
-and ``IDCODE`` of ``hogfish``                    read 0x14840001, expected 0x14853001``
+The netlist expected to carry hogfish's identity ``VERSION read 0x48534001, expected 0x48530001``, and ``IDCODE
+                                                 read 0x14840001, expected 0x14853001``
 ================================================ ==================================================================
 
 The closed abstract left 18 router violations and 110 chip wires within the
