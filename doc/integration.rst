@@ -762,8 +762,8 @@ Build the views with ``make BLOCK=hogfish64 views``, which writes them into
 and read them back with ``make BLOCK=hogfish64 check-views``. The files are
 those of ``hogfish`` under the name ``hogfish64`` (``hogfish64.lef``,
 ``hogfish64_slow.lib``, ``hogfish64_<corner>_fill.spef`` and so on), and
-every read-back of the Hand-off views section runs on them. Three more are
-made. The abstract must have the outline above, 98 signal pins and six
+every read-back of the Hand-off views section runs on them. Three checks
+are added. The abstract must have the outline above, 98 signal pins and six
 supply taps on each rail. The netlist must read ``VERSION`` through the ring
 as well as ``IDCODE`` through the TAP, each with the value of the
 derivative. The notes' tables must match the views, in this section.
@@ -817,8 +817,9 @@ Code  Instruction       DR bits  Captures       Effect
 Pins, taps and keep-outs
 ------------------------
 
-The signal pins keep the edges, layers, sizes and order of ``hogfish``, and
-their positions follow the taller outline. The abstract is closed and opened
+Each signal pin keeps the edge, layer and size that it has in ``hogfish``.
+Its position and its place in the order along the edge are the derivative's
+own, so take both from the table below. The abstract is closed and opened
 as that of ``hogfish``, so the rules of Pins and keep-outs apply with the
 figures below. The supply taps differ in one respect. At the north edge the
 outermost TopMetal2 strap is ``VDD``, with the ``VSS`` strap 8 um below it,
@@ -1078,8 +1079,8 @@ Spare cells of the derivative
 -----------------------------
 
 The derivative takes spare cells on the plan of ``hogfish`` (*Hogfish-SHP
-Spare Cells*). Units of 20 cells are placed in free sites of the routed
-layout, one and a half units at each of the configuration block, the ring
+Spare Cells*). On that plan, units of 20 cells go into free sites of the
+routed layout, one and a half units at each of the configuration block, the ring
 operations, the mover and the TAP, and one unit in each of twelve clusters
 over the macro-free rows. Each spare's inputs are held low by a tie cell of
 its own, its outputs are left open, and both are dont_touch. The spare flops
@@ -1180,10 +1181,9 @@ Open items of the derivative
   all modules, and with the fill counted as grounded the worst setup path
   loses 0.210 ns, over the 0.1 ns that ``make fill-timing`` allows. Both
   stand as pending items of its sign-off.
-* The views come from the layout before its spare cells. The pin map, taps,
-  clock tables, scan chains, fill shares and timing will change with the
-  spares and the fill made again around them. Build the views from the
-  released layout and take these tables again.
+* The views come from the layout before its spare cells. Any of the tables
+  can change with the spares and with the fill made again around them, so
+  build the views from the released layout and take the tables again.
 * The spare cell table is empty, so the read-back's count of open outputs
   and the spares' positions are not yet known for the derivative.
 * The limitations of ``hogfish`` above hold for the derivative as well.
