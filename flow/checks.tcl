@@ -4,9 +4,27 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set faults {}
 
-# Find endpoints that no constraint times and registers without a clock
+# Find endpoints that no constraint times and registers without a clock. The
+# spare flops of a block with spare cells are the only registers allowed none,
+# since their clock pins are tied low from a tie cell of their own
 tee -variable setup_messages { check_setup -verbose -unconstrained_endpoints -no_clock }
+set spare_flops 0
+if {[info exists ::env(SPARE_PLAN)]} {
+    source $::env(SPARE_PLAN)
+    tee -variable unclocked { check_setup -verbose -no_clock }
+    foreach {line pin} [regexp -all -inline -line {^\s*(\S+)/CLK\s*$} $unclocked] {
+        set inst [$block findInst $pin]
+        if {$inst eq "NULL" || ![string match ${spare_prefix}* $pin] || ![$inst isDoNotTouch]} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+        if {[[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"} { incr spare_flops }
+    }
+}
 foreach {line count kind} [regexp -all -inline {There (?:is|are) (\d+) (unconstrained endpoint|unclocked register)} $setup_messages] {
+    if {$kind eq "unclocked register"} {
+        set count [expr {$count - $spare_flops}]
+        if {$count == 0} continue
+    }
     lappend faults "$count ${kind}s"
 }
 

@@ -21,6 +21,15 @@ else
     exit 1
 fi
 
+# A spare flop is the only register allowed no clock
+if run_gates "$SDC_FILE" tests/cases/spare_flop.tcl "$work/spare_flop.log"; then
+    echo "Gates: a spare flop with its clock tied passes"
+else
+    echo "Gates: FAIL, a spare flop with its clock tied was stopped"
+    tail -5 "$work/spare_flop.log"
+    exit 1
+fi
+
 for case in tests/cases/gate_*; do
     name=$(basename "${case%.*}")
     case $name in
@@ -28,6 +37,7 @@ for case in tests/cases/gate_*; do
         gate_unconstrained) expected="Gate: .*unconstrained endpoint" ;;
         gate_macro_*) expected="Gate: macro" ;;
         gate_supply_pin) expected="Gate: supply pin" ;;
+        gate_unclocked_*) expected="Gate: 1 unclocked registers" ;;
         *) echo "Gates: FAIL, no expected message for $name"; failures=$((failures + 1)); continue ;;
     esac
     if [ "${case##*.}" = sdc ]; then
