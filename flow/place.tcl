@@ -46,6 +46,13 @@ puts [format "Place: before setup repair, WNS %.3f ns, TNS %.2f ns at slow" [wor
 # which swings the slack by 2 ns from one placer draw to the next
 repair_timing -setup -setup_margin 0.0
 source flow/ties.tcl
+
+# Add the spare cells of a block whose settings name a plan. They go in after
+# the chains, the repairs and the tie cleanup, which would take them apart, and
+# are legalized and routed with the rest
+if {[info exists ::env(SPARE_PLAN)]} {
+    source flow/spares.tcl
+}
 detailed_placement
 check_placement
 global_connect

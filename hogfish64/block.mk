@@ -24,6 +24,10 @@ CORE_SIZE := 1860.00 1746.36
 LOWER_BAND_SHARE := 0.65
 FLOORPLAN_FIGURES = --core-size $(CORE_SIZE)
 
+# Placement: the spare cells go in at the end of placement, by the plan named
+# here, since the derivative has no ECO stage to add them
+export SPARE_PLAN := hogfish64/spares.tcl
+
 # Clock tree: built for the density fill, with tree cells of at least four
 # times the unit drive, no inverters, and every clock net at twice the spacing
 CLOCK_NDR_LEVELS := none
