@@ -646,7 +646,7 @@ test-flow-gates: $(FLOORPLAN_DONE)
 # Checks of every landing: sources and bench, then the flow through placement
 # Continuous integration: each step runs even when an earlier one fails, and the
 # last line counts them
-CI_STEPS := ci-function ci-probes ci-start-up ci-place ci-floorplan ci-equiv ci-early ci-function64 ci-start-up64 ci-identity
+CI_STEPS := ci-function ci-probes ci-start-up ci-place ci-floorplan ci-equiv ci-early ci-function64 ci-start-up64 ci-identity test-spare-check
 
 ci:
 	@passed=0; failed=0; \
@@ -840,7 +840,7 @@ test-power-checks: $(POWER_RESULTS)/activity.json
 # copy is, then by the derivative's own patches, with its top beside them.
 # Every stage from synthesis on runs with BLOCK=hogfish64.
 .PHONY: hogfish64-sources hogfish64-signoff
-HOGFISH64_STEPS := signoff-run fill-timing signoff-dft start-up-netlist power-ratio current-density check-layout-floorplan
+HOGFISH64_STEPS := signoff-run fill-timing signoff-dft start-up-netlist power-ratio current-density check-layout-floorplan check-spares
 
 ifeq ($(BLOCK),hogfish64)
 hogfish64-sources: $(SOURCES_DONE)
@@ -866,6 +866,13 @@ $(LAYOUT_CHAINS): $(FINAL_DONE)
 
 check-layout-floorplan: $(LAYOUT_CHAINS)
 
+# The layout's spare cells against their plan: every spare of its cell, its
+# inputs on a tie cell of its own, its outputs open, and every logic cell
+# within reach of a cluster as built
+.PHONY: check-spares
+check-spares: $(LAYOUT_DONE)
+	python3 scripts/spare_check.py $(LAYOUT)/final.def --plan $(SPARE_PLAN) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
 # The derivative's layout and fill from a clean checkout, its whole sign-off
 # and its own checks; every step runs even when an earlier one fails, and the
 # last line counts them
@@ -881,6 +888,11 @@ else
 hogfish64-sources hogfish64-signoff:
 	$(MAKE) --no-print-directory BLOCK=hogfish64 $@
 endif
+
+# The spare check must pass a small layout and refuse each of its bad copies
+.PHONY: test-spare-check
+test-spare-check:
+	bash tests/spare_cases.sh build/spare_cases $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
 # The derivative's bench on the 1.1 RTL of hogfish, with its defines at the
 # 1.x values: the configuration run must find VERSION and IDCODE of 44 groups
