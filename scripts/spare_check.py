@@ -141,6 +141,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--plan", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--each", action="store_true", help="also give the coverage without each cluster in turn")
     arguments = parser.parse_args()
 
     for path in [arguments.def_file, arguments.plan] + arguments.lef:
@@ -233,18 +234,32 @@ def main():
     elif not logic:
         faults.append("the layout has no logic cells")
     else:
-        worst = (0.0, None)
-        near = 0
+        # Keep the two nearest clusters of each cell, so that each can be left out in turn
+        nearest = []
         for name in logic:
             px, py = centre(name)
-            straight = min(math.hypot(px - x, py - y) for x, y in centres.values())
-            along = min(abs(px - x) + abs(py - y) for x, y in centres.values())
-            near += along <= 300.0
-            worst = max(worst, (straight, name))
+            straight = sorted((math.hypot(px - x, py - y), cluster) for cluster, (x, y) in centres.items())[:2]
+            along = sorted((abs(px - x) + abs(py - y), cluster) for cluster, (x, y) in centres.items())[:2]
+            nearest.append((name, straight, along))
+
+        def coverage(without=None):
+            worst = (0.0, None)
+            near = 0
+            for name, straight, along in nearest:
+                distance = next((d for d, cluster in straight if cluster != without), math.inf)
+                near += next((d for d, cluster in along if cluster != without), math.inf) <= 300.0
+                worst = max(worst, (distance, name))
+            return worst, 100.0 * near / len(nearest)
+
+        worst, share = coverage()
         log(f"{len(logic)} logic cells, the furthest {worst[0]:.0f} um from a cluster centre ({worst[1]}), "
-            f"{100.0 * near / len(logic):.1f}% within 300 um along rows and columns")
+            f"{share:.1f}% within 300 um along rows and columns")
         if worst[0] > plan["reach"]:
             faults.append(f"{worst[1]} lies {worst[0]:.0f} um from the nearest cluster centre, over the reach of {plan['reach']:.0f} um")
+        if arguments.each and len(centres) > 1:
+            for cluster in centres:
+                left, left_share = coverage(cluster)
+                log(f"without {cluster:9} the furthest {left[0]:.0f} um ({left[1]}), {left_share:.1f}% within 300 um")
 
     for fault in faults:
         log(f"ERROR {fault}")
