@@ -869,9 +869,14 @@ check-layout-floorplan: $(LAYOUT_CHAINS)
 # The layout's spare cells against their plan: every spare of its cell, its
 # inputs on a tie cell of its own, its outputs open, and every logic cell
 # within reach of a cluster as built
-.PHONY: check-spares
+.PHONY: check-spares test-spare-stage
 check-spares: $(LAYOUT_DONE)
 	python3 scripts/spare_check.py $(LAYOUT)/final.def --plan $(SPARE_PLAN) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+# The spare stage must add the plan under other names to the placed layout and
+# stop on a centre off the rows, a module that is not there and a reach missed
+test-spare-stage: $(PLACE_DONE)
+	PNR_RUN="$(PNR_RUN)" bash tests/spare_stage_cases.sh $(BUILD)/place/placed.odb $(DERIVATIVE)/spare_stage_cases
 
 # The derivative's layout and fill from a clean checkout, its whole sign-off
 # and its own checks; every step runs even when an earlier one fails, and the
