@@ -8,6 +8,8 @@ eco-route``) in free sites of the routed 1.0 layout, in sixteen clusters,
 and each spare has a tie cell of its own that holds every input low. The spares and their tie cells are marked
 dont_touch, so that no repair or removal of unused logic takes them. The plan
 is kept in ``eco/hogfish.tcl``, and the stage prints the clusters as built.
+The derivative Hogfish-SHP 64 carries spares of the same kinds and names,
+which its own placement adds (Hogfish-SHP 64, below).
 
 Types
 -----
@@ -75,6 +77,91 @@ nearest free site, in the fill that the stage clears around the centre (30 um
 each side across, 15 um up and down). The spares are named
 ``eco_spare_<cluster>_<cell>_<n>``, and their tie cells carry the suffix
 ``_tie``.
+
+Hogfish-SHP 64
+--------------
+
+The derivative has no ECO stage, so its spares go into its own layout. At the
+end of placement, once the scan chains are stitched, setup is repaired and the
+constant nets are cleaned up, ``flow/spares.tcl`` adds them by the plan in
+``hogfish64/spares.tcl``, which ``SPARE_PLAN`` in the block's settings names.
+The last legalization of the placement puts them in free sites around each
+centre, and the clock tree, routing and fill take them as any other cell,
+except that no repair may change them. Cells, names, tie cells and pins are
+those of the 1.x line, so a metal-only fix finds and uses them in the same way.
+
+The 1.x line carries 364 spares for about 35,000 synthesized instances. At the
+same share the derivative's 41,909 instances need 436. The four clusters at
+the configuration, ring-operation, mover and TAP logic keep their 31 cells,
+and the rest of the share makes sixteen clusters of one unit, so the
+derivative has 444 spares in 20 clusters, each with its own tie cell.
+
+=================== ============ ==============
+Cell                In a unit    In the design
+=================== ============ ==============
+``sg13g2_inv_1``    4            88
+``sg13g2_nand2_1``  3            68
+``sg13g2_nor2_1``   3            68
+``sg13g2_and2_1``   2            44
+``sg13g2_or2_1``    2            44
+``sg13g2_mux2_1``   2            44
+``sg13g2_buf_2``    2            44
+``sg13g2_dfrbpq_1`` 2            44
+=================== ============ ==============
+
+The plan names a module for each of the first four clusters, and the stage
+places that cluster at the median of the module's logic cells (tie cells left
+out) in the placement as it stands when the spares go in. The derivative's
+configuration registers sit in the spine gap between the P and D macros, not
+in the upper band as in the 1.x layout. The other sixteen centres were chosen
+on the derivative's placement without spares so that every logic cell lies
+within 430 um of a centre, and as many as can within 300 um along the rows and
+columns. Nine of them lie in the lower band, which the wheel fills. The stage
+stops if a centre lies on no row or a logic cell lies further than 430 um from
+every centre. The centres below are those that the stage printed.
+
+=========== ============= ======= ==========================================
+Cluster     Centre (um)   Cells   Reason
+=========== ============= ======= ==========================================
+config      891, 932      31      configuration registers (``u_core.u_engine.u_config``, 149 cells)
+ring_ops    635, 1416     31      ring operations and link updates (``u_core.u_engine.u_ring_ops``, 352 cells)
+mover       1554, 1503    31      moves FIFO control (``u_core.u_engine.u_mover``, 54 cells)
+tap         739, 1571     31      TAP and test registers (``u_core.u_tap``, 54 cells)
+south_1     300, 360      20      lower band, west, credit logic and the C1 ports
+south_2     700, 360      20      lower band, credit logic between C1 and C2
+south_3     1100, 400     20      lower band, wheel and the C2 ports
+south_4     1450, 400     20      lower band, wheel
+south_5     1780, 330     20      lower band, east, wheel and output logic above EF
+lower_1     300, 650      20      lower band under P, credit logic and the P port
+lower_2     700, 650      20      lower band under P, credit logic and the P port
+lower_3     1150, 650     20      lower band, wheel and time base
+lower_4     1650, 680     20      lower band, east, wheel
+middle_1    940, 1180     20      gap between C3 and L1, wheel, ring node and crossing
+middle_2    1670, 1090    20      east of L1, the D port
+middle_3    1400, 820     20      wheel below the D macro
+north_1     200, 1300     20      upper band, west, credit logic and the C3 ports
+north_2     350, 1550     20      upper band, intake and link logic below NF
+north_3     1150, 1300    20      upper band, ring operations, wheel and the L1 ports
+north_4     1250, 1480    20      upper band, ring operations and the L2 ports
+=========== ============= ======= ==========================================
+
+``make BLOCK=hogfish64 check-spares`` reads the routed layout and finds every
+spare of the plan with its cell and its own tie cell, every input on that tie
+cell's net and on no other cell's, and every output open. It takes each
+cluster's centre as built from the median of its spares and measures the
+distance of every logic cell to the nearest one. On the routed layout of
+commit 8096ac7 the legalizer had spread each cluster over at most 30 um from
+its centre and kept every tie cell within 25 um of its spare, every one of the
+48,844 logic cells lay within 373 um of a cluster centre in a straight line,
+and 98.2% of them within 300 um along the rows and columns. With ``--each``
+the check gives the same figures with each cluster left out in turn. Without
+any one of six clusters (``mover``, ``south_1``, ``south_5``, ``lower_1``,
+``middle_2`` and ``north_1``) some cell lies over 430 um from every centre,
+and each of the others adds 0.2 to 6.0 points to the share within 300 um.
+
+The spare flops leave the eight chains at 829 and 830 flops, and the chain
+check counts the 44 spare flops as flops without a clock, beside the 79 flops
+of the TAP.
 
 Using a spare
 -------------

@@ -683,6 +683,11 @@ have at least four times the unit drive, no inverters are used, and every
 clock net, the nets at the registers included, is routed at twice the layer's
 spacing. The fill keeps its wide keep-out from every clock net.
 
+The derivative carries 444 spare cells in 20 clusters for a later fix that
+changes metal only. Having no ECO stage, it adds them at the end of its
+placement, and they are legalized, routed and filled with the rest
+(*Hogfish-SHP Spare Cells*, Hogfish-SHP 64).
+
 RTL freeze
 ----------
 
