@@ -94,3 +94,7 @@ h64-signoff-1,hogfish64 first pass (f93f34a),whole sign-off on h64-route-1 with 
 h64-signoff-2,hogfish64 first pass (44f0710),whole sign-off with the record (mutants 24 of 30),64,41909,1.039,0.00,0.103,,0,839254,0.632,hogfish64_first_pass.rst
 h64-signoff-3,hogfish64 first pass (8cb3594),make hogfish64-signoff from a clean clone (mutants 24 of 30 pending; fill-timing fails),64,41909,1.039,0.00,0.103,,0,839254,0.632,hogfish64_first_pass.rst
 signoff-1x-64,release 1.3 layout rebuilt at 65b16ec (cff1581),make signoff on the clean 1.x build (fill-timing fails its pending limit),44,35032,0.756,0.00,0.098,,0,745718,0.657,hogfish64_first_pass.rst
+h64-spares-place,hogfish64 with 444 spare cells (8096ac7),placement,64,52400,0.532,0.00,-0.253,,,,,hogfish64_spares.rst
+h64-spares-route,hogfish64 with 444 spare cells (8096ac7),detailed route,64,54405,1.238,0.00,0.101,,0,,,hogfish64_spares.rst
+h64-spares-signoff,hogfish64 with 444 spare cells (8096ac7),sign-off --only slack electrical structure equiv placement routing lvs on the filled layout (all passed),64,41909,1.263,0.00,0.105,,,847421,0.635,hogfish64_spares.rst
+fill64-2,hogfish64 with 444 spare cells (8096ac7),make fill and fill-timing (largest loss 0.363 ns; 44 endpoints over 0.1 ns; Metal3 window 28.3%),64,,0.943,0.00,0.105,,,,,hogfish64_spares.rst

@@ -120,6 +120,16 @@ byte for byte the one built at commit 1fab68b
 work rebuilt `hogfish` from a clean clone with its 1.1 netlist and filled DEF
 byte for byte as released, and its `make signoff` again gave SIGNOFF PASS.
 
+The derivative now carries 444 spare cells in 20 clusters for a later
+metal-only fix, which its placement adds by its own plan
+([doc/spares.rst](doc/spares.rst)). On that layout the sign-off's slack,
+electrical, structure, equivalence, placement, routing and LVS checks passed,
+with setup +1.263 ns and hold +0.105 ns, and the scan, MBIST and floorplan
+checks passed as before, the netlist start-up runs included. The largest
+counted fill loss is now 0.363 ns
+([runs/hogfish64_spares.rst](runs/hogfish64_spares.rst)). The table below
+keeps the first figures.
+
 | Target | Limit | First figure | Source |
 | --- | --- | --- | --- |
 | Decisions under sustained full load | at least 333 per 1,000 cycles | 333.3 | bench `workload` |
@@ -152,10 +162,16 @@ The derivative's open items:
 - With the fill counted as grounded, the worst path loses 0.210 ns. The clock
   tree built for the fill (strong cells, twice the spacing, the wide fill
   keep-out) makes the launch and capture clock parts cancel, and the data
-  path keeps the loss (runs/fill_split.rst).
+  path keeps the loss (runs/fill_split.rst). On the layout with spare cells
+  the worst loss is 0.363 ns, on the configuration read data, a path that
+  lost 0.416 ns without them but had too much slack to be counted
+  (runs/hogfish64_spares.rst).
 - Metal3's lowest fill window is 28.9%, 0.1 point under the fill plan's
   margin and 3.9 points above the rule's floor, because of the clock
-  keep-out.
+  keep-out. With the spare cells it is 28.3%, and the density rules have
+  not been run on that layout.
+- The sign-off record holds the figures of the layout without spare cells,
+  so the next whole sign-off must be run with `--record`.
 - The random netlist run of `ring_config` takes 1,352 s, because of the
   backlog saturation that the bench added for a mutant, and ran out of the
   600 s limit on the first pass. The derivative's start-up runs now get
@@ -262,7 +278,7 @@ checkout e3f9e33` for release 1.0.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the sign-off command's function checks (bench, coverage, mutants) on the ECO's sources, the testbench with its probes, the start-up runs on the RTL and their bad cases, the 1.0 flow through placement with its gates, the floorplan check, equivalence of the placed netlist and the early sign-off; then the derivative's function checks and start-up runs, and the identity check on both blocks |
+| `make ci` | The test command: the sign-off command's function checks (bench, coverage, mutants) on the ECO's sources, the testbench with its probes, the start-up runs on the RTL and their bad cases, the 1.0 flow through placement with its gates, the floorplan check, equivalence of the placed netlist and the early sign-off; then the derivative's function checks and start-up runs, the identity check on both blocks and the spare check on bad layouts |
 | `make final` | Release 1.0: synthesis, floorplan on the frozen outline, placement with scan, clock trees with the shift-mode hold repair, routing, final DEF, netlist and GDS |
 | `make eco-sources` | The ECO's copy of the RTL and testbench in `build/eco/src`, from `rtl/`, `tb/` and the patches in `eco/` |
 | `make eco-final` | Release 1.1: synthesis of the ECO's RTL, the changed cones, the ECO on the routed 1.0 database with the spare cells, final DEF, netlist and GDS |
@@ -280,6 +296,7 @@ checkout e3f9e33` for release 1.0.
 | `make bench-probes` | Every testbench run with the probes that the sign-off bench may not carry |
 | `make test-dft` | Scan chain definitions and rules, scan shift, MBIST through the TAP, reset from X |
 | `make power-ratio current-density` | Idle power ratio and supply current density on the routed layout |
+| `make BLOCK=hogfish64 check-spares` | The derivative's spare cells against their plan: cells, tie cells, open outputs and the reach of every cluster on the routed layout; `make test-spare-check` runs the check on bad layouts, and `make BLOCK=hogfish64 test-spare-stage` the spare stage on bad plans |
 | `make BLOCK=hogfish64 place-modes` | The derivative's placement timed in every mode, with the worst paths into the tournament and the descriptor address |
 | `make identity-1x` | The derivative's bench on the 1.1 RTL of `hogfish`, which must read its own `VERSION` and `IDCODE` |
 | `make hogfish64-signoff` | Hogfish-SHP 64: its layout and fill from a clean checkout, the sign-off on `signoff/hogfish64.toml` and its own checks. The fill, fill timing, power and floorplan targets above run on it with `BLOCK=hogfish64` and write under `build/hogfish64` |
