@@ -68,7 +68,7 @@ export NUM_CORES := $(THREADS)
 hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
 SYNTH_KEY := $(shell echo '$(call hash,$(SYNTH_SOURCES) $(SDC_FILES) tools/synth.tcl tools/tools.mk) $(MACROS) $(SYNTH_PARAMETERS)' | sha256sum | cut -c1-16)
 FLOORPLAN_KEY := $(shell echo '$(SYNTH_KEY) $(call hash,flow/setup.tcl flow/checks.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/power.tcl) $(CORE_SIZE) $(CORE_MARGIN) $(LOWER_BAND_SHARE) $(SCAN_CLOCKS)' | sha256sum | cut -c1-16)
-PLACE_KEY := $(shell echo '$(FLOORPLAN_KEY) $(call hash,flow/place.tcl flow/scan_stitch.tcl flow/ties.tcl flow/checks.tcl $(PLACE_REPORTS)) $(PLACE_DENSITY) $(PLACE_ARGS) $(SCAN_CHAINS)' | sha256sum | cut -c1-16)
+PLACE_KEY := $(shell echo '$(FLOORPLAN_KEY) $(call hash,flow/place.tcl flow/scan_stitch.tcl flow/ties.tcl flow/checks.tcl $(PLACE_REPORTS)$(if $(SPARE_PLAN), flow/spares.tcl $(SPARE_PLAN))) $(PLACE_DENSITY) $(PLACE_ARGS) $(SCAN_CHAINS)' | sha256sum | cut -c1-16)
 CTS_KEY := $(shell echo '$(PLACE_KEY) $(call hash,flow/clock.tcl flow/shift_hold.tcl $(SHIFT_SDC_FILE)) $(CTS_ARGS) $(SRAM_CLOCK_OFFSET) $(CLOCK_NDR_LEVELS) $(CLOCK_TREE_ARGS) $(CLOCK_SPACING)' | sha256sum | cut -c1-16)
 GLOBAL_ROUTE_KEY := $(shell echo '$(CTS_KEY) $(call hash,flow/global_route.tcl) $(ROUTE_RESERVE_LOW) $(ROUTE_RESERVE_HIGH)' | sha256sum | cut -c1-16)
 ROUTE_KEY := $(shell echo '$(GLOBAL_ROUTE_KEY) $(call hash,flow/detail_route.tcl $(ROUTE_REPAIR))' | sha256sum | cut -c1-16)
@@ -114,7 +114,7 @@ $(PLACE_DONE): | $(FLOORPLAN_DONE)
 	rm -rf $(BUILD)/place && mkdir -p $(BUILD)/place
 	RESULTS_DIR=$(BUILD)/place DB_IN=$(BUILD)/floorplan/floorplan.odb \
 	  $(PNR_RUN) flow/place.tcl > $(BUILD)/place/place.log 2>&1 || { tail -30 $(BUILD)/place/place.log; exit 1; }
-	grep -E '^(Scan|Gate|Place):' $(BUILD)/place/place.log
+	grep -E '^(Scan|Gate|Place|Spares):' $(BUILD)/place/place.log
 	touch $@
 
 $(CTS_DONE): | $(PLACE_DONE)
@@ -654,7 +654,7 @@ test-flow-gates: $(FLOORPLAN_DONE)
 # Checks of every landing: sources and bench, then the flow through placement
 # Continuous integration: each step runs even when an earlier one fails, and the
 # last line counts them
-CI_STEPS := ci-function ci-probes ci-start-up ci-place ci-floorplan ci-equiv ci-early ci-function64 ci-start-up64 ci-identity
+CI_STEPS := ci-function ci-probes ci-start-up ci-place ci-floorplan ci-equiv ci-early ci-function64 ci-start-up64 ci-identity test-spare-check
 
 ci:
 	@passed=0; failed=0; \
@@ -848,7 +848,7 @@ test-power-checks: $(POWER_RESULTS)/activity.json
 # copy is, then by the derivative's own patches, with its top beside them.
 # Every stage from synthesis on runs with BLOCK=hogfish64.
 .PHONY: hogfish64-sources hogfish64-signoff
-HOGFISH64_STEPS := signoff-run fill-timing signoff-dft start-up-netlist power-ratio current-density check-layout-floorplan check-views
+HOGFISH64_STEPS := signoff-run fill-timing signoff-dft start-up-netlist power-ratio current-density check-layout-floorplan check-spares check-views
 
 ifeq ($(BLOCK),hogfish64)
 hogfish64-sources: $(SOURCES_DONE)
@@ -874,6 +874,18 @@ $(LAYOUT_CHAINS): $(FINAL_DONE)
 
 check-layout-floorplan: $(LAYOUT_CHAINS)
 
+# The layout's spare cells against their plan: every spare of its cell, its
+# inputs on a tie cell of its own, its outputs open, and every logic cell
+# within reach of a cluster as built
+.PHONY: check-spares test-spare-stage
+check-spares: $(LAYOUT_DONE)
+	python3 scripts/spare_check.py $(LAYOUT)/final.def --plan $(SPARE_PLAN) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+# The spare stage must add the plan under other names to the placed layout and
+# stop on a centre off the rows, a module that is not there and a reach missed
+test-spare-stage: $(PLACE_DONE)
+	PNR_RUN="$(PNR_RUN)" bash tests/spare_stage_cases.sh $(BUILD)/place/placed.odb $(DERIVATIVE)/spare_stage_cases
+
 # The derivative's layout, fill and views from a clean checkout, its whole
 # sign-off and its own checks; every step runs even when an earlier one fails,
 # and the last line counts them
@@ -889,6 +901,11 @@ else
 hogfish64-sources hogfish64-signoff:
 	$(MAKE) --no-print-directory BLOCK=hogfish64 $@
 endif
+
+# The spare check must pass a small layout and refuse each of its bad copies
+.PHONY: test-spare-check
+test-spare-check:
+	bash tests/spare_cases.sh build/spare_cases $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
 # The derivative's bench on the 1.1 RTL of hogfish, with its defines at the
 # 1.x values: the configuration run must find VERSION and IDCODE of 44 groups
