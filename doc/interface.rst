@@ -255,8 +255,21 @@ Code  Instruction       Data register  Effect
 
 Data registers shift least significant bit first, and the bypass register
 captures 0. ``MBIST_STATUS`` captures the status as synchronized into the
-``tck`` domain, a few ``tck`` cycles behind the controller, and ignores the
-bits shifted into it.
+``tck`` domain and ignores the bits shifted into it.
+
+An MBIST run starts at the rising ``tck`` edge that leaves Update-IR with
+``MBIST_RUN`` loaded, and the controller sets done at the 20,494th rising
+edge of ``clk`` after it. Of these edges, three take the start through its
+synchronizer and edge detector, one sets the run flag, one leaves idle,
+20,480 carry the March operations, eight drain the read pipeline and the last
+sets done. The fail bits reach ``MBIST_STATUS`` through two synchronizer
+stages on ``tck`` and done through one stage more, so a capture that reads
+done also reads every fail bit of the run. A Capture-DR at the fourth rising
+``tck`` edge after the ``clk`` edge that sets done is the first to read done
+as 1, and one at the third still reads 0. A synchronizer takes one edge more
+when its input changes close to its clock edge, so on the chip done can
+appear one ``clk`` cycle and one ``tck`` cycle later than this, and never
+earlier.
 
 ``tdo`` and ``tdo_enable`` change on the rising edge of ``tck``. After each
 rising edge they show the values that an IEEE 1149.1 TAP drives from the

@@ -447,11 +447,28 @@ MBIST
 
 MBIST runs a March C- test on all ten macros in parallel through their BIST
 ports, port A and then port B of each two-port macro, at 120 MHz on the bist
-branch. Addresses run from 0 to 511, and a collar ignores addresses at or
-above its depth. The March runs once with each data background (all 0, then
-all 1). The controller issues one operation a cycle, and a run takes
-2 ports x 2 backgrounds x 10 x 512 = 20,480 cycles plus a few for the read
-pipeline, about 171 us.
+branch. The March runs once with each data background (all 0, then all 1),
+and each pass applies six elements in this order:
+
+=======  ==========  ==========================
+Element  Addresses   Operations at each address
+=======  ==========  ==========================
+1        0 to 511    write 0
+2        0 to 511    read 0, write 1
+3        0 to 511    read 1, write 0
+4        511 to 0    read 0, write 1
+5        511 to 0    read 1, write 0
+6        0 to 511    read 0
+=======  ==========  ==========================
+
+Here 0 stands for the background and 1 for its complement. The controller
+issues one operation a cycle and finishes an address before it steps to the
+next. A collar passes each address below the depth of its macro unchanged to
+the BIST address pins and skips the others, so every macro port sees its own
+addresses in exactly this order. A run takes 2 ports x 2 backgrounds x 10 x
+512 = 20,480 cycles plus a few for the start and the read pipeline, about
+171 us. *Hogfish-SHP Interface*, Test access port, gives the exact count and
+the latency of the status.
 
 The run starts at the Update-IR that loads ``MBIST_RUN`` and goes on to the
 end whatever instruction is loaded later. A start during a run is ignored. The
