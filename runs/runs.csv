@@ -94,3 +94,4 @@ h64-signoff-1,hogfish64 first pass (f93f34a),whole sign-off on h64-route-1 with 
 h64-signoff-2,hogfish64 first pass (44f0710),whole sign-off with the record (mutants 24 of 30),64,41909,1.039,0.00,0.103,,0,839254,0.632,hogfish64_first_pass.rst
 h64-signoff-3,hogfish64 first pass (8cb3594),make hogfish64-signoff from a clean clone (mutants 24 of 30 pending; fill-timing fails),64,41909,1.039,0.00,0.103,,0,839254,0.632,hogfish64_first_pass.rst
 signoff-1x-64,release 1.3 layout rebuilt at 65b16ec (cff1581),make signoff on the clean 1.x build (fill-timing fails its pending limit),44,35032,0.756,0.00,0.098,,0,745718,0.657,hogfish64_first_pass.rst
+h64-mutants-1,hogfish64 survivor tests (5dca6c2),sign-off design bench and mutants (mutants 25 of 30; 13 now caught),64,,,,,,,,,hogfish64_survivors.rst

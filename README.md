@@ -144,11 +144,14 @@ byte for byte as released, and its `make signoff` again gave SIGNOFF PASS.
 
 The derivative's open items:
 
-- The mutant draw catches 24 of 30 over all modules. Of the six survivors,
-  two change nothing at the pins, two change MBIST collars and show only with
-  a fault inside a macro, one moves the MBIST done bit by one TCK cycle and
-  one changes which reset offsets repeat a ring write, which the interface
-  allows. No test from the pins was found for them.
+- The mutant draw catches 25 of 30 over all modules, against a bar of 26
+  (runs/hogfish64_survivors.rst). The MBIST done bit is now captured at the
+  exact tck edge that the interface states, which catches the one that moved
+  it a cycle early. Of the five survivors, the probe runs catch the two in
+  the MV collar, one through a planted macro fault and one through the March
+  order at the macro pins, and the sign-off bench may not carry them. Two
+  change nothing at the pins, and one changes which reset offsets repeat a
+  ring write, which the interface leaves open.
 - With the fill counted as grounded, the worst path loses 0.210 ns. The clock
   tree built for the fill (strong cells, twice the spacing, the wide fill
   keep-out) makes the launch and capture clock parts cancel, and the data
