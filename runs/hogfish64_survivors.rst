@@ -166,6 +166,12 @@ none      all twelve, both benches   all pass
                                      in element 0, background 0"
 ========  =========================  ==========================================
 
+The new checks were also seen to fail on bad benches. A scratch copy that
+predicts the start one ``tck`` cycle early failed both timed runs with "MBIST
+start edge at 1361663.700 ns, 1361613.700 ns predicted", and one without the
+port B probes failed with "no whole March at nf port B after the run to the
+end" and seven more ports, 10 of 18 ports having run the whole March.
+
 With survivor 29 the fault run still reads 0xea3. A March in any consistent
 order and its reverse finds the stuck read bits that the probe runs plant, so
 only the order at the pins tells this mutant from the design. The same
