@@ -72,18 +72,19 @@ Survivor 6
 
 The element register is read only in the March phase, and in the bus
 register's data bit. Every run passes through idle with the run flag set,
-which loads element 0 at the first March step, and the idle cycle drives no
-read or write to the collars. The first enabled BIST cycle of a run after a
-core reset therefore carries the background bit of the stale element on the
-data pins while no access is selected. A scratch copy of the probe run of
+and that step loads element 0 before the first March operation, while the
+idle cycle drives no read or write to the collars. The first enabled BIST
+cycle of a run after a core reset therefore carries the data bit that the
+stale element decodes on the data pins while no access is selected. A scratch copy of the probe run of
 ``tap_mbist`` that watched port A of the two 256 x 16 macros showed exactly
 that: ``A_BIST_DIN`` read 0xffff against the design's 0x0000 at
 1,361,664.760 ns, in the first cycle of the run after the core reset, with
 ``A_BIST_MEN`` low, and no other difference in the whole run. The
 specification fixes no data pin of an unselected port, so no test from the
 pins or at the macro pins can hold it. The equivalence checker found the same
-kind of difference, on P's ``A_BIST_DIN[63]``, so no proof can stand in for
-this survivor. A TAP reset leaves the element stale in the design itself,
+kind of difference, on P's ``A_BIST_DIN[63]`` (*Log excerpts*, Equivalence
+of two survivors of the derivative's mutant draw), so no proof can stand in
+for this survivor. A TAP reset leaves the element stale in the design itself,
 and the run after it passes.
 
 Survivor 19
@@ -122,11 +123,10 @@ Survivor 8
 The acknowledge flop that is never reset stays high through a core reset.
 When the reset lasts long enough for the ring side to see it, the ring side
 closes the handshake instead of leaving the request open, and the core does
-not serve the write again after the sweep. The
-interface leaves open which reset offsets repeat a write (*Hogfish-SHP
-Interface*, Concurrent requests: a write may or may not have been executed),
-and S3 of ``resets`` accepts all three outcomes, so the test does not narrow
-it. With S3's resets of 4 cycles the mutant gave the same outcome at every
+not serve the write again after the sweep. The interface leaves open which
+reset offsets repeat a write (*Hogfish-SHP Interface*, Concurrent requests:
+a write may or may not have been executed), and S3 of ``resets`` accepts all
+three outcomes, so the test does not narrow it. With S3's resets of 4 cycles the mutant gave the same outcome at every
 offset, because the acknowledge held through the reset falls at the first
 edge after it, before the ring side's two-stage synchronizer (80 ns) can see
 it. A scratch copy of the probe run with resets of 24 cycles moved offsets
@@ -204,11 +204,12 @@ Probe runs passed                   12 of 12            12 of 12
 The run times are the twelve sign-off bench runs in Verilator, built with
 the sign-off's options and run one after another on the same machine, under
 the limit of 40 s. The probe runs before the change ran with the options of
-``make bench-probes`` on a scratch copy of the sources of commit b5d83e6. ``make BLOCK=hogfish64 bench-probes THREADS=3
-SIM_THREADS=3`` passed all twelve runs with every probe check active, and
-its ``tap_mbist`` reported all 18 ports running the whole March, 211,138
-operations, none out of order. ``make BLOCK=hogfish64 start-up-rtl``
-passed 48 of 48 runs in four forms.
+``make bench-probes`` on a scratch copy of the sources of commit b5d83e6. On
+commit 5dca6c2, ``make BLOCK=hogfish64 bench-probes THREADS=3 SIM_THREADS=3``
+passed all twelve runs with every probe check active, and its ``tap_mbist``
+reported all 18 ports running the whole March, 211,138 operations, none out
+of order. ``make BLOCK=hogfish64 start-up-rtl THREADS=3 START_UP_JOBS=3
+SIM_THREADS=1`` passed 48 of 48 runs in four forms.
 
 Open and unchecked
 ------------------
@@ -220,5 +221,7 @@ netlist start-up runs of ``tap_mbist`` were not run, since no layout was
 built for this work, and the timed captures there are unchecked. The Resets
 table of *Hogfish-SHP Interface* says that a core reset while the crossing
 still closes the handshake of a write makes the core execute it once more,
-but it does not define that window at the pins, and in the design a reset
-after the ring side has seen the acknowledge does not repeat the write.
+but it does not define that window at the pins, and by the RTL a reset
+after the ring side has seen the acknowledge does not repeat the write. The
+netlist and the probe runs of the 1.x block were not run with the new
+checks, since its bench keeps its inputs.
