@@ -127,3 +127,123 @@ sources.VDD = [["TopMetal2", 313.4, 1702.54], ["TopMetal2", 940.1, 1702.54], ["T
                ["TopMetal2", 313.4, 39.34], ["TopMetal2", 940.1, 39.34], ["TopMetal2", 1566.7, 39.34]]
 sources.VSS = [["TopMetal2", 313.4, 1694.54], ["TopMetal2", 940.1, 1694.54], ["TopMetal2", 1566.7, 1694.54],
                ["TopMetal2", 313.4, 31.34], ["TopMetal2", 940.1, 31.34], ["TopMetal2", 1566.7, 31.34]]
+
+# Design review fixes that the derivative carries, each undone by one patch and
+# caught by the run named. A patch of rtl/, eco/ or hogfish64/ is planted where
+# the fix lives and the derivative's sources are made again. Where the later
+# patches keep the fix's lines as their context, the patch changes the copy in
+# build/hogfish64/src instead
+[[fault]]
+patch = "tests/cases/faults64/ring_view_forward.patch"
+build = "make BLOCK=hogfish64 hogfish64-sources"
+fails = "bench:run/test=ring_hazards"
+
+[[fault]]
+patch = "tests/cases/faults64/credit_bypass.patch"
+build = "make BLOCK=hogfish64 hogfish64-sources"
+fails = "bench:run/test=ring_hazards"
+
+[[fault]]
+patch = "tests/cases/faults64/timestamp_forward.patch"
+build = "make BLOCK=hogfish64 hogfish64-sources"
+fails = "bench:run/test=ring_hazards"
+
+[[fault]]
+patch = "tests/cases/faults64/ring_op_rate.patch"
+build = "make BLOCK=hogfish64 hogfish64-sources"
+fails = "bench:run/test=one_group"
+
+[[fault]]
+patch = "tests/cases/faults64/due_clamp.patch"
+build = "make BLOCK=hogfish64 hogfish64-sources"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/cases/faults64/activation_due.patch"
+build = "make BLOCK=hogfish64 hogfish64-sources"
+fails = "bench:run/test=wrap"
+
+[[fault]]
+patch = "tests/cases/faults64/linked_relink.patch"
+fails = "bench:run/test=rate_change"
+
+[[fault]]
+patch = "tests/cases/faults64/linked_unlink.patch"
+fails = "bench:run/test=rate_change"
+
+[[fault]]
+patch = "tests/cases/faults64/enable_ahead.patch"
+build = "make BLOCK=hogfish64 hogfish64-sources"
+fails = "bench:run/test=latency"
+
+[[fault]]
+patch = "tests/cases/faults64/mbist_hold.patch"
+build = "make BLOCK=hogfish64 hogfish64-sources"
+fails = "bench:run/test=tap_mbist"
+
+[[fault]]
+patch = "tests/cases/faults64/dequeue_clamp.patch"
+build = "make BLOCK=hogfish64 hogfish64-sources"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/cases/faults64/tdo_falling.patch"
+build = "make BLOCK=hogfish64 hogfish64-sources"
+fails = "bench:run/test=tap_mbist"
+
+[[fault]]
+patch = "tests/cases/faults64/grant_outstanding.patch"
+build = "make BLOCK=hogfish64 hogfish64-sources"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/cases/faults64/link_word_forward.patch"
+build = "make BLOCK=hogfish64 hogfish64-sources"
+fails = "bench:run/test=ring_hazards"
+
+[[fault]]
+patch = "tests/cases/faults64/next_link_forward.patch"
+build = "make BLOCK=hogfish64 hogfish64-sources"
+fails = "bench:run/test=ring_hazards"
+
+[[fault]]
+patch = "tests/cases/faults64/tail_cancel.patch"
+build = "make BLOCK=hogfish64 hogfish64-sources"
+fails = "bench:run/test=ring_hazards"
+
+[[fault]]
+patch = "tests/cases/faults64/rotation_check.patch"
+build = "make BLOCK=hogfish64 hogfish64-sources"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/cases/faults64/emptied_exclusion.patch"
+build = "make BLOCK=hogfish64 hogfish64-sources"
+fails = "bench:run/test=ring_hazards"
+
+[[fault]]
+patch = "tests/cases/faults64/start_up_compare.patch"
+build = "make BLOCK=hogfish64 hogfish64-sources"
+command = "make BLOCK=hogfish64 start-up-rtl START_UP_MODES=four-state START_UP_JOBS=3 SIM_THREADS=1"
+says = "Start-up: FAIL"
+
+[[fault]]
+patch = "tests/cases/faults64/second_half_block.patch"
+build = "make BLOCK=hogfish64 hogfish64-sources"
+fails = "bench:run/test=rate_change"
+
+[[fault]]
+patch = "tests/cases/faults64/start_up_sources.patch"
+build = "make BLOCK=hogfish64 hogfish64-sources"
+command = "make BLOCK=hogfish64 start-up-rtl START_UP_MODES=four-state START_UP_JOBS=3 SIM_THREADS=1"
+says = "Start-up: FAIL"
+
+[[fault]]
+patch = "tests/cases/faults64/identity_version.patch"
+build = "make BLOCK=hogfish64 hogfish64-sources"
+fails = "bench:run/test=ring_config"
+
+[[fault]]
+patch = "tests/cases/faults64/identity_idcode.patch"
+build = "make BLOCK=hogfish64 hogfish64-sources"
+fails = "bench:run/test=ring_config"
