@@ -94,3 +94,5 @@ h64-signoff-1,hogfish64 first pass (f93f34a),whole sign-off on h64-route-1 with 
 h64-signoff-2,hogfish64 first pass (44f0710),whole sign-off with the record (mutants 24 of 30),64,41909,1.039,0.00,0.103,,0,839254,0.632,hogfish64_first_pass.rst
 h64-signoff-3,hogfish64 first pass (8cb3594),make hogfish64-signoff from a clean clone (mutants 24 of 30 pending; fill-timing fails),64,41909,1.039,0.00,0.103,,0,839254,0.632,hogfish64_first_pass.rst
 signoff-1x-64,release 1.3 layout rebuilt at 65b16ec (cff1581),make signoff on the clean 1.x build (fill-timing fails its pending limit),44,35032,0.756,0.00,0.098,,0,745718,0.657,hogfish64_first_pass.rst
+h64-route-band50,hogfish64 lower band 0.50 (scratch of b5d83e6),detailed route,64,,0.585,0.00,0.101,,0,,,hogfish64_faults.rst
+h64-faults-1,hogfish64 review faults (c4e7481),sign-off faults check (23 of 23 caught in 960 s),64,,,,,,,,,hogfish64_faults.rst
