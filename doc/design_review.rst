@@ -52,7 +52,8 @@ end with ``BENCH PASS``.
      - Tails in flops, an empty ring as a clear active bit, the linked bit in
        the next-link word. One ring operation per slot, 40 M a second.
      - ``one_group`` (each packet empties its queue), which prints the ring
-       operation rate as ``one_group_ops_per_kcycle``.
+       operation rate as ``one_group_ops_per_kcycle``. On ``hogfish64``,
+       fault ``ring_op_rate``.
    * - R4
      - A group idle from due time 12,000 until time 52,000 has lateness
        40,000, which reads as -25,536, and its first packet waits 213 us on an
@@ -63,6 +64,7 @@ end with ``BENCH PASS``.
        group more than 16,384 cycles late is set back to now - 16,384.
      - ``wrap`` (reactivation after more than 32,768 idle cycles) and
        ``backpressure`` (``eligible_ready`` low for more than 40,000 cycles).
+       Fault ``due_clamp``, and on ``hogfish64`` also ``activation_due``.
    * - R5
      - The mover could not tell whether a queue was linked. Moving an empty
        queue with stale links rewrote a link of a ring it had left. A move
@@ -73,7 +75,8 @@ end with ``BENCH PASS``.
        unit. Links, unlinks and moves pass through one ordered queue. A move
        of an unlinked queue only rewrites the profile's group.
      - ``rate_change`` (move of an empty queue with stale links, move in the
-       slot after an enqueue to an empty queue, move of a head queue).
+       slot after an enqueue to an empty queue, move of a head queue). On
+       ``hogfish64``, faults ``linked_relink`` and ``linked_unlink``.
    * - R6
      - After reset all active bits are 0, and the wheel branch has no clock.
        The first activation writes flops that get no edge and the queue is
@@ -97,7 +100,7 @@ end with ``BENCH PASS``.
        transfer before the sweep ends after scan mode and after MBIST;
        profiles and periods read back after random scan patterns, which the
        gate-level runs of the sign-off command repeat on the routed
-       netlist).
+       netlist). On ``hogfish64``, fault ``mbist_hold``.
    * - R8
      - The sweep clears backlog 17, then a dequeue of a packet held across
        the reset wraps the backlog to 4,294,965,796 and links the queue, which
@@ -124,7 +127,8 @@ end with ``BENCH PASS``.
      - ``tdo`` and ``tdo_enable`` change on the rising edge, and the chip
        retimes TDO to the falling edge.
      - Timing of ``tdo`` and ``tdo_enable`` in all modes at both corners.
-       ``tap_mbist`` samples TDO as the chip's retiming flop does.
+       ``tap_mbist`` samples TDO as the chip's retiming flop does. On
+       ``hogfish64``, fault ``tdo_falling``.
 
 Second review
 =============
@@ -166,7 +170,7 @@ design rules in *Hogfish-SHP Specification* and *Hogfish-SHP Engine Pipeline*.
        service does not act, and due times wrap.
      - fixed
      - Rotation check of one group per slot, stalls included.
-     - ``backpressure``
+     - ``backpressure``. On ``hogfish64``, fault ``rotation_check``.
    * - 4
      - A timestamp forwarded only from the update just ahead misses an older
        update still in flight, and an interval is refilled twice.
@@ -361,7 +365,8 @@ and the plan was changed for each.
        (``make BLOCK=hogfish64 start-up-rtl``) and on its final netlist
        (``make BLOCK=hogfish64 start-up-netlist``). A build of ``hogfish``
        from a clean checkout gave the 1.1 netlist and filled DEF of release
-       1.3 byte for byte (*runs/hogfish64_first_pass*).
+       1.3 byte for byte (*runs/hogfish64_first_pass*). Fault
+       ``start_up_sources``.
    * - D2
      - A placement region for the wheel held only its registers at 44 groups
        and gave -7.05 ns (``due[9]`` to ``stage1_due[2]``, 3,783 um of wire),
@@ -373,7 +378,7 @@ and the plan was changed for each.
        the share is 0.65.
      - ``make BLOCK=hogfish64 place-modes`` times the placement in every mode
        and reports the paths into ``stage1_due*``, ``stage2_*`` and the
-       address of D (*runs/hogfish64_first_pass*).
+       address of D (*runs/hogfish64_first_pass*). No fault (see below).
    * - D3
      - In release 1.3 the launch clock took 87 ps of the 242 ps worst loss to
        the fill, through a 22.6 fF clock net driven by an ``inv_2``. A new
@@ -386,7 +391,8 @@ and the plan was changed for each.
        each endpoint's loss into launch clock, capture clock and data.
      - ``make BLOCK=hogfish64 fill-timing``. The clock's share of the worst
        loss now nets to zero (launch +73 ps, capture -74 ps), but the data
-       path still loses 210 ps, so the 0.1 ns limit stays pending.
+       path still loses 210 ps, so the 0.1 ns limit stays pending. No
+       fault (see below).
    * - D4
      - ``VERSION`` reads 32'h4853_0001 in both blocks. Firmware that writes
        ``SHAPE`` with group 50 to a 44-group block gets an ignored write and
@@ -401,4 +407,194 @@ and the plan was changed for each.
        through the TAP and checks both against the build's group count and
        part number, on ``hogfish64`` and, with ``make identity-1x``, on the
        1.1 RTL of ``hogfish``. ``make test-identity-1x`` shows the check
-       failing on the wrong block.
+       failing on the wrong block. Faults ``identity_version`` and
+       ``identity_idcode``.
+
+Faults of the derivative
+------------------------
+
+Each fix that ``hogfish64`` carries, from the four reviews of ``hogfish`` and
+from D1 to D4, is planted back, undone, as a ``[[fault]]`` of
+``signoff/hogfish64.toml`` wherever a small change of the fix makes a passing
+run fail. The patches are in ``tests/cases/faults64``. A fix of the 1.0 RTL is
+undone in ``rtl/``, a fix of release 1.1 in ``eco/start_up.patch`` and a fix of
+the derivative in ``hogfish64/``, and ``make BLOCK=hogfish64
+hogfish64-sources`` then makes the derivative's sources again. The ECO's patch
+keeps some of the 1.0 lines as its context, so ``link_word_forward`` removes
+the forwards where the link words are used rather than where they are
+compared, and the two faults of the linked bit change the generated copy in
+``build/hogfish64/src``. A run named below is a run of the sign-off testbench,
+and the start-up runs are ``make BLOCK=hogfish64 start-up-rtl
+START_UP_MODES=four-state``. Every fault was seen to fail its run by hand and
+in the sign-off's faults check (*Hogfish-SHP 64: review faults*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 44 22
+
+   * - Fault
+     - Finding
+     - Fix undone
+     - Fails
+   * - ``ring_view_forward``
+     - R1
+     - The view of the ring operation no longer takes the head and tail that
+       the decision just ahead writes.
+     - ``ring_hazards``
+   * - ``credit_bypass``
+     - R2
+     - The add stage reads the credit from C1 and never from the update just
+       ahead.
+     - ``ring_hazards``
+   * - ``timestamp_forward``
+     - R2, case 4
+     - Both lanes take the timestamp from C2 and never the update time of the
+       update just ahead.
+     - ``ring_hazards``
+   * - ``ring_op_rate``
+     - R3
+     - A ring operation is issued only in a slot after one without, which
+       halves the rate as the two descriptor accesses of the first design did.
+     - ``one_group``
+   * - ``due_clamp``
+     - R4
+     - Neither the service nor the rotation check pulls a group more than
+       16,384 cycles late back to now - 16,384.
+     - ``backpressure``
+   * - ``activation_due``
+     - R4
+     - An activation keeps the old due time of the group instead of now.
+     - ``wrap``
+   * - ``linked_relink``
+     - R5
+     - The second half of a move links the queue into its new ring whether or
+       not it was linked.
+     - ``rate_change``
+   * - ``linked_unlink``
+     - R5
+     - An unlink or move ignores the linked bit and rewrites the links of a
+       queue that is in no ring.
+     - ``rate_change``
+   * - ``enable_ahead``
+     - R6
+     - The wheel clock is requested only by an active group.
+     - ``latency``
+   * - ``mbist_hold``
+     - R7
+     - MBIST no longer holds the core in reset.
+     - ``tap_mbist``
+   * - ``dequeue_clamp``
+     - R8
+     - A dequeue larger than the backlog wraps it instead of clamping at 0.
+     - ``resets``
+   * - ``tdo_falling``
+     - R10
+     - ``tdo`` and ``tdo_enable`` are launched on the falling edge of TCK.
+     - ``tap_mbist``
+   * - ``grant_outstanding``
+     - Case 1
+     - A decision issues its ID whatever the grant outstanding bit says.
+     - ``backpressure``
+   * - ``link_word_forward``
+     - Case 2
+     - A ring operation works on the link words read from the macros, never
+       on the writes of the operation just ahead.
+     - ``ring_hazards``
+   * - ``next_link_forward``
+     - Case 2
+     - A decision takes its new head from its own link read, never from the
+       link write of the ring operation of its slot.
+     - ``ring_hazards``
+   * - ``tail_cancel``
+     - Case 2
+     - An unlink of the head that a decision of the same slot serves no
+       longer cancels the tail write of that decision.
+     - ``ring_hazards``
+   * - ``rotation_check``
+     - Case 3
+     - The rotation check never pulls a late group back, so only a service
+       applies the limit.
+     - ``backpressure``
+   * - ``emptied_exclusion``
+     - Case 5, T2
+     - The last tournament stage no longer leaves out a group that the ring
+       operation just ahead emptied.
+     - ``ring_hazards``
+   * - ``start_up_compare``
+     - S1
+     - The first half of a move compares the old group with the new one at
+       the fetch, as in release 1.0.
+     - Start-up runs
+   * - ``second_half_block``
+     - S2
+     - The second half of a move blocks a later operation on its queue
+       through its fetch stages.
+     - ``rate_change``
+   * - ``start_up_sources``
+     - D1
+     - The derivative's sources leave out the ECO's start-up patch, so the
+       engine is the 1.0 RTL under the 1.1 testbench.
+     - Start-up runs
+   * - ``identity_version``
+     - D4
+     - The top no longer sets ``VERSION``, which reads the 1.x value
+       32'h4853_0001.
+     - ``ring_config``
+   * - ``identity_idcode``
+     - D4
+     - The top no longer sets ``IDCODE``, which reads the 1.x value
+       32'h1485_3001.
+     - ``ring_config``
+
+These findings, or parts of findings, have no fault, because no passing check
+sees their undoing or because nothing was changed to undo.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Finding
+     - Reason
+   * - R7
+     - The macros held from scan mode until the next core reset. Held only
+       while ``test_mode`` is set, all 17 items of the sign-off testbench
+       still pass, because the RTL has no scan chains, and a four-state run of
+       ``tap_mbist`` on the routed netlist passes too. After the random
+       patterns that run reads back 4 of the 512 profiles and 8 of the 64
+       periods, so it would rarely see a macro write left in a pin register
+       by the last pattern.
+   * - R9
+     - With 40 um halos on every side the south row needs 2,031 um in a core
+       1,860 um wide. The floorplan step itself stops when it places the last
+       macro of that row outside the core, so no check of a floorplan is
+       reached, and a stopped flow is not a caught fault.
+   * - R10
+     - The 25 ns output budget itself is timed only on a routed and filled
+       layout. ``tdo_falling`` undoes the edge, and ``tap_mbist`` sees it.
+   * - Case 6
+     - With the enables of the macro ports reset asynchronously, all 17 items
+       pass. The hazard is a timing one, and no check holds the rule that no
+       asynchronous reset reaches a register at a pin of P or D.
+   * - T1
+     - A decision dropped after its accept on a group that is no longer
+       active passes all 17 items. A link into an emptied ring writes head
+       and tail itself, so the stale forward of the first design cannot
+       arise in this pipeline. ``ring_view_forward`` undoes the forward.
+   * - T3
+     - Without the request in cycle 1 of every slot, all 17 items pass and
+       the worst latency stays 13 cycles. The wake-up is not asserted to the
+       cycle at the pins.
+   * - T4, S4
+     - Documents. The compare that S4 registered at the view changes timing,
+       not function.
+   * - S3
+     - Nothing in the RTL was changed.
+   * - D2
+     - At an even band split the placement met setup after repair, and the
+       routed layout met it too in the router's timing. Only the global
+       routes lost it, which no check judges, so ``make BLOCK=hogfish64
+       place-modes`` cannot see the undoing.
+   * - D3
+     - ``make BLOCK=hogfish64 fill-timing`` already fails its loss limit
+       (pending), so its undoing cannot turn a passing item into a failing
+       one.

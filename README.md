@@ -162,8 +162,13 @@ The derivative's open items:
   1,800 s.
 - The die-area goal joins the derivative's limits at its RTL freeze, from
   the 3,326,078 um2 recorded here.
-- The derivative has no hand-off views, no `[[fault]]` entries of its own
-  and no release yet.
+- The derivative has no hand-off views and no release yet. Its 23 review
+  faults are caught, 23 of 23 by the faults check on commit c4e7481
+  ([runs/hogfish64_faults.rst](runs/hogfish64_faults.rst)), and the findings
+  that no check can see undone are listed with their reasons in the design
+  review. The emptied-ring case of `ring_hazards` reaches three of the four
+  candidates of the last tournament stage, and the fourth (groups 48 to 63)
+  is seen only by `one_group`.
 
 ## Open items and known weaknesses
 
