@@ -99,3 +99,5 @@ h64-spares-route,hogfish64 with 444 spare cells (8096ac7),detailed route,64,5440
 h64-spares-signoff,hogfish64 with 444 spare cells (8096ac7),sign-off --only slack electrical structure equiv placement routing lvs on the filled layout (all passed),64,41909,1.263,0.00,0.105,,,847421,0.635,hogfish64_spares.rst
 fill64-2,hogfish64 with 444 spare cells (8096ac7),make fill and fill-timing (largest loss 0.363 ns; 44 endpoints over 0.1 ns; Metal3 window 28.3%),64,,0.943,0.00,0.105,,,,,hogfish64_spares.rst
 h64-mutants-1,hogfish64 survivor tests (5dca6c2),sign-off design bench and mutants (mutants 25 of 30; 13 now caught),64,,,,,,,,,hogfish64_survivors.rst
+h64-route-band50,hogfish64 lower band 0.50 (scratch of b5d83e6),detailed route,64,,0.585,0.00,0.101,,0,,,hogfish64_faults.rst
+h64-faults-1,hogfish64 review faults (c4e7481),sign-off faults check (23 of 23 caught in 960 s),64,,,,,,,,,hogfish64_faults.rst
