@@ -202,9 +202,12 @@ design rules in *Hogfish-SHP Specification* and *Hogfish-SHP Engine Pipeline*.
 
 Every CREDIT read of the testbench is checked against the range that the
 reference model allows, and the ``latency`` run is repeated on the final
-netlist by the gate-level simulation. Each fix of both reviews is also planted
-back, undone, as a ``[[fault]]`` of the sign-off configuration, which names the
-run that must fail.
+netlist by the gate-level simulation. Thirteen of the fixes are planted back,
+undone, as a ``[[fault]]`` of the sign-off configuration of ``hogfish``,
+which names the run that must fail: those of R1, R2, R4, R6, R8, cases 1, 2,
+4 and 5, S1 and S2. R3, R5, R7, R9, R10 and cases 3 and 6 have no fault
+there. The derivative's configuration also plants R3, R5, R7, R10 and case 3
+(Faults of the derivative).
 
 Third review
 ============
