@@ -654,7 +654,7 @@ test-flow-gates: $(FLOORPLAN_DONE)
 # Checks of every landing: sources and bench, then the flow through placement
 # Continuous integration: each step runs even when an earlier one fails, and the
 # last line counts them
-CI_STEPS := ci-function ci-probes ci-start-up ci-place ci-floorplan ci-equiv ci-early ci-function64 ci-start-up64 ci-identity test-spare-check
+CI_STEPS := ci-function ci-probes ci-start-up ci-place ci-floorplan ci-equiv ci-early ci-function64 ci-probes64 ci-start-up64 ci-identity test-spare-check
 
 ci:
 	@passed=0; failed=0; \
@@ -672,11 +672,14 @@ ci-probes: bench-probes test-bench-probes
 
 ci-start-up: start-up-rtl test-start-up
 
-# The derivative's bench, coverage and mutants, its start-up runs, and the
+# The derivative's bench, coverage and mutants, its probe runs, its start-up runs, and the
 # identity check on both blocks
-.PHONY: ci-function64 ci-start-up64 ci-identity
+.PHONY: ci-function64 ci-probes64 ci-start-up64 ci-identity
 ci-function64: hogfish64-sources
 	signoff run signoff/hogfish64.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function64
+
+ci-probes64:
+	$(MAKE) --no-print-directory BLOCK=hogfish64 bench-probes
 
 ci-start-up64:
 	$(MAKE) --no-print-directory BLOCK=hogfish64 start-up-rtl
