@@ -42,6 +42,13 @@ proc read_constraints {file} {
     if {[regexp -line {^\[WARNING STA-\d+\].*$} $messages warning]} {
         error "constraints in $file do not read cleanly: $warning"
     }
+
+    # Repair to a tighter transition than the library's where the block sets
+    # one, so that no long net is left on a weak gate whose delay the fill
+    # would stretch
+    if {[info exists ::env(REPAIR_SLEW_NS)] && $::env(REPAIR_SLEW_NS) ne ""} {
+        set_max_transition $::env(REPAIR_SLEW_NS) [current_design]
+    }
 }
 read_constraints $::env(SDC_FILE)
 source $platform/setRC.tcl
