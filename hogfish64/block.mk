@@ -28,9 +28,9 @@ FLOORPLAN_FIGURES = --core-size $(CORE_SIZE)
 # here, since the derivative has no ECO stage to add them
 export SPARE_PLAN := hogfish64/spares.tcl
 
-# Repair: no net slower than 1.0 ns, against the library's 2.5 ns, because a
+# Repair: no net slower than 0.8 ns, against the library's 2.5 ns, because a
 # weak gate on a long net loses most to the fill (runs/hogfish64_fill_slew.rst)
-export REPAIR_SLEW_NS ?= 1.0
+export REPAIR_SLEW_NS ?= 0.8
 
 # Clock tree: built for the density fill, with tree cells of at least four
 # times the unit drive, no inverters, and every clock net at twice the spacing

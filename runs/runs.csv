@@ -99,3 +99,5 @@ h64-spares-route,hogfish64 with 444 spare cells (8096ac7),detailed route,64,5440
 h64-spares-signoff,hogfish64 with 444 spare cells (8096ac7),sign-off --only slack electrical structure equiv placement routing lvs on the filled layout (all passed),64,41909,1.263,0.00,0.105,,,847421,0.635,hogfish64_spares.rst
 fill64-2,hogfish64 with 444 spare cells (8096ac7),make fill and fill-timing (largest loss 0.363 ns; 44 endpoints over 0.1 ns; Metal3 window 28.3%),64,,0.943,0.00,0.105,,,,,hogfish64_spares.rst
 h64-mutants-1,hogfish64 survivor tests (5dca6c2),sign-off design bench and mutants (mutants 25 of 30; 13 now caught),64,,,,,,,,,hogfish64_survivors.rst
+h64-slew-10,hogfish64 with spares and a 1.0 ns repair transition (2a236ca),fill extraction (net _30023_ partly annotated; sign-off parasitics failed),64,,1.305,0.00,0.093,,0,,,hogfish64_fill_slew.rst
+h64-slew-08,hogfish64 with spares and a 0.8 ns repair transition,make fill and fill-timing (largest loss 0.165 ns; 25 endpoints over 0.1 ns; Metal3 window 29.0%),64,,1.292,0.00,0.099,,0,,,hogfish64_fill_slew.rst
