@@ -101,3 +101,5 @@ fill64-2,hogfish64 with 444 spare cells (8096ac7),make fill and fill-timing (lar
 h64-mutants-1,hogfish64 survivor tests (5dca6c2),sign-off design bench and mutants (mutants 25 of 30; 13 now caught),64,,,,,,,,,hogfish64_survivors.rst
 h64-route-band50,hogfish64 lower band 0.50 (scratch of b5d83e6),detailed route,64,,0.585,0.00,0.101,,0,,,hogfish64_faults.rst
 h64-faults-1,hogfish64 review faults (c4e7481),sign-off faults check (23 of 23 caught in 960 s),64,,,,,,,,,hogfish64_faults.rst
+h64-slew-10,hogfish64 with spares and a 1.0 ns repair transition (2a236ca),fill extraction (net _30023_ partly annotated; sign-off parasitics failed),64,,1.305,0.00,0.093,,0,,,hogfish64_fill_slew.rst
+h64-slew-08,hogfish64 with spares and a 0.8 ns repair transition,make fill and fill-timing (largest loss 0.165 ns; 25 endpoints over 0.1 ns; Metal3 window 29.0%),64,,1.292,0.00,0.099,,0,,,hogfish64_fill_slew.rst
