@@ -286,7 +286,7 @@ checkout e3f9e33` for release 1.0.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the sign-off command's function checks (bench, coverage, mutants) on the ECO's sources, the testbench with its probes, the start-up runs on the RTL and their bad cases, the 1.0 flow through placement with its gates, the floorplan check, equivalence of the placed netlist and the early sign-off; then the derivative's function checks and start-up runs, the identity check on both blocks and the spare check on bad layouts |
+| `make ci` | The test command: the sign-off command's function checks (bench, coverage, mutants) on the ECO's sources, the testbench with its probes, the start-up runs on the RTL and their bad cases, the 1.0 flow through placement with its gates, the floorplan check, equivalence of the placed netlist and the early sign-off; then the derivative's function checks, probe runs and start-up runs, the identity check on both blocks and the spare check on bad layouts |
 | `make final` | Release 1.0: synthesis, floorplan on the frozen outline, placement with scan, clock trees with the shift-mode hold repair, routing, final DEF, netlist and GDS |
 | `make eco-sources` | The ECO's copy of the RTL and testbench in `build/eco/src`, from `rtl/`, `tb/` and the patches in `eco/` |
 | `make eco-final` | Release 1.1: synthesis of the ECO's RTL, the changed cones, the ECO on the routed 1.0 database with the spare cells, final DEF, netlist and GDS |
