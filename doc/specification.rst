@@ -700,6 +700,14 @@ have at least four times the unit drive, no inverters are used, and every
 clock net, the nets at the registers included, is routed at twice the layer's
 spacing. The fill keeps its wide keep-out from every clock net.
 
+Every repair of the derivative, from placement on, holds its nets to 0.8 ns
+of transition at the slow corner, against the library's 2.5 ns. A weak gate
+on a long wire passes the library's limit but turns the 6 to 8% of
+capacitance that the fill adds into most of the fill's setup loss, as the
+configuration read data showed with 0.36 ns (*Hogfish-SHP 64: repair to a
+tighter transition for the fill*). The sign-off constraints keep the
+library's limit.
+
 The derivative carries 444 spare cells in 20 clusters for a later fix that
 changes metal only. Having no ECO stage, it adds them at the end of its
 placement, and they are legalized, routed and filled with the rest
