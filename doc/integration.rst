@@ -740,17 +740,16 @@ macros and port budgets of ``hogfish``, and the sections above hold for it
 except where this section differs: the outline, the pin positions, the
 supply taps, the identity, the clock tree, the scan chains and the spare
 cells. Every instance path of the engine starts with ``u_core.`` (*Hogfish-SHP
-Specification*, Derivative at 64 groups). The derivative is not released.
-Its views are built from its routed and filled layout before spare cells were
-added, and the tables below change when the views are built again from the
-layout that is released.
+Specification*, Derivative at 64 groups). Its first release is 2.0
+(*Hogfish-SHP Release Notes*), and its views are built from the routed and
+filled layout of that release, spare cells included.
 
 .. begin generated hogfish64-source
 
 The pin map, supply taps, clock tables, port budgets, TAP instructions,
 identity, scan chains, spare cells and fill densities below are written by
 ``scripts/integration_tables.py`` from the hand-off views of the routed layout
-of commit ac901b3. Regenerate them after every rebuild.
+of commit c9aa9b2. Regenerate them after every rebuild.
 
 .. end generated hogfish64-source
 
@@ -772,8 +771,8 @@ On the layout named above, ``make BLOCK=hogfish64 check-views`` passed all
 42 read-backs. The netlist read IDCODE 32'h1484_0001 and VERSION
 32'h4853_4001 and raised ``notify_ready`` 516 cycles after the core reset.
 The chip around the abstract routed 98 signal pins and drew onto 12 supply
-taps with no violation. The layout has no spare cells, so no driver was
-left unannotated.
+taps with no violation. Every driver was annotated in the parasitics but the
+444 open outputs of the spare cells.
 
 Identity
 --------
@@ -975,12 +974,12 @@ budgets below equal those of ``hogfish``.
 ============  ======  ======================  ====================  =========
 Clock         Corner  Earliest register (ns)  Latest register (ns)  Skew (ns)
 ============  ======  ======================  ====================  =========
-``clk``       slow    2.107                   2.491                 0.384
-``clk``       fast    0.985                   1.101                 0.116
-``ring_clk``  slow    2.221                   2.240                 0.019
-``ring_clk``  fast    0.934                   0.946                 0.012
-``tck``       slow    0.402                   0.414                 0.012
-``tck``       fast    0.185                   0.191                 0.006
+``clk``       slow    2.142                   2.398                 0.255
+``clk``       fast    0.986                   1.089                 0.103
+``ring_clk``  slow    2.179                   2.193                 0.014
+``ring_clk``  fast    0.921                   0.938                 0.018
+``tck``       slow    0.415                   0.427                 0.012
+``tck``       fast    0.190                   0.200                 0.010
 ============  ======  ======================  ====================  =========
 
 Each clock branch, by the kind of sink, with the mean insertion delay and the
@@ -989,14 +988,14 @@ spread between its first and last sink:
 ========  ========  =====  ==============  ================  ==============  ================
 Branch    Sinks     Count  Mean slow (ns)  Spread slow (ns)  Mean fast (ns)  Spread fast (ns)
 ========  ========  =====  ==============  ================  ==============  ================
-always    register  250    2.183           0.169             1.006           0.045
-always    macro     2      1.302           0.000             0.604           0.000
-ring_clk  register  146    2.234           0.019             0.941           0.012
-tck       register  79     0.411           0.012             0.189           0.006
-bist      register  35     2.262           0.169             1.008           0.056
-engine    register  3260   2.164           0.208             1.031           0.068
-engine    macro     34     1.291           0.059             0.613           0.039
-wheel     register  2946   2.279           0.276             1.055           0.085
+always    register  250    2.177           0.162             1.009           0.048
+always    macro     2      1.285           0.000             0.589           0.000
+ring_clk  register  146    2.185           0.014             0.931           0.018
+tck       register  79     0.423           0.012             0.196           0.010
+bist      register  35     2.198           0.114             0.988           0.045
+engine    register  3260   2.251           0.158             1.034           0.099
+engine    macro     34     1.307           0.104             0.620           0.057
+wheel     register  2946   2.309           0.153             1.054           0.092
 ========  ========  =====  ==============  ================  ==============  ================
 
 .. end generated hogfish64-clock-tables
@@ -1078,24 +1077,47 @@ derivative's final netlist and read 0x001.
 Spare cells of the derivative
 -----------------------------
 
-The derivative takes spare cells on the plan of ``hogfish`` (*Hogfish-SHP
-Spare Cells*). On that plan, units of 20 cells go into free sites of the
-routed layout, one and a half units at each of the configuration block, the ring
-operations, the mover and the TAP, and one unit in each of twelve clusters
-over the macro-free rows. Each spare's inputs are held low by a tie cell of
+The derivative carries 444 spare cells on a plan of its own, scaled from
+that of ``hogfish`` to its size (*Hogfish-SHP Spare Cells*, Hogfish-SHP 64).
+Units of 20 cells are placed at the end of placement and routed with the rest,
+one and a half units at each of the configuration block, the ring
+operations, the mover and the TAP, each at its module's median place, and one
+unit in each of sixteen clusters over the macro-free rows. Each spare's inputs are held low by a tie cell of
 its own, its outputs are left open, and both are dont_touch. The spare flops
 join no clock tree and no scan chain. Use them as that document describes,
 and expect the read-back to count their open outputs as unannotated drivers
 that load no wire.
 
-The table below is counted from the views' netlist by cluster and cell. The
-views of this section were built before the spares were added, so it is
-empty, and it gives the clusters once the views are built from the released
-layout.
+The table below is counted from the views' netlist by cluster and cell.
 
 .. begin generated hogfish64-spares
 
-The netlist holds no spare cells.
+The netlist holds 444 spare cells in 20 clusters and 444 tie cells of theirs.
+
+========  =====  ======  =====  ========  =====  ======  =======  ======  =====
+Cluster   Cells  and2_1  buf_2  dfrbpq_1  inv_1  mux2_1  nand2_1  nor2_1  or2_1
+========  =====  ======  =====  ========  =====  ======  =======  ======  =====
+config    31     3       3      3         6      3       5        5       3
+lower_1   20     2       2      2         4      2       3        3       2
+lower_2   20     2       2      2         4      2       3        3       2
+lower_3   20     2       2      2         4      2       3        3       2
+lower_4   20     2       2      2         4      2       3        3       2
+middle_1  20     2       2      2         4      2       3        3       2
+middle_2  20     2       2      2         4      2       3        3       2
+middle_3  20     2       2      2         4      2       3        3       2
+mover     31     3       3      3         6      3       5        5       3
+north_1   20     2       2      2         4      2       3        3       2
+north_2   20     2       2      2         4      2       3        3       2
+north_3   20     2       2      2         4      2       3        3       2
+north_4   20     2       2      2         4      2       3        3       2
+ring_ops  31     3       3      3         6      3       5        5       3
+south_1   20     2       2      2         4      2       3        3       2
+south_2   20     2       2      2         4      2       3        3       2
+south_3   20     2       2      2         4      2       3        3       2
+south_4   20     2       2      2         4      2       3        3       2
+south_5   20     2       2      2         4      2       3        3       2
+tap       31     3       3      3         6      3       5        5       3
+========  =====  ======  =====  ========  =====  ======  =======  ======  =====
 
 .. end generated hogfish64-spares
 
@@ -1111,12 +1133,12 @@ edge band, in percent:
 =========  ====  =====  =====  =====  =====  =====  =====  =====  =====
 Layer      Die   W 100  E 100  S 100  N 100  W 400  E 400  S 400  N 400
 =========  ====  =====  =====  =====  =====  =====  =====  =====  =====
-Activ      37.7  36.6   36.1   39.5   38.4   37.1   36.6   39.6   38.3
-Metal1     46.4  54.5   55.7   38.5   41.8   49.1   50.2   44.7   47.5
-Metal2     37.5  52.4   52.8   44.2   45.8   44.6   41.8   38.7   39.3
-Metal3     37.5  53.7   52.1   47.8   48.7   45.2   40.7   40.7   39.8
-Metal4     39.5  52.1   54.7   48.1   47.4   47.5   43.1   43.3   41.3
-Metal5     46.6  59.7   59.6   60.3   62.0   55.4   49.7   52.9   50.2
+Activ      37.8  36.6   35.9   39.5   38.5   37.3   36.7   39.8   38.5
+Metal1     46.1  54.6   54.4   38.5   41.7   48.9   48.9   44.6   47.2
+Metal2     37.1  51.6   52.0   44.2   45.5   43.9   40.6   38.4   38.9
+Metal3     37.1  52.7   49.8   47.8   48.5   44.6   39.4   40.8   39.2
+Metal4     39.1  52.7   52.4   48.1   47.2   47.2   42.0   43.4   40.9
+Metal5     46.0  58.7   56.5   60.3   61.8   54.5   47.9   52.6   49.7
 TopMetal1  43.9  38.6   42.3   43.9   43.8   43.0   44.3   43.9   43.9
 TopMetal2  41.6  41.5   39.1   33.0   36.0   41.5   40.8   40.6   40.8
 =========  ====  =====  =====  =====  =====  =====  =====  =====  =====
@@ -1133,18 +1155,18 @@ Setup WNS in ns:
 =======  ======  =====  ==============  ========  ==============
 Mode     Corner  Views  Views on 0.1.3  Sign-off  Fill as ground
 =======  ======  =====  ==============  ========  ==============
-func     slow    0.813  0.916           1.039     0.917
-func     typ     2.569  2.614           2.649     2.614
-func     fast    3.070  3.111           3.128     3.110
-shift    slow    2.479  2.527           2.783     2.525
-shift    typ     4.840  4.876           4.976     4.876
-shift    fast    6.121  6.140           6.193     6.140
-capture  slow    0.813  0.916           1.039     0.917
-capture  typ     2.569  2.614           2.649     2.614
-capture  fast    3.070  3.111           3.128     3.110
-mbist    slow    0.813  0.916           1.039     0.917
-mbist    typ     2.569  2.614           2.649     2.614
-mbist    fast    3.070  3.111           3.128     3.110
+func     slow    1.003  1.199           1.292     1.200
+func     typ     2.870  2.914           2.929     2.914
+func     fast    3.244  3.283           3.293     3.283
+shift    slow    1.442  1.490           1.584     1.492
+shift    typ     4.112  4.148           4.203     4.149
+shift    fast    5.663  5.691           5.721     5.692
+capture  slow    1.003  1.199           1.325     1.200
+capture  typ     2.870  2.914           2.929     2.914
+capture  fast    3.244  3.283           3.293     3.283
+mbist    slow    1.003  1.199           1.292     1.200
+mbist    typ     2.870  2.914           2.929     2.914
+mbist    fast    3.244  3.283           3.293     3.283
 =======  ======  =====  ==============  ========  ==============
 
 Hold WNS in ns:
@@ -1152,18 +1174,18 @@ Hold WNS in ns:
 =======  ======  =====  ==============  ========  ===========
 Mode     Corner  Views  Views on 0.1.3  Sign-off  Worse bound
 =======  ======  =====  ==============  ========  ===========
-func     slow    0.265  0.286           0.287     0.287
-func     typ     0.170  0.181           0.181     0.181
-func     fast    0.093  0.103           0.103     0.103
-shift    slow    0.171  0.208           0.208     0.208
-shift    typ     0.136  0.165           0.165     0.165
-shift    fast    0.093  0.103           0.103     0.103
-capture  slow    0.305  0.313           0.313     0.313
-capture  typ     0.174  0.181           0.181     0.181
-capture  fast    0.093  0.103           0.103     0.103
-mbist    slow    0.265  0.286           0.287     0.287
-mbist    typ     0.170  0.181           0.181     0.181
-mbist    fast    0.093  0.103           0.103     0.103
+func     slow    0.260  0.279           0.278     0.278
+func     typ     0.155  0.171           0.170     0.170
+func     fast    0.086  0.099           0.099     0.099
+shift    slow    0.269  0.306           0.306     0.306
+shift    typ     0.171  0.185           0.185     0.185
+shift    fast    0.088  0.105           0.106     0.105
+capture  slow    0.317  0.322           0.322     0.322
+capture  typ     0.182  0.185           0.185     0.185
+capture  fast    0.088  0.105           0.106     0.105
+mbist    slow    0.260  0.279           0.278     0.278
+mbist    typ     0.155  0.171           0.170     0.170
+mbist    fast    0.086  0.099           0.099     0.099
 =======  ======  =====  ==============  ========  ===========
 
 .. end generated hogfish64-signoff-timing
@@ -1177,13 +1199,9 @@ fill's two bounds.
 Open items of the derivative
 ----------------------------
 
-* The derivative is not signed off. The mutant draw catches 24 of 30 over
-  all modules, and with the fill counted as grounded the worst setup path
-  loses 0.210 ns, over the 0.1 ns that ``make fill-timing`` allows. Both
-  stand as pending items of its sign-off.
-* The views come from the layout before its spare cells. Any of the tables
-  can change with the spares and with the fill made again around them, so
-  build the views from the released layout and take the tables again.
-* The spare cell table is empty, so the read-back's count of open outputs
-  and the spares' positions are not yet known for the derivative.
+* The derivative is not signed off. The mutant draw catches 25 of 30 over
+  all modules against the 26 required, and with the fill counted as grounded
+  the worst setup path loses 0.165 ns, over the 0.1 ns that ``make
+  fill-timing`` allows. Both stand as pending items of its sign-off
+  (*Hogfish-SHP Release Notes*, Hogfish-SHP 64 release 2.0).
 * The limitations of ``hogfish`` above hold for the derivative as well.
