@@ -209,6 +209,19 @@ derivative's own mode constraints and compare with its sign-off report.
 ``make hogfish64-signoff`` builds the layout and the fill and then runs the
 sign-off with the fill timing and the derivative's other checks.
 
+The derivative's fill differs from that of ``hogfish`` in two settings of its
+own. Every clock net takes the wide keep-out (``FILL_CLOCK_WIDE``), and its
+layout is repaired to 0.8 ns of transition, so that fewer weak gates drive
+long wires that the fill can slow. On the layout of release 2.0 the fill keeps
+every window margin of the plan but Metal3's: its central window at (800, 400)
+um reaches 28.97%, 0.03 points under the margin and 3.97 points above the
+rule, because the clock nets' keep-out covers 31% of that window. With the
+fill counted as grounded, 25 setup endpoints lose more than 0.1 ns, up to
+0.165 ns on the ring commit's due-time writes, so ``make fill-timing`` stays
+pending there. A keep-out by the path's loss and a narrower clock keep-out
+were tried, and none met both the loss limit and the window margins
+(*Hogfish-SHP 64: the fill's path loss and Metal3's central window*).
+
 Running the stage again
 =======================
 

@@ -103,3 +103,5 @@ h64-route-band50,hogfish64 lower band 0.50 (scratch of b5d83e6),detailed route,6
 h64-faults-1,hogfish64 review faults (c4e7481),sign-off faults check (23 of 23 caught in 960 s),64,,,,,,,,,hogfish64_faults.rst
 h64-slew-10,hogfish64 with spares and a 1.0 ns repair transition (2a236ca),fill extraction (net _30023_ partly annotated; sign-off parasitics failed),64,,1.305,0.00,0.093,,0,,,hogfish64_fill_slew.rst
 h64-slew-08,hogfish64 with spares and a 0.8 ns repair transition,make fill and fill-timing (largest loss 0.165 ns; 25 endpoints over 0.1 ns; Metal3 window 29.0%),64,,1.292,0.00,0.099,,0,,,hogfish64_fill_slew.rst
+h64-fill-e1,hogfish64 first layout with the fill stage of run E (not released),make fill and fill-timing with the clock and path keep-outs (58 endpoints over 0.1 ns; largest 0.202 ns; Metal3 window 29.2%),64,41909,0.929,0.00,0.103,,0,,,hogfish64_fill.rst
+h64-fill-e2,hogfish64 release 2.0 layout with the fill stage of run E (not released),make fill and fill-timing (largest loss 0.169 ns; 25 endpoints over 0.1 ns; Metal3 window 29.25%),64,,1.204,0.00,0.099,,0,,,hogfish64_fill.rst
