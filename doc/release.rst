@@ -1,5 +1,123 @@
-=======================
-Hogfish-SHP Release 1.3
+=========================
+Hogfish-SHP Release Notes
+=========================
+
+Two blocks are released from this repository. ``hogfish64``, the engine at
+64 rate groups, has its first release, 2.0. ``hogfish``, at 44 groups, stays
+at release 1.3, and its layout is built from the same commit byte for byte
+as released. Neither is signed off, for the reasons under each.
+
+Hogfish-SHP 64 release 2.0
+==========================
+
+Release 2.0 is the first release of ``hogfish64``. It is the engine of release
+1.1, with the start-up defined from unknown or random contents, at
+``GROUPS`` = 64 in a block of 1,880.16 x 1,769.04 um at 120 MHz, with ten SRAM
+macros, eight scan chains, memory BIST, an IEEE 1149.1 TAP and 444 spare
+cells. ``VERSION`` reads 32'h4853_4001, with the group count in bits 15:8,
+and ``IDCODE`` 32'h1484_0001 (*Hogfish-SHP Specification*, Derivative at 64
+groups). Its layout was built from a fresh clone of commit c9aa9b2 with an
+empty ``build/``, and the later commits up to the release add only documents
+and records, so ``make hogfish64-signoff`` finds their layout, fill and views
+the same. The run and its figures are recorded in *Hogfish-SHP 64: release
+2.0*.
+
+Release 2.0 is not signed off. Its sign-off ends in SIGNOFF OPEN, because
+the mutant draw catches 25 of 30 over all modules against the 26 required,
+and the release bars therefore fail on that item. ``make fill-timing`` fails
+its limit of 0.1 ns, with up to 0.165 ns of setup lost to the fill counted as
+grounded. Both stand in ``signoff/pending``.
+
+Changes from the first pass
+---------------------------
+
+* 444 spare cells in 20 clusters, placed at the end of placement by the
+  derivative's own plan, tied off and named for a metal-only fix
+  (*Hogfish-SHP Spare Cells*, Hogfish-SHP 64).
+* Every repair from placement on holds the nets to 0.8 ns of transition, so
+  that fewer weak gates drive long wires. The largest setup loss to the fill
+  fell from 0.363 to 0.165 ns on the layout with spares
+  (*Hogfish-SHP 64: repair to a tighter transition for the fill*).
+* ``tap_mbist`` resets the core and the TAP inside a running March and times
+  the MBIST status to the TCK edge. The probe runs check the March order at
+  every macro port (*Hogfish-SHP 64: tests for the surviving mutants*).
+* 23 review fixes are planted back as faults of the derivative's sign-off
+  configuration (*Hogfish-SHP Design Review*, Faults of the derivative).
+* Hand-off views of the derivative, read back as for ``hogfish``
+  (*Hogfish-SHP Integration Notes*, Hogfish-SHP 64).
+
+Sign-off
+--------
+
+=======================================  =====================================
+Check                                    Result
+=======================================  =====================================
+Sign-off command with density rules      SIGNOFF OPEN, 28 checks passed,
+                                         mutants open (pending)
+Sign-off command, release bars           SIGNOFF FAIL on the mutants
+Mutants, all modules and control         25 of 30 (26 needed), 17 of 20
+Review faults                            23 of 23 caught
+Setup and hold, four modes, two corners  +1.292 ns and +0.099 ns
+Timing with the fill, three corners      setup +1.200 ns, hold +0.099 ns at
+                                         the worse bound
+Setup lost to the fill                   up to 0.165 ns, limit 0.1 ns
+                                         (fails, pending)
+Density rules, DRC, LVS                  0 markers, clean
+Metal3's lowest fill window              28.97%, plan's margin 29.0%
+Static IR drop                           0.42%, limit 1.6%
+Start-up runs on the netlist             12 of 12, 5 of 5
+Scan shift through all eight chains      pass, 26,567 bits
+MBIST started through the TAP            pass, status 0x001
+Reset from X, RTL and netlist            pass
+Idle power ratio                         10.9%, limit 15%
+Supply current density                   14.1% of the limit, budget 70%
+Floorplan rules                          pass
+Spare cells against their plan           444 in 20 clusters, pass
+Hand-off views read back                 42 of 42, 98 pins and 12 taps
+                                         reached on the filled abstract
+CI (``.ci/run``)                         12 passed, 0 failed, 915 s
+=======================================  =====================================
+
+Hand-off views
+--------------
+
+The views are those of ``hogfish`` under the name ``hogfish64``
+(``hogfish64.gds``, ``hogfish64.lef``, ``hogfish64_slow.lib`` and so on).
+``make BLOCK=hogfish64 views`` writes them into ``build/hogfish64/views``
+from the derivative's final stage and its fill, and ``make BLOCK=hogfish64
+check-views`` reads them back. The read-back also holds the abstract to the
+outline, 98 signal pins and 12 supply taps, and reads ``VERSION`` through the
+ring on the netlist. The pin map, taps, identity, clock tables, scan chains,
+spare cells, fill shares and timing are in *Hogfish-SHP Integration Notes*,
+Hogfish-SHP 64.
+
+Open items
+----------
+
+* The mutant draw catches 25 of 30 over all modules. Survivors 9 and 29 are
+  caught by the probe runs, which the sign-off bench may not carry.
+  Survivors 6 and 19 change nothing that a reader takes, and the equivalence
+  checker gave no proof for either. Survivor 8 changes only which reset
+  offsets repeat a ring write, which the interface leaves open.
+* With the fill counted as grounded, 25 setup endpoints lose more than
+  0.1 ns, up to 0.165 ns on the ring commit's due-time writes. Keep-outs by
+  the path's loss reached 0.118 ns on the first layout and broke Metal3's
+  window margin (*Hogfish-SHP 64: the fill's path loss and Metal3's central
+  window*).
+* Metal3's central window is 28.97%, 0.03 points under the fill plan's
+  margin and 3.97 points above the rule, because the clock nets' keep-out
+  covers 31% of it. A narrower clock keep-out restores it to 29.25% on the
+  released layout but was measured too late for the release.
+* Four review findings have no fault, because undoing them fails no passing
+  check (R7's macro hold after scan, case 6, T1 and T3), and the layout
+  findings R9 and D2 need a layout that the faults check does not build
+  (*Hogfish-SHP Design Review*, Faults of the derivative).
+* The open items of release 1.3 that concern the flow hold for the
+  derivative: the floating fill is bounded and not extracted, the SRAM
+  macros are black boxes to DRC and LVS, and the slow and fast corners take
+  the nominal capacitance times 1.12 and 0.88.
+
+Hogfish-SHP release 1.3
 =======================
 
 Release 1.3 of Hogfish-SHP is commit 9b7bd51. It is the routed layout of
@@ -15,10 +133,10 @@ fill-timing`` allows (Open items). The release notes of 1.2, 1.1 and 1.0 are
 this document as it stands at commits 4a682d2, f263d37 and e3f9e33.
 
 Changes from release 1.2
-========================
+------------------------
 
 Keep-out on every net with little slack
----------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 kept fill off the nets of the worst path to each endpoint alone.
 The fill stage now takes every net whose driver has less than 1.5 ns of setup
@@ -37,7 +155,7 @@ filled database with the routed database of 1.1, and stops on any
 difference. All 901,058 shapes are identical (*runs/wiring.rst*).
 
 Timing at every corner
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``make fill-extract`` extracts the filled layout at the slow, typical and fast
 corners, with the fill as grounded wires and without it. ``make fill-timing``
@@ -47,7 +165,7 @@ more than 0.1 ns to the fill, and on any negative slack. Hold takes at each
 endpoint the worse of the two bounds (*runs/fill_timing.rst*).
 
 Views that count the fill
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each corner's views hand over the SPEF with the fill counted as grounded and
 the SPEF without it, taken from the fill stage's extraction, which is
@@ -59,7 +177,7 @@ fill-timing`` (*Hogfish-SHP Integration Notes*, Timing against sign-off;
 *runs/views_fill.rst*).
 
 Sign-off
-========
+--------
 
 From a fresh clone of the released commit with an empty ``build/``,
 ``make signoff`` rebuilt release 1.0 from synthesis to GDS, applied the 1.1
@@ -96,7 +214,7 @@ CI (``.ci/run``)                         7 passed, 0 failed
 =======================================  =====================================
 
 Hand-off views
-==============
+--------------
 
 The views are built from the filled database by ``make views`` into
 ``build/eco/views`` and read back by ``make check-views``. None of them is
@@ -131,7 +249,7 @@ clock tables, the fill and the spare cells are in *Hogfish-SHP Integration
 Notes*.
 
 Open items
-==========
+----------
 
 * With the fill counted as grounded, 208 setup endpoints under 1.5 ns lose
   more than 0.1 ns at the slow corner, up to 0.244 ns from ``commit_same`` to
@@ -161,38 +279,3 @@ Open items
 * The SRAM macros are black boxes to DRC and LVS.
 * The kit's extraction rules are nominal only, and the slow and fast corners
   take the nominal capacitance times 1.12 and 0.88.
-
-Hogfish-SHP 64
-==============
-
-The derivative at 64 groups, ``hogfish64``, has no release yet. It is the
-engine of release 1.1 at ``GROUPS`` = 64 in a block of 1,880.16 x 1,769.04
-um, with ``VERSION`` 32'h4853_4001 and ``IDCODE`` 32'h1484_0001, and its
-RTL and outline are frozen (*Hogfish-SHP Specification*, Derivative at 64
-groups). ``make hogfish64-signoff`` builds its layout, fill and views from a
-clean checkout, runs its sign-off on its own configuration and every check
-of the project's own, ``make BLOCK=hogfish64 check-views`` among them.
-
-Its hand-off views are those of ``hogfish``, named ``hogfish64``, and
-``make BLOCK=hogfish64 views`` writes them into ``build/hogfish64/views``
-from the derivative's final stage and its fill. The read-back also holds the
-abstract to the frozen outline, 98 signal pins and 12 supply taps, and reads
-``VERSION`` on the netlist through the ring. *Hogfish-SHP Integration
-Notes*, Hogfish-SHP 64, gives its pin map, taps, identity, clock tables,
-scan chains, spare cells, fill shares and timing, written from the views.
-
-The views were built and read back from the derivative's layout before its
-spare cells, whose filled DEF has the sha256 prefix 761ab030e1e6. All 42
-read-backs passed (*Hogfish-SHP 64: hand-off views*). The views and the
-notes' tables must be built again from the layout that is released.
-
-Open items of the derivative:
-
-* The mutant draw catches 24 of 30 over all modules against the 26 required,
-  and the fill, counted as grounded, takes up to 0.210 ns of setup, over the
-  limit of 0.1 ns. Both stand in ``signoff/pending``.
-* The spare cells are not yet in the layout that the views were built from.
-* The open items of release 1.3 that concern the flow hold for the
-  derivative too: the floating fill is bounded and not extracted, the SRAM
-  macros are black boxes to DRC and LVS, and the slow and fast corners take
-  the nominal capacitance times 1.12 and 0.88.

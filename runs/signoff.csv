@@ -28,16 +28,16 @@ hogfish64,bench_move_cost_cycles,3
 hogfish64,bench_one_group_ops_per_kcycle,249.3
 hogfish64,bench_workload_end_ns,940322
 hogfish64,bench_workload_start_ns,690302
-hogfish64,cell_area_um2,839254
+hogfish64,cell_area_um2,869118
 hogfish64,core_area_um2,2.97403e+06
 hogfish64,die_area_um2,3.32608e+06
 hogfish64,excepted_endpoints,12042
 hogfish64,exceptions,29
-hogfish64,hold_slack_ns,0.102637
+hogfish64,hold_slack_ns,0.098982
 hogfish64,max_delays_ns,8.333
 hogfish64,period_ns,8.333
-hogfish64,power_mw,66.7212
-hogfish64,setup_slack_ns,1.03875
+hogfish64,power_mw,66.9819
+hogfish64,setup_slack_ns,1.29188
 hogfish64,synth_cells,41909
 hogfish64,timed_endpoints,74794
-hogfish64,wire_length_um,3.62612e+06
+hogfish64,wire_length_um,3.67396e+06

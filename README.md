@@ -40,8 +40,11 @@ limit of 0.1 ns of setup lost to the fill, which stands in `signoff/pending`
 (Open items). `signoff run signoff/hogfish.toml --release` ended in SIGNOFF
 PASS on a build of the same layout
 ([runs/release_1_3.rst](runs/release_1_3.rst)). Later commits add the
-derivative below and share the flow with it, and a clean build of `hogfish`
-from them gives the release's 1.1 netlist and filled DEF byte for byte.
+derivative below and share the flow with it. A clean clone of commit d10d9d1,
+whose flow and sources are those of the derivative's release 2.0, built
+`hogfish` with `make final eco-final fill THREADS=4` in 20 minutes 39
+seconds, and gave the release's 1.1 netlist (sha256 4f28f6ec13c9) and filled
+DEF (c9b728a954c3) byte for byte (runs/release_2_0.rst).
 
 ## Targets and results
 
@@ -97,97 +100,90 @@ function of release 1.1, the ports, clocks, modes, memories and targets of
 derived from its first synthesis of 41,919 instances. Its top sets
 `GROUPS`, `VERSION` (32'h4853_4001, with the group count in bits 15:8) and
 `IDCODE` (32'h1484_0001) on the engine, which is built from the 1.1 sources
-with a patch of the derivative's own (`hogfish64/`). Every target runs on it
-with `BLOCK=hogfish64`, and `make hogfish64-signoff` rebuilds it from a clean
-checkout and runs its sign-off and its own checks. Its RTL and outline are
-frozen (doc/specification.rst, Derivative at 64 groups).
+with a patch of the derivative's own (`hogfish64/`). It carries 444 spare
+cells, and its repairs hold every net to 0.8 ns of transition. Every target
+runs on it with `BLOCK=hogfish64`, and `make hogfish64-signoff` rebuilds it
+from a clean checkout and runs its sign-off and its own checks. Its RTL and
+outline are frozen (doc/specification.rst, Derivative at 64 groups).
 
 ![Routed layout of hogfish64](doc/images/hogfish64_layout.png)
 
-The picture is the routed derivative without its fill, drawn by `make
-BLOCK=hogfish64 layout-picture`. The macro rows are those of `hogfish`, and
-the lower band, which holds the wheel, takes 65% of the height between the
-spine and the edge rows.
+The picture is the routed layout of release 2.0 without its fill, drawn by
+`make BLOCK=hogfish64 layout-picture`. The macro rows are those of
+`hogfish`, and the lower band, which holds the wheel, takes 65% of the height
+between the spine and the edge rows.
 
-**Status.** The derivative has had its first full pass, and it is not signed
-off. From a clean clone of commit 8cb3594, `make hogfish64-signoff` rebuilt
-it in 71 minutes. The sign-off ended in SIGNOFF OPEN with 28 checks passed
-and only the mutant draw open, and 6 of the 7 checks of the project's own
-passed. `make fill-timing` fails its loss limit. Both misses stand in
-`signoff/pending`. All figures below come from that run, whose layout is
-byte for byte the one built at commit 1fab68b
-([runs/hogfish64_first_pass.rst](runs/hogfish64_first_pass.rst)). The same
-work rebuilt `hogfish` from a clean clone with its 1.1 netlist and filled DEF
-byte for byte as released, and its `make signoff` again gave SIGNOFF PASS.
+**Status.** Release 2.0 is the first release of the derivative, and it is
+not signed off. From a fresh clone of commit c9aa9b2 with an empty `build/`,
+`make hogfish64-signoff THREADS=8` built the layout, fill and views in 83
+minutes. Its sign-off step failed only on the record, since the spare cells
+and the repair transition had moved the figures, so `signoff run
+signoff/hogfish64.toml --record` renewed them and ended in SIGNOFF OPEN with
+28 checks passed and the mutant draw open. `--release` then failed on the
+mutant draw alone. Of the project's own eight checks, six passed at once and
+`make fill-timing` failed its loss limit. `make BLOCK=hogfish64 check-views`
+passed all 42 read-backs and failed only on the notes' tables, which the
+release commit takes from these views, and at the release commit it passed
+in full on the same build. Both misses stand in `signoff/pending`. All
+figures below come from that build
+([runs/release_2_0.rst](runs/release_2_0.rst)).
 
-The derivative now carries 444 spare cells in 20 clusters for a later
-metal-only fix, which its placement adds by its own plan
-([doc/spares.rst](doc/spares.rst)). On that layout the sign-off's slack,
-electrical, structure, equivalence, placement, routing and LVS checks passed,
-with setup +1.263 ns and hold +0.105 ns, and the scan, MBIST and floorplan
-checks passed as before, the netlist start-up runs included. The largest
-counted fill loss is now 0.363 ns
-([runs/hogfish64_spares.rst](runs/hogfish64_spares.rst)). The table below
-keeps the first figures.
-
-| Target | Limit | First figure | Source |
+| Target | Limit | Result | Source |
 | --- | --- | --- | --- |
 | Decisions under sustained full load | at least 333 per 1,000 cycles | 333.3 | bench `workload` |
+| Ring operations of one group | at least 248 per 1,000 cycles | 249.3 | bench `one_group` |
 | Service lost per rate change | at most 6 cycles | 3 | bench `rate_change` |
 | Group due to ID in the output register | at most 14 cycles | 13 | bench `latency` |
-| Placed setup, slow corner, every mode | at least -0.42 ns | +0.532 ns | `make place-modes` |
-| Setup, slow corner, four modes | no negative slack | +1.039 ns | sign-off `slack` |
-| Hold, both corners | no negative slack | +0.103 ns | sign-off `slack` |
-| Setup lost to the fill counted as grounded, endpoints under 1.5 ns | at most 0.1 ns | **0.210 ns**, 61 endpoints over 0.1 ns (pending): launch clock +0.073, capture clock -0.074, data +0.210 | `make fill-timing` |
+| Setup, slow corner, four modes | no negative slack | +1.292 ns | sign-off `slack` |
+| Hold, both corners | no negative slack | +0.099 ns | sign-off `slack` |
+| Setup and hold with the fill, every mode, three corners | no negative slack | +1.200 ns and +0.099 ns | `make fill-timing` |
+| Setup lost to the fill counted as grounded, endpoints under 1.5 ns | at most 0.1 ns | **0.165 ns**, 25 endpoints over 0.1 ns (pending): launch clock +0.069, capture clock -0.044, data +0.140 | `make fill-timing` |
 | Static IR drop at the workload's power | at most 1.6% | 0.42% | sign-off `ir` |
-| Idle standard-cell power over full load | at most 15% | 11.3% | `make power-ratio` |
-| Supply current density | under 70% of the limit | 14.1% | `make current-density` |
-| DRC with the density rules, LVS | none | 0, clean | sign-off `drc`, `lvs` |
+| Idle standard-cell power over full load | at most 15% | 10.9% (4.24 of 38.97 mW) | `make power-ratio` |
+| Supply current density | under 70% of the limit | 14.1% (TopVia1) | `make current-density` |
+| Die area (outline frozen with the RTL) | at most 3,327,000 um2 | 3,326,078 um2 | sign-off `goals` |
+| DRC with the density rules, LVS, router violations | none | 0, clean, 0 | sign-off `drc`, `lvs`, `routing` |
+| Metal3's lowest fill window | the fill plan's margin, 29.0% | **28.97%** (rule 25%) | fill stage |
 | Synthesized cells | at most 82,000 | 41,909 | sign-off `size` |
 | Lines and branches covered | at least 90% | 99.53% and 99.43% | sign-off `coverage` |
-| Mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | **24 of 30** (pending) and 17 of 20 | sign-off `mutants` |
+| Mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | **25 of 30** (pending) and 17 of 20 | sign-off `mutants` |
+| Review fixes planted back as faults | each caught | 23 of 23 | sign-off `faults` |
+| Start from unknown and random contents | every run passes | RTL 48 of 48; netlist four-state 12 of 12, random 5 of 5 | `make start-up-rtl` (CI), `start-up-netlist` |
 | Scan shift through all eight chains | every bit | 26,567 bits, no mismatch | `make test-dft` |
 | MBIST started through the TAP | done, no fail | status 0x001 | `make test-dft` |
-| Start from unknown and random contents | every run passes | RTL 48 of 48; netlist four-state 12 of 12, random 5 of 5 | `make start-up-rtl` (CI), `start-up-netlist` |
 | `VERSION` and `IDCODE` on both blocks | the block's own | both read and checked | bench `ring_config`, `make identity-1x` |
+| Spare cells against their plan | every cell, tie and reach | 444 in 20 clusters, each with its own tie cell; every logic cell within 374 um of a cluster, 98.2% within 300 um along rows and columns | `make check-spares` |
 | Floorplan rules, its own figures | the plan's | pass | `make check-layout-floorplan` |
+| Hand-off views read back, a chip routed onto the abstract | no mismatch, no violation | 42 of 42, 98 pins and 12 taps reached | `make check-views` |
+
+Other figures of the run: clock skew 0.20 ns and insertion 2.21 ns at the
+slow corner, 67.0 mW in the workload (14.0 mW of it in the macros), 64.2% of
+the core filled after routing, 56,628 placed cells, 3.67 m of signal wire.
 
 The derivative's open items:
 
-- The mutant draw catches 25 of 30 over all modules, against a bar of 26
-  (runs/hogfish64_survivors.rst). The MBIST done bit is now captured at the
-  exact tck edge that the interface states, which catches the one that moved
-  it a cycle early. Of the five survivors, the probe runs catch the two in
-  the MV collar, one through a planted macro fault and one through the March
-  order at the macro pins, and the sign-off bench may not carry them. Two
-  change nothing at the pins, and one changes which reset offsets repeat a
-  ring write, which the interface leaves open.
-- With the fill counted as grounded, the worst path loses 0.210 ns. The clock
-  tree built for the fill (strong cells, twice the spacing, the wide fill
-  keep-out) makes the launch and capture clock parts cancel, and the data
-  path keeps the loss (runs/fill_split.rst). On the layout with spare cells
-  the worst loss is 0.363 ns, on the configuration read data, a path that
-  lost 0.416 ns without them but had too much slack to be counted
-  (runs/hogfish64_spares.rst).
-- Metal3's lowest fill window is 28.9%, 0.1 point under the fill plan's
-  margin and 3.9 points above the rule's floor, because of the clock
-  keep-out. With the spare cells it is 28.3%, and the density rules have
-  not been run on that layout.
-- The sign-off record holds the figures of the layout without spare cells,
-  so the next whole sign-off must be run with `--record`.
-- The random netlist run of `ring_config` takes 1,352 s, because of the
-  backlog saturation that the bench added for a mutant, and ran out of the
-  600 s limit on the first pass. The derivative's start-up runs now get
-  1,800 s.
-- The die-area goal joins the derivative's limits at its RTL freeze, from
-  the 3,326,078 um2 recorded here.
-- The derivative has no hand-off views and no release yet. Its 23 review
-  faults are caught, 23 of 23 by the faults check on commit c4e7481
-  ([runs/hogfish64_faults.rst](runs/hogfish64_faults.rst)), and the findings
-  that no check can see undone are listed with their reasons in the design
-  review. The emptied-ring case of `ring_hazards` reaches three of the four
-  candidates of the last tournament stage, and the fourth (groups 48 to 63)
-  is seen only by `one_group`.
+- The mutant draw catches 25 of 30 over all modules. Survivor 13 is now
+  caught by timed captures of the MBIST status, and 9 and 29 by the probe
+  runs, which the sign-off bench may not carry. Survivors 6 and 19 change
+  nothing that a reader takes, and the equivalence checker stopped without a
+  proof for 19 and found 6 unequal at a macro's BIST data pin. Survivor 8
+  changes only which reset offsets repeat a ring write, which the interface
+  leaves open (runs/hogfish64_survivors.rst).
+- With the fill counted as grounded, the worst path loses 0.165 ns, on the
+  ring commit's due-time writes. The repair transition of 0.8 ns took it down
+  from 0.363 ns on the layout with spare cells (runs/hogfish64_fill_slew.rst).
+  Keep-outs by the path's loss reached 0.118 ns on the first layout and broke
+  Metal3's window margin (runs/hogfish64_fill.rst).
+- Metal3's central window is 28.97%, 0.03 points under the fill plan's
+  margin, because the clock nets' keep-out covers 31% of it. A narrower
+  clock keep-out gives 29.25% on the released layout with 4 ps more loss,
+  and was measured too late for this release.
+- The faults check plants no fault for R7's macro hold after scan, case 6,
+  T1 and T3, whose undoing no passing check sees, nor for the layout
+  findings R9 and D2 (doc/design_review.rst).
+- The 1.0 ns repair transition left a net whose extracted parasitics fell
+  into two parts, with the router's check passing, and its cause was not
+  found (runs/hogfish64_fill_slew.rst).
 
 ## Open items and known weaknesses
 
