@@ -9,15 +9,15 @@ This record gives each figure by the run that made it.
 Runs
 ----
 
-=====================================================  ===============  ===========
-Command, from the clone's root                         Result           Time
-=====================================================  ===============  ===========
-``make hogfish64-signoff THREADS=8``                   @OWNLINE@        @MAKETIME@
-``signoff run signoff/hogfish64.toml --record``        @RECORD@         @RECORDTIME@
-``signoff run signoff/hogfish64.toml --release``       @RELEASE@        @RELEASETIME@
-``make BLOCK=hogfish64 check-views`` at the release    @VIEWSAGAIN@     \-
-commit, on the same build
-=====================================================  ===============  ===========
+===================================================  ====================  ========
+Command, from the clone's root                       Result                Time
+===================================================  ====================  ========
+``make hogfish64-signoff THREADS=8``                 6 of 9 steps passed   4,973 s
+``signoff run signoff/hogfish64.toml --record``      SIGNOFF OPEN, 28      1,952 s
+``signoff run signoff/hogfish64.toml --release``     SIGNOFF FAIL, 29      1,178 s
+``make BLOCK=hogfish64 check-views`` at the          42 of 42, tables pass \-
+release commit, on the same build
+===================================================  ====================  ========
 
 ``make hogfish64-signoff`` ran its own sign-off step first, which ended in
 SIGNOFF FAIL on the record alone (21 of 23 figures within 2% of the first
@@ -41,7 +41,20 @@ Sign-off report
 
 ::
 
-@REPORT@
+    --record (all others PASS)
+    OPEN  mutants      1 of 2 items passed, 553 s
+    PASS  drc          3 of 3 items passed, 1456 s
+    PASS  faults       23 of 23 items passed, 492 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN hogfish64 (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, record
+
+    --release (all others PASS)
+    FAIL  mutants      1 of 2 items passed, 556 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF FAIL hogfish64 (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels
+
+    figures: setup_slack_ns=1.2919 hold_slack_ns=0.098982 ir_drop_pct=0.42 utilisation_pct=64.2
+      die_area_um2=3326078 synth_cells=41909 placed_cells=56628 mutants_percent=83.3 control_mutants_percent=85.0
 
 Worst paths
 -----------
@@ -79,7 +92,23 @@ macro pins as the last check at the fast corner.
 Own checks
 ----------
 
-@OWNCHECKS@
+The steps of ``make hogfish64-signoff`` after its sign-off step::
+
+    Signoff: fill-timing FAILED      25 endpoints lose more than 0.1 ns, up to 0.1645 ns
+    Scan shift: PASS (26567 unloaded bits checked on 8 chains)
+    MBIST: PASS (status 001)
+    Start-up: PASS (12 runs in 1 forms on the netlist ... (sha256 e28f410679c1))
+    Start-up: PASS (5 runs in 1 forms on the netlist ... (sha256 e28f410679c1))
+    Power ratio: PASS (idle 4.244 mW is 10.9% of full load 38.966 mW, limit 15%)
+    Current density: PASS (worst 14.1% of the limit on TopVia1 at 1.25 times the workload's power, budget 70%)
+    Floorplan check passed
+    Spare check: PASS (444 spares in 20 clusters, each with its own tie cell)
+    Views check: 42 passed, 0 failed
+    Integration tables: FAIL (doc/integration.rst differs from the views in hogfish64-clock-tables, ...)
+    Signoff: 6 passed, 3 failed
+
+The random netlist run of ``ring_config`` took 1,318 s of its 1,800 s
+limit.
 
 Figures
 -------
@@ -104,7 +133,12 @@ Largest setup loss to the fill            0.1645 ns, 25 over   ``make fill-timin
 Metal3's lowest window                    28.97%               fill stage, ``fill.json``
 Scan shift                                26,567 bits          ``make test-dft``
 MBIST through the TAP                     status 0x001         ``make test-dft``
-@FIGROWS@
+Netlist start-up, four-state and random  12 of 12, 5 of 5   ``make start-up-netlist``
+Idle power over full load                 10.9%                ``make power-ratio``
+Supply current density                    14.1% (TopVia1)      ``make current-density``
+Spare cells, reach                        374 um, 98.2%        ``make check-spares``
+Views read back                           42 of 42             ``make check-views``
+CI, ``.ci/run`` with an empty HOME        12 of 12, 915 s      CI on commit 216f401
 ========================================  ===================  ===========================
 
 Fill timing of the run::
