@@ -317,5 +317,5 @@ released commit with `make views`, and read them back with `make check-views`.
 - [Integration notes](doc/integration.rst): pin map, abstract, supplies, budgets, clocks, reset and bring-up, scan and MBIST sequences and spare cells for the chip team.
 - [Density fill](doc/fill.rst): the fill plan, each layer's target and share, and where no fill goes.
 - [Spare cells](doc/spares.rst): the plan of the spare cells and how a metal-only fix uses them and treats the fill.
-- [Release note](doc/release.rst): release 1.3, what changed from 1.2, its views and open items.
+- [Release notes](doc/release.rst): release 2.0 of the derivative and release 1.3 of `hogfish`, what changed, their sign-off, views and open items.
 - [Run records](runs/): one table of the runs and a short record of each decisive one.
