@@ -367,15 +367,19 @@ FILL_WIDEN_SHARE := 0.1
 FILL_PASSES := 3
 FILL_STA_RUN = openroad -no_splash -no_init -threads 1 -exit
 
-# With FILL_CLOCK_WIDE at 1, every clock net takes the wide keep-out from the
+# With FILL_CLOCK_WIDE at 1, every clock net takes the clock keep-out from the
 # first pass, whatever its slack, because the fill loads the short branches
 # behind small tree buffers as it loads data nets (a 22.6 fF branch of the
-# 1.x tree gained 9 fF). The setting joins the stage key only when it is on,
-# so that a fill made without it keeps its key.
+# 1.x tree gained 9 fF). FILL_WIDEN_PATH_NS and FILL_WIDEN_PATH_FF, when set,
+# give the path keep-out to every net of a path that lost that much where the
+# fill added that capacitance to it. These settings join the stage key only
+# when they are on, so that a fill made without them keeps its key.
 FILL_CLOCK_WIDE ?= 0
 export FILL_CLOCK_WIDE
+FILL_WIDEN_PATH_NS ?=
+FILL_WIDEN_PATH_FF ?=
 
-FILL_KEY := $(shell echo '$(LAYOUT_KEY) $(call hash,flow/fill.tcl flow/fill.py flow/fill_passes.sh scripts/fill_nets.tcl scripts/fill_nets.py scripts/open_abstract.py scripts/stream_gds.py scripts/wiring_dump.tcl scripts/wiring_compare.py $(FILL_RULES) $(SDC_FILES) $(MODE_SDC_FILES)) $(FILL_SLACK_NS) $(FILL_WIDEN_NS) $(FILL_WIDEN_SHARE) $(FILL_PASSES)$(if $(filter 1,$(FILL_CLOCK_WIDE)), clock-wide)' | sha256sum | cut -c1-16)
+FILL_KEY := $(shell echo '$(LAYOUT_KEY) $(call hash,flow/fill.tcl flow/fill.py flow/fill_passes.sh scripts/fill_nets.tcl scripts/fill_nets.py scripts/open_abstract.py scripts/stream_gds.py scripts/wiring_dump.tcl scripts/wiring_compare.py $(FILL_RULES) $(SDC_FILES) $(MODE_SDC_FILES)) $(FILL_SLACK_NS) $(FILL_WIDEN_NS) $(FILL_WIDEN_SHARE) $(FILL_PASSES)$(if $(filter 1,$(FILL_CLOCK_WIDE)), clock-wide)$(if $(FILL_WIDEN_PATH_NS), widen-path $(FILL_WIDEN_PATH_NS) $(FILL_WIDEN_PATH_FF))' | sha256sum | cut -c1-16)
 FILL_DONE := $(FILL)/done.$(FILL_KEY)
 
 .PHONY: fill
@@ -384,6 +388,7 @@ fill: $(FILL_DONE)
 $(FILL_DONE): | $(LAYOUT_DONE)
 	rm -rf $(FILL) && mkdir -p $(FILL)
 	FILL_SLACK_NS=$(FILL_SLACK_NS) FILL_WIDEN_NS=$(FILL_WIDEN_NS) FILL_WIDEN_SHARE=$(FILL_WIDEN_SHARE) FILL_PASSES=$(FILL_PASSES) STA_RUN="$(FILL_STA_RUN)" \
+	  FILL_WIDEN_PATH_NS=$(FILL_WIDEN_PATH_NS) FILL_WIDEN_PATH_FF=$(FILL_WIDEN_PATH_FF) \
 	  DEF_IN=$(LAYOUT)/final.def GDS_IN=$(LAYOUT)/final.gds TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	  FILL_RULES=$(FILL_RULES) bash flow/fill_passes.sh $(FILL)
 	RESULTS_DIR=$(FILL) DB_IN=$(LAYOUT)/final.odb FILL_SHAPES=$(FILL)/database_fill.txt \

@@ -64,9 +64,16 @@ LAYERS = [
 # net, and a weak clock buffer's net gained 40% with only the first distance
 # kept. Metal1 and Metal2 fill keeps the shorter distances of release 1.2 from
 # those nets, because Metal2's windows have the least density to spare.
+# A clock net keeps the wide distance on its own layer and only 1.0 um beyond
+# its footprint on the layers above and below, because the footprints of the
+# derivative's trunk took 31% of Metal3's central window. A net on a path that
+# lost much through many nets, each of which grew little, keeps the wide
+# distance on its own layer only.
 KEEP_CLASSES = {
     "near": {"upper": {0: 1.0}, "lower": {0: 1.0}},
     "wide": {"upper": {0: 4.0, 1: 2.0, 2: 0.5}, "lower": {0: 2.0, 1: 0.5}},
+    "clock": {"upper": {0: 4.0, 1: 1.0, 2: 0.5}, "lower": {0: 2.0, 1: 0.5}},
+    "path": {"upper": {0: 4.0}, "lower": {0: 2.0}},
 }
 KEEP_LOWER_LAYERS = {"Metal1", "Metal2"}
 
@@ -336,8 +343,8 @@ def fill_layer(job):
         "name": layer["name"], "gds": layer["gds"], "boxes": [(box.left, box.bottom, box.right, box.top) for box in boxes],
         "passes": passes, "pins": pins, "seconds": round(time.time() - started),
         "openings_hit": (fill & openings).area() / unit ** 2 if not openings.is_empty() else 0.0,
-        "before": density_figures(own_areas, None),
-        "after": density_figures(own_areas, density_areas(fill, die, unit)),
+        "before": density_figures(own_areas, None, unit),
+        "after": density_figures(own_areas, density_areas(fill, die, unit), unit),
     }
     return result
 
@@ -369,11 +376,13 @@ def density_areas(region, die, unit):
 
 
 # Densities of the layer's own shapes and its fill, which never overlap
-def density_figures(own, fill):
+def density_figures(own, fill, unit):
     ratio = {name: (own[name][0] + (fill[name][0] if fill else 0)) / own[name][1] for name in own}
-    windows = [value for name, value in ratio.items() if name.startswith("window_")]
+    windows = {name: value for name, value in ratio.items() if name.startswith("window_")}
+    lowest = min(windows, key=windows.get)
     bands = {name: value for name, value in ratio.items() if name[0] in "wens" and not name.startswith("window_")}
-    return {"global": ratio["die"], "window_min": min(windows), "window_max": max(windows), "bands": bands}
+    return {"global": ratio["die"], "window_min": windows[lowest], "window_max": max(windows.values()),
+            "window_min_at_um": [int(value) / unit for value in lowest.split("_")[1:]], "bands": bands}
 
 
 # Wires of the named nets, from the DEF's routing, as a region for each layer.
@@ -503,7 +512,8 @@ def plan(arguments):
             counts = "+".join(str(step["shapes"]) for step in result["passes"])
             say(f"{layer['name']}: {len(result['boxes'])} shapes (passes {counts}), "
                 f"density {100 * before['global']:.1f}% to {100 * after['global']:.1f}%, windows "
-                f"{100 * after['window_min']:.1f} to {100 * after['window_max']:.1f}%, {result['seconds']} s")
+                f"{100 * after['window_min']:.1f} to {100 * after['window_max']:.1f}% (lowest at "
+                f"{after['window_min_at_um'][0]:g}, {after['window_min_at_um'][1]:g} um), {result['seconds']} s")
     with open(arguments.report, "w") as output:
         json.dump(report, output, indent=1)
     say(f"wrote {arguments.database_fill} and {arguments.gds_fill}")

@@ -32,8 +32,10 @@ while [ "$pass" -le "$FILL_PASSES" ]; do
     # of nets that the last fill slowed
     clocks=()
     [ "${FILL_CLOCK_WIDE:-0}" = 1 ] && clocks=(--clock-nets "$work"/clock_nets_{func,shift,capture,mbist}.txt)
+    paths=()
+    [ -n "${FILL_WIDEN_PATH_NS:-}" ] && paths=(--widen-path-ns "$FILL_WIDEN_PATH_NS" --widen-path-ff "$FILL_WIDEN_PATH_FF")
     python3 scripts/fill_nets.py "$work"/nets_{func,shift,capture,mbist}.txt ${previous:+--previous $previous/fill_nets.txt} \
-        "${clocks[@]}" --widen-ns "$FILL_WIDEN_NS" --widen-share "$FILL_WIDEN_SHARE" -o "$work/fill_nets.txt" \
+        "${clocks[@]}" --widen-ns "$FILL_WIDEN_NS" --widen-share "$FILL_WIDEN_SHARE" "${paths[@]}" -o "$work/fill_nets.txt" \
         | tee "$work/fill_nets.log"
     if [ -n "$previous" ] && grep -q 'widened 0 more' "$work/fill_nets.log"; then
         say "pass $pass: no net lost $FILL_WIDEN_NS ns or more to the fill of pass $final, which stands"

@@ -49,6 +49,12 @@ FILL := $(DERIVATIVE)/fill
 FILL_EXTRACT := $(DERIVATIVE)/fill_extract
 FILL_TIMING := $(DERIVATIVE)/fill_timing
 FILL_CLOCK_WIDE := 1
+
+# Fill: every net of a path that lost 0.08 ns, where the fill added 1 fF to
+# it, keeps fill 4.0 um off on its own layer, since such a path loses through
+# many nets that each grow little (runs/hogfish64_fill.rst)
+FILL_WIDEN_PATH_NS := 0.08
+FILL_WIDEN_PATH_FF := 1.0
 POWER := $(DERIVATIVE)/power
 POWER_DESIGN := hogfish64/design.json
 POWER_SOURCES_DONE = $(SOURCES_DONE)
