@@ -8,6 +8,13 @@ synth = "build/hogfish64/phys/synth/synth.v"
 def = "build/hogfish64/fill/final.def"
 gds = "build/hogfish64/fill/final.gds"
 
+# The fill is added to the routed database, which it must leave as it is
+[frozen]
+start = "build/hogfish64/phys/final/final.def"
+keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
+reason = "release 2.1 adds density fill to the routed database of release 2.0 and changes nothing else"
+
 # Modes
 [[mode]]
 name = "func"
