@@ -202,24 +202,35 @@ Hogfish-SHP 64
 
 ``make BLOCK=hogfish64 fill`` fills the derivative's own routed layout
 (``build/hogfish64/phys/final``) into ``build/hogfish64/fill``, which its
-sign-off configuration reads, with the plan and passes above and every clock
-net on the wide keep-out. ``fill-extract`` and ``fill-timing`` write to
+sign-off configuration reads, with the plan and passes above and the
+keep-outs below. ``fill-extract`` and ``fill-timing`` write to
 ``build/hogfish64/fill_extract`` and ``build/hogfish64/fill_timing``, read the
 derivative's own mode constraints and compare with its sign-off report.
 ``make hogfish64-signoff`` builds the layout and the fill and then runs the
 sign-off with the fill timing and the derivative's other checks.
 
-The derivative's fill differs from that of ``hogfish`` in two settings of its
-own. Every clock net takes the wide keep-out (``FILL_CLOCK_WIDE``), and its
-layout is repaired to 0.8 ns of transition, so that fewer weak gates drive
-long wires that the fill can slow. On the layout of release 2.0 the fill keeps
-every window margin of the plan but Metal3's: its central window at (800, 400)
-um reaches 28.97%, 0.03 points under the margin and 3.97 points above the
-rule, because the clock nets' keep-out covers 31% of that window. With the
-fill counted as grounded, 25 setup endpoints lose more than 0.1 ns, up to
-0.165 ns on the ring commit's due-time writes, so ``make fill-timing`` stays
-pending there. A keep-out by the path's loss and a narrower clock keep-out
-were tried, and none met both the loss limit and the window margins
+The derivative's fill differs from that of ``hogfish`` in two settings of
+its own, and its layout is repaired to 0.8 ns of transition, so that fewer weak
+gates drive long wires that the fill can slow.
+
+* Every clock net keeps fill 4.0 um off on its own layer from the first pass
+  (``FILL_CLOCK_WIDE``), and only 1.0 um beyond its footprint on the layers
+  above and below. The wider footprint distance of the data nets covered 31%
+  of Metal3's central window with the trunk's keep-out and took that window
+  under the plan's margin.
+* Every net of a path that lost 0.08 ns or more to the last pass's fill, where
+  that fill added 1 fF or more to the net, keeps fill 4.0 um off on its own
+  layer (``FILL_WIDEN_PATH_NS`` and ``FILL_WIDEN_PATH_FF``). Such a path loses
+  through many nets that each grow by less than the 10% that widens a net.
+
+On the layout of release 2.0 the fill keeps every window margin of the plan.
+Metal3's lowest window, at (800, 400) um in the middle of the die, is 29.25%.
+With the fill counted as grounded, 25 setup endpoints lose more than 0.1 ns,
+up to 0.169 ns on the ring commit's due-time writes, so ``make fill-timing``
+stays pending there. The worst setup with the fill is +1.204 ns, and hold at
+the worse bound is +0.099 ns. What limits the loss is the fill above and below
+the slow paths' nets. Keeping it off their footprints took the loss to
+0.118 ns on the first layout but broke Metal3's window margin
 (*Hogfish-SHP 64: the fill's path loss and Metal3's central window*).
 
 Running the stage again

@@ -749,7 +749,7 @@ filled layout of that release, spare cells included.
 The pin map, supply taps, clock tables, port budgets, TAP instructions,
 identity, scan chains, spare cells and fill densities below are written by
 ``scripts/integration_tables.py`` from the hand-off views of the routed layout
-of commit c9aa9b2. Regenerate them after every rebuild.
+of commit unknown. Regenerate them after every rebuild.
 
 .. end generated hogfish64-source
 
@@ -1134,11 +1134,11 @@ edge band, in percent:
 Layer      Die   W 100  E 100  S 100  N 100  W 400  E 400  S 400  N 400
 =========  ====  =====  =====  =====  =====  =====  =====  =====  =====
 Activ      37.8  36.6   35.9   39.5   38.5   37.3   36.7   39.8   38.5
-Metal1     46.1  54.6   54.4   38.5   41.7   48.9   48.9   44.6   47.2
-Metal2     37.1  51.6   52.0   44.2   45.5   43.9   40.6   38.4   38.9
-Metal3     37.1  52.7   49.8   47.8   48.5   44.6   39.4   40.8   39.2
-Metal4     39.1  52.7   52.4   48.1   47.2   47.2   42.0   43.4   40.9
-Metal5     46.0  58.7   56.5   60.3   61.8   54.5   47.9   52.6   49.7
+Metal1     46.0  54.6   54.3   38.5   41.7   48.9   48.9   44.6   47.2
+Metal2     37.1  51.6   51.9   44.2   45.5   43.9   40.5   38.3   38.9
+Metal3     37.4  53.0   49.5   47.8   48.6   45.0   39.4   41.0   39.6
+Metal4     39.8  52.9   52.3   48.1   47.4   47.8   42.4   44.3   42.0
+Metal5     46.5  59.1   56.6   60.3   61.9   55.0   48.2   53.1   50.5
 TopMetal1  43.9  38.6   42.3   43.9   43.8   43.0   44.3   43.9   43.9
 TopMetal2  41.6  41.5   39.1   33.0   36.0   41.5   40.8   40.6   40.8
 =========  ====  =====  =====  =====  =====  =====  =====  =====  =====
@@ -1155,17 +1155,17 @@ Setup WNS in ns:
 =======  ======  =====  ==============  ========  ==============
 Mode     Corner  Views  Views on 0.1.3  Sign-off  Fill as ground
 =======  ======  =====  ==============  ========  ==============
-func     slow    1.003  1.199           1.292     1.200
-func     typ     2.870  2.914           2.929     2.914
+func     slow    1.006  1.202           1.292     1.204
+func     typ     2.870  2.913           2.929     2.914
 func     fast    3.244  3.283           3.293     3.283
-shift    slow    1.442  1.490           1.584     1.492
-shift    typ     4.112  4.148           4.203     4.149
-shift    fast    5.663  5.691           5.721     5.692
-capture  slow    1.003  1.199           1.325     1.200
-capture  typ     2.870  2.914           2.929     2.914
+shift    slow    1.443  1.493           1.584     1.494
+shift    typ     4.114  4.151           4.203     4.152
+shift    fast    5.665  5.692           5.721     5.693
+capture  slow    1.006  1.202           1.325     1.204
+capture  typ     2.870  2.913           2.929     2.914
 capture  fast    3.244  3.283           3.293     3.283
-mbist    slow    1.003  1.199           1.292     1.200
-mbist    typ     2.870  2.914           2.929     2.914
+mbist    slow    1.006  1.202           1.292     1.204
+mbist    typ     2.870  2.913           2.929     2.914
 mbist    fast    3.244  3.283           3.293     3.283
 =======  ======  =====  ==============  ========  ==============
 
@@ -1179,10 +1179,10 @@ func     typ     0.155  0.171           0.170     0.170
 func     fast    0.086  0.099           0.099     0.099
 shift    slow    0.269  0.306           0.306     0.306
 shift    typ     0.171  0.185           0.185     0.185
-shift    fast    0.088  0.105           0.106     0.105
+shift    fast    0.088  0.106           0.106     0.106
 capture  slow    0.317  0.322           0.322     0.322
 capture  typ     0.182  0.185           0.185     0.185
-capture  fast    0.088  0.105           0.106     0.105
+capture  fast    0.088  0.106           0.106     0.106
 mbist    slow    0.260  0.279           0.278     0.278
 mbist    typ     0.155  0.171           0.170     0.170
 mbist    fast    0.086  0.099           0.099     0.099

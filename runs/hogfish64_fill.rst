@@ -210,6 +210,48 @@ that layout again. Release 2.0 keeps the fill stage as it was, and lists
 Metal3's window as open with this record as its reason. The changes of the
 stage are not in the repository.
 
+Taken into release 2.1
+----------------------
+
+Release 2.1 takes run E's stage, with the clock nets' keep-out of run C and
+the path keep-out of 4.0 um on the net's own layer, into the fill stage and
+the derivative's block file. The stage was written again from this record,
+since the code of the runs above had not been kept. On a copy of the build of
+release 2.0 (routed DEF 847b41318e05, netlist e28f410679c1), with the
+release's sign-off report, ``make BLOCK=hogfish64 THREADS=4 fill-timing``
+rebuilt the fill in 20 minutes. Its net lists are those of run E's
+stage on the released layout byte for byte, and so are its fill shapes and
+filled DEF (89ae8258ff90). ``make fill`` printed::
+
+    Fill nets: 2914 nets (0 kept from the pass before), 1494 with the wide keep-out, widened 268 more; largest path loss 0.3884 ns through _25548_
+    Fill nets: 1226 clock nets with the clock keep-out
+    Fill nets: 129 nets with the path keep-out, on paths that lost 0.08 ns or more where the fill added 1.0 fF or more
+    Fill: pass 2: Metal3: 81654 shapes (passes 10702+7190+4017+25229+34516), density 22.2% to 37.4%, windows 29.3 to 41.0% (lowest at 800, 400 um), 34 s
+    Fill: pass 3: no net lost 0.04 ns or more to the fill of pass 2, which stands
+    Wiring: PASS (56756 signal nets, 2 special nets, 1035210 shapes identical)
+
+Every layer keeps the plan's margins. Lowest windows in percent, from the
+fill's ``fill.json``:
+
+========= ============= =============
+Layer     Release 2.0   Release 2.1
+========= ============= =============
+Metal2    30.14         29.98
+Metal3    28.97         29.25
+Metal4    29.90         30.08
+Metal5    33.95         34.67
+========= ============= =============
+
+``make fill-timing`` still fails its loss limit::
+
+    Fill timing: func slow: 257 setup endpoints under 1.5 ns, 25 lose more than 0.1 ns, the most 0.1689 ns from u_core.u_engine.u_ring_ops.commit_kind[0]$_DFF_P_/Q to u_core.u_engine.u_wheel.due[31][0]$_DFFE_PN0P_/D, 1.6502 ns without fill, 1.4813 ns with fill; launch +0.0771, capture -0.0494, data +0.1412
+
+The worst setup with the fill is +1.2037 ns in func, capture and mbist at the
+slow corner, and hold at the worse bound is +0.0990 ns at the fast corner. The
+sign-off's frozen check on the same build passed 15 of 15 items against the
+routed DEF, with no cell added, removed, resized or moved. Its
+``nets_rerouted`` figure reads 1, as it did for release 1.2.
+
 Not checked
 -----------
 
@@ -217,5 +259,5 @@ Not checked
   only run E's stage was tried.
 * The floating fill is still not extracted. Every loss above is the grounded
   bound.
-* The derivative's sign-off and its other checks were not run on the new
-  fill.
+* The derivative's sign-off and its other checks were run on this fill in
+  the build of release 2.1, not in the runs above.
