@@ -222,6 +222,11 @@ build = "make BLOCK=hogfish64 hogfish64-sources"
 fails = "bench:run/test=ring_hazards"
 
 [[fault]]
+patch = "tests/cases/faults64/emptied_exclusion_last.patch"
+build = "make BLOCK=hogfish64 hogfish64-sources"
+fails = "bench:run/test=ring_hazards"
+
+[[fault]]
 patch = "tests/cases/faults64/start_up_compare.patch"
 build = "make BLOCK=hogfish64 hogfish64-sources"
 command = "make BLOCK=hogfish64 start-up-rtl START_UP_MODES=four-state START_UP_JOBS=3 SIM_THREADS=1"
