@@ -76,7 +76,10 @@ end with ``BENCH PASS``.
        of an unlinked queue only rewrites the profile's group.
      - ``rate_change`` (move of an empty queue with stale links, move in the
        slot after an enqueue to an empty queue, move of a head queue). On
-       ``hogfish64``, faults ``linked_relink`` and ``linked_unlink``.
+       ``hogfish64`` it also sends a second enqueue 0 to 23 cycles behind the
+       one that links the queue, and both into a move of it. Faults
+       ``linked_relink`` and ``linked_unlink`` there. The link side of the
+       linked bit has no fault (Faults of the derivative).
    * - R6
      - After reset all active bits are 0, and the wheel branch has no clock.
        The first activation writes flops that get no edge and the queue is
@@ -187,7 +190,8 @@ design rules in *Hogfish-SHP Specification* and *Hogfish-SHP Engine Pipeline*.
      - A winner reads the head and active bit of its group after every ring
        operation ahead of it has committed, and the last tournament stage
        leaves out a group that the ring operation just ahead deactivated.
-     - ``ring_hazards``. Fault ``emptied_exclusion``.
+     - ``ring_hazards``. Fault ``emptied_exclusion``, and on ``hogfish64``
+       also ``emptied_exclusion_last``.
    * - 6
      - An asynchronous core reset during a P or D write can move a macro pin
        inside its setup or hold window and corrupt a profile or period that
@@ -236,7 +240,8 @@ The review found four faults. All were fixed before the RTL was written.
        from a decision that writes. The case that needed the drop is covered
        by T2.
      - ``ring_hazards`` (last-queue unlink then link on groups 13, 29 and
-       41, each at 12 to 18 phase offsets). Fault ``ring_view_forward``.
+       41, and 61 on ``hogfish64``, each at 12 to 18 phase offsets). Fault
+       ``ring_view_forward``.
    * - T2
      - Group g (ring {5}, lateness 10) beats group h (lateness 4). The ring
        operation just ahead empties g, the decision on g is lost and h is
@@ -244,9 +249,12 @@ The review found four faults. All were fixed before the RTL was written.
      - medium
      - The last tournament stage leaves out a group that the ring operation
        just ahead deactivated, and one of the other candidates is accepted.
-     - ``ring_hazards`` (last-queue unlink in the slot of a decision).
-       ``workload`` keeps 333.3 decisions per 1,000 cycles. Fault
-       ``emptied_exclusion``.
+     - ``ring_hazards`` (last-queue unlink in the slot of a decision). The
+       last stage takes group g as candidate g / 16, so groups 13, 29 and 41
+       reach candidates 0 to 2, and on ``hogfish64`` group 61 reaches
+       candidate 3. ``workload`` keeps 333.3 decisions per 1,000 cycles.
+       Faults ``emptied_exclusion`` and, on ``hogfish64``,
+       ``emptied_exclusion_last``.
    * - T3
      - Without the lock, a decision on the emptied group still writes the
        credit after the last unlink, so the engine clock stops one cycle later
@@ -428,8 +436,9 @@ the forwards where the link words are used rather than where they are
 compared, and the two faults of the linked bit change the generated copy in
 ``build/hogfish64/src``. A run named below is a run of the sign-off testbench,
 and the start-up runs are ``make BLOCK=hogfish64 start-up-rtl
-START_UP_MODES=four-state``. Every fault was seen to fail its run by hand and
-in the sign-off's faults check (*Hogfish-SHP 64: review faults*).
+START_UP_MODES=four-state``. Every fault was seen to fail its run by hand,
+and all but ``emptied_exclusion_last`` also in the sign-off's faults check
+(*Hogfish-SHP 64: review faults*).
 
 .. list-table::
    :header-rows: 1
@@ -523,6 +532,11 @@ in the sign-off's faults check (*Hogfish-SHP 64: review faults*).
      - The last tournament stage no longer leaves out a group that the ring
        operation just ahead emptied.
      - ``ring_hazards``
+   * - ``emptied_exclusion_last``
+     - Case 5, T2
+     - The last stage leaves out an emptied group only at candidates 0 to 2,
+       so groups 48 to 63 lose the exclusion.
+     - ``ring_hazards``
    * - ``start_up_compare``
      - S1
      - The first half of a move compares the old group with the new one at
@@ -566,6 +580,16 @@ sees their undoing or because nothing was changed to undo.
        patterns that run reads back 4 of the 512 profiles and 8 of the 64
        periods, so it would rarely see a macro write left in a pin register
        by the last pattern.
+   * - R5 (link)
+     - A link of a queue that is already linked cannot be asked for at the
+       pins. The link manager asks for a link only when an enqueue finds a
+       backlog of 0, with the backlog of the notification just ahead
+       forwarded, and links and unlinks execute in the order of the backlog
+       changes that asked for them. With the refusal taken out of the
+       commit, all 17 items of the sign-off testbench pass. In the probe runs
+       no link reached its commit on a linked queue, while the race phase of
+       ``rate_change`` sent 36 enqueues behind a link of their queue and 6
+       into a move of it.
    * - R9
      - With 40 um halos on every side the south row needs 2,031 um in a core
        1,860 um wide. The floorplan step itself stops when it places the last
