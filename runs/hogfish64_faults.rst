@@ -198,17 +198,98 @@ The share 0.65 figures are those of this branch's own build of the layout.
 The routed layout met setup and hold (+0.101 ns) in the router's timing. The
 sign-off timing was not run on it, because that needs the fill as well.
 
+Fourth candidate and the linked bit
+-----------------------------------
+
+The emptied-ring case of ``ring_hazards`` unlinked the last queue of groups
+13, 29 and 41. The last tournament stage takes group g as candidate g / 16,
+so the case never reached candidate 3 (groups 48 to 63). A probe bound into
+the wheel now counts the decisions that the exclusion changed, those where
+the candidate's group was just emptied, no recent service blocked it, and it
+would have won without the exclusion. On the testbench of release 2.0 the
+probe runs counted these per candidate:
+
+================  ===  ===  ===  ===
+Run               0    1    2    3
+================  ===  ===  ===  ===
+``ring_hazards``  71   18   18   0
+``one_group``     99   75   78   81
+``rate_change``   0    0    0    53
+``random``        3    18   11   16
+================  ===  ===  ===  ===
+
+Candidate 3 was therefore reached, but not by the run aimed at the
+exclusion, which is why only ``one_group`` failed without its term. Group 61
+with queues 37 and 38 is now a fourth case, at the same 12 offsets. The
+probe runs fail where a candidate in use counts no changed decision, and
+``ring_hazards`` now counts 18 at each of the four. The fault
+``emptied_exclusion_last`` removes the exclusion at candidate 3 alone.
+
+The link manager asks for a link only when an enqueue finds a backlog of 0,
+and it forwards the backlog of the notification just ahead, so a second
+enqueue behind a pending link asks for nothing. ``rate_change`` now sends a
+second enqueue of queue 214 0 to 23 cycles behind the one that links it, and
+both enqueues 0 to 92 cycles into a move of the queue between groups 62 and
+63, and checks one ID a packet in the group of the last move. A probe bound
+into the ring operation unit counts the enqueues that reach the backlog
+update while a link or a move of their queue is still queued or in flight,
+and the links that commit on a linked queue. The new phase counted 36 and 6
+such enqueues. On the testbench of release 2.0 the probe runs had already
+counted 213, 200 and 144 enqueues behind a link in ``rate_change``,
+``ring_hazards`` and ``latency``, and 54 behind a move in ``rate_change``.
+No link committed on a linked queue in any run, with or without the
+refusal. With the backlog forward of the link manager taken out instead,
+the probe counted 33 links refused as linked in the new phase, so the
+counter does see the event.
+
+=====================================  ===========================  ===========================
+Undoing (sign-off testbench)           Before                       After
+=====================================  ===========================  ===========================
+Exclusion at candidate 3 alone         ``one_group`` fails,         ``ring_hazards`` and
+(``emptied_exclusion_last``)           ``ring_hazards`` passes      ``one_group`` fail, 15 of 17
+``emptied_exclusion``                  ``ring_hazards`` fails, 14   ``ring_hazards`` and
+                                       of 17                        ``random`` fail, 14 of 17
+Link refusal (``~work_linked`` left    17 of 17                     17 of 17
+out of ``work_link``)
+=====================================  ===========================  ===========================
+
+With ``emptied_exclusion_last`` the first error of ``ring_hazards`` was::
+
+    ERROR 488569.5 ns, cycle 58624: queue 38 backlogged (64 bytes) with no ID for 1542 cycles
+
+The new checks were each seen to fail on a bad input. The count check of
+the exclusion failed with the fourth case left out of the run (``no decision
+at candidate 3 of the last stage met the exclusion of an emptied group``),
+and the count check of the races with the enqueues sent 200 cycles behind
+the link and 400 cycles into the move (``enqueues met 24 links and 0 moves
+of their queue``). The ID checks were run on a copy of ``rate_change`` cut
+down to the new phase. They failed with the backlog forward taken out
+(``queue 214 got 1 IDs for two packets, second enqueue 0 cycles behind the
+first``) and with ``linked_unlink`` (``queue 214 got 0 IDs for two packets in
+group 63, enqueues 60 cycles into its move``).
+
+The sign-off testbench passed 17 of 17 items in 84 s (``signoff run
+signoff/hogfish64.toml --only bench``), against 85 s before, and the probe
+runs passed 12 of 12 (``make BLOCK=hogfish64 bench-probes``, 24 s).
+``emptied_exclusion_last`` was seen to fail by hand, with the derivative's
+sources made again and the sign-off testbench run on them. The sign-off's
+faults check was not run, because it chooses its own parallel copies, about
+five cores here, above the four that these runs may use.
+
 Weaknesses
 ----------
 
-- The emptied-ring case of ``ring_hazards`` reaches candidates 0, 1 and 2 of
-  the last tournament stage through groups 13, 29 and 41. At 64 groups there
-  is a fourth candidate (groups 48 to 63). With its exclusion term alone
-  removed, only ``one_group`` failed (queue 60 never served), so the run
-  aimed at the exclusion does not cover it.
-- A link of a queue that is already linked is refused by the linked bit.
-  With that refusal taken out the bench still passed 17 of 17 items, so only
-  the move and unlink side of the linked bit has a fault.
+- Closed. The emptied-ring case of ``ring_hazards`` reached candidates 0, 1
+  and 2 of the last tournament stage through groups 13, 29 and 41, and with
+  the exclusion of candidate 3 alone removed only ``one_group`` failed.
+  Group 61 now reaches candidate 3, and ``emptied_exclusion_last`` fails
+  ``ring_hazards`` (Fourth candidate and the linked bit).
+- Answered, with no fault. A link of a queue that is already linked is
+  refused by the linked bit, and with that refusal taken out the bench still
+  passes 17 of 17 items. No sequence at the pins asks for such a link, and
+  the probes counted none in any run, although enqueues behind a pending
+  link of their queue and inside its move occur in ``rate_change``. Only the
+  move and unlink side of the linked bit has a fault.
 - The check of R7 that profiles and periods survive random scan patterns
   reads back 4 of 512 profiles and 8 of 64 periods, so it would rarely see a
   macro write left by the last pattern. Its netlist run passed with the
