@@ -33,3 +33,7 @@ ACTIVITY_RUN ?= bash tools/activity.sh
 
 # Testbench runs with the probes bound into the RTL and the macro models
 PROBE_RUN = bash tools/probes.sh
+
+# Testbench of the sign-off's runs with the pin dump bound in
+PIN_BENCH = bash tools/pin_bench.sh
+export PIN_BENCH
