@@ -713,6 +713,42 @@ test-bench-probes:
 	  { echo "bench-probes failed tests/cases/bench_no_probes.f for another reason"; exit 1; }
 	@echo "bench-probes rejected tests/cases/bench_no_probes.f as expected"
 
+# Survivor 6 of the derivative's draw, set aside by hand: the design against the
+# mutant at every macro pin and output over the sign-off's runs, where the
+# sign-off's own idle-pin analysis does not finish (runs/hogfish64_survivor6.rst)
+.PHONY: check-survivor6 test-survivor6-check
+PINS := build/hogfish64/pins
+PIN_PORTS := 18
+
+check-survivor6: hogfish64-sources
+	@test "$(BLOCK)" = hogfish64 || { echo "check-survivor6 needs BLOCK=hogfish64"; exit 2; }
+	bash scripts/check_pins.sh $(PINS)/survivor6 $(BENCH_SOURCES) $(BENCH_DESIGN) tests/cases/survivor6.patch $(PIN_PORTS)
+
+# The check must fail on mutants 29 (a BIST address pin of an enabled port) and
+# 13 (the TAP's done status), and refuse dumps that it cannot read
+test-survivor6-check: hogfish64-sources
+	@test "$(BLOCK)" = hogfish64 || { echo "test-survivor6-check needs BLOCK=hogfish64"; exit 2; }
+	@failed=0; \
+	for case in good:good:0 good:idle_bist_data:0 good:enabled_address:1 good:output_queue:1 \
+	    good:unparsed:2 no_cycles:no_cycles:2 good:unfinished:2 good:missing:2; do \
+	  design=$${case%%:*}; rest=$${case#*:}; mutant=$${rest%%:*}; expected=$${rest#*:}; \
+	  python3 scripts/compare_pins.py tests/cases/pins/$$design.dump tests/cases/pins/$$mutant.dump \
+	    --run $$mutant --ports 1 > $(PINS)_$$mutant.log 2>&1; status=$$?; \
+	  if [ $$status -eq $$expected ]; then echo "Pin cases: $$mutant exit $$status as expected"; \
+	  else echo "Pin cases: $$mutant exit $$status, $$expected expected"; cat $(PINS)_$$mutant.log; failed=1; fi; \
+	done; \
+	for mutant in 29:tap_mbist:BIST_ADDR 13:tap_mbist:tdo; do \
+	  number=$${mutant%%:*}; rest=$${mutant#*:}; run=$${rest%%:*}; pin=$${rest#*:}; \
+	  { bash scripts/check_pins.sh $(PINS)/survivor$$number $(BENCH_SOURCES) $(BENCH_DESIGN) \
+	    tests/cases/survivor$$number.patch $(PIN_PORTS); echo $$? > $(PINS)_survivor$$number.status; } \
+	    | tee $(PINS)_survivor$$number.log; status=$$(cat $(PINS)_survivor$$number.status); \
+	  if [ $$status -eq 1 ] && grep -q "^Pins +test=$$run: FAIL" $(PINS)_survivor$$number.log \
+	      && grep -q "^  difference.* $$pin: " $(PINS)_survivor$$number.log; then \
+	    echo "Pin check: mutant $$number caught at $$pin in $$run as expected"; \
+	  else echo "Pin check: mutant $$number not caught at $$pin in $$run (exit $$status)"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
+
 # The whole sign-off from a clean checkout, with the project's own checks; every
 # step runs even when an earlier one fails, and the last line counts them
 SIGNOFF_ARGS ?=
