@@ -73,19 +73,23 @@ Survivor 6
 The element register is read only in the March phase, and in the bus
 register's data bit. Every run passes through idle with the run flag set,
 and that step loads element 0 before the first March operation, while the
-idle cycle drives no read or write to the collars. The first enabled BIST
-cycle of a run after a core reset therefore carries the data bit that the
-stale element decodes on the data pins while no access is selected. A scratch copy of the probe run of
-``tap_mbist`` that watched port A of the two 256 x 16 macros showed exactly
-that: ``A_BIST_DIN`` read 0xffff against the design's 0x0000 at
-1,361,664.760 ns, in the first cycle of the run after the core reset, with
-``A_BIST_MEN`` low, and no other difference in the whole run. The
-specification fixes no data pin of an unselected port, so no test from the
-pins or at the macro pins can hold it. The equivalence checker found the same
-kind of difference, on P's ``A_BIST_DIN[63]`` (*Log excerpts*, Equivalence
-of two survivors of the derivative's mutant draw), so no proof can stand in
-for this survivor. A TAP reset leaves the element stale in the design itself,
-and the run after it passes.
+idle cycle drives no read or write to the collars. After a core reset in the
+middle of a run, the stale element therefore inverts only the data bit that
+the collars put on the BIST data pins and into their expected-data register.
+A simulation of both copies over the twelve sign-off runs, with every macro
+pin and output dumped each cycle, found ``BIST_DIN`` of all 18 ports
+different in ``tap_mbist`` alone, from the release of the core reset to the
+first cycle of the next run, always while the BIST pins were unselected or
+their enable low. The collars never compared the stale expected data, and no
+status, TAP register or output differed. The specification fixes no data pin
+of an unselected or disabled port, so no test from the pins or at the macro
+pins can hold it. The equivalence checker found the same kind of difference,
+on P's ``A_BIST_DIN[63]`` (*Log excerpts*, Equivalence of two survivors of
+the derivative's mutant draw), so no proof can stand in for this survivor.
+The sign-off's idle-pin rule names this case but its analysis stopped at its
+CPU limit, so ``make BLOCK=hogfish64 check-survivor6`` stands in for it and
+passes (*Hogfish-SHP 64: survivor 6 and its own check*). A TAP reset leaves
+the element stale in the design itself, and the run after it passes.
 
 Survivor 19
 -----------
