@@ -892,7 +892,7 @@ test-power-checks: $(POWER_RESULTS)/activity.json
 # copy is, then by the derivative's own patches, with its top beside them.
 # Every stage from synthesis on runs with BLOCK=hogfish64.
 .PHONY: hogfish64-sources hogfish64-signoff
-HOGFISH64_STEPS := signoff-run fill-timing signoff-dft start-up-netlist power-ratio current-density check-layout-floorplan check-spares check-views
+HOGFISH64_STEPS := signoff-run fill-timing signoff-dft start-up-netlist power-ratio current-density check-layout-floorplan check-spares check-views check-survivor6
 
 ifeq ($(BLOCK),hogfish64)
 hogfish64-sources: $(SOURCES_DONE)
