@@ -470,7 +470,7 @@ ECO 1.1: testbench for unknown and random start states
    logic [31:0] last_read;
    engine_model model;
  
-@@ -165,6 +166,18 @@
+@@ -165,6 +166,19 @@
    bit late_sweep_reported;
    logic rst_previous;
  
@@ -481,6 +481,7 @@ ECO 1.1: testbench for unknown and random start states
 +  longint scan_checks_from;
 +  longint scan_window_start;
 +  longint scan_unknown_cycles;
++  bit scan_shifting;
 +
 +  function automatic bit scan_unchecked();
 +    return scan_asked_at >= 0.0 && tap.update_ir_time > scan_asked_at && cycle < scan_checks_from;
@@ -489,7 +490,7 @@ ECO 1.1: testbench for unknown and random start states
    // Traffic on the two clk interfaces
    typedef struct {
      bit is_dequeue;
-@@ -672,13 +685,20 @@
+@@ -672,13 +686,20 @@
        rst_previous = rst_n;
        grace = hold_active && cycle < hold_grace_until;
  
@@ -513,7 +514,7 @@ ECO 1.1: testbench for unknown and random start states
            fail("scan_out unknown");
          end
        end
-@@ -990,6 +1010,10 @@
+@@ -990,6 +1011,10 @@
      wait_running(700);
      check_ready_high = 1;
  
@@ -524,7 +525,7 @@ ECO 1.1: testbench for unknown and random start states
      // Macro pins hold their start state until the first core reset
      hogfish_probe::clashes = 0;
    endtask
-@@ -1002,7 +1026,16 @@
+@@ -1002,7 +1027,16 @@
  
    task automatic read_register(input logic [15:0] address, output logic [31:0] data);
      string problem;
@@ -542,7 +543,7 @@ ECO 1.1: testbench for unknown and random start states
      problem = model.check_read(address, data, cycle, settled());
      if (problem != "") begin
        fail(problem);
-@@ -1022,6 +1055,60 @@
+@@ -1022,6 +1056,60 @@
      end
    endtask
  
@@ -603,7 +604,7 @@ ECO 1.1: testbench for unknown and random start states
    task automatic set_period(input int group, input int period);
      write_register(period_address(group), 32'(period));
    endtask
-@@ -1124,6 +1211,7 @@
+@@ -1124,6 +1212,7 @@
      // decision grants.
      configure_queues(0, QUEUES, 1, longint'(ONE_BYTE_PER_CYCLE), 4096, 0, GROUPS);
      confirm_writes();
@@ -611,7 +612,7 @@ ECO 1.1: testbench for unknown and random start states
      check_status();
  
      // Fill every queue, then let the rounds settle
-@@ -1201,6 +1289,7 @@
+@@ -1201,6 +1290,7 @@
        set_period(g, 100 + g);
      end
      configure_queues(0, 8, 1, longint'(ONE_BYTE_PER_CYCLE), 2048, 0, 4);
@@ -619,7 +620,7 @@ ECO 1.1: testbench for unknown and random start states
      ready_mode = 0;
      answer_min = 1;
      answer_max = 4;
-@@ -1264,6 +1353,7 @@
+@@ -1264,6 +1354,7 @@
        write_register(shape_address(random_queues[i]), {10'b0, 6'(group), 16'(burst)});
      end
      confirm_writes();
@@ -627,7 +628,7 @@ ECO 1.1: testbench for unknown and random start states
      ready_mode = 1;
      ready_percent = 70;
      notify_percent = 60;
-@@ -1338,6 +1428,138 @@
+@@ -1338,6 +1429,138 @@
      model.write_register(shape_address(queue_id), {10'b0, 6'(group), 16'(model.burst[queue_id])}, cycle + 32);
    endtask
  
@@ -766,7 +767,7 @@ ECO 1.1: testbench for unknown and random start states
    task automatic run_rate_change();
      int heavy;
      int directed;
-@@ -1364,6 +1586,7 @@
+@@ -1364,6 +1587,7 @@
      configure_queues(203, 1, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, directed + 1, 1);
      configure_queues(205, 2, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, directed + 3, 2);
      confirm_writes();
@@ -774,7 +775,7 @@ ECO 1.1: testbench for unknown and random start states
      ready_mode = 0;
      answer_min = 0;
      answer_max = 3;
-@@ -1424,6 +1647,8 @@
+@@ -1424,6 +1648,8 @@
      check_queues(205, 2, 1);
      ready_mode = 0;
  
@@ -783,7 +784,7 @@ ECO 1.1: testbench for unknown and random start states
      // Full load on the heavy groups, then moves measured against it
      note($sformatf("full load of 128 queues on %0d groups", heavy));
      chunk_mode = 1;
-@@ -1680,6 +1905,7 @@
+@@ -1680,6 +1906,7 @@
      configure_queues(8, 1, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 8, 1);
      configure_queues(9, 1, 1, longint'(ONE_BYTE_PER_CYCLE), 65535, 9, 1);
      confirm_writes();
@@ -791,7 +792,7 @@ ECO 1.1: testbench for unknown and random start states
      ready_mode = 0;
      answer_min = 0;
      answer_max = 0;
-@@ -1814,6 +2040,7 @@
+@@ -1814,6 +2041,7 @@
      end
      configure_queues(100, GROUPS, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 0, GROUPS);
      confirm_writes();
@@ -799,7 +800,7 @@ ECO 1.1: testbench for unknown and random start states
      for (int g = 0; g < GROUPS; g++) begin
        activate_alone(100 + g, longint'(spread_period(g)), 6, worst, checked);
      end
-@@ -1853,6 +2080,7 @@
+@@ -1853,6 +2081,7 @@
      end
      configure_queues(0, 280, 1, longint'(2 * ONE_BYTE_PER_CYCLE), 8000, 0, GROUPS);
      confirm_writes();
@@ -807,7 +808,45 @@ ECO 1.1: testbench for unknown and random start states
      answer_min = 0;
      answer_max = 4;
  
-@@ -1974,6 +2202,7 @@
+@@ -1961,6 +2190,37 @@
+     end
+   endtask
+ 
++  // Give every profile and period above the given ones a value of its own
++  task automatic fill_tables(input int first_queue, input int first_group);
++    for (int q = first_queue; q < QUEUES; q++) begin
++      write_register(rate_address(q), 32'($urandom_range(24'hFF_FFFF)));
++      write_register(shape_address(q), {10'b0, 6'($urandom_range(GROUPS - 1)), 16'($urandom())});
++    end
++    for (int g = first_group; g < GROUPS; g++) begin
++      set_period(g, int'($urandom_range(16383, 6)));
++    end
++    confirm_writes();
++    note($sformatf("profiles %0d to %0d and periods %0d to %0d written", first_queue, QUEUES - 1, first_group,
++                   GROUPS - 1));
++  endtask
++
++  // Read back every profile and every period
++  task automatic check_tables(input string after);
++    int errors_before;
++    longint start;
++    errors_before = errors;
++    start = cycle;
++    for (int q = 0; q < QUEUES; q++) begin
++      read_check(rate_address(q));
++      read_check(shape_address(q));
++    end
++    for (int g = 0; g < GROUPS; g++) begin
++      read_check(period_address(g));
++    end
++    note($sformatf("%0d profiles and %0d periods read back after %s in %0d cycles, %0d errors", QUEUES, GROUPS,
++                   after, cycle - start, errors - errors_before));
++  endtask
++
+   task automatic run_resets();
+     logic [63:0] captured;
+     logic [31:0] data;
+@@ -1974,6 +2234,7 @@
      end
      configure_queues(0, 32, 1, longint'(2 * ONE_BYTE_PER_CYCLE), 6000, 0, 8);
      confirm_writes();
@@ -815,7 +854,7 @@ ECO 1.1: testbench for unknown and random start states
      ready_mode = 1;
      ready_percent = 80;
      answer_min = 0;
-@@ -2058,6 +2287,119 @@
+@@ -2058,6 +2319,119 @@
      check_status();
      write_register(REG_STATUS, 32'h6);
      check_status();
@@ -935,7 +974,7 @@ ECO 1.1: testbench for unknown and random start states
    endtask
  
    // Exercise ring frames and registers
-@@ -2134,7 +2476,12 @@
+@@ -2134,7 +2508,12 @@
        write_register(REG_STATUS, 32'h0000_0004);
        read_check(REG_STATUS);
      end
@@ -949,7 +988,7 @@ ECO 1.1: testbench for unknown and random start states
      wait_settled(3000);
      read_check(REG_STATUS);
      write_register(REG_STATUS, 32'h0000_0002);
-@@ -2142,6 +2489,7 @@
+@@ -2142,6 +2521,7 @@
  
      note("backlog and credit registers");
      configure_queues(20, 4, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 0, 1);
@@ -957,7 +996,7 @@ ECO 1.1: testbench for unknown and random start states
      ready_mode = 2;
      enqueue(20, 1000);
      enqueue(20, 0);
-@@ -2162,6 +2510,7 @@
+@@ -2162,6 +2542,7 @@
      // 31 follows the grant outstanding rules and not the sign.
      note("credit debits, saturation and grant outstanding");
      configure_queues(60, 3, 1, 0, 0, 0, 1);
@@ -965,7 +1004,7 @@ ECO 1.1: testbench for unknown and random start states
      flush(60, 1000);
      wait_settled(3000);
      expect_credit(60, 1'b1, -1000);
-@@ -2287,6 +2636,104 @@
+@@ -2287,6 +2668,104 @@
      read_check(rate_address(11));
      read_check(shape_address(11));
      note($sformatf("%0d frames served, %0d busy", ring.frames, ring.busy_frames));
@@ -1070,7 +1109,7 @@ ECO 1.1: testbench for unknown and random start states
    endtask
  
    // Fetch again and compare with the last read. The fetch is busy while
-@@ -2357,6 +2804,7 @@
+@@ -2357,6 +2836,7 @@
      end
      configure_queues(0, 4, 1, longint'(ONE_BYTE_PER_CYCLE), 4000, 0, 2);
      confirm_writes();
@@ -1078,7 +1117,7 @@ ECO 1.1: testbench for unknown and random start states
      check_status();
      ids_before = ids;
      for (int q = 0; q < 4; q++) begin
-@@ -2513,6 +2961,7 @@
+@@ -2513,6 +2993,7 @@
      end
      configure_queues(0, 4, 1, longint'(ONE_BYTE_PER_CYCLE), 4000, 0, 2);
      confirm_writes();
@@ -1086,7 +1125,21 @@ ECO 1.1: testbench for unknown and random start states
      ready_mode = 0;
  
      note("IDCODE after reset, instruction capture, BYPASS");
-@@ -2598,11 +3047,18 @@
+@@ -2588,7 +3069,12 @@
+       fail($sformatf("MBIST status %h before any run", status));
+     end
+ 
+-    // Scan mode, entered with both resets low
++    // Scan mode, entered with both resets low. Every profile and period
++    // holds a written value, so a macro write left in the pin registers by
++    // the last pattern shows in the read-back after the sweep. The writes
++    // and the read-back take about 160,000 cycles.
++    watchdog_cycles += 200000;
++    fill_tables(4, 2);
+     note("R7: scan mode entered and left through the TAP");
+     enqueue(0, 500);
+     wait_drained(2000);
+@@ -2598,11 +3084,18 @@
      model.reset_core(cycle);
      ring.ring_reset_hold(1);
      wait_cycles(10);
@@ -1105,9 +1158,33 @@ ECO 1.1: testbench for unknown and random start states
      // Shift random patterns; no output is defined until scan mode ends
      hold_active = 1;
      hold_grace_until = FAR_FUTURE;
-@@ -2620,7 +3076,10 @@
-     // Leave scan mode: core and ring node stay held
-     tap.shift_ir(IR_BYPASS, captured_ir);
+@@ -2617,10 +3110,32 @@
+     scan_en = 0;
+     wait_cycles(20);
+ 
+-    // Leave scan mode: core and ring node stay held
+-    tap.shift_ir(IR_BYPASS, captured_ir);
++    // Shift again and leave scan mode inside the shift, so that the macro
++    // pin registers hold pattern bits when test_mode falls and take new ones
++    // at each edge until scan_en falls. The 1,000 shifts refill every chain,
++    // whose longest holds 832 elements in hogfish64 and 739 in hogfish.
++    scan_shifting = 1;
++    scan_en = 1;
++    fork
++      while (scan_shifting) begin
++        @(negedge clk);
++        scan_in = 8'($urandom());
++      end
++      begin
++        wait_cycles(1000);
++
++        // Leave scan mode: core and ring node stay held
++        tap.shift_ir(IR_BYPASS, captured_ir);
++        wait_cycles(8);
++        scan_shifting = 0;
++      end
++    join
++    scan_en = 0;
      hold_grace_until = cycle + 24;
 +    scan_checks_from = hold_grace_until;
      wait_cycles(24);
@@ -1116,7 +1193,16 @@ ECO 1.1: testbench for unknown and random start states
      ring.scan_active = 0;
      node_held = 1;
      wait_cycles(1000);
-@@ -2687,6 +3146,7 @@
+@@ -2631,7 +3146,7 @@
+     ring.ring_reset(0);
+     node_held = 0;
+     wait_running(700);
+-    check_profiles(0, 4);
++    check_tables("scan mode");
+     enqueue(1, 300);
+     wait_drained(3000);
+     check_queues(0, 4, 1);
+@@ -2687,6 +3202,7 @@
      end
      configure_queues(0, 4, 1, longint'(ONE_BYTE_PER_CYCLE), 4000, 0, 2);
      confirm_writes();
@@ -1124,7 +1210,7 @@ ECO 1.1: testbench for unknown and random start states
      for (int q = 0; q < 4; q++) begin
        enqueue(q, 100 + q);
      end
-@@ -2722,6 +3182,7 @@
+@@ -2722,6 +3238,7 @@
      configure_queues(16, 4, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 10, 1);
      configure_queues(20, 1, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 11, 1);
      confirm_writes();
@@ -1132,7 +1218,7 @@ ECO 1.1: testbench for unknown and random start states
      ready_mode = 0;
  
      // R2: one queue per group at half a byte a cycle, kept backlogged, with
-@@ -2895,6 +3356,7 @@
+@@ -2895,6 +3412,7 @@
      configure_queues(33, 2, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 29, 1);
      configure_queues(35, 2, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 41, 1);
      confirm_writes();
@@ -1140,7 +1226,7 @@ ECO 1.1: testbench for unknown and random start states
      answer_min = 0;
      answer_max = 0;
      model.start_liveness(cycle, 1500);
-@@ -2983,6 +3445,7 @@
+@@ -2983,6 +3501,7 @@
      configure_queues(5, 1, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 5, 1);
      configure_queues(6, 1, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 6, 1);
      confirm_writes();
@@ -1148,7 +1234,7 @@ ECO 1.1: testbench for unknown and random start states
      ready_mode = 0;
      answer_min = 0;
      answer_max = 0;
-@@ -3043,6 +3506,7 @@
+@@ -3043,6 +3562,7 @@
      end
      configure_queues(0, 128, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 0, GROUPS);
      confirm_writes();
@@ -1156,7 +1242,7 @@ ECO 1.1: testbench for unknown and random start states
      ready_mode = 0;
      answer_min = 0;
      answer_max = 0;
-@@ -3074,6 +3538,7 @@
+@@ -3074,6 +3594,7 @@
      note("case 2: 128 queues in one group at line rate");
      configure_queues(0, 128, 1, longint'(8 * ONE_BYTE_PER_CYCLE), 16000, 0, 1);
      confirm_writes();
@@ -1164,7 +1250,7 @@ ECO 1.1: testbench for unknown and random start states
      wait_cycles(500);
      start = cycle;
      operations = model.links + model.unlinks;
-@@ -3186,6 +3651,11 @@
+@@ -3186,6 +3707,11 @@
        episode_open[g] = 0;
        anchor_taken[g] = 0;
      end
@@ -1176,7 +1262,7 @@ ECO 1.1: testbench for unknown and random start states
      timed_decisions = 0;
      worst_due_latency = -1;
      wheel_gate_cycles = 0;
-@@ -3204,6 +3674,10 @@
+@@ -3204,6 +3730,10 @@
      clk_half = period_ns * 0.5 * 1ns;
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("max_errors=%d", max_errors));
@@ -1187,7 +1273,7 @@ ECO 1.1: testbench for unknown and random start states
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
      end
-@@ -3229,6 +3703,9 @@
+@@ -3229,6 +3759,9 @@
      endcase
      check_probes();
      errors += ring.errors + tap.errors;
