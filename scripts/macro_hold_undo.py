@@ -105,7 +105,11 @@ def main():
 
     if untied == 0:
         raise SystemExit("Macro hold: FAIL (no gate of the macro hold reads the scan hold)")
-    open(arguments.output, "w").write(text)
+
+    # Write beside the output and rename, so that a netlist shared by a link keeps its contents
+    partial = arguments.output + ".partial"
+    open(partial, "w").write(text)
+    os.replace(partial, arguments.output)
     log(f"wrote {arguments.output} with {untied} pins tied off")
     return 0
 

@@ -204,3 +204,13 @@ says = "Start-up: FAIL"
 [[fault]]
 patch = "tests/cases/faults/second_half_block.patch"
 fails = "bench:run/test=rate_change"
+
+# The RTL has no scan chains, so no RTL run sees the macro hold undone. Its
+# fault also takes the hold out of a copy of the routed netlist, as the patched
+# RTL would build it, and runs tap_mbist there
+[[fault]]
+patch = "tests/cases/faults/macro_hold.patch"
+build = "python3 scripts/macro_hold_undo.py build/eco/final/final.v -o build/eco/final/final.v"
+needs = ["build/eco/final/final.v"]
+command = "make tap-mbist-netlist SIM_THREADS=1"
+says = "read back after scan mode in"

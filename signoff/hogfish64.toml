@@ -247,3 +247,13 @@ fails = "bench:run/test=ring_config"
 patch = "tests/cases/faults64/identity_idcode.patch"
 build = "make BLOCK=hogfish64 hogfish64-sources"
 fails = "bench:run/test=ring_config"
+
+# The RTL has no scan chains, so no RTL run sees the macro hold undone. Its
+# fault also takes the hold out of a copy of the routed netlist, as the patched
+# RTL would build it, and runs tap_mbist there
+[[fault]]
+patch = "tests/cases/faults64/macro_hold.patch"
+build = "make BLOCK=hogfish64 hogfish64-sources && python3 scripts/macro_hold_undo.py build/hogfish64/phys/final/final.v --prefix u_core. -o build/hogfish64/phys/final/final.v"
+needs = ["build/hogfish64/phys/final/final.v"]
+command = "make BLOCK=hogfish64 tap-mbist-netlist SIM_THREADS=1"
+says = "read back after scan mode in"
