@@ -98,9 +98,12 @@ end with ``BENCH PASS``.
        left in the macro pin registers by the last pattern is never taken.
      - Scan shift simulation with all-zero patterns, and ``tap_mbist`` (no
        transfer before the sweep ends after scan mode and after MBIST;
-       profiles and periods read back after random scan patterns, which the
+       every profile and period read back after random scan patterns and a
+       scan mode left inside a shift that refills every chain, which the
        gate-level runs of the sign-off command repeat on the routed
-       netlist). On ``hogfish64``, fault ``mbist_hold``.
+       netlist). ``make test-macro-hold`` shows the read-back failing on the
+       routed netlist with the macro hold taken out. Fault ``macro_hold`` on
+       both blocks, and on ``hogfish64`` fault ``mbist_hold``.
    * - R8
      - The sweep clears backlog 17, then a dequeue of a packet held across
        the reset wraps the backlog to 4,294,965,796 and links the queue, which
@@ -202,12 +205,13 @@ design rules in *Hogfish-SHP Specification* and *Hogfish-SHP Engine Pipeline*.
 
 Every CREDIT read of the testbench is checked against the range that the
 reference model allows, and the ``latency`` run is repeated on the final
-netlist by the gate-level simulation. Thirteen of the fixes are planted back,
+netlist by the gate-level simulation. Fourteen of the fixes are planted back,
 undone, as a ``[[fault]]`` of the sign-off configuration of ``hogfish``,
 which names the run that must fail: those of R1, R2, R4, R6, R8, cases 1, 2,
-4 and 5, S1 and S2. R3, R5, R7, R9, R10 and cases 3 and 6 have no fault
-there. The derivative's configuration also plants R3, R5, R7, R10 and case 3
-(Faults of the derivative).
+4 and 5, S1 and S2, and the macro hold of R7. R3, R5, R9, R10, the MBIST hold
+of R7 and cases 3 and 6 have no fault there. The derivative's configuration
+also plants R3, R5, the MBIST hold of R7, R10 and case 3 (Faults of the
+derivative).
 
 Third review
 ============
@@ -486,6 +490,13 @@ in the sign-off's faults check (*Hogfish-SHP 64: review faults*).
      - R7
      - MBIST no longer holds the core in reset.
      - ``tap_mbist``
+   * - ``macro_hold``
+     - R7
+     - The macros are held only while ``test_mode`` is set. The RTL has no
+       chains, so the fault also ties the scan hold off at the gates of the
+       macro hold in a copy of the routed netlist.
+     - ``make BLOCK=hogfish64 tap-mbist-netlist`` (read-back after scan
+       mode)
    * - ``dequeue_clamp``
      - R8
      - A dequeue larger than the backlog wraps it instead of clamping at 0.
@@ -558,14 +569,6 @@ sees their undoing or because nothing was changed to undo.
 
    * - Finding
      - Reason
-   * - R7
-     - The macros held from scan mode until the next core reset. Held only
-       while ``test_mode`` is set, all 17 items of the sign-off testbench
-       still pass, because the RTL has no scan chains, and a four-state run of
-       ``tap_mbist`` on the routed netlist passes too. After the random
-       patterns that run reads back 4 of the 512 profiles and 8 of the 64
-       periods, so it would rarely see a macro write left in a pin register
-       by the last pattern.
    * - R9
      - With 40 um halos on every side the south row needs 2,031 um in a core
        1,860 um wide. The floorplan step itself stops when it places the last

@@ -209,10 +209,12 @@ Weaknesses
 - A link of a queue that is already linked is refused by the linked bit.
   With that refusal taken out the bench still passed 17 of 17 items, so only
   the move and unlink side of the linked bit has a fault.
-- The check of R7 that profiles and periods survive random scan patterns
-  reads back 4 of 512 profiles and 8 of 64 periods, so it would rarely see a
-  macro write left by the last pattern. Its netlist run passed with the
-  macro hold undone, and no probe showed whether such a write took place.
+- Closed: the check of R7 that profiles and periods survive random scan
+  patterns read back 4 of 512 profiles and 8 of 64 periods, and its netlist
+  run passed with the macro hold undone. It now reads back every profile and
+  period after a scan mode left inside a full shift, and fault
+  ``macro_hold`` fails it on the routed netlist (*Hogfish-SHP: R7's macro
+  hold on the netlist*).
 - The sign-off's faults check chose its own parallel copies, about five cores
   on average, and has no setting in the configuration for it.
 
@@ -220,7 +222,7 @@ Not checked
 -----------
 
 No fault rebuilds the layout, and the time-outs of the faults check are not
-printed. On three threads a build to the routed netlist took 2 to 9 minutes
+printed. ``macro_hold`` edits a copy of the routed netlist instead. On three threads a build to the routed netlist took 2 to 9 minutes
 here, with the machine's load, and the fill about 14 more. The timing of
 ``tdo`` against its 25 ns budget is checked only on the fixed layout, and
 the gate-level runs of the sign-off were not tried on any undoing.

@@ -178,9 +178,11 @@ The derivative's open items:
   margin, because the clock nets' keep-out covers 31% of it. A narrower
   clock keep-out gives 29.25% on the released layout with 4 ps more loss,
   and was measured too late for this release.
-- The faults check plants no fault for R7's macro hold after scan, case 6,
-  T1 and T3, whose undoing no passing check sees, nor for the layout
-  findings R9 and D2 (doc/design_review.rst).
+- The faults check plants no fault for case 6, T1 and T3, whose undoing no
+  passing check sees, nor for the layout findings R9 and D2
+  (doc/design_review.rst). R7's macro hold is planted in the RTL and in a
+  copy of the routed netlist, since the RTL has no chains (*Hogfish-SHP:
+  R7's macro hold on the netlist*).
 - The 1.0 ns repair transition left a net whose extracted parasitics fell
   into two parts, with the router's check passing, and its cause was not
   found (runs/hogfish64_fill_slew.rst).
@@ -297,6 +299,8 @@ checkout e3f9e33` for release 1.0.
 | `make test-check-views` | The read-back on bad views, each of which it must refuse |
 | `make signoff` | The three layouts and the views from a clean checkout, the whole sign-off and every check of the project's own |
 | `make start-up-rtl`, `start-up-netlist`, `start-up-v1.0` | The testbench from unknown and from random contents on the ECO's RTL, on its netlist, and on release 1.0 |
+| `make tap-mbist-netlist` | `tap_mbist` alone from unknown contents on the released netlist, with the mismatches of its read-back after scan mode |
+| `make test-macro-hold` | The same run on the released netlist and on a copy whose macros are held only while `test_mode` is set, where the read-back must fail (R7) |
 | `make bench-probes` | Every testbench run with the probes that the sign-off bench may not carry |
 | `make test-dft` | Scan chain definitions and rules, scan shift, MBIST through the TAP, reset from X |
 | `make power-ratio current-density` | Idle power ratio and supply current density on the routed layout |
