@@ -106,8 +106,9 @@ The netlist without the hold also failed from random start 1, with 4
 mismatches in 438 s. ``signoff run signoff/hogfish64.toml --only faults``
 passed 24 of 24 in 850 s, ``macro_hold`` among them ("the command exited with
 2 and printed 'read back after scan mode in'"), and ``mbist_hold`` and
-``tdo_falling`` still fail ``tap_mbist``. The sign-off bench passed 17 of 17
-items.
+``tdo_falling`` still fail ``tap_mbist``. ``signoff run signoff/hogfish.toml
+--only faults`` passed 14 of 14 in 330 s, ``macro_hold`` among them. The
+sign-off bench of hogfish64 passed 17 of 17 items.
 
 Open points
 -----------
