@@ -440,9 +440,9 @@ the forwards where the link words are used rather than where they are
 compared, and the two faults of the linked bit change the generated copy in
 ``build/hogfish64/src``. A run named below is a run of the sign-off testbench,
 and the start-up runs are ``make BLOCK=hogfish64 start-up-rtl
-START_UP_MODES=four-state``. Every fault was seen to fail its run by hand,
-and all but ``emptied_exclusion_last`` also in the sign-off's faults check
-(*Hogfish-SHP 64: review faults*).
+START_UP_MODES=four-state``. Every fault was seen to fail its run by hand
+and in the sign-off's faults check, which caught 25 of 25 in the build of
+release 2.1 (*Hogfish-SHP 64: review faults*; *Hogfish-SHP 64: release 2.1*).
 
 .. list-table::
    :header-rows: 1

@@ -749,7 +749,7 @@ filled layout of that release, spare cells included.
 The pin map, supply taps, clock tables, port budgets, TAP instructions,
 identity, scan chains, spare cells and fill densities below are written by
 ``scripts/integration_tables.py`` from the hand-off views of the routed layout
-of commit unknown. Regenerate them after every rebuild.
+of commit 76392be. Regenerate them after every rebuild.
 
 .. end generated hogfish64-source
 

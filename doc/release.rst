@@ -3,9 +3,110 @@ Hogfish-SHP Release Notes
 =========================
 
 Two blocks are released from this repository. ``hogfish64``, the engine at
-64 rate groups, has its first release, 2.0. ``hogfish``, at 44 groups, stays
-at release 1.3, and its layout is built from the same commit byte for byte
-as released. Neither is signed off, for the reasons under each.
+64 rate groups, is at release 2.1, which changes only the density fill of
+release 2.0. ``hogfish``, at 44 groups, stays at release 1.3, and its layout
+is built from the same commit byte for byte as released. Neither is signed
+off, for the reasons under each.
+
+Hogfish-SHP 64 release 2.1
+==========================
+
+Release 2.1 is the routed layout of release 2.0 with a new density fill. The
+netlist, outline, pins, supply taps, macros, clock tree, placement, spare
+cells and every wire of release 2.0 are unchanged. From a fresh clone of the
+release commit, the routed DEF before the fill has the sha256 prefix
+847b41318e05 and the final netlist e28f410679c1, those of release 2.0, and the
+sign-off's frozen check holds the filled layout to that routed DEF. The run
+and its figures are recorded in *Hogfish-SHP 64: release 2.1*. The release
+notes of 2.0 follow below.
+
+Release 2.1 is not signed off. The mutant draw still catches 25 of 30 over
+all modules against the 26 required, and the release bars fail on that item
+alone. ``make fill-timing`` still fails its limit of 0.1 ns, with up to
+0.169 ns of setup lost to the fill counted as grounded. Both stand in
+``signoff/pending``.
+
+Changes from release 2.0
+------------------------
+
+* Clock nets keep the fill 4.0 um off on their own layer and only 1.0 um
+  beyond their footprint on the layers above and below, and every net of a
+  path that lost 0.08 ns to the fill of the pass before, where that fill
+  added 1 fF to it, keeps it 4.0 um off on its own layer. Metal3's central
+  window rises from 28.97% to 29.25%, so every layer keeps the fill plan's
+  margins (*Hogfish-SHP Density Fill*, Hogfish-SHP 64).
+* The mutant row of ``signoff/pending`` is now a fault of the command.
+  Its rule for survivors that change only a RAM's idle pins gives no verdict
+  on survivor 6, which changes only BIST data pins of ports whose BIST pins
+  are deselected or disabled. ``make BLOCK=hogfish64 check-survivor6``
+  stands in for the rule on that survivor
+  (*Hogfish-SHP 64: survivor 6 and its own check*).
+* ``tap_mbist`` reads back all 512 profiles and every period after the scan
+  patterns, and leaves scan mode inside a shift that refills every chain.
+  Fault ``macro_hold`` undoes R7's macro hold in a copy of the routed netlist
+  of either block, and the read-back fails (*Hogfish-SHP: R7's macro hold on
+  the netlist*).
+* The emptied-ring case of ``ring_hazards`` reaches all four candidates of
+  the last tournament stage, with fault ``emptied_exclusion_last``, and
+  ``rate_change`` sends second enqueues behind the link of their queue and
+  into its move (*Hogfish-SHP Design Review*, Faults of the derivative).
+
+Sign-off
+--------
+
+=======================================  =====================================
+Check                                    Result
+=======================================  =====================================
+Sign-off command with density rules      SIGNOFF OPEN, 30 checks passed,
+                                         mutants open (pending, tool fault)
+Sign-off command, release bars           SIGNOFF FAIL on the mutants
+Frozen against the 2.0 routed DEF        15 of 15 items, 0 cells added,
+                                         removed, resized or moved
+Mutants, all modules and control         25 of 30 (26 needed), 17 of 20
+Survivor 6 against the design            12 of 12 runs alike at every output
+                                         and enabled macro port
+Review faults                            25 of 25 caught
+Setup and hold, four modes, two corners  +1.292 ns and +0.099 ns
+Timing with the fill, three corners      setup +1.204 ns, hold +0.099 ns at
+                                         the worse bound
+Setup lost to the fill                   up to 0.169 ns, limit 0.1 ns
+                                         (fails, pending)
+Density rules, DRC, LVS                  0 markers, clean
+Lowest fill windows, Metal2 to Metal5    29.98, 29.25, 30.08 and 34.67%,
+                                         plan's margin 29.0%
+Static IR drop                           0.42%, limit 1.6%
+Start-up runs on the netlist             12 of 12, 5 of 5
+Scan shift through all eight chains      pass, 26,567 bits
+MBIST started through the TAP            pass, status 0x001
+Idle power ratio                         10.9%, limit 15%
+Supply current density                   14.1% of the limit, budget 70%
+Spare cells against their plan           444 in 20 clusters, pass
+Hand-off views read back                 42 of 42, 98 pins and 12 taps
+                                         reached on the filled abstract
+CI (``.ci/run``)                         12 passed, 0 failed, 848 s
+=======================================  =====================================
+
+Open items
+----------
+
+* The mutant draw catches 25 of 30 over all modules. The sign-off's rule for
+  survivors that change only a RAM's idle pins gives no verdict on survivor
+  6, and the project's pin check stands in for it there. This was the third
+  attempt at the bar, and no further attempt follows. Survivors 9 and 29 are
+  caught by the probe runs, 19 changes nothing that a reader takes, and 8
+  changes only which reset offsets repeat a ring write, which the interface
+  leaves open.
+* With the fill counted as grounded, 25 setup endpoints lose more than
+  0.1 ns, up to 0.169 ns on the ring commit's due-time writes. Three methods
+  were tried, and what limits the loss is the fill above and below the slow
+  paths' nets, whose keep-out breaks Metal3's window margin.
+* A link of a queue that is already linked cannot be asked for at the pins,
+  so the link side of the linked bit has no fault. Case 6, T1, T3, R9, D2 and
+  D3 have none either (*Hogfish-SHP Design Review*, Faults of the
+  derivative).
+* The open items of release 2.0 that concern the flow hold: the floating
+  fill is bounded and not extracted, and the SRAM macros are black boxes to
+  DRC and LVS.
 
 Hogfish-SHP 64 release 2.0
 ==========================

@@ -106,3 +106,4 @@ h64-slew-08,hogfish64 with spares and a 0.8 ns repair transition,make fill and f
 h64-fill-e1,hogfish64 first layout with the fill stage of run E (not released),make fill and fill-timing with the clock and path keep-outs (58 endpoints over 0.1 ns; largest 0.202 ns; Metal3 window 29.2%),64,41909,0.929,0.00,0.103,,0,,,hogfish64_fill.rst
 h64-fill-e2,hogfish64 release 2.0 layout with the fill stage of run E (not released),make fill and fill-timing (largest loss 0.169 ns; 25 endpoints over 0.1 ns; Metal3 window 29.25%),64,,1.204,0.00,0.099,,0,,,hogfish64_fill.rst
 h64-release-2.0,hogfish64 release 2.0 (c9aa9b2; records at 1e25c34),make hogfish64-signoff from a clean clone then --record and --release (mutants 25 of 30 open; fill-timing fails 0.165 ns),64,41909,1.292,0.00,0.099,,0,869118,0.642,release_2_0.rst
+h64-release-2.1,hogfish64 release 2.1 (76392be),make hogfish64-signoff from a clean clone then --release (mutants 25 of 30 open with a tool reason; fill-timing fails 0.169 ns; Metal3 window 29.25%),64,41909,1.292,0.00,0.099,,0,869118,0.642,release_2_1.rst

@@ -40,11 +40,17 @@ limit of 0.1 ns of setup lost to the fill, which stands in `signoff/pending`
 (Open items). `signoff run signoff/hogfish.toml --release` ended in SIGNOFF
 PASS on a build of the same layout
 ([runs/release_1_3.rst](runs/release_1_3.rst)). Later commits add the
-derivative below and share the flow with it. A clean clone of commit d10d9d1,
-whose flow and sources are those of the derivative's release 2.0, built
-`hogfish` with `make final eco-final fill THREADS=4` in 20 minutes 39
-seconds, and gave the release's 1.1 netlist (sha256 4f28f6ec13c9) and filled
-DEF (c9b728a954c3) byte for byte (runs/release_2_0.rst).
+derivative below and share the flow with it. A clean clone of commit
+76392be, the derivative's release 2.1, built `hogfish` with `make final
+eco-final fill THREADS=4` in 21 minutes 7 seconds, and gave the release's 1.1
+netlist (sha256 4f28f6ec13c9) and filled DEF (c9b728a954c3) byte for byte
+(runs/release_2_1.rst). The ECO's test patch now also makes `tap_mbist` read
+back every profile and period after scan mode, and the fault `macro_hold`
+plants R7's macro hold back in a copy of the routed netlist. On `hogfish`,
+`signoff run signoff/hogfish.toml --only design,bench` passed 17 of 17 at
+commit 76392be, and `--only faults` caught 14 of 14 on the commit that added
+the fault (runs/macro_hold.rst). The whole sign-off of `hogfish` was not run
+again.
 
 ## Targets and results
 
@@ -108,25 +114,26 @@ outline are frozen (doc/specification.rst, Derivative at 64 groups).
 
 ![Routed layout of hogfish64](doc/images/hogfish64_layout.png)
 
-The picture is the routed layout of release 2.0 without its fill, drawn by
+The picture is the routed layout of releases 2.0 and 2.1 without the fill, drawn by
 `make BLOCK=hogfish64 layout-picture`. The macro rows are those of
 `hogfish`, and the lower band, which holds the wheel, takes 65% of the height
 between the spine and the edge rows.
 
-**Status.** Release 2.0 is the first release of the derivative, and it is
-not signed off. From a fresh clone of commit c9aa9b2 with an empty `build/`,
-`make hogfish64-signoff THREADS=8` built the layout, fill and views in 83
-minutes. Its sign-off step failed only on the record, since the spare cells
-and the repair transition had moved the figures, so `signoff run
-signoff/hogfish64.toml --record` renewed them and ended in SIGNOFF OPEN with
-28 checks passed and the mutant draw open. `--release` then failed on the
-mutant draw alone. Of the project's own eight checks, six passed at once and
-`make fill-timing` failed its loss limit. `make BLOCK=hogfish64 check-views`
-passed all 42 read-backs and failed only on the notes' tables, which the
-release commit takes from these views, and at the release commit it passed
-in full on the same build. Both misses stand in `signoff/pending`. All
+**Status.** Release 2.1 of the derivative is the routed layout of release
+2.0 with a new density fill, and it is not signed off. From a fresh clone of
+commit 76392be with an empty `build/`, `make hogfish64-signoff THREADS=8`
+built the layout, fill and views in 83 minutes. The routed DEF before the
+fill (sha256 847b41318e05) and the final netlist (e28f410679c1) are those of
+release 2.0 byte for byte, and the sign-off's frozen check holds the fill to
+that routed DEF. The sign-off step ended in SIGNOFF OPEN with 30 checks
+passed and the mutant draw open, and 9 of the 10 steps of the project's own
+passed. `make fill-timing` failed its loss limit. `signoff run
+signoff/hogfish64.toml --release` then failed on the mutant draw alone. Both
+misses stand in `signoff/pending`, the draw's with a 'tool:' reason, since
+the sign-off's rule for idle RAM pins gives no verdict on survivor 6. All
 figures below come from that build
-([runs/release_2_0.rst](runs/release_2_0.rst)).
+([runs/release_2_1.rst](runs/release_2_1.rst)), and the figures of release
+2.0 are in [runs/release_2_0.rst](runs/release_2_0.rst).
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
@@ -136,18 +143,20 @@ figures below come from that build
 | Group due to ID in the output register | at most 14 cycles | 13 | bench `latency` |
 | Setup, slow corner, four modes | no negative slack | +1.292 ns | sign-off `slack` |
 | Hold, both corners | no negative slack | +0.099 ns | sign-off `slack` |
-| Setup and hold with the fill, every mode, three corners | no negative slack | +1.200 ns and +0.099 ns | `make fill-timing` |
-| Setup lost to the fill counted as grounded, endpoints under 1.5 ns | at most 0.1 ns | **0.165 ns**, 25 endpoints over 0.1 ns (pending): launch clock +0.069, capture clock -0.044, data +0.140 | `make fill-timing` |
+| Setup and hold with the fill, every mode, three corners | no negative slack | +1.204 ns and +0.099 ns | `make fill-timing` |
+| Setup lost to the fill counted as grounded, endpoints under 1.5 ns | at most 0.1 ns | **0.169 ns**, 25 endpoints over 0.1 ns (pending): launch clock +0.077, capture clock -0.049, data +0.141 | `make fill-timing` |
 | Static IR drop at the workload's power | at most 1.6% | 0.42% | sign-off `ir` |
 | Idle standard-cell power over full load | at most 15% | 10.9% (4.24 of 38.97 mW) | `make power-ratio` |
 | Supply current density | under 70% of the limit | 14.1% (TopVia1) | `make current-density` |
 | Die area (outline frozen with the RTL) | at most 3,327,000 um2 | 3,326,078 um2 | sign-off `goals` |
 | DRC with the density rules, LVS, router violations | none | 0, clean, 0 | sign-off `drc`, `lvs`, `routing` |
-| Metal3's lowest fill window | the fill plan's margin, 29.0% | **28.97%** (rule 25%) | fill stage |
+| Lowest fill window, Metal2 to Metal5 | the fill plan's margin, 29.0% | 29.98%, 29.25%, 30.08%, 34.67% (rule 25%) | fill stage |
+| Filled layout against the routed database of release 2.0 | no cell, pin, via or outline changed | 15 of 15 items, 0 cells changed | sign-off `frozen` |
 | Synthesized cells | at most 82,000 | 41,909 | sign-off `size` |
 | Lines and branches covered | at least 90% | 99.53% and 99.43% | sign-off `coverage` |
-| Mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | **25 of 30** (pending) and 17 of 20 | sign-off `mutants` |
-| Review fixes planted back as faults | each caught | 23 of 23 | sign-off `faults` |
+| Mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | **25 of 30** (pending, tool) and 17 of 20 | sign-off `mutants` |
+| Survivor 6 against the design at every output and enabled macro port | no difference | 12 of 12 runs alike | `make BLOCK=hogfish64 check-survivor6` |
+| Review fixes planted back as faults | each caught | 25 of 25 | sign-off `faults` |
 | Start from unknown and random contents | every run passes | RTL 48 of 48; netlist four-state 12 of 12, random 5 of 5 | `make start-up-rtl` (CI), `start-up-netlist` |
 | Scan shift through all eight chains | every bit | 26,567 bits, no mismatch | `make test-dft` |
 | MBIST started through the TAP | done, no fail | status 0x001 | `make test-dft` |
@@ -162,27 +171,26 @@ the core filled after routing, 56,628 placed cells, 3.67 m of signal wire.
 
 The derivative's open items:
 
-- The mutant draw catches 25 of 30 over all modules. Survivor 13 is now
-  caught by timed captures of the MBIST status, and 9 and 29 by the probe
-  runs, which the sign-off bench may not carry. Survivors 6 and 19 change
-  nothing that a reader takes, and the equivalence checker stopped without a
-  proof for 19 and found 6 unequal at a macro's BIST data pin. Survivor 8
-  changes only which reset offsets repeat a ring write, which the interface
-  leaves open (runs/hogfish64_survivors.rst).
-- With the fill counted as grounded, the worst path loses 0.165 ns, on the
-  ring commit's due-time writes. The repair transition of 0.8 ns took it down
-  from 0.363 ns on the layout with spare cells (runs/hogfish64_fill_slew.rst).
-  Keep-outs by the path's loss reached 0.118 ns on the first layout and broke
-  Metal3's window margin (runs/hogfish64_fill.rst).
-- Metal3's central window is 28.97%, 0.03 points under the fill plan's
-  margin, because the clock nets' keep-out covers 31% of it. A narrower
-  clock keep-out gives 29.25% on the released layout with 4 ps more loss,
-  and was measured too late for this release.
+- The mutant draw catches 25 of 30 over all modules. The sign-off's rule for
+  survivors that change only a RAM's idle pins gives no verdict on survivor
+  6, which changes only BIST data pins of deselected or disabled ports, and
+  `make BLOCK=hogfish64 check-survivor6` stands in for it there
+  (runs/hogfish64_survivor6.rst). Survivors 9 and 29 are caught only by the
+  probe runs, 19 changes nothing that a reader takes, and 8 changes only
+  which reset offsets repeat a ring write, which the interface leaves open
+  (runs/hogfish64_survivors.rst). Three attempts were made at the bar.
+- With the fill counted as grounded, the worst path loses 0.169 ns, on the
+  ring commit's due-time writes. The repair transition, keep-outs by the
+  path's loss and the narrower clock keep-out were tried, and what limits the
+  loss is the fill above and below the slow paths' nets, whose keep-out
+  breaks Metal3's window margin (runs/hogfish64_fill_slew.rst,
+  runs/hogfish64_fill.rst).
 - The faults check plants no fault for case 6, T1 and T3, whose undoing no
-  passing check sees, nor for the layout findings R9 and D2
+  passing check sees, for the link side of the linked bit, which no run at
+  the pins can ask for, nor for the layout findings R9 and D2
   (doc/design_review.rst). R7's macro hold is planted in the RTL and in a
-  copy of the routed netlist, since the RTL has no chains (*Hogfish-SHP:
-  R7's macro hold on the netlist*).
+  copy of the routed netlist, since the RTL has no chains
+  (runs/macro_hold.rst).
 - The 1.0 ns repair transition left a net whose extracted parasitics fell
   into two parts, with the router's check passing, and its cause was not
   found (runs/hogfish64_fill_slew.rst).
@@ -302,6 +310,8 @@ checkout e3f9e33` for release 1.0.
 | `make tap-mbist-netlist` | `tap_mbist` alone from unknown contents on the released netlist, with the mismatches of its read-back after scan mode |
 | `make test-macro-hold` | The same run on the released netlist and on a copy whose macros are held only while `test_mode` is set, where the read-back must fail (R7) |
 | `make bench-probes` | Every testbench run with the probes that the sign-off bench may not carry |
+| `make BLOCK=hogfish64 check-survivor6` | The derivative against its mutant 6 at every macro pin and output over the sign-off's runs, where only pins of an idle port may differ |
+| `make BLOCK=hogfish64 test-survivor6-check` | The same check on mutants 29 and 13 and on bad dumps, each of which it must fail or refuse |
 | `make test-dft` | Scan chain definitions and rules, scan shift, MBIST through the TAP, reset from X |
 | `make power-ratio current-density` | Idle power ratio and supply current density on the routed layout |
 | `make BLOCK=hogfish64 check-spares` | The derivative's spare cells against their plan: cells, tie cells, open outputs and the reach of every cluster on the routed layout; `make test-spare-check` runs the check on bad layouts, and `make BLOCK=hogfish64 test-spare-stage` the spare stage on bad plans |
