@@ -23,7 +23,7 @@ for run in "${runs[@]}"; do
     log="$out/$name.log"
     # shellcheck disable=SC2086
     poppy sim --threads "${SIM_THREADS:-4}" --timescale 1ns/1ps --x-initial 0 -initreg 0 \
-        "${defines[@]}" -f "$list" --top hogfish_tb $run +period_ns=8.333 > "$log" 2>&1
+        "${defines[@]}" -f "$list" --top hogfish_tb $run +period_ns="${CLOCK_PERIOD_NS:-8.333}" > "$log" 2>&1
     status=$?
     verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
     skipped=$(grep -c -E 'no (wheel )?probes? (on|in) ' "$log")

@@ -118,7 +118,7 @@ run_one() {
     # shellcheck disable=SC2086
     (cd "$sources" && timeout --kill-after=10 "$limit" poppy sim --threads "$threads" --timescale 1ns/1ps \
         "${options[@]}" "${netlist_options[@]}" "${defines[@]}" $START_UP_OPTIONS -f "$list" --top hogfish_tb $run \
-        +period_ns=8.333) \
+        +period_ns="${CLOCK_PERIOD_NS:-8.333}") \
         > "$log" 2>&1
     status=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
