@@ -21,7 +21,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FILE := constraints/hogfish_func.sdc
 SHIFT_SDC_FILE := constraints/hogfish_shift.sdc
 SDC_FILES := $(SDC_FILE) constraints/hogfish_common.sdc
-MODE_SDC_FILES = constraints/$(DESIGN_NAME)_*.sdc
+MODE_SDC_FILES = constraints/$(BLOCK)_*.sdc
 SYNTH_PARAMETERS ?=
 
 # Floorplan settings
@@ -53,11 +53,13 @@ SYNTH_SOURCES = $(RTL_FILES)
 BLOCK ?= hogfish
 ifeq ($(BLOCK),hogfish64)
 include hogfish64/block.mk
+else ifeq ($(BLOCK),hogfish133)
+include hogfish133/block.mk
 else ifneq ($(BLOCK),hogfish)
-$(error BLOCK is hogfish or hogfish64, not $(BLOCK))
+$(error BLOCK is hogfish, hogfish64 or hogfish133, not $(BLOCK))
 endif
 
-export DESIGN_NAME PDK_ROOT FLOW_HOME MACROS SDC_FILE THREADS CORE_PATH
+export BLOCK DESIGN_NAME PDK_ROOT FLOW_HOME MACROS SDC_FILE THREADS CORE_PATH
 export CORE_SIZE CORE_MARGIN LOWER_BAND_SHARE SCAN_CLOCKS
 export PLACE_DENSITY SCAN_CHAINS SRAM_CLOCK_OFFSET ROUTE_RESERVE_LOW ROUTE_RESERVE_HIGH
 export CLOCK_NDR_LEVELS CLOCK_TREE_ARGS CLOCK_SPACING
@@ -483,7 +485,7 @@ $(FILL_EXTRACT)/%.log:
 # The summary then holds the endpoints to the limits below and writes
 # summary.json, which the hand-off views and the integration notes read.
 FILL_TIMING ?= $(ECO)/fill_timing
-FILL_TIMING_SIGNOFF ?= build/signoff/$(DESIGN_NAME)/report.json
+FILL_TIMING_SIGNOFF ?= build/signoff/$(BLOCK)/report.json
 FILL_TIMING_MODES := func shift capture mbist
 FILL_TIMING_LOGS := $(foreach corner,$(FILL_CORNERS),$(foreach mode,$(FILL_TIMING_MODES),$(FILL_TIMING)/$(mode)_$(corner).log))
 
@@ -665,8 +667,8 @@ pictures: $(PLACE_DONE)
 layout-picture: $(LAYOUT_DONE)
 	DEF_FILE=$(LAYOUT)/final.def IMAGE_FILE=$(LAYOUT)/final.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LAYOUT)/picture.log 2>&1
-	convert $(LAYOUT)/final.png -resize 640x -strip -colors 64 doc/images/$(DESIGN_NAME)_layout.png
-	@echo "Picture: doc/images/$(DESIGN_NAME)_layout.png"
+	convert $(LAYOUT)/final.png -resize 640x -strip -colors 64 doc/images/$(BLOCK)_layout.png
+	@echo "Picture: doc/images/$(BLOCK)_layout.png"
 
 # Prove the placed netlist, scan and buffers included, equal to the RTL
 equiv: $(PLACE_DONE)
@@ -800,7 +802,7 @@ signoff: final eco-final fill views
 
 .PHONY: signoff-run signoff-dft
 signoff-run:
-	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS)
+	signoff run signoff/$(BLOCK).toml $(SIGNOFF_ARGS)
 
 signoff-dft:
 	$(MAKE) --no-print-directory test-dft DFT=$(DFT)/final DFT_NETLIST=$(LAYOUT)/final.v
@@ -899,7 +901,10 @@ current-density: $(POWER_RESULTS)/activity.json
 	$(POWER_ENV) python3 scripts/current_density.py --database $(POWER_DB) --activity $(POWER_RESULTS)/workload.saif \
 	  $(POWER_WIRES) --out $(POWER_RESULTS)/grid
 
-# The ratio must refuse an idle dump of the ports alone, and the grid must fail limits a tenth of the technology's
+# The ratio must refuse an idle dump of the ports alone and activity timed
+# against the constraints of another period, and the grid must fail limits a
+# tenth of the technology's
+PERIOD_CASE_SDC ?= $(if $(filter hogfish133,$(BLOCK)),constraints/hogfish_func.sdc,constraints/hogfish133_func.sdc)
 test-power-checks: $(POWER_RESULTS)/activity.json
 	@mkdir -p $(POWER_RESULTS)/cases
 	@if $(POWER_ENV) python3 scripts/power_ratio.py report --netlist $(POWER_NETLIST) --database $(POWER_DB) \
@@ -916,6 +921,13 @@ test-power-checks: $(POWER_RESULTS)/activity.json
 	@grep "^Current density: FAIL (worst" $(POWER_RESULTS)/cases/strict.log || \
 	  { echo "current_density failed tests/cases/current_density_strict.lef for another reason"; exit 1; }
 	@echo "current_density rejected tests/cases/current_density_strict.lef as expected"
+	@if $(POWER_ENV) SDC_FILE=$(PERIOD_CASE_SDC) python3 scripts/power_ratio.py report --netlist $(POWER_NETLIST) \
+	  --database $(POWER_DB) $(POWER_WIRES) --record $(POWER_RESULTS)/activity.json --out $(POWER_RESULTS)/cases/period \
+	  > $(POWER_RESULTS)/cases/period.log 2>&1; then \
+	  echo "power_ratio passed activity against $(PERIOD_CASE_SDC)"; exit 1; fi
+	@grep "^Power ratio: FAIL (the idle activity was simulated at a clk period of" $(POWER_RESULTS)/cases/period.log || \
+	  { echo "power_ratio failed the activity against $(PERIOD_CASE_SDC) for another reason"; exit 1; }
+	@echo "power_ratio rejected activity against the constraints of another period as expected"
 
 # Hogfish-SHP 64
 # The derivative's sources are the 1.1 RTL and bench, patched as the ECO's
@@ -1011,3 +1023,50 @@ test-identity-1x:
 	  grep "IDCODE read 14853001, part number 4853, expected 14840001" build/identity_cases.log || \
 	  { echo "identity-1x failed hogfish64's VERSION and IDCODE for another reason"; exit 1; }
 	@echo "identity-1x rejected hogfish64's VERSION and IDCODE on hogfish as expected"
+
+# Hogfish-SHP 133
+# The speed grade's sources are the 1.1 RTL and bench, patched as the ECO's
+# copy is, then by the grade's own patch of the RTL. Every stage from synthesis
+# on runs with BLOCK=hogfish133.
+.PHONY: hogfish133-sources hogfish133-signoff
+HOGFISH133_STEPS := signoff-run fill-timing signoff-dft start-up-netlist power-ratio current-density check-layout-floorplan check-spares check-views check-abstract
+
+ifeq ($(BLOCK),hogfish133)
+hogfish133-sources: $(SOURCES_DONE)
+
+$(SOURCES_DONE):
+	rm -rf $(GRADE)/src && mkdir -p $(GRADE)/src
+	cp -r rtl tb $(GRADE)/src/
+	for patch in $(GRADE_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(GRADE)/src < $$patch || exit 1; \
+	done
+	touch $@
+
+$(SYNTH_DONE): | $(SOURCES_DONE)
+
+$(LAYOUT_CHAINS): $(FINAL_DONE)
+	mkdir -p $(dir $@)
+	python3 scripts/scan_chains.py $(LAYOUT)/final.v -o $@ > $(basename $@).log 2>&1 || \
+	  { grep -E 'ERROR|FAIL' $(basename $@).log | head -20; exit 1; }
+	grep -E '^Scan chains: (lengths|flops left|PASS)' $(basename $@).log
+
+check-layout-floorplan: $(LAYOUT_CHAINS)
+
+check-spares: $(LAYOUT_DONE)
+	python3 scripts/spare_check.py $(LAYOUT)/final.def --plan $(SPARE_PLAN) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+# The grade's layout, fill and views from a clean checkout, its whole sign-off
+# and its own checks; every step runs even when an earlier one fails, and the
+# last line counts them
+hogfish133-signoff: final fill views
+	@passed=0; failed=0; \
+	for step in $(HOGFISH133_STEPS); do \
+	  echo "Signoff: $$step"; \
+	  if $(MAKE) --no-print-directory BLOCK=hogfish133 $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "Signoff: $$step FAILED"; fi; \
+	done; \
+	echo "Signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+else
+hogfish133-sources hogfish133-signoff:
+	$(MAKE) --no-print-directory BLOCK=hogfish133 $@
+endif

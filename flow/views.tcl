@@ -81,7 +81,7 @@ if {$view eq "lef"} {
 } else {
 
     # Write a mode's constraints with the tree's reference pins filled in
-    read_sdc constraints/${design}_$view.sdc
+    read_sdc constraints/$::env(BLOCK)_$view.sdc
     write_sdc $results/${design}_$view.sdc
     puts "Views: constraints of the $view mode"
 }

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import json
 import os
 import re
 import shlex
@@ -138,6 +139,23 @@ def analyze(args):
     return lines
 
 
+# Hold the workload's bench period to the constraints' period, which converts
+# its toggles into rates
+def check_period(lines, record_name):
+    found = re.search(r"^Power: clock clk period ([0-9.]+) ns", "\n".join(lines), re.M)
+    if not found:
+        fail("no clk period in the grid analysis log")
+    if not os.path.isfile(record_name):
+        fail(f"no activity record {record_name}")
+    with open(record_name) as source:
+        simulated = json.load(source)["runs"]["workload"].get("period_ns")
+    if simulated is None:
+        fail(f"{record_name} gives no bench period for the workload")
+    if abs(simulated - float(found.group(1))) > 0.0005:
+        fail(f"the workload was simulated at a clk period of {simulated:.3f} ns, the constraints give {float(found.group(1)):.3f} ns")
+    note(f"clk period {simulated:.3f} ns in the bench and the constraints")
+
+
 def check_power(lines, margin):
     text = "\n".join(lines)
     granted = re.search(r"^Grid: ([0-9.]+) mW over", text, re.M)
@@ -233,6 +251,7 @@ def main():
     parser.add_argument("--margin", type=float, default=1.25, help="times the workload's power")
     parser.add_argument("--budget", type=float, default=70.0, help="percent of the limit")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--record", help="the simulations' record, if not beside the activity file")
     args = parser.parse_args()
     args.parasitics = "spef" if args.spef else "extract" if args.routed else "placement"
     for name in (args.database, args.activity, args.limits):
@@ -246,6 +265,7 @@ def main():
     note(f"database {args.database}, activity {args.activity}, parasitics: {args.parasitics}")
     lines = analyze(args)
     check_power(lines, args.margin)
+    check_period(lines, args.record or os.path.join(os.path.dirname(args.activity), "activity.json"))
 
     # Measure every piece and via against its layer's limit
     worst, unmatched, pieces = compare(args, layers)

@@ -70,7 +70,7 @@ foreach {name value} [list SIGNOFF_CORNER slow_1p08V_125C SIGNOFF_ROLE slow SIGN
     set ::env($name) $value
 }
 set ::clock_tree_built 1
-read_sdc constraints/$::env(DESIGN_NAME)_$mode.sdc
+read_sdc constraints/$::env(BLOCK)_$mode.sdc
 foreach clock [all_clocks] {
     if {![$clock is_virtual]} { set_propagated_clock $clock }
 }

@@ -55,7 +55,7 @@ foreach {name value} [list SIGNOFF_CORNER $corner_name SIGNOFF_ROLE [dict get {s
     set ::$name $value
     set ::env($name) $value
 }
-source constraints/${design}_$mode.sdc
+source constraints/$::env(BLOCK)_$mode.sdc
 foreach clock [all_clocks] {
     if {![$clock is_virtual]} { set_propagated_clock $clock }
 }

@@ -2,7 +2,7 @@
 
 set mode $::env(MODE)
 set results $::env(RESULTS_DIR)
-set ::env(SDC_FILE) constraints/$::env(DESIGN_NAME)_$mode.sdc
+set ::env(SDC_FILE) constraints/$::env(BLOCK)_$mode.sdc
 source flow/setup.tcl
 
 # Time the placed cells with ideal clocks, as the placement stage does

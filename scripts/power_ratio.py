@@ -81,6 +81,29 @@ def figure(lines, name):
     return None
 
 
+def bench_period(lines):
+    for line in lines:
+        match = re.search(r"clk period ([0-9.]+) ns", line)
+        if match:
+            return float(match.group(1))
+    return None
+
+
+# Hold the period that the bench ran at to the period of the constraints that
+# convert its toggles into rates; activity taken at another clock gives power
+# at that clock
+def check_period(run, record_run, lines):
+    period = next((float(m.group(1)) for m in (re.match(r"Power: clock clk period ([0-9.]+) ns", l) for l in lines) if m), None)
+    if period is None:
+        fail(f"no clk period in the {run} power log")
+    simulated = record_run.get("period_ns")
+    if simulated is None:
+        fail(f"the {run} activity record gives no bench period")
+    if abs(simulated - period) > 0.0005:
+        fail(f"the {run} activity was simulated at a clk period of {simulated:.3f} ns, the constraints give {period:.3f} ns")
+    return period
+
+
 def saif_window(name):
     with open(name) as saif:
         head = saif.read(4096)
@@ -114,10 +137,12 @@ def simulate(args):
     environment = dict(os.environ, SIM_THREADS=str(args.threads // len(RUNS)))
     for name in ("ACTIVITY_FILE", "ACTIVITY_SCOPE", "ACTIVITY_FROM_NS", "ACTIVITY_TO_NS"):
         environment.pop(name, None)
+    plusargs = [f"+period_ns={args.period_ns}"] if args.period_ns else []
+    note(f"bench clock period {args.period_ns or 'as the bench sets it'}{' ns' if args.period_ns else ''}")
     commands = []
     for run in RUNS:
         log = os.path.join(args.out, f"{run}.log")
-        commands.append((runner + [log, top, file_list, f"+test={run}"], environment))
+        commands.append((runner + [log, top, file_list, f"+test={run}"] + plusargs, environment))
     start = time.time()
     start_runs(commands)
 
@@ -128,8 +153,11 @@ def simulate(args):
         verdict = "PASS" if "BENCH PASS" in lines and not any(l.startswith("BENCH FAIL") for l in lines) else "FAIL"
         begin = figure(lines, f"{run}_start_ns")
         end = figure(lines, f"{run}_end_ns")
-        note(f"{run}: bench {verdict} on the netlist, window {begin} to {end} ns, log {log}")
-        record["runs"][run] = {"bench": verdict, "from_ns": begin, "to_ns": end, "log": log}
+        period = bench_period(lines)
+        note(f"{run}: bench {verdict} on the netlist at a clk period of {period} ns, window {begin} to {end} ns, log {log}")
+        record["runs"][run] = {"bench": verdict, "from_ns": begin, "to_ns": end, "log": log, "period_ns": period}
+        if period is None:
+            fail(f"the {run} run printed no clk period")
         if begin is None or end is None or end <= begin:
             fail(f"the {run} run printed no window (FIGURE {run}_start_ns and {run}_end_ns)")
 
@@ -143,7 +171,7 @@ def simulate(args):
         log = os.path.join(args.out, f"{run}_window.log")
         dump = dict(environment, ACTIVITY_FILE=saif, ACTIVITY_SCOPE=scope,
                     ACTIVITY_FROM_NS=str(window["from_ns"]), ACTIVITY_TO_NS=str(window["to_ns"]))
-        commands.append((runner + [log, top, file_list, f"+test={run}"], dump))
+        commands.append((runner + [log, top, file_list, f"+test={run}"] + plusargs, dump))
         window["saif"] = saif
         window["window_log"] = log
     start_runs(commands)
@@ -256,6 +284,7 @@ def report(args):
             fail(f"no activity file {saif}")
         note(f"{run}: power from {saif}")
         lines, json_report = power(args, run, saif, record["scope"])
+        period = check_period(run, window, lines)
         shares[run] = check_activity(run, lines)
         figures[run] = standard_cells(json_report)
 
@@ -266,7 +295,7 @@ def report(args):
         wires = "wires extracted from the routed layout"
     else:
         wires = "wires estimated from the placement"
-    print(f"Power ratio: typical corner (1.2 V, 25 C), database {args.database}, {wires}")
+    print(f"Power ratio: typical corner (1.2 V, 25 C), clk period {period:.3f} ns, database {args.database}, {wires}")
     print(f"{'Run':<10} {'Sequential':>11} {'Combinational':>14} {'Clock':>9} {'Cells':>9} {'Macros':>9} {'Total':>9}"
           f"  {'Nets':>6} {'Pins':>6}")
     for run in RUNS:
@@ -299,6 +328,8 @@ def main():
     parser.add_argument("--record", help="the simulations' record, if not in --out")
     parser.add_argument("--limit", type=float, default=15.0, help="percent")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--period-ns", default=os.environ.get("CLOCK_PERIOD_NS", ""),
+                        help="clk period that the bench runs at; empty leaves the bench's own")
     parser.add_argument("--activity", action="append", default=[], metavar="RUN=FILE",
                         help="take this activity file for a run in place of its simulation")
     args = parser.parse_args()

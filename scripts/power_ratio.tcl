@@ -70,6 +70,7 @@ foreach port [get_ports -filter "direction == input" *] {
 # annotates only pins that the file names, so it is read here.
 set scope [split $::env(ACTIVITY_SCOPE) .]
 set period [get_property [get_clocks clk] period]
+puts [format "Power: clock clk period %.3f ns in %s" $period [file tail $::env(SDC_FILE)]]
 set file [open $::env(ACTIVITY_FILE)]
 set path {}
 set in_nets 0

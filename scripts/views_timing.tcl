@@ -62,7 +62,7 @@ if {$written} {
         set ::env($name) $value
     }
     puts "Timing: reading sign-off's $::env(MODE) constraints"
-    source constraints/${design}_$::env(MODE).sdc
+    source constraints/$::env(BLOCK)_$::env(MODE).sdc
     foreach clock [all_clocks] {
         if {![$clock is_virtual]} { set_propagated_clock $clock }
     }
