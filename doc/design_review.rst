@@ -628,3 +628,102 @@ sees their undoing or because nothing was changed to undo.
      - ``make BLOCK=hogfish64 fill-timing`` already fails its loss limit
        (pending), so its undoing cannot turn a passing item into a failing
        one.
+
+Speed grade at 133 MHz
+======================
+
+The plan of ``hogfish133`` was reviewed against the requirements in the same
+way, by recomputation only and before its first synthesis, with the budgets
+as the target. It raised five faults, and the plan was changed for each. Its
+IDs repeat those of the fourth review, so a finding below is cited with the
+grade's name (``hogfish133`` S3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - Release 1.1 fills 0.5965 of the core (745,718 um\ :sup:`2` of cells
+       and 1,040,813 um\ :sup:`2` of macros in 2,995,121 um\ :sup:`2`)
+       against the floorplan check's ceiling of 0.60. The derivative's repair
+       transition of 0.8 ns adds about 19,000 um\ :sup:`2` here and its 444
+       spares about 1,500 um\ :sup:`2` more, which gives about 0.603 before
+       any upsizing for 7.5 ns.
+     - high
+     - The spares stay at the 364 of release 1.1, the repair transition is
+       applied only where a net needs it, and the first synthesis at 7.5 ns
+       sets the budget. A higher ceiling for the grade needs a written reason
+       and a global route with no overflow.
+     - ``make BLOCK=hogfish133 check-floorplan`` and
+       ``check-layout-floorplan`` on the placed and routed layouts, with the
+       global-route overflow in *runs/hogfish133_first_placement*.
+   * - S2
+     - Port delays count from the mean register arrival, so the insertion
+       cancels. An output register on a branch as short as that of the SRAM
+       clock pins arrives 0.94 ns before the 2.13 ns mean at the slow corner,
+       which fails the sign-off's ``clocks`` check, and 0.41 ns early at the
+       fast corner, which leaves about -0.2 ns of hold on ``eligible_*``
+       after 0.15 ns of clock-to-output.
+     - high
+     - The eligible output registers stay on the balanced engine branch.
+       The 3.5 ns inside the block are clock-to-output and wire, counted from
+       the mean.
+     - The sign-off's ``clocks`` and ``slack`` checks on the grade, with the
+       worst ``eligible_*`` output setup and hold paths at both corners in
+       the release record.
+   * - S3
+     - The derivative's C1 read needs 6.94 ns in the macro, 0.31 ns through
+       the read register's load enable, 0.32 ns of scan-flop setup and
+       0.25 ns of uncertainty, 7.82 ns in all, which is -0.32 ns at 7.5 ns
+       with no skew. With no SRAM clock offset, a clock tree trial at 7.5 ns
+       gave -0.46 ns of read setup and -0.73 ns of macro input hold at the
+       slow corner. A rule of no logic between ``DOUT`` and the
+       register could not be met with the load enable, and a rule of read
+       registers clocked no earlier than the macro allowed a zero offset.
+     - medium
+     - The macro clock pins must lead the registers by 0.8 to 1.0 ns at the
+       slow corner. Read setup, macro input setup and macro input hold are
+       checked together at both corners. Only the load enable stands between
+       ``DOUT`` and the read register.
+     - Placed and routed timing of the read, input setup and input hold of
+       every macro at both corners, in *runs/hogfish133_first_placement* and
+       the release record.
+   * - S4
+     - The power-ratio run started the workload and idle runs without
+       ``+period_ns``, so the testbench ran at 8.333 ns and the ratio and
+       current density were converted at the wrong period (a current density
+       of about 13.2% of the limit reported where 133 MHz gives about
+       14.7%). The netlist MBIST run of the testbench fixes its clock at
+       8.333 ns.
+     - low
+     - The power and current-density runs pass ``+period_ns=7.5``, which the
+       testbench reads. The documents state that the netlist MBIST run is
+       zero-delay at 8.333 ns and that MBIST at 7.5 ns rests on the timing of
+       the mbist mode.
+     - ``make BLOCK=hogfish133 power-ratio`` and ``current-density``, with
+       the period printed, and the release record's MBIST line.
+   * - S5
+     - ``RATE`` and ``PERIOD`` count core cycles. A ``RATE`` of 109,227 gives
+       100 Mb/s at 120 MHz and 111.1 Mb/s at 133.3 MHz, so firmware that
+       keeps its tables of the 120 MHz block shapes every subscriber 11.1%
+       fast.
+     - medium
+     - The register map and the integration notes state that rate increments
+       and periods count core cycles, and give the grade's conversion.
+     - The rate formula with the figures of both clocks (*Hogfish-SHP
+       Specification*, Speed grade at 133 MHz) and the conversion for
+       firmware (*Hogfish-SHP Integration Notes*, Hogfish-SHP 133). The
+       testbench is not changed for it.
+
+The review also recomputed the static drop (about 0.48% against 1.6%), the
+current density (about 14.7% of the limit against 70%), the idle ratio, the
+paths of the MBIST collars, the crossing bound and the read address of D, and
+found that all hold at 7.5 ns. It did not reach the growth of the fill's
+keep-out at 7.5 ns (every net under 1.5 ns of slack, 3,443 nets at 8.333 ns,
+against a lowest Metal2 window of 29.8%), nor the paths of the credit bypass
+and the wheel.

@@ -9,8 +9,9 @@ release 1.1 is a functional ECO on the routed layout of release 1.0, so the
 outline, pins, supply taps, macros and clock tree are those of 1.0. These
 notes give what the chip around it must provide and how you drive its test
 features. Ports, protocols and registers are in *Hogfish-SHP Interface*. The
-derivative at 64 groups, ``hogfish64``, is integrated in the same way, and
-the last section gives what differs for it.
+derivative at 64 groups, ``hogfish64``, and the speed grade at 133 MHz,
+``hogfish133``, are integrated in the same way, and the last two sections give
+what differs for each.
 
 .. begin generated source
 
@@ -1205,3 +1206,132 @@ Open items of the derivative
   fill-timing`` allows. Both stand as pending items of its sign-off
   (*Hogfish-SHP Release Notes*, Hogfish-SHP 64 release 2.0).
 * The limitations of ``hogfish`` above hold for the derivative as well.
+
+Hogfish-SHP 133
+===============
+
+``hogfish133`` is the speed grade of ``hogfish``, the function of release 1.1
+at 44 rate groups laid out again to close at 7.5 ns (133.3 MHz). It is handed
+to the chip as the same flat hard block ``hogfish`` of 1,880.16 x 1,632.96 um
+with the abstract of release 1.x, so it takes the slot of the 120 MHz block in
+your floorplan. Its ports, protocols, registers, modes, macros and port budgets
+are those of ``hogfish``, and the sections above hold for it except where this
+section differs: the clock, the timing views, the power, the identity and the
+rates that firmware writes (*Hogfish-SHP Specification*, Speed grade at 133
+MHz). ``make hogfish133-signoff`` builds the grade, its fill and its views from
+a clean checkout and runs its sign-off and checks.
+
+Abstract and views
+------------------
+
+Nothing in the abstract changes. The outline, the 98 signal pins and the six
+TopMetal2 taps of each rail have the names, layers, shapes and places of
+release 1.x. ``make BLOCK=hogfish133 check-abstract`` builds the abstracts of
+both grades from the same checkout and compares them. You keep your
+floorplan, pin routing and supply wiring when you swap one grade for the
+other, and the rules of Pins and keep-outs and of Power apply as written. The
+fill follows the plan of the Fill section, with the grade's own shares by
+layer and edge.
+
+Build the views with ``make BLOCK=hogfish133 views``, which writes them into
+``build/hogfish133/views`` from the grade's final stage and its fill, and read
+them back with ``make BLOCK=hogfish133 check-views``. The files, the cell and
+the Liberty libraries keep the names of ``hogfish`` (``hogfish.lef``,
+``hogfish_slow.lib``, ``hogfish_<corner>_fill.spef`` and so on), so the views
+of the two grades cannot be told apart by name. Keep the views of each grade
+in a library of its own, and read exactly one of them into a chip.
+
+Timing
+------
+
+The SDC of the func, capture and mbist modes and the Liberty models time
+``clk`` at 7.5 ns, and the resets and the crossings are bounded to 7.5 ns.
+Time each corner with both SPEFs, as given under Timing against sign-off. The
+budgets outside the block keep their values in nanoseconds: 3.3 ns on the
+notification ports, 3.75 ns on the eligible ports, 20 ns on the ring, and 25
+ns on the TAP and on the scan pins in shift. The buffer manager and the
+scheduler therefore keep the same share of the path, while their own logic
+must close at 7.5 ns as well.
+
+The port delays count from reference pins at the mean register arrival, as
+for ``hogfish``. The grade's clock tree is built for the density fill, with
+tree cells of at least four times the unit drive, no inverters and every
+clock net at twice the layer's spacing, so its insertion delays and skew
+differ from those of ``hogfish``. If your timer does not take
+``-reference_pin``, add the grade's mean insertion delay from its own views,
+not the figures of Clocks and resets.
+
+Identity
+--------
+
+The grade has an identity of its own, set in ``hogfish_pkg`` by its patch
+(``hogfish133/identity.patch``). Read ``VERSION`` before the first ``SHAPE``
+or ``PERIOD`` write. Its bits 15:8 give 44 groups and its revision is 3, which
+tells the grade from ``hogfish`` (32'h4853_0001). The TAP instructions and
+their codes are those of ``hogfish``, and only the value that ``IDCODE``
+captures differs. The manufacturer field of ``IDCODE`` is 0 in the block and
+is set at chip integration, in the value that the grade's patch writes.
+
+===========  ============  =============  ===========================================
+Register     Read through  Value          Fields
+===========  ============  =============  ===========================================
+``VERSION``  ring, 0x1001  32'h4853_2C03  16'h4853, 44 groups, revision 3
+``IDCODE``   TAP, 0001     32'h1488_5001  version 1, part number 4885, manufacturer 0
+===========  ============  =============  ===========================================
+
+Rates and periods for firmware
+------------------------------
+
+``RATE`` and ``PERIOD`` count ``clk`` cycles. A profile written for the
+120 MHz block shapes 11.1% fast on the grade (an increment of 109,227 gives
+111.1 Mb/s in place of 100 Mb/s), and every group's period lasts 10% less.
+Compute the grade's tables from its own clock:
+
+#. Read ``VERSION``. 32'h4853_2C03 names ``hogfish133`` and a ``clk`` of
+   133.3 MHz.
+#. For a rate of R bit/s, write ``RATE(q)`` with R x 0.00098304, rounded to
+   the nearest integer. This is R x 2^20 / (8 x f) with f at 133.3 MHz.
+#. For a service interval of T ns, write ``PERIOD(g)`` with T / 7.5,
+   rounded. A period taken from a table for 120 MHz is multiplied by 10/9.
+
+================================  ===========  ==============
+Setting                           ``hogfish``  ``hogfish133``
+================================  ===========  ==============
+``RATE`` for 100 Mb/s             109,227      98,304
+``RATE`` for 1 Gb/s               1,092,267    983,040
+``PERIOD`` for 16.67 us           2,000        2,222
+Longest period (16,383 cycles)    136.5 us     122.9 us
+================================  ===========  ==============
+
+A service interval longer than 122.9 us cannot be set on the grade, so a
+period above 14,744 cycles in a table for 120 MHz has no equivalent. Bursts
+and packet lengths count bytes and stay as they are.
+
+Bring-up, scan and MBIST
+------------------------
+
+Bring the grade up in the order given under Clocks and resets, and read
+``VERSION`` before step 5 to choose the rate tables. The initialisation sweep
+and the 600 ``clk`` cycles within which ``notify_ready`` rises are those of
+``hogfish``.
+
+Scan sessions run as given under Scan, with shift at 20 MHz and capture at
+7.5 ns on ``clk``. MBIST runs as given under Memory BIST, with ``clk`` at
+7.5 ns, where a run of 20,494 cycles takes about 154 us, and the wait of
+21,000 ``clk`` cycles still covers it. The netlist MBIST run of the testbench
+clocks the core at 8.333 ns with zero delay. It proves the sequence through
+the TAP on the final netlist, and MBIST at 7.5 ns rests on the timing of the
+mbist mode.
+
+Power
+-----
+
+Switching power rises with the clock, by about 11% over ``hogfish`` at the
+same activity. The grade's workload and idle power, static drop and current
+density are measured on its own layout, with the testbench's activity at
+7.5 ns, by ``make BLOCK=hogfish133 power-ratio`` and ``make BLOCK=hogfish133
+current-density``, which print the period that they ran at. The limits are
+those of ``hogfish``: idle power at most 15% of the workload's, static drop
+at most 1.6% at the workload's power, and current density under 70% of the
+limit at 1.25 times that power. Budget the chip's supply from the grade's own
+figures, not from those of the Power section.

@@ -8,11 +8,14 @@ traffic interfaces run on ``clk`` and use a valid and ready handshake. The
 register ring runs on ``ring_clk`` and the TAP on ``tck``. The three clocks are
 mutually asynchronous.
 
-Two blocks share this interface. ``hogfish`` has 44 rate groups and
-``hogfish64`` has 64. They differ only in ``GROUPS``, in the registers that
-depend on it and in their identity (``VERSION`` and ``IDCODE``), so that
-firmware on the register ring and a tester on the TAP can each tell them
-apart.
+Three blocks share this interface. ``hogfish`` has 44 rate groups and
+``hogfish64`` has 64, and the speed grade ``hogfish133`` is ``hogfish`` with
+``clk`` at 133.3 MHz. They differ only in ``GROUPS`` and the registers that
+depend on it, in the core clock and in their identity (``VERSION`` and
+``IDCODE``), so that firmware on the register ring and a tester on the TAP can
+each tell them apart. Rate increments and periods count ``clk`` cycles, so in
+``hogfish133`` the same value stands for a higher rate and a shorter period
+(see Register map).
 
 Ports
 =====
@@ -26,7 +29,8 @@ straight from a register.
 ====================  ===  =====  ==============  =====  ==============================
 Port                  Dir  Width  Clock           Edge   Budget and notes
 ====================  ===  =====  ==============  =====  ==============================
-``clk``               in   1      120 MHz         west   Core clock.
+``clk``               in   1      120 MHz         west   Core clock. 133.3 MHz in
+                                                         ``hogfish133``.
 ``rst_n``             in   1      async           west   Core reset, active low.
 ``notify_valid``      in   1      ``clk``         west   3.3 ns
 ``notify_dequeue``    in   1      ``clk``         west   3.3 ns. 0 enqueue, 1 dequeue.
@@ -75,10 +79,10 @@ no ID (a flushed packet, for example) is accepted and debits the credit in the
 same way. An enqueue of length 0 is ignored.
 
 ``notify_ready`` is driven from a register. The notification FIFO holds 256
-entries and the engine takes one per slot (40 M/s). ``notify_ready`` falls
-early enough that no transferred notification is lost. It is low from a core
-reset until the initialisation sweep ends, and while the core is held after
-scan mode or MBIST.
+entries and the engine takes one per slot (40 M/s at 120 MHz).
+``notify_ready`` falls early enough that no transferred notification is lost.
+It is low from a core reset until the initialisation sweep ends, and while the
+core is held after scan mode or MBIST.
 
 Eligible queues
 ===============
@@ -172,22 +176,32 @@ Address      Name             Access   Fields
                                        config_error. Bits 1 and 2 are sticky and
                                        cleared by writing 1.
 0x1001       ``VERSION``      RO       [31:16] 16'h4853, [15:8] group count,
-                                       [7:0] revision 1. See below.
+                                       [7:0] revision. See below.
 ===========  ===============  =======  ============================================
 
-``VERSION`` reads as follows in the two blocks:
+``VERSION`` reads as follows in the three blocks:
 
-=============  =============  ====================================================
-Block          ``VERSION``    Groups
-=============  =============  ====================================================
-``hogfish``    32'h4853_0001  44. The group field was added with ``hogfish64``,
-                              and a field of 0 means 44 groups.
-``hogfish64``  32'h4853_4001  64
-=============  =============  ====================================================
+==============  =============  ====================================================
+Block           ``VERSION``    Groups
+==============  =============  ====================================================
+``hogfish``     32'h4853_0001  44. The group field was added with ``hogfish64``,
+                               and a field of 0 means 44 groups.
+``hogfish64``   32'h4853_4001  64
+``hogfish133``  32'h4853_2C03  44, revision 3. ``clk`` runs at 133.3 MHz.
+==============  =============  ====================================================
 
 Firmware must read ``VERSION`` before its first ``SHAPE`` or ``PERIOD`` write
 and use groups 0 to ``GROUPS`` - 1 only. A group at or above ``GROUPS`` is
 refused as described below.
+
+The rate increment of ``RATE`` and the period of ``PERIOD`` count ``clk``
+cycles, so the time they stand for depends on the block's clock. Compute them
+from the clock of the block that ``VERSION`` names. For a rate of R bit/s the
+increment is R x 2^20 / (8 x f), rounded, with f the frequency of ``clk``. In
+``hogfish133`` (7.5 ns) that is R x 0.00098304, or 98,304 for 100 Mb/s, and a
+period of P cycles lasts P x 7.5 ns. An increment of 109,227, which gives
+100 Mb/s at 120 MHz, gives 111.1 Mb/s there. The formula and the figures of both clocks are in
+*Hogfish-SHP Specification*, Speed grade at 133 MHz.
 
 One staging register holds the rate for all queues. A ``SHAPE`` write commits
 whatever the last ``RATE`` write staged, whichever queue that write named. The
@@ -241,8 +255,10 @@ Code  Instruction       Data register  Effect
 ====  ================  =============  ============================================
 0001  ``IDCODE``        32 bits        ``hogfish`` 32'h1485_3001 (part 0x4853),
                                        ``hogfish64`` 32'h1484_0001 (part
-                                       0x4840). Both have version 1,
-                                       manufacturer 0 and bit 0 set.
+                                       0x4840), ``hogfish133``
+                                       32'h1488_5001 (part 0x4885). All
+                                       have version 1, manufacturer 0 and
+                                       bit 0 set.
 1000  ``SCAN_MODE``     bypass         ``test_mode`` is 1 while this instruction is
                                        current.
 1001  ``MBIST_RUN``     bypass         MBIST starts at Update-IR and runs to the

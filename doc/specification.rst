@@ -15,12 +15,14 @@ of ``GROUPS`` rate groups. ``GROUPS`` is a parameter from 32 to 64. The block
 is built with 44 (``hogfish_pkg::GROUPS_DEFAULT``), the size that comes
 nearest 32,000 instances, and the decision rate does not depend on it. The
 derivative ``hogfish64`` is built with the 64 groups that the requirements
-plan, and has an outline of its own (see Derivative at 64 groups). A group keeps its backlogged queues in a circular ring and has a
-period. Each time a group falls due, the engine serves the queue at the head
-of the ring. It refills the credit of that queue, issues the queue ID if the
-credit is not negative, moves the head on and sets the next due time one
-period later. A queue is therefore visited once in every round of its ring and
-granted whenever its bucket allows.
+plan, and has an outline of its own (see Derivative at 64 groups). The speed
+grade ``hogfish133`` is the 44-group block laid out again for 133.3 MHz in the
+same outline (see Speed grade at 133 MHz). A group keeps its backlogged queues
+in a circular ring and has a period. Each time a group falls due, the engine
+serves the queue at the head of the ring. It refills the credit of that queue,
+issues the queue ID if the credit is not negative, moves the head on and sets
+the next due time one period later. A queue is therefore visited once in every
+round of its ring and granted whenever its bucket allows.
 
 You should put queues of similar rate in one group and choose the period so
 that each queue is visited more often than it sends packets of the smallest
@@ -173,7 +175,8 @@ Packet length    14 unsigned  byte               0 to 16,383
 
 For a rate of R bit/s the rate increment is R x 2^20 / (8 x 120 x 10^6),
 rounded to the nearest integer. For example, 100 Mb/s gives 109,227 and 1 Gb/s
-gives 1,092,267.
+gives 1,092,267. ``hogfish133`` counts the same units at 133.3 MHz, so its
+increments differ (see Speed grade at 133 MHz, Rates and periods).
 
 A refill of a queue at time t works on integers in these units:
 
@@ -719,3 +722,174 @@ RTL freeze
 The derivative's RTL is frozen with the outline above. A later change of its
 RTL needs a reason from a report, a review or a failing test, and raises the
 utilization without moving the die.
+
+Speed grade at 133 MHz
+======================
+
+``hogfish133`` is the function of release 1.1 at 44 rate groups, laid out
+again to close at 7.5 ns (133.3 MHz) in the outline of release 1.x. Its top
+module is ``hogfish``, and its ports, register map, pipeline and latency of 14
+cycles are those of release 1.1. The pins and supply taps are unchanged too,
+so a chip that holds the 120 MHz block takes the grade in the same slot
+without a change to its floorplan or its top-level routing. One decision every
+three cycles gives 44.4 million decisions a second, 2.99 times the 14.88
+million that minimum-size packets need on the uplink.
+
+The grade is built from the 1.1 sources, the 1.0 RTL and testbench with the
+ECO's patches, and from its own patch of the RTL
+(``hogfish133/identity.patch``). ``make BLOCK=hogfish133`` builds it in ``build/hogfish133``. The testbench is
+exactly that of release 1.1 and runs on the grade unchanged. The constraints
+(``constraints/hogfish133_*.sdc``) are those of ``hogfish`` with the core
+period at 7.5 ns in func, capture and mbist, and the crossing and reset bounds
+at one core period. Sign-off reads ``signoff/hogfish133.toml`` with the limits
+in ``signoff/hogfish133.limits.toml``. The sources and scripts of release 1.x
+are left as released.
+
+Clocks and budgets
+------------------
+
+=====================================  ===============  ===============
+Item                                   ``hogfish``      ``hogfish133``
+=====================================  ===============  ===============
+``clk`` in func, capture and mbist     8.333 ns         7.5 ns
+``ring_clk``, ``tck``                  40 ns, 50 ns     40 ns, 50 ns
+Every clock in shift                   50 ns            50 ns
+Uncertainty, setup and hold            0.25, 0.05 ns    0.25, 0.05 ns
+Derates                                5%               5%
+Notification inputs, outside           3.3 ns           3.3 ns
+Notification inputs, inside            4.78 ns          3.95 ns
+Eligible outputs, outside              3.75 ns          3.75 ns
+Eligible outputs, inside               4.33 ns          3.5 ns
+Ring, TAP, scan pins in shift          20, 25, 25 ns    20, 25, 25 ns
+Crossing and asynchronous-input bound  8.333 ns         7.5 ns
+=====================================  ===============  ===============
+
+The budgets outside the block belong to the buffer manager, the scheduler and
+the wire across the die, which a faster core does not shorten. They keep
+their values in nanoseconds. Port delays count from the mean clock arrival at
+the block's registers, so the insertion of the tree cancels, and the eligible
+outputs keep 7.5 - 3.75 - 0.25 = 3.5 ns for clock-to-output and the wire to
+the east edge. The pin registers must stay on the balanced register branches
+(the eligible output registers on the engine branch), within the sign-off's
+skew bound of the mean. A branch as short as that of the SRAM clock pins
+arrives 0.94 ns ahead of the 2.13 ns mean at the slow corner, which fails the
+sign-off's ``clocks`` check, and 0.41 ns ahead at the fast corner, which leaves
+about -0.2 ns of hold on ``eligible_*``.
+
+Identity
+--------
+
+The grade's patch sets ``VERSION`` and ``IDCODE`` in ``hogfish_pkg`` of its
+source copy, which the testbench reads. Firmware on the ring and a tester on
+the TAP can therefore tell the grade from ``hogfish`` (32'h4853_0001 and
+32'h1485_3001) and from ``hogfish64`` (32'h4853_4001 and 32'h1484_0001).
+
+===========  =============  ==================================================
+Register     Value          Fields
+===========  =============  ==================================================
+``VERSION``  32'h4853_2C03  [31:16] 16'h4853, [15:8] 44 groups (0x2C), [7:0]
+                            revision 3
+``IDCODE``   32'h1488_5001  Version 1, part number 0x4885, manufacturer 0,
+                            bit 0 set
+===========  =============  ==================================================
+
+Outline and abstract
+--------------------
+
+The grade keeps the floorplan of release 1.x: die 1,880.16 x 1,632.96 um, core
+1,860.00 x 1,610.28 um, the macro rows with their order, orientation and
+halos, the pin edges and the power grid. A macro is moved only where a path
+at 7.5 ns needs it. The abstract must equal that of release 1.x in the
+outline, in every signal pin (edge, layer, shape and place) and in the six
+TopMetal2 taps of each rail. ``make BLOCK=hogfish133 check-abstract`` builds
+both abstracts from the same checkout and compares them. The obstructions are
+not compared, because the layouts inside differ.
+
+Release 1.1 fills 0.5965 of the core (745,718 um\ :sup:`2` of cells and
+1,040,813 um\ :sup:`2` of macros in 2,995,121 um\ :sup:`2`) against the
+floorplan check's ceiling of 0.60, which leaves about 10,500 um\ :sup:`2`. The
+grade therefore keeps the 364 spare cells of release 1.1 and applies the
+derivative's repair transition of 0.8 ns only where a net needs it. The
+ceiling is not raised for the grade without a written reason and a global
+route with no overflow.
+
+What binds the period
+---------------------
+
+The reads of the SRAM macros bind the period. The figures are from the kit's
+slow Liberty (1.08 V, 125 C) and from the worst read of the derivative's
+release 2.0, from C1 into its read register.
+
+================================================  ============
+Figure                                            Slow (ns)
+================================================  ============
+``CLK`` to ``DOUT``, 512-word macros              6.36 to 6.70
+``CLK`` to ``DOUT``, 256- and 64-word macros      5.07 to 5.39
+C1 read inside the macro, with the 5% derate      6.94
+Load enable of the read register                  0.31
+Setup of the scan flop                            0.32
+Setup uncertainty                                 0.25
+C1 read, macro clock to required time             7.82
+Slack at 7.5 ns with no clock lead                -0.32
+Required lead of the macro clock pins             0.8 to 1.0
+Slack at 7.5 ns with that lead                    0.48 to 0.68
+================================================  ============
+
+The grade is held to three rules:
+
+* The macro clock pins lead the registers of their branch by 0.8 to 1.0 ns at
+  the slow corner. The flow asks for 0.9 ns (the SRAM clock offset of the
+  clock tree step).
+* The lead that helps the read takes from the macro's input setup and input
+  hold, so read setup, macro input setup and macro input hold are checked
+  together at both corners.
+* Only the load enable of the read register (a ``nor2b`` and an ``a21o``)
+  stands between ``DOUT`` and the read register. Any other logic after
+  ``DOUT`` moves behind the read register, within the function and the latency
+  of 14 cycles.
+
+A change of the RTL for timing goes into the grade's own patch, and only for a
+path that a timing report names. It keeps the function, the latency and the
+register map of release 1.1, and the testbench must pass on it unchanged.
+
+Rates and periods
+-----------------
+
+Rate increments and periods count ``clk`` cycles. For a rate of R bit/s and a
+core clock of f Hz, the rate increment is R x 2^20 / (8 x f), rounded to the
+nearest integer (see Credit). At 133.3 MHz this is R x 2^20 x 7.5 x 10^-9 / 8,
+which is R x 0.00098304. A period of P cycles lasts P x 7.5 ns.
+
+==========================================  ===============  ================
+Figure                                      120 MHz          133.3 MHz
+==========================================  ===============  ================
+Rate increment for 100 Mb/s                 109,227          98,304
+Rate increment for 1 Gb/s                   1,092,267        983,040
+Rate given by an increment of 109,227       100.0 Mb/s       111.1 Mb/s
+Step of the rate increment                  114.4 bytes/s    127.2 bytes/s
+Largest rate (16 bytes a cycle)             15.36 Gb/s       17.07 Gb/s
+Periods of 6 to 16,383 cycles               50 ns to         45 ns to
+                                            136.5 us         122.9 us
+Saturation of ``elapsed`` (2^24 - 1)        139.8 ms         125.8 ms
+Lowest rate that refills the largest burst  3.75 Mb/s        4.17 Mb/s
+==========================================  ===============  ================
+
+A profile written for the 120 MHz block therefore shapes 11.1% fast on the
+grade, and a period of P cycles lasts 10% less. Firmware for the grade computes its
+rate increments and periods from 133.3 MHz (*Hogfish-SHP Interface*, Register
+map).
+
+Power and MBIST
+---------------
+
+Switching power rises with the clock, by about 11%. The limits of the Power
+section (static drop of 1.6% at the workload's power, current density under
+70% at 1.25 times, idle power at most 15% of the workload's) are measured
+again on the grade's layout, with activity that the testbench gives at 7.5 ns.
+The project's power and current-density runs pass the grade's period to the
+testbench and print the period that it ran at.
+
+MBIST runs at 7.5 ns on the chip, and that rests on the timing of the mbist
+mode. The netlist MBIST run of the testbench, which the grade takes as
+released, clocks the core at 8.333 ns with zero delay. It proves the sequence
+through the TAP on the final netlist, not the speed.
