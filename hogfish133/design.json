@@ -86,18 +86,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=idle",
-      "+test=random +seed=1",
-      "+test=rate_change",
-      "+test=latency",
-      "+test=backpressure",
-      "+test=resets",
-      "+test=ring_config",
-      "+test=tap_mbist",
-      "+test=ring_hazards",
-      "+test=wrap",
-      "+test=one_group"
+      "+test=workload +period_ns=7.5",
+      "+test=idle +period_ns=7.5",
+      "+test=random +seed=1 +period_ns=7.5",
+      "+test=rate_change +period_ns=7.5",
+      "+test=latency +period_ns=7.5",
+      "+test=backpressure +period_ns=7.5",
+      "+test=resets +period_ns=7.5",
+      "+test=ring_config +period_ns=7.5",
+      "+test=tap_mbist +period_ns=7.5",
+      "+test=ring_hazards +period_ns=7.5",
+      "+test=wrap +period_ns=7.5",
+      "+test=one_group +period_ns=7.5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -11,6 +11,9 @@ import textwrap
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_views import DESIGN, MODES, read_lef, sdc_commands  # noqa: E402
 
+# The block that the tables describe; the speed grade keeps the top of hogfish
+BLOCK = os.environ.get("BLOCK", DESIGN)
+
 EFFECTS = {
     "IDCODE": "Selected after Test-Logic-Reset.",
     "SCAN_MODE": "Sets ``test_mode`` while current. The core hold follows.",
@@ -289,9 +292,9 @@ def blocks(views, commit, timing=None, summary=None, top_rtl="rtl/hogfish.sv", r
         **({"signoff-timing": timing_tables(timing, summary)} if timing and summary else {}),
     }
 
-    # A block other than hogfish names its tables after itself, so that both
-    # blocks' tables can stand in one document
-    return {(name if DESIGN == "hogfish" else f"{DESIGN}-{name}"): lines for name, lines in generated.items()}
+    # A block other than hogfish names its tables after itself, so that every
+    # block's tables can stand in one document
+    return {(name if BLOCK == "hogfish" else f"{BLOCK}-{name}"): lines for name, lines in generated.items()}
 
 
 def owner(name):
@@ -321,7 +324,7 @@ def splice(document, generated, check):
             stale.append(name)
         text = text[:found.start()] + block + text[found.end():]
     for name in re.findall(r"^\.\. begin generated ([\w-]+)$", text, re.M):
-        if name not in generated and owner(name) == DESIGN:
+        if name not in generated and owner(name) == BLOCK:
             stale.append(f"{name} (not written: give its inputs)")
     if check:
         return stale

@@ -120,7 +120,7 @@ reason = "the last element of chain 7 drives scan_out, which carries data only i
 # Power: the sustained workload, fed at the six TopMetal2 taps of each rail,
 # three on the north edge and three on the south edge
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=7.5"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 sources.VDD = [["TopMetal2", 313.4, 1551.34], ["TopMetal2", 940.1, 1551.34], ["TopMetal2", 1566.7, 1551.34],
