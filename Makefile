@@ -62,7 +62,7 @@ endif
 export BLOCK DESIGN_NAME PDK_ROOT FLOW_HOME MACROS SDC_FILE THREADS CORE_PATH
 export CORE_SIZE CORE_MARGIN LOWER_BAND_SHARE SCAN_CLOCKS
 export PLACE_DENSITY SCAN_CHAINS SRAM_CLOCK_OFFSET ROUTE_RESERVE_LOW ROUTE_RESERVE_HIGH
-export CLOCK_NDR_LEVELS CLOCK_TREE_ARGS CLOCK_SPACING
+export CLOCK_NDR_LEVELS CLOCK_TREE_ARGS CLOCK_SPACING ROUTE_SETUP_MARGIN
 export NUM_CORES := $(THREADS)
 
 # Each stage is keyed by a hash of its inputs' content and of the stage before,
@@ -72,7 +72,7 @@ SYNTH_KEY := $(shell echo '$(call hash,$(SYNTH_SOURCES) $(SDC_FILES) tools/synth
 FLOORPLAN_KEY := $(shell echo '$(SYNTH_KEY) $(call hash,flow/setup.tcl flow/checks.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/power.tcl) $(CORE_SIZE) $(CORE_MARGIN) $(LOWER_BAND_SHARE) $(SCAN_CLOCKS)' | sha256sum | cut -c1-16)
 PLACE_KEY := $(shell echo '$(FLOORPLAN_KEY) $(call hash,flow/place.tcl flow/scan_stitch.tcl flow/ties.tcl flow/checks.tcl $(PLACE_REPORTS)$(if $(SPARE_PLAN), flow/spares.tcl $(SPARE_PLAN))) $(PLACE_DENSITY) $(PLACE_ARGS) $(SCAN_CHAINS)$(if $(REPAIR_SLEW_NS), slew $(REPAIR_SLEW_NS))' | sha256sum | cut -c1-16)
 CTS_KEY := $(shell echo '$(PLACE_KEY) $(call hash,flow/clock.tcl flow/shift_hold.tcl $(SHIFT_SDC_FILE)) $(CTS_ARGS) $(SRAM_CLOCK_OFFSET) $(CLOCK_NDR_LEVELS) $(CLOCK_TREE_ARGS) $(CLOCK_SPACING)' | sha256sum | cut -c1-16)
-GLOBAL_ROUTE_KEY := $(shell echo '$(CTS_KEY) $(call hash,flow/global_route.tcl) $(ROUTE_RESERVE_LOW) $(ROUTE_RESERVE_HIGH)' | sha256sum | cut -c1-16)
+GLOBAL_ROUTE_KEY := $(shell echo '$(CTS_KEY) $(call hash,flow/global_route.tcl) $(ROUTE_RESERVE_LOW) $(ROUTE_RESERVE_HIGH)$(if $(ROUTE_SETUP_MARGIN), setup-margin $(ROUTE_SETUP_MARGIN))' | sha256sum | cut -c1-16)
 ROUTE_KEY := $(shell echo '$(GLOBAL_ROUTE_KEY) $(call hash,flow/detail_route.tcl $(ROUTE_REPAIR))' | sha256sum | cut -c1-16)
 FINAL_KEY := $(shell echo '$(ROUTE_KEY) $(call hash,flow/final.tcl scripts/stream_gds.py)' | sha256sum | cut -c1-16)
 
@@ -396,7 +396,7 @@ FILL_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g
 FILL_SLACK_NS := 1.5
 FILL_WIDEN_NS := 0.04
 FILL_WIDEN_SHARE := 0.1
-FILL_PASSES := 3
+FILL_PASSES ?= 3
 FILL_STA_RUN = openroad -no_splash -no_init -threads 1 -exit
 
 # With FILL_CLOCK_WIDE at 1, every clock net takes the clock keep-out from the
@@ -691,7 +691,7 @@ test-flow-gates: $(FLOORPLAN_DONE)
 # Checks of every landing: sources and bench, then the flow through placement
 # Continuous integration: each step runs even when an earlier one fails, and the
 # last line counts them
-CI_STEPS := ci-function ci-probes ci-start-up ci-place ci-floorplan ci-equiv ci-early ci-function64 ci-probes64 ci-start-up64 ci-identity test-spare-check
+CI_STEPS := ci-function ci-probes ci-start-up ci-place ci-floorplan ci-equiv ci-early ci-function64 ci-probes64 ci-start-up64 ci-identity test-spare-check ci-function133
 
 ci:
 	@passed=0; failed=0; \
@@ -722,6 +722,12 @@ ci-start-up64:
 	$(MAKE) --no-print-directory BLOCK=hogfish64 start-up-rtl
 
 ci-identity: identity-1x test-identity-1x
+
+# The speed grade's lock, design and bench checks: its bench is release 1.1's,
+# run at 7.5 ns on the grade's sources
+.PHONY: ci-function133
+ci-function133: hogfish133-sources
+	signoff run signoff/hogfish133.toml --only lock,design,bench --out build/signoff/ci-function133
 
 ci-place: place test-flow-gates
 
@@ -1024,6 +1030,44 @@ test-identity-1x:
 	  { echo "identity-1x failed hogfish64's VERSION and IDCODE for another reason"; exit 1; }
 	@echo "identity-1x rejected hogfish64's VERSION and IDCODE on hogfish as expected"
 
+# Abstract of the filled layout alone, written as the hand-off views write it
+ABSTRACT ?= build/abstract/$(BLOCK)
+ABSTRACT_1X := build/abstract/hogfish
+
+.PHONY: abstract check-abstract test-check-abstract
+abstract: $(FILL_DONE)
+	rm -rf $(ABSTRACT) && mkdir -p $(ABSTRACT)
+	VIEW=lef RESULTS_DIR=$(ABSTRACT) DB_IN=$(FILL)/final.odb GDS_IN=$(FILL)/final.gds \
+	  $(PNR_RUN) flow/views.tcl > $(ABSTRACT)/lef.log 2>&1 || { tail -20 $(ABSTRACT)/lef.log; exit 1; }
+	grep -hE '^(Views|Abstract):' $(ABSTRACT)/lef.log
+
+# The grade's abstract must be release 1.x's: the outline, and every pin and
+# supply tap with its direction, use, layer, shape and place. The obstructions
+# are left out, because the blockage inside differs between the layouts. The
+# 1.x abstract is written from the same checkout with the grade's exported
+# settings cleared, because the 1.x stages would otherwise take other keys and
+# be built again.
+GRADE_EXPORTS := SPARE_PLAN FILL_CLOCK_WIDE REPAIR_SLEW_NS PROBES_DESIGN START_UP_TIMEOUT CLOCK_PERIOD_NS
+
+.PHONY: abstract-1x
+abstract-1x:
+	env $(foreach name,$(GRADE_EXPORTS),-u $(name)) $(MAKE) --no-print-directory BLOCK=hogfish ABSTRACT=$(ABSTRACT_1X) abstract
+
+ifneq ($(BLOCK),hogfish)
+check-abstract: abstract-1x
+	$(MAKE) --no-print-directory abstract
+	python3 scripts/compare_abstract.py $(ABSTRACT_1X)/$(DESIGN_NAME).lef $(ABSTRACT)/$(DESIGN_NAME).lef --names 1.x $(BLOCK)
+
+# The comparison must pass the good pair of the written cases and refuse each
+# bad case, and refuse the grade's abstract with eligible_queue[4] moved one
+# track along the east edge
+test-check-abstract:
+	ABSTRACT_MOVED_PIN='eligible_queue[4]' bash tests/abstract_cases.sh $(ABSTRACT)/$(DESIGN_NAME).lef $(ABSTRACT)/cases
+else
+check-abstract test-check-abstract:
+	$(MAKE) --no-print-directory BLOCK=hogfish133 $@
+endif
+
 # Hogfish-SHP 133
 # The speed grade's sources are the 1.1 RTL and bench, patched as the ECO's
 # copy is, then by the grade's own patch of the RTL. Every stage from synthesis
@@ -1058,7 +1102,9 @@ check-spares: $(LAYOUT_DONE)
 # The grade's layout, fill and views from a clean checkout, its whole sign-off
 # and its own checks; every step runs even when an earlier one fails, and the
 # last line counts them
-hogfish133-signoff: final fill views
+# Release 1.x's abstract, which check-abstract compares with the grade's, is
+# built beside the grade's layout when make runs with -j2
+hogfish133-signoff: final fill views abstract-1x
 	@passed=0; failed=0; \
 	for step in $(HOGFISH133_STEPS); do \
 	  echo "Signoff: $$step"; \

@@ -31,9 +31,12 @@ detailed_placement
 global_route -end_incremental -congestion_iterations 100
 
 # Repair setup, then hold at both corners, and route only the changed nets again;
-# a route from scratch after repair lays new detours through the spine gap
+# a route from scratch after repair lays new detours through the spine gap. A
+# block may repair setup to a margin, where sign-off's extraction reads its
+# long nets slower than the global routes do
+set setup_margin [expr {[info exists ::env(ROUTE_SETUP_MARGIN)] && $::env(ROUTE_SETUP_MARGIN) ne "" ? $::env(ROUTE_SETUP_MARGIN) : 0.0}]
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 0.1
 global_route -start_incremental
 detailed_placement

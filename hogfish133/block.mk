@@ -31,6 +31,12 @@ CLOCK_NDR_LEVELS := none
 CLOCK_TREE_ARGS := -no_inverters -buf_list "sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16"
 CLOCK_SPACING := 2
 
+# Routing: setup is repaired at global route to a margin of 0.8 ns, because
+# sign-off's extraction read the first routed layout 0.27 ns slower than the
+# router and 0.46 ns slower than the global routes, on weak gates that drive
+# long nets in the wheel (runs/hogfish133_first_placement.rst)
+ROUTE_SETUP_MARGIN := 0.8
+
 # Released layout: the grade's own final stage, which no ECO follows
 LAYOUT = $(BUILD)/final
 LAYOUT_KEY = $(FINAL_KEY)
@@ -42,8 +48,12 @@ FILL := $(GRADE)/fill
 FILL_EXTRACT := $(GRADE)/fill_extract
 FILL_TIMING := $(GRADE)/fill_timing
 FILL_CLOCK_WIDE := 1
-FILL_WIDEN_PATH_NS := 0.08
-FILL_WIDEN_PATH_FF := 1.0
+
+# Fill: one pass, with the clock keep-out and the keep-out of every net under
+# 1.5 ns of setup slack. At 7.5 ns about 15,500 nets lie in that window, and
+# the wider keep-outs of the later passes took the central windows of Metal3
+# to Metal5 to 25.9, 24.2 and 24.5% (runs/hogfish133_first_placement.rst)
+FILL_PASSES := 1
 POWER := $(GRADE)/power
 POWER_DESIGN := hogfish133/design.json
 POWER_SOURCES_DONE = $(SOURCES_DONE)
@@ -67,7 +77,7 @@ export CLOCK_PERIOD_NS := 7.5
 # Hand-off views of the filled layout
 VIEWS := $(GRADE)/views
 HANDOFF := $(GRADE)/handoff
-VIEWS_TABLES_ARGS := --rtl $(GRADE)/src/rtl --extra identity scan-chains spares
+VIEWS_TABLES_ARGS := --top-rtl $(GRADE)/src/rtl/hogfish.sv --rtl $(GRADE)/src/rtl --extra identity scan-chains spares
 VIEWS_CHECK_ARGS := --design hogfish133/design.json --outline 1880.16 1632.96 --signal-pins 98 --supply-taps 12
 VIEWS_CASES_ENV = VIEWS_SLID_PIN='eligible_queue[4]' VIEWS_CHECK_ARGS='$(VIEWS_CHECK_ARGS)' \
   VIEWS_TABLES_ARGS='$(VIEWS_TABLES_ARGS)' VIEWS_MODELS='$(DFT_MODELS)'

@@ -1,0 +1,132 @@
+Hogfish-SHP 133: first synthesis and placement
+===============================================
+
+``hogfish133`` is built from the 1.1 sources with its own identity by ``make
+BLOCK=hogfish133``, with constraints at 7.5 ns from the first run. This record
+covers its first synthesis, the floorplan of release 1.x, the first placement
+judged before the clock tree, and the clock tree and global route that
+followed. Every figure comes from one build of commit c34f027 (``make
+BLOCK=hogfish133 place cts global-route THREADS=8``), read with ``make
+BLOCK=hogfish133 check-floorplan`` and ``place-modes`` and with
+``scripts/path_classes.tcl`` on the placed database.
+
+Synthesis
+---------
+
+Synthesis at 7.5 ns gave 34,934 instances (33,082 without buffers and ties),
+5,976 flip-flops and 556,173 um2 of cells, against 35,042 instances at 8.333 ns
+for release 1.1's sources. The ceiling is 72,000. Synthesis estimated a worst
+slack of -1.046 ns, in the link manager's backlog compare
+(``u_link.stage_bypass[3]`` to ``u_link.result_backlog[21]``). Placement
+confirmed none of it: the backlog registers have +0.186 ns after placement and the
+link manager's worst endpoint (``result_unlink``) +0.112 ns.
+
+Floorplan and utilization
+-------------------------
+
+The floorplan is release 1.x's: die 1,880.16 x 1,632.96 um, core 1,860.00 x
+1,610.28 um (426 rows), the four macro rows as released, bands of 289.8 um,
+the same 100 pins and the six TopMetal2 taps of each rail. No macro moved.
+
+===================================== ==========================
+Stage                                 Utilization of the core
+===================================== ==========================
+Floorplan (synthesized cells)         0.533
+Placed, with scan, repair and spares  0.586 (713,389 um2 of cells)
+Routed                                0.594 (739,161 um2 of cells)
+Release 1.1, routed                   0.5965 (745,718 um2)
+===================================== ==========================
+
+The floorplan check's ceiling of 0.60 holds on both layouts, with the 364
+spares of release 1.1 and without the derivative's repair transition. Global
+routing left 29 gcells over capacity, at the mouth of the spine gap below the
+root clock gates and at the east end of the lower spine row, none by more than
+3 tracks, against 89 for release 1.0 on the same floorplan. Detailed routing
+closed it with no violation.
+
+Spare clusters
+--------------
+
+The 1.1 plan's centres left four repair buffers, which placement put between
+the spine rows at the west edge (``load_slew10715`` at 29, 805 um), up to
+450 um from a centre, over the plan's reach of 430 um. ``north_1`` moved from
+(250, 1200) to (250, 1150) um, which brings every cell within 409 um.
+
+First placement
+---------------
+
+Placement ran with scan flops, lockup latches, the three root clock gates, 5%
+derates and 0.25 ns of setup uncertainty, at the slow corner with ideal
+clocks, in every mode. Scan has 5,897 flops in eight chains of 737 and 738,
+with four lockup latches.
+
+======= ====================== =================== ================
+Mode    Before setup repair    Setup WNS (slow)    Hold WNS (fast)
+======= ====================== =================== ================
+func    -0.375 ns              -0.264 ns           -0.252 ns
+capture                        -0.042 ns
+mbist                          -0.264 ns
+shift                          1.260 ns
+======= ====================== =================== ================
+
+The target is -0.375 ns (5% of the period). Every path under 0 ns in func and
+mbist is a macro read, which the clock tree's lead of the macro clock pins pays
+for. The worst path by class, func mode at the slow corner:
+
+===================== =========== ===================================================== =====================================
+Class                 Setup (ns)  Worst path                                            Fix
+===================== =========== ===================================================== =====================================
+C3 read               -0.264      ``A_DOUT[30]`` to ``u_mem_c3.a_q[30]``                macro clock lead of the tree
+C2 read               -0.175      ``A_DOUT[30]`` to ``u_mem_c2.a_q[30]``                macro clock lead of the tree
+C1 read               -0.173      ``B_DOUT[1]`` to ``u_mem_c1.b_q[1]``                  macro clock lead of the tree
+P read                -0.039      ``A_DOUT[0]`` to ``u_mem_p.a_q[0]``                   macro clock lead of the tree
+L1, L2 reads          0.017, 0.000                                                      macro clock lead of the tree
+D, MV reads           0.348, 0.275                                                      none needed
+NF, EF reads          0.701, 1.307                                                      none needed
+Tournament, stage 1   -0.005      ``u_time_base.entry_time[5]`` to ``stage1_due[9]``    placement repair after the tree
+Tournament, stage 2   0.674       ``stage1_due[4][7]`` to ``stage2_index[1][3]``        none needed
+D read address        4.800       ``u_port_d.late_select`` to ``A_ADDR[1]``             none needed
+Credit bypass         0.659       ``notice_from_b`` to ``result_b_word[6]``             none needed
+Notification FIFO     0.701       NF read to ``u_mem_nf.b_q[3]``                        none needed
+Eligible FIFO         1.307       EF read to ``u_mem_ef.b_q[15]``                       none needed
+Eligible outputs      2.336       ``u_output.lane_valid[0]`` to ``eligible_valid``      none needed
+===================== =========== ===================================================== =====================================
+
+The reads place as expected: 6.92 ns in C3 with the 5% derate, 0.15 ns of
+load enable, 0.09 ns of buffers and 0.03 ns of wire, 0.33 ns of setup and
+0.25 ns of uncertainty. With ideal clocks the macro input hold misses by up
+to 0.61 ns (``u_port_d.mask[23]`` to D's ``A_BM[23]``) before any hold repair,
+which the lead of the macro clock pins also turns. No RTL change was needed
+for placed timing, so the grade's only patch of the RTL is its identity.
+
+Clock tree and global route
+---------------------------
+
+The tree is the derivative's (``sg13g2_buf_4``, ``buf_8`` and ``buf_16``, no
+inverters, every clock net at twice the spacing) with the SRAM clock offset of
+-0.9 ns (``make BLOCK=hogfish133 cts``)::
+
+    always     register     250    2.418    2.444    2.656    0.238
+    always     macro          2    1.511    1.511    1.511    0.000
+    engine     register    3260    2.351    2.399    2.534    0.182
+    engine     macro         34    1.504    1.525    1.538    0.034
+    wheel      register    2210    2.390    2.409    2.637    0.246
+    Clock: always branch clocks its macros 0.933 ns ahead of its registers at slow
+    Clock: engine branch clocks its macros 0.874 ns ahead of its registers at slow
+    Clock: setup WNS 0.409 ns, TNS 0.00 ns at slow
+    Clock: hold WNS 0.100 ns, TNS 0.00 ns at fast
+
+Both leads lie in the required 0.8 to 1.0 ns. At the fast corner they are
+0.427 and 0.414 ns. Shift mode's hold was -0.043 ns before its repair and
++0.103 ns after.
+
+======================= =========== =========== ============ =============
+Stage                   Setup slow  Setup fast  Hold fast    Hold slow
+======================= =========== =========== ============ =============
+Clock tree              0.409       2.101       0.100        0.124
+Global routes as built  -0.780                  -0.007
+Global route, repaired  0.503       2.617       0.103        0.176
+Detailed route          0.318       2.660       0.100        0.169
+======================= =========== =========== ============ =============
+
+Detailed routing ended with no routing or antenna violation.
