@@ -1051,6 +1051,7 @@ GRADE_EXPORTS := SPARE_PLAN FILL_CLOCK_WIDE REPAIR_SLEW_NS PROBES_DESIGN START_U
 
 .PHONY: abstract-1x
 abstract-1x:
+	env $(foreach name,$(GRADE_EXPORTS),-u $(name)) $(MAKE) --no-print-directory BLOCK=hogfish final
 	env $(foreach name,$(GRADE_EXPORTS),-u $(name)) $(MAKE) --no-print-directory BLOCK=hogfish ABSTRACT=$(ABSTRACT_1X) abstract
 
 ifneq ($(BLOCK),hogfish)

@@ -130,3 +130,54 @@ Detailed route          0.318       2.660       0.100        0.169
 ======================= =========== =========== ============ =============
 
 Detailed routing ended with no routing or antenna violation.
+
+First sign-off reading
+----------------------
+
+The timing, structure, routing and LVS checks of the sign-off ran on this
+routed layout before any fill (a scratch configuration that names the routed
+DEF and GDS). All of them passed, but the worst setup slack read +0.047 ns in
+func, capture and mbist at the slow corner, where the router's own extraction
+read +0.318 ns::
+
+    u_engine.u_wheel.rotation_group[4] -> u_engine.u_wheel.rotation_due[13]
+      _56267_/Y (sg13g2_nand4_1)   94.8 fF   slew 1.704   delay 1.480
+      _56268_/Y (sg13g2_nor4_1)    34.8 fF   slew 1.177   delay 1.399
+                                        0.0471   slack (MET)
+
+Two weak gates drive long nets, and sign-off's extraction at 1.12 times the
+nominal capacitance stretches their slews. The global routes had read the same
+path at +0.503 ns, so the repair at global route, which worked to a margin of
+0 ns, never saw it. With a setup margin of 0.8 ns at global route
+(``ROUTE_SETUP_MARGIN``), the repair added 1,351 um2 and the same checks read
++0.177 ns at sign-off, with the router at +0.477 ns.
+
+A second way was tried and dropped: a transition limit of 0.8 ns at global
+route on the 11,000 nets under 1.5 ns of setup slack alone, with every other
+net held. It added 978 um2, but the repair after it left the read of D's
+``A_DOUT[40]`` at -0.312 ns through a ``buf_1`` that drives 365 fF around the
+macro to its read register in the channel between the spine rows.
+
+Fill passes
+-----------
+
+The derivative's fill stage ran three passes on this layout, with the clock
+keep-out, the keep-out of every net under 1.5 ns (15,526 nets at 7.5 ns,
+against 3,443 for release 1.3), and from the second pass the wide keep-out of
+nets that lost 0.04 ns and the path keep-out of nets on paths that lost
+0.08 ns. The first pass's fill took up to 0.560 ns from a path, and the third
+pass's 0.280 ns, but the wider keep-outs emptied the central windows:
+
+========= ================== ================== ==================
+Layer     Lowest window,     Lowest window,     Window rule and
+          pass 1 (%)         pass 3 (%)         plan margin (%)
+========= ================== ================== ==================
+Metal2    29.2               27.3               25, 29
+Metal3    29.0               25.9               25, 29
+Metal4    30.8               24.2               25, 29
+Metal5    33.0               24.5               25, 29
+========= ================== ================== ==================
+
+The lowest windows all lie at (800, 400) um, over the wheel and the credit
+logic. Metal4 and Metal5 broke the density rule itself there, so the grade
+takes one pass.
