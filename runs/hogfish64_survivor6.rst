@@ -141,3 +141,13 @@ inside a cycle on the ``ring_clk`` and ``tck`` outputs is not compared. It
 runs in the simulator's Verilator-compatible build, not in the sign-off's own
 build of ``mutated.v``. The sign-off's draw still counts 6 as a survivor, so
 the bar of 26 of 30 stays unmet.
+
+Draw run again
+--------------
+
+The draw was run again alone (``signoff run signoff/hogfish64.toml --only
+mutants``) with sign-off 1.6d, on the derivative's sources of release 2.1. It
+gave the same result in 529 s: 25 of 30 caught over all modules, survivor 6
+(``u_core.u_mbist.element`` never reset) still without a verdict from the
+idle-pin rule, and the control logic's item passed. The row in
+``signoff/pending`` stays with its 'tool:' reason.

@@ -63,12 +63,16 @@ def main():
     scan_core_next = netlist.net(scan_core, "D")
     log(f"scan hold on {scan_hold}, test mode on {test_mode}, scan session register {scan_core} fed by {scan_core_next}")
 
-    # Give the scan session register an OR of its own, where synthesis shares the macro hold's gate with it
+    # Give the scan session register an OR of its own, where synthesis shares the macro hold's gate with it.
+    # Repair may put buffers or pairs of inverters between the two.
     shared = netlist.drivers[scan_core_next][0][0]
-    while shared != "port" and scan_chains.BUFFER.match(netlist.cell(shared)):
+    inverted = False
+    while shared != "port" and (scan_chains.BUFFER.match(netlist.cell(shared))
+                                or scan_chains.INVERTER.match(netlist.cell(shared))):
+        inverted ^= bool(scan_chains.INVERTER.match(netlist.cell(shared)))
         shared = netlist.drivers[netlist.first_input(shared)][0][0]
     inputs = netlist.instances[shared][1] if shared != "port" else {}
-    if shared != "port" and netlist.cell(shared).startswith("sg13g2_or2_") and \
+    if shared != "port" and not inverted and netlist.cell(shared).startswith("sg13g2_or2_") and \
             {inputs["A"][0], inputs["B"][0]} == {scan_hold, test_mode}:
         text = text.replace("endmodule", " sg13g2_or2_1 macro_hold_undone_session (.A(" + scan_hold + "),\n"
                             "    .B(" + test_mode + "),\n    .X(macro_hold_undone_next));\nendmodule", 1)

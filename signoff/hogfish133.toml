@@ -134,47 +134,47 @@ sources.VSS = [["TopMetal2", 313.4, 1618.94], ["TopMetal2", 940.1, 1618.94], ["T
 # patches from those of release 1.1
 [[fault]]
 patch = "tests/cases/faults133/ring_view_forward.patch"
-fails = "bench:run/test=ring_hazards"
+fails = "bench:run/test=ring_hazards,period_ns=7.5"
 
 [[fault]]
 patch = "tests/cases/faults133/credit_bypass.patch"
-fails = "bench:run/test=ring_hazards"
+fails = "bench:run/test=ring_hazards,period_ns=7.5"
 
 [[fault]]
 patch = "tests/cases/faults133/timestamp_forward.patch"
-fails = "bench:run/test=ring_hazards"
+fails = "bench:run/test=ring_hazards,period_ns=7.5"
 
 [[fault]]
 patch = "tests/cases/faults133/due_clamp.patch"
-fails = "bench:run/test=backpressure"
+fails = "bench:run/test=backpressure,period_ns=7.5"
 
 [[fault]]
 patch = "tests/cases/faults133/grant_outstanding.patch"
-fails = "bench:run/test=backpressure"
+fails = "bench:run/test=backpressure,period_ns=7.5"
 
 [[fault]]
 patch = "tests/cases/faults133/dequeue_clamp.patch"
-fails = "bench:run/test=resets"
+fails = "bench:run/test=resets,period_ns=7.5"
 
 [[fault]]
 patch = "tests/cases/faults133/enable_ahead.patch"
-fails = "bench:run/test=latency"
+fails = "bench:run/test=latency,period_ns=7.5"
 
 [[fault]]
 patch = "tests/cases/faults133/emptied_exclusion.patch"
-fails = "bench:run/test=ring_hazards"
+fails = "bench:run/test=ring_hazards,period_ns=7.5"
 
 [[fault]]
 patch = "tests/cases/faults133/link_word_forward.patch"
-fails = "bench:run/test=ring_hazards"
+fails = "bench:run/test=ring_hazards,period_ns=7.5"
 
 [[fault]]
 patch = "tests/cases/faults133/next_link_forward.patch"
-fails = "bench:run/test=ring_hazards"
+fails = "bench:run/test=ring_hazards,period_ns=7.5"
 
 [[fault]]
 patch = "tests/cases/faults133/tail_cancel.patch"
-fails = "bench:run/test=ring_hazards"
+fails = "bench:run/test=ring_hazards,period_ns=7.5"
 
 [[fault]]
 patch = "tests/cases/faults133/start_up_compare.patch"
@@ -183,7 +183,7 @@ says = "Start-up: FAIL"
 
 [[fault]]
 patch = "tests/cases/faults133/second_half_block.patch"
-fails = "bench:run/test=rate_change"
+fails = "bench:run/test=rate_change,period_ns=7.5"
 
 # The RTL has no scan chains, so no RTL run sees the macro hold undone. Its
 # fault also takes the hold out of a copy of the routed netlist, as the patched
