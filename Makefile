@@ -44,6 +44,7 @@ CLOCK_SPACING :=
 # Routing settings
 ROUTE_RESERVE_LOW := 0.2
 ROUTE_RESERVE_HIGH := 0.1
+ROUTE_SETUP_MARGIN :=
 
 # Instance path of the engine under the top, empty where the engine is the top
 CORE_PATH :=
@@ -1047,7 +1048,7 @@ abstract: $(FILL_DONE)
 # 1.x abstract is written from the same checkout with the grade's exported
 # settings cleared, because the 1.x stages would otherwise take other keys and
 # be built again.
-GRADE_EXPORTS := SPARE_PLAN FILL_CLOCK_WIDE REPAIR_SLEW_NS PROBES_DESIGN START_UP_TIMEOUT CLOCK_PERIOD_NS
+GRADE_EXPORTS := SPARE_PLAN FILL_CLOCK_WIDE REPAIR_SLEW_NS PROBES_DESIGN START_UP_TIMEOUT CLOCK_PERIOD_NS ROUTE_SETUP_MARGIN
 
 .PHONY: abstract-1x
 abstract-1x:
