@@ -29,6 +29,7 @@ CORE_SIZE := 1860.00 1610.28
 CORE_MARGIN := 11.34 11.34 10.08 10.08
 LOWER_BAND_SHARE := 0.5
 SCAN_CLOCKS := clk ring_clk
+PIN_TABLE :=
 
 # Placement settings
 PLACE_DENSITY := 0.60
@@ -61,7 +62,7 @@ $(error BLOCK is hogfish, hogfish64 or hogfish133, not $(BLOCK))
 endif
 
 export BLOCK DESIGN_NAME PDK_ROOT FLOW_HOME MACROS SDC_FILE THREADS CORE_PATH
-export CORE_SIZE CORE_MARGIN LOWER_BAND_SHARE SCAN_CLOCKS
+export CORE_SIZE CORE_MARGIN LOWER_BAND_SHARE SCAN_CLOCKS PIN_TABLE
 export PLACE_DENSITY SCAN_CHAINS SRAM_CLOCK_OFFSET ROUTE_RESERVE_LOW ROUTE_RESERVE_HIGH
 export CLOCK_NDR_LEVELS CLOCK_TREE_ARGS CLOCK_SPACING ROUTE_SETUP_MARGIN
 export NUM_CORES := $(THREADS)
@@ -70,7 +71,7 @@ export NUM_CORES := $(THREADS)
 # so a stage is redone only when what it reads has changed
 hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
 SYNTH_KEY := $(shell echo '$(call hash,$(SYNTH_SOURCES) $(SDC_FILES) tools/synth.tcl tools/tools.mk) $(MACROS) $(SYNTH_PARAMETERS)' | sha256sum | cut -c1-16)
-FLOORPLAN_KEY := $(shell echo '$(SYNTH_KEY) $(call hash,flow/setup.tcl flow/checks.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/power.tcl) $(CORE_SIZE) $(CORE_MARGIN) $(LOWER_BAND_SHARE) $(SCAN_CLOCKS)' | sha256sum | cut -c1-16)
+FLOORPLAN_KEY := $(shell echo '$(SYNTH_KEY) $(call hash,flow/setup.tcl flow/checks.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/power.tcl) $(CORE_SIZE) $(CORE_MARGIN) $(LOWER_BAND_SHARE) $(SCAN_CLOCKS)$(if $(PIN_TABLE), pins $(call hash,$(PIN_TABLE)))' | sha256sum | cut -c1-16)
 PLACE_KEY := $(shell echo '$(FLOORPLAN_KEY) $(call hash,flow/place.tcl flow/scan_stitch.tcl flow/ties.tcl flow/checks.tcl $(PLACE_REPORTS)$(if $(SPARE_PLAN), flow/spares.tcl $(SPARE_PLAN))) $(PLACE_DENSITY) $(PLACE_ARGS) $(SCAN_CHAINS)$(if $(REPAIR_SLEW_NS), slew $(REPAIR_SLEW_NS))' | sha256sum | cut -c1-16)
 CTS_KEY := $(shell echo '$(PLACE_KEY) $(call hash,flow/clock.tcl flow/shift_hold.tcl $(SHIFT_SDC_FILE)) $(CTS_ARGS) $(SRAM_CLOCK_OFFSET) $(CLOCK_NDR_LEVELS) $(CLOCK_TREE_ARGS) $(CLOCK_SPACING)' | sha256sum | cut -c1-16)
 GLOBAL_ROUTE_KEY := $(shell echo '$(CTS_KEY) $(call hash,flow/global_route.tcl) $(ROUTE_RESERVE_LOW) $(ROUTE_RESERVE_HIGH)$(if $(ROUTE_SETUP_MARGIN), setup-margin $(ROUTE_SETUP_MARGIN))' | sha256sum | cut -c1-16)
@@ -1048,7 +1049,7 @@ abstract: $(FILL_DONE)
 # 1.x abstract is written from the same checkout with the grade's exported
 # settings cleared, because the 1.x stages would otherwise take other keys and
 # be built again.
-GRADE_EXPORTS := SPARE_PLAN FILL_CLOCK_WIDE REPAIR_SLEW_NS PROBES_DESIGN START_UP_TIMEOUT CLOCK_PERIOD_NS ROUTE_SETUP_MARGIN
+GRADE_EXPORTS := SPARE_PLAN FILL_CLOCK_WIDE REPAIR_SLEW_NS PROBES_DESIGN START_UP_TIMEOUT CLOCK_PERIOD_NS ROUTE_SETUP_MARGIN PIN_TABLE
 
 .PHONY: abstract-1x
 abstract-1x:

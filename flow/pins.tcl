@@ -19,6 +19,22 @@ set east_upper [format "right:%.2f-%.2f" [expr {$d_top + $halo}] [expr {$mv_bott
 set east_lower [format "right:%.2f-%.2f" [expr {$ef_top + $pin_halo}] [expr {$d_bottom - $pin_halo}]]
 set north_gap [format "top:%.2f-%.2f" [expr {$nf_right + $halo}] [expr {$l2_left - $halo}]]
 
+# A block that must keep another layout's pins places each pin from its table,
+# with the layer, place and shape that the table gives
+if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
+    set table [open $::env(PIN_TABLE)]
+    set placed 0
+    foreach line [split [read $table] "\n"] {
+        if {$line eq "" || [string match "#*" $line]} continue
+        lassign [split $line "\t"] name layer x y width height
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+        incr placed
+    }
+    close $table
+    puts "Floorplan: $placed signal pins placed from $::env(PIN_TABLE)"
+    return
+}
+
 # Notification intake, clock and reset on the west, beside the upper band
 set_io_pin_constraint -pin_names {clk rst_n notify_valid notify_ready notify_dequeue notify_queue[*] notify_length[*]} -region $west_upper
 set_io_pin_constraint -pin_names {scan_en scan_in[*]} -region $west_lower

@@ -22,6 +22,12 @@ SDC_FILES := $(SDC_FILE) constraints/hogfish133_common.sdc
 CORE_SIZE := 1860.00 1610.28
 LOWER_BAND_SHARE := 0.5
 
+# Pins: release 1.x's, each on its layer and place. The pin placer put the
+# grade's east and west pins in other places inside the same regions, since it
+# orders them by the placement; the table is written from release 1.1's routed
+# layout by scripts/pin_table.py.
+PIN_TABLE := hogfish133/pins.tsv
+
 # Placement: release 1.1's 364 spare cells, added at the end of placement
 export SPARE_PLAN := hogfish133/spares.tcl
 
