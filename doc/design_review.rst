@@ -661,7 +661,9 @@ grade's name (``hogfish133`` S3).
        and a global route with no overflow.
      - ``make BLOCK=hogfish133 check-floorplan`` and
        ``check-layout-floorplan`` on the placed and routed layouts, with the
-       global-route overflow in *runs/hogfish133_first_placement*.
+       global-route overflow in *runs/hogfish133_first_placement*: 0.586
+       placed and 0.594 routed, 28 gcells over capacity at global route, and
+       the ceiling not raised.
    * - S2
      - Port delays count from the mean register arrival, so the insertion
        cancels. An output register on a branch as short as that of the SRAM
@@ -675,7 +677,8 @@ grade's name (``hogfish133`` S3).
        the mean.
      - The sign-off's ``clocks`` and ``slack`` checks on the grade, with the
        worst ``eligible_*`` output setup and hold paths at both corners in
-       the release record.
+       *runs/hogfish133_first_pass*: both checks passed, with +2.398 ns of
+       setup at the slow corner and +0.123 ns of hold at the fast corner.
    * - S3
      - The derivative's C1 read needs 6.94 ns in the macro, 0.31 ns through
        the read register's load enable, 0.32 ns of scan-flop setup and
@@ -692,7 +695,9 @@ grade's name (``hogfish133`` S3).
        ``DOUT`` and the read register.
      - Placed and routed timing of the read, input setup and input hold of
        every macro at both corners, in *runs/hogfish133_first_placement* and
-       the release record.
+       *runs/hogfish133_first_pass*: leads of 0.933 and 0.874 ns, reads
+       +0.569 ns and up, macro input setup +2.127 ns and hold +0.111 ns and
+       up.
    * - S4
      - The power-ratio run started the workload and idle runs without
        ``+period_ns``, so the testbench ran at 8.333 ns and the ratio and
@@ -706,7 +711,10 @@ grade's name (``hogfish133`` S3).
        zero-delay at 8.333 ns and that MBIST at 7.5 ns rests on the timing of
        the mbist mode.
      - ``make BLOCK=hogfish133 power-ratio`` and ``current-density``, with
-       the period printed, and the release record's MBIST line.
+       the period printed, and the MBIST line of
+       *runs/hogfish133_first_pass*: 11.2% and 14.9% at a ``clk`` period of
+       7.5 ns, and the ratio refuses activity timed against the constraints of
+       another period (``make test-power-checks``).
    * - S5
      - ``RATE`` and ``PERIOD`` count core cycles. A ``RATE`` of 109,227 gives
        100 Mb/s at 120 MHz and 111.1 Mb/s at 133.3 MHz, so firmware that

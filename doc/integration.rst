@@ -1335,3 +1335,45 @@ those of ``hogfish``: idle power at most 15% of the workload's, static drop
 at most 1.6% at the workload's power, and current density under 70% of the
 limit at 1.25 times that power. Budget the chip's supply from the grade's own
 figures, not from those of the Power section.
+
+Tables of the grade's views
+---------------------------
+
+The tables below are written from the grade's views by
+``scripts/integration_tables.py``, and ``make BLOCK=hogfish133 check-views``
+fails when they differ from the views. The pin map and the power taps must
+equal those of ``hogfish``, which ``make BLOCK=hogfish133 check-abstract``
+holds shape by shape.
+
+.. begin generated hogfish133-source
+.. end generated hogfish133-source
+
+.. begin generated hogfish133-identity
+.. end generated hogfish133-identity
+
+.. begin generated hogfish133-tap-instructions
+.. end generated hogfish133-tap-instructions
+
+.. begin generated hogfish133-pin-map
+.. end generated hogfish133-pin-map
+
+.. begin generated hogfish133-power-taps
+.. end generated hogfish133-power-taps
+
+.. begin generated hogfish133-clock-tables
+.. end generated hogfish133-clock-tables
+
+.. begin generated hogfish133-port-budgets
+.. end generated hogfish133-port-budgets
+
+.. begin generated hogfish133-signoff-timing
+.. end generated hogfish133-signoff-timing
+
+.. begin generated hogfish133-fill-density
+.. end generated hogfish133-fill-density
+
+.. begin generated hogfish133-scan-chains
+.. end generated hogfish133-scan-chains
+
+.. begin generated hogfish133-spares
+.. end generated hogfish133-spares

@@ -181,3 +181,38 @@ Metal5    33.0               24.5               25, 29
 The lowest windows all lie at (800, 400) um, over the wheel and the credit
 logic. Metal4 and Metal5 broke the density rule itself there, so the grade
 takes one pass.
+
+Repair transition on every net
+------------------------------
+
+The release's layout (setup repaired to 0.8 ns at global route, one fill
+pass) keeps every window margin, but with the fill counted as grounded its
+setup reads -0.021 ns at ``u_wheel.descriptor_group[2]`` and 1,080 endpoints
+under 1.5 ns lose more than 0.1 ns, up to 0.571 ns (runs/release_3_0.rst). The
+data part of the loss dominates, on weak gates that drive long nets, many of
+them on paths with more than 1.5 ns of slack before the fill and so outside
+its keep-out.
+
+A trial (not released) then ran the derivative's repair transition of 0.8 ns
+on every net, from placement on, with the same route margin and one fill pass
+(``make BLOCK=hogfish133 BUILD=build/hogfish133/trialslew REPAIR_SLEW_NS=0.8``
+from the floorplan of commit 6a8c3fd, sign-off ``slack`` on its routed layout,
+then ``fill`` and ``fill-timing``):
+
+=================================== ================ ================
+Figure                              Release layout   Every net 0.8 ns
+=================================== ================ ================
+Cell area, routed (um2)             740,560          759,091
+Utilization of the core             0.595            0.601
+Global route, gcells over capacity  28               52
+Setup at sign-off, slow             +0.177 ns        +0.491 ns
+Setup with the fill as grounded     -0.021 ns        +0.502 ns
+Largest loss to the fill            0.571 ns         0.274 ns
+Endpoints losing over 0.1 ns        1,080            939
+Lowest window, Metal2 and Metal3    29.6, 29.4%      29.7, 29.2%
+=================================== ================ ================
+
+The trial meets setup with the fill but still misses the loss limit, and it
+takes the core over the floorplan check's ceiling of 0.60 with overflow left
+at global route, which is the condition under which the ceiling may not be
+raised. It stays a trial, and the grade's fill-timing row names it.

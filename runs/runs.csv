@@ -107,3 +107,7 @@ h64-fill-e1,hogfish64 first layout with the fill stage of run E (not released),m
 h64-fill-e2,hogfish64 release 2.0 layout with the fill stage of run E (not released),make fill and fill-timing (largest loss 0.169 ns; 25 endpoints over 0.1 ns; Metal3 window 29.25%),64,,1.204,0.00,0.099,,0,,,hogfish64_fill.rst
 h64-release-2.0,hogfish64 release 2.0 (c9aa9b2; records at 1e25c34),make hogfish64-signoff from a clean clone then --record and --release (mutants 25 of 30 open; fill-timing fails 0.165 ns),64,41909,1.292,0.00,0.099,,0,869118,0.642,release_2_0.rst
 h64-release-2.1,hogfish64 release 2.1 (76392be),make hogfish64-signoff from a clean clone then --release (mutants 25 of 30 open with a tool reason; fill-timing fails 0.169 ns; Metal3 window 29.25%),64,41909,1.292,0.00,0.099,,0,869118,0.642,release_2_1.rst
+h133-route-1,hogfish133 first layout (c34f027),detailed route and the sign-off's timing on the routed layout (setup +0.047 ns at sign-off against +0.318 ns in the router),44,34934,0.047,0.00,0.102,29,0,739161,0.594,hogfish133_first_placement.rst
+h133-fill-3pass,hogfish133 first layout with the derivative's three fill passes,fill-timing (setup -0.043 ns with fill; largest loss 0.205 ns; Metal4 window 24.2% under the rule),44,,0.047,0.00,0.098,,,,,hogfish133_first_placement.rst
+h133-first-pass,hogfish133 with the setup repair to 0.8 ns at global route (d4d9faf),make -j2 hogfish133-signoff from a clean clone (SIGNOFF FAIL on faults and record; fill-timing -0.021 ns and 0.571 ns; 84 pins off release 1.x's),44,34924,0.177,0.00,0.101,28,0,740560,0.595,hogfish133_first_pass.rst
+h133-slew-08,hogfish133 trial with a repair transition of 0.8 ns on every net (not released),sign-off slack and fill-timing (+0.502 ns with fill; largest loss 0.274 ns; utilization over 0.60),44,,0.491,0.00,0.102,52,,759091,0.601,hogfish133_first_placement.rst

@@ -1,0 +1,138 @@
+Hogfish-SHP 133: first full pass from a clean clone
+====================================================
+
+The first whole build of the grade ran from a fresh clone of commit d4d9faf
+with an empty ``build/``: ``make -j2 hogfish133-signoff THREADS=7``, which
+builds the grade's layout, fill and views, release 1.x's abstract beside them,
+the sign-off and the grade's own steps. It took 9,249 s and ended with 6 of
+its 10 steps passed. Its layout is the one of the first placement record with
+the setup repair to 0.8 ns at global route (routed DEF sha256 ad927342def9,
+final netlist 7f2ef6454150). No release was made from it, because its pins
+are not release 1.x's.
+
+Sign-off
+--------
+
+``signoff run signoff/hogfish133.toml`` gave SIGNOFF FAIL with 28 checks
+passed and two failed, ``faults`` and ``record``::
+
+    PASS  slack        84 of 84 items passed, 300 s
+    PASS  clocks       44 of 44 items passed, 439 s
+    PASS  drc          3 of 3 items passed, 2931 s
+    PASS  lvs          15 of 15 items passed, 1340 s
+    FAIL  faults       1 of 14 items passed, 989 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL hogfish133 (not signed off): 28 passed; failed: faults, record
+
+================================== ==============================================
+Figure                             Value
+================================== ==============================================
+Setup, slow, func/capture/mbist    +0.177 ns
+Setup, slow, shift                 +2.458 ns
+Hold, fast, every mode             +0.101 ns
+Clock latency and skew, slow       2.277 ns and 0.167 ns
+Port skew                          0.107 ns
+Static IR drop                     0.43% (5.1 mV)
+Workload power                     67.7 mW (15.5 mW in the macros)
+Decisions                          333.3 per 1,000 cycles, 44.44 a microsecond
+Due latency, move cost             13 cycles, 0 cycles
+Synthesized cells, placed cells    34,924, 46,514
+Lines, branches, mutants           99.53%, 99.43%, 86.7% (control logic 95%)
+================================== ==============================================
+
+The faults check failed for two faults of the project's own making, both
+mended since:
+
+- Each fault names the bench run that must fail, and the grade's bench runs
+  carry ``+period_ns=7.5``, so ``bench:run/test=ring_hazards`` matched no run
+  and 12 faults were judged on other runs. The faults now name
+  ``run/test=ring_hazards,period_ns=7.5`` and so on.
+- ``scripts/macro_hold_undo.py`` follows buffers from the scan session
+  register back to the shared OR of the macro hold. The grade's repair put a
+  pair of inverters there, so the script found the OR reaching that register
+  "through other logic" and stopped. It now follows inverter pairs too.
+
+The record check fails until ``--record`` writes the grade's figures, which
+waits for the sign-off of the layout with release 1.x's pins.
+
+Paths by class on the routed layout
+-----------------------------------
+
+``scripts/path_classes.tcl`` timed this routed layout in func mode with the
+parasitics that sign-off extracts (the fill stage's SPEF without fill), at
+both corners. It reads the kit's cell library, as the flow does, where
+sign-off reads the platform's copy, so its setup figures lie about 0.12 ns
+under sign-off's (WNS +0.057 against +0.177 ns). Worst slack by class, in ns:
+
+======================  ===================  ============  ===========  ============
+Class                   Setup, slow          Hold, slow    Setup, fast  Hold, fast
+======================  ===================  ============  ===========  ============
+C1, C2, C3 reads        0.585, 0.582, 0.569  0.785 and up  4.85 and up  0.290 and up
+P, D reads              0.716, 0.863         0.713 and up  4.90 and up  0.260 and up
+L1, L2, MV reads        0.776, 0.747, 1.083  0.732 and up  4.90 and up  0.267 and up
+NF, EF reads            1.504, 2.074         0.710 and up  5.22 and up  0.231 and up
+Macro inputs            2.127 (C1)           0.269 (NF)    5.35 and up  0.111 (NF)
+Tournament stages 1, 2  0.275, 1.145         0.580 and up  4.61 and up  0.195 and up
+D read address          2.729                1.518         5.444        0.544
+Credit bypass           1.144                0.664         4.776        0.240
+Notification FIFO       1.504                0.433         3.242        0.152
+Eligible FIFO           1.638                0.499         2.735        0.165
+Eligible outputs        2.398                0.407         3.067        0.123
+======================  ===================  ============  ===========  ============
+
+The macro clock pins lead their branches' registers by 0.933 ns (always) and
+0.874 ns (engine) at the slow corner, inside the required 0.8 to 1.0 ns. The
+read setup, the macro input setup and the macro input hold all hold at both
+corners with that lead. The eligible output registers are on the engine
+branch, and sign-off's ``clocks`` check passed with a port skew of 0.107 ns.
+
+Own steps
+---------
+
+==================== ======== ===============================================================
+Step                 Result   Figure
+==================== ======== ===============================================================
+fill-timing          FAIL     setup -0.021 ns with the fill at ``u_wheel.descriptor_group[2]``;
+                              1,080 endpoints lose over 0.1 ns, up to 0.571 ns; hold +0.0985 ns
+signoff-dft          PASS     scan 23,623 bits on 8 chains, MBIST status 001, reset X check
+start-up-netlist     PASS     four-state 12 of 12, random 5 of 5
+power-ratio          PASS     idle 4.298 mW is 11.2% of 38.483 mW, at a clk period of 7.5 ns
+current-density      PASS     14.9% of the limit on TopVia1, at a clk period of 7.5 ns
+check-layout-floorplan PASS   0.595 of the core, chains of 737 and 738
+check-spares         PASS     364 spares in 16 clusters
+check-views          FAIL     42 of 42 read-backs pass; the notes had no tables for the grade
+check-abstract       FAIL     84 pin differences with release 1.x's abstract
+==================== ======== ===============================================================
+
+The lowest fill windows on Metal2 to Metal5 were 29.6, 29.4, 31.1 and 33.3%,
+and the density rules passed in the sign-off's ``drc``.
+
+The abstract and the pin table
+------------------------------
+
+``check-abstract`` found the outline, the supply taps and every pin's layer
+and shape equal, but 84 east and west pins in other places along the same
+edges::
+
+    pin eligible_queue[0]: place differs, Metal3 RECT 1879.44 269.96 1880.16 270.16 in 1.x,
+        Metal3 RECT 1879.44 250.64 1880.16 250.84 in hogfish133
+    Abstract: FAIL (84 differences, ...)
+
+The pin placer keeps each interface in its region but orders the pins by the
+placement, which differs between the two netlists. The grade now places each
+signal pin from ``hogfish133/pins.tsv``, written by ``scripts/pin_table.py``
+from release 1.1's routed layout (commit 4685eca). On that commit the grade's
+floorplan and routed layout have exactly the table's 98 pins. The same run's
+1.x abstract was also wrong in one respect: the grade's exported route margin
+reached the 1.x stages in the sub-make, so that layout was not release 1.1's
+(netlist 10f511c7a49e). Commit a35938d keeps the margin out, and a clean
+clone of it rebuilt release 1.1's netlist (4f28f6ec13c9) and filled DEF
+(c9b728a954c3) byte for byte in 3,578 s.
+
+Not run
+-------
+
+The sign-off, ``--record`` and ``--release`` were not run on the layout with
+release 1.x's pins, and no release 3.0 was made. The grade's integration
+tables are written from that layout's views (see the record's later section
+or the integration notes' source table).

@@ -10,7 +10,9 @@ block is one flat hard macro in IHP SG13G2 at 120 MHz, with about 35,000
 instances, ten SRAM macros, eight placement-ordered scan chains, memory BIST
 and an IEEE 1149.1 TAP. Configuration arrives on a daisy-chained register ring
 on its own clock. The derivative `hogfish64` is the same engine with 64 rate
-groups and an outline of its own (Hogfish-SHP 64, below).
+groups and an outline of its own (Hogfish-SHP 64, below), and `hogfish133`
+is a speed grade of the 44-group block at 133.3 MHz in the same outline
+(Hogfish-SHP 133, below).
 
 ![Routed layout](doc/images/hogfish_layout.png)
 
@@ -194,6 +196,62 @@ The derivative's open items:
 - The 1.0 ns repair transition left a net whose extracted parasitics fell
   into two parts, with the router's check passing, and its cause was not
   found (runs/hogfish64_fill_slew.rst).
+
+## Hogfish-SHP 133
+
+`hogfish133` is a faster speed grade of `hogfish`: the function of release
+1.1 at 44 rate groups, laid out again to close at 7.5 ns (133.3 MHz) in the
+outline of release 1.x, with its pins and supply taps, so that a chip that
+holds the 120 MHz block takes the grade in the same slot. Its top is
+`hogfish`, its bench is release 1.1's unchanged, and its only RTL change
+is its identity (`VERSION` 32'h4853_2C03, `IDCODE` 32'h1488_5001).
+`RATE` and `PERIOD` count core cycles, so firmware computes them from
+133.3 MHz (doc/integration.rst, Hogfish-SHP 133). Every target runs on it
+with `BLOCK=hogfish133`, and `make -j2 hogfish133-signoff` rebuilds it from a
+clean checkout with release 1.x's abstract beside it.
+
+![Routed layout of hogfish133](doc/images/hogfish133_layout.png)
+
+The picture is the grade's first routed layout without the fill, drawn by
+`make BLOCK=hogfish133 layout-picture`. The macro rows are those of
+release 1.x.
+
+**Status.** The grade is not released and not signed off. Its first full
+pass from a fresh clone of commit d4d9faf ran `make -j2 hogfish133-signoff
+THREADS=7` in 9,249 s: the sign-off passed 28 checks and failed `faults`,
+on two faults of the project's own making since mended, and `record`, which
+waits for `--record`. Six of the ten own steps passed. The fill timing
+missed, the integration notes had no tables for the grade, and the abstract
+check found 84 pins in other places than release 1.x's, so that layout
+could not take the 120 MHz block's slot. Commit 4685eca places every pin from
+release 1.1's table, and the grade was laid out again with it; the sign-off,
+`--record` and `--release` have not been run on that layout. The figures
+below come from the first pass
+([runs/hogfish133_first_pass.rst](runs/hogfish133_first_pass.rst)) unless
+the source says otherwise.
+
+| Target | Limit | Result | Source |
+| --- | --- | --- | --- |
+| Decisions under sustained full load | at least 333 per 1,000 cycles, 44.4 a microsecond | 333.3, 44.44 | bench `workload` at 7.5 ns |
+| Service lost per rate change | at most 6 cycles | 0 | bench `rate_change` |
+| Group due to ID in the output register | at most 14 cycles | 13 | bench `latency` |
+| Setup, slow corner, four modes | no negative slack | +0.177 ns | sign-off `slack` |
+| Hold, both corners | no negative slack | +0.101 ns | sign-off `slack` |
+| Setup with the fill counted as grounded | no negative slack | **-0.021 ns** (pending) | `make fill-timing` |
+| Setup lost to the fill, endpoints under 1.5 ns | at most 0.1 ns | **0.571 ns**, 1,080 endpoints over 0.1 ns (pending) | `make fill-timing` |
+| Macro clock lead at the slow corner | 0.8 to 1.0 ns | 0.933 and 0.874 ns | `make BLOCK=hogfish133 cts` |
+| Static IR drop at the workload's power | at most 1.6% | 0.43% | sign-off `ir` |
+| Idle standard-cell power over full load, at 7.5 ns | at most 15% | 11.2% (4.30 of 38.48 mW) | `make power-ratio` |
+| Supply current density, at 7.5 ns | under 70% of the limit | 14.9% (TopVia1) | `make current-density` |
+| Utilization of the core, routed | the floorplan check's 0.60 | 0.595; 0.594 with 1.x's pins | `make check-layout-floorplan` |
+| Die area (release 1.x's outline) | at most 3,071,000 um2 | 3,070,226 um2 | sign-off `goals` |
+| DRC with the density rules, LVS, router violations | none | 0, clean, 0 | sign-off `drc`, `lvs`, `routing` |
+| Synthesized cells | at most 72,000 | 34,924 | sign-off `size` |
+| Scan shift through all eight chains | every bit | 23,623 bits, no mismatch | `make test-dft` |
+| MBIST started through the TAP (zero delay, 8.333 ns) | done, no fail | status 0x001 | `make test-dft` |
+| Start from unknown and random contents | every run passes | RTL 48 of 48; netlist 12 of 12 and 5 of 5 | `make start-up-rtl`, `start-up-netlist` |
+| Spare cells of release 1.1 | 364, each with its tie | 364 in 16 clusters | `make check-spares` |
+| Abstract equal to release 1.x's | outline, pins and taps | **84 pins moved** on the first pass; see the status | `make check-abstract` |
 
 ## Open items and known weaknesses
 
