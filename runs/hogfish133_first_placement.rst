@@ -188,7 +188,7 @@ Repair transition on every net
 The release's layout (setup repaired to 0.8 ns at global route, one fill
 pass) keeps every window margin, but with the fill counted as grounded its
 setup reads -0.021 ns at ``u_wheel.descriptor_group[2]`` and 1,080 endpoints
-under 1.5 ns lose more than 0.1 ns, up to 0.571 ns (runs/release_3_0.rst). The
+under 1.5 ns lose more than 0.1 ns, up to 0.571 ns (runs/hogfish133_first_pass.rst). The
 data part of the loss dominates, on weak gates that drive long nets, many of
 them on paths with more than 1.5 ns of slack before the fill and so outside
 its keep-out.
