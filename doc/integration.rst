@@ -1334,7 +1334,10 @@ current-density``, which print the period that they ran at. The limits are
 those of ``hogfish``: idle power at most 15% of the workload's, static drop
 at most 1.6% at the workload's power, and current density under 70% of the
 limit at 1.25 times that power. Budget the chip's supply from the grade's own
-figures, not from those of the Power section.
+figures, not from those of the Power section. On the grade's first full pass
+the workload drew 67.7 mW (15.5 mW of it in the macros) at the typical
+corner, idle standard-cell power was 11.2% of full load, the static drop
+0.43% and the current density 14.9% of the limit (*runs/hogfish133_first_pass*).
 
 Tables of the grade's views
 ---------------------------

@@ -848,6 +848,12 @@ The grade is held to three rules:
   ``DOUT`` moves behind the read register, within the function and the latency
   of 14 cycles.
 
+On the grade's first routed layout the macro clock pins lead by 0.933 and
+0.874 ns at the slow corner, the worst read (C3 into its read register) keeps
++0.57 ns, and the worst path of all is the tournament's last stage into the
+descriptor's group register, at +0.177 ns at sign-off (*runs/hogfish133_first_pass*).
+No path needed a change of the RTL.
+
 A change of the RTL for timing goes into the grade's own patch, and only for a
 path that a timing report names. It keeps the function, the latency and the
 register map of release 1.1, and the testbench must pass on it unchanged.
