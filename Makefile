@@ -221,8 +221,8 @@ tap-mbist-netlist: $(BENCH_SOURCES_TARGET)
 	@status=0; \
 	START_UP_MODES=four-state START_UP_RUNS=tap_mbist $(START_UP_RUN) $(TAP_MBIST_NETLIST) $(BENCH_SOURCES) \
 	  $(BENCH_DESIGN) $(START_UP_NETLIST) || status=1; \
-	grep -hE "read back after scan mode in [0-9]+ cycles, [1-9]" $(TAP_MBIST_NETLIST)/four-state/tap_mbist.log; \
-	grep -hE "^ERROR .* (RATE|SHAPE|PERIOD)\([0-9]+\) read" $(TAP_MBIST_NETLIST)/four-state/tap_mbist.log | head -5; \
+	grep -hE "read back after scan mode in [0-9]+ cycles, [1-9]" $(TAP_MBIST_NETLIST)/four-state/tap_mbist*.log; \
+	grep -hE "^ERROR .* (RATE|SHAPE|PERIOD)\([0-9]+\) read" $(TAP_MBIST_NETLIST)/four-state/tap_mbist*.log | head -5; \
 	exit $$status
 
 # R7's macro hold on the released netlist. The RTL has no chains, so only a
