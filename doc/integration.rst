@@ -1349,34 +1349,343 @@ equal those of ``hogfish``, which ``make BLOCK=hogfish133 check-abstract``
 holds shape by shape.
 
 .. begin generated hogfish133-source
+
+The pin map, supply taps, clock tables, port budgets, TAP instructions,
+identity, scan chains, spare cells and fill densities below are written by
+``scripts/integration_tables.py`` from the hand-off views of the routed layout
+of commit 4685eca. Regenerate them after every rebuild.
+
 .. end generated hogfish133-source
 
 .. begin generated hogfish133-identity
+
+===========  ============  =============  ===========================================
+Register     Read through  Value          Fields
+===========  ============  =============  ===========================================
+``VERSION``  ring, 0x1001  32'h4853_2C03  16'h4853, 44 groups, revision 3
+``IDCODE``   TAP, 0001     32'h1488_5001  version 1, part number 4885, manufacturer 0
+===========  ============  =============  ===========================================
+
 .. end generated hogfish133-identity
 
 .. begin generated hogfish133-tap-instructions
+
+The instruction register is 4 bits wide and captures 4'b0001. Data registers
+shift least significant bit first.
+
+====  ================  =======  =============  ===============================================================
+Code  Instruction       DR bits  Captures       Effect
+====  ================  =======  =============  ===============================================================
+0001  ``IDCODE``        32       32'h1488_5001  Selected after Test-Logic-Reset.
+1000  ``SCAN_MODE``     1        0              Sets ``test_mode`` while current. The core hold follows.
+1001  ``MBIST_RUN``     1        0              Starts MBIST at Update-IR.
+1010  ``MBIST_STATUS``  12       status         Reads done [0], fail [1] and the fail bit of each macro [11:2].
+1111  ``BYPASS``        1        0              None. Every unlisted code selects it too.
+====  ================  =======  =============  ===============================================================
+
 .. end generated hogfish133-tap-instructions
 
 .. begin generated hogfish133-pin-map
+
+Each signal pin is 0.2 um wide along its edge and reaches 0.72 um into the
+block. Positions are the centre of the pin from the lower left corner of the
+block.
+
+=====================  ======  =====  ======  ========  ========
+Pin                    Dir     Edge   Layer   x (um)    y (um)
+=====================  ======  =====  ======  ========  ========
+``scan_in[7]``         input   west   Metal3  0.360     271.740
+``scan_in[6]``         input   west   Metal3  0.360     272.580
+``scan_in[5]``         input   west   Metal3  0.360     273.420
+``scan_in[4]``         input   west   Metal3  0.360     274.260
+``scan_in[3]``         input   west   Metal3  0.360     275.100
+``scan_in[2]``         input   west   Metal3  0.360     275.940
+``scan_in[1]``         input   west   Metal3  0.360     276.780
+``scan_in[0]``         input   west   Metal3  0.360     559.860
+``scan_en``            input   west   Metal3  0.360     560.700
+``clk``                input   west   Metal3  0.360     866.460
+``rst_n``              input   west   Metal3  0.360     1390.620
+``notify_valid``       input   west   Metal3  0.360     1423.380
+``notify_length[8]``   input   west   Metal3  0.360     1424.220
+``notify_length[12]``  input   west   Metal3  0.360     1425.060
+``notify_length[1]``   input   west   Metal3  0.360     1425.900
+``notify_length[13]``  input   west   Metal3  0.360     1426.740
+``notify_queue[6]``    input   west   Metal3  0.360     1427.580
+``notify_length[5]``   input   west   Metal3  0.360     1428.420
+``notify_length[3]``   input   west   Metal3  0.360     1429.260
+``notify_length[0]``   input   west   Metal3  0.360     1430.100
+``notify_dequeue``     input   west   Metal3  0.360     1430.940
+``notify_length[7]``   input   west   Metal3  0.360     1431.780
+``notify_ready``       output  west   Metal3  0.360     1432.620
+``notify_queue[1]``    input   west   Metal3  0.360     1433.460
+``notify_queue[8]``    input   west   Metal3  0.360     1434.300
+``notify_queue[2]``    input   west   Metal3  0.360     1435.140
+``notify_length[4]``   input   west   Metal3  0.360     1435.980
+``notify_length[11]``  input   west   Metal3  0.360     1436.820
+``notify_length[10]``  input   west   Metal3  0.360     1437.660
+``notify_queue[3]``    input   west   Metal3  0.360     1438.500
+``notify_length[6]``   input   west   Metal3  0.360     1439.340
+``notify_queue[0]``    input   west   Metal3  0.360     1440.180
+``notify_length[2]``   input   west   Metal3  0.360     1441.020
+``notify_length[9]``   input   west   Metal3  0.360     1441.860
+``notify_queue[4]``    input   west   Metal3  0.360     1442.700
+``notify_queue[5]``    input   west   Metal3  0.360     1443.540
+``notify_queue[7]``    input   west   Metal3  0.360     1444.380
+``ring_in_data[10]``   input   north  Metal2  732.960   1632.600
+``ring_in_data[11]``   input   north  Metal2  733.920   1632.600
+``ring_in_data[13]``   input   north  Metal2  734.880   1632.600
+``ring_in_data[15]``   input   north  Metal2  735.840   1632.600
+``ring_in_data[8]``    input   north  Metal2  736.800   1632.600
+``ring_in_data[9]``    input   north  Metal2  737.760   1632.600
+``ring_in_valid``      input   north  Metal2  738.720   1632.600
+``ring_out_data[0]``   output  north  Metal2  739.680   1632.600
+``ring_out_data[10]``  output  north  Metal2  740.640   1632.600
+``ring_out_data[11]``  output  north  Metal2  741.600   1632.600
+``ring_out_data[12]``  output  north  Metal2  742.560   1632.600
+``ring_out_data[13]``  output  north  Metal2  743.520   1632.600
+``ring_in_data[14]``   input   north  Metal2  744.480   1632.600
+``ring_in_data[12]``   input   north  Metal2  745.440   1632.600
+``ring_out_data[14]``  output  north  Metal2  746.400   1632.600
+``ring_out_data[15]``  output  north  Metal2  747.360   1632.600
+``ring_in_data[2]``    input   north  Metal2  748.320   1632.600
+``ring_in_data[6]``    input   north  Metal2  749.280   1632.600
+``ring_in_data[5]``    input   north  Metal2  750.240   1632.600
+``ring_out_data[1]``   output  north  Metal2  751.200   1632.600
+``ring_out_data[2]``   output  north  Metal2  752.160   1632.600
+``ring_out_data[3]``   output  north  Metal2  753.120   1632.600
+``ring_in_data[0]``    input   north  Metal2  754.080   1632.600
+``ring_in_data[3]``    input   north  Metal2  755.040   1632.600
+``ring_in_data[1]``    input   north  Metal2  756.000   1632.600
+``ring_in_data[4]``    input   north  Metal2  756.960   1632.600
+``ring_in_data[7]``    input   north  Metal2  757.920   1632.600
+``ring_out_data[4]``   output  north  Metal2  758.880   1632.600
+``ring_out_data[5]``   output  north  Metal2  759.840   1632.600
+``ring_out_data[6]``   output  north  Metal2  760.800   1632.600
+``ring_out_data[7]``   output  north  Metal2  761.760   1632.600
+``ring_out_data[8]``   output  north  Metal2  762.720   1632.600
+``ring_out_data[9]``   output  north  Metal2  763.680   1632.600
+``ring_out_valid``     output  north  Metal2  764.640   1632.600
+``ring_rst_n``         input   north  Metal2  765.600   1632.600
+``ring_clk``           input   north  Metal2  766.560   1632.600
+``tms``                input   north  Metal2  790.560   1632.600
+``tdo``                output  north  Metal2  793.440   1632.600
+``tdo_enable``         output  north  Metal2  801.120   1632.600
+``trst_n``             input   north  Metal2  804.960   1632.600
+``tck``                input   north  Metal2  811.680   1632.600
+``tdi``                input   north  Metal2  815.520   1632.600
+``eligible_queue[4]``  output  east   Metal3  1879.800  242.340
+``eligible_queue[3]``  output  east   Metal3  1879.800  243.180
+``eligible_queue[7]``  output  east   Metal3  1879.800  247.380
+``eligible_queue[5]``  output  east   Metal3  1879.800  256.620
+``eligible_queue[8]``  output  east   Metal3  1879.800  260.820
+``eligible_ready``     input   east   Metal3  1879.800  262.500
+``eligible_queue[1]``  output  east   Metal3  1879.800  269.220
+``eligible_queue[0]``  output  east   Metal3  1879.800  270.060
+``eligible_queue[2]``  output  east   Metal3  1879.800  274.260
+``eligible_queue[6]``  output  east   Metal3  1879.800  277.620
+``eligible_valid``     output  east   Metal3  1879.800  543.900
+``scan_out[6]``        output  east   Metal3  1879.800  879.900
+``scan_out[4]``        output  east   Metal3  1879.800  881.580
+``scan_out[3]``        output  east   Metal3  1879.800  882.420
+``scan_out[5]``        output  east   Metal3  1879.800  884.100
+``scan_out[2]``        output  east   Metal3  1879.800  885.780
+``scan_out[0]``        output  east   Metal3  1879.800  887.460
+``scan_out[1]``        output  east   Metal3  1879.800  889.140
+``scan_out[7]``        output  east   Metal3  1879.800  890.820
+=====================  ======  =====  ======  ========  ========
+
 .. end generated hogfish133-pin-map
 
 .. begin generated hogfish133-power-taps
+
+=======  =========  =======  =======  ============
+Rail     Layer      x (um)   y (um)   Size (um)
+=======  =========  =======  =======  ============
+``VDD``  TopMetal2  313.40   1551.34  10.00 x 4.00
+``VDD``  TopMetal2  940.10   1551.34  10.00 x 4.00
+``VDD``  TopMetal2  1566.70  1551.34  10.00 x 4.00
+``VDD``  TopMetal2  313.40   39.34    10.00 x 4.00
+``VDD``  TopMetal2  940.10   39.34    10.00 x 4.00
+``VDD``  TopMetal2  1566.70  39.34    10.00 x 4.00
+``VSS``  TopMetal2  313.40   1618.94  10.00 x 4.00
+``VSS``  TopMetal2  940.10   1618.94  10.00 x 4.00
+``VSS``  TopMetal2  1566.70  1618.94  10.00 x 4.00
+``VSS``  TopMetal2  313.40   31.34    10.00 x 4.00
+``VSS``  TopMetal2  940.10   31.34    10.00 x 4.00
+``VSS``  TopMetal2  1566.70  31.34    10.00 x 4.00
+=======  =========  =======  =======  ============
+
 .. end generated hogfish133-power-taps
 
 .. begin generated hogfish133-clock-tables
+
+============  ======  ======================  ====================  =========
+Clock         Corner  Earliest register (ns)  Latest register (ns)  Skew (ns)
+============  ======  ======================  ====================  =========
+``clk``       slow    2.100                   2.453                 0.352
+``clk``       fast    0.980                   1.074                 0.094
+``ring_clk``  slow    2.209                   2.218                 0.009
+``ring_clk``  fast    0.927                   0.933                 0.006
+``tck``       slow    0.400                   0.408                 0.007
+``tck``       fast    0.183                   0.188                 0.005
+============  ======  ======================  ====================  =========
+
+Each clock branch, by the kind of sink, with the mean insertion delay and the
+spread between its first and last sink:
+
+========  ========  =====  ==============  ================  ==============  ================
+Branch    Sinks     Count  Mean slow (ns)  Spread slow (ns)  Mean fast (ns)  Spread fast (ns)
+========  ========  =====  ==============  ================  ==============  ================
+always    register  250    2.159           0.173             0.993           0.059
+always    macro     2      1.261           0.000             0.574           0.000
+ring_clk  register  146    2.213           0.009             0.930           0.006
+tck       register  79     0.404           0.007             0.185           0.005
+bist      register  35     2.167           0.058             0.986           0.030
+engine    register  3260   2.165           0.296             1.018           0.087
+engine    macro     34     1.263           0.043             0.586           0.020
+wheel     register  2210   2.235           0.259             1.042           0.053
+========  ========  =====  ==============  ================  ==============  ================
+
 .. end generated hogfish133-clock-tables
 
 .. begin generated hogfish133-port-budgets
+
+Delays are given as max / min in ns outside the block, with the clock they
+count from.
+
+=======================  ===  =================  =================  =================  =================
+Port                     Dir  func               shift              capture            mbist
+=======================  ===  =================  =================  =================  =================
+``clk``                  in   clock 7.5 ns       clock 50 ns        clock 7.5 ns       clock 7.5 ns
+``rst_n``                in   async, max 7.5 ns  async, max 7.5 ns  async, max 7.5 ns  async, max 7.5 ns
+``notify_valid``         in   3.3 / 0 (clk)      3.3 / 0 (clk)      3.3 / 0 (clk)      3.3 / 0 (clk)
+``notify_ready``         out  3.3 / 0 (clk)      3.3 / 0 (clk)      3.3 / 0 (clk)      3.3 / 0 (clk)
+``notify_dequeue``       in   3.3 / 0 (clk)      3.3 / 0 (clk)      3.3 / 0 (clk)      3.3 / 0 (clk)
+``notify_queue[8:0]``    in   3.3 / 0 (clk)      3.3 / 0 (clk)      3.3 / 0 (clk)      3.3 / 0 (clk)
+``notify_length[13:0]``  in   3.3 / 0 (clk)      3.3 / 0 (clk)      3.3 / 0 (clk)      3.3 / 0 (clk)
+``eligible_valid``       out  3.75 / 0 (clk)     3.75 / 0 (clk)     3.75 / 0 (clk)     3.75 / 0 (clk)
+``eligible_ready``       in   3.75 / 0 (clk)     3.75 / 0 (clk)     3.75 / 0 (clk)     3.75 / 0 (clk)
+``eligible_queue[8:0]``  out  3.75 / 0 (clk)     3.75 / 0 (clk)     3.75 / 0 (clk)     3.75 / 0 (clk)
+``ring_clk``             in   clock 40 ns        clock 50 ns        clock 40 ns        clock 40 ns
+``ring_rst_n``           in   async, max 7.5 ns  async, max 7.5 ns  async, max 7.5 ns  async, max 7.5 ns
+``ring_in_valid``        in   20 / 0 (ring_clk)  20 / 0 (ring_clk)  20 / 0 (ring_clk)  20 / 0 (ring_clk)
+``ring_in_data[15:0]``   in   20 / 0 (ring_clk)  20 / 0 (ring_clk)  20 / 0 (ring_clk)  20 / 0 (ring_clk)
+``ring_out_valid``       out  20 / 0 (ring_clk)  20 / 0 (ring_clk)  20 / 0 (ring_clk)  20 / 0 (ring_clk)
+``ring_out_data[15:0]``  out  20 / 0 (ring_clk)  20 / 0 (ring_clk)  20 / 0 (ring_clk)  20 / 0 (ring_clk)
+``tck``                  in   clock 50 ns        clock 50 ns        clock 50 ns        clock 50 ns
+``trst_n``               in   async, max 7.5 ns  async, max 7.5 ns  async, max 7.5 ns  async, max 7.5 ns
+``tms``                  in   25 / 0 (tck)       25 / 0 (tck)       25 / 0 (tck)       25 / 0 (tck)
+``tdi``                  in   25 / 0 (tck)       25 / 0 (tck)       25 / 0 (tck)       25 / 0 (tck)
+``tdo``                  out  25 / 0 (tck)       25 / 0 (tck)       25 / 0 (tck)       25 / 0 (tck)
+``tdo_enable``           out  25 / 0 (tck)       25 / 0 (tck)       25 / 0 (tck)       25 / 0 (tck)
+``scan_en``              in   held at 0          25 / 0 (clk)       held at 0          held at 0
+``scan_in[7:0]``         in   3.3 / 0 (clk)      25 / 0 (clk)       3.3 / 0 (clk)      3.3 / 0 (clk)
+``scan_out[7:0]``        out  3.3 / 0 (clk)      25 / 0 (clk)       3.3 / 0 (clk)      3.3 / 0 (clk)
+=======================  ===  =================  =================  =================  =================
+
 .. end generated hogfish133-port-budgets
 
 .. begin generated hogfish133-signoff-timing
+
+Setup WNS in ns:
+
+=======  ======  ======  ==============  ========  ==============
+Mode     Corner  Views   Views on 0.1.3  Sign-off  Fill as ground
+=======  ======  ======  ==============  ========  ==============
+func     slow    -0.043  0.134           0.260     0.134
+func     typ     2.142   2.242           2.405     2.362
+func     fast    2.736   2.793           2.794     2.771
+shift    slow    1.880   1.917           2.160     1.918
+shift    typ     4.061   4.089           4.229     4.089
+shift    fast    5.325   5.348           5.426     5.348
+capture  slow    -0.043  0.134           0.260     0.134
+capture  typ     2.142   2.242           2.405     2.362
+capture  fast    2.736   2.793           2.794     2.771
+mbist    slow    -0.043  0.134           0.260     0.134
+mbist    typ     2.142   2.242           2.405     2.362
+mbist    fast    2.736   2.793           2.794     2.771
+=======  ======  ======  ==============  ========  ==============
+
+Hold WNS in ns:
+
+=======  ======  =====  ==============  ========  ===========
+Mode     Corner  Views  Views on 0.1.3  Sign-off  Worse bound
+=======  ======  =====  ==============  ========  ===========
+func     slow    0.248  0.267           0.266     0.266
+func     typ     0.170  0.185           0.185     0.185
+func     fast    0.089  0.104           0.104     0.104
+shift    slow    0.229  0.270           0.270     0.270
+shift    typ     0.147  0.179           0.179     0.179
+shift    fast    0.089  0.104           0.104     0.104
+capture  slow    0.312  0.324           0.324     0.324
+capture  typ     0.174  0.185           0.185     0.185
+capture  fast    0.089  0.104           0.104     0.104
+mbist    slow    0.248  0.267           0.266     0.266
+mbist    typ     0.170  0.185           0.185     0.185
+mbist    fast    0.089  0.104           0.104     0.104
+=======  ======  =====  ==============  ========  ===========
+
 .. end generated hogfish133-signoff-timing
 
 .. begin generated hogfish133-fill-density
+
+=========  ====  =====  =====  =====  =====  =====  =====  =====  =====
+Layer      Die   W 100  E 100  S 100  N 100  W 400  E 400  S 400  N 400
+=========  ====  =====  =====  =====  =====  =====  =====  =====  =====
+Activ      37.9  37.2   36.3   39.5   38.2   37.7   37.1   40.0   37.7
+Metal1     45.8  53.6   54.9   38.5   42.3   48.0   48.9   44.1   48.5
+Metal2     37.7  51.0   52.8   44.2   45.8   43.7   40.4   37.9   42.0
+Metal3     38.1  53.1   51.8   47.8   49.8   45.1   39.4   40.7   42.3
+Metal4     41.3  52.0   55.6   48.1   48.1   47.8   43.6   44.0   44.4
+Metal5     47.2  59.9   58.3   60.3   59.1   55.1   49.1   52.5   50.5
+TopMetal1  43.7  38.4   42.2   43.9   41.0   42.8   44.1   43.9   43.3
+TopMetal2  41.3  41.1   38.8   33.0   31.9   41.3   40.6   40.6   40.1
+=========  ====  =====  =====  =====  =====  =====  =====  =====  =====
+
 .. end generated hogfish133-fill-density
 
 .. begin generated hogfish133-scan-chains
+
+8 chains hold 5897 flops, 737 to 738 a chain.
+
+=====  ==============  ===============  =====  ==============  =============
+Chain  Scan in         Scan out         Flops  Lockup latches  Clocks
+=====  ==============  ===============  =====  ==============  =============
+0      ``scan_in[0]``  ``scan_out[0]``  738    2               clk
+1      ``scan_in[1]``  ``scan_out[1]``  737    0               clk
+2      ``scan_in[2]``  ``scan_out[2]``  737    0               clk
+3      ``scan_in[3]``  ``scan_out[3]``  737    0               clk
+4      ``scan_in[4]``  ``scan_out[4]``  737    1               clk
+5      ``scan_in[5]``  ``scan_out[5]``  737    0               clk
+6      ``scan_in[6]``  ``scan_out[6]``  737    0               clk
+7      ``scan_in[7]``  ``scan_out[7]``  737    1               clk, ring_clk
+=====  ==============  ===============  =====  ==============  =============
+
 .. end generated hogfish133-scan-chains
 
 .. begin generated hogfish133-spares
+
+The netlist holds 364 spare cells in 16 clusters and 364 tie cells of theirs.
+
+========  =====  ======  =====  ========  =====  ======  =======  ======  =====
+Cluster   Cells  and2_1  buf_2  dfrbpq_1  inv_1  mux2_1  nand2_1  nor2_1  or2_1
+========  =====  ======  =====  ========  =====  ======  =======  ======  =====
+config    31     3       3      3         6      3       5        5       3
+middle_1  20     2       2      2         4      2       3        3       2
+middle_2  20     2       2      2         4      2       3        3       2
+middle_3  20     2       2      2         4      2       3        3       2
+middle_4  20     2       2      2         4      2       3        3       2
+mover     31     3       3      3         6      3       5        5       3
+north_1   20     2       2      2         4      2       3        3       2
+north_2   20     2       2      2         4      2       3        3       2
+north_3   20     2       2      2         4      2       3        3       2
+north_4   20     2       2      2         4      2       3        3       2
+ring_ops  31     3       3      3         6      3       5        5       3
+south_1   20     2       2      2         4      2       3        3       2
+south_2   20     2       2      2         4      2       3        3       2
+south_3   20     2       2      2         4      2       3        3       2
+south_4   20     2       2      2         4      2       3        3       2
+tap       31     3       3      3         6      3       5        5       3
+========  =====  ======  =====  ========  =====  ======  =======  ======  =====
+
 .. end generated hogfish133-spares

@@ -52,8 +52,15 @@ mended since:
   pair of inverters there, so the script found the OR reaching that register
   "through other logic" and stopped. It now follows inverter pairs too.
 
-The record check fails until ``--record`` writes the grade's figures, which
-waits for the sign-off of the layout with release 1.x's pins.
+With both mended (commit a35938d), ``signoff run --only faults`` on the same
+build caught 13 of 14 in 2,136 s. The 14th, ``macro_hold``, was caught too
+(``tap_mbist`` failed its read-back on the netlist without the hold), but the
+fault's command looked for the run's log under ``tap_mbist.log``, while the
+grade's run, named after its plusargs, writes ``tap_mbist_period_ns7.5.log``.
+Commit 45e4a4d reads either name, and ``make BLOCK=hogfish133
+test-macro-hold`` then passed on the layout below. The record check fails
+until ``--record`` writes the grade's figures, which waits for the sign-off
+of the layout with release 1.x's pins.
 
 Paths by class on the routed layout
 -----------------------------------
@@ -129,10 +136,44 @@ reached the 1.x stages in the sub-make, so that layout was not release 1.1's
 clone of it rebuilt release 1.1's netlist (4f28f6ec13c9) and filled DEF
 (c9b728a954c3) byte for byte in 3,578 s.
 
+The layout with release 1.x's pins
+-----------------------------------
+
+The grade was laid out again at commit 4685eca in the working build, with the
+same synthesis and settings and the pins from the table. These ran on it:
+
+============================================ ===================================================
+Check                                        Result
+============================================ ===================================================
+Routed pins against ``hogfish133/pins.tsv``  98 of 98 equal, at the floorplan and after routing
+``check-layout-floorplan``                   pass, 0.594 of the core (739,241 um2 of cells)
+Sign-off ``slack`` alone                     84 of 84, setup +0.260 ns, hold +0.104 ns
+Fill windows, Metal2 to Metal5               29.4, 29.4, 31.6 and 33.7%
+``fill-timing``                              setup with the fill +0.135 ns; 997 endpoints lose
+                                             over 0.1 ns, up to 0.408 ns at MV's ``A_BIST_MEN``;
+                                             hold +0.104 ns
+Abstract against release 1.x's               PASS, 98 signal pins and 6 taps a rail alike
+``test-check-abstract``                      12 of 12 cases, the moved ``eligible_queue[4]`` refused
+``test-macro-hold``                          PASS, the read-back fails without the macro hold
+``check-views``                              41 of 42; ``reach`` failed with 2 Metal1 shorts
+                                             of the chip's VDD and VSS against the block at
+                                             its east edge; the notes' tables match the views
+============================================ ===================================================
+
+The abstract comparison ran as ``scripts/compare_abstract.py`` against the
+abstract of release 1.x written from a build whose 1.1 netlist and filled DEF
+are release 1.1's byte for byte, since the working build's 1.x stages had
+other keys after the flow changes; the make target ``check-abstract``, which
+builds both from the same checkout, was not run on this layout.
+
 Not run
 -------
 
-The sign-off, ``--record`` and ``--release`` were not run on the layout with
-release 1.x's pins, and no release 3.0 was made. The grade's integration
-tables are written from that layout's views (see the record's later section
-or the integration notes' source table).
+The whole sign-off, ``--record`` and ``--release`` were not run on the layout
+with release 1.x's pins, the faults check was not run again after the mend of
+``tap-mbist-netlist``, and no release 3.0 was made. The cause of the two
+shorts in the views' read-back (``build/hogfish133/handoff/check/reach/drc.rpt``,
+on the block's east edge at y = 261.9 and 265.6 um of the block, where the
+read-back's chip places its antenna cells ``ANTENNA_1`` and ``ANTENNA_2`` on
+the same supply nets) was not found. The own steps other than
+those in the table above were not run on it.
