@@ -171,9 +171,11 @@ Not run
 
 The whole sign-off, ``--record`` and ``--release`` were not run on the layout
 with release 1.x's pins, the faults check was not run again after the mend of
-``tap-mbist-netlist``, and no release 3.0 was made. The cause of the two
-shorts in the views' read-back (``build/hogfish133/handoff/check/reach/drc.rpt``,
-on the block's east edge at y = 261.9 and 265.6 um of the block, where the
-read-back's chip places its antenna cells ``ANTENNA_1`` and ``ANTENNA_2`` on
-the same supply nets) was not found. The own steps other than
-those in the table above were not run on it.
+``tap-mbist-netlist``, and no release 3.0 was made. The two shorts in the views' read-back
+(``build/hogfish133/handoff/check/reach/drc.rpt``) lie on the block's east
+edge at y = 261.9 and 265.6 um. The read-back's own antenna repair placed a
+diode cell (``ANTENNA_2``, ``sg13g2_antennanp``) abutting the block there, at
+(1,980.96, 362.88) um of the test chip, and that cell's Metal1 supply rails
+touch the block's Metal1 obstruction. The read-back keeps no space between its
+repair cells and the block, so this is a weakness of the project's check on
+this pin order, not yet mended, and the check stays failed.

@@ -270,8 +270,10 @@ from the first pass
   and the faults check was not run again after its last mend
   (runs/hogfish133_first_pass.rst). On that layout the views' read-back
   routes a chip onto the abstract with two Metal1 shorts between the chip's
-  VDD and VSS and the block at its east edge, near y = 262 and 266 um, whose
-  cause was not found; the first pass's layout read back 42 of 42.
+  VDD and VSS and the block at its east edge, near y = 262 and 266 um: the
+  read-back's own antenna repair put a diode cell against the block there,
+  and the check keeps no space around the block for its repair cells. The
+  first pass's layout read back 42 of 42.
 - The setup margin at the slow corner is 0.132 ns below release 1.0's. The
   worst path runs through base cells from `view_group[3]` to `commit_tail[4]`,
   whose net gained an isolating buffer and was routed again in the ECO
