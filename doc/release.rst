@@ -6,7 +6,10 @@ Two blocks are released from this repository. ``hogfish64``, the engine at
 64 rate groups, is at release 2.1, which changes only the density fill of
 release 2.0. ``hogfish``, at 44 groups, stays at release 1.3, and its layout
 is built from the same commit byte for byte as released. Neither is signed
-off, for the reasons under each.
+off, for the reasons under each. The speed grade ``hogfish133`` has no
+release yet: its layout with release 1.x's pins has not been through the
+whole sign-off, and its fill still loses more than 0.1 ns on some paths
+(*runs/hogfish133_first_pass*).
 
 Hogfish-SHP 64 release 2.1
 ==========================
