@@ -179,3 +179,16 @@ diode cell (``ANTENNA_2``, ``sg13g2_antennanp``) abutting the block there, at
 touch the block's Metal1 obstruction. The read-back keeps no space between its
 repair cells and the block, so this is a weakness of the project's check on
 this pin order, not yet mended, and the check stays failed.
+
+The other blocks and CI
+-----------------------
+
+The grade's flow changes left the released blocks as they were. A clean
+clone of commit 4685eca rebuilt release 1.1's netlist (sha256 4f28f6ec13c9)
+and filled DEF (c9b728a954c3) byte for byte with ``make final eco-final fill
+THREADS=4`` in 3,676 s, as a clone of a35938d had in 3,578 s. With the flow
+files of 4685eca the derivative's routed DEF (847b41318e05) and final netlist
+(e28f410679c1) came out byte for byte in the working build. ``.ci/run`` with
+an empty ``HOME`` passed 13 of 13 steps on commit 45e4a4d in 2,239 s, the
+grade's lock, design and bench checks among them, on a machine that ran the
+other builds beside it.
