@@ -158,7 +158,7 @@ design rules in *Hogfish-SHP Specification* and *Hogfish-SHP Engine Pipeline*.
      - Grant outstanding bit in the credit word, set by an issued ID and by
        a dequeue that empties the queue, cleared by any other dequeue and by
        the enqueue that refills an empty queue. No ID names an empty queue.
-       One dequeue is expected for every ID.
+       One dequeue is expected for every ID that finds a packet.
      - ``backpressure``
    * - 2
      - With all queues in one group, each decision and ring operation

@@ -71,17 +71,23 @@ rule on ``notify_valid`` between transfers.
 
 The buffer manager sends an enqueue for each packet it stores and a dequeue
 for each packet it sends, with the length of that packet. It must answer each
-ID it receives with one dequeue and no more. The engine never issues an ID for
-a queue whose backlog is 0, so every ID can be answered with a packet. The
-dequeue that empties a queue leaves its grant outstanding bit set, and the
-enqueue that makes the backlog nonzero again clears it. A dequeue that answers
-no ID (a flushed packet, for example) is accepted and debits the credit in the
-same way. An enqueue of length 0 is ignored.
+ID that finds a packet with one dequeue and no more. The engine never issues an
+ID for a queue whose backlog is 0, so without flushes every ID can be answered
+with a packet. The dequeue that empties a queue leaves its grant outstanding
+bit set, and the enqueue that makes the backlog nonzero again clears it. A
+dequeue that answers no ID (a flushed packet, for example) is accepted and
+debits the credit in the same way. The engine takes the first dequeue of a
+queue after an ID as its answer, so after a flush the queue can have a second
+ID, and an ID can find no packet. Drop such an ID without a dequeue. An
+enqueue of length 0 is ignored.
 
 ``notify_ready`` is driven from a register. The notification FIFO holds 256
 entries and the engine takes one per slot (40 M/s at 120 MHz).
 ``notify_ready`` falls early enough that no transferred notification is lost.
-It is low from a core reset until the initialisation sweep ends, and while the
+It falls after a cycle in which it is high while the block holds 255
+notifications that the engine has not taken, so a buffer manager that sends in
+every cycle fills all 256 entries. If no notification was transferred in that
+cycle, ``notify_ready`` rises again in the next one. It is low from a core reset until the initialisation sweep ends, and while the
 core is held after scan mode or MBIST.
 
 Eligible queues
@@ -95,19 +101,21 @@ output register and takes effect at the next edge.
 
 The eligible FIFO holds 256 IDs. An ID pushed into an empty FIFO reaches the
 pins in the next cycle. While ``eligible_ready`` is low the FIFO fills, and
-the engine stops deciding when eight entries are left. No ID is lost however
-long the scheduler waits. ``eligible_valid`` is low from a core reset
-until the sweep ends. A queue has at most one ID outstanding.
+the engine stops deciding while fewer than eight of the 256 entries are free.
+No ID is lost however long the scheduler waits. ``eligible_valid`` is low from
+a core reset until the sweep ends. Without flushes a queue has at most one ID
+outstanding (see Notifications).
 
 Register ring
 =============
 
 The register ring is a chain of nodes on ``ring_clk``. A frame is four valid
-words, and each node delays each word by one ``ring_clk`` cycle on its way
+words, and each node delays each word by two ``ring_clk`` cycles on its way
 from ``ring_in`` to ``ring_out``. Cycles with ``ring_in_valid`` low may fall
-between words, and ``ring_out_valid`` follows ``ring_in_valid``. The node
-counts valid words from the end of the ring reset, and the first word after
-the reset is W0.
+between words, and ``ring_out_valid`` follows ``ring_in_valid``. While the
+node is in reset or held, ``ring_out_valid`` is 0 and no word is forwarded.
+The node counts valid words from the end of the ring reset, and the first word
+after the reset is W0.
 
 ====  =======  ============================================================
 Word  Bits     Content
@@ -133,7 +141,8 @@ and acts on the state it sees when W0 passes:
   valid flag.
 * A fetch replaces W2 and W3 with the read-data register. It sets busy if the
   last read has not completed, and the data words then carry no data.
-* A no-operation frame is only marked served.
+* A no-operation frame is only marked served, and also busy while the node
+  refuses requests.
 
 The node executes nothing and sets busy instead if the previous request is
 still open in the crossing, or if the core is in reset, held or initialising.
@@ -210,9 +219,10 @@ write ``RATE(q)`` immediately before ``SHAPE(q)``, even when only the burst or
 group changes.
 
 A ``SHAPE`` write with group at or above ``GROUPS``, or a ``PERIOD`` write
-outside 6 to 16,383, is ignored and sets ``STATUS.config_error``. In
-``hogfish64`` every value of the 6-bit group field names a group, so a
-``SHAPE`` write is never refused for its group there. A read of
+whose bits [13:0] lie outside 6 to 16,383 (the other bits are ignored), is
+ignored and sets ``STATUS.config_error``. In ``hogfish64`` every value of the
+6-bit group field names a group, so a ``SHAPE`` write is never refused for its
+group there. A read of
 ``SHAPE(q)`` returns the group in the profile, which changes when the move
 executes. ``BACKLOG``, ``CREDIT`` and ``DUE`` return the stored value. The
 credit is the one written at the last update of the queue and not refilled to
@@ -318,8 +328,9 @@ Reset           First cycles after it ends
                 and ``SHAPE`` of the queues written just before it and repeat
                 both writes where either differs.
 ``ring_rst_n``  The first valid word sampled at the third edge or later is W0
-                of a new frame, and the frame is served normally if the core
-                is running.
+                of a new frame. A frame for this node whose W0 is sampled at
+                the third edge comes back busy, and from the fourth edge on a
+                frame is served normally if the core is running.
 ``trst_n``      The TAP stays in Test-Logic-Reset through the first two edges
                 and follows ``tms`` from the third.
 ==============  ==============================================================

@@ -241,11 +241,11 @@ The backlog of each queue is a 32-bit byte count in C3.
   afterwards, an unlink is requested.
 * A dequeue never links a queue.
 
-The buffer manager answers each issued ID with one dequeue (see
-*Hogfish-SHP Interface*, Notifications). Packets that the buffer manager holds
-across a core reset alone are unknown to the engine. Their dequeues clamp at
-zero backlog and set ``STATUS.underflow``, and such a queue is scheduled again
-only from its next enqueue.
+The buffer manager answers each issued ID that finds a packet with one dequeue
+(see *Hogfish-SHP Interface*, Notifications). Packets that the buffer manager
+holds across a core reset alone are unknown to the engine. Their dequeues
+clamp at zero backlog and set ``STATUS.underflow``, and such a queue is
+scheduled again only from its next enqueue.
 
 Due times
 ---------
