@@ -33,6 +33,11 @@ make_tracks TopMetal2
 $instance setOrigin $margin $margin
 $instance setPlacementStatus FIRM
 
+# Cut the rows under the block and 5 um around it. The chip's antenna repair
+# places its diodes in these rows, and a diode against the block's edge joins
+# its Metal1 rails to the block's Metal1 obstruction.
+cut_rows -halo_width_x 5 -halo_width_y 5
+
 # Convert database units to microns
 proc microns {value} { expr {$value / double($::unit)} }
 
