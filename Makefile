@@ -217,8 +217,15 @@ start-up-netlist: $(BENCH_SOURCES_TARGET)
 TAP_MBIST_NETLIST ?= $(START_UP_NETLIST_DIR)/tap_mbist
 .PHONY: tap-mbist-netlist test-macro-hold
 
+# Raise the bench's error limit so that the read-back always ends and prints
+# its count. The bench stops at its tenth error, and the grade's netlist
+# without the macro hold fails exactly ten reads of the read-back, so the
+# count line was never printed.
+TAP_MBIST_MAX_ERRORS := 100000
+
 tap-mbist-netlist: $(BENCH_SOURCES_TARGET)
 	@status=0; \
+	START_UP_OPTIONS="$(START_UP_OPTIONS) +max_errors=$(TAP_MBIST_MAX_ERRORS)" \
 	START_UP_MODES=four-state START_UP_RUNS=tap_mbist $(START_UP_RUN) $(TAP_MBIST_NETLIST) $(BENCH_SOURCES) \
 	  $(BENCH_DESIGN) $(START_UP_NETLIST) || status=1; \
 	grep -hE "read back after scan mode in [0-9]+ cycles, [1-9]" $(TAP_MBIST_NETLIST)/four-state/tap_mbist*.log; \

@@ -20,6 +20,28 @@ hogfish,setup_slack_ns,0.756446
 hogfish,synth_cells,35032
 hogfish,timed_endpoints,64910
 hogfish,wire_length_um,3.35607e+06
+hogfish133,bench_decisions_per_kcycle,333.3
+hogfish133,bench_due_latency_cycles,13
+hogfish133,bench_idle_end_ns,129560
+hogfish133,bench_idle_start_ns,37147
+hogfish133,bench_move_cost_cycles,0
+hogfish133,bench_one_group_ops_per_kcycle,249.3
+hogfish133,bench_workload_end_ns,901483
+hogfish133,bench_workload_start_ns,676483
+hogfish133,cell_area_um2,739241
+hogfish133,core_area_um2,2.72092e+06
+hogfish133,decisions_per_us,44.44
+hogfish133,die_area_um2,3.07023e+06
+hogfish133,excepted_endpoints,9162
+hogfish133,exceptions,29
+hogfish133,hold_slack_ns,0.104168
+hogfish133,max_delays_ns,7.5
+hogfish133,period_ns,7.5
+hogfish133,power_mw,67.6106
+hogfish133,setup_slack_ns,0.259803
+hogfish133,synth_cells,34924
+hogfish133,timed_endpoints,64910
+hogfish133,wire_length_um,2.95201e+06
 hogfish64,bench_decisions_per_kcycle,333.3
 hogfish64,bench_due_latency_cycles,13
 hogfish64,bench_idle_end_ns,140650
