@@ -85,5 +85,6 @@ VIEWS := $(GRADE)/views
 HANDOFF := $(GRADE)/handoff
 VIEWS_TABLES_ARGS := --top-rtl $(GRADE)/src/rtl/hogfish.sv --rtl $(GRADE)/src/rtl --extra identity scan-chains spares
 VIEWS_CHECK_ARGS := --design hogfish133/design.json --outline 1880.16 1632.96 --signal-pins 98 --supply-taps 12
-VIEWS_CASES_ENV = VIEWS_SLID_PIN='eligible_queue[4]' VIEWS_CHECK_ARGS='$(VIEWS_CHECK_ARGS)' \
+# The slid pin is release 1.x's, since the grade's pins are those of 1.x
+VIEWS_CASES_ENV = VIEWS_SLID_PIN='eligible_queue[0]' VIEWS_CHECK_ARGS='$(VIEWS_CHECK_ARGS)' \
   VIEWS_TABLES_ARGS='$(VIEWS_TABLES_ARGS)' VIEWS_MODELS='$(DFT_MODELS)'
