@@ -678,7 +678,9 @@ grade's name (``hogfish133`` S3).
      - The sign-off's ``clocks`` and ``slack`` checks on the grade, with the
        worst ``eligible_*`` output setup and hold paths at both corners in
        *runs/hogfish133_first_pass*: both checks passed, with +2.398 ns of
-       setup at the slow corner and +0.123 ns of hold at the fast corner.
+       setup at the slow corner and +0.123 ns of hold at the fast corner. In
+       *runs/release_3_0* both passed again, with +2.209 ns and
+       +0.144 ns on the kit's library.
    * - S3
      - The derivative's C1 read needs 6.94 ns in the macro, 0.31 ns through
        the read register's load enable, 0.32 ns of scan-flop setup and
@@ -697,7 +699,9 @@ grade's name (``hogfish133`` S3).
        every macro at both corners, in *runs/hogfish133_first_placement* and
        *runs/hogfish133_first_pass*: leads of 0.933 and 0.874 ns, reads
        +0.569 ns and up, macro input setup +2.127 ns and hold +0.111 ns and
-       up.
+       up. In *runs/release_3_0*, leads of 0.898 and 0.902 ns routed, and on
+       the kit's library reads +0.323 ns and up (D), macro input setup
+       +1.380 ns and hold +0.111 ns and up.
    * - S4
      - The power-ratio run started the workload and idle runs without
        ``+period_ns``, so the testbench ran at 8.333 ns and the ratio and
@@ -713,7 +717,7 @@ grade's name (``hogfish133`` S3).
      - ``make BLOCK=hogfish133 power-ratio`` and ``current-density``, with
        the period printed, and the MBIST line of
        *runs/hogfish133_first_pass*: 11.2% and 14.9% at a ``clk`` period of
-       7.5 ns, and the ratio refuses activity timed against the constraints of
+       7.5 ns (11.3% and 14.9% in *runs/release_3_0*), and the ratio refuses activity timed against the constraints of
        another period (``make test-power-checks``).
    * - S5
      - ``RATE`` and ``PERIOD`` count core cycles. A ``RATE`` of 109,227 gives

@@ -1334,10 +1334,10 @@ current-density``, which print the period that they ran at. The limits are
 those of ``hogfish``: idle power at most 15% of the workload's, static drop
 at most 1.6% at the workload's power, and current density under 70% of the
 limit at 1.25 times that power. Budget the chip's supply from the grade's own
-figures, not from those of the Power section. On the grade's first full pass
-the workload drew 67.7 mW (15.5 mW of it in the macros) at the typical
-corner, idle standard-cell power was 11.2% of full load, the static drop
-0.43% and the current density 14.9% of the limit (*runs/hogfish133_first_pass*).
+figures, not from those of the Power section. In release 3.0 the workload
+draws 67.6 mW (15.5 mW of it in the macros) at the typical corner, idle
+standard-cell power is 11.3% of full load, the static drop 0.44% and the
+current density 14.9% of the limit (*Hogfish-SHP 133: release 3.0*).
 
 Tables of the grade's views
 ---------------------------
@@ -1626,6 +1626,13 @@ mbist    fast    0.089  0.104           0.104     0.104
 =======  ======  =====  ==============  ========  ===========
 
 .. end generated hogfish133-signoff-timing
+
+The kit's cell library in the views takes 0.177 ns of setup from the grade
+against the platform's copy that sign-off reads, in the func mode at the slow
+corner, so the views on revision 0.1.4 read -0.043 ns there with the fill
+counted as grounded, where sign-off's library reads +0.134 ns. Time the
+grade with revision 0.1.3, the library that it is signed off with, or allow
+for the difference in your own margins.
 
 .. begin generated hogfish133-fill-density
 

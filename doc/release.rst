@@ -2,14 +2,47 @@
 Hogfish-SHP Release Notes
 =========================
 
-Two blocks are released from this repository. ``hogfish64``, the engine at
-64 rate groups, is at release 2.1, which changes only the density fill of
-release 2.0. ``hogfish``, at 44 groups, stays at release 1.3, and its layout
-is built from the same commit byte for byte as released. Neither is signed
-off, for the reasons under each. The speed grade ``hogfish133`` has no
-release yet: its layout with release 1.x's pins has not been through the
-whole sign-off, and its fill still loses more than 0.1 ns on some paths
-(*runs/hogfish133_first_pass*).
+Three blocks are released from this repository. ``hogfish133``, the speed
+grade of the 44-group block at 7.5 ns (133.3 MHz) in the same outline and
+with the same abstract, is at release 3.0. ``hogfish64``, the engine at 64
+rate groups, is at release 2.1, which changes only the density fill of
+release 2.0. ``hogfish``, at 44 groups, stays at release 1.3, and the layouts
+of both are built from the same commit byte for byte as released. None is
+signed off, for the reasons under each.
+
+Hogfish-SHP 133 release 3.0
+===========================
+
+Release 3.0 is the first release of ``hogfish133``, commit d5cc7f5. It is
+the function of release 1.1 with an identity of its own (``VERSION``
+32'h4853_2C03, ``IDCODE`` 32'h1488_5001), synthesized, placed and routed
+again at 7.5 ns in release 1.x's outline, with release 1.x's pins, supply
+taps and macro rows, 364 spare cells and a clock tree built for the fill. It
+takes the slot of the 120 MHz block in a chip floorplan unchanged. The run
+and its figures are recorded in *Hogfish-SHP 133: release 3.0*.
+
+From a fresh clone, the whole sign-off with ``--release`` gave SIGNOFF PASS
+with 30 checks, with setup +0.260 ns and hold +0.104 ns over four modes at
+the slow and fast corners. Release 3.0 is not signed off, because ``make
+fill-timing`` fails its limit of 0.1 ns: with the fill counted as grounded,
+setup stays positive (+0.135 ns), but 997 endpoints lose more than 0.1 ns,
+up to 0.408 ns. The item stands in ``signoff/pending``.
+
+What changes for chip integration
+---------------------------------
+
+* Nothing in the abstract. The outline, the 98 signal pins and the six
+  TopMetal2 taps of each rail equal release 1.x's, as ``make BLOCK=hogfish133
+  check-abstract`` shows on a build of both from one checkout.
+* The constraints and the timing views time ``clk`` at 7.5 ns. The port
+  budgets in nanoseconds are those of release 1.x.
+* ``RATE`` and ``PERIOD`` count core cycles, so firmware computes them from
+  133.3 MHz and reads ``VERSION`` to tell the grades apart.
+* The workload draws 67.6 mW at the typical corner, against 60.4 mW for
+  ``hogfish``. Idle power is 11.3% of full load, the static drop 0.44% and the
+  current density 14.9% of the limit.
+* The views and files keep the names of ``hogfish``. Keep each grade's views
+  in a library of its own.
 
 Hogfish-SHP 64 release 2.1
 ==========================

@@ -848,10 +848,10 @@ The grade is held to three rules:
   ``DOUT`` moves behind the read register, within the function and the latency
   of 14 cycles.
 
-On the grade's first routed layout the macro clock pins lead by 0.933 and
-0.874 ns at the slow corner, the worst read (C3 into its read register) keeps
-+0.57 ns, and the worst path of all is the tournament's last stage into the
-descriptor's group register, at +0.177 ns at sign-off (*runs/hogfish133_first_pass*).
+In release 3.0 the macro clock pins lead by 0.898 and 0.902 ns at the slow
+corner, the worst read (D into its read register) keeps +0.32 ns on the kit's
+library, and the worst path of all is the tournament's first stage into
+``stage1_index``, at +0.260 ns at sign-off (*runs/release_3_0*).
 No path needed a change of the RTL.
 
 A change of the RTL for timing goes into the grade's own patch, and only for a

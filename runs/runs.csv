@@ -111,3 +111,4 @@ h133-route-1,hogfish133 first layout (c34f027),detailed route and the sign-off's
 h133-fill-3pass,hogfish133 first layout with the derivative's three fill passes,fill-timing (setup -0.043 ns with fill; largest loss 0.205 ns; Metal4 window 24.2% under the rule),44,,0.047,0.00,0.098,,,,,hogfish133_first_placement.rst
 h133-first-pass,hogfish133 with the setup repair to 0.8 ns at global route (d4d9faf),make -j2 hogfish133-signoff from a clean clone (SIGNOFF FAIL on faults and record; fill-timing -0.021 ns and 0.571 ns; 84 pins off release 1.x's),44,34924,0.177,0.00,0.101,28,0,740560,0.595,hogfish133_first_pass.rst
 h133-slew-08,hogfish133 trial with a repair transition of 0.8 ns on every net (not released),sign-off slack and fill-timing (+0.502 ns with fill; largest loss 0.274 ns; utilization over 0.60),44,,0.491,0.00,0.102,52,,759091,0.601,hogfish133_first_placement.rst
+h133-release-3.0,hogfish133 release 3.0 (layout 5945910; --release at 1fbb9f8),make -j2 hogfish133-signoff and signoff --release from a clean clone (SIGNOFF PASS; fill-timing +0.135 ns with fill and 0.4075 ns of loss pending),44,34924,0.260,0.00,0.104,0,0,739241,0.594,release_3_0.rst

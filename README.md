@@ -86,7 +86,6 @@ report, and the sign-off's density rules are the verdict.
 | Synthesized cells | at most 64,000 | 35,032 | sign-off `size` |
 | Lines and branches covered | at least 90% | 99.53% and 99.43% | sign-off `coverage` |
 | Mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | 26 of 30 (86.7%) and 19 of 20 (95%) | sign-off `mutants` |
-| Hand-off views read back, a chip routed onto the abstract | no mismatch, no violation | **41 of 42** (1.x pins): the chip's route onto the abstract leaves 2 Metal1 shorts of VDD and VSS at the block's east edge; 42 of 42 on the first pass | `make check-views` |
 | Review fixes planted back as faults | each caught | 13 of 13 | sign-off `faults` |
 | Start from unknown and from random contents | every run passes | RTL 48 of 48, netlist 17 of 17 | `make start-up-rtl` (CI on the same commit), `start-up-netlist` |
 | Scan shift through all eight chains | every bit | 23,623 bits, no mismatch | `make test-dft` |
@@ -213,67 +212,60 @@ clean checkout with release 1.x's abstract beside it.
 
 ![Routed layout of hogfish133](doc/images/hogfish133_layout.png)
 
-The picture is the grade's first routed layout without the fill, drawn by
+The picture is the routed layout of release 3.0 without the fill, drawn by
 `make BLOCK=hogfish133 layout-picture`. The macro rows are those of
 release 1.x.
 
-**Status.** The grade is not released and not signed off. Its first full
-pass from a fresh clone of commit d4d9faf ran `make -j2 hogfish133-signoff
-THREADS=7` in 9,249 s. The sign-off passed 28 checks and failed `faults`,
-on two faults of the project's own making since mended, and `record`, which
-waits for `--record`. Six of the ten own steps passed, and the abstract
-check found 84 pins in other places than release 1.x's, so that layout
-could not take the 120 MHz block's slot. Commit 4685eca places every pin
-from release 1.1's table, and the grade was laid out again with it in the
-working build. On that layout the abstract equals release 1.x's, the sign-off's
-slack check and the fill's setup pass, and the fill still loses more than
-0.1 ns on some paths. The whole sign-off, `--record` and `--release` have not
-been run on it. Figures marked (1.x pins) come from that layout, the others
-from the first pass
-([runs/hogfish133_first_pass.rst](runs/hogfish133_first_pass.rst)).
+**Status.** Release 3.0 of the grade is commit d5cc7f5, and it is not signed
+off, because `make fill-timing` fails its loss limit (pending). From a fresh
+clone with an empty `build/`, `make -j2 hogfish133-signoff THREADS=7
+SIGNOFF_ARGS=--record` built the layout, fill and views at commit 5945910,
+with release 1.x's abstract beside them, and its own steps passed but for
+the fill's loss and its sign-off step, whose two failures the next commit
+mends. `signoff run signoff/hogfish133.toml --release` on that build then
+gave SIGNOFF PASS with 30 checks. The abstract equals release 1.x's in
+outline, pins and taps, and the 1.x and 2.x builds came out of the same clone
+byte for byte. `.ci/run` with an empty HOME passed 13 of 13 on d5cc7f5.
+Every figure below comes from that release run or that build
+([runs/release_3_0.rst](runs/release_3_0.rst)).
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
-| Decisions under sustained full load | at least 333 per 1,000 cycles, 44.4 a microsecond | 333.3, 44.44 | bench `workload` at 7.5 ns |
-| Service lost per rate change | at most 6 cycles | 0 | bench `rate_change` |
-| Group due to ID in the output register | at most 14 cycles | 13 | bench `latency` |
-| Setup, slow corner, four modes | no negative slack | +0.260 ns (1.x pins); +0.177 ns | sign-off `slack` |
-| Hold, both corners | no negative slack | +0.104 ns (1.x pins); +0.101 ns | sign-off `slack` |
-| Setup with the fill counted as grounded | no negative slack | +0.135 ns (1.x pins); -0.021 ns | `make fill-timing` |
-| Setup lost to the fill, endpoints under 1.5 ns | at most 0.1 ns | **0.408 ns**, 997 endpoints over 0.1 ns (1.x pins, pending) | `make fill-timing` |
-| Lowest fill window, Metal2 to Metal5 | the fill plan's margin, 29.0% | 29.4, 29.4, 31.6, 33.7% (1.x pins) | fill stage |
-| Macro clock lead at the slow corner | 0.8 to 1.0 ns | 0.933 and 0.874 ns | `make BLOCK=hogfish133 cts` |
-| Static IR drop at the workload's power | at most 1.6% | 0.43% | sign-off `ir` |
-| Idle standard-cell power over full load, at 7.5 ns | at most 15% | 11.2% (4.30 of 38.48 mW) | `make power-ratio` |
+| Decisions under sustained full load | at least 333 per 1,000 cycles, 44.4 a microsecond | 333.3, 44.44 | sign-off `bench`, at 7.5 ns |
+| Service lost per rate change | at most 6 cycles | 0 | sign-off `bench` |
+| Group due to ID in the output register | at most 14 cycles | 13 | sign-off `bench` |
+| Setup, slow corner, four modes | no negative slack | +0.260 ns | sign-off `slack` |
+| Hold, both corners | no negative slack | +0.104 ns | sign-off `slack` |
+| Setup with the fill counted as grounded | no negative slack | +0.135 ns | `make fill-timing` |
+| Setup lost to the fill, endpoints under 1.5 ns | at most 0.1 ns | **0.408 ns**, 997 endpoints over 0.1 ns (pending) | `make fill-timing` |
+| Lowest fill window, Metal2 to Metal5 | the fill plan's margin, 29.0% | 29.4, 29.4, 31.6, 33.7% | fill stage |
+| Macro clock lead at the slow corner, routed | 0.8 to 1.0 ns | 0.898 ns (always branch) and 0.902 ns (engine branch) | `make BLOCK=hogfish133 views`, clock branches |
+| Static IR drop at the workload's power | at most 1.6% | 0.44% | sign-off `ir` |
+| Idle standard-cell power over full load, at 7.5 ns | at most 15% | 11.3% (4.35 of 38.45 mW) | `make power-ratio` |
 | Supply current density, at 7.5 ns | under 70% of the limit | 14.9% (TopVia1) | `make current-density` |
-| Utilization of the core, routed | the floorplan check's 0.60 | 0.594 (1.x pins); 0.595 | `make check-layout-floorplan` |
+| Utilization of the core, routed | the floorplan check's 0.60 | 0.594 | `make check-layout-floorplan` |
 | Die area (release 1.x's outline) | at most 3,071,000 um2 | 3,070,226 um2 | sign-off `goals` |
 | DRC with the density rules, LVS, router violations | none | 0, clean, 0 | sign-off `drc`, `lvs`, `routing` |
 | Synthesized cells | at most 72,000 | 34,924 | sign-off `size` |
 | Scan shift through all eight chains | every bit | 23,623 bits, no mismatch | `make test-dft` |
 | MBIST started through the TAP (zero delay, 8.333 ns) | done, no fail | status 0x001 | `make test-dft` |
-| Start from unknown and random contents | every run passes | RTL 48 of 48; netlist 12 of 12 and 5 of 5 | `make start-up-rtl`, `start-up-netlist` |
+| Start from unknown and random contents | every run passes | netlist 12 of 12 and 5 of 5 | `make start-up-netlist` |
 | Spare cells of release 1.1 | 364, each with its tie | 364 in 16 clusters | `make check-spares` |
-| Abstract equal to release 1.x's | outline, pins and taps | equal (1.x pins); 84 pins moved on the first pass | `scripts/compare_abstract.py`, `make check-abstract` |
-| Review fixes planted back as faults | each caught | 13 of 14 after the mend of the names; the 14th caught but its log not found, mended | sign-off `faults` |
+| Abstract equal to release 1.x's | outline, pins and taps | equal | `make check-abstract` |
+| Views read back | every check | 42 of 42 | `make check-views` |
+| Review fixes planted back as faults | each caught | 14 of 14 | sign-off `faults` |
 
 ## Open items and known weaknesses
 
 - Speed grade `hogfish133`: with the fill counted as grounded, 997 setup
-  endpoints under 1.5 ns lose more than 0.1 ns, up to 0.408 ns, on the
-  layout with release 1.x's pins. Three methods were tried; a repair
-  transition of 0.8 ns on every net cut the loss to 0.274 ns but took the
-  core to 0.601, over the floorplan check's 0.60, with overflow left at global
-  route (runs/hogfish133_first_placement.rst). The whole sign-off,
-  `--record` and `--release` of that layout are still to run, the make
-  target `check-abstract` was not run on it (the comparison ran directly),
-  and the faults check was not run again after its last mend
-  (runs/hogfish133_first_pass.rst). On that layout the views' read-back
-  routes a chip onto the abstract with two Metal1 shorts between the chip's
-  VDD and VSS and the block at its east edge, near y = 262 and 266 um: the
-  read-back's own antenna repair put a diode cell against the block there,
-  and the check keeps no space around the block for its repair cells. The
-  first pass's layout read back 42 of 42.
+  endpoints under 1.5 ns lose more than 0.1 ns, up to 0.408 ns, on release
+  3.0's layout. Three methods were tried; a repair transition of 0.8 ns on
+  every net cut the loss to 0.274 ns but took the core to 0.601, over the
+  floorplan check's 0.60, with overflow left at global route
+  (runs/hogfish133_first_placement.rst). The largest single loss, and the
+  grade's worst setup path, is a `nor2_1` that drives a 115 fF net of
+  about 500 um in the wheel, which the repair at global route left as it was
+  (runs/release_3_0.rst).
 - The setup margin at the slow corner is 0.132 ns below release 1.0's. The
   worst path runs through base cells from `view_group[3]` to `commit_tail[4]`,
   whose net gained an isolating buffer and was routed again in the ECO
