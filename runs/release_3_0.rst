@@ -215,9 +215,27 @@ another 0.125 ns on 406. Past those two, the loss is spread: 142 drivers
 lose more than 30 ps on some path and 10 more than 100 ps. By that split, a
 repair of every driver that loses more than 20 ps (224 cells), taking 60% of
 its loss away, would bring about 515 of the 862 endpoints under the limit.
-That figure is an estimate from the split, not a run. The item stays
-pending after the three methods of the first placement and first pass
-records.
+That figure is an estimate from the split, not a run.
+
+A fourth method was tried after the release, in the working build at
+52e1ef0: a repair transition of 1.2 ns on every net, from placement on
+(``make BLOCK=hogfish133 BUILD=build/hogfish133/trialslew12
+REPAIR_SLEW_NS=1.2``, with the fill and its timing in the same folder). It
+holds the net of ``_32234_`` (1.47 ns) and 287 pins of the release layout
+that are over 1.2 ns, at far less area than the 0.8 ns trial. It routed with
+0 violations at 0.598 of the core, but Metal3's lowest fill window fell to
+28.7%, under the fill plan's margin of 29.0%, and the loss grew::
+
+    Fill timing: func slow setup WNS 0.5168 ns without fill, 0.1508 ns with fill, -366.1 ps
+    Fill timing: func slow: the 1061 losses over 0.1 ns split on average into launch +0.0324, capture -0.0260, data +0.1241 ns
+    Fill timing:   loses 0.4749 ns in func/capture/mbist, u_engine.u_credit.decision_stage_valid[7]$_DFF_PN0_/Q
+      to u_clocking.wheel_request$_DFF_PN1_/D, 1.6455 ns without fill, 1.1706 ns with fill
+
+Setup without the fill rose by 0.257 ns on the same timer that matched
+sign-off on the release layout, but the worst loss moved to a path that
+lay outside the keep-out window, as before, and 1,061 endpoints lose more
+than 0.1 ns against 997. Shift setup fell to +1.503 ns. The trial was not
+taken, and the item stays pending with the release's figure.
 
 The other blocks
 ----------------

@@ -112,3 +112,4 @@ h133-fill-3pass,hogfish133 first layout with the derivative's three fill passes,
 h133-first-pass,hogfish133 with the setup repair to 0.8 ns at global route (d4d9faf),make -j2 hogfish133-signoff from a clean clone (SIGNOFF FAIL on faults and record; fill-timing -0.021 ns and 0.571 ns; 84 pins off release 1.x's),44,34924,0.177,0.00,0.101,28,0,740560,0.595,hogfish133_first_pass.rst
 h133-slew-08,hogfish133 trial with a repair transition of 0.8 ns on every net (not released),sign-off slack and fill-timing (+0.502 ns with fill; largest loss 0.274 ns; utilization over 0.60),44,,0.491,0.00,0.102,52,,759091,0.601,hogfish133_first_placement.rst
 h133-release-3.0,hogfish133 release 3.0 (layout 5945910; --release at 1fbb9f8),make -j2 hogfish133-signoff and signoff --release from a clean clone (SIGNOFF PASS; fill-timing +0.135 ns with fill and 0.4075 ns of loss pending),44,34924,0.260,0.00,0.104,0,0,739241,0.594,release_3_0.rst
+h133-slew-12,hogfish133 trial with a repair transition of 1.2 ns on every net after release 3.0 (not taken),fill-timing on the fill stage timer (+0.517 ns without fill; +0.151 ns with fill; largest loss 0.475 ns at 1061 endpoints; Metal3 window 28.7%),44,,0.517,0.00,0.100,,0,749543,0.598,release_3_0.rst

@@ -259,10 +259,11 @@ Every figure below comes from that release run or that build
 
 - Speed grade `hogfish133`: with the fill counted as grounded, 997 setup
   endpoints under 1.5 ns lose more than 0.1 ns, up to 0.408 ns, on release
-  3.0's layout. Three methods were tried; a repair transition of 0.8 ns on
+  3.0's layout. Four methods were tried; a repair transition of 0.8 ns on
   every net cut the loss to 0.274 ns but took the core to 0.601, over the
   floorplan check's 0.60, with overflow left at global route
-  (runs/hogfish133_first_placement.rst). The largest single loss, and the
+  (runs/hogfish133_first_placement.rst), and one of 1.2 ns left 0.475 ns
+  at 1,061 endpoints with Metal3's window under the plan's margin. The largest single loss, and the
   grade's worst setup path, is a `nor2_1` that drives a 115 fF net of
   about 500 um in the wheel, which the repair at global route left as it was
   (runs/release_3_0.rst).
